@@ -1,0 +1,417 @@
+Interface
+=========
+
+This page is what integration and verification see of Mulanje-RAG: the
+ports of both levels, the link and output formats, the registers, resets,
+and the outcome wherever two requests can meet. Numbers given here are the
+ones the testbench checks. The clocks are ``clk_core`` (117.5 MHz, period
+8.5106 ns) and ``hclk`` (100 MHz), asynchronous to each other.
+
+Top-level ports (``rag_top``)
+-----------------------------
+
+============================ ===== ======= ==================================================
+Port                         Dir   Clock   Function
+============================ ===== ======= ==================================================
+``clk_core``                 in            core clock, 117.5 MHz
+``rst_core_n``               in            core reset, asserted low, asynchronous assertion
+``nodeN_data[31:0]``         in    core    link word of node N (N = 0 to 3)
+``nodeN_valid``              in    core    word of node N is valid
+``nodeN_sof``                in    core    word is the first word of a frame (with valid)
+``up_data[31:0]``            out   core    output word
+``up_valid``                 out   core    output word is valid
+``up_sof``                   out   core    output word is the first of an output frame
+``up_eof``                   out   core    output word is the last of an output frame
+``up_ready``                 in    core    receiver accepts the word in this cycle
+``hclk``                     in            register port clock, 100 MHz
+``hresetn``                  in            register port reset, asserted low, asynchronous assertion
+``ahb_hsel``                 in    hclk    AHB-Lite slave select
+``ahb_haddr[11:0]``          in    hclk    byte address
+``ahb_htrans[1:0]``          in    hclk    transfer type
+``ahb_hwrite``               in    hclk    write
+``ahb_hsize[2:0]``           in    hclk    transfer size, only 3'b010 (word) is legal
+``ahb_hwdata[31:0]``         in    hclk    write data
+``ahb_hready``               in    hclk    bus ready
+``ahb_hrdata[31:0]``         out   hclk    read data
+``ahb_hreadyout``            out   hclk    slave ready
+``ahb_hresp``                out   hclk    slave response, 1 is ERROR
+``time_ref``                 in    async   10.24 MHz timing reference
+``test_clk``                 in            test clock, 125 MHz in test modes
+``scan_mode``                in    static  1 in both test modes
+``scan_en``                  in    test    1 while shifting
+``scan_in[19:0]``            in    test    chain inputs, four per group
+``scan_out[19:0]``           out   test    chain outputs
+============================ ===== ======= ==================================================
+
+Port budgets count from the mean clock arrival at the port registers. Node
+inputs have 3.8 ns of input delay. The ``up_*`` outputs and ``up_ready`` have
+3.4 ns. The AHB-Lite ports have 4.7 ns both ways against ``hclk``. Every
+input is driven by at most ``sg13g2_buf_4`` and every output drives 20 fF.
+
+``up_ready`` drives the load enable of the output register directly, so a
+word is transferred in every cycle in which ``up_valid`` and ``up_ready`` are
+both high, and the next word (if any) is shown in the following cycle.
+
+Scan groups and chains
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========== ================ ===================== ====================
+Group       Shift clock      Chains                Shift edge in 40 ns
+=========== ================ ===================== ====================
+node0       shift_clk_node0  scan_in/out[3:0]      0 ns
+node1       shift_clk_node1  scan_in/out[7:4]      8 ns
+node2       shift_clk_node2  scan_in/out[11:8]     16 ns
+node3       shift_clk_node3  scan_in/out[15:12]    24 ns
+top         shift_clk_top    scan_in/out[19:16]    32 ns
+=========== ================ ===================== ====================
+
+Until the chains are stitched, ``scan_out`` is tied low in the RTL.
+
+Partition ports (``rag_node``)
+------------------------------
+
+Every partition input comes from a register in the top, and every output
+leaves from a register in the partition, except ``rd_en``, which also drives
+the read enables of both banks directly.
+
+====================== ===== =====================================================
+Port                   Dir   Function
+====================== ===== =====================================================
+``clk_core``           in    core clock
+``rst_core_n``         in    core reset, raw (synchronized inside)
+``shift_clk``          in    the group's shift clock
+``scan_mode``          in    test mode
+``scan_en``            in    shift enable
+``scan_in[3:0]``       in    chain inputs
+``scan_out[3:0]``      out   chain outputs
+``node_data[31:0]``    in    link word
+``node_valid``         in    link word valid
+``node_sof``           in    start of frame
+``cfg_enable``         in    stream enabled
+``cfg_phase_shift[2:0]`` in  loop phase gain, 2^-n
+``cfg_rate_shift[2:0]``  in  loop rate gain, 2^-n
+``cfg_gain[15:0]``     in    stream gain, signed, 0x4000 is 1.0
+``rd_time[23:0]``      in    hub sample index of the next release
+``rd_en``              in    release: read the window for ``rd_time``
+``rd_sync``            in    one-cycle pulse: lock the loop afresh
+``hold``               out   the buffer holds the window of the next releases
+``smp_valid``          out   sample of a release, 14 cycles after its ``rd_en``
+``smp_i[15:0]``        out   interpolated and scaled I
+``smp_q[15:0]``        out   interpolated and scaled Q
+``st_commit``          out   one-cycle pulse: a frame passed its CRC and was committed
+``st_ts[31:0]``        out   timestamp of the last committed frame
+``st_bad``             out   one-cycle pulse: a frame failed its CRC or was truncated
+``st_discard``         out   one-cycle pulse: a frame was discarded before writing, or overflowed
+``st_locked``          out   the loop is locked
+====================== ===== =====================================================
+
+Node link frame
+---------------
+
+A frame is 51 words. ``node_sof`` is high with word 0. ``node_valid`` may be
+low between any two words, and words without ``node_valid`` are ignored.
+
+====== ============================================================================
+Word   Content
+====== ============================================================================
+0      ``[31:16]`` marker 0xA55A, ``[15]`` zero, ``[14:0]`` scrambler seed, not zero
+1      timestamp of pair 0: ``[31:8]`` hub sample index, ``[7:0]`` fraction
+2-49   payload, 48 words, scrambled
+50     CRC-32 of words 0 to 49 as sent
+====== ============================================================================
+
+**Payload.** Each group of three descrambled words ``d0, d1, d2`` carries four
+pairs of 24 bits, least significant bit first:
+
+- pair 0 is ``d0[23:0]``
+- pair 1 is ``{d1[15:0], d0[31:24]}``
+- pair 2 is ``{d2[7:0], d1[31:16]}``
+- pair 3 is ``d2[31:8]``
+
+In each pair ``[23:12]`` is I and ``[11:0]`` is Q, both two's complement.
+The 16 groups give the 64 pairs of the frame in order.
+
+**Scrambling.** The payload is XORed with the output of the 15-bit LFSR of
+polynomial x^15 + x^14 + 1 (LFSR applications: PRBS, scrambling and counters,
+section 1.1). The state ``s[14:0]`` is loaded with the seed of word 0 at every
+frame. For every payload bit, in the order word 2 bit 0, word 2 bit 1, up to
+word 49 bit 31, the key bit is ``k = s[14] ^ s[13]``, the state becomes
+``{s[13:0], k}``, and the bit sent is the data bit XOR ``k``. Descrambling
+is the same operation.
+
+**CRC.** The CRC is CRC-32 as in IEEE 802.3: polynomial 0x04C11DB7, reflected,
+initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, over the bytes of words 0 to
+49, least significant byte of each word first. It is the value that zlib's
+``crc32`` gives for those 200 bytes.
+
+Frame acceptance
+~~~~~~~~~~~~~~~~
+
+A partition numbers the frames of its stream with a 10-bit frame number
+``n``. Frame ``n`` occupies slot ``n mod 16`` of the elastic buffer, and its
+pair ``k`` is stored at pair address ``64 * (n mod 16) + k``, in bank 0 when
+the address is even and bank 1 when it is odd, at row ``address >> 1``. The
+stored word is ``{tag[7:0], I[11:0], Q[11:0]}`` with ``tag = n[7:0]``.
+
+Checks on the header, before the first payload word is written:
+
+- the marker must be 0xA55A and the seed not zero;
+- with no reference yet (after reset, enable or a new time base), the frame
+  is given ``n = 0``;
+- otherwise let ``D = T - T_last`` in 32-bit two's complement, where
+  ``T_last`` is the timestamp of the last committed frame,
+  ``m = (D + 8192) >>> 14`` and ``r = D - 16384 * m``. The frame is given
+  ``n = n_last + m`` if ``1 <= m <= 4`` and ``|r| <= 256``.
+
+A frame that fails a header check is discarded (``st_discard``) and nothing of
+it is written. When the header is accepted and ``m > 1``, the slots of the
+skipped frame numbers are marked invalid.
+
+The buffer keeps a valid mark for every block of 8 pairs. Before a block is
+written, its mark is cleared. If the block still holds pairs that the reader
+may need (its previous content, 1024 pairs back, lies at or above the lowest
+pair of the current read window), the frame overflows: its remaining words
+are not written, it is discarded (``st_discard``), and its slot is marked
+invalid. The overflow check applies only while the loop is locked.
+
+The frame ends with its CRC word. A frame whose CRC matches is committed: the
+marks of its 8 blocks are set, its timestamp is kept for its slot, it becomes
+the reference (``n_last``, ``T_last``), and ``st_commit`` pulses with
+``st_ts`` set to its timestamp. A frame whose CRC fails, or that is cut short
+by a new ``node_sof`` before word 50, is bad (``st_bad``), and its slot is
+marked invalid. A new ``node_sof`` always starts a new frame.
+
+Two consecutive frames that pass their CRC but fail the timestamp check, with
+the second's timestamp 16384 (plus or minus 256) after the first's, make a new
+time base: the partition restarts as on enable, and the next frame is frame 0.
+Node words are ignored until the first ``node_sof`` after reset or enable.
+
+Read side
+---------
+
+The loop keeps the read position ``p``, an unsigned 32-bit number of node
+pairs with 16 fraction bits, so ``p[31:22]`` is the frame number and
+``p[21:16]`` the pair within it, and the rate ``step`` (1.0 is 0x10000).
+
+**Lock.** When the loop is unlocked and the stream has a reference frame, the
+next ``rd_en`` locks it: ``p = (n_last << 22) + ((((rd_time << 8) - T_last) << 8)``
+taken modulo 2^32, and ``step = 0x10000``. ``rd_sync`` and a new time base
+unlock the loop. The window is empty after a lock.
+
+**Advance.** Each ``rd_en`` uses the current ``p`` for its sample, and then
+``p`` advances by ``step + c`` where ``c`` is the phase correction computed two
+releases earlier (zero if none).
+
+**Window.** The sample of position ``p`` with ``f = p >> 16`` uses the pairs
+``f-1, f, f+1, f+2`` and ``mu = p[15:6]``. Each release reads pairs ``f+1``
+and ``f+2`` (one from each bank) and takes ``f-1`` and ``f`` from earlier
+reads. A pair is valid when its block is marked valid and its tag equals
+the frame number's low 8 bits. A sample whose four pairs are not all valid,
+or not all read since the lock, is zero.
+
+**Frame entry.** A release whose frame number ``f = p[31:22]`` differs from
+that of the previous release enters frame ``f``. If slot ``f mod 16`` holds a
+committed frame, the phase error is
+``e = (f << 22) + (((rd_time << 8) - T_f) << 8) - p`` (signed 32 bit), and if
+``|e| < 2^18`` the correction is ``c = e >>> phase_shift`` limited to
+``[-32768, 32767]``. If frame ``f - 1`` is committed too and
+``d = 16384 - (T_f - T_(f-1))`` has ``|d| <= 64``, the rate becomes
+``step + (((d << 2) - (step - 0x10000)) >>> rate_shift)``, also two releases
+later.
+
+**Hold.** ``hold`` is high while the loop is locked and frame
+``(f + 10) >> 6`` has been resolved, that is, the reference frame number
+``n_last`` is at or past it. The margin of 8 pairs covers the releases
+that the arbiter can make before it sees ``hold`` fall.
+
+Interpolation and gain
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the window ``x[-1], x[0], x[1], x[2]`` (12-bit signed I or Q):
+
+- ``a3 = -x[-1] + 3 x[0] - 3 x[1] + x[2]``
+- ``a2 = 3 x[-1] - 6 x[0] + 3 x[1]``
+- ``a1 = -2 x[-1] - 3 x[0] + 6 x[1] - x[2]``
+- ``a0 = 6 x[0]``
+- ``h2 = a2 + ((a3 * mu) >>> 10)``
+- ``h1 = a1 + ((h2 * mu) >>> 10)``
+- ``h0 = a0 + ((h1 * mu) >>> 10)``
+- ``out = sat16((h0 * gain * 2731 + 2^23) >>> 24)``
+
+This is the cubic Lagrange interpolator in Farrow form, scaled by 6, and the
+factor 2731 / 2^24 is 16 / (6 * 2^14) to within 0.02%, so that a 12-bit input
+at gain 1.0 fills 16 bits. ``>>>`` is an arithmetic shift (floor) and
+``sat16`` limits to ``[-32768, 32767]``. With ``FARROW_ORDER = 2`` the
+quadratic form on ``x[-1], x[0], x[1]`` is used and ``a3`` is zero.
+
+``smp_valid`` is high 14 cycles after every ``rd_en`` while the partition is
+enabled, whether or not the stream is joined.
+
+Top level operation
+-------------------
+
+**Hub time.** Hub time is a 32-bit count of hub sample periods with an 8-bit
+fraction. ``time_ref`` is synchronized by two flip-flops and every rising edge
+adds 2500 (9.765625 periods) to the reference count ``R``. Hub time is
+``R + min(218 * c, 2499)``, where ``c`` counts core cycles since the last edge.
+After a core reset hub time is invalid. The first frame that an enabled
+stream commits loads it, so that hub time becomes that frame's timestamp plus
+``LINK_DELAY`` periods in that cycle. A write of ``TIME_CMD`` makes the next
+commit load it again.
+
+**Releases.** The arbiter issues one token per cycle at most, in frames of
+67 tokens: header 0, header 1, 64 samples and the trailer. A sample token is a
+release: it pulses ``rd_en`` in every partition with ``rd_time``, and then
+``rd_time`` counts up by one. A sample token is issued when hub time is valid,
+the sample is due (hub time's integer part is at least
+``rd_time + OUT_DELAY``), every joined stream holds, and fewer than 22 tokens
+have been issued whose words the port has not yet transferred. Header and
+trailer tokens need only the last condition.
+
+**Join and drop.** A stream joins at the first sample token of a frame at
+which it is enabled, locked and holding. A joined stream that does not hold
+``DROP_WAIT`` cycles after its sample fell due is dropped: the sample is
+released without it and ``DROPS`` counts. It can join again at a later frame.
+An enabled and locked stream that is not holding at the start of a frame is
+flagged ``LATE``.
+
+**Sum.** Each sample word is the sum of ``smp_i`` and of ``smp_q`` over the
+streams joined when the sample was released, limited to 16 bits signed.
+
+**Resynchronization.** When hub time's integer part exceeds
+``rd_time + OUT_DELAY + 64``, the output has fallen behind more than the
+buffers can bridge. The arbiter completes the frame in progress with samples
+of no stream, issued without waiting for them to fall due, then sets
+``rd_time`` to hub time less ``OUT_DELAY``, pulses ``rd_sync`` and lets every
+stream join again. ``RESYNCS`` counts.
+
+**Start and stop.** When the first stream is enabled, ``rd_time`` is set to
+hub time less ``OUT_DELAY`` and a new frame starts. When the last stream is
+disabled, the frame in progress is completed with samples of no stream at
+the normal pace, and the output then stops. The output buffer drains and
+``up_valid`` falls once it is empty.
+
+Output frame
+------------
+
+======== =====================================================================
+Word     Content
+======== =====================================================================
+0        ``[31:16]`` 0x5247, ``[15:8]`` frame sequence number, ``[7:4]`` streams joined at sample 0, ``[3:0]`` zero
+1        ``{rd_time[23:0], 8'h00}`` of sample 0
+2-65     samples: ``{I[15:0], Q[15:0]}``
+66       CRC-32 of words 0 to 65, defined as for the link
+======== =====================================================================
+
+``up_sof`` is high with word 0 and ``up_eof`` with word 66. The sequence number
+counts output frames modulo 256 from zero after a core reset.
+
+**Latency.** A sample word reaches the port 22 cycles after its release when
+nothing is ahead of it, and it is transferred at most 24 cycles after its
+release while ``up_ready`` stays high. At the sustained load the output port
+carries 67 words in 75.2 cycles.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Only word transfers are
+legal. A transfer that is not legal gets the two-cycle ERROR response and has
+no effect: a size other than word, an address not listed, a write to a
+read-only register, and a write of a value outside its range.
+
+Configuration registers live on ``hclk``. They read back at once with no wait
+state, and their values reach the core as one set, in order, within 12 core
+cycles plus 6 ``hclk`` cycles of the write.
+
+========== ============ ====== =========== ========================================================
+Address    Name         Access Reset       Fields
+========== ============ ====== =========== ========================================================
+0x000      ID           RO     0x52414701  identification
+0x004      CTRL         RW     0           ``[3:0]`` ENABLE, one bit a stream
+0x008      OUT_DELAY    RW     400         ``[9:0]`` output delay in hub periods, 128 to 1000
+0x00C      DROP_WAIT    RW     48          ``[7:0]`` cycles, 1 to 64
+0x010      LINK_DELAY   RW     200         ``[11:0]`` hub periods added when hub time is loaded
+0x014      LOOP         RW     0x32        ``[2:0]`` PHASE_SHIFT, ``[6:4]`` RATE_SHIFT
+0x018      TIME_CMD     WO     0           ``[0]`` 1: load hub time at the next commit. Reads 0
+0x020      GAIN0        RW     0x4000      ``[15:0]`` gain of stream 0, signed, 0x4000 is 1.0
+0x024      GAIN1        RW     0x4000      as GAIN0
+0x028      GAIN2        RW     0x4000      as GAIN0
+0x02C      GAIN3        RW     0x4000      as GAIN0
+========== ============ ====== =========== ========================================================
+
+Status registers live in the core. A read of one holds ``ahb_hreadyout`` low
+while the request crosses to the core and back (4 to 12 ``hclk`` cycles) and
+returns the value that the core had when the request arrived.
+
+========== ============ ====== ==========================================================================
+Address    Name         Access Fields
+========== ============ ====== ==========================================================================
+0x100      STATE        RO     ``[3:0]`` JOINED, ``[7:4]`` LOCKED, ``[11:8]`` LATE, ``[16]`` HUB_VALID, ``[17]`` ACTIVE
+0x104      HUB_TIME     RO     hub time, ``[31:8]`` periods, ``[7:0]`` fraction
+0x108      OUT_FRAMES   RO     ``[15:0]`` output frames completed
+0x10C      RESYNCS      RO     ``[15:0]`` resynchronizations
+0x200+16s  FRAMES_OK    RO     ``[15:0]`` frames of stream s committed
+0x204+16s  FRAMES_BAD   RO     ``[15:0]`` frames of stream s that failed the CRC or were cut short
+0x208+16s  DISCARDS     RO     ``[15:0]`` frames of stream s discarded at the header or by overflow
+0x20C+16s  DROPS        RO     ``[15:0]`` times stream s was dropped
+========== ============ ====== ==========================================================================
+
+Counters are 16 bits, wrap, and are cleared by a core reset. ACTIVE is high
+while the output datapath runs.
+
+AHB-Lite behaviour
+~~~~~~~~~~~~~~~~~~
+
+A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
+are high in its address phase. IDLE and BUSY get a zero-wait OKAY. An ERROR
+response is one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high,
+followed by one with both high.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer at each clock root. The logic behind a port is in reset until
+the second rising edge of its clock after the reset input rises, and the
+port takes no transfer before that: while ``hresetn`` or its synchronized
+copy is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, and transfers
+have no effect; while the core is in reset, ``up_valid`` is low and node
+words are ignored.
+
+**Core reset alone** (``rst_core_n`` low, ``hresetn`` high). Every partition
+and the core part of the top are cleared: buffers invalid, loops unlocked,
+hub time invalid, counters zero, the output idle and the sequence number
+zero. The registers keep their values. A read of a status register while the
+core is in reset, including one already waiting when the reset arrives, ends
+with ERROR. When the reset ends, the register port sends the configuration
+again without any bus access, so enabled streams start again by themselves.
+
+**Register port reset alone** (``hresetn`` low, ``rst_core_n`` high). The
+registers return to their reset values. The core sees every stream disabled
+from the first ``clk_core`` cycle after the synchronized reset reaches it,
+completes the output frame in progress as for a disable, and stops.
+
+Requests that meet
+------------------
+
+================================================ =======================================================
+Case                                             Outcome
+================================================ =======================================================
+Configuration write while an earlier one is      The register reads the new value at once. The core
+still crossing                                   receives the latest set. Intermediate sets may be
+                                                 skipped, never reordered.
+Read of a configuration register after a write   Returns the new value, even before the core has it.
+Read of a counter in the cycle it counts         Returns the value before or after the count (either).
+Read of STATE just after a CTRL write            May show the state before the write takes effect.
+TIME_CMD twice before the next commit            One load.
+Status read when the core enters reset           ERROR.
+Core reset and register port reset together      Both sides reset. The configuration is the default.
+Two counting events of one counter in a cycle    Cannot happen: each counter has one event a cycle.
+Write and read of one SRAM address in a cycle    Cannot happen for a pair the reader uses: the overflow
+                                                 rule stops the writer first. A stream that does not
+                                                 hold may read such a pair, and its sample is not used.
+Output buffer write and read of one word         The read is issued only for words written at least one
+                                                 cycle earlier.
+Disable and re-enable of a stream within a frame The stream leaves the sum at once and restarts: buffer
+                                                 invalid, loop unlocked, link ignored until ``sof``.
+================================================ =======================================================
