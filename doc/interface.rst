@@ -70,40 +70,40 @@ Until the chains are stitched, ``scan_out`` is tied low in the RTL.
 Partition ports (``rag_node``)
 ------------------------------
 
-Every partition input comes from a register in the top, and every output
-leaves from a register in the partition, except ``rd_en``, which also drives
-the read enables of both banks directly.
+Every data input of the partition comes from a register in the top, and
+every data output leaves from a register in the partition, except ``rd_en``,
+which also drives the read enables of both banks directly.
 
-====================== ===== =====================================================
-Port                   Dir   Function
-====================== ===== =====================================================
-``clk_core``           in    core clock
-``rst_core_n``         in    core reset, raw (synchronized inside)
-``shift_clk``          in    the group's shift clock
-``scan_mode``          in    test mode
-``scan_en``            in    shift enable
-``scan_in[3:0]``       in    chain inputs
-``scan_out[3:0]``      out   chain outputs
-``node_data[31:0]``    in    link word
-``node_valid``         in    link word valid
-``node_sof``           in    start of frame
-``cfg_enable``         in    stream enabled
-``cfg_phase_shift[2:0]`` in  loop phase gain, 2^-n
-``cfg_rate_shift[2:0]``  in  loop rate gain, 2^-n
-``cfg_gain[15:0]``     in    stream gain, signed, 0x4000 is 1.0
-``rd_time[23:0]``      in    hub sample index of the next release
-``rd_en``              in    release: read the window for ``rd_time``
-``rd_sync``            in    one-cycle pulse: lock the loop afresh
-``hold``               out   the buffer holds the window of the next releases
-``smp_valid``          out   sample of a release, 14 cycles after its ``rd_en``
-``smp_i[15:0]``        out   interpolated and scaled I
-``smp_q[15:0]``        out   interpolated and scaled Q
-``st_commit``          out   one-cycle pulse: a frame passed its CRC and was committed
-``st_ts[31:0]``        out   timestamp of the last committed frame
-``st_bad``             out   one-cycle pulse: a frame failed its CRC or was truncated
-``st_discard``         out   one-cycle pulse: a frame was discarded before writing, or overflowed
-``st_locked``          out   the loop is locked
-====================== ===== =====================================================
+========================== ===== =====================================================
+Port                       Dir   Function
+========================== ===== =====================================================
+``clk_core``               in    core clock
+``rst_core_n``             in    core reset, raw (synchronized inside)
+``shift_clk``              in    the group's shift clock
+``scan_mode``              in    test mode
+``scan_en``                in    shift enable
+``scan_in[3:0]``           in    chain inputs
+``scan_out[3:0]``          out   chain outputs
+``node_data[31:0]``        in    link word
+``node_valid``             in    link word valid
+``node_sof``               in    start of frame
+``cfg_enable``             in    stream enabled
+``cfg_phase_shift[2:0]``   in    loop phase gain, 2^-n
+``cfg_rate_shift[2:0]``    in    loop rate gain, 2^-n
+``cfg_gain[15:0]``         in    stream gain, signed, 0x4000 is 1.0
+``rd_time[23:0]``          in    hub sample index of the next release
+``rd_en``                  in    release: read the window for ``rd_time``
+``rd_sync``                in    one-cycle pulse: lock the loop afresh
+``hold``                   out   the buffer holds the window of the next releases
+``smp_valid``              out   sample of a release, 14 cycles after its ``rd_en``
+``smp_i[15:0]``            out   interpolated and scaled I
+``smp_q[15:0]``            out   interpolated and scaled Q
+``st_commit``              out   one-cycle pulse: a frame passed its CRC and was committed
+``st_ts[31:0]``            out   timestamp of the last committed frame
+``st_bad``                 out   one-cycle pulse: a frame failed its CRC or was truncated
+``st_discard``             out   one-cycle pulse: a frame was discarded before writing, or overflowed
+``st_locked``              out   the loop is locked
+========================== ===== =====================================================
 
 Node link frame
 ---------------
@@ -164,22 +164,33 @@ Checks on the header, before the first payload word is written:
   ``n = n_last + m`` if ``1 <= m <= 4`` and ``|r| <= 256``.
 
 A frame that fails a header check is discarded (``st_discard``) and nothing of
-it is written. When the header is accepted and ``m > 1``, the slots of the
-skipped frame numbers are marked invalid.
+it is written. Frame numbers that a header skips (``m > 1``) are left alone:
+their slots keep older pairs, whose tags do not match.
 
-The buffer keeps a valid mark for every block of 8 pairs. Before a block is
+The buffer keeps a valid mark for every block of 8 pairs, and each slot keeps
+a record (frame number and timestamp) of the frame last committed into it.
+When a header is accepted, its slot's record is cleared. Before a block is
 written, its mark is cleared. If the block still holds pairs that the reader
 may need (its previous content, 1024 pairs back, lies at or above the lowest
-pair of the current read window), the frame overflows: its remaining words
-are not written, it is discarded (``st_discard``), and its slot is marked
-invalid. The overflow check applies only while the loop is locked.
+pair of the current read window), the frame overflows: that block and the rest
+of the frame are not written, and the frame is discarded (``st_discard``).
+The overflow check applies only while the loop is locked. Marks are set only
+by a commit, so a block that was written by a frame that is not committed
+stays invalid, and a block that was not written keeps its older pairs.
 
 The frame ends with its CRC word. A frame whose CRC matches is committed: the
-marks of its 8 blocks are set, its timestamp is kept for its slot, it becomes
-the reference (``n_last``, ``T_last``), and ``st_commit`` pulses with
-``st_ts`` set to its timestamp. A frame whose CRC fails, or that is cut short
-by a new ``node_sof`` before word 50, is bad (``st_bad``), and its slot is
-marked invalid. A new ``node_sof`` always starts a new frame.
+marks of its 8 blocks are set, its slot record is written, it becomes the
+reference (``n_last``, ``T_last``), and ``st_commit`` pulses with ``st_ts`` set
+to its timestamp. A frame whose CRC fails, or that is cut short by a new
+``node_sof`` before word 50, is bad (``st_bad``). A new ``node_sof`` always
+starts a new frame.
+
+Every frame whose header was accepted ends as committed, bad or overflowed,
+and its frame number then becomes ``n_done``, the newest frame that is
+resolved. Frames up to ``n_done`` are resolved: each was committed, ended
+bad, overflowed, or was skipped. Frame numbers are compared on their 10-bit
+difference taken as signed, and times on their 24-bit (or 32-bit) difference
+taken as signed.
 
 Two consecutive frames that pass their CRC but fail the timestamp check, with
 the second's timestamp 16384 (plus or minus 256) after the first's, make a new
@@ -194,7 +205,7 @@ pairs with 16 fraction bits, so ``p[31:22]`` is the frame number and
 ``p[21:16]`` the pair within it, and the rate ``step`` (1.0 is 0x10000).
 
 **Lock.** When the loop is unlocked and the stream has a reference frame, the
-next ``rd_en`` locks it: ``p = (n_last << 22) + ((((rd_time << 8) - T_last) << 8)``
+next ``rd_en`` locks it: ``p = (n_last << 22) + (((rd_time << 8) - T_last) << 8)``
 taken modulo 2^32, and ``step = 0x10000``. ``rd_sync`` and a new time base
 unlock the loop. The window is empty after a lock.
 
@@ -202,27 +213,27 @@ unlock the loop. The window is empty after a lock.
 ``p`` advances by ``step + c`` where ``c`` is the phase correction computed two
 releases earlier (zero if none).
 
-**Window.** The sample of position ``p`` with ``f = p >> 16`` uses the pairs
+**Window.** The sample of position ``p`` with pair index ``f = p >> 16`` uses the pairs
 ``f-1, f, f+1, f+2`` and ``mu = p[15:6]``. Each release reads pairs ``f+1``
 and ``f+2`` (one from each bank) and takes ``f-1`` and ``f`` from earlier
 reads. A pair is valid when its block is marked valid and its tag equals
 the frame number's low 8 bits. A sample whose four pairs are not all valid,
 or not all read since the lock, is zero.
 
-**Frame entry.** A release whose frame number ``f = p[31:22]`` differs from
-that of the previous release enters frame ``f``. If slot ``f mod 16`` holds a
-committed frame, the phase error is
-``e = (f << 22) + (((rd_time << 8) - T_f) << 8) - p`` (signed 32 bit), and if
+**Frame entry.** A release whose frame number ``F = p[31:22]`` differs from
+that of the previous release enters frame ``F``. If the record of slot
+``F mod 16`` holds frame ``F`` with timestamp ``T_F``, the phase error is
+``e = (F << 22) + (((rd_time << 8) - T_F) << 8) - p`` (signed 32 bit), and if
 ``|e| < 2^18`` the correction is ``c = e >>> phase_shift`` limited to
-``[-32768, 32767]``. If frame ``f - 1`` is committed too and
-``d = 16384 - (T_f - T_(f-1))`` has ``|d| <= 64``, the rate becomes
-``step + (((d << 2) - (step - 0x10000)) >>> rate_shift)``, also two releases
-later.
+``[-32768, 32767]``. If the record of slot ``(F - 1) mod 16`` holds frame
+``F - 1`` too and ``d = 16384 - (T_F - T_(F-1))`` has ``|d| <= 64``, the rate
+becomes ``step + (((d << 2) - (step - 0x10000)) >>> rate_shift)``, also two
+releases later.
 
-**Hold.** ``hold`` is high while the loop is locked and frame
-``(f + 10) >> 6`` has been resolved, that is, the reference frame number
-``n_last`` is at or past it. The margin of 8 pairs covers the releases
-that the arbiter can make before it sees ``hold`` fall.
+**Hold.** ``hold`` is high while the loop is locked and the frame of pair
+``f + 10`` (``(f + 10) >> 6``) is resolved, that is, ``n_done`` is at or past
+it. The margin of 8 pairs covers the releases that the arbiter can make
+before it sees ``hold`` fall.
 
 Interpolation and gain
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -254,10 +265,13 @@ Top level operation
 fraction. ``time_ref`` is synchronized by two flip-flops and every rising edge
 adds 2500 (9.765625 periods) to the reference count ``R``. Hub time is
 ``R + min(218 * c, 2499)``, where ``c`` counts core cycles since the last edge.
-After a core reset hub time is invalid. The first frame that an enabled
-stream commits loads it, so that hub time becomes that frame's timestamp plus
-``LINK_DELAY`` periods in that cycle. A write of ``TIME_CMD`` makes the next
-commit load it again.
+After a core reset hub time is invalid. The first frame that stream
+``TIME_SOURCE`` commits while enabled loads it, so that hub time becomes that
+frame's timestamp plus ``LINK_DELAY`` periods, four core cycles after the
+cycle in which the partition's ``st_commit`` is high. A write of
+``TIME_CMD`` makes the next such commit load it again. Only one stream loads
+hub time because ``OUT_DELAY`` and ``LINK_DELAY`` are set for the fibers of
+that stream.
 
 **Releases.** The arbiter issues one token per cycle at most, in frames of
 67 tokens: header 0, header 1, 64 samples and the trailer. A sample token is a
@@ -265,13 +279,18 @@ release: it pulses ``rd_en`` in every partition with ``rd_time``, and then
 ``rd_time`` counts up by one. A sample token is issued when hub time is valid,
 the sample is due (hub time's integer part is at least
 ``rd_time + OUT_DELAY``), every joined stream holds, and fewer than 22 tokens
-have been issued whose words the port has not yet transferred. Header and
-trailer tokens need only the last condition.
+have been issued whose words the port has not yet transferred. Header 1 and
+the trailer need only the last condition. Header 0 also waits until sample 0
+of its frame is due, so that the streams it names are exactly those that
+sample 0 is released with.
 
-**Join and drop.** A stream joins at the first sample token of a frame at
-which it is enabled, locked and holding. A joined stream that does not hold
+**Join and drop.** A stream joins when header 0 of a frame is issued, if it
+is then enabled, locked and holding. A joined stream that does not hold
 ``DROP_WAIT`` cycles after its sample fell due is dropped: the sample is
-released without it and ``DROPS`` counts. It can join again at a later frame.
+released without it and ``DROPS`` counts. A cycle counts towards the wait
+when the sample is due, a token may be issued, and a joined stream does not
+hold, so the sample is released ``DROP_WAIT`` cycles after the first such
+cycle. It can join again at a later frame.
 An enabled and locked stream that is not holding at the start of a frame is
 flagged ``LATE``.
 
@@ -285,8 +304,9 @@ of no stream, issued without waiting for them to fall due, then sets
 ``rd_time`` to hub time less ``OUT_DELAY``, pulses ``rd_sync`` and lets every
 stream join again. ``RESYNCS`` counts.
 
-**Start and stop.** When the first stream is enabled, ``rd_time`` is set to
-hub time less ``OUT_DELAY`` and a new frame starts. When the last stream is
+**Start and stop.** When a stream is enabled and hub time is valid, and the
+output is stopped, ``rd_time`` is set to hub time less ``OUT_DELAY`` and a new
+frame starts. When the last stream is
 disabled, the frame in progress is completed with samples of no stream at
 the normal pace, and the output then stops. The output buffer drains and
 ``up_valid`` falls once it is empty.
@@ -320,19 +340,21 @@ no effect: a size other than word, an address not listed, a write to a
 read-only register, and a write of a value outside its range.
 
 Configuration registers live on ``hclk``. They read back at once with no wait
-state, and their values reach the core as one set, in order, within 12 core
-cycles plus 6 ``hclk`` cycles of the write.
+state. A write takes one wait state, because the value is checked in the
+data phase. Bits outside a register's fields must be zero (a sign-extended
+gain is refused). The values reach the core as one set, in order, within 12
+core cycles plus 6 ``hclk`` cycles of the write.
 
 ========== ============ ====== =========== ========================================================
 Address    Name         Access Reset       Fields
 ========== ============ ====== =========== ========================================================
 0x000      ID           RO     0x52414701  identification
-0x004      CTRL         RW     0           ``[3:0]`` ENABLE, one bit a stream
+0x004      CTRL         RW     0           ``[3:0]`` ENABLE, one bit a stream, ``[5:4]`` TIME_SOURCE
 0x008      OUT_DELAY    RW     400         ``[9:0]`` output delay in hub periods, 128 to 1000
 0x00C      DROP_WAIT    RW     48          ``[7:0]`` cycles, 1 to 64
 0x010      LINK_DELAY   RW     200         ``[11:0]`` hub periods added when hub time is loaded
 0x014      LOOP         RW     0x32        ``[2:0]`` PHASE_SHIFT, ``[6:4]`` RATE_SHIFT
-0x018      TIME_CMD     WO     0           ``[0]`` 1: load hub time at the next commit. Reads 0
+0x018      TIME_CMD     WO     0           ``[0]`` 1: load hub time at the next commit, 0: no effect. Reads 0
 0x020      GAIN0        RW     0x4000      ``[15:0]`` gain of stream 0, signed, 0x4000 is 1.0
 0x024      GAIN1        RW     0x4000      as GAIN0
 0x028      GAIN2        RW     0x4000      as GAIN0
@@ -340,7 +362,7 @@ Address    Name         Access Reset       Fields
 ========== ============ ====== =========== ========================================================
 
 Status registers live in the core. A read of one holds ``ahb_hreadyout`` low
-while the request crosses to the core and back (4 to 12 ``hclk`` cycles) and
+while the request crosses to the core and back (5 to 8 ``hclk`` cycles) and
 returns the value that the core had when the request arrived.
 
 ========== ============ ====== ==========================================================================
@@ -356,8 +378,9 @@ Address    Name         Access Fields
 0x20C+16s  DROPS        RO     ``[15:0]`` times stream s was dropped
 ========== ============ ====== ==========================================================================
 
-Counters are 16 bits, wrap, and are cleared by a core reset. ACTIVE is high
-while the output datapath runs.
+Counters are 16 bits, wrap, and are cleared by a core reset. OUT_FRAMES counts
+when the word with ``up_eof`` is transferred. ACTIVE is high while the output
+datapath's clock runs.
 
 AHB-Lite behaviour
 ~~~~~~~~~~~~~~~~~~
