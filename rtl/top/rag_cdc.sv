@@ -1,0 +1,178 @@
+// Configuration and status crossings between hclk and clk_core.
+// The configuration is held as one set on the hclk side while a request
+// toggle crosses, and the core takes the whole set when it sees the
+// synchronized toggle change. A status read crosses the same way with its
+// index, and the core answers with a value held stable beside an acknowledge
+// toggle. While the core is in reset the hclk side clears its toggles and
+// sends the configuration again afterwards, and while the register port is in
+// reset the core holds the default set.
+module rag_cdc #(
+    parameter int CONFIG_WIDTH = 104,
+    parameter logic [CONFIG_WIDTH-1:0] CONFIG_DEFAULT = '0
+) (
+    // hclk side, free-running tree
+    input  logic                    hclk,
+    input  logic                    hreset_n,
+    input  logic                    core_alive,
+    input  logic [CONFIG_WIDTH-1:0] config_word,
+    input  logic                    config_write,
+    input  logic                    time_command,
+    input  logic                    status_start,
+    input  logic [4:0]              status_index,
+    output logic                    status_done,
+    output logic [31:0]             status_data,
+
+    // clk_core side, free-running tree
+    input  logic                    clk_core,
+    input  logic                    core_reset_n,
+    input  logic                    registers_alive,
+    output logic [CONFIG_WIDTH-1:0] core_config,
+    output logic                    time_load,
+    output logic [4:0]              core_status_index,
+    input  logic [31:0]             core_status_value
+);
+
+    logic [CONFIG_WIDTH-1:0] config_held;
+    logic                    time_load_held;
+    logic                    config_request;
+    logic                    config_ack_seen;
+    logic                    config_busy;
+    logic                    send_pending;
+    logic                    time_pending;
+    logic                    config_event;
+    logic                    config_request_seen;
+    logic                    config_ack;
+    logic                    config_arrived;
+
+    logic [4:0]              status_index_held;
+    logic                    status_request;
+    logic                    status_waiting;
+    logic                    status_ack_seen;
+    logic                    status_request_seen;
+    logic                    status_ack;
+    logic                    status_arrived;
+
+    // Configuration, hclk side
+    assign config_busy = config_request != config_ack_seen;
+    assign config_event = config_write | time_command;
+
+    always_ff @(posedge hclk or negedge hreset_n) begin
+        if (!hreset_n) begin
+            config_held <= CONFIG_DEFAULT;
+            time_load_held <= 1'b0;
+            config_request <= 1'b0;
+            send_pending <= 1'b1;
+            time_pending <= 1'b0;
+        end else if (!core_alive) begin
+            config_request <= 1'b0;
+            send_pending <= 1'b1;
+            if (time_command) begin
+                time_pending <= 1'b1;
+            end
+        end else if (send_pending && !config_busy) begin
+            config_held <= config_word;
+            time_load_held <= time_pending;
+            config_request <= ~config_request;
+            send_pending <= config_event;
+            time_pending <= time_command;
+        end else begin
+            if (config_event) begin
+                send_pending <= 1'b1;
+            end
+            if (time_command) begin
+                time_pending <= 1'b1;
+            end
+        end
+    end
+
+    rag_sync u_config_ack_sync (
+        .clk   (hclk),
+        .rst_n (hreset_n),
+        .d     (config_ack),
+        .q     (config_ack_seen)
+    );
+
+    // Configuration, core side
+    rag_sync u_config_request_sync (
+        .clk   (clk_core),
+        .rst_n (core_reset_n),
+        .d     (config_request),
+        .q     (config_request_seen)
+    );
+
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            config_ack <= 1'b0;
+        end else begin
+            config_ack <= config_request_seen;
+        end
+    end
+
+    assign config_arrived = config_request_seen != config_ack;
+
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            core_config <= CONFIG_DEFAULT;
+            time_load <= 1'b0;
+        end else if (!registers_alive) begin
+            core_config <= CONFIG_DEFAULT;
+            time_load <= 1'b0;
+        end else begin
+            if (config_arrived) begin
+                core_config <= config_held;
+            end
+            time_load <= config_arrived & time_load_held;
+        end
+    end
+
+    // Status request, hclk side
+    always_ff @(posedge hclk or negedge hreset_n) begin
+        if (!hreset_n) begin
+            status_index_held <= '0;
+            status_request <= 1'b0;
+            status_waiting <= 1'b0;
+        end else if (!core_alive) begin
+            status_request <= 1'b0;
+            status_waiting <= 1'b0;
+        end else if (status_start) begin
+            status_index_held <= status_index;
+            status_request <= ~status_request;
+            status_waiting <= 1'b1;
+        end else if (status_done) begin
+            status_waiting <= 1'b0;
+        end
+    end
+
+    rag_sync u_status_ack_sync (
+        .clk   (hclk),
+        .rst_n (hreset_n),
+        .d     (status_ack),
+        .q     (status_ack_seen)
+    );
+
+    assign status_done = status_waiting & (status_ack_seen == status_request);
+
+    // Status answer, core side
+    rag_sync u_status_request_sync (
+        .clk   (clk_core),
+        .rst_n (core_reset_n),
+        .d     (status_request),
+        .q     (status_request_seen)
+    );
+
+    assign status_arrived = status_request_seen != status_ack;
+    assign core_status_index = status_index_held;
+
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            status_ack <= 1'b0;
+            status_data <= '0;
+        end else begin
+            status_ack <= status_request_seen;
+            if (status_arrived) begin
+                status_data <= core_status_value;
+            end
+        end
+    end
+
+endmodule
