@@ -205,28 +205,37 @@ pairs with 16 fraction bits, so ``p[31:22]`` is the frame number and
 ``p[21:16]`` the pair within it, and the rate ``step`` (1.0 is 0x10000).
 
 **Lock.** When the loop is unlocked and the stream has a reference frame, the
-next ``rd_en`` locks it: ``p = (n_last << 22) + (((rd_time << 8) - T_last) << 8)``
-taken modulo 2^32, and ``step = 0x10000``. ``rd_sync`` and a new time base
-unlock the loop. The window is empty after a lock.
+next ``rd_en`` (the locking release, with ``rd_time = t``) locks it:
+``p = (n_last << 22) + (((t << 8) - T_last) << 8)`` taken modulo 2^32, and
+``step = 0x10000``. The locking release and the release after it are void:
+their samples are zero, their reads do not count, and they enter no frame.
+The release after the locking one uses ``p + step``, and so on. ``rd_sync``
+and a new time base unlock the loop, from the cycle after the ``rd_sync``
+pulse; a release in the pulse cycle still belongs to the old lock.
 
 **Advance.** Each ``rd_en`` uses the current ``p`` for its sample, and then
-``p`` advances by ``step + c`` where ``c`` is the phase correction computed two
-releases earlier (zero if none).
+``p`` advances by ``step + c``, where ``c`` and any change of ``step`` come
+from a frame entry two releases earlier (``c`` is zero otherwise). The
+advance of that release already uses the changed ``step``.
 
-**Window.** The sample of position ``p`` with pair index ``f = p >> 16`` uses the pairs
-``f-1, f, f+1, f+2`` and ``mu = p[15:6]``. Each release reads pairs ``f+1``
-and ``f+2`` (one from each bank) and takes ``f-1`` and ``f`` from earlier
-reads. A pair is valid when its block is marked valid and its tag equals
-the frame number's low 8 bits. A sample whose four pairs are not all valid,
-or not all read since the lock, is zero.
+**Window.** The sample of position ``p`` with pair index ``f = p >> 16`` uses
+the pairs ``f-1, f, f+1, f+2`` and ``mu = p[15:6]``. The window is four
+entries. Each counting release shifts it by the advance of ``f`` since the
+previous release (0, 1 or 2 entries) and puts the pairs ``f+1`` and ``f+2``,
+which it reads (one from each bank), into entries 2 and 3. A pair is valid
+when its block was marked valid in the release cycle and its tag equals the
+frame number's low 8 bits. A sample whose four entries are not all valid
+pairs read by counting releases since the lock is zero, so at least the
+first four samples after a lock are zero.
 
-**Frame entry.** A release whose frame number ``F = p[31:22]`` differs from
-that of the previous release enters frame ``F``. If the record of slot
+**Frame entry.** A counting release whose frame number ``F = p[31:22]``
+differs from that of the previous release (for the first counting release,
+the locking release) enters frame ``F``. If the record of slot
 ``F mod 16`` holds frame ``F`` with timestamp ``T_F``, the phase error is
 ``e = (F << 22) + (((rd_time << 8) - T_F) << 8) - p`` (signed 32 bit), and if
 ``|e| < 2^18`` the correction is ``c = e >>> phase_shift`` limited to
 ``[-32768, 32767]``. If the record of slot ``(F - 1) mod 16`` holds frame
-``F - 1`` too and ``d = 16384 - (T_F - T_(F-1))`` has ``|d| <= 64``, the rate
+``F - 1`` too (whatever ``e`` is) and ``d = 16384 - (T_F - T_(F-1))`` has ``|d| <= 64``, the rate
 becomes ``step + (((d << 2) - (step - 0x10000)) >>> rate_shift)``, also two
 releases later.
 
@@ -252,11 +261,30 @@ With the window ``x[-1], x[0], x[1], x[2]`` (12-bit signed I or Q):
 This is the cubic Lagrange interpolator in Farrow form, scaled by 6, and the
 factor 2731 / 2^24 is 16 / (6 * 2^14) to within 0.02%, so that a 12-bit input
 at gain 1.0 fills 16 bits. ``>>>`` is an arithmetic shift (floor) and
-``sat16`` limits to ``[-32768, 32767]``. With ``FARROW_ORDER = 2`` the
-quadratic form on ``x[-1], x[0], x[1]`` is used and ``a3`` is zero.
+``sat16`` limits to ``[-32768, 32767]``.
 
-``smp_valid`` is high 14 cycles after every ``rd_en`` while the partition is
-enabled, whether or not the stream is joined.
+The partition is built with ``FARROW_ORDER = 2``, the quadratic Lagrange
+interpolator on ``x[-1], x[0], x[1]``: ``a1 = 3 x[1] - 3 x[-1]``, ``a2`` and
+``a0`` as above, ``h1 = a1 + ((a2 * mu) >>> 10)``,
+``h0 = a0 + ((h1 * mu) >>> 10)``, and ``out`` as above. All four window
+pairs must still be valid. ``FARROW_ORDER = 3`` selects the cubic form.
+
+``smp_valid`` is high 14 cycles after every ``rd_en`` for which
+``cfg_enable`` was high two cycles before, whether or not the stream is
+joined. Both edges of ``cfg_enable`` restart the stream, so a disabled
+partition is unlocked and its ``hold`` is low.
+
+Partition status timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each status pulse appears 5 cycles after the link word that causes it: word 50
+for ``st_commit`` and for ``st_bad`` after a CRC error, word 0 for a bad marker
+or a frame cut short, word 1 for a timestamp that fails the check, and the
+first payload word of the block for an overflow. A frame gives exactly one of
+``st_commit``, ``st_bad`` and ``st_discard``, except that a frame cut before
+word 1 gives ``st_bad`` alone with no other effect. A frame commits only after
+its last bank write. The overflow test is taken against the window of the
+next release.
 
 Top level operation
 -------------------

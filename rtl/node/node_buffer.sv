@@ -1,0 +1,281 @@
+// The buffer decides the fate of every link frame and drives the bank writes.
+// A frame gets its number and slot from its timestamp, and its blocks are
+// written after an overflow check against the read window. A passing CRC word
+// commits it (block marks set, slot record written, new reference), and every
+// accepted frame that ends moves the resolved frame number that hold uses.
+module node_buffer (
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          restart,
+
+    input  logic          word_valid,
+    input  logic [5:0]    word_index,
+    input  logic [31:0]   word_data,
+    input  logic          word_cut,
+    input  logic          word_header_ok,
+    input  logic          word_crc_pass,
+    input  logic          word_block_start,
+    input  logic [2:0]    word_block,
+    input  logic          word_write0,
+    input  logic          word_write1,
+    input  logic [4:0]    word_row,
+    input  logic [23:0]   word_pair0,
+    input  logic [23:0]   word_pair1,
+
+    input  logic          locked,
+    input  logic [15:0]   next_pair,
+    input  logic [6:0]    read_block0,
+    input  logic [6:0]    read_block1,
+    output logic          read_mark0,
+    output logic          read_mark1,
+
+    output logic          bank_write0,
+    output logic          bank_write1,
+    output logic [8:0]    bank_row,
+    output logic [31:0]   bank_data0,
+    output logic [31:0]   bank_data1,
+
+    output logic          has_reference,
+    output logic [9:0]    last_frame,
+    output logic [31:0]   last_timestamp,
+    output logic [15:0]   record_valid,
+    output logic [95:0]   record_frames,
+    output logic [511:0]  record_timestamps,
+    output logic          new_time_base,
+
+    output logic          hold,
+    output logic          status_commit,
+    output logic          status_bad,
+    output logic          status_discard,
+    output logic          busy
+);
+
+    typedef enum logic [2:0] {
+        FRAME_IDLE,
+        FRAME_HEAD,
+        FRAME_WRITE,
+        FRAME_TRACK,    // timestamp refused, CRC still checked for the time base rule
+        FRAME_DROP
+    } frame_state_t;
+
+    frame_state_t frame_state;
+    logic [9:0]   frame_number;
+    logic [31:0]  frame_timestamp;
+    logic [127:0] block_marks;
+    logic         base_candidate;
+    logic [31:0]  base_timestamp;
+    logic [9:0]   resolved_frame;
+
+    logic [3:0] frame_slot;
+    assign frame_slot = frame_number[3:0];
+
+    // Word kinds
+    logic header_word;
+    logic time_word;
+    logic payload_word;
+    logic crc_word;
+
+    assign header_word = word_valid & (word_index == 6'd0);
+    assign time_word = word_valid & (word_index == 6'd1) & (frame_state == FRAME_HEAD);
+    assign payload_word = word_valid & (word_index >= 6'd2) & (word_index <= 6'd49);
+    assign crc_word = word_valid & (word_index == 6'd50);
+
+    // Timestamp check
+    logic [31:0] distance;
+    logic [17:0] multiple;
+    logic [13:0] remainder;
+    logic        time_ok;
+    logic        accept;
+    logic [9:0]  accepted_number;
+
+    assign distance = word_data - last_timestamp + 32'd8192;
+    assign multiple = distance[31:14];
+    assign remainder = distance[13:0];
+    assign time_ok = (multiple >= 18'd1) && (multiple <= 18'd4)
+                   && (remainder >= 14'd7936) && (remainder <= 14'd8448);
+    assign accept = time_word & (~has_reference | time_ok);
+    assign accepted_number = has_reference ? (last_frame + {7'd0, multiple[2:0]}) : 10'd0;
+
+    // Overflow check at the first word of a block
+    logic [15:0]        previous_last_pair;
+    logic [15:0]        lowest_pair;
+    logic signed [15:0] overflow_margin;
+    logic               overflow;
+
+    // Pair numbers wrap at 2^16, so the old block is compared by the sign of the difference
+    assign previous_last_pair = {frame_number - 10'd16, word_block, 3'b111};
+    assign lowest_pair = next_pair - 16'd1;
+    assign overflow_margin = previous_last_pair - lowest_pair;
+    assign overflow = payload_word & word_block_start & (frame_state == FRAME_WRITE)
+                    & locked & (overflow_margin >= 16'sd0);
+
+    // Frame endings
+    logic writing;
+    logic commit;
+    logic crc_fail;
+    logic cut_bad;
+    logic marker_fail;
+    logic time_fail;
+    logic base_match;
+    logic rebase;
+    logic signed [31:0] base_distance;
+
+    assign writing = payload_word & (frame_state == FRAME_WRITE) & ~overflow;
+    assign commit = crc_word & (frame_state == FRAME_WRITE) & word_crc_pass;
+    assign crc_fail = crc_word & (frame_state == FRAME_WRITE) & ~word_crc_pass;
+    assign cut_bad = header_word & word_cut & ((frame_state == FRAME_HEAD) | (frame_state == FRAME_WRITE));
+    assign marker_fail = header_word & ~word_header_ok;
+    assign time_fail = time_word & ~accept;
+    assign base_distance = frame_timestamp - base_timestamp - 32'd16384;
+    assign base_match = (base_distance >= -32'sd256) && (base_distance <= 32'sd256);
+    assign rebase = crc_word & (frame_state == FRAME_TRACK) & word_crc_pass & base_candidate & base_match;
+
+    // An accepted frame is resolved when it commits, fails, is cut short or overflows
+    logic resolving;
+    assign resolving = commit | crc_fail | overflow | (cut_bad & (frame_state == FRAME_WRITE));
+
+    // Frame state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_state <= FRAME_IDLE;
+            frame_number <= '0;
+            frame_timestamp <= '0;
+            base_candidate <= 1'b0;
+            base_timestamp <= '0;
+        end else if (restart) begin
+            frame_state <= FRAME_IDLE;
+            base_candidate <= 1'b0;
+        end else begin
+            if (header_word) begin
+                frame_state <= word_header_ok ? FRAME_HEAD : FRAME_DROP;
+            end else if (time_word) begin
+                frame_state <= accept ? FRAME_WRITE : FRAME_TRACK;
+                frame_timestamp <= word_data;
+                if (accept) begin
+                    frame_number <= accepted_number;
+                end
+            end else if (overflow) begin
+                frame_state <= FRAME_DROP;
+            end else if (crc_word) begin
+                frame_state <= FRAME_IDLE;
+            end
+
+            // A frame that passes its CRC but not the timestamp check is kept as
+            // a candidate, and a second one a frame period later makes a new base.
+            if (crc_word && frame_state == FRAME_TRACK && word_crc_pass && !rebase) begin
+                base_candidate <= 1'b1;
+                base_timestamp <= frame_timestamp;
+            end else if (rebase || marker_fail || accept || overflow || (header_word && word_cut)
+                         || (crc_word && frame_state != FRAME_TRACK)
+                         || (crc_word && !word_crc_pass)) begin
+                base_candidate <= 1'b0;
+            end
+        end
+    end
+
+    // Reference, slot records and marks
+    logic [5:0]  record_frame [16];
+    logic [31:0] record_timestamp [16];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            has_reference <= 1'b0;
+            last_frame <= '0;
+            last_timestamp <= '0;
+            resolved_frame <= '0;
+            record_valid <= '0;
+            block_marks <= '0;
+            for (int s = 0; s < 16; s++) begin
+                record_frame[s] <= '0;
+                record_timestamp[s] <= '0;
+            end
+        end else if (restart || rebase) begin
+            has_reference <= 1'b0;
+            record_valid <= '0;
+            block_marks <= '0;
+        end else begin
+            if (accept) begin
+                record_valid[accepted_number[3:0]] <= 1'b0;
+            end
+            if (writing && word_block_start) begin
+                block_marks[{frame_slot, word_block}] <= 1'b0;
+            end
+            if (resolving) begin
+                resolved_frame <= frame_number;
+            end
+            if (commit) begin
+                has_reference <= 1'b1;
+                last_frame <= frame_number;
+                last_timestamp <= frame_timestamp;
+                record_valid[frame_slot] <= 1'b1;
+                record_frame[frame_slot] <= frame_number[9:4];
+                record_timestamp[frame_slot] <= frame_timestamp;
+                block_marks[frame_slot*8 +: 8] <= '1;
+            end
+        end
+    end
+
+    // The slot index gives the low four bits of a record's frame number
+    always_comb begin
+        for (int s = 0; s < 16; s++) begin
+            record_frames[s*6 +: 6] = record_frame[s];
+            record_timestamps[s*32 +: 32] = record_timestamp[s];
+        end
+    end
+
+    assign read_mark0 = block_marks[read_block0];
+    assign read_mark1 = block_marks[read_block1];
+
+    // Bank writes
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_write0 <= 1'b0;
+            bank_write1 <= 1'b0;
+            bank_row <= '0;
+            bank_data0 <= '0;
+            bank_data1 <= '0;
+        end else begin
+            bank_write0 <= writing & word_write0 & ~restart;
+            bank_write1 <= writing & word_write1 & ~restart;
+            if (writing) begin
+                bank_row <= {frame_slot, word_row};
+                bank_data0 <= {frame_number[7:0], word_pair0};
+                bank_data1 <= {frame_number[7:0], word_pair1};
+            end
+        end
+    end
+
+    // Status and hold
+    // The resolved frame must be at or past the frame of pair f + 10, modulo 1024
+    logic [9:0] lookahead_frame;
+    logic [9:0] frame_lead;
+
+    assign lookahead_frame = 10'((next_pair + 16'd10) >> 6);
+    assign frame_lead = resolved_frame - lookahead_frame;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_commit <= 1'b0;
+            status_bad <= 1'b0;
+            status_discard <= 1'b0;
+            new_time_base <= 1'b0;
+            hold <= 1'b0;
+        end else begin
+            status_commit <= commit & ~restart;
+            status_bad <= (crc_fail | cut_bad) & ~restart;
+            status_discard <= (marker_fail | time_fail | overflow) & ~restart;
+            new_time_base <= rebase & ~restart;
+            hold <= locked & (frame_lead < 10'd512) & ~restart;
+        end
+    end
+
+    // Checks
+    one_ending: assert property (@(posedge clk) disable iff (!rst_n)
+        $onehot0({commit, crc_fail, overflow, cut_bad}));
+    reader_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
+        (overflow_margin >= 16'sd0 && payload_word && word_block_start && frame_state == FRAME_WRITE && locked)
+        |-> !writing);
+
+    assign busy = bank_write0 | bank_write1 | status_commit | status_bad | status_discard | new_time_base;
+
+endmodule
