@@ -187,8 +187,10 @@ starts a new frame.
 
 Every frame whose header was accepted ends as committed, bad or overflowed,
 and its frame number then becomes ``n_done``, the newest frame that is
-resolved. Frames up to ``n_done`` are resolved: each was committed, ended
-bad, overflowed, or was skipped. Frame numbers are compared on their 10-bit
+resolved. A header accepted with ``m > 1`` moves ``n_done`` to ``n - 1`` at
+once (if that is ahead of it), so a frame that never arrives is resolved as
+soon as the next one starts. Frames up to ``n_done`` are resolved: each was
+committed, ended bad, overflowed, or was skipped. Frame numbers are compared on their 10-bit
 difference taken as signed, and times on their 24-bit (or 32-bit) difference
 taken as signed.
 

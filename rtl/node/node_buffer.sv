@@ -134,6 +134,15 @@ module node_buffer (
     logic resolving;
     assign resolving = commit | crc_fail | overflow | (cut_bad & (frame_state == FRAME_WRITE));
 
+    // A header that skips frame numbers resolves the skipped frames at once,
+    // so a frame that never arrives costs no more than one that fails
+    logic [9:0] skipped_last;
+    logic [9:0] skip_lead;
+    logic       skip_resolves;
+    assign skipped_last = accepted_number - 10'd1;
+    assign skip_lead = skipped_last - resolved_frame;
+    assign skip_resolves = accept & has_reference & (skip_lead != 10'd0) & (skip_lead < 10'd512);
+
     // Frame state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -202,6 +211,8 @@ module node_buffer (
             end
             if (resolving) begin
                 resolved_frame <= frame_number;
+            end else if (skip_resolves) begin
+                resolved_frame <= skipped_last;
             end
             if (commit) begin
                 has_reference <= 1'b1;

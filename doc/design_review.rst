@@ -1,0 +1,287 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. DR-1 to DR-11 are the findings of the first review, R2-1 to R2-6
+those of the second, and S-1 to S-11 were found while writing the
+specification. A row marked open has a proposed change to the interface
+specification that is not made yet. A row that is not covered yet names the
+run that would cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Node0 with 2 us of fiber is enabled alone. ``rd_time`` tracks hub
+       time with no lag, so node0's newest pair is always 2.7 us older and
+       the stream never holds. Node3 with 9 us, enabled later, never joins.
+     - serious
+     - The output runs ``OUT_DELAY`` behind hub time. A sample is due at
+       ``rd_time + OUT_DELAY``, a stream joins when header 0 of an output
+       frame is issued if it holds then, and one that does not is flagged
+       ``LATE``.
+     - Run ``join``: streams enabled one at a time with short, then long
+       fiber delays, and one beyond ``OUT_DELAY``.
+   * - DR-2
+     - The last stream is disabled, or ``hresetn`` is pulsed alone, at sample
+       30 of a frame. The datapath gate closes with 19 samples in flight, the
+       frame never closes and ``up_valid`` can stay high. A partition gate
+       closing with releases in flight replays stale samples later.
+     - serious
+     - Each root gate stays open while its logic is busy (stream enabled,
+       releases in flight, frame open, buffer not empty, ``up_valid`` high),
+       and ``rd_time`` is reloaded from hub time on restart.
+     - Run ``disable`` (last streams leave mid-frame) and run
+       ``reset_hclk`` (register port reset alone mid-frame).
+   * - DR-3
+     - ``up_ready`` is 1, 0, 1, 1. Advancing on the registered value loses
+       W1 and shows W2 twice.
+     - serious
+     - The live ``up_ready`` loads the output register, with a two-entry
+       skid stage behind it.
+     - Run ``ready``: random ``up_ready``, with a scoreboard that checks
+       every word once, in order.
+   * - DR-4
+     - Frame k fails its CRC and frame k+1 is written in its place. Reads of
+       frame k then return frame k+1, 640 ns off, and a four-frame gap is
+       invisible to an 8-bit tag.
+     - serious
+     - 16 frame slots, each frame written to the slot of its frame number. A
+       failed frame leaves its blocks unmarked, and the older pairs in the
+       slot of a missing frame fail the tag check, so either contributes
+       zero. Refined by R2-1, S-4 and S-5.
+     - Run ``faults``: a CRC error, a truncated frame and gaps of one and
+       three frames on one stream. Three is the largest gap that
+       ``1 <= m <= 4`` accepts, and a longer one starts a new time base.
+   * - DR-5
+     - ``up_ready`` low for 2 us queues about 200 words, which drain at 0.11
+       word a cycle, so for about 16 us a sample waits far longer than 24
+       cycles with ``up_ready`` high.
+     - serious
+     - Releases limited by the output buffer fill, since replaced by the
+       22-token rule of R2-4.
+     - The RTL's latency assertion, in every run, and run ``ready``.
+   * - DR-6
+     - The bus is idle and ``rst_core_n`` pulses. The crossing's ``hclk``
+       side sits on the gated tree, never sees the core leave reset and does
+       not send the configuration again.
+     - serious
+     - A free-running ``hclk`` branch for the crossings and the ``hresetn``
+       synchronizer. An access waiting on the crossing ends with ERROR when
+       the core reset is seen.
+     - Runs ``reset_core`` and ``reset_hclk``: each reset alone in
+       mid-traffic, with the bus idle, and an access in the first cycle
+       after each reset.
+   * - DR-7
+     - TopMetal2 runs east-west and the taps are on the north and south
+       edges. Partitions 1 and 2 and the middle of the spine have no path to
+       a tap.
+     - serious
+     - Full-height TopMetal1 straps over the spine and the west margin,
+       TopMetal1 bridges across the channels, horizontal TopMetal2 straps.
+       IR shares re-derived as 1.1% top and 0.5% partition.
+     - The supply test of the placement check (``make rag_node-check``) on
+       the partition. Not covered yet at the top: the same check and the
+       sign-off grid and IR checks, once the top's flow reaches them.
+   * - DR-8
+     - Group spread 0.8 ns, 1.5 ns between group mean arrivals and 0.35 ns
+       of OCV put node3's latest sink at 28.8 ns and the top's earliest at
+       34.5 ns, 5.7 ns apart.
+     - serious
+     - Group arrivals within 0.5 ns of each other, spread within a group at
+       most 0.8 ns, separation measured flat with OCV at both corners.
+     - Not covered yet: a stagger check on flat shift-mode timing at the
+       slow and fast corners, all five pairs including the top against
+       node0.
+   * - DR-9
+     - 3.5 ns in the top and 4.0 ns in the partition for ``rd_en`` leave
+       0.75 ns of 8.25 ns against 0.8 ns of skew and 0.4 ns of OCV.
+     - minor
+     - 3.0 ns in the top and 3.5 ns in the partition, against propagated
+       clocks.
+     - Flat timing of ``rd_en`` to all eight banks at the slow corner.
+   * - DR-10
+     - With 4.4 ns of insertion delay an ``up_*`` register misses the 3.4 ns
+       output budget and the node inputs miss hold.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers,
+       as sign-off does, and the chip balances to that arrival. Inputs still
+       get hold buffers.
+     - Sign-off constraint, clock and slack checks in func mode at the top.
+   * - DR-11
+     - Capture pulses all five groups together, about five times the
+       current of one staggered shift edge.
+     - minor
+     - No change. Only shift must be staggered, capture comes once a pattern
+       against some 700 shift cycles, and one capture edge gives ATPG one
+       capture clock.
+     - Not covered yet: the shift power record, which is to report the
+       capture edge's charge.
+   * - R2-1
+     - The slot is taken from the timestamp. A node 100 ppm fast overwrites
+       a slot every 10,000 frames, and a slow one skips one.
+     - serious
+     - The slot advances from the last committed frame by the rounded
+       timestamp difference.
+     - Run ``skew`` (one stream 1000 ppm off, checking that no slot is
+       skipped) and run ``workload`` (streams up to 100 ppm off).
+   * - R2-2
+     - A bit error in a header timestamp sends the frame's payload over a
+       good frame that has not been read, before the CRC is checked.
+     - serious
+     - The header is checked against the last committed frame before any
+       write (``1 <= m <= 4``, residue within 256), and a new time base
+       needs two consecutive CRC-good frames that agree. See S-5.
+     - Run ``faults``: bit 6 of the sample index (timestamp bit 14) flipped
+       both ways in one header each, with the CRC failing.
+   * - R2-3
+     - After a core reset hub time has no way back to the nodes' time base,
+       because ``time_ref`` carries no count.
+     - serious
+     - Hub time is loaded from the first committed timestamp of stream
+       ``TIME_SOURCE`` plus ``LINK_DELAY``. See S-3.
+     - Run ``reset_core``, with the nodes' timestamps near 9,000,000.
+   * - R2-4
+     - The release rule let latency rise well above 24 cycles after a short
+       stall.
+     - serious
+     - A token (sample, header or trailer) is issued only while fewer than 22
+       issued tokens are not yet transferred at the port.
+     - Run ``ready`` (short receiver stall), and the RTL's latency
+       assertion.
+   * - R2-5
+     - After a long receiver stall the output sent zeros for many times the
+       stall.
+     - serious
+     - The arbiter resynchronizes when hub time runs more than 64 periods
+       ahead of ``rd_time + OUT_DELAY``.
+     - Run ``ready`` (long stall), which checks ``RESYNCS`` and current data
+       afterwards.
+   * - R2-6
+     - The 9.5 us skew budget left out the slot still being read: the writer
+       cleared a whole slot that the reader was in.
+     - serious
+     - Valid marks on 8-pair blocks. The budget re-derived with the link's
+       burst and 64 periods of lag: ``OUT_DELAY`` from ``f_max + 124`` to
+       ``f_min + 997``, skew up to 873 periods (8.7 us). See S-1 and S-2.
+     - Run ``skew``, with 890 periods of skew and no receiver stall.
+   * - S-1
+     - The upper bound was taken from the first block of a frame
+       (``f_min + 1015``). A burst writes its last block 42 cycles later but
+       56 pairs further on, while the reader moves 36 pairs.
+     - minor
+     - Upper bound in the specification is ``f_min + 997``, from the last
+       block.
+     - Not covered yet: the nearest node at the upper bound, burst frames
+       and a receiver stall that brings the lag near 64.
+   * - S-2
+     - The buffer covers 873 periods (8.7 us) of skew, against about 10 us in
+       the requirements. Nodes at 1 us and 10 us have no valid
+       ``OUT_DELAY``.
+     - serious
+     - None possible within the two 512x32 banks per partition. The limit is
+       stated in the integration notes.
+     - Run ``skew`` (890 periods, no receiver stall). Not covered yet at 873
+       periods with the lag near 64, which needs a variant of ``skew`` with
+       a receiver stall.
+   * - S-3
+     - Hub time is loaded by whichever enabled stream commits first, and its
+       offset follows that stream's latency. With nodes at 100 and 600
+       periods, an ``OUT_DELAY`` that suits one loader overflows the near
+       stream or starves the far one after a core reset lets the other load.
+       The usable skew is 436 periods (4.4 us).
+     - serious
+     - Fixed: ``CTRL.TIME_SOURCE`` names the one stream whose commit loads
+       hub time, which restores the 873-period skew.
+     - Not covered yet. Run ``reset_core`` keeps ``TIME_SOURCE = 0`` and
+       stream 0 commits first after each reset. A variant with
+       ``TIME_SOURCE = 3`` and stream 0 first would cover it.
+   * - S-4
+     - ``hold`` treats a frame as resolved only when a later frame commits.
+       A CRC error on the farthest stream at ``OUT_DELAY = f_max + 124``
+       keeps ``hold`` low for a frame, and the stream is dropped for one to
+       two output frames. DR-4's fix said a lost frame does not stop ``hold``.
+     - serious
+     - Fixed: a frame whose header was accepted is resolved when it
+       commits, ends bad or overflows (``n_done``). Frames that never arrive
+       are S-11.
+     - Not covered yet. Run ``faults`` has its CRC error on a near stream
+       with a wide margin. A variant with the CRC error on the farthest
+       stream at ``f_max + 124`` that checks ``DROPS`` stays zero would
+       cover it.
+   * - S-5
+     - Skip and overflow marks can invalidate a slot the reader still needs.
+       Near the upper bound, bit 15 of a timestamp set in error gives ``m = 3``
+       and marks the slot of frame n+1 invalid while the reader is still in
+       the frame 16 earlier. An overflow also marks invalid the older frame
+       that caused it.
+     - minor
+     - Fixed: a mark is cleared only when its block is about to be written
+       and set only by a commit. Skips and overflows leave marks alone, and
+       older pairs fail the tag check for the new frame number.
+     - Not covered yet: a run with bit 15 of a timestamp set in error near
+       the upper bound.
+   * - S-6
+     - Group arrival taken as the arithmetic mean lets a sink lie 0.8 ns from
+       it, so 8 - 0.5 - 0.8 - 0.8 = 5.9 ns before OCV.
+     - minor
+     - The specification takes the midpoint of the earliest and latest sink
+       as the group's arrival.
+     - Not covered yet: the stagger check of DR-8, which measures the
+       separation itself.
+   * - S-7
+     - Hub time and ``rd_time`` wrap every 2^24 periods (168 ms) and frame
+       numbers every 1024 frames (655 us). The interface compares them with
+       "at least", "exceeds" and "at or past" and does not say that the
+       comparison is modulo, so a plain compare stops releases or
+       resynchronizes at every wrap.
+     - serious
+     - Fixed: times are compared on their 24-bit (or 32-bit) difference and
+       frame numbers on their 10-bit difference, taken as signed.
+     - Not covered yet: a run with hub time starting just below 2^24, long
+       enough for the frame numbers to wrap.
+   * - S-8
+     - The tester cannot tell which ``test_clk`` edge belongs to which group,
+       because the ring's starting state is not defined.
+     - minor
+     - The ring rests in node0's state while ``scan_mode`` is low, and group
+       ``g`` shifts on edges ``5k + g + 1`` after ``scan_mode`` rises.
+     - Not covered yet: a scan shift simulation through every chain,
+       started from ``scan_mode``.
+   * - S-9
+     - The two copies on the hub chip share ``test_clk``, so their groups
+       shift on the same edges and double the peak current. An idle copy with
+       ``scan_mode`` high captures every frame.
+     - minor
+     - No change in the block. The integration notes ask for one copy to
+       shift at a time with the other's ``test_clk`` held low.
+     - Not covered at this level.
+   * - S-10
+     - After a core reset the configuration returns with streams enabled
+       while hub time is still invalid, and ``rd_time`` is set from hub time
+       at that moment. Once the first commit loads hub time the output is far
+       behind, resynchronizes and sends one frame of no stream.
+     - minor
+     - Fixed: ``rd_time`` is set only with hub time valid and the output
+       stopped, when a stream is enabled or when hub time becomes valid with
+       a stream enabled.
+     - Not covered yet. Run ``reset_core`` would cover it once it reads
+       ``RESYNCS`` as zero after each reset.
+   * - S-11
+     - A frame that never arrives, or fails its header check, is resolved
+       only when the next accepted frame ends, and a frame that loses its
+       last words ends only at the next ``node_sof``. At
+       ``OUT_DELAY = f_max + 124`` the farthest stream misses ``hold`` for up
+       to 64 periods and is dropped for one to two output frames.
+     - minor
+     - Fixed: a header accepted with ``m > 1`` moves ``n_done`` to ``n - 1``,
+       so a missing frame resolves about 17 periods after its commit time,
+       within the default drop wait.
+     - Not covered yet: a variant of ``faults`` with a one-frame gap on the
+       farthest stream at ``f_max + 124``.

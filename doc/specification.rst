@@ -1,0 +1,654 @@
+Specification
+=============
+
+Mulanje-RAG takes the return-band sample streams of four fiber nodes, aligns
+them in hub time, resamples each onto the hub's 100 Msample/s grid, scales it
+and sums the four into one stream for the upstream receiver. It is built in
+IHP SG13G2 in two levels. The partition ``rag_node`` handles one node link and
+is hardened once and placed four times. The top level ``rag_top`` holds the
+shared logic, the output buffer and the four partitions. Everything runs on
+the 117.5 MHz core clock (``clk_core``, 8.5106 ns) except the AHB-Lite
+register port, which runs on the 100 MHz fabric clock ``hclk``.
+
+The ports, link and output formats, loop and interpolator arithmetic,
+registers and reset outcomes are given in the interface specification
+(``interface.rst``). This page says how the design is built to meet it, and
+derives the sizes and margins behind it. Where the interface refines an
+earlier decision of the plan, the reason is given here.
+
+At the sustained load of four streams at 100 Msample/s the top releases one
+summed sample every 1.175 cycles. A node link is busy for 51 of every 75.2
+cycles, and the output port carries 67 words in 75.2 cycles, which is 89% of
+its capacity.
+
+Data flow
+---------
+
+Write side
+~~~~~~~~~~
+
+A partition receives its link as 32-bit words on ``clk_core``. The deframer
+finds the frame on ``node_sof``, checks the marker, seed and length and
+captures the header. The descrambler removes the x^15 + x^14 + 1 additive
+scrambling 32 bits a cycle, reseeded from word 0 of every frame. The CRC unit
+checks the frame at its last word and commits or discards it. The unpacker
+turns each three payload words into four 24-bit pairs and writes them, with
+an 8-bit tag, into the elastic buffer.
+
+The elastic buffer is two 512x32 banks holding 1024 pairs, organised as 16
+frame slots of 64 pairs. Bank 0 holds the even pair addresses and bank 1 the
+odd ones, so one release can read two consecutive pairs. Frame numbering,
+slot choice, valid marks and the overflow rule are given in the interface
+specification under Frame acceptance.
+
+Read side
+~~~~~~~~~
+
+The read side is driven by the top. The arbiter keeps ``rd_time``, the hub
+sample index of the next output sample, and pulses ``rd_en`` in all four
+partitions when that sample is due and every joined stream holds. In each
+partition the loop turns ``rd_time`` into a read position in node pairs,
+reads the next two pairs and hands the four-pair window and the fraction
+``mu`` to the Farrow interpolator. The gain stage scales, rounds and
+saturates to 16 bits, and the sample leaves the partition 14 cycles after its
+``rd_en``.
+
+The top registers the four samples, sums them with saturation, and the framer
+packs 64 sums into an output frame with a header and a CRC-32 trailer. The
+output buffer drives ``up_*`` with valid/ready. The live ``up_ready`` loads
+the output register directly, with a two-entry skid stage behind it, so the
+SRAM read stays out of the receiver's path.
+
+Units
+-----
+
+======== ================== ================= =========================================================
+Level    Instance           Module            Function
+======== ================== ================= =========================================================
+node     ``u_deframer``     node_deframer     frame search on ``node_sof``, length and header checks
+node     ``u_descrambler``  node_descrambler  15-bit LFSR reseeded every frame, 32 bits a cycle
+node     ``u_crc``          node_crc          CRC-32 check, commit or discard
+node     ``u_unpack``       node_unpack       three words to four pairs, tags
+node     ``u_buffer``       node_buffer       slots, block valid marks, overflow, ``hold``
+node     ``u_loop``         node_loop         lock, phase accumulator, read address and ``mu``
+node     ``u_farrow``       node_farrow       Farrow interpolator for I and Q (``FARROW_ORDER``)
+node     ``u_gain``         node_gain         16-bit gain, rounding, saturation
+top      ``u_hub_time``     rag_hub_time      ``time_ref`` synchronizer, hub time, hub time load
+top      ``u_arbiter``      rag_arbiter       tokens, ``rd_en``, join, drop and resynchronization
+top      ``u_sum``          rag_sum           saturating sum of I and Q
+top      ``u_framer``       rag_framer        output frames and their CRC
+top      ``u_out_fifo``     rag_out_fifo      output buffer (SRAM ``u_buffer``), skid stage, ``up_*``
+top      ``u_ahb``          rag_ahb           AHB-Lite slave and register file
+top      ``u_cdc``          rag_cdc           configuration and status crossings
+top      ``u_status``       rag_status        status counters
+top      ``u_scan_ctrl``    rag_scan_ctrl     test clock ring, group clock gates
+======== ================== ================= =========================================================
+
+SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers are
+used only through the wrappers in ``rtl/common`` (``rag_sram_2p``,
+``rag_clock_gate``, ``rag_clock_mux``, ``rag_sync``, ``rag_reset_sync``),
+which are the only files that name kit cells.
+
+Memories
+--------
+
+All nine memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77
+um) with every signal pin on one long edge in Metal2 and supplies on Metal4.
+Port A writes and port B reads, both on the same clock. ``A_DLY`` and
+``B_DLY`` are tied to 1 and the BIST inputs are tied off. In scan mode the
+wrapper holds both ``MEN`` pins low and forces the read data to zero, so no
+unknown value from a macro reaches a scan flop.
+
+Each partition has ``u_bank0`` and ``u_bank1``. The top has ``u_buffer``
+inside ``u_out_fifo``. The output buffer never holds more than 22 words,
+because of the token rule below, so most of its depth is unused.
+
+Elastic buffer budget
+---------------------
+
+The 1024 pairs of a partition have to cover the fiber skew between nodes, the
+wait for a frame to commit, the lag of the reader behind hub time, and the
+block granularity of the valid marks. This section derives how they share it.
+All figures are in hub periods (10 ns), and a core cycle is 0.851 periods.
+
+We define the link latency ``f`` of a node by the arrival of the first word
+of frame ``n`` at hub time ``T_n + 64 + f``, where ``T_n`` is the frame's
+timestamp. A node can only send a frame once its 64 pairs are sampled, so
+``f`` covers the node's framing, the fiber and the PCS. We assume that a
+frame arrives as one burst of 51 words, which is the worst case for both
+bounds below. The reader releases the sample for ``rd_time`` when hub time
+reaches ``rd_time + OUT_DELAY``, plus a lag ``L`` of up to 64 periods, after
+which the arbiter resynchronizes.
+
+Upper bound
+~~~~~~~~~~~
+
+We number pairs so that pair ``64n + i`` is the one that falls due with
+``rd_time = T_n + i``. Block ``j`` of frame ``n`` (pairs ``64n + 8j`` to
+``64n + 8j + 7``) is first written when payload word ``2 + 6j`` arrives.
+It replaces the pairs 1024 lower, and the overflow rule stops the write if
+any of them is still at or above the lowest pair of the read window, which is
+``rd_time - 1``. Writing is safe when
+
+    ``T_n + 8j + 7 - 1024 < T_n + 64 + f + 0.851 (2 + 6j) - OUT_DELAY - L - 1``
+
+that is ``OUT_DELAY < f + 1081.7 - L - 2.9 j``. The writer covers 8 pairs in
+6 cycles while the reader covers about 5 pairs, so the last block of a burst
+(``j = 7``) is the tightest, 20 periods tighter than the first. With the full
+lag tolerance ``L = 64``:
+
+    ``OUT_DELAY <= f_min + 997``
+
+Lower bound
+~~~~~~~~~~~
+
+A frame commits after its CRC word, 50 cycles (43 periods) after its first
+word, plus about 5 cycles of deframer and CRC pipeline, so about 47 periods
+after its first word. ``hold`` asks for the frame of the pair 10 beyond the
+next release, so the release at pair ``64n - 10`` needs frame ``n``. That release falls due at
+``T_n - 10 + OUT_DELAY``, and the arbiter sees ``hold`` three cycles (2.6
+periods) after the commit. For the stream with the longest link:
+
+    ``OUT_DELAY >= f_max + 64 + 47 + 10 + 3 = f_max + 124``
+
+Skew
+~~~~
+
+Together the bounds allow a skew ``f_max - f_min`` of at most 873 periods,
+8.7 us. This is less than the figure of about 10 us in the requirements, and
+the two 512x32 banks leave no room for more. Both bounds carry a few periods
+of pipeline uncertainty, so integration keeps some margin at each end.
+
+The ``OUT_DELAY`` register accepts 128 to 1000. Its lower end is the lower
+bound for a node with almost no latency, and its upper end the upper bound
+for the nearest node with a few periods of latency.
+
+Hub time load
+~~~~~~~~~~~~~
+
+The bounds take ``f`` as seen in hub time. Hub time is loaded with
+``T + LINK_DELAY`` when stream ``TIME_SOURCE`` commits a frame with timestamp
+``T``. The load comes four cycles after the commit, about 50 periods after
+that frame started to arrive, so hub time runs ``LINK_DELAY - 114 - f_r``
+periods ahead of the nodes' time base, where ``f_r`` is the latency of the
+loading stream. Every stream's ``f`` moves by that offset, and for the buffer
+only ``D = OUT_DELAY - LINK_DELAY`` matters. It must lie between
+``f_max - f_r + 10`` and ``f_min - f_r + 883``, which leaves the full 873
+periods of skew.
+
+The plan loaded hub time from whichever enabled stream committed first. Its
+offset then followed that stream's latency, and after a core reset any
+stream could be the loader, which cut the usable skew to 436 periods. Naming
+one stream in ``CTRL`` keeps the offset fixed across core resets, and the
+integration notes give the settings.
+
+Lost frames and the lower bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hold`` waits for ``n_done``, which moves when an accepted frame ends,
+whatever the outcome. A frame that fails its CRC therefore resolves at its
+last word, on the same schedule as a commit, and an overflowed frame
+resolves earlier. At ``OUT_DELAY = f_max + 124`` the farthest stream rides
+through such a frame with only its own 64 samples at zero.
+
+Two cases resolve a little later. A frame that never arrives, or fails its
+header check, is resolved when the next frame's header is accepted with
+``m > 1``, about 17 periods after it would have committed. A frame that loses
+its last words is cut short only by the next ``node_sof``, up to about 20
+periods late. At ``OUT_DELAY = f_max + 124`` the farthest stream then stops
+the releases for up to 20 periods, which is less than the default drop wait
+(48 cycles, 41 periods), so it is not dropped and the other streams only
+take the lag, which is recovered afterwards.
+
+Lag tolerance
+~~~~~~~~~~~~~
+
+The 64 periods of lag are shared between drop waits and receiver stalls.
+While the arbiter waits for a stream that does not hold, or while the
+receiver holds ``up_ready`` low and 22 tokens are outstanding, no release is
+made and the lag grows by 0.851 periods a cycle. Afterwards the arbiter
+releases at up to one token a cycle, against the 67 tokens in 75.2 cycles of
+the steady state, so the lag falls by about 0.1 sample a cycle and 64 periods
+are recovered in about 615 cycles.
+
+``DROP_WAIT`` is at most 64 cycles (54 periods), so a drop wait alone never
+resynchronizes the output. With the default of 48 cycles (41 periods), a
+receiver stall of up to 27 cycles can fall inside a drop wait, and a stall of
+up to 75 cycles on its own, before the lag passes 64 and the arbiter
+resynchronizes.
+
+Releases and latency
+--------------------
+
+The arbiter issues tokens, at most one a cycle, in frames of 67: two header
+tokens, 64 sample tokens and a trailer token. A sample token is a release.
+Every token counts until its word has been transferred at the port, and a
+token is issued only while fewer than 22 are outstanding. The rule bounds the
+words queued ahead of any release, so a sample that is released while
+``up_ready`` stays high reaches the port within 24 cycles, as the receiver's
+ranging assumes. Backpressure therefore stops releases within a few cycles and
+moves into the elastic buffers as lag.
+
+=========================================== =======
+Latency segment                             Cycles
+=========================================== =======
+SRAM read and read register                 2
+window update and Farrow coefficients       2
+Horner steps (three, order 3)               6
+gain, rounding and saturation               3
+partition output register                   1
+top input register and saturating sum       3
+framer                                      1
+buffer write, read and output register      4
+total from ``rd_en`` to the port            22
+=========================================== =======
+
+Hub time and ``rd_time`` wrap every 2^24 periods (168 ms), and frame numbers
+every 1024 frames (655 us). Every comparison between them is made on their
+difference taken as signed, 24 bits for times and 10 bits for frame numbers,
+so nothing changes at a wrap.
+
+``rd_time`` is loaded from hub time only while hub time is valid and the
+output is stopped: when a stream is enabled with hub time valid, or when hub
+time becomes valid with a stream enabled. After a core reset the
+configuration returns before hub time is valid, so ``rd_time`` is loaded
+after the first commit of the ``TIME_SOURCE`` stream and no
+resynchronization follows.
+
+Header 0 of an output frame waits until sample 0 is due, and the streams
+join when it is issued. The header then names exactly the streams that
+sample 0 is released with, even when a stream reaches its hold between the
+header and the sample.
+
+The partition is built with ``FARROW_ORDER = 2`` (see Sizing): the quadratic
+form drops the ``a3`` term and one Horner step, and the pipeline keeps its
+length with two delay stages, so the partition latency stays 14 cycles. The RTL carries an
+assertion that every sample word is transferred within 24 cycles of its
+release while ``up_ready`` is high.
+
+Changes from the reviewed plan
+------------------------------
+
+The interface specification settles several points differently from the
+plan that went to review. The reasons are these, and each has its row in the
+design review.
+
+- A frame's slot follows from the rounded timestamp difference to the last
+  committed frame, not from the timestamp itself. A node whose sample rate
+  differs from the hub's by 100 ppm would otherwise overwrite or skip a slot
+  every 10,000 frames.
+- The header is checked against the last committed frame before anything is
+  written, and a new time base needs two CRC-good frames that agree. A bit
+  error in one timestamp can then no longer destroy a good frame that has not
+  been read.
+- Valid marks cover blocks of 8 pairs instead of whole slots. With one mark a
+  slot, the writer would clear a slot that the reader is still in, which
+  costs a whole frame of the skew budget.
+- Every frame whose header was accepted resolves when it ends (``n_done``),
+  whether it commits, fails or overflows. With resolution at commit only, a
+  CRC error kept ``hold`` low until the next frame committed, and the
+  farthest stream needed 64 more periods of ``OUT_DELAY``.
+- Valid marks are cleared only when their block is about to be written and
+  are set only by a commit. A pair is valid when its block is marked and its
+  tag matches the frame number, so a skipped frame number, a failed frame or
+  an overflow no longer invalidates pairs that the reader still needs.
+- Frame entry takes the phase and rate corrections from the slot records,
+  which hold the frame number and timestamp of the frame last committed into
+  each slot. A slot whose record names another frame gives no correction.
+- A stream joins when header 0 of an output frame is issued, and header 0
+  waits until sample 0 is due, because the header reports the streams joined
+  at sample 0.
+- Header and trailer words are tokens like samples, and the 22-token rule
+  replaces the rule on output buffer fill. After a short stall the old rule
+  let a released sample wait well over 24 cycles.
+- The arbiter resynchronizes when hub time runs more than 64 periods ahead of
+  ``rd_time + OUT_DELAY``. Without it, a long receiver stall left the output
+  sending zeros for many times the stall.
+- Hub time is loaded from the first committed timestamp of stream
+  ``TIME_SOURCE`` plus ``LINK_DELAY``, because ``time_ref`` carries no count
+  and hub time has no other way back to the nodes' time base after a core
+  reset. Only one stream loads it, so that its offset does not depend on
+  which stream commits first.
+- Times and frame numbers are compared on their difference taken as signed,
+  so hub time, ``rd_time`` and frame numbers can wrap.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 40
+
+   * - Clock
+     - Source
+     - Period
+     - Used by
+   * - ``clk_core``
+     - pin, east edge
+     - 8.5106 ns
+     - both levels except the register port
+   * - ``hclk``
+     - pin, south edge
+     - 10 ns
+     - register port and its crossings
+   * - ``test_clk``
+     - pin, south edge
+     - 8 ns
+     - scan control, in the test modes only
+   * - ``shift_clk_node0`` to ``shift_clk_node3``, ``shift_clk_top``
+     - clock gates on ``test_clk`` in ``u_scan_ctrl``
+     - 40 ns
+     - the five scan groups (a partition's ``shift_clk`` pin gets its own)
+
+``time_ref`` (10.24 MHz) is not a clock. It is sampled on ``clk_core`` by a
+two-stage synchronizer in ``u_hub_time``, and each rising edge adds 2500
+(9.765625 periods) to the reference count. Between edges hub time advances
+by 218/256 period a cycle, limited to 2499, so it never passes the next edge.
+
+Clock trees
+~~~~~~~~~~~
+
+Every tree has its root gate at its root and the shift clock mux right below
+it, so the gate sits above shift clock selection and both cells are placed at
+the tree root inside the insertion delay. In both test modes each mux selects
+its group's shift clock, so the state of the gate above it does not matter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 35 40
+
+   * - Tree
+     - Root cells
+     - Gate open while
+     - Loads
+   * - partition
+     - ``u_root_gate``, ``u_shift_mux``
+     - the stream is enabled (registered ``cfg_enable``) or releases are in flight
+     - all partition logic and both banks
+   * - partition, ungated
+     - none
+     - always
+     - ``u_reset_sync`` and the ``cfg_enable`` input flop
+   * - top datapath
+     - ``u_gate_datapath``, ``u_mux_datapath``
+     - a stream is enabled, a frame is open, the output buffer holds words or ``up_valid`` is high
+     - ``u_arbiter``, ``u_sum``, ``u_framer``, ``u_out_fifo``, ``u_status``
+   * - top core, free
+     - ``u_mux_core_free``
+     - always
+     - ``u_hub_time``, core side of ``u_cdc``, the gate enables, users of the core reset
+   * - top ``hclk``, free
+     - ``u_mux_hclk_free``
+     - always
+     - ``hclk`` side of ``u_cdc``, users of ``u_hreset_sync``
+   * - top ``hclk``, gated
+     - ``u_gate_hclk``, ``u_mux_hclk_gated``
+     - ``ahb_hsel`` is high or a transfer is in progress
+     - ``u_ahb``
+
+A gate closes only when the logic behind it is empty. When the last stream
+is disabled, or the register port is reset alone, the datapath stays open
+until the output frame in progress is completed and the output buffer has
+drained. When it opens again, ``rd_time`` is reloaded from hub time. The
+``hclk`` side of the crossings sits on the free ``hclk`` branch so that it
+sees the core leave reset and sends the configuration again without any bus
+access.
+
+``clk_core`` enters on the east edge at mid-height and feeds a balanced
+H-tree in the spine to the four partition clock pins and the top's root
+cells. The insertion delay from the ``clk_core`` pin to every register and
+SRAM clock pin is at most 4.6 ns at the slow corner, measured flat, with a
+skew of at most 0.8 ns. We plan 1.6 ns for the top's trunk and 2.8 ns for a
+partition's gate, mux and tree, which leaves 0.2 ns. The top's own trees are
+built to the same 4.4 ns.
+
+Idle power
+~~~~~~~~~~
+
+With every stream disabled and the registers polled, the partition trees and
+the top's datapath tree are stopped, and the gated ``hclk`` tree runs only
+during accesses. What still toggles is the ``clk_core`` trunk up to the root
+gates, the free trees and the ``time_ref`` logic. Idle standard-cell power
+must stay within 15% of full-load standard-cell power.
+
+Resets
+------
+
+``rst_core_n`` and ``hresetn`` are asserted asynchronously and released
+through a ``rag_reset_sync`` at each clock root, which is bypassed in scan
+mode so that the reset pin controls the flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Synchronizer
+     - Clock
+     - Resets
+   * - ``u_reset_sync`` in each partition
+     - ``clk_core``
+     - the partition, from its raw ``rst_core_n`` pin
+   * - ``u_core_reset_sync``
+     - ``clk_core``
+     - the core part of the top
+   * - ``u_hreset_sync``
+     - ``hclk``
+     - the register port
+   * - ``rag_sync`` cleared by ``rst_core_n``
+     - ``hclk``
+     - view of the core reset for the ``hclk`` side of ``u_cdc``
+   * - ``rag_sync`` cleared by ``hresetn``
+     - ``clk_core``
+     - view of the register port reset for the core side of ``u_cdc``
+
+The two cross-domain views let each side see the other's reset at once and
+leave it two of its own clock edges after the release. What a reset of one
+domain alone does is given in the interface specification under Resets. A
+core reset keeps the registers, which send the configuration again when it
+ends. A register port reset disables every stream, and the core completes
+its output frame before its datapath stops.
+
+Crossings
+---------
+
+``u_cdc`` carries the configuration from ``hclk`` to ``clk_core`` as one set.
+A request toggle crosses through ``rag_sync`` while the set is held in an
+``hclk`` holding register, the core takes the set and returns an acknowledge
+toggle, and a newer write waits for that acknowledge. Sets can be skipped but
+never reordered, and each arrives within 12 core cycles plus 6 ``hclk``
+cycles of its write. A status read crosses the same way: the request toggle
+goes to the core, which captures the value into a holding register and
+toggles back. The bus waits for the whole round trip, two synchronizers and
+a capture cycle, and the interface gives the resulting wait in ``hclk``
+cycles. A request that is waiting when the core enters reset ends with
+ERROR through the core reset view. A register write takes one wait state
+because its value is checked in the data phase, against the field's range
+and for zero bits outside the fields, before the register changes. ``time_ref`` is the only asynchronous
+input that is not a reset or a crossing.
+
+Modes and scan
+--------------
+
+======== ============ ===================== =======================================================
+Mode     scan_mode    scan_en               Clocks
+======== ============ ===================== =======================================================
+func     0            0                     ``clk_core`` and ``hclk``, asynchronous to each other
+shift    1            1                     ``test_clk`` and the five shift clocks, staggered
+capture  1            0, timed from its pin ``test_clk`` and the five shift clocks, on one phase
+======== ============ ===================== =======================================================
+
+In both test modes every tree takes its group's shift clock, so paths between
+the ``hclk`` and ``clk_core`` flops of the top become timed paths of one
+clock.
+
+Groups and chains
+~~~~~~~~~~~~~~~~~
+
+There are five scan groups, each partition and the top, with four chains each
+and 20 in all. Chains are balanced within a group and never cross between
+groups, since every group has its own scan ports (assignment in the interface
+specification). A chain from an earlier phase into a later one would be a
+hold path skewed by 8 ns. Inside the top, a chain that passes between the
+core and ``hclk`` trees gets a lockup latch, because these trees have
+different insertion delays even though they carry the same shift clock.
+The ring and its gates, the reset synchronizer stages and the few flops on
+the ungated ``clk_core`` branch of a partition are not scanned. Chains are
+stitched by location after the first global placement, and their definitions
+are handed over with the GDS.
+
+Shift clock stagger
+~~~~~~~~~~~~~~~~~~~
+
+The tester's supply limits peak shift current, so the five groups must shift
+on edges at least 6 ns apart at every corner. Delay cells cannot do this, as
+``sg13g2_dlygate4sd3_1`` takes 0.29 ns at the fast corner and 0.66 ns at the
+slow one, so four 6 ns steps set at fast become 55 ns at slow, more than the
+40 ns shift period. Instead the tester runs ``test_clk`` at 125 MHz, and a
+five-state one-hot ring in ``u_scan_ctrl`` opens one group gate in each
+``test_clk`` cycle. Every group then shifts at 25 MHz, with its rising edge at
+0, 8, 16, 24 or 32 ns within each 40 ns (node0 to node3, then the top).
+
+The ring is held in node0's state while ``scan_mode`` is low, when all five
+gates are closed, and advances on every rising edge of ``test_clk`` while
+``scan_mode`` is high. In shift a gate's enable is its own ring bit, and in
+capture every gate takes node0's bit. The gate latches its enable while
+``test_clk`` is low, so group ``g`` (0 for node0 to 4 for the top) receives
+rising edges ``5k + g + 1`` of ``test_clk`` after ``scan_mode`` rises, and in
+capture all five groups receive node0's edges. The tester leaves one idle
+40 ns frame between the last shift and the capture pulse.
+
+The 8 ns between neighbouring groups leaves 2 ns above the 6 ns. We take a
+group's arrival as the midpoint of its earliest and latest sink. With a
+spread inside each group of at most 0.8 ns, so 0.4 ns either side of that
+midpoint, and the midpoints of all groups within 0.5 ns of each other, the
+closest edges are 8 - 0.5 - 0.4 - 0.4 = 6.7 ns apart, and 0.35 ns of OCV on
+the unshared branches leaves 6.35 ns. Taking the arithmetic mean instead of
+the midpoint would allow a sink 0.8 ns from the mean and break the budget.
+The separation itself is measured flat, with OCV, at the slow and fast
+corners, for all five pairs including the top at 32 ns against node0 at
+40 ns.
+
+Capture fires all five groups on one edge, once a pattern against some 700
+shift cycles, so that ATPG sees one capture clock across the groups. The
+shift power record reports the switched charge of the capture edge beside
+the shift figures.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is sized for 53% utilization, counted as cell and macro area
+over core area. With 17,000 cells at about 20 um2 on average (scan flops are
+64 to 69 um2) and two banks of 150,650 um2, that is
+
+    ``(17,000 x 20 + 2 x 150,650) / 0.53 = 641,300 / 0.53 = 1.21 mm2``
+
+The height is set by the two banks, 2 x 219.77 = 440 um, and a strip of
+250 um between them for the read path, so the outline is 1760 x 690 um
+(1.214 mm2, 52.8%). The final outline is fixed at RTL freeze from the
+measured area of the first full pass.
+
+The banks sit at the east end, flush with the east edge: ``u_bank1`` in the
+north-east corner (R0, pins facing south) and ``u_bank0`` in the south-east
+corner (MX, pins facing north), so both pin edges face the strip. Each bank
+has a placement keep-out of 20 um, which leaves room to reach its pins. The
+read path (loop, Farrow and gain) fills
+the strip, and all pins except the link sit on the east edge of the strip:
+samples, ``rd_*``, ``hold``, status, configuration, clocks and scan. The
+write path (deframer, descrambler, CRC, unpacker) sits in the west part,
+next to the link pins in the middle of the west edge. Signals route on
+Metal1 to Metal5. The grid has Metal5 straps, which cross the banks' Metal4
+supply pins, and TopMetal1 straps, which are the partition's supply pins.
+
+Top
+~~~
+
+The top is about 2110 x 2970 um. The four partitions are stacked in the
+west, ``u_node0`` at the south to ``u_node3`` at the north, 20 um from the
+west edge and with 30 um channels. The link pins then run northwards in port
+order, and node0's scan group lies nearest the scan pins on the south edge. That takes 4 x 690 + 3 x 30 = 2850 um of
+height, leaving 60 um at the north and south edges. The spine east of the
+partitions is 2110 - 20 - 1760 - 30 = 300 um wide. It holds the arbiter at
+mid-height, so ``rd_en`` reaches the four partitions over similar lengths,
+the sum beside it, the output buffer turned by 90 degrees against the east
+edge with its pins facing west and a keep-out of 5 um, and the framer and output registers next to
+the ``up_*`` pins. The register port and scan control sit near the south
+pins. The node link pins of partition N sit on the top's west edge in line
+with that partition's own link pins.
+
+``test_clk`` runs from the south edge to ``u_scan_ctrl`` at the spine's
+centre and from there down a matching tree to the five groups.
+
+The top routes signals up to TopMetal1 and carries power on TopMetal2. In
+this kit TopMetal2 runs east-west and TopMetal1 north-south, so the taps on
+the north and south edges reach the middle of the die only through
+TopMetal1. The top's grid therefore has horizontal TopMetal2 straps across
+the whole die, full-height TopMetal1 straps over the spine and the west
+margin, and TopMetal1 bridges across each channel in line with the
+partitions' TopMetal1 pins. The top routes no signal across a partition.
+Metal1 rails in the spine reach TopMetal1 through via stacks.
+
+Each rail is fed from five TopMetal2 taps, alternating with the other rail
+along the north and south edges: VDD has three taps on the north edge and
+two on the south, and VSS the reverse.
+
+Power and IR drop
+-----------------
+
+Static IR drop is at most 2% per rail at 1.25 times the larger of full-load
+and shift power. Drop scales with current, so at the workload's own power the
+two levels share 1.6% at the slow corner, 17 mV at 1.08 V. The top carries
+the current about 1.5 mm from the edge taps, while a partition feeds its
+cells from TopMetal1 straps a few tens of um away, so the top gets 1.1% and
+the partition 0.5%. Shift power comes from a shift simulation with the chains
+filled by a reseeded LFSR, following "Low-power test pattern generation by
+LFSR reseeding", sections 2.1 and 2.2.1, and is held to the same shares.
+
+Timing budgets
+--------------
+
+Chip ports count from the mean clock arrival at their registers, as sign-off
+does, because the chip balances the PCS and the receiver to the same
+arrival. Insertion delay is therefore not charged to the ports, but an input
+with 0 ns of minimum delay still needs hold buffering. The functional port
+budgets are in the interface specification, and the scan data timing in the
+integration notes.
+
+Between the levels every path is registered at both ends, except ``rd_en``
+and the node link, and each crossing is budgeted from the mean clock arrival
+like a chip port. Of the 8.25 ns left after 0.26 ns of setup uncertainty,
+1.75 ns is kept for skew (0.8 ns) and OCV between the two ends. A registered
+crossing gives the top 2.5 ns, from its register across the spine and the
+channel to the partition pin or back, and the partition 4.0 ns, setup
+included, so the partition's constraints carry 4.25 ns of external delay.
+
+``rd_en`` goes from the arbiter's flop to the ``MEN`` and ``REN`` pins of all
+eight banks in one cycle. It reaches four partitions from mid-height, so it
+gets 3.0 ns in the top to the partition pin and 3.5 ns in the partition to
+the SRAM pins, and the 1.75 ns covers the skew and OCV between the arbiter
+and the banks. It is checked in flat timing at the slow corner for all eight
+banks.
+
+The node link runs from the top's west pins straight to the partition's.
+Of the 3.8 ns of input delay at the top's pin, the top's port buffer and the
+channel take 0.4 ns, so the partition sees 4.2 ns.
+
+The phase accumulator carries into the registered read address in one cycle,
+so the loop precomputes both increments of the address and selects one with
+the carry.
+
+Hold buffers stay below 8% of cell area at each level.
+
+Sizing
+------
+
+``FARROW_ORDER`` is a parameter of the partition, and 2 or 3 is accepted.
+The plan estimated 17,000 cells a partition and 13,500 in the top, 81,500
+placed in all. The first synthesis gave 20,487 cells at order 3 and 18,420 at
+order 2 (``runs/farrow_order.rst``), so order 2, the nearer to 17,000, is the
+default, and the hardened partition is instantiated with no parameter
+override. The top's own logic came to about 7,000 cells, well under the
+estimate, because the output buffer is one SRAM and the register file is
+small.
