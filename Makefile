@@ -13,16 +13,30 @@ SDC_HELPER_DIR := /opt/signoff
 
 include tools/flow.mk
 
+# Timing views of a hardened level, one session for each corner, so that no view takes another corner's
+# delays. $(1) level, $(2) results folder, $(3) views folder
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+define layout_views
+	@mkdir -p $(3)
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_script,$(1),flow/common/views.tcl,views_$(corner),\
+	  ODB_IN=$(CURDIR)/$(2)/6_final.odb SPEF_IN=$(CURDIR)/$(2)/6_final.spef VIEW_CORNER=$(corner) \
+	  VIEW_SDC=$(abspath $(SDC_$(1))) VIEWS_DIR=$(CURDIR)/$(3)) &&) true
+	cp $(2)/6_final.v $(3)/$(1).v
+	cp $(2)/6_final.spef $(3)/$(1).spef
+	cp $(2)/6_final.gds $(3)/$(1).gds
+endef
+
 NODE := $(BUILD)/rag_node
 NODE_RESULTS := $(NODE)/results/$(PLATFORM)/rag_node/base
 NODE_STAMPS := $(NODE)/stamps
 NODE_SETTINGS := flow/rag_node/config.mk flow/common/kit.mk tools/flow.mk
 NODE_CONSTRAINTS := $(SDC_rag_node) $(wildcard $(dir $(SDC_rag_node))common.sdc)
 
-.PHONY: all rag_node rag_node-synth rag_node-floorplan rag_node-globalplace rag_node-place rag_node-picture \
-        rag_node-check rag_node-equivalence rag_node-timing ci-place FORCE
+.PHONY: all rag_node rag_node-synth rag_node-floorplan rag_node-globalplace rag_node-place rag_node-cts \
+        rag_node-globalroute rag_node-route rag_node-final rag_node-gds rag_node-views rag_node-picture \
+        rag_node-check rag_node-equivalence rag_node-timing rag_node-report ci-place FORCE
 all: rag_node
-rag_node: rag_node-place rag_node-picture
+rag_node: rag_node-gds rag_node-views rag_node-picture
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps a file of their sums, and
 # that file is rewritten only when a sum differs, so its date moves with the content and not with the files.
@@ -80,13 +94,69 @@ $(NODE_STAMPS)/place.sum: $(NODE_RESULTS)/3_3_place_gp.odb $(NODE_SETTINGS) FORC
 $(NODE_RESULTS)/3_place.odb: $(NODE_STAMPS)/place.sum
 	$(call flow_stages,rag_node,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# Picture of the placed partition, drawn by OpenROAD from DEF
-rag_node-picture: $(NODE)/rag_node_placed.png
+# Clock tree, then timing repair against it
+rag_node-cts: $(NODE_RESULTS)/4_cts.odb
 
-$(NODE)/3_place.def: $(NODE_RESULTS)/3_place.odb flow/common/write_def.tcl
-	$(call layout_script,rag_node,flow/common/write_def.tcl,write_def,ODB_IN=$(CURDIR)/$< DEF_OUT=$(CURDIR)/$@)
+$(NODE_STAMPS)/cts.sum: $(NODE_RESULTS)/3_place.odb $(NODE_CONSTRAINTS) flow/common/cts_root.tcl \
+                        flow/common/post_cts.tcl $(NODE_SETTINGS) FORCE
+	$(call input_sums)
 
-$(NODE)/rag_node_placed.png: $(NODE)/3_place.def flow/common/picture.tcl
+$(NODE_RESULTS)/4_cts.odb: $(NODE_STAMPS)/cts.sum
+	$(call flow_stages,rag_node,do-4_1_cts do-4_cts)
+
+# Global route with repair and antenna diodes
+rag_node-globalroute: $(NODE_RESULTS)/5_1_grt.odb
+
+$(NODE_STAMPS)/globalroute.sum: $(NODE_RESULTS)/4_cts.odb flow/common/route_layers.tcl $(NODE_SETTINGS) FORCE
+	$(call input_sums)
+
+$(NODE_RESULTS)/5_1_grt.odb: $(NODE_STAMPS)/globalroute.sum
+	$(call flow_stages,rag_node,do-5_1_grt)
+
+# Detailed route and fill cells
+rag_node-route: $(NODE_RESULTS)/5_route.odb
+
+$(NODE_STAMPS)/route.sum: $(NODE_RESULTS)/5_1_grt.odb $(NODE_SETTINGS) FORCE
+	$(call input_sums)
+
+$(NODE_RESULTS)/5_route.odb: $(NODE_STAMPS)/route.sum
+	$(call flow_stages,rag_node,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, netlist, parasitics and the DEF that sign-off reads
+rag_node-final: $(NODE)/6_final.def
+
+$(NODE_STAMPS)/final.sum: $(NODE_RESULTS)/5_route.odb $(NODE_SETTINGS) FORCE
+	$(call input_sums)
+
+$(NODE_RESULTS)/6_final.odb: $(NODE_STAMPS)/final.sum
+	$(call flow_stages,rag_node,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(NODE)/6_final.def: $(NODE_RESULTS)/6_final.odb flow/common/write_def.tcl
+	$(call layout_script,rag_node,flow/common/write_def.tcl,write_def_final,ODB_IN=$(CURDIR)/$< DEF_OUT=$(CURDIR)/$@)
+
+# GDS, streamed from the final DEF with the cells' and banks' layouts
+rag_node-gds: $(NODE_RESULTS)/6_final.gds
+
+$(NODE_RESULTS)/6_final.gds: $(NODE_RESULTS)/6_final.odb
+	$(call flow_stages,rag_node,do-gds)
+
+# Hand-off views for the top
+rag_node-views: $(NODE)/views/rag_node.lef
+
+$(NODE)/views/rag_node.lef: $(NODE_RESULTS)/6_final.odb $(NODE_RESULTS)/6_final.gds $(NODE_CONSTRAINTS) \
+                            flow/common/views.tcl
+	$(call layout_views,rag_node,$(NODE_RESULTS),$(NODE)/views)
+
+# Routed timing at both corners, clock tree and hold buffers
+rag_node-report: $(NODE_RESULTS)/6_final.odb flow/common/report_routed.tcl
+	$(call layout_script,rag_node,flow/common/report_routed.tcl,routed_report,ODB_IN=$(CURDIR)/$< \
+	  SPEF_IN=$(CURDIR)/$(NODE_RESULTS)/6_final.spef CHECK_SDC=$(abspath $(SDC_rag_node)) \
+	  PLACED_ODB=$(CURDIR)/$(NODE_RESULTS)/3_place.odb)
+
+# Picture of the routed partition, drawn by OpenROAD from DEF
+rag_node-picture: $(NODE)/rag_node.png
+
+$(NODE)/rag_node.png: $(NODE)/6_final.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS)" \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(NODE)/picture.log 2>&1
 
@@ -103,3 +173,4 @@ rag_node-equivalence: $(NODE_RESULTS)/3_3_place_gp.odb
 # Placed timing at the slow corner
 rag_node-timing: $(NODE_RESULTS)/3_place.odb flow/common/report_timing.tcl
 	$(call layout_script,rag_node,flow/common/report_timing.tcl,placed_timing,ODB_IN=$(CURDIR)/$< CHECK_SDC=$(abspath $(SDC_rag_node)))
+include ci.mk

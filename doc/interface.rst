@@ -71,8 +71,10 @@ Partition ports (``rag_node``)
 ------------------------------
 
 Every data input of the partition comes from a register in the top, and
-every data output leaves from a register in the partition, except ``rd_en``,
-which also drives the read enables of both banks directly.
+every data output leaves from a register in the partition, with two
+exceptions: ``rd_en`` also drives the read enables of both banks directly,
+and the node link runs straight from the top's west pins, beside the
+partition, to the partition's input registers.
 
 ========================== ===== =====================================================
 Port                       Dir   Function

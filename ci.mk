@@ -1,0 +1,46 @@
+# Continuous integration
+
+CI_OUT := $(BUILD)/ci
+CI_CORES ?= 4
+SIGNOFF ?= signoff
+
+CI_STEPS := ci-node-function ci-top-function ci-place ci-equivalence ci-node-early ci-top-early
+
+.PHONY: ci $(CI_STEPS)
+
+# Every step runs even after a failure, and the last line counts them.
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Testbench and design description of both levels
+ci-node-function:
+	$(SIGNOFF) run signoff/rag_node.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/rag_node.function
+
+ci-top-function:
+	$(SIGNOFF) run signoff/rag_top.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/rag_top.function
+
+# Partition through global placement, and its netlist against the RTL
+ci-equivalence: rag_node-equivalence
+
+# Early sign-off of every level
+# The partition is judged on its globally placed layout, and the top, which
+# CI does not place, on its synthesized netlist.
+$(NODE)/3_3_place_gp.def: $(NODE_RESULTS)/3_3_place_gp.odb flow/common/write_def.tcl
+	$(call layout_script,rag_node,flow/common/write_def.tcl,write_def_gp,ODB_IN=$(CURDIR)/$< DEF_OUT=$(CURDIR)/$@)
+
+ci-node-early: $(NODE)/3_3_place_gp.def
+	$(SIGNOFF) run signoff/rag_node.toml -j $(CI_CORES) --early $< --out $(CI_OUT)/rag_node.early
+
+ci-top-early: rag_top-synth
+	$(SIGNOFF) run signoff/rag_top.toml -j $(CI_CORES) --early $(BUILD)/rag_top/synth/rag_top.v --out $(CI_OUT)/rag_top.early

@@ -1,0 +1,49 @@
+# rag_node: every mode at once, for the layout flow and the timing views
+
+# Clocks
+create_clock -name clk_core -period 8.5106 [get_ports clk_core]
+create_clock -name shift_clk -period 40 [get_ports shift_clk]
+
+# Both clocks reach the tree through u_shift_mux, and only one of them runs
+# in any mode. scan_mode and scan_en stay free, so the flow repairs the
+# chains for hold as well as the functional paths.
+set_clock_groups -physically_exclusive -group clk_core -group shift_clk
+
+source [file join [file dirname [info script]] common.sdc]
+set core [at_mean_arrival clk_core]
+set shift [at_mean_arrival shift_clk]
+
+# Node link
+set link_inputs [get_ports {node_data* node_valid node_sof}]
+set_input_delay {*}$core -max 4.2 $link_inputs
+set_input_delay {*}$core -min 0.0 $link_inputs
+
+# Inputs registered in the top
+set registered_inputs [get_ports {cfg_* rd_time* rd_sync}]
+set_input_delay {*}$core -max 4.25 $registered_inputs
+set_input_delay {*}$core -min 0.0 $registered_inputs
+
+# Release enable
+set_input_delay {*}$core -max 4.75 [get_ports rd_en]
+set_input_delay {*}$core -min 0.0 [get_ports rd_en]
+
+# Registered outputs
+set registered_outputs [get_ports {hold smp_* st_*}]
+set_output_delay {*}$core -max 4.25 $registered_outputs
+set_output_delay {*}$core -min 0.0 $registered_outputs
+
+# Scan ports
+set_input_delay {*}$shift -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$shift -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$shift -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$shift -min 0.0 [get_ports scan_out*]
+set test_inputs [get_ports {scan_mode scan_en}]
+set_input_delay {*}$shift -max 4.0 $test_inputs
+set_input_delay {*}$shift -min 0.0 $test_inputs
+
+# Core reset
+# rst_core_n is asynchronous. It reaches the reset synchronizer and, through
+# the scan bypass, every register, so both are bounded in place of an input
+# delay.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]

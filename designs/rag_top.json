@@ -1,0 +1,103 @@
+{
+  "top": "rag_top",
+  "files": [
+    "rtl/common/rag_clock_gate.sv",
+    "rtl/common/rag_clock_mux.sv",
+    "rtl/common/rag_reset_sync.sv",
+    "rtl/common/rag_sram_2p.sv",
+    "rtl/common/rag_sync.sv",
+    "rtl/node/node_buffer.sv",
+    "rtl/node/node_crc.sv",
+    "rtl/node/node_deframer.sv",
+    "rtl/node/node_descrambler.sv",
+    "rtl/node/node_farrow.sv",
+    "rtl/node/node_gain.sv",
+    "rtl/node/node_horner.sv",
+    "rtl/node/node_loop.sv",
+    "rtl/node/node_unpack.sv",
+    "rtl/node/rag_node.sv",
+    "rtl/top/rag_ahb.sv",
+    "rtl/top/rag_arbiter.sv",
+    "rtl/top/rag_cdc.sv",
+    "rtl/top/rag_framer.sv",
+    "rtl/top/rag_hub_time.sv",
+    "rtl/top/rag_out_fifo.sv",
+    "rtl/top/rag_scan_ctrl.sv",
+    "rtl/top/rag_status.sv",
+    "rtl/top/rag_sum.sv",
+    "rtl/top/rag_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rag_tb",
+    "files": [
+      "tb/rag_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_hclk",
+      "+test=disable",
+      "+test=faults",
+      "+test=join",
+      "+test=ready",
+      "+test=skew"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rag_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "rag_node"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rag_top/config.mk",
+    "sdc": [
+      "constraints/rag_top.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

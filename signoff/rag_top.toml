@@ -1,0 +1,143 @@
+# rag_top: sign-off of the top with its four hardened partitions
+include = "signoff/rag_top.limits.toml"
+design = "designs/rag_top.json"
+
+[vars]
+results = "build/rag_top/results/ihp-sg13g2/rag_top/base"
+node = "build/rag_node/results/ihp-sg13g2/rag_node/base"
+
+[files]
+synth = "build/rag_top/synth/rag_top.v"
+def = "build/rag_top/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rag_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rag_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rag_top.capture.sdc"]
+
+# Port budgets of the test modes and the scan ports
+[[timing.port]]
+name = "node*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "up_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = "time_ref"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rag_node"
+lef = "$node/rag_node.lef"
+gds = "$node/6_final.gds"
+lib = { slow = "$node/rag_node_slow.lib", typical = "$node/rag_node_typ.lib", fast = "$node/rag_node_fast.lib" }
+
+[power]
+workload = "test=workload"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan registers after the floorplan and stitches the top's chains after global placement. The RTL ties scan_out[19:16] low until then."
+
+# Crossings in functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["time_ref"]
+modes = ["func"]
+reason = "The 10.24 MHz reference is asynchronous and enters u_hub_time through two flops."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_scan_ctrl.phase"]
+modes = ["func"]
+reason = "The phase ring leaves reset with the synchronized core reset while test_clk is idle in functional mode."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "hresetn"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released through u_core_reset_sync, u_hreset_sync and each partition's own synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_hreset_sync.stage2"]
+modes = ["func"]
+reason = "Each domain's synchronized reset clears the other domain's reset view (u_core_reset_view on hclk, u_hreset_view on clk_core) at once and is released through its two flops."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.status_request", "u_cdc.status_ack"]
+modes = ["func"]
+reason = "Request and acknowledge toggles of the configuration and status handshakes, each through a two-flop rag_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_held", "u_cdc.time_load_held", "u_cdc.status_index_held", "u_cdc.status_data"]
+modes = ["func"]
+reason = "Held stable while their toggle crosses, and taken only when the synchronized toggle changes."
+
+# Crossings in the test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "The reset synchronizers are bypassed in scan mode, so the reset pins drive the flops directly. The tester holds them inactive while shifting and moves them in step with the group clocks in capture."
