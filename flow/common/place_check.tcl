@@ -198,6 +198,28 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
 
+# Utilization against the target that sized the core. Repair and the scan
+# enable tree add about a point after the outline is taken from synthesis.
+if {[info exists ::env(CORE_UTILIZATION_TARGET)] && $::env(CORE_UTILIZATION_TARGET) ne ""} {
+    set target $::env(CORE_UTILIZATION_TARGET)
+    set tolerance $::env(UTILIZATION_TOLERANCE)
+    if {abs($utilization - $target) > $tolerance} {
+        lappend failures [format "utilization: %.1f%% is more than %s points from the %s%% target" \
+            $utilization $tolerance $target]
+    }
+}
+
+# Routing and supply layers against the level's locked limits
+set limits_file [file join $::env(FLOW_ROOT) .. signoff [$block getName].limits.toml]
+set limits [read [open $limits_file]]
+foreach {key setting} {top_layer MAX_ROUTING_LAYER top_supply_layer SUPPLY_PIN_LAYER} {
+    if {![regexp "\n$key = \"(\[^\"\]+)\"" $limits -> planned]} {
+        lappend failures "layers: $key not found in $limits_file"
+    } elseif {$::env($setting) ne $planned} {
+        lappend failures "layers: $setting is $::env($setting), the limits give $key = $planned"
+    }
+}
+
 puts [format "Placed %s: %d macros, %d instances, utilization %.1f%%, scan chains of %s flops" [$block getName] \
     [llength $macros] [llength [$block getInsts]] $utilization [join $lengths {, }]]
 if {[llength $failures] > 0} {
@@ -207,4 +229,4 @@ if {[llength $failures] > 0} {
     puts "Check failed: [llength $failures] faults"
     exit 1
 }
-puts "Check passed: constraints, endpoints, macros, supplies, halos, pin edges and scan chains"
+puts "Check passed: constraints, endpoints, macros, supplies, halos, pin edges, scan chains, utilization and layers"

@@ -13,6 +13,7 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/rag_node.v
 # The height holds both banks (2 x 219.77 um) and a strip of about 250 um for the read path between them.
 # The width follows from the synthesized area at the utilization target.
 export CORE_UTILIZATION_TARGET = 53
+export UTILIZATION_TOLERANCE = 2
 export DIE_HEIGHT_TARGET = 690
 export CORE_WIDTH_FROZEN =
 
