@@ -300,7 +300,9 @@ adds 2500 (9.765625 periods) to the reference count ``R``. Hub time is
 After a core reset hub time is invalid. The first frame that stream
 ``TIME_SOURCE`` commits while enabled loads it, so that hub time becomes that
 frame's timestamp plus ``LINK_DELAY`` periods, four core cycles after the
-cycle in which the partition's ``st_commit`` is high. A write of
+cycle in which the partition's ``st_commit`` is high. The load sets ``R`` to
+that value less the extrapolation ``min(218 * c, 2499)`` and leaves ``c``
+running, so hub time does not jump at the next ``time_ref`` edge. A write of
 ``TIME_CMD`` makes the next such commit load it again. Only one stream loads
 hub time because ``OUT_DELAY`` and ``LINK_DELAY`` are set for the fibers of
 that stream.

@@ -82,22 +82,33 @@ module rag_hub_time (
     end
 
     // Reference count and extrapolation
+    logic [11:0] offset_step;
+
     assign offset_next = {1'b0, offset} + {1'b0, CYCLE_STEP};
 
+    always_comb begin
+        if (ref_edge) begin
+            offset_step = '0;
+        end else if (offset_next > {1'b0, OFFSET_LIMIT}) begin
+            offset_step = OFFSET_LIMIT;
+        end else begin
+            offset_step = offset_next[11:0];
+        end
+    end
+
+    // A load moves the reference count and keeps the extrapolation running,
+    // so the next time_ref edge adds one step to the loaded time and no more.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reference <= '0;
             offset <= '0;
-        end else if (load_request) begin
-            reference <= load_time;
-            offset <= '0;
-        end else if (ref_edge) begin
-            reference <= reference + REF_STEP;
-            offset <= '0;
-        end else if (offset_next > {1'b0, OFFSET_LIMIT}) begin
-            offset <= OFFSET_LIMIT;
         end else begin
-            offset <= offset_next[11:0];
+            offset <= offset_step;
+            if (load_request) begin
+                reference <= load_time - {20'd0, offset_step};
+            end else if (ref_edge) begin
+                reference <= reference + REF_STEP;
+            end
         end
     end
 
