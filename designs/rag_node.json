@@ -60,7 +60,10 @@
       "+test=faults",
       "+test=join",
       "+test=ready",
-      "+test=skew"
+      "+test=skew",
+      "+test=lower",
+      "+test=upper",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

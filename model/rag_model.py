@@ -1,0 +1,331 @@
+"""Bit-accurate reference model of the Mulanje-RAG data path."""
+
+import zlib
+
+MASK32 = 0xFFFFFFFF
+FRAME_WORDS = 51
+PAIRS_PER_FRAME = 64
+HEADER_MARKER = 0xA55A
+OUT_MARKER = 0x5247
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+# Link scrambler and CRC
+
+def lfsr_keystream(seed, nbits):
+    state = seed & 0x7FFF
+    bits = []
+    for _ in range(nbits):
+        key = ((state >> 14) ^ (state >> 13)) & 1
+        state = ((state << 1) | key) & 0x7FFF
+        bits.append(key)
+    return bits
+
+
+def scramble(seed, words):
+    keys = lfsr_keystream(seed, 32 * len(words))
+    out = []
+    for index, word in enumerate(words):
+        mask = 0
+        for bit in range(32):
+            mask |= keys[32 * index + bit] << bit
+        out.append(word ^ mask)
+    return out
+
+
+def crc32_words(words):
+    data = b"".join((word & MASK32).to_bytes(4, "little") for word in words)
+    return zlib.crc32(data) & MASK32
+
+
+# Payload packing
+
+def pack_pair(i_value, q_value):
+    return ((i_value & 0xFFF) << 12) | (q_value & 0xFFF)
+
+
+def unpack_pair(pair):
+    return signed(pair >> 12, 12), signed(pair, 12)
+
+
+def pack_payload(pairs):
+    words = []
+    for group in range(16):
+        p0, p1, p2, p3 = (pack_pair(*pairs[4 * group + k]) for k in range(4))
+        words.append(p0 | ((p1 & 0xFF) << 24))
+        words.append((p1 >> 8) | ((p2 & 0xFFFF) << 16))
+        words.append((p2 >> 16) | (p3 << 8))
+    return [word & MASK32 for word in words]
+
+
+def unpack_payload(words):
+    pairs = []
+    for group in range(16):
+        d0, d1, d2 = words[3 * group:3 * group + 3]
+        raw = [
+            d0 & 0xFFFFFF,
+            ((d1 & 0xFFFF) << 8) | (d0 >> 24),
+            ((d2 & 0xFF) << 16) | (d1 >> 16),
+            d2 >> 8,
+        ]
+        pairs.extend(unpack_pair(value) for value in raw)
+    return pairs
+
+
+def build_frame(seed, timestamp, pairs):
+    assert 0 < seed < 0x8000 and len(pairs) == PAIRS_PER_FRAME
+    words = [(HEADER_MARKER << 16) | seed, timestamp & MASK32]
+    words += scramble(seed, pack_payload(pairs))
+    words.append(crc32_words(words))
+    return words
+
+
+# Frame acceptance
+
+class LinkFrame:
+    """One frame as the link carries it, with an optional fault."""
+
+    def __init__(self, timestamp, pairs, seed, fault=None, fault_arg=None):
+        self.timestamp = timestamp & MASK32
+        self.pairs = pairs
+        self.seed = seed
+        self.fault = fault
+        self.fault_arg = fault_arg
+        self.start_cycle = None
+        self.outcome = None
+        self.number = None
+
+    def words(self):
+        words = build_frame(self.seed, self.timestamp, self.pairs)
+        if self.fault == "crc":
+            words[20] ^= 1 << 7
+        elif self.fault == "timestamp":
+            # line error in the header: the CRC was computed before the flip
+            words[1] ^= self.fault_arg
+        elif self.fault == "truncate":
+            words = words[:self.fault_arg]
+        elif self.fault == "marker":
+            words[0] ^= 1 << 16
+        elif self.fault == "seed":
+            # a node that sends seed zero, and so no scrambling, with a good CRC
+            words = [HEADER_MARKER << 16, self.timestamp] + pack_payload(self.pairs)
+            words.append(crc32_words(words))
+        return words
+
+
+class Acceptance:
+    """Write side of one partition: frame numbers, commits and counters.
+
+    Frames are kept by their frame number counted on without the 10-bit wrap,
+    so that a reader never mistakes a frame 1024 later for the one it wants.
+    """
+
+    def __init__(self):
+        self.restart()
+        self.frames_ok = 0
+        self.frames_bad = 0
+        self.discards = 0
+
+    def restart(self):
+        self.have_reference = False
+        self.n_last = 0
+        self.t_last = 0
+        self.committed = {}
+        self.pending_base = None
+
+    def receive(self, frame):
+        words = frame.words()
+        timestamp = words[1] if len(words) > 1 else None
+        seed = words[0] & 0x7FFF
+        marker = words[0] >> 16
+        if len(words) < 2:
+            frame.outcome = "bad"
+            self.frames_bad += 1
+            return
+
+        if marker != HEADER_MARKER or seed == 0:
+            frame.outcome = "discard"
+            self.discards += 1
+            return
+
+        if not self.have_reference:
+            number = 0
+        else:
+            delta = signed(timestamp - self.t_last, 32)
+            m = (delta + 8192) >> 14
+            r = delta - 16384 * m
+            if 1 <= m <= 4 and abs(r) <= 256:
+                number = self.n_last + m
+            else:
+                number = None
+
+        if number is None:
+            frame.outcome = "discard"
+            self.discards += 1
+            if len(words) == FRAME_WORDS and crc32_words(words[:50]) == words[50]:
+                self._timestamp_fail(timestamp)
+            else:
+                self.pending_base = None
+            return
+
+        self.pending_base = None
+        self.committed.pop(number, None)
+
+        if len(words) < FRAME_WORDS or crc32_words(words[:50]) != words[50]:
+            frame.outcome = "bad"
+            frame.number = number
+            self.frames_bad += 1
+            return
+
+        payload = scramble(seed, words[2:50])
+        self.committed[number] = (timestamp, unpack_payload(payload))
+        self.have_reference = True
+        self.n_last = number
+        self.t_last = timestamp
+        frame.outcome = "commit"
+        frame.number = number
+        self.frames_ok += 1
+
+    def _timestamp_fail(self, timestamp):
+        previous = self.pending_base
+        self.pending_base = timestamp
+        if previous is not None and abs(signed(timestamp - previous - 16384, 32)) <= 256:
+            self.restart()
+
+
+# Read side: loop, window, Farrow and gain
+
+def farrow(window, mu, order=2):
+    xm1, x0, x1, x2 = window
+    a3 = -xm1 + 3 * x0 - 3 * x1 + x2 if order == 3 else 0
+    a2 = 3 * xm1 - 6 * x0 + 3 * x1
+    if order == 3:
+        a1 = -2 * xm1 - 3 * x0 + 6 * x1 - x2
+    else:
+        a1 = -3 * xm1 + 3 * x1
+    a0 = 6 * x0
+    h2 = a2 + ((a3 * mu) >> 10)
+    h1 = a1 + ((h2 * mu) >> 10)
+    h0 = a0 + ((h1 * mu) >> 10)
+    return h0
+
+
+def scale(h0, gain):
+    return sat16((h0 * gain * 2731 + (1 << 23)) >> 24)
+
+
+class ReadSide:
+    """Loop and interpolator of one stream, driven by releases in rd_time order."""
+
+    def __init__(self, committed, phase_shift=2, rate_shift=3, gain=0x4000, order=2):
+        self.committed = committed
+        self.phase_shift = phase_shift
+        self.rate_shift = rate_shift
+        self.gain = signed(gain, 16)
+        self.order = order
+
+    def lock(self, rd_time, n_ref):
+        t_ref = self.committed[n_ref][0]
+        self.p = (((n_ref & 0x3FF) << 22) + ((((rd_time << 8) - t_ref) << 8))) & MASK32
+        self.frame = n_ref + signed((self.p >> 22) - n_ref, 10)
+        self.step = 0x10000
+        self.window = {}
+        self.pending = {}
+        self.release_index = 0
+        self.previous_frame = self.frame
+        self.void = 2
+
+    def absolute(self, frame):
+        return self.frame + signed(frame - self.frame, 10)
+
+    def pair(self, address):
+        entry = self.committed.get(self.absolute(address >> 6))
+        if entry is None:
+            return None
+        return entry[1][address & 63]
+
+    def release(self, rd_time):
+        p = self.p
+        self.frame = self.absolute(p >> 22)
+        frame = self.frame
+        index = self.release_index
+
+        # The locking release and the one after it read nothing and enter no frame
+        if self.void:
+            self.void -= 1
+            self.p = (p + self.step) & MASK32
+            self.release_index = index + 1
+            return (0, 0)
+
+        if frame != self.previous_frame:
+            self._enter(frame, rd_time, index)
+        self.previous_frame = frame
+
+        f = p >> 16
+        mu = (p >> 6) & 0x3FF
+        for offset in (1, 2):
+            address = (f + offset) & 0xFFFF
+            self.window[address] = self.pair(address)
+        for address in list(self.window):
+            if ((f - address) & 0xFFFF) > 4 and ((address - f) & 0xFFFF) > 4:
+                del self.window[address]
+
+        taps = [self.window.get((f + k) & 0xFFFF) for k in (-1, 0, 1, 2)]
+        if any(tap is None for tap in taps):
+            sample = (0, 0)
+        else:
+            sample = tuple(
+                scale(farrow([tap[part] for tap in taps], mu, self.order), self.gain)
+                for part in (0, 1))
+
+        correction = 0
+        update = self.pending.pop(index - 2, None)
+        if update is not None:
+            correction, new_step = update
+            if new_step is not None:
+                self.step = new_step
+        self.p = (p + self.step + correction) & MASK32
+        self.release_index = index + 1
+        return sample
+
+    def _enter(self, frame, rd_time, index):
+        entry = self.committed.get(frame)
+        if entry is None:
+            return
+        t_frame = entry[0]
+        error = signed((frame << 22) + ((((rd_time << 8) - t_frame) << 8)) - self.p, 32)
+        correction = 0
+        if abs(error) < (1 << 18):
+            correction = max(-32768, min(32767, error >> self.phase_shift))
+        new_step = None
+        before = self.committed.get(frame - 1)
+        if before is not None:
+            d = signed(16384 - (t_frame - before[0]), 32)
+            if abs(d) <= 64:
+                new_step = self.step + (((d << 2) - (self.step - 0x10000)) >> self.rate_shift)
+        self.pending[index] = (correction, new_step)
+
+
+def stream_samples(committed, n_ref, t_first, t_last, **loop):
+    """Samples y(t) for rd_time t_first to t_last, locked at t_first on frame n_ref."""
+    side = ReadSide(committed, **loop)
+    side.lock(t_first & 0xFFFFFF, n_ref)
+    return [side.release((t_first + k) & 0xFFFFFF) for k in range(t_last - t_first + 1)]
+
+
+def output_frame(sequence, mask, rd_time, samples):
+    words = [(OUT_MARKER << 16) | ((sequence & 0xFF) << 8) | ((mask & 0xF) << 4),
+             (rd_time & 0xFFFFFF) << 8]
+    words += [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in samples]
+    words.append(crc32_words(words))
+    return words
