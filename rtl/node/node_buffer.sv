@@ -221,7 +221,13 @@ module node_buffer (
                 record_valid[frame_slot] <= 1'b1;
                 record_frame[frame_slot] <= frame_number[9:4];
                 record_timestamp[frame_slot] <= frame_timestamp;
-                block_marks[frame_slot*8 +: 8] <= '1;
+                // Marks are set slot by slot at constant offsets, because Yosys turns a
+                // part-select at frame_slot*8 into a select that Verilator reads as zero.
+                for (int s = 0; s < 16; s++) begin
+                    if (frame_slot == 4'(s)) begin
+                        block_marks[s*8 +: 8] <= '1;
+                    end
+                end
             end
         end
     end
