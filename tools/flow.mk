@@ -64,3 +64,10 @@ define equivalence
 	cd $$(realpath $(BUILD)/$(1)/equivalence) && $(EQCHECK) --config job.yaml > equivalence.log 2>&1; status=$$?; \
 	  tail -5 equivalence.log; [ $$status -eq 0 ] || { echo "equivalence check ended with $$status"; exit 1; }
 endef
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and OpenROAD has no such option.
+export CTS_MORE_ARGS = -max_skew $(CTS_SKEW_TARGET)
+
+# laypnr's repair resizes cells on paths that meet too, unless -few_cells holds it to the failing ones. A
+# routed repair should touch as little as it can.
+export ECO_REPAIR_ARGS = -few_cells

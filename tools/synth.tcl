@@ -20,7 +20,14 @@ set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SYNTH_DONT_USE)]
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Design
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Modules named in SYNTH_BLACKBOXES, such as a hardened partition, are kept as empty boxes.
+set box_options {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        lappend box_options -blackbox $module
+    }
+}
+read_rtl -top $top {*}$box_options {*}$::env(RTL_FILES)
 set_design_rules -same_polarity
 
 # Registers stay as written, so that the sign-off rtl check can pair them.
