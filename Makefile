@@ -34,7 +34,7 @@ NODE_CONSTRAINTS := $(SDC_rag_node) $(wildcard $(dir $(SDC_rag_node))common.sdc)
 
 .PHONY: all rag_node rag_node-synth rag_node-floorplan rag_node-globalplace rag_node-place rag_node-cts \
         rag_node-globalroute rag_node-route rag_node-final rag_node-gds rag_node-views rag_node-picture \
-        rag_node-check rag_node-equivalence rag_node-timing rag_node-report ci-place FORCE
+        rag_node-check rag_node-equivalence rag_node-routed-equivalence rag_node-timing rag_node-report ci-place FORCE
 all: rag_node
 rag_node: rag_node-gds rag_node-views rag_node-picture
 
@@ -97,7 +97,7 @@ $(NODE_RESULTS)/3_place.odb: $(NODE_STAMPS)/place.sum
 # Clock tree, then timing repair against it
 rag_node-cts: $(NODE_RESULTS)/4_cts.odb
 
-$(NODE_STAMPS)/cts.sum: $(NODE_RESULTS)/3_place.odb $(NODE_CONSTRAINTS) flow/common/cts_root.tcl \
+$(NODE_STAMPS)/cts.sum: $(NODE_RESULTS)/3_place.odb $(NODE_CONSTRAINTS) flow/common/cts_args.tcl \
                         flow/common/post_cts.tcl $(NODE_SETTINGS) FORCE
 	$(call input_sums)
 
@@ -122,14 +122,19 @@ $(NODE_STAMPS)/route.sum: $(NODE_RESULTS)/5_1_grt.odb $(NODE_SETTINGS) FORCE
 $(NODE_RESULTS)/5_route.odb: $(NODE_STAMPS)/route.sum
 	$(call flow_stages,rag_node,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Final database, netlist, parasitics and the DEF that sign-off reads
+# Routed repair against the capture mode, then the final database, netlist, parasitics and the DEF that
+# sign-off reads
 rag_node-final: $(NODE)/6_final.def
 
-$(NODE_STAMPS)/final.sum: $(NODE_RESULTS)/5_route.odb $(NODE_SETTINGS) FORCE
+NODE_ECO_SDC := constraints/rag_node.capture.sdc
+
+$(NODE_STAMPS)/final.sum: $(NODE_RESULTS)/5_route.odb flow/common/eco.tcl $(NODE_ECO_SDC) $(NODE_SETTINGS) FORCE
 	$(call input_sums)
 
 $(NODE_RESULTS)/6_final.odb: $(NODE_STAMPS)/final.sum
-	$(call flow_stages,rag_node,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call layout_script,rag_node,flow/common/eco.tcl,eco,ODB_IN=$(CURDIR)/$(NODE_RESULTS)/5_route.odb \
+	  ODB_OUT=$(CURDIR)/$(NODE_RESULTS)/6_1_fill.odb ECO_SDC=$(abspath $(NODE_ECO_SDC)))
+	$(call flow_stages,rag_node,do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 $(NODE)/6_final.def: $(NODE_RESULTS)/6_final.odb flow/common/write_def.tcl
 	$(call layout_script,rag_node,flow/common/write_def.tcl,write_def_final,ODB_IN=$(CURDIR)/$< DEF_OUT=$(CURDIR)/$@)
@@ -149,9 +154,9 @@ $(NODE)/views/rag_node.lef: $(NODE_RESULTS)/6_final.odb $(NODE_RESULTS)/6_final.
 
 # Routed timing at both corners, clock tree and hold buffers
 rag_node-report: $(NODE_RESULTS)/6_final.odb flow/common/report_routed.tcl
-	$(call layout_script,rag_node,flow/common/report_routed.tcl,routed_report,ODB_IN=$(CURDIR)/$< \
-	  SPEF_IN=$(CURDIR)/$(NODE_RESULTS)/6_final.spef CHECK_SDC=$(abspath $(SDC_rag_node)) \
-	  PLACED_ODB=$(CURDIR)/$(NODE_RESULTS)/3_place.odb)
+	$(foreach corner,slow fast,$(call layout_script,rag_node,flow/common/report_routed.tcl,routed_$(corner),\
+	  ODB_IN=$(CURDIR)/$< SPEF_IN=$(CURDIR)/$(NODE_RESULTS)/6_final.spef CHECK_SDC=$(abspath $(SDC_rag_node)) \
+	  REPORT_CORNER=$(corner)) &&) true
 
 # Picture of the routed partition, drawn by OpenROAD from DEF
 rag_node-picture: $(NODE)/rag_node.png
@@ -170,7 +175,12 @@ rag_node-equivalence: $(NODE_RESULTS)/3_3_place_gp.odb
 	$(call layout_script,rag_node,flow/common/equivalence_netlist.tcl,equivalence_netlist,ODB_IN=$(CURDIR)/$< NETLIST_OUT=$(CURDIR)/$(NODE)/placed_no_scan_out.v)
 	$(call equivalence,rag_node,$(NODE)/placed_no_scan_out.v,clk_core shift_clk,scan_out,scan_en)
 
+rag_node-routed-equivalence: $(NODE_RESULTS)/6_final.odb
+	$(call layout_script,rag_node,flow/common/equivalence_netlist.tcl,equivalence_routed,ODB_IN=$(CURDIR)/$< NETLIST_OUT=$(CURDIR)/$(NODE)/routed_no_scan_out.v)
+	$(call equivalence,rag_node,$(NODE)/routed_no_scan_out.v,clk_core shift_clk,scan_out,scan_en)
+
 # Placed timing at the slow corner
 rag_node-timing: $(NODE_RESULTS)/3_place.odb flow/common/report_timing.tcl
 	$(call layout_script,rag_node,flow/common/report_timing.tcl,placed_timing,ODB_IN=$(CURDIR)/$< CHECK_SDC=$(abspath $(SDC_rag_node)))
+include rag_top.mk
 include ci.mk

@@ -9,6 +9,8 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export CORNERS = slow fast
 
 # Scan twins of the plain flops
@@ -33,6 +35,39 @@ export PDN_MACRO_CELLS = $(SRAM_2P)
 # Timing-driven global placement took the placed slack of rag_node from -1.45 to +0.43 ns.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most.
+export PRE_CTS_TCL = $(FLOW_COMMON)/cts_args.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOSING_SDC = $(LEVEL_SDC)
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 160
+# Skew the tree aims at, below the 0.8 ns limit to leave room for routing and extraction
+export CTS_SKEW_TARGET = 0.6
+export CTS_MORE_ARGS ?=
+
+# Repair
+# The SRAM's write pins need 0.84 ns of hold at the slow corner, so hold is repaired with some margin.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Decap cells break rule M1.b in the kit's deck, so only plain fill goes into the rows.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export USE_FILL = 0
+
+# Routed repair
+# Sign-off takes the slow corner with 12% more capacitance than the extraction here, so the routed repair
+# aims 0.3 ns past zero.
+export ECO_SETUP_MARGIN = 0.3
+export ECO_REPAIR_ARGS ?=
 
 # Views for synthesis and checks outside the stock flow
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -115,6 +115,24 @@ proc ::remove_dead_driver {net} {
     }
 }
 
+# A buffer beside a scan pin. The stock flow buffers the ports before the chains exist, and sign-off wants a
+# buffer at every port that switches.
+proc ::port_buffer {block name input_net bterm} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] ${name}_buffer]
+    set output_net [odb::dbNet_create $block ${name}_buffered]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output_net
+
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output_net
+}
+
 set report [open $::env(SCAN_CHAIN_FILE) w]
 puts $report "# Written by flow/common/scan_stitch.tcl after global placement of [$block getName]."
 puts $report "# Each chain is a line 'chain N SCAN_IN SCAN_OUT LENGTH' followed by its flops, one a line, in shift order"
@@ -132,6 +150,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [odb::dbNet_create $block [$scan_in getName]]
         $scan_in connect $previous
     }
+    set previous [port_buffer $block "scan_in_$chain" $previous $scan_in]
     puts $report "chain $chain [$scan_in getName] [$scan_out getName] [llength $members]"
     set length 0.0
     set last_x [lindex $members 0 1]
@@ -148,10 +167,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    $scan_out connect [port_buffer $block "scan_out_$chain" $previous $scan_out]
     if {$tied ne "NULL"} {
         remove_dead_driver $tied
     }
     puts [format "Scan chain %d: %d flops, %.0f um between flops" $chain [llength $members] $length]
 }
 close $report
+
+# Supplies of the new port buffers
+global_connect

@@ -59,6 +59,7 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_NO_END_PATTERN = *.stage1*
 export SCAN_COLUMN_WIDTH = 40
 export SCAN_CHAIN_FILE = $(LEVEL_BUILD)/chains.txt
+export SCAN_PORT_BUFFER = sg13g2_buf_2
 
 # Placement
 export PLACE_DENSITY = 0.60
