@@ -19,3 +19,48 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - DRC
      - Cell area (um2)
      - Record
+
+   * - rag_top_placement
+     - work tree
+     - rag_top
+     - global route, 330 um spine
+     - +0.29
+     - 0
+     - -0.48
+     - 23,198 edges
+     - \-
+     - 174,776
+     - rag_top_placement.rst
+   * - rag_top_route
+     - work tree
+     - rag_top
+     - GDS, sign-off timing and layout
+     - -1.08
+     - -3.34
+     - -1.39
+     - 1,362 tracks
+     - 0
+     - 190,260
+     - rag_top_route.rst
+   * - rag_node_route, first sign-off
+     - 27d65c6, work tree
+     - rag_node
+     - GDS, sign-off timing and layout
+     - -0.241
+     - -0.241
+     - +0.031
+     - 0
+     - 0 (router)
+     - 334,316
+     - rag_node_route.rst
+   * - rag_node_route
+     - 27d65c6, work tree
+     - rag_node
+     - GDS, views, sign-off timing, layout, drc and lvs
+     - +0.648
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 333,957
+     - rag_node_route.rst

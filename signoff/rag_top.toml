@@ -83,9 +83,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "rag_node"
-lef = "$node/rag_node.lef"
-gds = "$node/6_final.gds"
-lib = { slow = "$node/rag_node_slow.lib", typical = "$node/rag_node_typ.lib", fast = "$node/rag_node_fast.lib" }
+lef = "build/rag_node/views/rag_node.lef"
+gds = "build/rag_node/views/rag_node.gds"
+lib = { slow = "build/rag_node/views/rag_node_slow_1p08V_125C.lib", typical = "build/rag_node/views/rag_node_typ_1p20V_25C.lib", fast = "build/rag_node/views/rag_node_fast_1p32V_m40C.lib" }
 
 [power]
 workload = "test=workload"

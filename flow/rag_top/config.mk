@@ -10,13 +10,14 @@ export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(LEVEL_SDC)
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/rag_top.v
 
-# Partition abstract, written by the rag_node flow
-NODE_ABSTRACT_DIR ?= $(abspath $(FLOW_ROOT)/../build/rag_node/results/$(PLATFORM)/rag_node/base)
-NODE_LEF = $(NODE_ABSTRACT_DIR)/rag_node.lef
+# Partition views, written by the rag_node flow
+NODE_VIEWS ?= $(abspath $(FLOW_ROOT)/../build/rag_node/views)
+NODE_LEF = $(NODE_VIEWS)/rag_node.lef
 export ADDITIONAL_LEFS += $(NODE_LEF)
-export ADDITIONAL_SLOW_LIBS += $(NODE_ABSTRACT_DIR)/rag_node_slow.lib
-export ADDITIONAL_FAST_LIBS += $(NODE_ABSTRACT_DIR)/rag_node_fast.lib
-export ADDITIONAL_TYP_LIBS += $(NODE_ABSTRACT_DIR)/rag_node_typ.lib
+export ADDITIONAL_SLOW_LIBS += $(NODE_VIEWS)/rag_node_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS += $(NODE_VIEWS)/rag_node_fast_1p32V_m40C.lib
+export ADDITIONAL_TYP_LIBS += $(NODE_VIEWS)/rag_node_typ_1p20V_25C.lib
+export ADDITIONAL_GDS += $(NODE_VIEWS)/rag_node.gds
 
 # Floorplan
 # The die follows the partition outline in the abstract. Four partitions are stacked in the west with
@@ -28,7 +29,7 @@ export NODE_HEIGHT = $(word 2,$(NODE_SIZE))
 export NODE_COUNT = 4
 export NODE_WEST_MARGIN = 20
 export NODE_CHANNEL = 30
-export SPINE_WIDTH = 330
+export SPINE_WIDTH = 400
 export EDGE_MARGIN = 60
 export CORE_INSET = 5
 
@@ -46,15 +47,33 @@ export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW)/root_cells.tcl
 export PRE_IO_PLACEMENT_TCL =
 export PRE_GLOBAL_PLACE_TCL =
-export POST_GLOBAL_PLACE_TCL =
 
-# The output buffer sits this far north of mid-height, above the clock, reset and up_* pins.
-export SRAM_NORTH_OF_MIDDLE = 100
+export OUTPUT_BUFFER_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
 export PIN_PITCH = 2.0
 
 export ROOT_CELLS_CORE = u_gate_datapath?u_icg u_mux_datapath?u_mux u_mux_core_free?u_mux
 export ROOT_CELLS_SCAN = u_scan_ctrl?u_gate_node?.u_icg u_scan_ctrl?u_gate_top?u_icg
 export ROOT_CELLS_HCLK = u_gate_hclk?u_icg u_mux_hclk_gated?u_mux u_mux_hclk_free?u_mux
+
+# Scan
+# The top's own flops are swapped before the grid and stitched after global placement into the four chains of
+# the top group. The reset synchronizer stages stay out of scan, and so does the phase ring on test_clk.
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_EXCLUDE = u_core_reset_sync.* u_hreset_sync.*
+export PRE_TAPCELL_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 16
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CORE_ROOTS = u_mux_core_free.u_mux u_mux_datapath.u_mux
+export SCAN_HCLK_ROOTS = u_mux_hclk_free.u_mux u_mux_hclk_gated.u_mux
+export SCAN_NO_END_PATTERN = *.stage1*
+export SCAN_ROW_HEIGHT = 40
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_TIE_HIGH_CELL = sg13g2_tiehi
+export SCAN_PORT_BUFFER_CELL = sg13g2_buf_4
+export SCAN_CHAIN_FILE = $(LEVEL_BUILD)/chains.txt
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -75,6 +94,41 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock trunks and trees
+# clk_core reaches the partitions through a hand-placed H-tree in the west of the spine, and each group
+# clock through a copy of its path. The tree builder then works only below the root muxes, and the balance
+# step after it adds delay cells ahead of the root cells until every tree meets the latest partition.
+export TOP_FLOW_DIR = $(TOP_FLOW)
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export CLOCK_TRUNK_CELL = sg13g2_buf_8
+export CLOCK_TRUNK_OFFSET = 12
+export CLOCK_TRUNK_STEP = 8
+export CLOCK_REPEATER_DISTANCE = 360
+export CLOCK_ROOT_CENTRE = u_mux_core_free.u_mux
+export CLOCK_GATE_TOP = u_scan_ctrl.u_gate_top.u_icg
+export CLOCK_HCLK_MUXES = u_mux_hclk_free.u_mux u_mux_hclk_gated.u_mux
+export CLOCK_TREE_MUXES = u_mux_datapath.u_mux u_mux_core_free.u_mux u_mux_hclk_free.u_mux u_mux_hclk_gated.u_mux
+export CLOCK_DELAY_CELL = sg13g2_buf_2
+export CLOCK_BALANCE_STEPS = 24
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_CORE_BRANCHES = datapath u_gate_datapath.u_icg/CLK u_mux_datapath.u_mux \
+                             core_free u_mux_core_free.u_mux/A0 u_mux_core_free.u_mux
+export CLOCK_HCLK_BRANCHES = hclk_gated u_gate_hclk.u_icg/CLK u_mux_hclk_gated.u_mux \
+                             hclk_free u_mux_hclk_free.u_mux/A0 u_mux_hclk_free.u_mux
+export CLOCK_SHIFT_BRANCHES = top_datapath u_mux_datapath.u_mux/A1 u_mux_datapath.u_mux \
+                              top_core_free u_mux_core_free.u_mux/A1 u_mux_core_free.u_mux \
+                              top_hclk_free u_mux_hclk_free.u_mux/A1 u_mux_hclk_free.u_mux \
+                              top_hclk_gated u_mux_hclk_gated.u_mux/A1 u_mux_hclk_gated.u_mux
+
 # Routing
+# The spine's north-south traffic passes the output buffer in a channel of about 95 um, so Metal2 keeps more
+# of its tracks than in the partition.
+export FASTROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_guard.tcl
+export ANTENNA_BLOCK = rag_node
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_CELL_PIN = A
+export ANTENNA_CLEARANCE = 6
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

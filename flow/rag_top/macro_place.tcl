@@ -46,16 +46,22 @@ foreach inst $nodes {
 
 # Output buffer
 # Turned by 270 degrees, its signal pins face west towards the spine logic, and its read data pins come to
-# its south end, next to the up_* pins below it.
+# its south end, next to the up_* pins below it. It sits at the north end of the spine, level with the top of
+# the stack, because the channel beside it is the only way north and south there. At mid-height that channel
+# had to carry the traffic of two partitions and overflowed in global routing.
 set buffers [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
 if {[llength $buffers] != 1} {
     error "expected one output buffer SRAM, found [llength $buffers]"
 }
 set sram [lindex $buffers 0]
 set sram_width [microns [[$sram getMaster] getHeight]]
-set middle [expr {([microns [$die yMin]] + [microns [$die yMax]]) / 2.0}]
+set stack_top 0.0
+foreach inst $nodes {
+    set stack_top [expr {max($stack_top, [microns [[$inst getBBox] yMax]])}]
+}
+set sram_length [microns [[$sram getMaster] getWidth]]
 place_macro -macro_name [$sram getName] \
-    -location [list [expr {[microns [$core xMax]] - $sram_width}] [expr {$middle + $::env(SRAM_NORTH_OF_MIDDLE)}]] \
+    -location [list [expr {[microns [$core xMax]] - $sram_width}] [expr {$stack_top - $sram_length}]] \
     -orientation R270 -exact
 $sram setPlacementStatus FIRM
 report_macro $sram

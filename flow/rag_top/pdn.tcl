@@ -71,8 +71,9 @@ foreach mterm [$node_master getMTerms] {
         }
     }
 }
-set strap_x(POWER) [lsort -real -index 0 $strap_x(POWER)]
-set strap_x(GROUND) [lsort -real -index 0 $strap_x(GROUND)]
+# The abstract repeats each strap as its full length and its two end pieces, so straps are kept once by x.
+set strap_x(POWER) [lsort -real -index 0 -unique $strap_x(POWER)]
+set strap_x(GROUND) [lsort -real -index 0 -unique $strap_x(GROUND)]
 lassign [lindex $strap_x(POWER) 0] power_x0 power_x1
 lassign [lindex $strap_x(GROUND) 0] ground_x0
 set first [expr {min($power_x0, $ground_x0)}]

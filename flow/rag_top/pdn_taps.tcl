@@ -21,7 +21,7 @@ proc ::supply_straps {inst layer} {
     if {$orient ni {R0 MX}} {
         error "[$inst getName] is placed $orient, and only R0 and MX are bridged"
     }
-    set straps {}
+    set straps [dict create]
     foreach mterm [[$inst getMaster] getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND}} {
             continue
@@ -41,11 +41,23 @@ proc ::supply_straps {inst layer} {
                     set y0 [expr {[$box yMax] - [$shape yMax]}]
                     set y1 [expr {[$box yMax] - [$shape yMin]}]
                 }
-                lappend straps [list $net $x0 $x1 $y0 $y1]
+                set key [list $net $x0 $x1]
+                if {[dict exists $straps $key]} {
+                    lassign [dict get $straps $key] low high
+                    set y0 [expr {min($y0, $low)}]
+                    set y1 [expr {max($y1, $high)}]
+                }
+                dict set straps $key [list $y0 $y1]
             }
         }
     }
-    return $straps
+
+    # An abstract may give a strap as its full length and as end pieces too, so pieces in line are joined.
+    set joined {}
+    dict for {key span} $straps {
+        lappend joined [concat $key $span]
+    }
+    return $joined
 }
 
 # Bridges
@@ -209,6 +221,8 @@ foreach edge {north south} {
     foreach rail $rails {
         set net [$block findNet $rail]
         set centre [expr {[$die xMin] + [$die dx] * (2 * $index + 1) / (2 * [llength $rails])}]
+        # A tenth of the die width need not fall on the manufacturing grid, so taps sit on whole microns.
+        set centre [expr {round(double($centre) / $dbu) * $dbu}]
         set x0 [expr {$centre - $tap_width / 2}]
         set x1 [expr {$x0 + $tap_width}]
         incr index

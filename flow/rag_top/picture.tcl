@@ -10,4 +10,4 @@ set hidden {}
 foreach layer {Metal1 Via1 TopVia1 TopMetal1 TopVia2 TopMetal2} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 700 {*}$hidden $::env(IMAGE_OUT)
+save_image -width 640 {*}$hidden $::env(IMAGE_OUT)

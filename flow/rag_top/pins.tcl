@@ -53,15 +53,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core clock and reset at mid-height on the east edge, the output port above them
+# Core clock and reset at mid-height on the east edge, the output port just south of the output buffer
 set middle [expr {($die_y0 + $die_y1) / 2.0}]
 place_pin -pin_name clk_core -layer Metal3 -location [list $die_x1 $middle] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer Metal3 -location [list $die_x1 [expr {$middle - 4 * $pitch}]] \
     -force_to_die_boundary
 lappend placed clk_core rst_core_n
 
-set y [expr {$middle + 4 * $pitch}]
-foreach port [ports_matching {up_*}] {
+set sram_y 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(OUTPUT_BUFFER_MASTER)} {
+        set sram_y [microns [[$inst getBBox] yMin]]
+    }
+}
+set upstream [ports_matching {up_*}]
+set y [expr {$sram_y - $::env(MACRO_HALO) - [llength $upstream] * $pitch}]
+foreach port $upstream {
     place_pin -pin_name $port -layer Metal3 -location [list $die_x1 $y] -force_to_die_boundary
     lappend placed $port
     set y [expr {$y + $pitch}]

@@ -1,0 +1,179 @@
+# Balance of the top's trees against the partitions, after the tree is built
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set ::delay_cell [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+set ::step_limit $::env(CLOCK_BALANCE_STEPS)
+set ::tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+
+# Clock tree latency inside the partition, from its slow timing view: the mean of the first entries of
+# min_clock_tree_path and max_clock_tree_path on the given pin
+proc ::view_latency {pin} {
+    set view ""
+    foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+        if {[string match *rag_node* [file tail $lib]]} {
+            set view $lib
+        }
+    }
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "clock balance: $view has no pin $pin"
+    }
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text $start]
+        regexp -start $at {values\("([0-9.eE+-]+)} $text -> first
+        lappend values $first
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc ::arrival {iterm} {
+    return [expr {[sta::Pin_arrival [sta::db_to_sta_pin $iterm] rise max] * 1e9}]
+}
+
+# Clock pins below a net, through the buffers and inverters of the tree
+proc ::tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend sinks {*}[tree_sinks [$out getNet]]
+                }
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc ::output_net_of {inst_name} {
+    foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock balance: $inst_name drives no net"
+}
+
+proc ::mean_arrival {iterms offset} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival $iterm] - $offset}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# One delay cell in front of a branch pin, placed beside the cell that drives it (or the pin, behind a port)
+proc ::delay_before {iterm name} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set inst [odb::dbInst_create $block $::delay_cell $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set driver $iterm
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $inst setLocation [expr {$x + [$::delay_cell getWidth] * 4}] $y
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_out]
+    $new_net setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+    $iterm disconnect
+    $iterm connect $new_net
+}
+
+# Adds delay cells in front of the branch pin until the mean arrival at the sinks reaches the target, and
+# returns the number added.
+proc ::balance_branch {label branch_pin sinks offset target} {
+    set added 0
+    set mean [mean_arrival $sinks $offset]
+    set before $mean
+    while {$mean < $target - $::tolerance && $added < $::step_limit} {
+        incr added
+        delay_before $branch_pin "clock_balance_${label}_$added"
+        estimate_parasitics -placement
+        set mean [mean_arrival $sinks $offset]
+    }
+    puts [format "Clock balance %-24s %2d cells, mean arrival %.3f -> %.3f ns, target %.3f ns" $label $added \
+        $before $mean $target]
+    return $added
+}
+
+estimate_parasitics -placement
+set total 0
+
+# Core clock in functional mode
+# The top's own registers are brought to the partitions' flops: the arrival at the partition pin plus the
+# partition's own tree from its view.
+# Arrivals read right after a change of case analysis were seen to be stale, so the parasitics are estimated
+# again after each change, which makes the timer start afresh.
+set_case_analysis 0 scan_mode
+estimate_parasitics -placement
+set node_latency [view_latency clk_core]
+set node_arrivals {}
+for {set k 0} {$k < 4} {incr k} {
+    lappend node_arrivals [expr {[arrival [[$block findInst u_node$k] findITerm clk_core]] + $node_latency}]
+}
+set core_target [tcl::mathfunc::max {*}$node_arrivals]
+puts [format "Partition flops on clk_core: %s ns (view latency %.3f ns)" \
+    [join [lmap value $node_arrivals {format %.3f $value}] {, }] $node_latency]
+foreach {label branch mux} $::env(CLOCK_CORE_BRANCHES) {
+    set sinks [tree_sinks [output_net_of $mux]]
+    set pin [[$block findInst [lindex [split $branch /] 0]] findITerm [lindex [split $branch /] 1]]
+    incr total [balance_branch $label $pin $sinks 0.0 $core_target]
+}
+
+# hclk in functional mode: the free branch is matched to the gated one
+set hclk_means {}
+foreach {label branch mux} $::env(CLOCK_HCLK_BRANCHES) {
+    lappend hclk_means [mean_arrival [tree_sinks [output_net_of $mux]] 0.0]
+}
+set hclk_target [tcl::mathfunc::max {*}$hclk_means]
+foreach {label branch mux} $::env(CLOCK_HCLK_BRANCHES) {
+    set sinks [tree_sinks [output_net_of $mux]]
+    set pin [[$block findInst [lindex [split $branch /] 0]] findITerm [lindex [split $branch /] 1]]
+    incr total [balance_branch $label $pin $sinks 0.0 $hclk_target]
+}
+unset_case_analysis scan_mode
+
+# Group clocks in shift mode
+# Each group's mean arrival, less its own edge within the 40 ns frame, is brought to the latest group.
+set_case_analysis 1 scan_mode
+set_case_analysis 1 scan_en
+estimate_parasitics -placement
+set shift_latency [view_latency shift_clk]
+set groups {}
+for {set k 0} {$k < 4} {incr k} {
+    set pin [[$block findInst u_node$k] findITerm shift_clk]
+    lappend groups [list node$k $pin [list $pin] [expr {8.0 * $k}] $shift_latency]
+}
+foreach {label branch mux} $::env(CLOCK_SHIFT_BRANCHES) {
+    set pin [[$block findInst [lindex [split $branch /] 0]] findITerm [lindex [split $branch /] 1]]
+    lappend groups [list $label $pin [tree_sinks [output_net_of $mux]] 32.0 0.0]
+}
+set shift_target 0.0
+foreach group $groups {
+    lassign $group label pin sinks offset extra
+    set mean [expr {[mean_arrival $sinks $offset] + $extra}]
+    puts [format "Shift group %-24s mean arrival %.3f ns" $label $mean]
+    set shift_target [expr {max($shift_target, $mean)}]
+}
+foreach group $groups {
+    lassign $group label pin sinks offset extra
+    incr total [balance_branch shift_$label $pin $sinks [expr {$offset - $extra}] $shift_target]
+}
+unset_case_analysis scan_en
+unset_case_analysis scan_mode
+
+puts "Clock balance: $total delay cells"
