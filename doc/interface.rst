@@ -134,7 +134,8 @@ In each pair ``[23:12]`` is I and ``[11:0]`` is Q, both two's complement.
 The 16 groups give the 64 pairs of the frame in order.
 
 **Scrambling.** The payload is XORed with the output of the 15-bit LFSR of
-polynomial x^15 + x^14 + 1 (LFSR applications: PRBS, scrambling and counters,
+polynomial x^15 + x^14 + 1 ("LFSR is more than a random number generator:
+unexpected practical uses in digital IC design (PRBS, scrambling, counters)",
 section 1.1). The state ``s[14:0]`` is loaded with the seed of word 0 at every
 frame. For every payload bit, in the order word 2 bit 0, word 2 bit 1, up to
 word 49 bit 31, the key bit is ``k = s[14] ^ s[13]``, the state becomes

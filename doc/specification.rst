@@ -603,8 +603,9 @@ two levels share 1.6% at the slow corner, 17 mV at 1.08 V. The top carries
 the current about 1.5 mm from the edge taps, while a partition feeds its
 cells from TopMetal1 straps a few tens of um away, so the top gets 1.1% and
 the partition 0.5%. Shift power comes from a shift simulation with the chains
-filled by a reseeded LFSR, following "Low-power test pattern generation by
-LFSR reseeding", sections 2.1 and 2.2.1, and is held to the same shares.
+filled by a reseeded LFSR, following "In-depth exploration and optimization
+of low-power test vector generation based on LFSR reseeding", sections 2.1.2
+and 2.2.1, and is held to the same shares.
 
 Timing budgets
 --------------

@@ -1,0 +1,104 @@
+# Shift power, capture charge and static IR drop at 1.25 times the larger of full-load and shift power
+
+set check_name "SHIFT IR"
+source [file join [file dirname [info script]] .. power load_level.tcl]
+
+# IR shares of the levels at workload power, which scale with the power to 1.25 times
+set shares {rag_node 0.5 rag_top 1.1}
+if {![dict exists $shares $level]} {
+    fail "no IR share for $level"
+}
+set factor 1.25
+set limit_pct [expr {$factor * [dict get $shares $level]}]
+set supply_v 1.08
+set edge_ns 40.0
+
+# Powers
+# The capture window is the 40 ns frame of the capture edge, and every 40 ns shift frame holds one shift edge
+# of each group, so the energy of a frame over the supply is the charge of an edge. The charges are the
+# level's own, without its partitions.
+set shift_vcd [file join $shift_dir shift.vcd]
+set workload_vcd [file join $power_dir workload.vcd]
+lassign [dump_power [file join $shift_dir capture.vcd] $shift_scope] capture_cells capture_total
+lassign [dump_power $shift_vcd $shift_scope] shift_cells shift_total
+lassign [dump_power $workload_vcd $workload_scope] workload_cells workload_total
+
+set capture_pc [expr {$capture_total * $edge_ns / $supply_v}]
+set shift_pc [expr {$shift_total * $edge_ns / $supply_v}]
+
+# Partitions at the top
+# Each partition instance draws its own level's power for the same activity, taken from that level's result.
+set partitions {}
+if {$level eq "rag_top"} {
+    set node [read_result [file join $checks_dir shift_power rag_node result.txt] \
+        {workload_total_mw shift_total_mw shift_pc capture_pc}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "rag_node"} {
+            lappend partitions [$inst getName]
+        }
+    }
+    if {[llength $partitions] != 4} {
+        fail "[llength $partitions] rag_node instances, 4 expected"
+    }
+    set shift_total [expr {$shift_total + 4 * [dict get $node shift_total_mw]}]
+    set workload_total [expr {$workload_total + 4 * [dict get $node workload_total_mw]}]
+}
+
+puts [format "slow_1p08V_125C, parasitics %s" $parasitics]
+puts [format "shift: %.3f mW in all, %.3f mW in standard cells" $shift_total $shift_cells]
+puts [format "charge of the level's own cells and SRAMs: %.1f pC a shift frame, %.1f pC at the capture edge" \
+    $shift_pc $capture_pc]
+puts [format "workload: %.3f mW in all, %.3f mW in standard cells" $workload_total $workload_cells]
+if {$level eq "rag_top"} {
+    puts [format "charge with the partitions: %.1f pC at the capture edge, %.1f pC at a partition's shift edge" \
+        [expr {$capture_pc + 4 * [dict get $node capture_pc]}] [dict get $node shift_pc]]
+}
+
+# Static IR drop of the larger case
+# The drop is linear in the currents, so the drop at the dump's own power is scaled by 1.25.
+if {$shift_total >= $workload_total} {
+    set case shift
+    dump_power $shift_vcd $shift_scope
+    set case_mw $shift_total
+} else {
+    set case workload
+    dump_power $workload_vcd $workload_scope
+    set case_mw $workload_total
+}
+foreach partition $partitions {
+    command_text [list set_pdnsim_inst_power -inst $partition -power [expr {1e-3 * [dict get $node ${case}_total_mw]}]]
+}
+
+set worst_pct 0.0
+set drops {}
+foreach {net volts} [list VDD $supply_v VSS 0.0] {
+    command_text [list set_pdnsim_net_voltage -net $net -voltage $volts]
+    set report [command_text [list analyze_power_grid -net $net]]
+    if {![regexp -line {^Worstcase IR drop:\s*(\S+) V} $report -> drop_v] || ![string is double -strict $drop_v]} {
+        fail "no worst-case drop for $net"
+    }
+
+    # The grid must carry the whole power of the case, partitions included
+    if {![regexp -line {^Total power\s*:\s*(\S+) W} $report -> grid_w] || ![string is double -strict $grid_w]} {
+        fail "no total power in the grid report of $net"
+    }
+    if {abs(1000.0 * $grid_w - $case_mw) > 0.02 * $case_mw} {
+        fail [format "the grid of %s carries %.3f mW, the case %.3f mW" $net [expr {1000.0 * $grid_w}] $case_mw]
+    }
+    set pct [expr {100.0 * $factor * $drop_v / $supply_v}]
+    lappend drops [format "%s %.2f mV" $net [expr {1000.0 * $factor * $drop_v}]]
+    set worst_pct [expr {max($worst_pct, $pct)}]
+}
+puts [format "IR at %.2f times %s power (%.3f mW): %s" $factor $case $case_mw [join $drops ", "]]
+
+write_result [file join $shift_dir result.txt] [dict create workload_total_mw $workload_total \
+    shift_total_mw $shift_total shift_pc $shift_pc capture_pc $capture_pc]
+
+if {$worst_pct <= $limit_pct} {
+    puts [format "SHIFT IR %s PASS: %.3f%% drop at %.2f times the larger of full-load and shift power, limit %.3f%%" \
+        $level $worst_pct $factor $limit_pct]
+    exit 0
+}
+puts [format "SHIFT IR %s FAIL: %.3f%% drop at %.2f times the larger of full-load and shift power, limit %.3f%%" \
+    $level $worst_pct $factor $limit_pct]
+exit 1
