@@ -47,3 +47,9 @@ set_input_delay {*}$shift -min 0.0 $test_inputs
 # delay.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
+
+# In capture mode rst_core_n comes 4.0 ns after the mean shift clock arrival
+# and must still reach enable_requested, on the ungated clk_core, within the
+# 8.5 ns bound, which leaves about 2.8 ns from the pin. Placement and repair
+# get that budget here, so the reset tree does not put this flop at its end.
+set_max_delay 2.8 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {enable_requested*/RESET_B}]

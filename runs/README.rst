@@ -54,7 +54,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 334,316
      - rag_node_route.rst
    * - rag_node_route
-     - 27d65c6, work tree
+     - 6c2273e
      - rag_node
      - GDS, views, sign-off timing, layout, drc and lvs
      - +0.648

@@ -8,7 +8,7 @@ synthesis to the views takes about 90 s on 8 threads::
 
     make rag_node rag_node-report
     signoff run signoff/rag_node.toml -j 8 --only timing,layout --out /var/cache/mulanje/signoff_node_tl3
-    signoff run signoff/rag_node.toml -j 8 --only drc,lvs --out /var/cache/mulanje/signoff_node_decks
+    signoff run signoff/rag_node.toml -j 8 --only drc,lvs --out /var/cache/mulanje/signoff_node_decks2
 
 The figures below are sign-off's, with extracted parasitics, 5% OCV, and the
 slow corner at 1.12 times the nominal capacitance and the fast one at 0.88.
@@ -63,11 +63,11 @@ options and leaf clusters of 8. It put the registers between 0.57 and
 The tree builder spends skew on timing unless its skew is bounded. With a
 bound of 0.6 ns the tree itself came to 0.88 to 1.39 ns, but the three flops
 on the ungated ``clk_core`` (``u_reset_sync`` and ``enable_requested``) were
-left at 36 ps, so the timer saw the registers of ``clk_core`` spread over
-1.78 ns with derates, and ``enable_requested`` is a port register. We now build the tree from
-``clk_core``. The root gate and the mux stay fixed beside the pin, the tree
-starts below the mux, and the three flops get a short delayed branch that is
-balanced against it.
+left at 36 ps. The timer then saw the registers of ``clk_core`` spread over
+1.78 ns with derates, and ``enable_requested`` is a port register. We now
+build the tree from ``clk_core``. The root gate and the mux stay fixed beside
+the pin, the tree starts below the mux, and the three flops get a short
+delayed branch that is balanced against it.
 
 =========================================== ================ ===========
 Tree                                        Arrivals (slow)  Spread
