@@ -41,7 +41,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 8.0,
       "target_ns": 8.0
     }
   ],

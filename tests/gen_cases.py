@@ -46,7 +46,7 @@ OP_CORE_RESET, OP_HRESET, OP_READY, OP_WAIT_WORDS, OP_ALLOW = 6, 7, 8, 9, 10
 OP_STEADY, OP_EPOCH, OP_WAIT_JOIN, OP_SILENT, OP_EXPECT_MASK = 11, 12, 13, 14, 15
 OP_ARM_JUMP, OP_CHECK_JUMP, OP_OUT_FRAMES, OP_MIN_FRAMES, OP_READ_ALT = 16, 17, 18, 19, 20
 OP_HUB_MARK, OP_HUB_CHECK, OP_WAIT_LEAVE, OP_HUB_NEAR, OP_BOTH_RESET, OP_READ_MIN = 21, 22, 23, 24, 25, 26
-OP_REF_HOLD = 27
+OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET = 27, 28, 29
 OP_END = 31
 
 # Link records
@@ -262,6 +262,13 @@ def link_delay_for(fiber, skew=0):
     return round(64 + fiber + 46 + skew)
 
 
+def cut_before(frames, k, words):
+    """Cut frame k after its first words, so that the next frame's sof follows at once."""
+    index = next(i for i, f in enumerate(frames) if f.k == k)
+    frames[index].fault, frames[index].fault_arg = "truncate", words
+    frames[index].start_cycle = frames[index + 1].start_cycle - words
+
+
 def hub_origin(first_cycle):
     return 60000.0 - first_cycle * PERIODS_PER_CYCLE
 
@@ -343,6 +350,13 @@ def idle():
     run.write(STATE, 0, error=1)
     run.write(0x01C, 0, error=1)
     run.write(GAIN[3], 0x1234, error=3)
+    # One bit above each field, with the field itself legal
+    run.write(OUT_DELAY, 0x400 | 400, error=1)
+    run.write(DROP_WAIT, 0x100 | 48, error=1)
+    run.write(LINK_DELAY, 0x1000 | 200, error=1)
+    run.write(LOOP, 0x80 | 0x32, error=1)
+    run.write(TIME_CMD, 0x2, error=1)
+    run.write(GAIN[1], 0x10000 | 0x4000, error=1)
     run.op(OP_READ_ERR, 0x01C)
     run.op(OP_READ_ERR, 0x300)
     run.op(OP_READ_ERR, CTRL, 0, 2)
@@ -353,6 +367,8 @@ def idle():
     run.read(CTRL, 0)
     run.read(LOOP, 0x32)
     run.read(TIME_CMD, 0)
+    run.read(LINK_DELAY, 200)
+    run.read(GAIN[1], 0x4000)
 
     # Legal extremes are taken
     run.write(OUT_DELAY, 128)
@@ -397,6 +413,13 @@ def reset_core():
         run.expect(s, frames[s])
     for s in range(4):
         run.op(OP_WAIT_JOIN, 1 << s, 1500)
+
+    # A receiver stall that ends just before the reset leaves the output
+    # buffer draining, so the reset meets a buffer read in flight
+    run.wait(first_reset - 50)
+    run.op(OP_READY, 2)
+    run.wait(first_reset - 12)
+    run.op(OP_READY, 0)
 
     # Core reset with status reads waiting, during and after
     run.wait(first_reset - 5)
@@ -525,13 +548,22 @@ def reset_hclk():
         run.read(drops(s), 0, 0xFFFF)
     run.op(OP_MIN_FRAMES, 60)
 
-    # Both resets together: the configuration is the default, so the frames
-    # that follow are ignored
-    both = end_links + 800
-    run.wait(both)
+    # Both resets together while every stream is locked. The configuration is
+    # the default, the loops are unlocked and the frames that follow are ignored.
+    again = end_links + 700
+    run.wait(again)
+    run.op(OP_ALLOW, 0)
+    run.op(OP_EPOCH, 0xF)
+    run.write(CTRL, 0xF)
+    both = again + 2200
+    for s in range(4):
+        later = run.schedule(sources[s], h0, again + 100, both + 900)
+        run.expect(s, [f for f in later if f.start_cycle < both - 60])
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.read(STATE, 0x300FF, 0x30FFF)
+    run.wait(both - 10)
     run.op(OP_BOTH_RESET, both, 20)
     run.op(OP_SILENT, 1)
-    run.schedule(sources[0], h0, both + 100, both + 900)
     run.wait(both + 1100)
     run.read(CTRL, 0)
     run.read(OUT_DELAY, 400)
@@ -667,7 +699,58 @@ def disable():
     run.read(frames_ok(0), (counts[0].frames_ok + resumed.frames_ok) & 0xFFFF, 0xFFFF)
     run.op(OP_OUT_FRAMES)
     run.op(OP_MIN_FRAMES, 50)
-    run.watchdog = end_links + 3000
+
+    # Capture mode with stream 0 locked. The register port runs on the
+    # capture clock, a CTRL write disables the stream, and its partition
+    # unlocks on its own capture clock. Registers written in capture keep
+    # their values. With the stream enabled again the output runs on the
+    # capture clock, and a core reset pulse between two capture edges must
+    # leave it silent, with hub time invalid.
+    again = end_links + 700
+    scan = again + 1800
+    run.wait(again)
+    run.op(OP_ALLOW, 0)
+    run.op(OP_EPOCH, 0x1)
+    run.write(CTRL, 0x1)
+    run.expect(0, run.schedule(sources[0], h0, again + 80, scan - 60))
+    run.op(OP_WAIT_JOIN, 0x1, 1500)
+    run.read(STATE, 0x10011, 0x100FF)
+    run.read(GAIN[3], 0x4000)
+    run.wait(scan)
+    run.op(OP_CAPTURE, 1)
+    run.read(ID, 0x52414701)
+    run.write(CTRL, 0)
+    run.write(GAIN[3], 0x1357)
+    run.read(CTRL, 0)
+    run.read(GAIN[3], 0x1357)
+    run.wait(scan + 150)
+    run.read(STATE, 0x10000, 0x100FF)
+    run.write(CTRL, 0x1)
+    # The pulse falls while the output buffer is sending, so a buffer read is in flight
+    run.wait(scan + 380)
+    run.op(OP_SCAN_RESET)
+    run.op(OP_SILENT, 1)
+    run.wait(scan + 600)
+    run.read(STATE, 0, 0x100FF)
+    run.op(OP_CAPTURE, 0)
+    run.read(GAIN[3], 0x1357)
+    run.read(CTRL, 0x1)
+    run.write(CTRL, 0)
+    run.op(OP_CORE_RESET, scan + 800, 20, 0)
+    run.wait(scan + 1100)
+    run.read(STATE, 0, 0x3FFFF)
+    run.read(OUT_FRAMES, 0, 0xFFFF)
+    run.op(OP_SILENT, 0)
+    run.write(GAIN[3], 0x4000)
+    run.write(CTRL, 0x1)
+    finish = scan + 3000
+    run.expect(0, run.schedule(sources[0], h0, scan + 1200, finish))
+    run.op(OP_WAIT_JOIN, 0x1, 1500)
+    run.wait(finish + 120)
+    run.op(OP_ALLOW, 0x1)
+    run.write(CTRL, 0)
+    run.wait(finish + 500)
+    run.watchdog = finish + 3000
     return run
 
 
@@ -677,6 +760,7 @@ def ready():
     fiber = [50, 100, 150, 200]
     sources = [Source(s, 0, fiber[s], 59000 + 0.33 * (s + 1) + 70 * s, 700 + s) for s in range(4)]
     run.configure(600, link_delay_for(fiber[0]), gains=[0x3000] * 4)
+    run.gappy[1] = True
 
     end_links = 12000
     frames = steady_streams(run, sources, h0, [300, 400, 500, 600], end_links)
@@ -741,15 +825,22 @@ def faults():
         run.wait(enables[s])
         ctrl |= 1 << s
         run.write(CTRL, ctrl)
-        if s == 2:
-            frames[s] = run.schedule(sources[s], h0, enables[s] + 60, end_links)
 
-    # Stream 0 sends a header with a bad marker and one with seed zero
+    # Stream 0 sends a header with a bad marker and one with seed zero, two
+    # timestamps at the limits of the header check (256 units late is taken,
+    # 257 is not) and frames cut after words 0, 1 and 49
     k = 0
     while sources[0].arrival(k, h0) < enables[0] + 60:
         k += 1
     frames[0] = run.schedule(sources[0], h0, enables[0] + 60, end_links,
                              faults={k + 30: ("marker", None), k + 50: ("seed", None)})
+    for frame in frames[0]:
+        if frame.k == k + 20:
+            frame.timestamp = (frame.timestamp + 256) & model.MASK32
+        elif frame.k == k + 25:
+            frame.timestamp = (frame.timestamp + 257) & model.MASK32
+    for cut_k, words in ((k + 40, 1), (k + 60, 2), (k + 70, 50)):
+        cut_before(frames[0], cut_k, words)
 
     # Stream 1 carries the faults, all after it has joined
     source = sources[1]
@@ -785,10 +876,26 @@ def faults():
     restart = next(i for i, f in enumerate(frames[3]) if f.k == k3 + 6)
     restart_cycle = frames[3][restart - 1].start_cycle + 56
 
-    counts = [run.expect(s, frames[s]) for s in range(3)]
+    # Stream 2, with valid low between words, has a frame cut after word 25
+    # and later loses four frames. The second frame after the gap lies exactly
+    # 256 units beyond a frame period from the first, so they make a new base.
+    source = sources[2]
+    k2 = 0
+    while source.arrival(k2, h0) < 9000:
+        k2 += 1
+    frames[2] = run.schedule(source, h0, enables[2] + 60, end_links, skip=set(range(k2, k2 + 4)))
+    cut_before(frames[2], k2 - 40, 26)
+    rebase = next(i for i, f in enumerate(frames[2]) if f.k == k2 + 6)
+    frames[2][rebase - 1].timestamp = (frames[2][rebase - 1].timestamp + 256) & model.MASK32
+    rebase_cycle = frames[2][rebase - 1].start_cycle + 60
+
+    counts = [run.expect(s, frames[s]) for s in range(2)]
+    counts.append(run.expect_restart(2, frames[2], rebase))
     counts.append(run.expect_restart(3, frames[3], restart))
-    if counts[0].discards != 2:
-        raise ValueError("faults: the bad headers of stream 0 are not discarded")
+    if (counts[0].discards, counts[0].frames_bad) != (3, 3):
+        raise ValueError("faults: the bad headers and cut frames of stream 0 are not refused")
+    if (counts[2].discards, counts[2].frames_bad) != (2, 1):
+        raise ValueError("faults: the model does not restart stream 2")
     if (counts[3].discards, counts[3].frames_ok) != (2, len(frames[3]) - 2):
         raise ValueError("faults: the model does not restart stream 3")
     run.op(OP_WAIT_JOIN, 0xF, 1500)
@@ -800,6 +907,15 @@ def faults():
     run.op(OP_WAIT_JOIN, 0x8, 400)
     run.op(OP_ALLOW, 0)
     run.op(OP_EXPECT_MASK, 0xF, 1)
+    run.wait(rebase_cycle - 100)
+    run.op(OP_EXPECT_MASK, 0xF, 0)
+    # The restart comes before the gap reaches the reader, so the stream may
+    # be dropped and join again within one output frame
+    run.op(OP_ALLOW, 0x4)
+    run.wait(rebase_cycle + 300)
+    run.op(OP_WAIT_JOIN, 0x4, 400)
+    run.op(OP_ALLOW, 0)
+    run.op(OP_EXPECT_MASK, 0xF, 1)
     run.wait(end_links - 100)
     run.op(OP_EXPECT_MASK, 0xF, 0)
     run.read(RESYNCS, 0, 0xFFFF)
@@ -808,7 +924,7 @@ def faults():
     run.write(CTRL, 0)
     run.wait(end_links + 500)
     for s in range(4):
-        run.check_counters(s, counts[s], drop_count=1 if s == 3 else 0)
+        run.check_counters(s, counts[s], drop_count=1 if s >= 2 else 0)
     if (counts[1].frames_bad, counts[1].discards) != (3, 1):
         raise ValueError(f"faults: model gives {counts[1].frames_bad} bad, {counts[1].discards} discarded")
     run.op(OP_OUT_FRAMES)
@@ -821,7 +937,7 @@ def skew():
     run = Run("skew")
     h0 = hub_origin(0)
     fiber = [30, 300, 600, 920]
-    ppm = [0, 0, 1000, 0]
+    ppm = [0, -600, 1000, 0]
     sources = [Source(s, ppm[s], fiber[s], 59000 + 0.52 * (s + 1) + 10 * s, 900 + s) for s in range(4)]
     run.configure(1000, link_delay_for(fiber[0], -64), gains=[0x2000] * 4)
 
