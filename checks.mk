@@ -5,9 +5,11 @@ NODE_FINAL := $(NODE_RESULTS)/6_final
 TOP_FINAL := $(TOP_RESULTS)/6_final
 
 .PHONY: checks check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top \
-        check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top
+        check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
+        check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top
 checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top \
-        check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top
+        check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
+        check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top
 
 # Scan chain flush
 check-flush-rag_node:
@@ -44,3 +46,41 @@ check-shift-rag_top: check-idle-rag_top check-shift-rag_node
 	checks/shift_power/activity.sh rag_top $(TOP_FINAL).v $(TOP)/chains.txt $(NODE_FINAL).v $(NODE)/chains.txt
 	$(call layout_script,rag_top,checks/shift_power/shift_ir.tcl,check_shift_ir,CHECKS_DIR=$(CURDIR)/$(CHECKS) \
 	  CHECK_DB=$(CURDIR)/$(TOP_FINAL).odb CHECK_SPEF=$(CURDIR)/$(TOP_FINAL).spef CHECK_SDC=$(abspath $(SDC_rag_top)))
+
+# Flat timing across the levels
+# The partitions enter with their own netlists and parasitics, and every mode and corner runs in a session of
+# its own. A session keeps its full log under $(FLAT)/work; the terminal gets the check's own lines, which
+# needs pipefail to keep the session's status.
+FLAT := $(CHECKS)/flat
+FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_FINAL)).v TOP_SPEF=$(abspath $(TOP_FINAL)).spef \
+              NODE_NETLIST=$(NODE_VIEWS)/rag_node.v NODE_SPEF=$(NODE_VIEWS)/rag_node.spef \
+              CHECKS_DIR=$(abspath $(CHECKS)) WORK_HOME=$(abspath $(FLAT))/work
+FLAT_CHATTER := ^read |^generated-by|^\[INFO |STA-1647|STA-1654|^\(.*-exit -no_init
+
+check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top: SHELL := /bin/bash
+check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top: .SHELLFLAGS := -o pipefail -c
+
+# A session takes well under a minute, so one that runs for ten is stopped and fails.
+FLAT_TIMEOUT := 600
+
+# $(1) script, $(2) log name, $(3) more variables
+define flat_session
+	timeout $(FLAT_TIMEOUT) $(call layout_script,rag_top,checks/flat/$(1),$(2),$(FLAT_INPUTS) $(3)) \
+	  | grep -v -E '$(FLAT_CHATTER)' || { echo "$(2) failed"; status=1; };
+endef
+
+check-flat-rag_top:
+	status=0; $(foreach corner,slow fast,$(foreach mode,func shift capture,$(call flat_session,flat_timing.tcl,flat_$(mode)_$(corner),\
+	  CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(abspath constraints/rag_top.$(mode).sdc)))) exit $$status
+
+check-insertion-rag_top:
+	status=0; $(call flat_session,clock_core.tcl,core_clock,\
+	  CHECK_CORNER=slow CHECK_SDC=$(abspath constraints/rag_top.func.sdc)) exit $$status
+
+check-stagger-rag_top:
+	status=0; $(foreach corner,slow fast,$(call flat_session,stagger.tcl,stagger_$(corner),\
+	  CHECK_CORNER=$(corner) CHECK_SDC=$(abspath constraints/rag_top.shift.sdc))) exit $$status
+
+# Partition stack, from the final database
+check-channels-rag_top:
+	status=0; $(call flat_session,channels.tcl,channels,CHECK_DB=$(abspath $(TOP_FINAL)).odb) exit $$status
