@@ -184,4 +184,5 @@ rag_node-timing: $(NODE_RESULTS)/3_place.odb flow/common/report_timing.tcl
 	$(call layout_script,rag_node,flow/common/report_timing.tcl,placed_timing,ODB_IN=$(CURDIR)/$< CHECK_SDC=$(abspath $(SDC_rag_node)))
 include rag_top.mk
 include checks.mk
+include signoff.mk
 include ci.mk

@@ -1,0 +1,29 @@
+# Sign-off of every level, from the RTL to GDS, then the project's own checks
+
+SIGNOFF_CORES ?= 8
+SIGNOFF_LEVELS := rag_node rag_top
+
+.PHONY: signoff signoff-run handoff
+
+# Hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)
+handoff: rag_node-views rag_top-views
+
+# Every level and every check runs even after a failure, and the last line counts them.
+signoff: rag_node rag_top
+	@passed=0; failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== signoff $$level"; \
+	  if $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES); then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for step in checks xcheck; do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: xcheck
+xcheck:
+	tests/xcheck/run.sh
