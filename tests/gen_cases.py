@@ -46,7 +46,7 @@ OP_CORE_RESET, OP_HRESET, OP_READY, OP_WAIT_WORDS, OP_ALLOW = 6, 7, 8, 9, 10
 OP_STEADY, OP_EPOCH, OP_WAIT_JOIN, OP_SILENT, OP_EXPECT_MASK = 11, 12, 13, 14, 15
 OP_ARM_JUMP, OP_CHECK_JUMP, OP_OUT_FRAMES, OP_MIN_FRAMES, OP_READ_ALT = 16, 17, 18, 19, 20
 OP_HUB_MARK, OP_HUB_CHECK, OP_WAIT_LEAVE, OP_HUB_NEAR, OP_BOTH_RESET, OP_READ_MIN = 21, 22, 23, 24, 25, 26
-OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET = 27, 28, 29
+OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET, OP_FRAMES_LATE = 27, 28, 29, 30
 OP_END = 31
 
 # Link records
@@ -796,6 +796,12 @@ def ready():
     run.read(RESYNCS, 1, 0xFFFF)
     run.op(OP_WAIT_JOIN, 0xF, 2000)
     run.op(OP_ALLOW, 0)
+
+    # OUT_FRAMES read while the last word of a frame waits for up_ready
+    run.wait(9000)
+    for _ in range(4):
+        run.op(OP_FRAMES_LATE, 5, 600, 800)
+        run.op(OP_WAIT_WORDS, 0, 6)
 
     run.wait(end_links + 120)
     run.op(OP_ALLOW, 0xF)
