@@ -8,7 +8,7 @@ TOP_RESULTS := $(TOP)/results/$(PLATFORM)/rag_top/base
 TOP_STAMPS := $(TOP)/stamps
 TOP_SETTINGS := flow/rag_top/config.mk flow/common/kit.mk tools/flow.mk
 TOP_CONSTRAINTS := $(SDC_rag_top) $(wildcard $(dir $(SDC_rag_top))common.sdc)
-TOP_CORES := 4
+TOP_CORES := 6
 
 # Partition views from the rag_node flow. They are named by absolute path, so that make only reads them here
 # and never starts the partition's own flow to build them.
@@ -16,9 +16,16 @@ NODE_VIEWS := $(CURDIR)/$(NODE)/views
 NODE_VIEW_FILES := $(NODE_VIEWS)/rag_node.lef \
                    $(foreach corner,$(VIEW_CORNERS),$(NODE_VIEWS)/rag_node_$(corner).lib)
 
+# Partition views written again from the partition's routed database, with the exceptions that only the
+# views carry (constraints/rag_node.views.sdc). It runs none of the partition's flow.
+.PHONY: rag_top-node-views
+rag_top-node-views: NUM_CORES := $(TOP_CORES)
+rag_top-node-views:
+	$(call layout_views,rag_node,$(NODE_RESULTS),$(NODE)/views)
+
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/rag_top/,macro_place.tcl scan_swap.tcl pins.tcl rows.tcl root_cells.tcl \
                          pdn.tcl pdn_taps.tcl) flow/common/tracks.tcl flow/rag_top/route_layers.tcl
-TOP_PLACE_SCRIPTS := flow/rag_top/scan_stitch.tcl
+TOP_PLACE_SCRIPTS := flow/rag_top/scan_stitch.tcl flow/rag_top/test_nets.tcl
 TOP_CTS_SCRIPTS := $(addprefix flow/rag_top/,clock_trunk.tcl clock_balance.tcl post_cts.tcl)
 TOP_ROUTE_SCRIPTS := flow/rag_top/antenna_guard.tcl
 
@@ -88,14 +95,21 @@ $(TOP_STAMPS)/route.sum: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) FORCE
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(call flow_stages,rag_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Metal fill, final database, GDS with the partitions' layouts merged, and the DEF that sign-off reads
+# Routed repair against the capture mode, final database, GDS with the partitions' layouts merged, and the
+# DEF that sign-off reads
 rag_top-final: $(TOP)/6_final.def $(TOP_RESULTS)/6_final.gds
 
-$(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_route.odb $(NODE_VIEWS)/rag_node.gds $(TOP_SETTINGS) FORCE
+TOP_ECO_SDC := constraints/rag_top.capture.sdc
+TOP_ECO_CONSTRAINTS := $(TOP_ECO_SDC) constraints/rag_top.test.sdc constraints/common.sdc
+
+$(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_route.odb $(NODE_VIEWS)/rag_node.gds flow/rag_top/eco.tcl \
+                         $(TOP_ECO_CONSTRAINTS) $(TOP_SETTINGS) FORCE
 	$(call input_sums)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sum
-	$(call flow_stages,rag_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call layout_script,rag_top,flow/rag_top/eco.tcl,eco,ODB_IN=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
+	  ODB_OUT=$(CURDIR)/$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(abspath $(TOP_ECO_SDC)))
+	$(call flow_stages,rag_top,do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 $(TOP)/6_final.def: $(TOP_RESULTS)/6_final.odb flow/common/write_def.tcl
 	$(call layout_script,rag_top,flow/common/write_def.tcl,write_def_final,ODB_IN=$(CURDIR)/$< DEF_OUT=$(CURDIR)/$@)
@@ -118,7 +132,7 @@ rag_top-timing: $(TOP_RESULTS)/6_final.odb flow/rag_top/report_routed.tcl
 
 # Flat timing of the routed top with the partitions' netlists and parasitics, one corner a session
 rag_top-flat: $(TOP_RESULTS)/6_final.odb flow/rag_top/report_flat.tcl
-	$(foreach corner,slow fast,$(foreach mode,func shift,$(call layout_script,rag_top,flow/rag_top/report_flat.tcl,\
+	$(foreach corner,slow fast,$(foreach mode,$(TOP_MODES),$(call layout_script,rag_top,flow/rag_top/report_flat.tcl,\
 	  flat_$(mode)_$(corner),TOP_NETLIST=$(CURDIR)/$(TOP_RESULTS)/6_final.v SPEF_IN=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
 	  NODE_NETLIST=$(NODE_VIEWS)/rag_node.v NODE_SPEF=$(NODE_VIEWS)/rag_node.spef REPORT_CORNER=$(corner) \
 	  REPORT_MODE=$(mode) CHECK_SDC=$(abspath constraints/rag_top.$(mode).sdc)) &&)) true

@@ -63,6 +63,13 @@ foreach {group low} {node0 0 node1 4 node2 8 node3 12 top 16} {
 set_input_delay {*}$group_top -max 2.0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$group_top -min 0.0 [get_ports {scan_mode scan_en}]
 
+# scan_mode is set before a test starts and held, and scan_en moves only in the
+# idle frame ahead of capture, where every group takes the same edge. The
+# staggered clocks above give both only the 8 ns from the top group's edge to
+# node0's, less the 5.2 ns of node0's own scan_en tree, so their setup into the
+# partitions is left to the capture constraints, which give them the frame.
+set_false_path -setup -from [get_ports {scan_mode scan_en}] -to [get_clocks shift_clk_node*]
+
 # Asynchronous inputs
 # time_ref goes through a two-stage synchronizer, and both resets are
 # asserted asynchronously and released through their synchronizers. Each gets

@@ -16,20 +16,20 @@ foreach {group low} {node0 0 node1 4 node2 8 node3 12 top 16} {
     set_output_delay {*}$group_clock -min 0.0 [get_ports $chain_out]
 }
 
-# Node links
-# Each link feeds its own partition, so it keeps its 3.8 ns against that
-# partition's group clock.
-foreach node {0 1 2 3} {
-    set group_clock [at_mean_arrival shift_clk_node$node]
-    set_input_delay {*}$group_clock -max 3.8 [get_ports node${node}_*]
-    set_input_delay {*}$group_clock -min 0.0 [get_ports node${node}_*]
-}
-
-# Other functional ports
-# The rest belong to the top group and keep their functional budgets against
-# shift_clk_top. time_ref, asynchronous in functional mode, is driven by the
-# tester like scan data.
+# Functional ports
+# They keep their functional budgets against the top group. The links carry
+# data only in capture, where every group clock rises on the same test_clk
+# edge and the balance step has brought every group to one mean arrival. The
+# top group is the only one whose registers the timer sees outside the
+# partitions' views, so its mean arrival is the reference for the links too.
+# A partition's own group clock reaches no register outside the view, so
+# against it the links would be timed from its gate, about 1.4 ns ahead of the
+# partition's registers. time_ref, asynchronous in functional mode, is driven
+# by the tester like scan data.
 set group_top [at_mean_arrival shift_clk_top]
+set link_inputs [get_ports {node*_data* node*_valid node*_sof}]
+set_input_delay {*}$group_top -max 3.8 $link_inputs
+set_input_delay {*}$group_top -min 0.0 $link_inputs
 set upstream_outputs [get_ports {up_data* up_valid up_sof up_eof}]
 set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set bus_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
@@ -48,9 +48,21 @@ set_input_delay {*}$group_top -min 0.0 [get_ports time_ref]
 # In the test modes clk_core and hclk clock only the root gates and the
 # partitions' reset synchronizers and enable registers. Their inputs come
 # from the top group or the pins, so those paths are bounded to one core
-# period for setup and left free for hold. Nothing on the raw clocks drives
-# logic of the test clocks.
+# period for setup and left free for hold.
 set test_clocks [get_clocks {test_clk shift_clk_*}]
 set functional_clocks [get_clocks {clk_core hclk}]
 set_max_delay 8.5 -ignore_clock_latency -from $test_clocks -to $functional_clocks
 set_false_path -hold -from $test_clocks -to $functional_clocks
+
+# The top's root gates feed only the functional inputs of the scan muxes,
+# which the test modes disable, so their enable checks guard nothing here. We
+# disable them, because the bus inputs would otherwise have to reach the hclk
+# gate within 8.5 ns of the top group's mean arrival, 3.2 ns after its edge.
+set_disable_timing -from CLK -to GATE [get_cells {u_gate_datapath.u_icg u_gate_hclk.u_icg}]
+
+# The partitions' views give their outputs arcs against clk_core too, since
+# the view cannot tell the modes apart. In the test modes every partition
+# register runs on its group clock, so those arcs are bounded like the paths
+# above and left free for hold.
+set_max_delay 8.5 -ignore_clock_latency -from $functional_clocks -to $test_clocks
+set_false_path -hold -from $functional_clocks -to $test_clocks

@@ -42,6 +42,17 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 190,260
      - rag_top_route.rst
+   * - rag_top_closure
+     - work tree
+     - rag_top
+     - GDS, sign-off timing, layout, drc and lvs
+     - +0.329
+     - 0
+     - +0.072
+     - 1,931 tracks
+     - 0
+     - 191,292
+     - rag_top_closure.rst
    * - rag_node_route, first sign-off
      - 27d65c6, work tree
      - rag_node

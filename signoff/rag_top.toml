@@ -90,12 +90,27 @@ lib = { slow = "build/rag_node/views/rag_node_slow_1p08V_125C.lib", typical = "b
 [power]
 workload = "test=workload"
 
+# The top has over 10,000 cells, so DRC runs the rules of a release.
+[decks]
+extra_rules = false
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan registers after the floorplan and stitches the top's chains after global placement. The RTL ties scan_out[19:16] low until then."
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_16", "scan_lockup_17"]
+reason = "Lockup latches of chains 16 and 17, where each chain passes once from the hclk trees to the clk_core trees. Each sg13g2_dllrq_1 is open while the clock of the last hclk flop is low and holds that flop's bit for the first clk_core flop."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "The slave treats NONSEQ and SEQ alike and takes a transfer whenever ahb_htrans[1] is set, so ahb_htrans[0] is never read."
 
 # Crossings in functional mode
 [[crossing]]
@@ -141,3 +156,17 @@ scheme = "other"
 from = ["rst_core_n", "hresetn"]
 modes = ["shift", "capture"]
 reason = "The reset synchronizers are bypassed in scan mode, so the reset pins drive the flops directly. The tester holds them inactive while shifting and moves them in step with the group clocks in capture."
+
+[[crossing]]
+scheme = "other"
+from = ["u_node*.smp_valid", "u_node*.smp_i", "u_node*.smp_q", "u_node*.hold", "u_node*.st_locked", "u_node*.st_discard", "u_node*.st_ts", "u_node*.st_commit", "u_node*.st_bad", "u_arbiter.rd_time", "u_arbiter.rd_sync", "u_arbiter.rd_en", "u_cdc.core_config"]
+to = ["u_sum.sample_valid", "u_sum.sample_i", "u_sum.sample_q", "u_arbiter.hold_reg", "locked_reg", "discard_reg", "commit_time_reg", "commit_reg", "bad_reg", "u_node*.rd_time", "u_node*.rd_sync", "u_node*.rd_en", "u_node*.cfg_enable", "u_node*.cfg_gain", "u_node*.cfg_phase_shift", "u_node*.cfg_rate_shift"]
+modes = ["capture"]
+reason = "In capture every register behind these partition ports runs on its group clock, which comes from test_clk like the top group's. The partition's timing view cannot tell the modes apart and also gives the ports arcs against clk_core, so the search sees a crossing that no pair of registers makes."
+
+[[crossing]]
+scheme = "other"
+from = ["ahb_hsel", "u_ahb.config_write", "u_ahb.state", "u_ahb.status_start", "u_ahb.time_command", "u_cdc.core_config", "bad_reg", "commit_reg", "discard_reg", "u_arbiter.outstanding", "u_arbiter.running", "u_out_fifo.read_pending", "u_out_fifo.read_pointer", "u_out_fifo.stage_count", "u_out_fifo.up_valid", "u_out_fifo.write_pointer"]
+to = ["u_gate_hclk.u_icg.GATE", "u_gate_datapath.u_icg.GATE"]
+modes = ["capture"]
+reason = "In the test modes the root gates on hclk and clk_core feed only the functional inputs of the scan muxes, which scan_mode disables, and the tester stops both clocks. Their enables come from the bus pins and the top group's registers."

@@ -134,6 +134,16 @@ foreach {label branch mux} $::env(CLOCK_CORE_BRANCHES) {
     incr total [balance_branch $label $pin $sinks 0.0 $core_target]
 }
 
+# Output buffer clock pins
+# The tree builder hangs the SRAM on a short branch of its own, about 0.7 ns ahead of the top's registers.
+# Each clock pin gets its own delay cells up to the partitions' flops, which moves it in both modes.
+foreach pin_name $::env(CLOCK_SRAM_PINS) {
+    lassign [split $pin_name /] inst_name term_name
+    set pin [[$block findInst $inst_name] findITerm $term_name]
+    set label "sram_[string tolower $term_name]"
+    incr total [balance_branch $label $pin [list $pin] 0.0 $core_target]
+}
+
 # hclk in functional mode: the free branch is matched to the gated one
 set hclk_means {}
 foreach {label branch mux} $::env(CLOCK_HCLK_BRANCHES) {

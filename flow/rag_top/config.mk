@@ -94,6 +94,11 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The partitions' scan inputs run from the south pins up the spine, so they get repeaters before repair.
+export PRE_RESIZE_TCL = $(TOP_FLOW)/test_nets.tcl
+export TEST_REPEATER_CELL = sg13g2_buf_4
+export TEST_REPEATER_DISTANCE = 400
+
 # Clock trunks and trees
 # clk_core reaches the partitions through a hand-placed H-tree in the west of the spine, and each group
 # clock through a copy of its path. The tree builder then works only below the root muxes, and the balance
@@ -116,6 +121,7 @@ export CLOCK_CORE_BRANCHES = datapath u_gate_datapath.u_icg/CLK u_mux_datapath.u
                              core_free u_mux_core_free.u_mux/A0 u_mux_core_free.u_mux
 export CLOCK_HCLK_BRANCHES = hclk_gated u_gate_hclk.u_icg/CLK u_mux_hclk_gated.u_mux \
                              hclk_free u_mux_hclk_free.u_mux/A0 u_mux_hclk_free.u_mux
+export CLOCK_SRAM_PINS = u_out_fifo.u_buffer.u_macro/A_CLK u_out_fifo.u_buffer.u_macro/B_CLK
 export CLOCK_SHIFT_BRANCHES = top_datapath u_mux_datapath.u_mux/A1 u_mux_datapath.u_mux \
                               top_core_free u_mux_core_free.u_mux/A1 u_mux_core_free.u_mux \
                               top_hclk_free u_mux_hclk_free.u_mux/A1 u_mux_hclk_free.u_mux \
@@ -132,3 +138,8 @@ export ANTENNA_CELL_PIN = A
 export ANTENNA_CLEARANCE = 6
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Routed repair
+# Capture hold is repaired on the routed database with less margin than the flow's, since the misses it
+# finds are a few tens of ps.
+export ECO_HOLD_MARGIN = 0.05

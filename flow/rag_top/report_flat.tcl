@@ -42,3 +42,33 @@ if {$mode eq "func"} {
     report_checks -path_delay max -through [get_pins u_node*/rd_en] -group_path_count 8 -format end
     report_checks -path_delay max -through [get_pins u_node*/rd_en] -digits 3
 }
+
+# Clock arrivals at the registers and SRAM clock pins, at the rising edge less the clock's own edge. The
+# scope is every sink, those inside the partitions or those of the top alone.
+proc ::arrival_spread {clock offset scope} {
+    set values {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        set inside [string match u_node* [get_full_name $pin]]
+        if {($scope eq "partitions" && !$inside) || ($scope eq "top" && $inside)} {
+            continue
+        }
+        lappend values [expr {[sta::Pin_arrival $pin rise max] * 1e9 - $offset}]
+    }
+    if {![llength $values]} {
+        return
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "Arrival %-16s %-10s %5d sinks, %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" $clock $scope \
+        [llength $values] $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]]
+}
+if {$mode eq "func"} {
+    foreach scope {all partitions top} {
+        arrival_spread clk_core 0.0 $scope
+    }
+    arrival_spread hclk 0.0 top
+} else {
+    foreach {group edge} {node0 0 node1 8 node2 16 node3 24 top 32} {
+        arrival_spread shift_clk_$group [expr {$mode eq "shift" ? $edge : 0}] all
+    }
+}
