@@ -111,6 +111,13 @@ from = ["rst_core_n", "cfg_enable", "enable_requested"]
 modes = ["shift", "capture"]
 reason = "In the test modes the tester stops clk_core, so the reset synchronizer and the enable register, which are not scanned, hold their values. The reset bypass hands rst_core_n to the flops directly, and the tester moves it in step with shift_clk."
 
+[[crossing]]
+scheme = "other"
+from = ["enabled", "smp_valid", "u_buffer.bank_write0", "u_buffer.bank_write1", "u_buffer.new_time_base", "u_buffer.status_bad", "u_buffer.status_commit", "u_buffer.status_discard", "u_deframer.word_valid", "u_descrambler.out_valid", "u_farrow.coefficient_valid", "u_farrow.read_valid", "u_farrow.u_horner_i.valid", "u_farrow.window_valid", "u_gain.valid", "u_loop.entry_pending", "u_loop.locking", "u_loop.release_valid", "u_unpack.out_valid"]
+to = ["u_root_gate.u_icg.GATE"]
+modes = ["capture"]
+reason = "The busy flags that hold the root gate open run on shift_clk in capture. The gate's output feeds only the functional input of u_shift_mux, which scan_mode disables, and the tester stops clk_core in the test modes."
+
 # Structure
 [[allow]]
 what = "unread_input"
