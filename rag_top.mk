@@ -117,6 +117,14 @@ $(TOP)/6_final.def: $(TOP_RESULTS)/6_final.odb flow/common/write_def.tcl
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(call flow_stages,rag_top,do-gds)
 
+# Hand-off views of the top, one session a corner
+.PHONY: rag_top-views
+rag_top-views: $(TOP)/views/rag_top.lef
+
+$(TOP)/views/rag_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_CONSTRAINTS) \
+                          flow/common/views.tcl
+	$(call layout_views,rag_top,$(TOP_RESULTS),$(TOP)/views)
+
 # Placed figures and timing, and the DEF that the placed picture is drawn from
 rag_top-report: $(TOP_RESULTS)/3_place.def
 
