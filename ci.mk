@@ -23,12 +23,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Testbench and design description of both levels
+# Testbench, coverage and mutants of both levels
 ci-node-function:
-	$(SIGNOFF) run signoff/rag_node.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/rag_node.function
+	$(SIGNOFF) run signoff/rag_node.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rag_node.function
 
 ci-top-function:
-	$(SIGNOFF) run signoff/rag_top.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/rag_top.function
+	$(SIGNOFF) run signoff/rag_top.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rag_top.function
 
 # Partition through global placement, and its netlist against the RTL
 ci-equivalence: rag_node-equivalence
