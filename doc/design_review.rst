@@ -178,8 +178,10 @@ run that would cover it.
      - minor
      - Upper bound in the specification is ``f_min + 997``, from the last
        block.
-     - Not covered yet: the nearest node at the upper bound, burst frames
-       and a receiver stall that brings the lag near 64.
+     - Run ``upper``: the nearest stream on the upper bound with burst
+       frames, and 72-cycle receiver stalls that bring the lag to about 61
+       periods. ``DISCARDS`` and ``RESYNCS`` read zero and every sample is
+       exact.
    * - S-2
      - The buffer covers 873 periods (8.7 us) of skew, against about 10 us in
        the requirements. Nodes at 1 us and 10 us have no valid
@@ -187,9 +189,9 @@ run that would cover it.
      - serious
      - None possible within the two 512x32 banks per partition. The limit is
        stated in the integration notes.
-     - Run ``skew`` (890 periods, no receiver stall). Not covered yet at 873
-       periods with the lag near 64, which needs a variant of ``skew`` with
-       a receiver stall.
+     - Run ``upper``: 873 periods of skew with the end streams on both
+       bounds and the receiver stalls of S-1, with no lost pair and no
+       drop. Run ``skew``: 890 periods with no receiver stall.
    * - S-3
      - Hub time is loaded by whichever enabled stream commits first, and its
        offset follows that stream's latency. With nodes at 100 and 600
@@ -199,9 +201,10 @@ run that would cover it.
      - serious
      - Fixed: ``CTRL.TIME_SOURCE`` names the one stream whose commit loads
        hub time, which restores the 873-period skew.
-     - Not covered yet. Run ``reset_core`` keeps ``TIME_SOURCE = 0`` and
-       stream 0 commits first after each reset. A variant with
-       ``TIME_SOURCE = 3`` and stream 0 first would cover it.
+     - Run ``reset_core``, second reset: ``TIME_SOURCE = 3`` and stream 0
+       commits first. ``HUB_TIME`` must read stream 3's timestamp plus
+       ``LINK_DELAY`` (stream 0's is 300 periods off), and all four streams
+       rejoin.
    * - S-4
      - ``hold`` treats a frame as resolved only when a later frame commits.
        A CRC error on the farthest stream at ``OUT_DELAY = f_max + 124``
@@ -211,10 +214,9 @@ run that would cover it.
      - Fixed: a frame whose header was accepted is resolved when it
        commits, ends bad or overflows (``n_done``). Frames that never arrive
        are S-11.
-     - Not covered yet. Run ``faults`` has its CRC error on a near stream
-       with a wide margin. A variant with the CRC error on the farthest
-       stream at ``f_max + 124`` that checks ``DROPS`` stays zero would
-       cover it.
+     - Run ``lower``: a CRC error on the farthest stream 3 periods above
+       ``f_max + 124``, with ``DROP_WAIT`` at 1, so a frame resolved later
+       than a commit would drop the stream. ``DROPS`` reads zero.
    * - S-5
      - Skip and overflow marks can invalidate a slot the reader still needs.
        Near the upper bound, bit 15 of a timestamp set in error gives ``m = 3``
@@ -225,8 +227,10 @@ run that would cover it.
      - Fixed: a mark is cleared only when its block is about to be written
        and set only by a commit. Skips and overflows leave marks alone, and
        older pairs fail the tag check for the new frame number.
-     - Not covered yet: a run with bit 15 of a timestamp set in error near
-       the upper bound.
+     - Run ``upper``: bit 15 of a timestamp of the nearest stream set in
+       error, with that stream on the upper bound. The frame overflows
+       (``DISCARDS`` 1, ``FRAMES_BAD`` 0), and the frames that the reader
+       has yet to read stay exact.
    * - S-6
      - Group arrival taken as the arithmetic mean lets a sink lie 0.8 ns from
        it, so 8 - 0.5 - 0.8 - 0.8 = 5.9 ns before OCV.
@@ -244,8 +248,10 @@ run that would cover it.
      - serious
      - Fixed: times are compared on their 24-bit (or 32-bit) difference and
        frame numbers on their 10-bit difference, taken as signed.
-     - Not covered yet: a run with hub time starting just below 2^24, long
-       enough for the frame numbers to wrap.
+     - Run ``wrap``: hub time starts 30,000 periods below 2^24 and more
+       than 1024 frames pass. ``RESYNCS`` and ``DROPS`` read zero, every
+       sample is exact, and one steady window across both wraps holds the
+       arrival spread within 6 cycles.
    * - S-8
      - The tester cannot tell which ``test_clk`` edge belongs to which group,
        because the ring's starting state is not defined.
@@ -271,8 +277,9 @@ run that would cover it.
      - Fixed: ``rd_time`` is set only with hub time valid and the output
        stopped, when a stream is enabled or when hub time becomes valid with
        a stream enabled.
-     - Not covered yet. Run ``reset_core`` would cover it once it reads
-       ``RESYNCS`` as zero after each reset.
+     - Run ``reset_core``: after each of its two core resets the streams
+       rejoin without bus access and ``RESYNCS`` reads zero, once they have
+       joined and again at the end.
    * - S-11
      - A frame that never arrives, or fails its header check, is resolved
        only when the next accepted frame ends, and a frame that loses its
@@ -283,5 +290,7 @@ run that would cover it.
      - Fixed: a header accepted with ``m > 1`` moves ``n_done`` to ``n - 1``,
        so a missing frame resolves about 17 periods after its commit time,
        within the default drop wait.
-     - Not covered yet: a variant of ``faults`` with a one-frame gap on the
-       farthest stream at ``f_max + 124``.
+     - Run ``lower``: a one-frame gap, a frame that loses its last words
+       and a header that fails the timestamp check, all on the farthest
+       stream 3 periods above ``f_max + 124`` with the default
+       ``DROP_WAIT``. ``DROPS`` reads zero.

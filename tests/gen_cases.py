@@ -451,6 +451,7 @@ def reset_core():
         run.read(frames_bad(s), 0, 0xFFFF)
         run.read(discards(s), 0, 0xFFFF)
         run.read(drops(s), 0, 0xFFFF)
+    run.read(RESYNCS, 0, 0xFFFF)
     run.op(OP_OUT_FRAMES)
 
     # Stream 3 becomes the time source, with the link delay that keeps hub
@@ -483,6 +484,7 @@ def reset_core():
     run.wait(end_links + 500)
     for s in range(4):
         run.check_counters(s, counts[s])
+    run.read(RESYNCS, 0, 0xFFFF)
     run.op(OP_OUT_FRAMES)
     run.op(OP_MIN_FRAMES, 30)
     run.watchdog = end_links + 3000
@@ -982,7 +984,9 @@ def lower():
     # The farthest stream sits 3 periods above the lower bound of the buffer
     link_delay = 114 + fiber[0]
     out_delay = link_delay + fiber[3] - fiber[0] + 10 + 3
-    run.configure(out_delay, link_delay)
+    # A frame that fails its CRC resolves as a commit would, so the farthest
+    # stream must hold through it even with the shortest drop wait
+    run.configure(out_delay, link_delay, drop_wait=1)
 
     enables = [300, 400, 500, 600]
     end_links = 10000
@@ -1013,6 +1017,18 @@ def lower():
         raise ValueError("lower: unexpected outcome of the lost frames")
     run.op(OP_WAIT_JOIN, 0xF, 1500)
     run.op(OP_EXPECT_MASK, 0xF, 1)
+
+    # The other losses resolve up to 20 periods late and need the default
+    # wait, which is set once the CRC error has passed the reader
+    bad_crc = next(f for f in frames[3] if f.k == k0 + 20)
+    truncated = next(f for f in frames[3] if f.k == k0 + 45)
+    passed = bad_crc.start_cycle + round(out_delay / PERIODS_PER_CYCLE) + 200
+    if passed + 200 > truncated.start_cycle:
+        raise ValueError("lower: the CRC error and the truncated frame are too close")
+    run.wait(passed)
+    run.read(drops(3), 0, 0xFFFF)
+    run.read(frames_bad(3), 1, 0xFFFF)
+    run.write(DROP_WAIT, 48)
     run.wait(end_links - 100)
     run.op(OP_EXPECT_MASK, 0xF, 0)
     run.read(RESYNCS, 0, 0xFFFF)
@@ -1030,12 +1046,14 @@ def lower():
 def upper():
     run = Run("upper")
     h0 = hub_origin(0)
-    fiber = [40, 300, 600, 908]
+    fiber = [40, 300, 600, 913]
     sources = [Source(s, 0, fiber[s], 59000 + 0.27 * (s + 1) + 40 * s, 1100 + s) for s in range(4)]
-    # 868 periods of skew: the nearest stream sits 3 periods below the upper
-    # bound and the farthest 2 above the lower one. OUT_DELAY would exceed
-    # 1000, so LINK_DELAY is lowered and hub time runs behind the nodes.
-    window = fiber[0] - fiber[0] + 883 - 3
+    # 873 periods of skew: the nearest stream sits on the upper bound of the
+    # buffer and the farthest on the lower one. OUT_DELAY would exceed 1000,
+    # so LINK_DELAY is lowered and hub time runs behind the nodes.
+    window = fiber[0] - fiber[0] + 883
+    if window != fiber[3] - fiber[0] + 10:
+        raise ValueError("upper: the streams are not on both bounds")
     out_delay = 1000
     link_delay = out_delay - window
     run.configure(out_delay, link_delay)
@@ -1043,7 +1061,20 @@ def upper():
     enables = [300, 400, 500, 600]
     end_links = 17000
     frames = steady_streams(run, sources, h0, enables, end_links)
+
+    # Bit 15 of one timestamp of the nearest stream, set on the line, makes
+    # the frame after n claim n + 3. Block 0 of that slot still holds frame
+    # n - 13, some 30 pairs ahead of the reader, so the frame overflows and
+    # counts as a discard, not as bad. The reader is in frame n - 14, and
+    # neither the skip nor the overflow may touch the marks of the frames
+    # it has yet to read.
+    flipped = next(f for f in frames[0] if f.start_cycle >= 10000 and not (f.timestamp >> 15) & 1)
+    flipped.fault, flipped.fault_arg = "timestamp", 1 << 15
+    if flipped.start_cycle + 700 > 11000:
+        raise ValueError("upper: the flipped frame comes too late")
     counts = [run.expect(s, frames[s]) for s in range(4)]
+    if flipped.outcome != "bad" or counts[0].frames_bad != 1:
+        raise ValueError("upper: the model does not refuse the frame with bit 15 set")
     run.op(OP_WAIT_JOIN, 0xF, 1500)
     run.op(OP_EXPECT_MASK, 0xF, 1)
 
@@ -1056,6 +1087,13 @@ def upper():
         run.op(OP_READY, 0)
     run.read(RESYNCS, 0, 0xFFFF)
     run.read(discards(0), 0, 0xFFFF)
+
+    # The reader passes frame n - 13 some 120 cycles after the flipped frame
+    run.wait(flipped.start_cycle + 400)
+    run.read(discards(0), 1, 0xFFFF)
+    run.read(frames_bad(0), 0, 0xFFFF)
+    run.read(drops(0), 0, 0xFFFF)
+    run.read(RESYNCS, 0, 0xFFFF)
 
     # Hub time loaded 80 periods back holds the reader back, so the nearest
     # stream overflows. Stream 3 becomes the time source because stream 0
@@ -1116,6 +1154,17 @@ def wrap():
         raise ValueError("wrap: too few frames for the frame numbers to wrap")
     run.op(OP_WAIT_JOIN, 0x3, 1500)
     run.op(OP_EXPECT_MASK, 0x3, 1)
+
+    # One steady window across both wraps, so that a release held back at
+    # either shows as arrival spread
+    wraps = [round(((1 << 24) - h0) / PERIODS_PER_CYCLE)]
+    wraps.append(next(f.start_cycle for f in frames[0] if f.number == 1024))
+    if not (3000 < min(wraps) - 1000 and max(wraps) + 1000 < end_links - 1200):
+        raise ValueError(f"wrap: wraps at cycles {wraps} fall outside the steady window")
+    run.wait(3000)
+    run.op(OP_STEADY, 1)
+    run.wait(end_links - 1200)
+    run.op(OP_STEADY, 2)
     run.wait(end_links - 100)
     run.op(OP_EXPECT_MASK, 0x3, 0)
     run.read(RESYNCS, 0, 0xFFFF)
