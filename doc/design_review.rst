@@ -3,10 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. DR-1 to DR-11 are the findings of the first review, R2-1 to R2-6
-those of the second, and S-1 to S-11 were found while writing the
-specification. A row marked open has a proposed change to the interface
-specification that is not made yet. A row that is not covered yet names the
-run that would cover it.
+those of the second, S-1 to S-11 were found while writing the specification,
+and S-12 by the flat timing check. A row marked open names the change that
+would close it. A row that is not covered names the reason.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +85,12 @@ run that would cover it.
      - Full-height TopMetal1 straps over the spine and the west margin,
        TopMetal1 bridges across the channels, horizontal TopMetal2 straps.
        IR shares re-derived as 1.1% top and 0.5% partition.
-     - The supply test of the placement check (``make rag_node-check``) on
-       the partition. Not covered yet at the top: the same check and the
-       sign-off grid and IR checks, once the top's flow reaches them.
+     - The supply test of the placement check (``make rag_node-check``),
+       and the sign-off grid and IR checks of both levels: drop 0.066%
+       (partition) and 0.203% (top with its partitions) at workload power. The shift IR check
+       (``make checks``) gives 0.492% and 0.815% at 1.25 times the larger of
+       workload and shift power, against 0.625% and 1.375%. Figures in
+       ``runs/signoff_final.rst``.
    * - DR-8
      - Group spread 0.8 ns, 1.5 ns between group mean arrivals and 0.35 ns
        of OCV put node3's latest sink at 28.8 ns and the top's earliest at
@@ -96,16 +98,19 @@ run that would cover it.
      - serious
      - Group arrivals within 0.5 ns of each other, spread within a group at
        most 0.8 ns, separation measured flat with OCV at both corners.
-     - Not covered yet: a stagger check on flat shift-mode timing at the
-       slow and fast corners, all five pairs including the top against
-       node0.
+     - The stagger check (``make check-stagger-rag_top``) on flat
+       shift-mode timing with OCV, all five pairs including the top against
+       node0: at least 7.12 ns at slow and 7.63 ns at fast, group means
+       within 0.29 ns, spread at most 0.49 ns.
    * - DR-9
      - 3.5 ns in the top and 4.0 ns in the partition for ``rd_en`` leave
        0.75 ns of 8.25 ns against 0.8 ns of skew and 0.4 ns of OCV.
      - minor
      - 3.0 ns in the top and 3.5 ns in the partition, against propagated
        clocks.
-     - Flat timing of ``rd_en`` to all eight banks at the slow corner.
+     - Flat timing (``make check-flat-rag_top``) of ``rd_en`` to both banks
+       of every partition, 16 paths: at most 1.98 ns in the top and 1.54 ns
+       in the partition at slow, setup met.
    * - DR-10
      - With 4.4 ns of insertion delay an ``up_*`` register misses the 3.4 ns
        output budget and the node inputs miss hold.
@@ -121,8 +126,10 @@ run that would cover it.
      - No change. Only shift must be staggered, capture comes once a pattern
        against some 700 shift cycles, and one capture edge gives ATPG one
        capture clock.
-     - Not covered yet: the shift power record, which is to report the
-       capture edge's charge.
+     - The shift IR check (``make check-shift-rag_top``): 623 pC at the
+       capture edge with all five groups, against 195 pC for a partition's
+       shift frame and 174 pC for the top's own, 3.2 times the largest group.
+       The charge is reported, not judged.
    * - R2-1
      - The slot is taken from the timestamp. A node 100 ppm fast overwrites
        a slot every 10,000 frames, and a slow one skips one.
@@ -237,8 +244,8 @@ run that would cover it.
      - minor
      - The specification takes the midpoint of the earliest and latest sink
        as the group's arrival.
-     - Not covered yet: the stagger check of DR-8, which measures the
-       separation itself.
+     - The stagger check of DR-8, which measures the separation itself
+       from the earliest and latest sink of each group.
    * - S-7
      - Hub time and ``rd_time`` wrap every 2^24 periods (168 ms) and frame
        numbers every 1024 frames (655 us). The interface compares them with
@@ -258,8 +265,9 @@ run that would cover it.
      - minor
      - The ring rests in node0's state while ``scan_mode`` is low, and group
        ``g`` shifts on edges ``5k + g + 1`` after ``scan_mode`` rises.
-     - Not covered yet: a scan shift simulation through every chain,
-       started from ``scan_mode``.
+     - The scan flush check (``make check-flush-rag_top``) on the final
+       netlists, which raises ``scan_mode`` and expects group ``g`` to shift
+       on edges ``5k + g + 1``. All 20 chains flush.
    * - S-9
      - The two copies on the hub chip share ``test_clk``, so their groups
        shift on the same edges and double the peak current. An idle copy with
@@ -294,3 +302,16 @@ run that would cover it.
        and a header that fails the timestamp check, all on the farthest
        stream 3 periods above ``f_max + 124`` with the default
        ``DROP_WAIT``. ``DROPS`` reads zero.
+   * - S-12
+     - In capture the core reset reaches each partition's enable register
+       on ``clk_core`` under the 8.5 ns bound of the test-mode crossings.
+       The bound starts from the top group's mean clock arrival (3.3 ns)
+       and takes none at its end, while the partition's own constraints
+       start from its shift clock pin. Flat, the partition's 1.75 ns reset
+       buffer chain no longer fits: -0.27 ns at ``u_node3``.
+     - minor
+     - Open. The tester stops ``clk_core`` in the test modes, so no capture
+       depends on the check. The test-mode crossings are to be bounded with
+       the clock arrival at both ends, or the partition's reset path to
+       ``enable_requested`` shortened. Listed in ``signoff/pending``.
+     - Flat timing (``make check-flat-rag_top``), capture mode at slow.
