@@ -5,10 +5,8 @@ The chip integrates ``rag_top`` as one hard block, with the four ``rag_node``
 partitions already placed inside it. The hub chip carries two copies, and
 each copy has its own pins, supplies and registers. Ports, budgets, register
 map and reset outcomes are in the interface specification, and the sizes and
-budgets behind them in the specification. No figure on this page is measured
-yet. Outline and power numbers are planning figures until the first full
-pass, and any figure that rests on the SRAM's typical-only or abstract model
-is marked as an estimate where it is reported.
+budgets behind them in the specification. Measured figures on this page come
+from the sign-off runs recorded in ``runs/signoff_final.rst``.
 
 Views
 -----
@@ -33,7 +31,7 @@ merged into the top's and its Liberty times the top.
    * - netlist
      - final netlist of each level, with the scan chains stitched
    * - SPEF
-     - extracted parasitics of each level, per corner
+     - extracted parasitics of each level, at nominal RC
    * - SDC
      - constraints of each level for the func, shift and capture modes
    * - scan chains
@@ -45,7 +43,8 @@ merged into the top's and its Liberty times the top.
 Outline and pins
 ----------------
 
-The block is about 2110 x 2970 um and is fixed at RTL freeze. It routes
+The block is 2115.36 x 2976.96 um (core 2104.80 x 2963.52 um), fixed at
+RTL freeze. It routes
 signals on Metal1 to TopMetal1 and carries its grid on TopMetal2 over the
 whole outline, so the chip routes around it.
 
@@ -82,6 +81,14 @@ full-load and shift power. The block uses all of it, measured from its taps
 chip's own grid up to the taps is not covered by that figure and has to be
 budgeted by the chip.
 
+Metal fill
+----------
+
+The GDS of both levels carries no metal, active or poly fill. The sign-off
+DRC judges every rule except density, and the kit's density rules are met
+by the chip's own fill over the whole die. The kit's density deck fails on
+the block's GDS alone for want of fill, which is expected.
+
 Clocks
 ------
 
@@ -109,7 +116,8 @@ Clocks
 because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
 Port budgets count from the mean clock arrival at the block's port registers
-(about 4.4 ns after the clock pin at the slow corner, given by the Liberty),
+(3.3 ns after the clock pin at the slow corner in the final layout, given by
+the Liberty),
 so the chip balances the PCS and the receiver to that arrival.
 
 In func mode ``scan_mode`` and ``scan_en`` are tied low and ``test_clk`` is
@@ -157,8 +165,8 @@ must then hold until its next edge, and ``scan_out`` is valid from 30 ns
 after the edge until the next one.
 
 For capture, ``scan_en`` falls, one idle 40 ns frame follows, and all five
-groups are pulsed on node0's edge. Capture then draws about five times the
-current of one staggered shift edge, once a pattern.
+groups are pulsed on node0's edge. The capture edge switches 623 pC, against
+195 pC for the largest group's shift frame, once a pattern.
 
 The 6 ns separation holds within one copy only. The two copies on the hub
 chip receive the same phases from a shared ``test_clk``, so they are shifted
