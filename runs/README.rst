@@ -75,3 +75,34 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 333,957
      - rag_node_route.rst
+   * - signoff_final
+     - 18c2097
+     - rag_node
+     - whole sign-off, SIGNOFF PASS; project checks
+     - +0.344
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 335,470
+     - signoff_final.rst
+   * - signoff_final
+     - 18c2097
+     - rag_top
+     - whole sign-off, SIGNOFF OPEN (mutants); project checks
+     - +0.030
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 192,515
+     - signoff_final.rst
+
+RTL freeze
+----------
+
+The RTL is frozen from the sign-off run ``signoff_final`` (commit 18c2097).
+The last RTL changes before it came from failing tests and from the second
+review's cases. From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message, and coverage and
+mutants run in CI on every change.
