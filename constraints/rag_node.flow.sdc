@@ -48,8 +48,11 @@ set_input_delay {*}$shift -min 0.0 $test_inputs
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# In capture mode rst_core_n comes 4.0 ns after the mean shift clock arrival
-# and must still reach enable_requested, on the ungated clk_core, within the
-# 8.5 ns bound, which leaves about 2.8 ns from the pin. Placement and repair
-# get that budget here, so the reset tree does not put this flop at its end.
-set_max_delay 2.8 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {enable_requested*/RESET_B}]
+# In capture mode rst_core_n must reach enable_requested, on the ungated
+# clk_core, within the 8.5 ns bound of the test-mode crossings. Flat, that
+# bound starts at the top group's mean clock arrival (3.3 ns) plus the
+# tester's 2.0 ns, and the top takes up to 1.5 ns to the farthest partition
+# pin, which leaves 1.5 ns from the pin with the recovery time. Placement and
+# repair get 1.2 ns of it here, so the reset tree does not put this flop at
+# its end.
+set_max_delay 1.2 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {enable_requested*/RESET_B}]
