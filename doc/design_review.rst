@@ -86,9 +86,9 @@ would close it. A row that is not covered names the reason.
        TopMetal1 bridges across the channels, horizontal TopMetal2 straps.
        IR shares re-derived as 1.1% top and 0.5% partition.
      - The supply test of the placement check (``make rag_node-check``),
-       and the sign-off grid and IR checks of both levels: drop 0.066%
-       (partition) and 0.203% (top with its partitions) at workload power. The shift IR check
-       (``make checks``) gives 0.492% and 0.815% at 1.25 times the larger of
+       and the sign-off grid and IR checks of both levels: drop 0.063%
+       (partition) and 0.194% (top with its partitions) at workload power. The shift IR check
+       (``make checks``) gives 0.253% and 0.745% at 1.25 times the larger of
        workload and shift power, against 0.625% and 1.375%. Figures in
        ``runs/signoff_final.rst``.
    * - DR-8
@@ -100,8 +100,8 @@ would close it. A row that is not covered names the reason.
        most 0.8 ns, separation measured flat with OCV at both corners.
      - The stagger check (``make check-stagger-rag_top``) on flat
        shift-mode timing with OCV, all five pairs including the top against
-       node0: at least 7.12 ns at slow and 7.63 ns at fast, group means
-       within 0.29 ns, spread at most 0.49 ns.
+       node0: at least 7.11 ns at slow and 7.64 ns at fast, group means
+       within 0.24 ns, spread at most 0.50 ns.
    * - DR-9
      - 3.5 ns in the top and 4.0 ns in the partition for ``rd_en`` leave
        0.75 ns of 8.25 ns against 0.8 ns of skew and 0.4 ns of OCV.
@@ -109,7 +109,7 @@ would close it. A row that is not covered names the reason.
      - 3.0 ns in the top and 3.5 ns in the partition, against propagated
        clocks.
      - Flat timing (``make check-flat-rag_top``) of ``rd_en`` to both banks
-       of every partition, 16 paths: at most 1.98 ns in the top and 1.54 ns
+       of every partition, 16 paths: at most 1.86 ns in the top and 1.76 ns
        in the partition at slow, setup met.
    * - DR-10
      - With 4.4 ns of insertion delay an ``up_*`` register misses the 3.4 ns
@@ -126,9 +126,9 @@ would close it. A row that is not covered names the reason.
      - No change. Only shift must be staggered, capture comes once a pattern
        against some 700 shift cycles, and one capture edge gives ATPG one
        capture clock.
-     - The shift IR check (``make check-shift-rag_top``): 623 pC at the
-       capture edge with all five groups, against 195 pC for a partition's
-       shift frame and 174 pC for the top's own, 3.2 times the largest group.
+     - The shift IR check (``make check-shift-rag_top``): 666 pC at the
+       capture edge with all five groups, against 199 pC for a partition's
+       shift frame and 172 pC for the top's own, 3.4 times the largest group.
        The charge is reported, not judged.
    * - R2-1
      - The slot is taken from the timestamp. A node 100 ppm fast overwrites
@@ -305,13 +305,13 @@ would close it. A row that is not covered names the reason.
    * - S-12
      - In capture the core reset reaches each partition's enable register
        on ``clk_core`` under the 8.5 ns bound of the test-mode crossings.
-       The bound starts from the top group's mean clock arrival (3.3 ns)
-       and takes none at its end, while the partition's own constraints
-       start from its shift clock pin. Flat, the partition's 1.75 ns reset
-       buffer chain no longer fits: -0.27 ns at ``u_node3``.
+       Flat, the bound starts at the top group's mean clock arrival (3.3 ns)
+       plus the tester's 2.0 ns, and the top takes up to 1.5 ns to the
+       partition pin. The partition's flow gave itself 2.8 ns from the pin,
+       put the flop at the end of its reset tree (1.75 ns) and missed flat
+       by 0.27 ns at ``u_node3``.
      - minor
-     - Open. The tester stops ``clk_core`` in the test modes, so no capture
-       depends on the check. The test-mode crossings are to be bounded with
-       the clock arrival at both ends, or the partition's reset path to
-       ``enable_requested`` shortened. Listed in ``signoff/pending``.
-     - Flat timing (``make check-flat-rag_top``), capture mode at slow.
+     - Fixed: the partition's flow constraints give the path 1.2 ns from the
+       pin, which takes the flop off the end of the reset tree.
+     - Flat timing (``make check-flat-rag_top``), capture mode at slow:
+       +0.75 ns in the final layout.
