@@ -43,7 +43,7 @@ merged into the top's and its Liberty times the top.
 Outline and pins
 ----------------
 
-The block is 2115.36 x 2976.96 um (core 2104.80 x 2963.52 um), fixed at
+The block is 2179.68 x 2976.96 um (core 2169.12 x 2963.52 um), fixed at
 RTL freeze. It routes
 signals on Metal1 to TopMetal1 and carries its grid on TopMetal2 over the
 whole outline, so the chip routes around it.
@@ -116,7 +116,7 @@ Clocks
 because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
 Port budgets count from the mean clock arrival at the block's port registers
-(3.3 ns after the clock pin at the slow corner in the final layout, given by
+(3.6 ns after the clock pin at the slow corner in the final layout, given by
 the Liberty),
 so the chip balances the PCS and the receiver to that arrival.
 
@@ -165,8 +165,8 @@ must then hold until its next edge, and ``scan_out`` is valid from 30 ns
 after the edge until the next one.
 
 For capture, ``scan_en`` falls, one idle 40 ns frame follows, and all five
-groups are pulsed on node0's edge. The capture edge switches 623 pC, against
-195 pC for the largest group's shift frame, once a pattern.
+groups are pulsed on node0's edge. The capture edge switches 666 pC, against
+199 pC for the largest group's shift frame, once a pattern.
 
 The 6 ns separation holds within one copy only. The two copies on the hub
 chip receive the same phases from a shared ``test_clk``, so they are shifted

@@ -547,8 +547,9 @@ over core area. With 17,000 cells at about 20 um2 on average (scan flops are
 
 The height is set by the two banks, 2 x 219.77 = 440 um, and a strip of
 250 um between them for the read path, so the outline is 1760 x 690 um
-(1.214 mm2, 52.8%). The final outline is fixed at RTL freeze from the
-measured area of the first full pass.
+(1.214 mm2, 52.8%). At RTL freeze the outline was fixed from the measured
+area of the first full pass, 335,370 um2 of cells and 301,300 um2 of banks:
+a core of 1755.84 x 684.18 um and a die of 1759.68 x 691.74 um.
 
 The banks sit at the east end, flush with the east edge: ``u_bank1`` in the
 north-east corner (R0, pins facing south) and ``u_bank0`` in the south-east
@@ -565,18 +566,21 @@ supply pins, and TopMetal1 straps, which are the partition's supply pins.
 Top
 ~~~
 
-The top is about 2110 x 2970 um. The four partitions are stacked in the
+The top was planned at about 2110 x 2970 um. At RTL freeze it measures 2179.68
+x 2976.96 um, with 400 um east of the partitions, which the clock trunks,
+repair buffers and routing needed. The four partitions are stacked in the
 west, ``u_node0`` at the south to ``u_node3`` at the north, 20 um from the
 west edge and with 30 um channels. The link pins then run northwards in port
-order, and node0's scan group lies nearest the scan pins on the south edge. That takes 4 x 690 + 3 x 30 = 2850 um of
-height, leaving 60 um at the north and south edges. The spine east of the
-partitions is 2110 - 20 - 1760 - 30 = 300 um wide. It holds the arbiter at
-mid-height, so ``rd_en`` reaches the four partitions over similar lengths,
-the sum beside it, the output buffer turned by 90 degrees against the east
-edge with its pins facing west and a keep-out of 5 um, and the framer and output registers next to
-the ``up_*`` pins. The register port and scan control sit near the south
-pins. The node link pins of partition N sit on the top's west edge in line
-with that partition's own link pins.
+order, and node0's scan group lies nearest the scan pins on the south edge.
+That takes 4 x 690 + 3 x 30 = 2850 um of height, leaving 60 um at the north
+and south edges. The spine east of the partitions is 2110 - 20 - 1760 - 30 =
+300 um wide. It holds the arbiter at mid-height, so ``rd_en`` reaches the four
+partitions over similar lengths, the sum beside it, the output buffer turned
+by 90 degrees against the east edge with its pins facing west and a keep-out
+of 5 um, and the framer and output registers next to the ``up_*`` pins. The
+register port and scan control sit near the south pins. The node link pins of
+partition N sit on the top's west edge in line with that partition's own link
+pins.
 
 ``test_clk`` runs from the south edge to ``u_scan_ctrl`` at the spine's
 centre and from there down a matching tree to the five groups.
