@@ -75,7 +75,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 333,957
      - rag_node_route.rst
-   * - signoff_final
+   * - signoff_final, first pass
      - 18c2097
      - rag_node
      - whole sign-off, SIGNOFF PASS; project checks
@@ -86,10 +86,10 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 335,470
      - signoff_final.rst
-   * - signoff_final
+   * - signoff_final, first pass
      - 18c2097
      - rag_top
-     - whole sign-off, SIGNOFF OPEN (mutants); project checks
+     - whole sign-off, SIGNOFF OPEN (mutants); flat capture -0.27 ns
      - +0.030
      - 0
      - +0.093
@@ -97,11 +97,34 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 192,515
      - signoff_final.rst
+   * - signoff_final
+     - 43b9457
+     - rag_node
+     - whole sign-off, SIGNOFF PASS; project checks pass
+     - +0.644
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 334,999
+     - signoff_final.rst
+   * - signoff_final
+     - 43b9457
+     - rag_top
+     - whole sign-off, SIGNOFF OPEN (mutants); project checks pass
+     - +0.375
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 195,396
+     - signoff_final.rst
 
 RTL freeze
 ----------
 
-The RTL is frozen from the sign-off run ``signoff_final`` (commit 18c2097).
+The RTL is frozen from the first pass of ``signoff_final`` (commit 18c2097).
+The final pass changed only layout constraints and settings.
 The last RTL changes before it came from failing tests and from the second
 review's cases. From here on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message, and coverage and
