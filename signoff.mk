@@ -8,21 +8,27 @@ SIGNOFF_LEVELS := rag_node rag_top
 # Hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)
 handoff: rag_node-views rag_top-views
 
-# Every level and every check runs even after a failure, and the last line counts them.
+# Every level and every check runs even after a failure, and the last line counts them. Only SIGNOFF PASS
+# counts as passed: a level with open items is counted apart and fails the target too.
 signoff: rag_node rag_top
-	@passed=0; failed=0; \
+	@passed=0; open=0; failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== signoff $$level"; \
-	  if $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES); then \
-	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff-$$level.log; \
+	  verdict=$$(tail -n 1 $(BUILD)/signoff-$$level.log | cut -d ' ' -f 2); \
+	  case "$$verdict" in \
+	    PASS) passed=$$((passed + 1)) ;; \
+	    OPEN) open=$$((open + 1)) ;; \
+	    *) failed=$$((failed + 1)) ;; \
+	  esac; \
 	done; \
 	for step in checks xcheck; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$open open, $$failed failed"; \
+	test $$failed -eq 0 -a $$open -eq 0
 
 .PHONY: xcheck
 xcheck:

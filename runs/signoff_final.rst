@@ -139,6 +139,24 @@ capture     -0.270, +0.328  +0.748, +0.333  +3.545, +0.092  +3.539, +0.112
 In ``func`` the ``rd_en`` paths take at most 1.86 ns in the top (3.0 allowed)
 and 1.76 ns in the partition (3.5 allowed) at slow.
 
+From a clean checkout
+---------------------
+
+``make signoff`` ran once in a fresh clone of commit aefdb55, with ``build/``
+linked to an empty cache folder, on 8 threads. It rebuilt both levels from
+the RTL to GDS, ran both sign-offs, the project checks and the four-state
+check, and took 22.5 minutes::
+
+    SIGNOFF PASS rag_node: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF OPEN rag_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+The record check passed on both levels against the committed
+``runs/signoff.csv``, and every project check gave the figures above. The
+target's last line then read ``4 passed, 0 failed``, because it counted a
+level by the command's exit status, which is 0 for SIGNOFF OPEN as well. It
+now counts PASS, OPEN and failures apart and fails unless every level
+passes.
+
 Not run
 -------
 
