@@ -650,10 +650,35 @@ Sizing
 ------
 
 ``FARROW_ORDER`` is a parameter of the partition, and 2 or 3 is accepted.
+The first synthesis gave 20,487 cells at order 3 and 18,420 at order 2
+(``runs/farrow_order.rst``), so order 2 is the default, and the hardened
+partition is instantiated with no parameter override.
+
 The plan estimated 17,000 cells a partition and 13,500 in the top, 81,500
-placed in all. The first synthesis gave 20,487 cells at order 3 and 18,420 at
-order 2 (``runs/farrow_order.rst``), so order 2, the nearer to 17,000, is the
-default, and the hardened partition is instantiated with no parameter
-override. The top's own logic came to about 7,000 cells, well under the
-estimate, because the output buffer is one SRAM and the register file is
-small.
+placed in all. That estimate counted logic only, and it is corrected here to
+what the final layouts hold (commit 43b9457, ``runs/signoff_final.rst``):
+
+=========== ============ ======== ===================================================
+Level       Synthesized  Placed   Placed cells by kind
+=========== ============ ======== ===================================================
+rag_node    19,270       22,142   15,746 logic, 2,399 flops, 2,794 repair and port
+                                  buffers, 537 clock tree, 515 tie, 126 hold buffers,
+                                  24 antenna diodes, 1 clock gate
+rag_top     7,299        10,961   5,208 logic, 1,721 flops, 2,017 repair and port
+                                  buffers, 752 antenna diodes, 546 clock tree, 447
+                                  hold buffers, 261 tie, 9 latches and clock gates
+Aggregator               99,529   four partitions and the top
+=========== ============ ======== ===================================================
+
+Fill, decap and tap cells are not counted. The partition's 5,142 placed cells
+above the estimate are about 4,000 cells that layout adds (repair buffers,
+the tree, ties for flops without a reset, hold buffers and diodes) and about
+1,150 of logic and flops, mostly the 16 slot records, the 128 block marks
+and the separate I and Q pipelines. Synthesis keeps every register of the
+RTL as written, so that the equivalence and reset checks see each one, and
+the frozen RTL synthesizes to 19,270 cells against 18,420 at the first
+synthesis. The top's own logic came to fewer
+cells than planned, because the output buffer is one SRAM and the register
+file is small, but the antenna diodes at the partition pins and the hold
+buffers at its ports bring it to 10,961. No logic is added or removed for
+the count.

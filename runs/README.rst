@@ -21,7 +21,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - Record
 
    * - rag_top_placement
-     - work tree
+     - never committed (330 um spine; 51aeb8d has 400 um)
      - rag_top
      - global route, 330 um spine
      - +0.29
@@ -32,7 +32,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 174,776
      - rag_top_placement.rst
    * - rag_top_route
-     - work tree
+     - 51aeb8d
      - rag_top
      - GDS, sign-off timing and layout
      - -1.08
@@ -43,7 +43,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 190,260
      - rag_top_route.rst
    * - rag_top_closure
-     - work tree
+     - 9cff381
      - rag_top
      - GDS, sign-off timing, layout, drc and lvs
      - +0.329
@@ -54,7 +54,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 191,292
      - rag_top_closure.rst
    * - rag_node_route, first sign-off
-     - 27d65c6, work tree
+     - never committed (flow on 27d65c6; fixed in 6c2273e)
      - rag_node
      - GDS, sign-off timing and layout
      - -0.241
