@@ -57,8 +57,10 @@ FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_FINAL)).v TOP_SPEF=$(abspath $(TOP_FIN
               CHECKS_DIR=$(abspath $(CHECKS)) WORK_HOME=$(abspath $(FLAT))/work
 FLAT_CHATTER := ^read |^generated-by|^\[INFO |STA-1647|STA-1654|^\(.*-exit -no_init
 
-check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top: SHELL := /bin/bash
-check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top: .SHELLFLAGS := -o pipefail -c
+FLAT_TARGETS := check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
+                check-group-hold-rag_top
+$(FLAT_TARGETS): SHELL := /bin/bash
+$(FLAT_TARGETS): .SHELLFLAGS := -o pipefail -c
 
 # A session takes well under a minute, so one that runs for ten is stopped and fails.
 FLAT_TIMEOUT := 600
@@ -81,6 +83,43 @@ check-stagger-rag_top:
 	status=0; $(foreach corner,slow fast,$(call flat_session,stagger.tcl,stagger_$(corner),\
 	  CHECK_CORNER=$(corner) CHECK_SDC=$(abspath constraints/rag_top.shift.sdc))) exit $$status
 
+# Worst hold path between each ordered pair of scan groups in both test modes
+.PHONY: check-group-hold-rag_top
+check-group-hold-rag_top:
+	status=0; $(foreach corner,slow fast,$(foreach mode,shift capture,$(call flat_session,group_hold.tcl,group_hold_$(mode)_$(corner),\
+	  CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(abspath constraints/rag_top.$(mode).sdc)))) exit $$status
+
 # Partition stack, from the final database
 check-channels-rag_top:
 	status=0; $(call flat_session,channels.tcl,channels,CHECK_DB=$(abspath $(TOP_FINAL)).odb) exit $$status
+
+# Chain definitions for the pattern tool
+# Each level's chains are traced through its routed database and read back against its final netlist and the
+# stitching step's chain file. The file reaches the views folder only after the read-back passes.
+CHAINS_WORK = WORK_HOME=$(abspath $(CHECKS))/chains/work
+CHAINS_READ_BACK := checks/chains/read_back.py --liberty $(KIT_SLOW_LIB)
+NODE_CHAINS := $(NODE)/views/rag_node.chains
+TOP_CHAINS := $(TOP)/views/rag_top.chains
+
+.PHONY: chains-rag_node chains-rag_top
+chains-rag_node:
+	@mkdir -p $(NODE)/views
+	$(call layout_script,rag_node,checks/chains/write_chains.tcl,chains,$(CHAINS_WORK) \
+	  CHAINS_DB=$(abspath $(NODE_FINAL)).odb CHAINS_SDC=$(abspath constraints/rag_node.shift.sdc) \
+	  CHAINS_OUT=$(abspath $(NODE_CHAINS)).new)
+	$(CHAINS_READ_BACK) rag_node $(NODE_CHAINS).new $(NODE_FINAL).v $(NODE)/chains.txt
+	mv $(NODE_CHAINS).new $(NODE_CHAINS)
+
+chains-rag_top: chains-rag_node
+	@mkdir -p $(TOP)/views
+	$(call layout_script,rag_top,checks/chains/write_chains.tcl,chains,$(CHAINS_WORK) \
+	  CHAINS_DB=$(abspath $(TOP_FINAL)).odb CHAINS_SDC=$(abspath constraints/rag_top.shift.sdc) \
+	  CHAINS_OUT=$(abspath $(TOP_CHAINS)).new NODE_CHAINS=$(abspath $(NODE_CHAINS)))
+	$(CHAINS_READ_BACK) --liberty $(NODE_VIEWS)/rag_node_slow_1p08V_125C.lib rag_top $(TOP_CHAINS).new $(TOP_FINAL).v \
+	  $(TOP)/chains.txt --node-netlist $(NODE_FINAL).v --node-chains $(NODE_CHAINS) --node-stitched $(NODE)/chains.txt
+	mv $(TOP_CHAINS).new $(TOP_CHAINS)
+
+# The read-back on two broken copies of the partition's chain file, which must both fail
+.PHONY: chains-bad-input
+chains-bad-input:
+	checks/chains/bad_input.sh $(NODE_CHAINS) $(NODE_FINAL).v $(NODE)/chains.txt $(KIT_SLOW_LIB)

@@ -105,15 +105,20 @@ if {$mode eq "func"} {
     set rd_en_note [format ", rd_en top %.3f of %.1f ns, partition %.3f of %.1f ns" $worst_top $top_limit \
         $worst_node $node_limit]
 }
-close $report
 
+# The verdict closes the report as well
 set figures [format "setup %.3f ns, hold %.3f ns%s" [dict get $slacks setup] [dict get $slacks hold] $rd_en_note]
 if {[dict get $slacks setup] < 0.0 || [dict get $slacks hold] < 0.0 || [llength $rd_en_failures] > 0} {
     foreach failure $rd_en_failures {
         puts "rd_en over budget: $failure"
+        puts $report "rd_en over budget: $failure"
     }
+    puts $report "$check_name FAIL: $figures"
+    close $report
     puts "$check_name FAIL: $figures"
     exit 1
 }
+puts $report "$check_name PASS: $figures"
+close $report
 puts "$check_name PASS: $figures"
 exit 0

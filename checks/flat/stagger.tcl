@@ -4,6 +4,9 @@ set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "?"
 set check_name "SHIFT STAGGER rag_top $corner"
 source [file join [file dirname [info script]] load_flat.tcl]
 
+if {![info exists ::env(CHECKS_DIR)]} {
+    fail "CHECKS_DIR is not set"
+}
 set separation_limit [expr {[info exists ::env(STAGGER_NS)] ? $::env(STAGGER_NS) : 6.0}]
 set mean_limit 0.5
 set spread_limit 0.8
@@ -57,7 +60,7 @@ set worst_spread [tcl::mathfunc::max {*}[dict values $spread]]
 
 # Separation of each group from the next, with OCV
 # The next group's earliest sink (early derate) is compared with this group's latest (late derate).
-puts "group  sinks  mean ns  spread ns  latest ns  next   next earliest ns  separation ns"
+set table [list "group  sinks  mean ns  spread ns  latest ns  next   next earliest ns  separation ns"]
 set names [dict keys $groups]
 set period [get_property [get_clocks shift_clk_node0] period]
 set worst_separation inf
@@ -69,16 +72,24 @@ foreach group $names next [concat [lrange $names 1 end] [lindex $names 0]] {
     }
     set separation [expr {$next_earliest - $latest}]
     set worst_separation [expr {min($worst_separation, $separation)}]
-    puts [format "%-6s %5d  %7.3f  %9.3f  %9.3f  %-6s %16.3f  %13.3f" $group [dict get $sink_count $group] \
+    lappend table [format "%-6s %5d  %7.3f  %9.3f  %9.3f  %-6s %16.3f  %13.3f" $group [dict get $sink_count $group] \
         [dict get $mean $group] [dict get $spread $group] $latest $next $next_earliest $separation]
 }
 
 set figures [format "separation at least %.3f ns (limit %.1f), group means within %.3f ns (limit %.1f),\
  spread at most %.3f ns (limit %.1f)" $worst_separation $separation_limit $mean_range $mean_limit \
     $worst_spread $spread_limit]
-if {$worst_separation < $separation_limit || $mean_range > $mean_limit || $worst_spread > $spread_limit} {
-    puts "$check_name FAIL: $figures"
-    exit 1
-}
-puts "$check_name PASS: $figures"
-exit 0
+set failed [expr {$worst_separation < $separation_limit || $mean_range > $mean_limit || $worst_spread > $spread_limit}]
+set verdict "$check_name [expr {$failed ? "FAIL" : "PASS"}]: $figures"
+
+# Table file
+file mkdir [file join $::env(CHECKS_DIR) flat]
+set stream [open [file join $::env(CHECKS_DIR) flat stagger_$corner.txt] w]
+puts $stream "# Written by [file tail [info script]], corner $corner, 5% early and late derates"
+puts $stream $verdict
+puts $stream [join $table \n]
+close $stream
+
+puts [join $table \n]
+puts $verdict
+exit $failed

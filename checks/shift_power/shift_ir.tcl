@@ -21,6 +21,28 @@ set shift_vcd [file join $shift_dir shift.vcd]
 set workload_vcd [file join $power_dir workload.vcd]
 lassign [dump_power [file join $shift_dir capture.vcd] $shift_scope] capture_cells capture_total
 lassign [dump_power $shift_vcd $shift_scope] shift_cells shift_total
+
+# Activity of the fill
+# The toggle rate is the share of the level's scan flops whose output changes on a shift edge, from the
+# shift dump's toggle density of each Q pin over the 40 ns frame.
+set toggles 0.0
+set scan_flops 0
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *] {
+    set activity [get_property [get_pins [get_full_name $cell]/Q] activity]
+    if {[llength $activity] != 3 || [lindex $activity 2] ne "vcd" || ![string is double -strict [lindex $activity 0]]} {
+        fail "no activity from the shift dump on [get_full_name $cell]/Q: $activity"
+    }
+    set toggles [expr {$toggles + [lindex $activity 0] * $edge_ns * 1e-9}]
+    incr scan_flops
+}
+if {$scan_flops == 0} {
+    fail "no scan flops"
+}
+set toggle_rate [expr {$toggles / $scan_flops}]
+if {$toggle_rate <= 0.0 || $toggle_rate > 1.0} {
+    fail [format "toggle rate %.3f a shift edge is impossible, the dump's density is misread" $toggle_rate]
+}
+puts [format "fill activity: %.1f%% of %d scan flops toggle on a shift edge" [expr {100.0 * $toggle_rate}] $scan_flops]
 lassign [dump_power $workload_vcd $workload_scope] workload_cells workload_total
 
 set capture_pc [expr {$capture_total * $edge_ns / $supply_v}]
@@ -54,51 +76,74 @@ if {$level eq "rag_top"} {
         [expr {$capture_pc + 4 * [dict get $node capture_pc]}] [dict get $node shift_pc]]
 }
 
-# Static IR drop of the larger case
-# The drop is linear in the currents, so the drop at the dump's own power is scaled by 1.25.
-if {$shift_total >= $workload_total} {
-    set case shift
-    dump_power $shift_vcd $shift_scope
-    set case_mw $shift_total
-} else {
-    set case workload
-    dump_power $workload_vcd $workload_scope
-    set case_mw $workload_total
-}
-foreach partition $partitions {
-    command_text [list set_pdnsim_inst_power -inst $partition -power [expr {1e-3 * [dict get $node ${case}_total_mw]}]]
-}
-
+# Static IR drop of both cases
+# The drop is linear in the currents, so the drop at the dump's own power is scaled by 1.25. The larger case is
+# judged, and the drop at shift power is reported beside it.
+set case [expr {$shift_total >= $workload_total ? "shift" : "workload"}]
+set case_mw [expr {max($shift_total, $workload_total)}]
 set worst_pct 0.0
-set drops {}
-foreach {net volts} [list VDD $supply_v VSS 0.0] {
-    command_text [list set_pdnsim_net_voltage -net $net -voltage $volts]
-    set report [command_text [list analyze_power_grid -net $net]]
-    if {![regexp -line {^Worstcase IR drop:\s*(\S+) V} $report -> drop_v] || ![string is double -strict $drop_v]} {
-        fail "no worst-case drop for $net"
+set rails {}
+foreach {run vcd scope run_mw} [list shift $shift_vcd $shift_scope $shift_total \
+                                      workload $workload_vcd $workload_scope $workload_total] {
+    dump_power $vcd $scope
+    foreach partition $partitions {
+        command_text [list set_pdnsim_inst_power -inst $partition -power [expr {1e-3 * [dict get $node ${run}_total_mw]}]]
     }
+    set drops {}
+    foreach {net volts} [list VDD $supply_v VSS 0.0] {
+        command_text [list set_pdnsim_net_voltage -net $net -voltage $volts]
+        set report [command_text [list analyze_power_grid -net $net]]
+        if {![regexp -line {^Worstcase IR drop:\s*(\S+) V} $report -> drop_v] || ![string is double -strict $drop_v]} {
+            fail "no worst-case drop for $net at $run power"
+        }
 
-    # The grid must carry the whole power of the case, partitions included
-    if {![regexp -line {^Total power\s*:\s*(\S+) W} $report -> grid_w] || ![string is double -strict $grid_w]} {
-        fail "no total power in the grid report of $net"
+        # The grid must carry the whole power of the case, partitions included
+        if {![regexp -line {^Total power\s*:\s*(\S+) W} $report -> grid_w] || ![string is double -strict $grid_w]} {
+            fail "no total power in the grid report of $net at $run power"
+        }
+        if {abs(1000.0 * $grid_w - $run_mw) > 0.02 * $run_mw} {
+            fail [format "the grid of %s carries %.3f mW, the %s case %.3f mW" $net [expr {1000.0 * $grid_w}] $run \
+                $run_mw]
+        }
+        set pct [expr {100.0 * $factor * $drop_v / $supply_v}]
+        lappend drops [format "%s %.2f mV" $net [expr {1000.0 * $factor * $drop_v}]]
+        lappend rails [format "%-8s %-4s %8.3f %8.2f %7.3f %8.3f" $run $net $run_mw [expr {1000.0 * $factor * $drop_v}] \
+            $pct $limit_pct]
+        if {$run eq $case} {
+            set worst_pct [expr {max($worst_pct, $pct)}]
+        }
     }
-    if {abs(1000.0 * $grid_w - $case_mw) > 0.02 * $case_mw} {
-        fail [format "the grid of %s carries %.3f mW, the case %.3f mW" $net [expr {1000.0 * $grid_w}] $case_mw]
-    }
-    set pct [expr {100.0 * $factor * $drop_v / $supply_v}]
-    lappend drops [format "%s %.2f mV" $net [expr {1000.0 * $factor * $drop_v}]]
-    set worst_pct [expr {max($worst_pct, $pct)}]
+    puts [format "IR at %.2f times %s power (%.3f mW): %s" $factor $run $run_mw [join $drops ", "]]
 }
-puts [format "IR at %.2f times %s power (%.3f mW): %s" $factor $case $case_mw [join $drops ", "]]
 
 write_result [file join $shift_dir result.txt] [dict create workload_total_mw $workload_total \
     shift_total_mw $shift_total shift_pc $shift_pc capture_pc $capture_pc]
 
-if {$worst_pct <= $limit_pct} {
-    puts [format "SHIFT IR %s PASS: %.3f%% drop at %.2f times the larger of full-load and shift power, limit %.3f%%" \
-        $level $worst_pct $factor $limit_pct]
-    exit 0
+set verdict [format "SHIFT IR %s %s: %.3f%% drop at %.2f times the larger of full-load and shift power, limit %.3f%%" \
+    $level [expr {$worst_pct <= $limit_pct ? "PASS" : "FAIL"}] $worst_pct $factor $limit_pct]
+
+# Report of the figures
+set stream [open [file join $shift_dir shift_ir.txt] w]
+puts $stream "# Written by [file tail [info script]] for $level at slow_1p08V_125C, parasitics $parasitics"
+puts $stream $verdict
+puts $stream "fill: one 32-bit LFSR a chain (x^32 + x^22 + x^2 + x + 1), fresh seed every pattern, no low-power fill"
+puts $stream [format "activity: %.1f%% of %d scan flops toggle on a shift edge (second pattern, %s)" \
+    [expr {100.0 * $toggle_rate}] $scan_flops [file tail $shift_vcd]]
+puts $stream [format "shift power: %.3f mW in all, %.3f mW in the level's standard cells" $shift_total $shift_cells]
+puts $stream [format "workload power: %.3f mW in all, %.3f mW in the level's standard cells" $workload_total \
+    $workload_cells]
+puts $stream [format "charge: %.1f pC a shift frame, %.1f pC at the capture edge (level's own cells and SRAMs)" \
+    $shift_pc $capture_pc]
+if {$level eq "rag_top"} {
+    puts $stream [format "charge with the partitions: %.1f pC at the capture edge, %.1f pC at a partition's shift edge" \
+        [expr {$capture_pc + 4 * [dict get $node capture_pc]}] [dict get $node shift_pc]]
 }
-puts [format "SHIFT IR %s FAIL: %.3f%% drop at %.2f times the larger of full-load and shift power, limit %.3f%%" \
-    $level $worst_pct $factor $limit_pct]
-exit 1
+puts $stream [format "judged case: %s power, %.3f mW, scaled by %.2f" $case $case_mw $factor]
+puts $stream [format "share: %.2f%% of the supply at workload power, %.3f%% at %.2f times" [dict get $shares $level] \
+    $limit_pct $factor]
+puts $stream "# case rail power_mW drop_mV drop_pct limit_pct (drops at 1.25 times the case's power)"
+puts $stream [join $rails \n]
+close $stream
+
+puts $verdict
+exit [expr {$worst_pct > $limit_pct}]
