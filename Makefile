@@ -13,16 +13,33 @@ SDC_HELPER_DIR := /opt/signoff
 
 include tools/flow.mk
 
-# Timing views of a hardened level, one session for each corner, so that no view takes another corner's
-# delays. $(1) level, $(2) results folder, $(3) views folder
+# Hand-off views: corners, modes and the kit's extraction rules at minimum, nominal and maximum RC
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift capture
+export RCX_SPREAD_RULES := $(foreach rc,nom max min,$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$(rc).magic.rules)
+
+# $(1) level, $(2) views folder
+VIEW_FILES = $(addprefix $(2)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+
+# Hand-off views of a routed level. Parasitics are extracted first at each corner's RC, then each timing view
+# is written in a session of its own, so that no view takes another corner's delays, and then the
+# constraints of each mode. The folder holds other files too (the chain definitions), so only this set is
+# removed first, with the single SPEF and SDC that it replaced. $(1) level, $(2) results folder, $(3) views
+# folder
 define layout_views
 	@mkdir -p $(3)
+	rm -f $(call VIEW_FILES,$(1),$(3)) $(3)/$(1).spef $(3)/$(1).sdc
+	$(call layout_script,$(1),flow/common/extract_corners.tcl,extract_corners,NUM_CORES=4 \
+	  ODB_IN=$(CURDIR)/$(2)/6_final.odb SPEF_DIR=$(CURDIR)/$(3) RULES_DIR=$(CURDIR)/$(dir $(3))rcx \
+	  RCX_SPREAD_RULES="$(RCX_SPREAD_RULES)" VIEW_CORNERS="$(VIEW_CORNERS)")
 	$(foreach corner,$(VIEW_CORNERS),$(call layout_script,$(1),flow/common/views.tcl,views_$(corner),\
-	  ODB_IN=$(CURDIR)/$(2)/6_final.odb SPEF_IN=$(CURDIR)/$(2)/6_final.spef VIEW_CORNER=$(corner) \
+	  ODB_IN=$(CURDIR)/$(2)/6_final.odb SPEF_IN=$(CURDIR)/$(3)/$(1)_$(corner).spef VIEW_CORNER=$(corner) \
 	  VIEW_SDC=$(abspath $(SDC_$(1))) VIEWS_DIR=$(CURDIR)/$(3)) &&) true
+	$(foreach mode,$(VIEW_MODES),$(call layout_script,$(1),flow/common/mode_sdc.tcl,mode_sdc_$(mode),\
+	  ODB_IN=$(CURDIR)/$(2)/6_final.odb SPEF_IN=$(CURDIR)/$(3)/$(1)_$(firstword $(VIEW_CORNERS)).spef \
+	  MODE_SDC=$(abspath constraints/$(1).$(mode).sdc) SDC_OUT=$(CURDIR)/$(3)/$(1).$(mode).sdc) &&) true
 	cp $(2)/6_final.v $(3)/$(1).v
-	cp $(2)/6_final.spef $(3)/$(1).spef
 	cp $(2)/6_final.gds $(3)/$(1).gds
 endef
 
@@ -128,7 +145,7 @@ rag_node-final: $(NODE)/6_final.def
 
 NODE_ECO_SDC := constraints/rag_node.capture.sdc
 
-$(NODE_STAMPS)/final.sum: $(NODE_RESULTS)/5_route.odb flow/common/eco.tcl $(NODE_ECO_SDC) $(NODE_SETTINGS) FORCE
+$(NODE_STAMPS)/final.sum: $(NODE_RESULTS)/5_route.odb flow/common/eco.tcl flow/common/rc_corners.tcl $(NODE_ECO_SDC) $(NODE_SETTINGS) FORCE
 	$(call input_sums)
 
 $(NODE_RESULTS)/6_final.odb: $(NODE_STAMPS)/final.sum
@@ -146,10 +163,13 @@ $(NODE_RESULTS)/6_final.gds: $(NODE_RESULTS)/6_final.odb
 	$(call flow_stages,rag_node,do-gds)
 
 # Hand-off views for the top
-rag_node-views: $(NODE)/views/rag_node.lef
+# The GDS is copied last, so the target stands only once every view is written.
+rag_node-views: $(NODE)/views/rag_node.gds
 
-$(NODE)/views/rag_node.lef: $(NODE_RESULTS)/6_final.odb $(NODE_RESULTS)/6_final.gds $(NODE_CONSTRAINTS) \
-                            flow/common/views.tcl
+VIEW_SCRIPTS := $(addprefix flow/common/,rc_corners.tcl extract_corners.tcl views.tcl mode_sdc.tcl)
+
+$(NODE)/views/rag_node.gds: $(NODE_RESULTS)/6_final.odb $(NODE_RESULTS)/6_final.gds $(NODE_CONSTRAINTS) \
+                            $(wildcard constraints/rag_node.*.sdc) $(VIEW_SCRIPTS)
 	$(call layout_views,rag_node,$(NODE_RESULTS),$(NODE)/views)
 
 # Routed timing at both corners, clock tree and hold buffers

@@ -52,8 +52,11 @@ check-shift-rag_top: check-idle-rag_top check-shift-rag_node
 # its own. A session keeps its full log under $(FLAT)/work; the terminal gets the check's own lines, which
 # needs pipefail to keep the session's status.
 FLAT := $(CHECKS)/flat
-FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_FINAL)).v TOP_SPEF=$(abspath $(TOP_FINAL)).spef \
-              NODE_NETLIST=$(NODE_VIEWS)/rag_node.v NODE_SPEF=$(NODE_VIEWS)/rag_node.spef \
+# Each session reads the hand-off SPEF of its corner ($(corner) is slow or fast where it is called).
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_FINAL)).v TOP_SPEF=$(abspath $(TOP))/views/rag_top_$(FLAT_CORNER_$(corner)).spef \
+              NODE_NETLIST=$(NODE_VIEWS)/rag_node.v NODE_SPEF=$(NODE_VIEWS)/rag_node_$(FLAT_CORNER_$(corner)).spef \
               CHECKS_DIR=$(abspath $(CHECKS)) WORK_HOME=$(abspath $(FLAT))/work
 FLAT_CHATTER := ^read |^generated-by|^\[INFO |STA-1647|STA-1654|^\(.*-exit -no_init
 
@@ -76,8 +79,8 @@ check-flat-rag_top:
 	  CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(abspath constraints/rag_top.$(mode).sdc)))) exit $$status
 
 check-insertion-rag_top:
-	status=0; $(call flat_session,clock_core.tcl,core_clock,\
-	  CHECK_CORNER=slow CHECK_SDC=$(abspath constraints/rag_top.func.sdc)) exit $$status
+	status=0; $(foreach corner,slow,$(call flat_session,clock_core.tcl,core_clock,\
+	  CHECK_CORNER=$(corner) CHECK_SDC=$(abspath constraints/rag_top.func.sdc))) exit $$status
 
 check-stagger-rag_top:
 	status=0; $(foreach corner,slow fast,$(call flat_session,stagger.tcl,stagger_$(corner),\
@@ -91,7 +94,8 @@ check-group-hold-rag_top:
 
 # Partition stack, from the final database
 check-channels-rag_top:
-	status=0; $(call flat_session,channels.tcl,channels,CHECK_DB=$(abspath $(TOP_FINAL)).odb) exit $$status
+	status=0; $(foreach corner,slow,$(call flat_session,channels.tcl,channels,\
+	  CHECK_DB=$(abspath $(TOP_FINAL)).odb)) exit $$status
 
 # Chain definitions for the pattern tool
 # Each level's chains are traced through its routed database and read back against its final netlist and the
@@ -123,3 +127,16 @@ chains-rag_top: chains-rag_node
 .PHONY: chains-bad-input
 chains-bad-input:
 	checks/chains/bad_input.sh $(NODE_CHAINS) $(NODE_FINAL).v $(NODE)/chains.txt $(KIT_SLOW_LIB)
+
+# Layer density of the merged GDS with the kit's density deck, for the hand-off notes. The block carries no
+# fill, so the deck's minimum density rules fail by design and the target only records the figures; it is
+# not part of the checks above.
+KIT_DRC_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+.PHONY: density-rag_top
+density-rag_top:
+	rm -rf $(CHECKS)/density && mkdir -p $(CHECKS)/density
+	-cd $(CHECKS)/density && $(PYTHON_EXE) $(KIT_DRC_DIR)/run_drc.py --path=$(abspath $(TOP))/views/rag_top.gds \
+	  --topcell=rag_top --density_only --density_thr=2 --run_dir=$(abspath $(CHECKS))/density/run > density.log 2>&1
+	grep -E 'Total Area|Density %' $(CHECKS)/density/density.log | sed 's/.*) : //' > $(CHECKS)/density/density.txt
+	test $$(grep -c 'Density %' $(CHECKS)/density/density.txt) -eq 10
+	cat $(CHECKS)/density/density.txt

@@ -31,7 +31,7 @@ TOP_ROUTE_SCRIPTS := flow/rag_top/antenna_guard.tcl
 
 .PHONY: rag_top rag_top-synth rag_top-floorplan rag_top-place rag_top-cts rag_top-globalroute rag_top-route \
         rag_top-final rag_top-picture rag_top-report rag_top-timing rag_top-flat
-rag_top: rag_top-final rag_top-picture
+rag_top: rag_top-final rag_top-views rag_top-picture
 
 $(TOP)/%: NUM_CORES := $(TOP_CORES)
 $(TOP_STAMPS)/%: NUM_CORES := $(TOP_CORES)
@@ -102,7 +102,7 @@ rag_top-final: $(TOP)/6_final.def $(TOP_RESULTS)/6_final.gds
 TOP_ECO_SDC := constraints/rag_top.capture.sdc
 TOP_ECO_CONSTRAINTS := $(TOP_ECO_SDC) constraints/rag_top.test.sdc constraints/common.sdc
 
-$(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_route.odb $(NODE_VIEWS)/rag_node.gds flow/rag_top/eco.tcl \
+$(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_route.odb $(NODE_VIEWS)/rag_node.gds flow/rag_top/eco.tcl flow/common/rc_corners.tcl \
                          $(TOP_ECO_CONSTRAINTS) $(TOP_SETTINGS) FORCE
 	$(call input_sums)
 
@@ -117,12 +117,12 @@ $(TOP)/6_final.def: $(TOP_RESULTS)/6_final.odb flow/common/write_def.tcl
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(call flow_stages,rag_top,do-gds)
 
-# Hand-off views of the top, one session a corner
+# Hand-off views of the top, timed with the partition's views
 .PHONY: rag_top-views
-rag_top-views: $(TOP)/views/rag_top.lef
+rag_top-views: $(TOP)/views/rag_top.gds
 
-$(TOP)/views/rag_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_CONSTRAINTS) \
-                          flow/common/views.tcl
+$(TOP)/views/rag_top.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_CONSTRAINTS) \
+                          $(wildcard constraints/rag_top.*.sdc) $(VIEW_SCRIPTS) $(NODE_VIEW_FILES)
 	$(call layout_views,rag_top,$(TOP_RESULTS),$(TOP)/views)
 
 # Placed figures and timing, and the DEF that the placed picture is drawn from
@@ -133,16 +133,17 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb flow/rag_top/report_place
 
 # Routed timing in each mode at both corners, with the partitions by their views
 TOP_MODES := func shift capture
-rag_top-timing: $(TOP_RESULTS)/6_final.odb flow/rag_top/report_routed.tcl
+rag_top-timing: $(TOP)/views/rag_top.gds flow/rag_top/report_routed.tcl
 	$(foreach corner,slow fast,$(foreach mode,$(TOP_MODES),$(call layout_script,rag_top,flow/rag_top/report_routed.tcl,\
-	  routed_$(mode)_$(corner),ODB_IN=$(CURDIR)/$< SPEF_IN=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+	  routed_$(mode)_$(corner),ODB_IN=$(CURDIR)/$(TOP_RESULTS)/6_final.odb SPEF_IN=$(CURDIR)/$(TOP)/views/rag_top_$(FLAT_CORNER_$(corner)).spef \
 	  CHECK_SDC=$(abspath constraints/rag_top.$(mode).sdc) REPORT_CORNER=$(corner)) &&)) true
 
 # Flat timing of the routed top with the partitions' netlists and parasitics, one corner a session
-rag_top-flat: $(TOP_RESULTS)/6_final.odb flow/rag_top/report_flat.tcl
+rag_top-flat: $(TOP)/views/rag_top.gds flow/rag_top/report_flat.tcl
 	$(foreach corner,slow fast,$(foreach mode,$(TOP_MODES),$(call layout_script,rag_top,flow/rag_top/report_flat.tcl,\
-	  flat_$(mode)_$(corner),TOP_NETLIST=$(CURDIR)/$(TOP_RESULTS)/6_final.v SPEF_IN=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
-	  NODE_NETLIST=$(NODE_VIEWS)/rag_node.v NODE_SPEF=$(NODE_VIEWS)/rag_node.spef REPORT_CORNER=$(corner) \
+	  flat_$(mode)_$(corner),TOP_NETLIST=$(CURDIR)/$(TOP_RESULTS)/6_final.v \
+	  SPEF_IN=$(CURDIR)/$(TOP)/views/rag_top_$(FLAT_CORNER_$(corner)).spef NODE_NETLIST=$(NODE_VIEWS)/rag_node.v \
+	  NODE_SPEF=$(NODE_VIEWS)/rag_node_$(FLAT_CORNER_$(corner)).spef REPORT_CORNER=$(corner) \
 	  REPORT_MODE=$(mode) CHECK_SDC=$(abspath constraints/rag_top.$(mode).sdc)) &&)) true
 
 # Picture of the routed top

@@ -5,8 +5,14 @@ SIGNOFF_LEVELS := rag_node rag_top
 
 .PHONY: signoff signoff-run handoff
 
-# Hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)
-handoff: rag_node-views rag_top-views
+# Hand-off views of both levels, then a check of the files. The partition comes first in a make of its own,
+# because the top's flow reads its views by absolute path and has no rule for them.
+handoff:
+	$(MAKE) --no-print-directory rag_node-views
+	$(MAKE) --no-print-directory rag_top-views
+	checks/views.sh rag_node $(NODE)/views
+	checks/views.sh rag_top $(TOP)/views
+	$(MAKE) --no-print-directory chains-rag_top
 
 # Every level and every check runs even after a failure, and the last line counts them. Only SIGNOFF PASS
 # counts as passed: a level with open items is counted apart and fails the target too.

@@ -16,7 +16,7 @@ set report_dir [file join $::env(CHECKS_DIR) flat]
 file mkdir $report_dir
 set report [open [file join $report_dir timing_${mode}_$corner.rpt] w]
 puts $report "# Written by [file tail [info script]], mode $mode, corner $corner"
-puts $report "# Parasitics at nominal RC from $::env(TOP_SPEF) and $::env(NODE_SPEF)"
+puts $report "# Parasitics from $::env(TOP_SPEF) and $::env(NODE_SPEF)"
 
 # Parasitics
 # Only the write port's read data of each SRAM is left open, so those drivers are the only ones allowed

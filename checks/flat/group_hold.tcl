@@ -109,7 +109,7 @@ if {$worst eq ""} {
 }
 set stream [open [file join $report_dir group_hold_${mode}_$corner.txt] w]
 puts $stream "# Written by [file tail [info script]], mode $mode, corner $corner, registers to registers"
-puts $stream "# Parasitics at nominal RC from $::env(TOP_SPEF) and $::env(NODE_SPEF)"
+puts $stream "# Parasitics from $::env(TOP_SPEF) and $::env(NODE_SPEF)"
 puts $stream $verdict
 puts $stream "# from to slack_ns levels startpoint endpoint lockup"
 foreach row $rows {

@@ -64,7 +64,7 @@ foreach partition $partitions {
 }
 
 # Parasitics
-# The flow extracts one SPEF a level, at nominal RC, and both corners use it.
+# Each level's hand-off SPEF of the corner: maximum RC at slow, minimum RC at fast
 if {[catch {
     read_spef $::env(TOP_SPEF)
     foreach partition $partitions {

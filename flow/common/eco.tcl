@@ -9,9 +9,14 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 
+# Extraction as sign-off has it at the slow corner: maximum RC and the technology LEF's via resistance
+source $::env(FLOW_ROOT)/common/rc_corners.tcl
+rc_corners::set_cut_resistance $::env(TECH_LEF)
+set ::eco_rules [rc_corners::write_rules $::env(RCX_RULES) $::env(RCX_SPREAD_RULES) $::env(RESULTS_DIR)/rcx]
+
 # Timing sees extracted wires only through a SPEF file
 proc ::extract_for_timing {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -ext_model_file [dict get $::eco_rules max]
     write_spef $spef
     read_spef $spef
     report_worst_slack -max -digits 3

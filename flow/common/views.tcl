@@ -74,5 +74,4 @@ puts "Timing view $view"
 
 if {$kind eq "SLOW"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_sdc $views/$design.sdc
 }

@@ -12,12 +12,19 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 
+# Extraction as sign-off has it: the technology LEF's via resistance, maximum RC at the slow corner and
+# minimum RC at the fast one. With the flow's nominal rules and vias at both corners the repair left
+# +0.043 ns of hold into the output buffer SRAM that sign-off, at minimum RC, read as +0.006 ns.
+source $::env(FLOW_ROOT)/common/rc_corners.tcl
+rc_corners::set_cut_resistance $::env(TECH_LEF)
+set ::eco_rules [rc_corners::write_rules $::env(RCX_RULES) $::env(RCX_SPREAD_RULES) $::env(RESULTS_DIR)/rcx]
+
 # Timing sees extracted wires only through a SPEF file
 proc ::extract_for_timing {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+        extract_parasitics -ext_model_file [dict get $::eco_rules [rc_corners::corner_rc $corner]]
+        write_spef [file rootname $spef]_$corner.spef
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
