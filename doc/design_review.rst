@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. DR-1 to DR-11 are the findings of the first review, R2-1 to R2-6
 those of the second, S-1 to S-11 were found while writing the specification,
-and S-12 by the flat timing check. A row marked open names the change that
+S-12 by the flat timing check, and S-13 to S-16 by a pass over what the
+interface left open at the ports. A row marked open names the change that
 would close it. A row that is not covered names the reason.
 
 .. list-table::
@@ -315,3 +316,60 @@ would close it. A row that is not covered names the reason.
        pin, which takes the flop off the end of the reset tree.
      - Flat timing (``make check-flat-rag_top``), capture mode at slow:
        +0.75 ns in the final layout.
+   * - S-13
+     - ``rst_core_n`` rises 1 ns after a ``clk_core`` edge, so the core
+       leaves reset (``C``) 2 ns before an ``hclk`` edge, and a ``STATE``
+       read is issued in the first ``hclk`` cycle after ``C``. The interface
+       allowed OKAY or ERROR, so a register port that saw the reset end one
+       edge early would answer OKAY and no run could tell.
+     - minor
+     - No change in the RTL. The interface fixes the outcome: ERROR up to the
+       second ``hclk`` edge after ``C``, OKAY from the third, either only where
+       an edge comes within 1 ns of the change that its synchronizer samples.
+       The first cycle after a register port reset is fixed the same way.
+     - Run ``reset_core``: the mid-traffic reset with a read in the first
+       cycle (ERROR), and three short resets with reads in the first and
+       second cycle at both phase extremes. Run ``reset_hclk``: at both
+       phases a write at the last edge of the reset has no effect and an
+       access in the next cycle is taken.
+   * - S-14
+     - A stream is enabled across a core reset and its node starts a frame
+       a few cycles after the reset ends. The interface gave no time at which
+       the links take frames again, nor a deadline for the configuration
+       that the register port sends back, so the frame could be taken or
+       lost.
+     - minor
+     - No change in the RTL. The interface states that the configuration
+       leaves at the third ``hclk`` edge after ``C`` and reaches the core at
+       the third ``clk_core`` edge after that, at most 6 cycles after ``C``,
+       and that a frame starts if its ``node_sof`` is sampled at the fifth
+       ``clk_core`` edge after that ``hclk`` edge or later, the seventh or
+       eighth edge after ``C``.
+     - Run ``reset_core``: after the first reset frames at ``C + 1`` and
+       ``C + 6`` are ignored and one at ``C + 7`` is taken, after the second
+       one at ``C + 7`` is ignored and one at ``C + 8`` taken, checked by
+       ``FRAMES_OK`` and the samples.
+   * - S-15
+     - ``CTRL`` is written with stream 1 off and at once with it on again,
+       the second write arriving while the first set still crosses. The
+       interface said only that sets in between may be skipped, so whether
+       stream 1 restarts was open.
+     - minor
+     - No change in the RTL. A write that finds the crossing free is always
+       sent. Writes made while a set crosses are sent together as the registers
+       stand when it ends, so the core receives the first set and the latest
+       one.
+     - Run ``join``: stream 1 leaves the sum, restarts and joins again with
+       the frames that follow.
+   * - S-16
+     - Two joined streams stop holding a few samples apart. The port cannot
+       show when a sample fell due, so no run checked the length of
+       ``DROP_WAIT``, and a wait one cycle long or short would pass.
+     - minor
+     - No change in the RTL. The interface states that while the output is
+       behind hub time the wait starts in the cycle after the previous token,
+       so the word of the dropped sample follows the one before it by exactly
+       ``DROP_WAIT + 1`` cycles.
+     - Run ``ready``: with ``DROP_WAIT`` at 30, streams 1 and 2 stop sending
+       and are dropped in turn. The gaps before their samples are 31 cycles
+       (31 to 33 allowed for the first) and exactly 31 for the second.

@@ -325,7 +325,11 @@ is then enabled, locked and holding. A joined stream that does not hold
 released without it and ``DROPS`` counts. A cycle counts towards the wait
 when the sample is due, a token may be issued, and a joined stream does not
 hold, so the sample is released ``DROP_WAIT`` cycles after the first such
-cycle. It can join again at a later frame.
+cycle. It can join again at a later frame. When the sample was already due
+as the token before it was issued, as it is while the output catches up
+after a drop, the first such cycle is the one after that token, so with
+``up_ready`` high the dropped sample's word follows the word before it by
+exactly ``DROP_WAIT + 1`` cycles.
 An enabled and locked stream that is not holding at the start of a frame is
 flagged ``LATE``.
 
@@ -449,20 +453,86 @@ registers return to their reset values. The core sees every stream disabled
 from the first ``clk_core`` cycle after the synchronized reset reaches it,
 completes the output frame in progress as for a disable, and stops.
 
+Release timing
+~~~~~~~~~~~~~~
+
+Edges are counted at the block's registers, as for the port budgets. We call
+``C`` the second rising edge of ``clk_core`` after ``rst_core_n`` rises, where
+the core leaves reset, and ``H1``, ``H2`` and so on the rising edges of
+``hclk`` after ``C``. The register port sees the core leave reset through two
+``hclk`` flops, at ``H2``, and then sends the configuration.
+
+================================================ ===============================================
+After a core reset                               Outcome
+================================================ ===============================================
+Status read, address phase ending at ``H2`` or   ERROR
+earlier
+Status read, address phase ending at ``H3`` or   OKAY
+later
+Configuration                                    leaves at ``H3`` and reaches the core at the
+                                                 third ``clk_core`` edge after ``H3``
+``node_sof`` sampled before the fifth            ignored, with the rest of its frame
+``clk_core`` edge after ``H3``
+``node_sof`` sampled at that edge or later       starts a frame, if the stream is enabled
+================================================ ===============================================
+
+So a status read issued in the first ``hclk`` cycle after the core reset
+ends (address phase from ``H1`` to ``H2``) always ends with ERROR, and one
+issued in the second cycle gets OKAY. The links open at the seventh
+``clk_core`` edge after ``C`` when ``H1`` comes less than 5.5 ns after ``C``,
+and at the eighth otherwise, and the configuration reaches the core at most
+6 ``clk_core`` cycles after ``C``. For example, with ``C`` 2 ns before an
+``hclk`` edge, a read issued at ``H1`` ends with ERROR, the core takes the
+configuration at ``C + 5``, a frame whose ``node_sof`` is sampled at
+``C + 6`` is ignored and one sampled at ``C + 7`` is taken.
+
+Counted from ``rst_core_n``, ``C`` comes 8.5 to 17.0 ns after it rises. A
+status read whose address phase ends at the first or second ``hclk`` edge
+after ``rst_core_n`` rises therefore ends with ERROR, one that ends at the
+fifth edge or later gets OKAY, and at the third and fourth edges the table
+decides.
+
+The register port leaves reset at the second rising edge of ``hclk`` after
+``hresetn`` rises (``R2``). A transfer whose address phase ends at ``R2`` or
+earlier has no effect and gets OKAY at once. One whose address phase ends at
+the next edge, in the first cycle after the reset ends, is taken like any
+other, a status read included. ``hresetn`` must stay low for at least 26 ns
+(three ``clk_core`` periods). The core side of the status crossing is not
+reset with it and needs that long to return its acknowledge to rest, and
+after a shorter pulse the first status read can end early with a stale
+value.
+
+Each of these counts passes one synchronizer. Where the signal that it
+samples changes within 1 ns of an edge (``rst_core_n`` or ``hresetn`` rising
+within 1 ns of an edge of its own clock, ``C`` within 1 ns of an ``hclk``
+edge, or ``H3`` within 1 ns of a ``clk_core`` edge), that edge may or may not
+take the change, every count after it may move by one edge of that clock,
+and either outcome is correct. Everywhere else the outcome is fixed.
+
 Requests that meet
 ------------------
 
 ================================================ =======================================================
 Case                                             Outcome
 ================================================ =======================================================
-Configuration write while an earlier one is      The register reads the new value at once. The core
-still crossing                                   receives the latest set. Intermediate sets may be
-                                                 skipped, never reordered.
+Configuration write while an earlier one is      The register reads the new value at once. A write
+still crossing                                   that finds the crossing free is sent at once, so the
+                                                 core always receives its set. Writes made while a
+                                                 set crosses are sent together, as the registers
+                                                 stand when that crossing ends. The core receives
+                                                 the first set and the latest one. Sets in between
+                                                 may be skipped, never reordered.
 Read of a configuration register after a write   Returns the new value, even before the core has it.
 Read of a counter in the cycle it counts         Returns the value before or after the count (either).
 Read of STATE just after a CTRL write            May show the state before the write takes effect.
 TIME_CMD twice before the next commit            One load.
 Status read when the core enters reset           ERROR.
+Status read just after a core reset              ERROR in the first ``hclk`` cycle after the reset
+                                                 ends, OKAY from the second (see Release timing).
+Transfer at the last edge of a register port     No effect, OKAY at once. A transfer in the next
+reset                                            cycle is taken.
+Node frame while the configuration returns       Ignored if its ``node_sof`` comes before the links
+after a core reset                               open (see Release timing), taken whole after.
 Core reset and register port reset together      Both sides reset. The configuration is the default.
 Two counting events of one counter in a cycle    Cannot happen: each counter has one event a cycle.
 Write and read of one SRAM address in a cycle    Cannot happen for a pair the reader uses: the overflow

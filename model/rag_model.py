@@ -1,5 +1,6 @@
 """Bit-accurate reference model of the Mulanje-RAG data path."""
 
+import math
 import zlib
 
 MASK32 = 0xFFFFFFFF
@@ -329,3 +330,68 @@ def output_frame(sequence, mask, rd_time, samples):
     words += [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in samples]
     words.append(crc32_words(words))
     return words
+
+
+# Reset release, in clock edges at the registers
+
+CORE_PERIOD_NS = 8.5106
+HCLK_PERIOD_NS = 10.0
+# A change closer than this to an edge at a synchronizer may be taken at that edge or the next
+SYNC_WINDOW_NS = 1.0
+
+
+def next_edge(time, edge, period):
+    """First rising edge after time, of a clock that has a rising edge at edge."""
+    return edge + period * (math.floor((time - edge) / period) + 1)
+
+
+def core_release(rise, core_edge, hclk_edge):
+    """Edges that follow rst_core_n rising at time rise, and whether each is certain.
+
+    The core leaves reset at the second clk_core edge after rise (end). The
+    register port sees that at the second hclk edge after end (alive), sends
+    the configuration at the next one (send), the core takes it at the third
+    clk_core edge after send (config), and the partitions open their links at
+    the fifth (link): a node_sof sampled there starts a frame.
+    """
+    first = next_edge(rise, core_edge, CORE_PERIOD_NS)
+    end = first + CORE_PERIOD_NS
+    seen = next_edge(end, hclk_edge, HCLK_PERIOD_NS)
+    send = seen + 2 * HCLK_PERIOD_NS
+    taken = next_edge(send, core_edge, CORE_PERIOD_NS)
+    margin = min(distance % period for distance, period in (
+        (first - rise, CORE_PERIOD_NS), (rise - first, CORE_PERIOD_NS),
+        (seen - end, HCLK_PERIOD_NS), (end - seen, HCLK_PERIOD_NS),
+        (taken - send, CORE_PERIOD_NS), (send - taken, CORE_PERIOD_NS)))
+    return {
+        "end": end,
+        "alive": seen + HCLK_PERIOD_NS,
+        "send": send,
+        "config": taken + 2 * CORE_PERIOD_NS,
+        "link": taken + 4 * CORE_PERIOD_NS,
+        "certain": margin >= SYNC_WINDOW_NS,
+    }
+
+
+def status_after_core_reset(address_edge, release):
+    """Response to a status read whose address phase ends at address_edge."""
+    return "ERROR" if address_edge <= release["alive"] + 0.001 else "OKAY"
+
+
+def link_open(sof_edge, release):
+    """Whether a node_sof sampled at sof_edge starts a frame after the reset."""
+    return sof_edge >= release["link"] - 0.001
+
+
+def register_release(rise, hclk_edge):
+    """The register port leaves reset at the second hclk edge after hresetn rises.
+
+    A transfer whose address phase ends at that edge or before has no effect.
+    """
+    first = next_edge(rise, hclk_edge, HCLK_PERIOD_NS)
+    margin = min(first - rise, HCLK_PERIOD_NS - (first - rise))
+    return {"end": first + HCLK_PERIOD_NS, "certain": margin >= SYNC_WINDOW_NS}
+
+
+def transfer_after_register_reset(address_edge, release):
+    return "ignored" if address_edge <= release["end"] + 0.001 else "taken"

@@ -119,6 +119,17 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 195,396
      - signoff_final.rst
+   * - rag_top_mutants
+     - work tree
+     - rag_top
+     - design, bench, coverage and mutants only; mutants 26 of 30 and 15 of 20, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rag_top_mutants.rst
 
 RTL freeze
 ----------

@@ -44,13 +44,73 @@ def drops(s):
 OP_WAIT, OP_WRITE, OP_READ, OP_READ_ERR = 1, 2, 3, 4
 OP_CORE_RESET, OP_HRESET, OP_READY, OP_WAIT_WORDS, OP_ALLOW = 6, 7, 8, 9, 10
 OP_STEADY, OP_EPOCH, OP_WAIT_JOIN, OP_SILENT, OP_EXPECT_MASK = 11, 12, 13, 14, 15
-OP_ARM_JUMP, OP_CHECK_JUMP, OP_OUT_FRAMES, OP_MIN_FRAMES, OP_READ_ALT = 16, 17, 18, 19, 20
+OP_ARM_JUMP, OP_CHECK_JUMP, OP_OUT_FRAMES, OP_MIN_FRAMES, OP_DROP_GAPS = 16, 17, 18, 19, 20
 OP_HUB_MARK, OP_HUB_CHECK, OP_WAIT_LEAVE, OP_HUB_NEAR, OP_BOTH_RESET, OP_READ_MIN = 21, 22, 23, 24, 25, 26
 OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET, OP_FRAMES_LATE = 27, 28, 29, 30
 OP_END = 31
 
+# Core reset options of the bench
+RESET_READS = 0x01
+READ_FIRST_CYCLE, READ_SECOND_CYCLE = 0x02, 0x04
+RISE_AFTER_CORE_EDGE, RISE_BEFORE_CORE_EDGE = 0x08, 0x10
+END_BEFORE_HCLK_EDGE, END_AFTER_HCLK_EDGE = 0x20, 0x40
+EXPECT_OKAY = 0x80
+
+# Register port reset options of the bench
+HRESET_ACCESSES = 0x1
+HRISE_AFTER_EDGE, HRISE_BEFORE_EDGE = 0x2, 0x4
+HRESET_STATUS_READ = 0x8
+
 # Link records
-LINK_IDLE, LINK_WORD, LINK_SOF, LINK_WAIT, LINK_END = 0x0, 0x1, 0x3, 0x8, 0xF
+LINK_IDLE, LINK_WORD, LINK_SOF, LINK_WAIT, LINK_AFTER_RESET, LINK_END = 0x0, 0x1, 0x3, 0x8, 0x9, 0xF
+
+
+def core_release(options):
+    """Edge of a core reset's end at which the links open, and the outcome of a
+    status read in the first and second hclk cycle after it, for every phase
+    that the bench may choose with these options. Each must be fixed."""
+    core, hclk = model.CORE_PERIOD_NS, model.HCLK_PERIOD_NS
+    if options & RISE_AFTER_CORE_EDGE:
+        rise = 1.0
+    elif options & RISE_BEFORE_CORE_EDGE:
+        rise = core - 1.0
+    else:
+        rise = core / 2
+    if options & END_BEFORE_HCLK_EDGE:
+        distances = [1.0 + 0.05 * k for k in range(32)]
+    elif options & END_AFTER_HCLK_EDGE:
+        distances = [hclk - 2.55 + 0.05 * k for k in range(32)]
+    else:
+        raise ValueError("core reset: the end of the reset needs a phase against hclk")
+    outcomes = set()
+    for distance in distances:
+        end = model.next_edge(rise, 0.0, core) + core
+        release = model.core_release(rise, 0.0, end + distance)
+        first = end + distance
+        if not release["certain"]:
+            raise ValueError(f"core reset: {distance} ns leaves the release open")
+        link_edge = round((release["link"] - release["end"]) / core)
+        if not model.link_open(release["end"] + link_edge * core, release) \
+                or model.link_open(release["end"] + (link_edge - 1) * core, release):
+            raise ValueError("core reset: the links open at no single edge")
+        outcomes.add((link_edge,
+                      model.status_after_core_reset(first + hclk, release),
+                      model.status_after_core_reset(first + 2 * hclk, release)))
+    if len(outcomes) != 1:
+        raise ValueError(f"core reset options {options:#x} leave the outcome open: {outcomes}")
+    return outcomes.pop()
+
+
+def register_release(options):
+    """Check that the register port ignores an access at the second hclk edge
+    after hresetn rises and takes one at the third, at the phase chosen."""
+    hclk = model.HCLK_PERIOD_NS
+    rise = 1.0 if options & HRISE_AFTER_EDGE else hclk - 1.0 if options & HRISE_BEFORE_EDGE else 3.0
+    release = model.register_release(rise, 0.0)
+    second = model.next_edge(rise, 0.0, hclk) + hclk
+    if not release["certain"] or model.transfer_after_register_reset(second, release) != "ignored" \
+            or model.transfer_after_register_reset(second + hclk, release) != "taken":
+        raise ValueError("register port reset: the first accesses are not fixed")
 
 
 class Source:
@@ -162,17 +222,12 @@ class Run:
         samples = model.stream_samples(acceptance.committed, first.number, t_first, t_last, **loop)
         return acceptance, samples
 
-    def expect(self, stream, frames, other=None, t_margin=1300, t_tail=80):
-        """Add the expected samples of a new epoch, and of its other accepted outcome."""
+    def expect(self, stream, frames, t_margin=1300, t_tail=80):
+        """Add the expected samples of a new epoch."""
         t_first, t_last = time_span(frames, t_margin, t_tail)
         acceptance, samples = self.samples(stream, frames, t_first, t_last)
-        epoch = sum(1 for entry in self.epochs[stream] if entry[0] < 0x10)
-        self.epochs[stream].append((epoch, t_first & 0xFFFFFF, samples))
-        if other is None:
-            return acceptance
-        other_acceptance, other_samples = self.samples(stream, other, t_first, t_last)
-        self.epochs[stream].append((epoch | 0x10, t_first & 0xFFFFFF, other_samples))
-        return acceptance, other_acceptance
+        self.epochs[stream].append((len(self.epochs[stream]), t_first & 0xFFFFFF, samples))
+        return acceptance
 
     def expect_restart(self, stream, frames, restart, t_margin=1300, t_tail=80):
         """Expected samples of a stream that takes a new time base at frames[restart]."""
@@ -188,9 +243,14 @@ class Run:
             if (i0, q0) != (0, 0) and (i1, q1) != (0, 0):
                 raise ValueError("restart: samples overlap")
             samples.append((i0 + i1, q0 + q1))
-        epoch = sum(1 for entry in self.epochs[stream] if entry[0] < 0x10)
-        self.epochs[stream].append((epoch, t_first & 0xFFFFFF, samples))
+        self.epochs[stream].append((len(self.epochs[stream]), t_first & 0xFFFFFF, samples))
         return acceptance
+
+    def send_after_reset(self, frame, reset, edge, nominal):
+        """Start frame so that its node_sof is sampled at the given clk_core edge
+        after the end of core reset number reset (counted from 1)."""
+        frame.after_reset = (reset, edge)
+        frame.start_cycle = nominal + edge
 
     def check_counters(self, stream, acceptance, drop_count=0):
         self.read(frames_ok(stream), acceptance.frames_ok & 0xFFFF, 0xFFFF)
@@ -209,7 +269,10 @@ class Run:
             words = frame.words()
             if frame.start_cycle < cursor:
                 raise ValueError(f"{self.name}: stream {stream} frames overlap at {frame.start_cycle}")
-            records.append((LINK_WAIT, frame.start_cycle))
+            if getattr(frame, "after_reset", None):
+                records.append((LINK_AFTER_RESET, (frame.after_reset[0] << 24) | frame.after_reset[1]))
+            else:
+                records.append((LINK_WAIT, frame.start_cycle))
             cursor = frame.start_cycle
             limit = None
             if index + 1 < len(frames):
@@ -421,33 +484,36 @@ def reset_core():
     run.wait(first_reset - 12)
     run.op(OP_READY, 0)
 
-    # Core reset with status reads waiting, during and after
+    # Core reset with status reads waiting, during and after. The reset ends
+    # just before an hclk edge, so the register port sees it two edges later,
+    # and the read in the first cycle after it ends with ERROR.
+    first_options = RESET_READS | READ_FIRST_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE
+    link_edge, first_read, _ = core_release(first_options)
     run.wait(first_reset - 5)
-    run.op(OP_CORE_RESET, first_reset, reset_cycles, 1)
+    run.op(OP_CORE_RESET, first_reset, reset_cycles, first_options | (EXPECT_OKAY if first_read == "OKAY" else 0))
     release = first_reset + reset_cycles
 
-    # Nodes far ahead in time after the reset. A frame of stream 0 starts in
-    # the first cycle after the reset ends. The configuration may reach the
-    # partition after it, so the frame is either taken whole or ignored.
+    # Nodes far ahead in time after the reset. Frames of streams 0 and 1 start
+    # in the first cycle after the reset and one edge before the links open,
+    # and are ignored. Stream 2's starts at the edge they open and is taken.
     h1 = 9000000.0 - (release + 1) * PERIODS_PER_CYCLE
     far = [Source(s, 0, fiber[s], 9000000 - 64 - fiber[s] - 46 + 1.3 * s + 0.21, 300 + s)
            for s in range(4)]
     second_reset = 7400
-    early = run.schedule(far[0], h1, release + 1, release + 60, count=1)
-    early[0].start_cycle = release + 1
+    early = []
+    for s, edge in ((0, 1), (1, link_edge - 1), (2, link_edge)):
+        early.append(run.schedule(far[s], h1, release + 1, release + 60, count=1)[0])
+        run.send_after_reset(early[s], 1, edge, release + 2)
     frames = [[] for _ in range(4)]
     for s in range(4):
         frames[s] = run.schedule(far[s], h1, release + 200, second_reset - 150)
-    counts, without = run.expect(0, early + frames[0], other=frames[0])
-    counts = [counts] + [run.expect(s, frames[s]) for s in range(1, 4)]
+    counts = [run.expect(s, ([early[s]] if s == 2 else []) + frames[s]) for s in range(4)]
     run.op(OP_WAIT_JOIN, 0xF, 1500)
     run.read(STATE, 0x300FF, 0x30FFF)
     run.read(RESYNCS, 0, 0xFFFF)
     run.wait(second_reset - 60)
-    run.op(OP_READ_ALT, frames_ok(0), counts[0].frames_ok, without.frames_ok | (0 << 16))
     for s in range(4):
-        if s:
-            run.read(frames_ok(s), counts[s].frames_ok, 0xFFFF)
+        run.read(frames_ok(s), counts[s].frames_ok, 0xFFFF)
         run.read(frames_bad(s), 0, 0xFFFF)
         run.read(discards(s), 0, 0xFFFF)
         run.read(drops(s), 0, 0xFFFF)
@@ -459,17 +525,25 @@ def reset_core():
     run.write(LINK_DELAY, link_delay_for(fiber[3]))
     run.write(CTRL, 0xF | (3 << 4))
 
-    # Second core reset with the bus idle. Stream 0 commits first, but
-    # hub time waits for stream 3.
+    # Second core reset with the bus idle, ending just after an hclk edge, so
+    # the links open one edge later than after the first. Stream 1 starts a
+    # frame one edge before they open and stream 0 one at that edge, so stream 0
+    # commits first, but hub time waits for stream 3.
+    second_options = RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE
+    link_edge, _, _ = core_release(second_options)
     run.wait(second_reset)
-    run.op(OP_CORE_RESET, second_reset, 3, 0)
+    run.op(OP_CORE_RESET, second_reset, 3, second_options)
     release = second_reset + 3
     end_links = 11500
+    early = []
+    for s, edge in ((0, link_edge), (1, link_edge - 1)):
+        early.append(run.schedule(far[s], h1, release + 1, release + 60, count=1)[0])
+        run.send_after_reset(early[s], 2, edge, release + 2)
     frames = [[] for _ in range(4)]
     frames[0] = run.schedule(far[0], h1, release + 200, end_links)
     for s in range(1, 4):
         frames[s] = run.schedule(far[s], h1, frames[0][0].start_cycle + 2, end_links)
-    counts = [run.expect(s, frames[s]) for s in range(4)]
+    counts = [run.expect(s, ([early[0]] if s == 0 else []) + frames[s]) for s in range(4)]
     # Word 50 is sampled 52 cycles after the start, st_commit follows 5 cycles
     # later and hub time is loaded 4 cycles after that. The bound of 16 periods
     # holds the read delay and one reference period.
@@ -487,6 +561,17 @@ def reset_core():
     run.read(RESYNCS, 0, 0xFFFF)
     run.op(OP_OUT_FRAMES)
     run.op(OP_MIN_FRAMES, 30)
+
+    # Short core resets with the streams off, each with a status read in the
+    # first or second hclk cycle after it ends, at both phase extremes
+    start = end_links + 700
+    for options in (READ_SECOND_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE,
+                    READ_FIRST_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE,
+                    READ_SECOND_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE):
+        _, first_read, second_read = core_release(options)
+        outcome = first_read if options & READ_FIRST_CYCLE else second_read
+        run.op(OP_CORE_RESET, start, 4, options | (EXPECT_OKAY if outcome == "OKAY" else 0))
+        start += 100
     run.watchdog = end_links + 3000
     return run
 
@@ -511,7 +596,8 @@ def reset_hclk():
     run.wait(hreset)
     run.op(OP_ALLOW, 0xF)
     run.op(OP_WAIT_WORDS, 30, 1)
-    run.op(OP_HRESET, 3, 1, 0x2000)
+    register_release(HRESET_ACCESSES | HRISE_AFTER_EDGE)
+    run.op(OP_HRESET, 3, HRESET_ACCESSES | HRISE_AFTER_EDGE, 0x2000)
     run.read(GAIN[0], 0x2000)
     run.read(GAIN[1], 0x4000)
     run.read(CTRL, 0)
@@ -574,6 +660,14 @@ def reset_hclk():
     run.read(OUT_FRAMES, 0, 0xFFFF)
     run.read(RESYNCS, 0, 0xFFFF)
     run.check_counters(0, model.Acceptance())
+
+    # Register port reset alone, released 1 ns before an hclk edge, with a
+    # STATE read in the first cycle after it
+    options = HRESET_ACCESSES | HRISE_BEFORE_EDGE | HRESET_STATUS_READ
+    register_release(options)
+    run.op(OP_HRESET, 3, options, 0)
+    run.read(GAIN[1], 0x4000)
+    run.read(GAIN[0], 0x4000)
     run.watchdog = both + 3000
     return run
 
@@ -586,7 +680,8 @@ def join():
     run.configure(800, link_delay_for(fiber[0]))
 
     enables = [300, 1300, 2300, 3300]
-    end_links = 7000
+    end_links = 8400
+    meeting = 6500
     ctrl = 0
     accepted = []
     for s in range(4):
@@ -596,10 +691,17 @@ def join():
         ctrl |= 1 << s
         run.write(CTRL, ctrl)
         frames = run.schedule(sources[s], h0, enables[s] + 60, end_links)
+        if s == 1:
+            # The frame in progress at the CTRL writes below is cut, and the
+            # stream starts again with the next one
+            cut = next(f for f in frames if f.start_cycle >= meeting)
+            restart = [f for f in frames if f.start_cycle > cut.start_cycle]
+            frames = [f for f in frames if f.start_cycle < cut.start_cycle]
         accepted.append(run.expect(s, frames))
         if s < 3:
             run.op(OP_WAIT_JOIN, 1 << s, 500)
             run.op(OP_EXPECT_MASK, (1 << (s + 1)) - 1, 1)
+    again = run.expect(1, restart)
 
     # Stream 3 lies beyond the output delay
     run.wait(enables[3] + 700)
@@ -624,6 +726,20 @@ def join():
     run.op(OP_REF_HOLD, 3)
     run.wait(6300)
     run.op(OP_HUB_CHECK, -29, 4)
+
+    # Stream 1 off and at once on again, the second write meeting the first in
+    # the crossing. The core takes the first set, so the stream restarts, and
+    # then the latest, so it joins again.
+    run.op(OP_EXPECT_MASK, 0x7, 0)
+    run.op(OP_ALLOW, 0x2)
+    run.wait(cut.start_cycle + 10)
+    run.write(CTRL, 0xD)
+    run.write(CTRL, 0xF)
+    run.op(OP_WAIT_LEAVE, 0x2, 300)
+    run.op(OP_EPOCH, 0x2)
+    run.op(OP_ALLOW, 0)
+    run.op(OP_WAIT_JOIN, 0x2, 1500)
+    run.op(OP_EXPECT_MASK, 0x7, 1)
     run.wait(end_links - 200)
     run.read(STATE, 0x300F7 | 0x800, 0x30FFF)
     run.op(OP_EXPECT_MASK, 0x7, 0)
@@ -631,6 +747,7 @@ def join():
     run.op(OP_ALLOW, 0xF)
     run.write(CTRL, 0)
     run.wait(end_links + 500)
+    accepted[1].frames_ok += again.frames_ok
     for s in range(4):
         run.check_counters(s, accepted[s])
     run.op(OP_MIN_FRAMES, 60)
@@ -756,6 +873,23 @@ def disable():
     return run
 
 
+def hold_boundary(run, stream, frames, t_first, t_last):
+    """First rd_time whose release finds the frame after the last one unresolved."""
+    acceptance = model.Acceptance()
+    for frame in frames:
+        acceptance.receive(frame)
+    first = next(f for f in frames if f.outcome == "commit")
+    last = max(acceptance.committed)
+    side = model.ReadSide(acceptance.committed, **dict(run.loop, gain=run.gains[stream]))
+    side.lock(t_first & 0xFFFFFF, first.number)
+    for t in range(t_first, t_last):
+        pair = side.frame * 64 + ((side.p >> 16) & 63)
+        if (pair + 10) >> 6 > last:
+            return t
+        side.release(t & 0xFFFFFF)
+    raise ValueError("hold never falls")
+
+
 def ready():
     run = Run("ready")
     h0 = hub_origin(0)
@@ -764,8 +898,21 @@ def ready():
     run.configure(600, link_delay_for(fiber[0]), gains=[0x3000] * 4)
     run.gappy[1] = True
 
-    end_links = 12000
+    end_links = 13200
     frames = steady_streams(run, sources, h0, [300, 400, 500, 600], end_links)
+
+    # Streams 1 and 2 stop sending, so that they stop holding a few samples
+    # apart and are dropped in turn
+    stop = 11500
+    last = [f for f in frames[1] if f.start_cycle < stop][-1]
+    frames[1] = [f for f in frames[1] if f.start_cycle <= last.start_cycle]
+    frames[2] = [f for f in frames[2] if f.timestamp <= last.timestamp + 20 * 256]
+    t_first, t_last = time_span(frames[1], 1300, 80)
+    boundaries = [hold_boundary(run, s, frames[s], t_first, t_last) for s in (1, 2)]
+    if not 2 <= boundaries[1] - boundaries[0] <= 12:
+        raise ValueError(f"ready: streams 1 and 2 stop holding at {boundaries}")
+    for s in (1, 2):
+        run.links[s] = [f for f in run.links[s] if f in frames[s]]
     counts = [run.expect(s, frames[s]) for s in range(4)]
     run.op(OP_WAIT_JOIN, 0xF, 1500)
 
@@ -805,12 +952,24 @@ def ready():
         run.op(OP_FRAMES_LATE, 5, 600, 800)
         run.op(OP_WAIT_WORDS, 0, 6)
 
+    # The two drops. The first sets the output 26 periods behind hub time, so
+    # the second sample waits from the cycle after the release before it. Two
+    # waits of the default 48 cycles would put it beyond 64 periods, which
+    # resynchronizes, so the wait is 30.
+    run.wait(stop - 100)
+    run.write(DROP_WAIT, 30)
+    run.op(OP_ALLOW, 0x6)
+    run.op(OP_DROP_GAPS, 1)
+    run.op(OP_WAIT_LEAVE, 0x6, 1500)
+    run.op(OP_DROP_GAPS, 2, 30)
+    run.read(RESYNCS, 1, 0xFFFF)
+
     run.wait(end_links + 120)
     run.op(OP_ALLOW, 0xF)
     run.write(CTRL, 0)
     run.wait(end_links + 500)
     for s in range(4):
-        run.check_counters(s, counts[s])
+        run.check_counters(s, counts[s], drop_count=1 if s in (1, 2) else 0)
     run.op(OP_OUT_FRAMES)
     run.op(OP_MIN_FRAMES, 100)
     run.watchdog = end_links + 3000
