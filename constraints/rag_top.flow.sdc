@@ -34,7 +34,10 @@ set upstream_outputs [get_ports {up_data* up_valid up_sof up_eof}]
 set_input_delay {*}$core -max 3.4 [get_ports up_ready]
 set_input_delay {*}$core -min 0.0 [get_ports up_ready]
 set_output_delay {*}$core -max 3.4 $upstream_outputs
-set_output_delay {*}$core -min 0.0 $upstream_outputs
+# The layout asks 0.25 ns more hold of the outputs than sign-off does. Timed flat, the port budgets count
+# from a mean arrival that includes the partitions' registers, which lies 0.18 ns after the top's own mean at
+# the fast corner, and the outputs missed hold there by up to 0.024 ns.
+set_output_delay {*}$core -min -0.25 $upstream_outputs
 
 # AHB-Lite port
 set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

@@ -120,7 +120,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 195,396
      - signoff_final.rst
    * - rag_top_mutants
-     - work tree
+     - a40bb6f
      - rag_top
      - design, bench, coverage and mutants only; mutants 26 of 30 and 15 of 20, PASS
      - \-

@@ -18,6 +18,24 @@ set edge_ns 40.0
 # of each group, so the energy of a frame over the supply is the charge of an edge. The charges are the
 # level's own, without its partitions.
 set shift_vcd [file join $shift_dir shift.vcd]
+
+# Clocks that the shift harness ties low
+# A clock pin ahead of the shift muxes takes its activity from the clock's definition, not from the dump,
+# so without this the idle functional trunk would be charged at full rate in the shift and capture cases.
+set ::tied_clocks [dict get {rag_node {clk_core} rag_top {clk_core hclk}} $level]
+proc hold_tied_clocks {held} {
+    foreach port $::tied_clocks {
+        if {[get_ports -quiet $port] eq ""} {
+            fail "no port $port to hold"
+        }
+        if {$held} {
+            command_text [list set_case_analysis 0 [get_ports $port]]
+        } else {
+            command_text [list unset_case_analysis [get_ports $port]]
+        }
+    }
+}
+hold_tied_clocks 1
 set workload_vcd [file join $power_dir workload.vcd]
 lassign [dump_power [file join $shift_dir capture.vcd] $shift_scope] capture_cells capture_total
 lassign [dump_power $shift_vcd $shift_scope] shift_cells shift_total
@@ -43,6 +61,7 @@ if {$toggle_rate <= 0.0 || $toggle_rate > 1.0} {
     fail [format "toggle rate %.3f a shift edge is impossible, the dump's density is misread" $toggle_rate]
 }
 puts [format "fill activity: %.1f%% of %d scan flops toggle on a shift edge" [expr {100.0 * $toggle_rate}] $scan_flops]
+hold_tied_clocks 0
 lassign [dump_power $workload_vcd $workload_scope] workload_cells workload_total
 
 set capture_pc [expr {$capture_total * $edge_ns / $supply_v}]
@@ -85,6 +104,7 @@ set worst_pct 0.0
 set rails {}
 foreach {run vcd scope run_mw} [list shift $shift_vcd $shift_scope $shift_total \
                                       workload $workload_vcd $workload_scope $workload_total] {
+    hold_tied_clocks [expr {$run eq "shift"}]
     dump_power $vcd $scope
     foreach partition $partitions {
         command_text [list set_pdnsim_inst_power -inst $partition -power [expr {1e-3 * [dict get $node ${run}_total_mw]}]]
