@@ -7,7 +7,7 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
 .PHONY: checks check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top
-checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top \
+checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top check-group-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top
 

@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. DR-1 to DR-11 are the findings of the first review, R2-1 to R2-6
 those of the second, S-1 to S-11 were found while writing the specification,
-S-12 by the flat timing check, and S-13 to S-16 by a pass over what the
-interface left open at the ports. A row marked open names the change that
+S-12 by the flat timing check, S-13 to S-16 by a pass over what the
+interface left open at the ports, and S-17 and S-18 by the closure of the
+top's hold. A row marked open names the change that
 would close it. A row that is not covered names the reason.
 
 .. list-table::
@@ -373,3 +374,23 @@ would close it. A row that is not covered names the reason.
      - Run ``ready``: with ``DROP_WAIT`` at 30, streams 1 and 2 stop sending
        and are dropped in turn. The gaps before their samples are 31 cycles
        (31 to 33 allowed for the first) and exactly 31 for the second.
+   * - S-17
+     - The routed repair timed both corners with the flow's nominal
+       extraction, whose via resistance is a tenth of the technology LEF's.
+       At sign-off's minimum RC the top's write data into the output buffer
+       SRAM kept only +0.006 ns of hold where the repair had seen +0.043 ns,
+       and the partition's views carried nominal RC at every corner.
+     - minor
+     - The repair and the views now extract with the LEF's via resistance,
+       maximum RC at slow and minimum RC at fast.
+     - ``runs/rag_top_hold.rst``: sign-off hold at the fast corner +0.076 ns.
+   * - S-18
+     - Timed flat, the ``up_*`` outputs missed hold by 0.024 ns at the fast
+       corner, and after a new layout the core reset missed capture recovery
+       into ``u_node3`` by 0.325 ns. Neither shows with the partition as a
+       view.
+     - minor
+     - The top's layout constraints ask 0.25 ns more hold of the outputs, and
+       the routed repair raises every plain buffer of the core reset tree to
+       ``buf_8``.
+     - ``runs/rag_top_hold.rst``: flat timing passes in every mode and corner.

@@ -11,34 +11,115 @@ from the sign-off runs recorded in ``runs/signoff_final.rst``.
 Views
 -----
 
-Both levels are built by make from a clean checkout. The chip needs the top's
-views. The partition's views are handed over as well, because its GDS is
-merged into the top's and its Liberty times the top.
+Both levels are built by make from a clean checkout, and ``make handoff``
+writes every view of both levels into ``build/LEVEL/views``. It then runs
+``checks/views.sh`` on each folder. The check fails if a file is missing or
+empty, if a Liberty file names a different corner in its library name, nominal
+voltage or temperature, or if the total net capacitance of the SPEF files does
+not rise from fast through typical to slow. The chip needs the top's views.
+The partition's views are handed over as well, because its GDS is merged into
+the top's and its Liberty times the top.
+
+Each timing view is written in a session of its own, from the SPEF of its own
+corner. With several corners loaded in one session, the fast view would take
+the slow corner's delays and hide hold misses at the next level. The Liberty
+models are written without input drivers, because the model would count the
+driver into every arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 48 20
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - ``rag_top`` with the partitions and SRAMs merged, and ``rag_node``
-   * - LEF
-     - outline, pins and obstructions of each level
-   * - Liberty
-     - timing models of each level at the slow (1.08 V, 125 C), typical and
-       fast corners
-   * - netlist
-     - final netlist of each level, with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of each level, at nominal RC
-   * - SDC
-     - constraints of each level for the func, shift and capture modes
-   * - scan chains
-     - the 20 chains, their order and lengths, and their groups
-   * - shift-mode results
-     - timing of the shift and capture modes at both corners, the
-       separation of the five shift edges, and IR drop at shift power
+     - Corner and RC
+   * - ``LEVEL.gds``
+     - layout. For ``rag_top`` the partitions and SRAMs are merged in
+     - none
+   * - ``LEVEL.lef``
+     - outline, pins and obstructions
+     - none
+   * - ``LEVEL.v``
+     - final netlist, with the scan chains stitched
+     - none
+   * - ``LEVEL_slow_1p08V_125C.lib``
+     - timing model at 1.08 V and 125 C
+     - maximum RC
+   * - ``LEVEL_typ_1p20V_25C.lib``
+     - timing model at 1.2 V and 25 C
+     - nominal RC
+   * - ``LEVEL_fast_1p32V_m40C.lib``
+     - timing model at 1.32 V and -40 C
+     - minimum RC
+   * - ``LEVEL_slow_1p08V_125C.spef``
+     - parasitics of every routed net
+     - maximum RC
+   * - ``LEVEL_typ_1p20V_25C.spef``
+     - parasitics of every routed net
+     - nominal RC
+   * - ``LEVEL_fast_1p32V_m40C.spef``
+     - parasitics of every routed net
+     - minimum RC
+   * - ``LEVEL.chains``
+     - scan chain definitions for the pattern tool (see Scan chains)
+     - none
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.capture.sdc``
+     - constraints of each mode as sign-off reads them, written out in
+       full with the clocks propagated
+     - port reference pins chosen at slow, maximum RC
+
+A SPEF file carries the name of the PVT corner that it is used with, so that
+each Liberty file and its parasitics share one stem.
+
+Parasitic corners
+~~~~~~~~~~~~~~~~~
+
+Parasitics are extracted by OpenROAD's extraction on the final database, once
+for each RC corner. The nominal corner uses the kit's OpenRCX rules that the
+flow also uses, which the kit's LibreLane set-up gives as generated with a
+reference extractor. The kit has no such rules at minimum or maximum RC. It
+does have a minimum, a nominal and a maximum rule set generated with Magic, so
+we take the spread from those. Their absolute capacitance is about 2.5 times
+that of the reference rules on this layout, so only their ratios are used.
+For each metal layer, the minimum and maximum rules are the reference nominal
+rules with every capacitance entry scaled by the median ratio of total
+capacitance (coupling and ground) between the Magic corner set and the Magic
+nominal set, and every resistance entry scaled in the same way.
+
+=========== ====== ====== ====== ======
+Layer       C max  R max  C min  R min
+=========== ====== ====== ====== ======
+Metal1      1.113  1.227  0.889  0.773
+Metal2      1.116  1.170  0.885  0.830
+Metal3      1.119  1.170  0.864  0.830
+Metal4      1.114  1.170  0.888  0.830
+Metal5      1.110  1.170  0.901  0.830
+TopMetal1   1.110  1.167  0.889  0.833
+TopMetal2   1.055  1.364  0.943  0.636
+=========== ====== ====== ====== ======
+
+The rule sets give no spread for vias, so via resistance is the same at every
+corner. It is the technology LEF's (20 ohm a cut on Via1 to Via4, 4 ohm on
+TopVia1 and 2.2 ohm on TopVia2). The platform's RC settings leave a tenth of
+those figures in the database, and the extraction script sets them back.
+
+Measured on the layouts of commit 43b9457 while the extraction script was
+written, total net capacitance
+and wire resistance compare with the nominal SPEF as follows.
+
+=========== ================ ================ ================ ================
+Level       C at max RC      C at min RC      R at max RC      R at min RC
+=========== ================ ================ ================ ================
+rag_node    +11.6%           -12.0%           +2.0%            -2.0%
+rag_top     +11.5%           -11.6%           +3.4%            -3.4%
+=========== ================ ================ ================ ================
+
+Resistance moves less than the layer factors because most of it sits in vias.
+The sign-off command extracts its own parasitics and scales capacitance by 12%
+at slow and fast, with resistance left at nominal. On the six longest nets of
+``rag_node`` our maximum-RC capacitance is 0 to 1.2% below sign-off's slow
+figure and our minimum-RC capacitance about 2% above its fast figure. The
+nominal resistance of those nets is within 0.6% of sign-off's.
 
 Outline and pins
 ----------------
@@ -85,9 +166,31 @@ Metal fill
 ----------
 
 The GDS of both levels carries no metal, active or poly fill. The sign-off
-DRC judges every rule except density, and the kit's density rules are met
-by the chip's own fill over the whole die. The kit's density deck fails on
-the block's GDS alone for want of fill, which is expected.
+DRC judges every rule except density, and the chip's own fill has to bring
+each layer within the kit's density rules over the whole die. The kit's
+density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``,
+commit 7034bab), gives these global densities of the block:
+
+============ ========= ================ ===========================================
+Layer        Density   Global limits    Note
+============ ========= ================ ===========================================
+Activ        31.5%     35% to 55%       fill needed, also 25% in every 800 um window
+GatPoly      23.8%     at least 15%     met
+Metal1       23.4%     35% to 60%       fill needed
+Metal2       12.9%     35% to 60%       fill needed
+Metal3       15.2%     35% to 60%       fill needed
+Metal4       13.7%     35% to 60%       fill needed
+Metal5        8.2%     35% to 60%       fill needed
+TopMetal1    15.3%     25% to 70%       fill needed
+TopMetal2    66.5%     25% to 70%       no fill, close to the maximum
+============ ========= ================ ===========================================
+
+Metal1 to Metal5 must also reach 25% in every 800 x 800 um window, and the
+block alone misses that in 14 to 35 windows a layer. TopMetal2 is the
+block's supply grid and covers two thirds of its area. The global limit of
+70% holds for the whole die, so the chip puts no TopMetal2 fill over the
+blocks, and its own TopMetal2 elsewhere must keep the die's average under
+70%.
 
 Clocks
 ------
@@ -112,6 +215,42 @@ Clocks
      - 125 MHz
      - test modes only, held low in func mode
 
+Every clock enters on Metal2 or Metal3 at one pin (coordinates from the
+block's LEF, origin at the south-west corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 54
+
+   * - Pin
+     - Edge
+     - Position (um)
+     - Drives
+   * - ``clk_core``
+     - east
+     - 2179.68, 1488.5
+     - H-tree in the spine to the four partition clock pins, and the top's own core trees
+   * - ``hclk``
+     - south
+     - 1873.9, 0
+     - register port tree and the crossing flops
+   * - ``test_clk``
+     - south
+     - 1867.7, 0
+     - phase ring in ``u_scan_ctrl`` at the spine's centre, then the five group trees
+   * - ``time_ref``
+     - south
+     - 1869.6, 0
+     - two synchronizer flops in ``u_hub_time``, as data
+   * - ``rst_core_n``
+     - east
+     - 2179.68, 1480.5
+     - core reset synchronizers of the top and of each partition
+   * - ``hresetn``
+     - south
+     - 1871.5, 0
+     - register port reset synchronizer
+
 ``time_ref`` has to be the reference that the nodes' time bases follow,
 because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
@@ -123,6 +262,65 @@ so the chip balances the PCS and the receiver to that arrival.
 In func mode ``scan_mode`` and ``scan_en`` are tied low and ``test_clk`` is
 held low. In the test modes ``clk_core`` and ``hclk`` are not used and can be
 held.
+
+Port budgets at the pins
+------------------------
+
+Every budget counts from the mean clock arrival at the block's port
+registers, as in the Liberty view, not from the clock pin. The chip closes
+its side of each path against the block's Liberty at each corner. The
+block meets its side in every mode at the slow and fast corners (sign-off
+timing, ``runs/signoff_final.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10 46
+
+   * - Ports
+     - Clock
+     - Chip side
+     - What the chip must meet
+   * - ``nodeN_data``, ``nodeN_valid``, ``nodeN_sof``
+     - ``clk_core``
+     - 3.8 ns
+     - data from the PCS valid at the pin within 3.8 ns of the edge, and held at least 0 ns after it
+   * - ``up_ready``
+     - ``clk_core``
+     - 3.4 ns
+     - from the receiver within 3.4 ns, held 0 ns
+   * - ``up_data``, ``up_valid``, ``up_sof``, ``up_eof``
+     - ``clk_core``
+     - 3.4 ns
+     - the receiver's path from the pin at most 3.4 ns with its setup, and at least 0 ns
+   * - ``ahb_*`` inputs
+     - ``hclk``
+     - 4.7 ns
+     - from the fabric within 4.7 ns, held 0 ns
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``hclk``
+     - 4.7 ns
+     - the fabric's path at most 4.7 ns with its setup, and at least 0 ns
+   * - ``scan_in``
+     - its group
+     - 10 ns
+     - valid within 10 ns of the group's edge, and held to its next edge
+   * - ``scan_out``
+     - its group
+     - 10 ns
+     - sampled by the tester from 30 ns after the edge
+   * - ``scan_en``, ``rst_core_n``, ``hresetn``
+     - capture edge
+     - 2.0 ns
+     - in capture, settled within 2.0 ns of the capture edge
+   * - ``time_ref``
+     - none
+     - 
+     - asynchronous, two synchronizer flops
+
+Every input is timed with ``sg13g2_buf_4`` as its driver and every output
+with a load of 20 fF. A stronger driver or a smaller load only helps, but a
+longer wire or a weaker driver at the chip's side has to fit in the chip's
+share above.
 
 Reset sequence
 --------------
@@ -147,31 +345,201 @@ returns by itself, hub time is loaded again by the ``TIME_SOURCE`` stream,
 and every enabled stream starts again. After a register port reset alone
 every stream is disabled and software configures the block again.
 
-Scan
-----
+After a core reset, status reads end with ERROR until the second ``hclk``
+edge after the core leaves reset, and the links take frames from the seventh
+or eighth ``clk_core`` edge after it (interface specification, Release
+timing). A frame that starts earlier is ignored whole, so the nodes need not
+wait for the block. ``hresetn`` must be held low for at least 26 ns.
 
-The scan groups, their chains and the phase of each group are given in the
-interface specification. The tester drives ``test_clk`` at 125 MHz in both
-test modes, with ``scan_mode`` set while ``test_clk`` is low. While
-``scan_mode`` is low, the phase ring rests in node0's state, so the phases
-are fixed from the rising edge of ``scan_mode``: group ``g`` (node0 = 0 to
-top = 4) shifts on rising edges ``5k + g + 1`` of ``test_clk`` that follow
-it, which gives the edges at 0, 8, 16, 24 and 32 ns of each 40 ns frame.
+Scan chains
+-----------
 
-Scan data has 10 ns of input and output delay against its own group's shift
-clock, counted from the group's mean clock arrival like the other ports.
-``scan_in`` of a group may change up to 10 ns after that group's edge and
-must then hold until its next edge, and ``scan_out`` is valid from 30 ns
-after the edge until the next one.
+The block has 20 scan chains in five groups. Each partition carries four
+chains of 599 flops, and the top carries four of 428. Every group has its own
+shift clock, which ``u_scan_ctrl`` gates from ``test_clk``, so the groups
+shift one after another within a 40 ns frame and never on the same edge.
 
-For capture, ``scan_en`` falls, one idle 40 ns frame follows, and all five
-groups are pulsed on node0's edge. The capture edge switches 666 pC, against
-199 pC for the largest group's shift frame, once a pattern.
+The pattern tool reads the chain definitions from
+``build/rag_top/views/rag_top.chains`` and, for the flops inside the
+partitions, ``build/rag_node/views/rag_node.chains``. ``make chains-rag_node``
+and ``make chains-rag_top`` write both from the routed databases and read them
+back against the final netlists. The format is described in
+``checks/README.rst``. In the top's file each partition chain is one segment,
+and the flop in bit ``b`` of partition chain ``k`` is instance
+``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit.
 
-The 6 ns separation holds within one copy only. The two copies on the hub
-chip receive the same phases from a shared ``test_clk``, so they are shifted
-one at a time, with the idle copy's ``test_clk`` held low. An idle copy with
-``scan_mode`` high and ``test_clk`` running would capture on every frame.
+======== ================== ===== =============== ============= ======== =======
+Chains   Ports              Group Shift clock     Edge in 40 ns Flops    Lockups
+======== ================== ===== =============== ============= ======== =======
+0 to 3   scan_in/out[3:0]   node0 shift_clk_node0 0 ns          599 each none
+4 to 7   scan_in/out[7:4]   node1 shift_clk_node1 8 ns          599 each none
+8 to 11  scan_in/out[11:8]  node2 shift_clk_node2 16 ns         599 each none
+12 to 15 scan_in/out[15:12] node3 shift_clk_node3 24 ns         599 each none
+16       scan_in/out[16]    top   shift_clk_top   32 ns         428      1
+17       scan_in/out[17]    top   shift_clk_top   32 ns         428      1
+18, 19   scan_in/out[19:18] top   shift_clk_top   32 ns         428 each none
+======== ================== ===== =============== ============= ======== =======
+
+Every flop shifts on the rising edge of its group clock and no chain inverts
+its data. Chains 16 and 17 start on registers of the register port's clock
+tree and end on registers of the core tree. Between the two parts each has a
+lockup latch on the first part's clock, transparent while that clock is low,
+which adds no shift (after bit 242 of chain 16 and bit 40 of chain 17).
+
+Tester sequence
+~~~~~~~~~~~~~~~
+
+The tester drives ``test_clk`` at 125 MHz (8 ns) in both test modes. Five
+edges make one 40 ns frame, and the phase ring in ``u_scan_ctrl`` opens one
+group gate for each edge:
+
+============ =========== ============== =====================
+Phase        Group       Edge in frame  ``test_clk`` edges
+============ =========== ============== =====================
+0            node0       0 ns           1, 6, 11, ...
+1            node1       8 ns           2, 7, 12, ...
+2            node2       16 ns          3, 8, 13, ...
+3            node3       24 ns          4, 9, 14, ...
+4            top         32 ns          5, 10, 15, ...
+============ =========== ============== =====================
+
+Edges are counted from the rising edge of ``scan_mode``, which must be set
+while ``test_clk`` is low. While ``scan_mode`` is low, and while the core
+reset is asserted, the ring rests in phase 0, so the first edge always shifts
+node0.
+
+Both resets bypass their synchronizers in the test modes, so ``rst_core_n``
+and ``hresetn`` reach the registers (and ``rst_core_n`` the phase ring)
+directly. The tester holds both high while shifting, or the chains would be
+cleared. In capture they are timed from their pins like ``scan_en``.
+
+A pattern runs as follows:
+
+1. Load and unload. With ``scan_en`` high, the tester runs 599 frames. Each
+   group shifts once a frame, on its own edge. A group's ``scan_in`` may
+   change up to 10 ns after that group's edge and holds until its next edge,
+   and its ``scan_out`` is valid from 30 ns after the edge until the next one.
+   The top's chains are 171 flops shorter than the partitions', so the first
+   171 bits shifted into them leave again before the load ends.
+2. ``scan_en`` falls after the top's edge of the last frame. It, and the
+   resets, may change only in the first 2 ns after a rising edge of
+   ``test_clk`` at the block's pins. Inside the partitions they arrive about
+   2 ns later through the top's buffer trees.
+3. One idle frame follows, in which the tester leaves out the five pulses of
+   ``test_clk``. The ring does not move while the clock is stopped.
+4. Capture. With ``scan_en`` low the ring opens all five gates in phase 0, so
+   the first edge of the next frame pulses every group at once. The other four
+   edges of that frame pulse nothing.
+5. ``scan_en`` rises before the first edge of the following frame, and the
+   next load unloads the captured response.
+
+The 6 ns separation of the shift edges holds within one copy only. The two
+copies on the hub chip receive the same phases from a shared ``test_clk``, so
+they are shifted one at a time, with the idle copy's ``test_clk`` held low. An
+idle copy with ``scan_mode`` high and ``test_clk`` running would capture on
+every frame.
+
+Shift-mode results
+------------------
+
+The requirement is a staggered-clock scan shift signed off for hold and IR
+drop. The sign-off runs time each level in shift and capture with the
+partitions by their Liberty views. The project checks below add what those
+runs do not measure: the top timed flat with the partitions' own netlists and
+parasitics, the paths between the scan groups, the separation of the group
+edges and the drop at shift power. Every figure comes from ``make signoff``
+on commit 7034bab (``runs/signoff_release.rst``), whose checks write their
+result files under ``build/checks``, except the group hold figures, which
+``make check-group-hold-rag_top`` wrote on the same layouts.
+
+Timing in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-rag_top`` writes ``build/checks/flat/timing_MODE_CORNER.rpt``,
+with the slow corner at maximum RC and the fast one at minimum RC.
+
+========= ======== ============== =============
+Mode      Corner   Worst setup    Worst hold
+========= ======== ============== =============
+shift     slow     1.999 ns       0.209 ns
+shift     fast     3.246 ns       0.110 ns
+capture   slow     0.761 ns       0.209 ns
+capture   fast     3.508 ns       0.110 ns
+========= ======== ============== =============
+
+``make check-group-hold-rag_top`` writes the worst hold path of every ordered
+pair of groups to ``build/checks/flat/group_hold_MODE_CORNER.txt``. No chain
+crosses a group boundary, and no path runs between two partitions. The eight
+pairs with paths are the top and each partition, both ways, through the
+partition pins.
+
+========== ======== ============== ======== ==========================
+Mode       Corner   Worst pair     Slack    Pairs with paths
+========== ======== ============== ======== ==========================
+shift      slow     node0 to top   8.559 ns 8 of 20
+shift      fast     node0 to top   8.268 ns 8 of 20
+capture    slow     node0 to top   0.559 ns 8 of 20
+capture    fast     top to node1   0.179 ns 8 of 20
+========== ======== ============== ======== ==========================
+
+In shift the groups rise 8 ns apart, so every path between two groups keeps
+about 8 ns of hold margin. In capture all five group clocks rise on one edge
+and these paths carry the skew between the trees, which makes capture at the
+fast corner the tightest case. The lockup latches of chains 16 and 17 stay
+inside the top group. The worst hold into them at the fast corner in capture
+is 0.166 ns (``scan_lockup_16``) and out of them 4.062 ns.
+
+Separation of the shift edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-stagger-rag_top`` writes ``build/checks/flat/stagger_CORNER.txt``.
+The separation of a group from the next is the next group's earliest clock
+arrival with the early derate less this group's latest with the late derate.
+
+======== ============= ============= ============= ============= ============
+Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
+======== ============= ============= ============= ============= ============
+slow     7.201 ns      7.107 ns      7.115 ns      7.277 ns      7.185 ns
+fast     7.689 ns      7.643 ns      7.659 ns      7.668 ns      7.745 ns
+======== ============= ============= ============= ============= ============
+
+Every separation is above the 6 ns that the requirement asks for.
+
+Shift power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-shift-rag_top`` (which runs ``check-shift-rag_node`` first)
+writes ``build/checks/shift_power/LEVEL/shift_ir.txt``. The chains are
+filled from one 32-bit LFSR a chain (x^32 + x^22 + x^2 + x + 1), loaded with
+a fresh seed for every pattern as in section 2.1.2 of "In-depth exploration
+and optimization of low-power test vector generation based on LFSR
+reseeding". No low-power fill or seed ordering is used, so the shift is the
+high-activity case that section 2.2.1 of that document names as the main
+source of test power. The fill made 48.0% of the partition's 2,396 scan
+flops and 49.0% of the top's 1,712 change on each shift edge. The functional
+clocks, which the shift harness ties low, are held at 0 in the analysis.
+
+Power is taken at slow_1p08V_125C with the final parasitics, and each drop is
+scaled to 1.25 times the power of its case. The top's figures include the
+four partitions.
+
+========= ========= ========== ============ ============ ========
+Level     Case      Power      VDD drop     VSS drop     Limit
+========= ========= ========== ============ ============ ========
+rag_node  shift     5.304 mW   0.047%       0.062%       0.625%
+rag_node  workload  21.217 mW  0.243%       0.253%       0.625%
+rag_top   shift     25.702 mW  0.214%       0.181%       1.375%
+rag_top   workload  101.430 mW 0.784%       0.677%       1.375%
+========= ========= ========== ============ ============ ========
+
+Full load draws about four times the shift power at both levels, so the
+workload case sets the judged drop (0.253% in the partition and 0.784% in
+the top). The limit of each level is 1.25 times its share of the 2% at
+workload power. The partition's worst VDD node at workload lies at its east
+edge, next to the root of its core clock tree, where the last TopMetal1
+strap is a VSS strap and VDD reaches the cells through Metal1 rails from a
+strap 25 to 40 um away. It is within the limit, and a VDD strap there would
+take it down by about 0.04 points.
 
 Setting OUT_DELAY and LINK_DELAY
 --------------------------------
@@ -223,6 +591,14 @@ of up to 75 cycles, or 27 cycles during a drop wait, is bridged without loss.
 
 Known limits
 ------------
+
+- The thinnest measured margins, all met: the top's hold at the fast corner,
+  +0.076 ns in sign-off (func mode, into the output buffer SRAM) and
+  +0.011 ns flat (``scan_out[17]`` in func mode, counted from the flat mean
+  arrival); the partition's hold, +0.046 ns at the fast corner; the top's
+  setup, +0.197 ns at the slow corner; TopMetal2 density, 66.5% of the
+  block against the die's limit of 70%. Sign-off figures are from ``make
+  signoff`` on commit 7034bab.
 
 - The fiber skew that the buffer covers is 873 periods (8.7 us). The
   requirements ask for about 10 us.

@@ -655,8 +655,12 @@ The first synthesis gave 20,487 cells at order 3 and 18,420 at order 2
 partition is instantiated with no parameter override.
 
 The plan estimated 17,000 cells a partition and 13,500 in the top, 81,500
-placed in all. That estimate counted logic only, and it is corrected here to
-what the final layouts hold (commit 43b9457, ``runs/signoff_final.rst``):
+in all. Sign-off counts the logic cells of each level (synthesized cells
+less buffers and ties) as 18,655 in the partition and 6,956 in the top,
+81,576 for the aggregator with its four partitions, which is the plan's
+figure. The plan did not count what layout adds, and the placed figures
+are corrected here to what the final layouts hold (sign-off run of commit
+7034bab, ``runs/signoff_release.rst``):
 
 =========== ============ ======== ===================================================
 Level       Synthesized  Placed   Placed cells by kind
@@ -664,21 +668,17 @@ Level       Synthesized  Placed   Placed cells by kind
 rag_node    19,270       22,142   15,746 logic, 2,399 flops, 2,794 repair and port
                                   buffers, 537 clock tree, 515 tie, 126 hold buffers,
                                   24 antenna diodes, 1 clock gate
-rag_top     7,299        10,961   5,208 logic, 1,721 flops, 2,017 repair and port
-                                  buffers, 752 antenna diodes, 546 clock tree, 447
-                                  hold buffers, 261 tie, 9 latches and clock gates
-Aggregator               99,529   four partitions and the top
+rag_top     7,299        10,534   5,214 logic, 1,721 flops, 1,635 repair and port
+                                  buffers, 730 antenna diodes, 516 clock tree, 447
+                                  hold buffers, 262 tie, 9 latches and clock gates
+Aggregator               99,102   four partitions and the top
 =========== ============ ======== ===================================================
 
-Fill, decap and tap cells are not counted. The partition's 5,142 placed cells
-above the estimate are about 4,000 cells that layout adds (repair buffers,
-the tree, ties for flops without a reset, hold buffers and diodes) and about
-1,150 of logic and flops, mostly the 16 slot records, the 128 block marks
-and the separate I and Q pipelines. Synthesis keeps every register of the
-RTL as written, so that the equivalence and reset checks see each one, and
-the frozen RTL synthesizes to 19,270 cells against 18,420 at the first
-synthesis. The top's own logic came to fewer
-cells than planned, because the output buffer is one SRAM and the register
-file is small, but the antenna diodes at the partition pins and the hold
-buffers at its ports bring it to 10,961. No logic is added or removed for
-the count.
+Fill, decap and tap cells are not counted. Of the partition's 22,142 placed
+cells about 4,000 are added by layout (repair buffers, the tree, ties for
+flops without a reset, hold buffers and diodes). Its logic runs above the
+plan's 17,000 by the 16 slot records, the 128 block marks and the separate I
+and Q pipelines, and the top's runs below its 13,500, because the output
+buffer is one SRAM and the register file is small. Synthesis keeps every
+register of the RTL as written, so that the equivalence and reset checks see
+each one. No logic is added or removed for the count.

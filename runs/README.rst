@@ -130,6 +130,39 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - \-
      - \-
      - rag_top_mutants.rst
+   * - rag_top_hold
+     - 7034bab
+     - rag_top
+     - GDS at corner RC, flat timing every mode
+     - +0.118 (flat)
+     - 0
+     - +0.011 (flat)
+     - 0
+     - 0
+     - 193,021
+     - rag_top_hold.rst
+   * - signoff_release, pass before release
+     - 7034bab
+     - rag_node
+     - whole sign-off, SIGNOFF PASS; project checks pass
+     - +0.644
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 334,999
+     - signoff_release.rst
+   * - signoff_release, pass before release
+     - 7034bab
+     - rag_top
+     - whole sign-off, FAIL on record alone (recorded again)
+     - +0.197
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 193,021
+     - signoff_release.rst
 
 RTL freeze
 ----------

@@ -19,11 +19,11 @@ rag_top,core_area_um2,6.42823e+06
 rag_top,die_area_um2,6.48882e+06
 rag_top,excepted_endpoints,2710
 rag_top,exceptions,24
-rag_top,hold_slack_ns,0.006399
+rag_top,hold_slack_ns,0.075701
 rag_top,max_delays_ns,8.5
 rag_top,period_ns,8.5106
 rag_top,power_mw,108.707
-rag_top,setup_slack_ns,0.375461
+rag_top,setup_slack_ns,0.197179
 rag_top,synth_cells,7299
 rag_top,timed_endpoints,14993
 rag_top,wire_length_um,1.20231e+06
