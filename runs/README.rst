@@ -163,6 +163,28 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 193,021
      - signoff_release.rst
+   * - signoff_release, release run
+     - 03b21ad (v1.0)
+     - rag_node
+     - clean clone, make signoff and --release, SIGNOFF PASS
+     - +0.644
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 334,999
+     - release_1_0.rst
+   * - signoff_release, release run
+     - 03b21ad (v1.0)
+     - rag_top
+     - clean clone, make signoff and --release, SIGNOFF PASS
+     - +0.197
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 193,021
+     - release_1_0.rst
 
 RTL freeze
 ----------

@@ -61,3 +61,13 @@ Not run in this pass: the kit's extra DRC rules at the top, which
 ``decks.extra_rules = false`` leaves out at over 10,000 cells, and the
 density rules, which the block cannot meet without the chip's fill
 (``doc/integration.rst``, Metal fill).
+
+Release run on commit 03b21ad
+-----------------------------
+
+The release run repeated the sign-off from a clean clone with an empty build
+folder, then ran the release bars of both levels (``runs/release_1_0.rst``).
+Both levels gave SIGNOFF PASS in ``make signoff`` and again with
+``--release``, every project check passed, and every figure in the table
+above came out the same. The top's ``record`` check passed against the
+recorded figures.
