@@ -125,9 +125,12 @@ Outline and pins
 ----------------
 
 The block is 2179.68 x 2976.96 um (core 2169.12 x 2963.52 um), fixed at
-RTL freeze. It routes
-signals on Metal1 to TopMetal1 and carries its grid on TopMetal2 over the
-whole outline, so the chip routes around it.
+RTL freeze. It routes signals on Metal1 to TopMetal1 and carries its grid
+on TopMetal2 over the whole outline. The LEF obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, so the chip routes around the
+block and reaches its pins only from the die edge side. Signal pins are on
+Metal2 (south edge) and Metal3 (east and west edges), and the supply taps on
+TopMetal2.
 
 .. list-table::
    :header-rows: 1
