@@ -7,8 +7,8 @@ mode and the GDS, and wrote the views that the top will use. Everything from
 synthesis to the views takes about 90 s on 8 threads::
 
     make rag_node rag_node-report
-    signoff run signoff/rag_node.toml -j 8 --only timing,layout --out /var/cache/mulanje/signoff_node_tl3
-    signoff run signoff/rag_node.toml -j 8 --only drc,lvs --out /var/cache/mulanje/signoff_node_decks2
+    signoff run signoff/rag_node.toml -j 8 --only timing,layout --out build/signoff/rag_node.timing_layout
+    signoff run signoff/rag_node.toml -j 8 --only drc,lvs --out build/signoff/rag_node.decks
 
 The figures below are sign-off's, with extracted parasitics, 5% OCV, and the
 slow corner at 1.12 times the nominal capacitance and the fast one at 0.88.

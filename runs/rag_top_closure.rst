@@ -8,9 +8,9 @@ database, and the top was rebuilt from synthesis to GDS on them::
 
     make rag_top-node-views
     make rag_top-final rag_top-picture
-    signoff run signoff/rag_top.toml -j 6 --only timing,layout --out /var/cache/mulanje/signoff_top_tl2
-    signoff run signoff/rag_top.toml -j 6 --only drc,lvs --out /var/cache/mulanje/signoff_top_decks
-    signoff run signoff/rag_top.toml -j 2 --only structure,crossings --out /var/cache/mulanje/signoff_top_logic
+    signoff run signoff/rag_top.toml -j 6 --only timing,layout --out build/signoff/rag_top.timing_layout
+    signoff run signoff/rag_top.toml -j 6 --only drc,lvs --out build/signoff/rag_top.decks
+    signoff run signoff/rag_top.toml -j 2 --only structure,crossings --out build/signoff/rag_top.logic
 
 The flow ran on 6 threads and takes under two minutes from synthesis to GDS.
 Our own routed and flat timing came from ``flow/rag_top/report_routed.tcl``

@@ -6,7 +6,7 @@ partition views, and then through the sign-off command's timing and layout
 checks::
 
     make rag_top-final rag_top-picture
-    signoff run signoff/rag_top.toml --only timing,layout --out /var/cache/mulanje/signoff_top_tl
+    signoff run signoff/rag_top.toml --only timing,layout --out build/signoff/rag_top.timing_layout
 
 The flow ran on 4 threads, and from placement to GDS took about four
 minutes. Flat timing was run with ``flow/rag_top/report_flat.tcl`` on the

@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 is commit 03b21ad, tagged ``v1.0``. It was built and signed off
 from a clean clone with an empty build folder::
 
-    git clone /work/main src && cd src && ln -s EMPTY_FOLDER build
+    git clone REPOSITORY src && cd src && ln -s EMPTY_FOLDER build
     make signoff && make handoff
     signoff run signoff/rag_node.toml -j 8 --release
     signoff run signoff/rag_top.toml -j 8 --release

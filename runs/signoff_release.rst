@@ -28,7 +28,7 @@ views, whose slow corner carries maximum RC and the kit's via resistance,
 and its hold slack from +0.006 to +0.076 ns. The timing figures were
 recorded again::
 
-    signoff run signoff/rag_top.toml -j 6 --only timing --record --out /var/cache/mulanje/so_top_rec
+    signoff run signoff/rag_top.toml -j 6 --only timing --record --out build/signoff/rag_top.record
 
 Every project check passed: scan flush of both levels, hold share (0.39% and
 2.84%), idle power (0.55% and 4.27%), shift IR (0.253% and 0.784%), flat
