@@ -6,7 +6,8 @@ through it. DR-1 to DR-11 are the findings of the first review, R2-1 to R2-6
 those of the second, S-1 to S-11 were found while writing the specification,
 S-12 by the flat timing check, S-13 to S-16 by a pass over what the
 interface left open at the ports, and S-17 and S-18 by the closure of the
-top's hold. A row marked open names the change that
+top's hold. R1.1-1 onwards are the findings of the review of revision 1.1,
+the packed elastic buffer that answers S-2. A row marked open names the change that
 would close it. A row that is not covered names the reason.
 
 .. list-table::
@@ -394,3 +395,115 @@ would close it. A row that is not covered names the reason.
        the routed repair raises every plain buffer of the core reset tree to
        ``buf_8``.
      - ``runs/rag_top_hold.rst``: flat timing passes in every mode and corner.
+   * - R1.1-1
+     - The slot taken as the frame number modulo 21. Frame numbers wrap at
+       1024 = 48 x 21 + 16, so ``n mod 21`` steps from 15 to 0 at the wrap.
+       After a start at ``OUT_DELAY = f + 600`` the first lock falls at
+       frame 1016, pair 26: 1016 mod 21 is 8, while counting back from slot
+       0 gives 13, so every read misses. A writer using ``n mod 21`` also
+       puts frame 1024 into the slot of frame 1008, and the nearest stream
+       overflows for 16 frames every 655 us.
+     - serious
+     - The slot is a counter of its own (``s_last + m``, less 21 at 21 or
+       more), records hold the full frame number, and the reader's slot at
+       lock is ``s_last + (F - n_last)`` reduced modulo 21 for any frame
+       difference.
+     - Run ``wrap``: the frame numbers cross 1024 with a stream at the new
+       upper bound. Run ``join`` and ``upper``: locks from a start near
+       each bound.
+   * - R1.1-2
+     - A tag that only tells ``F`` from ``F - 21``. Frame ``n`` commits in
+       slot ``s``, frames ``n + 21`` and ``n + 42`` are lost, and the reader
+       at ``n + 42`` sums samples 26.9 us old, where release 1.0 gives zeros.
+     - moderate
+     - Validity from the block mark and the slot record's full frame
+       number, both set only by a commit. No per-block tags.
+     - Run ``faults``: two and then twenty-one frames lost in a row on one
+       stream, with zeros expected for them.
+   * - R1.1-3
+     - The cost was stated in cells, but the additions are mostly flops:
+       168 four-bit tags, 40 marks, 279 record bits and the fetch words are
+       about 1,020 flops, about 83,000 um2 with their lookups, which widens
+       the partition by about 230 um at 53%, not 40 to 85 um.
+     - moderate
+     - Tags dropped by the rule of R1.1-2. The cost is stated in flops and
+       um2 in the specification (Revision 1.1 estimate), and both outlines
+       are set again from the synthesized area.
+     - The size table of the specification against the synthesized count,
+       and the utilization and channel checks of ``make signoff``.
+   * - R1.1-4
+     - ``OUT_DELAY`` stays 10 bits in ``rag_ahb``, ``rag_cdc``, ``rag_top``
+       and ``rag_arbiter``. Nodes at ``f = 100`` and ``f = 1,150`` with
+       ``TIME_SOURCE`` on the near one need ``D >= 1,060``, which the field
+       cannot hold, so no setting exists or the value is cut to 36.
+     - moderate
+     - The field is 11 bits through all four units, 128 to 1320.
+     - Run ``idle``: writes at the top of the range (1320 taken, 1321 and
+       bit 11 refused). Run ``skew``: at least 1000 periods with
+       ``TIME_SOURCE`` on the nearest node.
+   * - R1.1-5
+     - A link goes dark after frame 100 commits, while the stream stays
+       enabled. Nothing restarts the stream, ``hold`` reads true again 512
+       frames later (10-bit difference), and after 21 x 1024 frames
+       (13.8 ms) the reader is back at frame number 80 in the slot that
+       still holds frame 80, marked and recorded. 1,344 samples 13.8 ms old
+       are summed, every 13.8 ms.
+     - serious
+     - Each frame entry into ``F`` clears the record of slot ``r - 2`` if it
+       names a frame at or before ``F - 2``. After 21 frames with no commit
+       no record is valid.
+     - Run ``faults``: a link that stays dark for more than 21 x 1024
+       frames, with zeros expected throughout. Assertion
+       ``stale_record_cleared`` in ``node_loop``.
+   * - R1.1-6
+     - The text tied the read address to the reader's slot ``r``, but at
+       ``f = 64 F + 62`` the word needed is word 0 of frame ``F + 1`` in
+       slot ``r + 1``. Built from ``r`` every frame end reads frame ``F``'s
+       word 0 (wrong samples) or zeros. The same after a lock at pair 61.
+     - moderate
+     - A fetch position of its own (frame, slot, word), stepping through
+       slot ends in buffer order. ``r`` serves frame entry only.
+     - Every run crosses slot ends. Run ``skew``: a node 100 ppm fast, whose
+       two-pair steps cross slot ends and bank words.
+   * - R1.1-7
+     - The number of fetched words that a release takes was said to be
+       resolved in the window stage, two cycles after the read. With
+       releases on consecutive cycles the next rows are needed at the end
+       of the ``rd_en`` cycle. The timing section still described the old
+       carry into the read address.
+     - moderate
+     - The count and the next rows are worked out in the ``rd_en`` cycle
+       from registers. Timing section corrected.
+     - Every run with consecutive releases (the output catching up after a
+       stall in ``ready`` and ``upper``). Assertion ``reader_level`` in
+       ``node_loop``.
+   * - R1.1-8
+     - A pair split over two words took its validity when its first word
+       was fetched, one release before release 1.0 read it. If its frame
+       commits between the two and the stream rejoins during a stall, one
+       more sample is zero than in release 1.0.
+     - minor
+     - A pair's validity is taken at the release that takes the word
+       holding its last bit. The difference left, a commit between two
+       releases of a stream that does not hold, changes no sample of a
+       joined stream and is stated in the specification.
+     - Not covered by a run: the bench cannot place a commit between two
+       given releases. Stated in the specification.
+   * - R1.1-9
+     - The lock's modulo-21 sum was given as -8 to 83. It is -8 to 90: with
+       ``s_last = 20`` and a frame difference of 447 the sum is 89, and a
+       reducer sized for 83 gives slot 26.
+     - minor
+     - Range stated, with the steps: add 21, then subtract 84, 42 and 21
+       where each fits.
+     - Assertion ``slot_in_range`` in ``node_loop``. Run ``join``: a
+       stream that locks far behind its reference.
+   * - R1.1-10
+     - A lost or cut frame resolves about 22 periods late, not 17 or 20, so
+       at the lower bound any ``DROP_WAIT`` of 26 cycles or less drops the
+       farthest stream, although the register accepts 1 and up.
+     - minor
+     - Figures corrected. The integration notes ask for ``DROP_WAIT`` of 27
+       or more where the farthest stream is at the lower bound.
+     - Run ``lower``: the late-resolving losses ride through at the
+       default ``DROP_WAIT`` of 48.

@@ -151,39 +151,46 @@ Frame acceptance
 ~~~~~~~~~~~~~~~~
 
 A partition numbers the frames of its stream with a 10-bit frame number
-``n``. Frame ``n`` occupies slot ``n mod 16`` of the elastic buffer, and its
-pair ``k`` is stored at pair address ``64 * (n mod 16) + k``, in bank 0 when
-the address is even and bank 1 when it is odd, at row ``address >> 1``. The
-stored word is ``{tag[7:0], I[11:0], Q[11:0]}`` with ``tag = n[7:0]``.
+``n`` and gives each accepted frame a slot ``s`` (0 to 20) of the elastic
+buffer. The slot holds the frame's 48 payload words, descrambled and still
+packed: payload word ``k`` (link word ``2 + k``) is stored in bank ``k[0]``
+at row ``24 s + (k >> 1)``, so pair ``i`` of the frame is bits ``24 i`` to
+``24 i + 23`` of the slot's 48 words taken from word 0, bit 0 upward.
 
 Checks on the header, before the first payload word is written:
 
 - the marker must be 0xA55A and the seed not zero;
 - with no reference yet (after reset, enable or a new time base), the frame
-  is given ``n = 0``;
+  is given ``n = 0`` and slot 0;
 - otherwise let ``D = T - T_last`` in 32-bit two's complement, where
   ``T_last`` is the timestamp of the last committed frame,
   ``m = (D + 8192) >>> 14`` and ``r = D - 16384 * m``. The frame is given
-  ``n = n_last + m`` if ``1 <= m <= 4`` and ``|r| <= 256``.
+  ``n = n_last + m`` and ``s = s_last + m``, less 21 if that is 21 or more,
+  if ``1 <= m <= 4`` and ``|r| <= 256``. ``s_last`` is the slot of the last
+  committed frame.
 
 A frame that fails a header check is discarded (``st_discard``) and nothing of
 it is written. Frame numbers that a header skips (``m > 1``) are left alone:
-their slots keep older pairs, whose tags do not match.
+their slots keep older words, whose slot records name older frames.
 
-The buffer keeps a valid mark for every block of 8 pairs, and each slot keeps
-a record (frame number and timestamp) of the frame last committed into it.
-When a header is accepted, its slot's record is cleared. Before a block is
-written, its mark is cleared. If the block still holds pairs that the reader
-may need (its previous content, 1024 pairs back, lies at or above the lowest
-pair of the current read window), the frame overflows: that block and the rest
-of the frame are not written, and the frame is discarded (``st_discard``).
-The overflow check applies only while the loop is locked. Marks are set only
-by a commit, so a block that was written by a frame that is not committed
-stays invalid, and a block that was not written keeps its older pairs.
+The buffer keeps a valid mark for every block of 8 pairs (6 words, 8 blocks a
+slot, 168 in all), and each slot keeps a record of the frame last committed
+into it: its full 10-bit frame number and its timestamp. Before a block is
+written, its mark is cleared, unless the block overflows. If the block still
+holds pairs that the reader may need (its previous content, frame ``n - 21``
+and 1344 pairs back, has its last pair ``64 (n - 21) + 8 j + 7`` at or above
+the lowest pair of the current read window, compared as a 16-bit signed
+difference), the frame overflows: that block and the rest of the frame are not
+written, and the frame is discarded (``st_discard``). The overflow check
+applies only while the loop is locked. Marks and records are set only by a
+commit, and a record that is not valid names no frame, so a block that was
+written by a frame that is not committed stays invalid, and a block that was
+not written keeps its older words, which stay valid for the older frame that
+its slot's record names.
 
 The frame ends with its CRC word. A frame whose CRC matches is committed: the
 marks of its 8 blocks are set, its slot record is written, it becomes the
-reference (``n_last``, ``T_last``), and ``st_commit`` pulses with ``st_ts`` set
+reference (``n_last``, ``T_last``, ``s_last``), and ``st_commit`` pulses with ``st_ts`` set
 to its timestamp. A frame whose CRC fails, or that is cut short by a new
 ``node_sof`` before word 50, is bad (``st_bad``). A new ``node_sof`` always
 starts a new frame.
@@ -199,7 +206,8 @@ taken as signed.
 
 Two consecutive frames that pass their CRC but fail the timestamp check, with
 the second's timestamp 16384 (plus or minus 256) after the first's, make a new
-time base: the partition restarts as on enable, and the next frame is frame 0.
+time base: the partition restarts as on enable, and the next frame is frame 0
+in slot 0. A restart clears every mark and record.
 Node words are ignored until the first ``node_sof`` after reset or enable.
 
 Read side
@@ -207,12 +215,16 @@ Read side
 
 The loop keeps the read position ``p``, an unsigned 32-bit number of node
 pairs with 16 fraction bits, so ``p[31:22]`` is the frame number and
-``p[21:16]`` the pair within it, and the rate ``step`` (1.0 is 0x10000).
+``p[21:16]`` the pair within it, the slot ``r`` of that frame, and the rate
+``step`` (1.0 is 0x10000). ``r`` steps to ``r + 1`` (to 0 after 20) whenever
+the frame number of ``p`` steps.
 
 **Lock.** When the loop is unlocked and the stream has a reference frame, the
 next ``rd_en`` (the locking release, with ``rd_time = t``) locks it:
 ``p = (n_last << 22) + (((t << 8) - T_last) << 8)`` taken modulo 2^32, and
-``step = 0x10000``. The locking release and the release after it are void:
+``step = 0x10000``, and ``r`` is ``s_last + (F - n_last)`` modulo 21 for the
+frame ``F`` of ``p``, with ``F - n_last`` taken as a 10-bit signed difference.
+The locking release and the release after it are void:
 their samples are zero, their reads do not count, and they enter no frame.
 The release after the locking one uses ``p + step``, and so on. ``rd_sync``
 and a new time base unlock the loop, from the cycle after the ``rd_sync``
@@ -224,23 +236,32 @@ from a frame entry two releases earlier (``c`` is zero otherwise). The
 advance of that release already uses the changed ``step``.
 
 **Window.** The sample of position ``p`` with pair index ``f = p >> 16`` uses
-the pairs ``f-1, f, f+1, f+2`` and ``mu = p[15:6]``. The window is four
-entries. Each counting release shifts it by the advance of ``f`` since the
-previous release (0, 1 or 2 entries) and puts the pairs ``f+1`` and ``f+2``,
-which it reads (one from each bank), into entries 2 and 3. A pair is valid
-when its block was marked valid in the release cycle and its tag equals the
-frame number's low 8 bits. A sample whose four entries are not all valid
-pairs read by counting releases since the lock is zero, so at least the
-first four samples after a lock are zero.
+the pairs ``f-1, f, f+1, f+2`` and ``mu = p[15:6]``. The pairs come from the
+buffer words, which the counting releases take in buffer order (word 47 of a
+slot is followed by word 0 of the next slot, and of the next frame), each
+word once. Every ``rd_en`` reads the two words after the last word taken,
+one from each bank. A counting release takes those of them up to the last
+word of its pair ``f+2``, so 0, 1 or 2 words, and the others are discarded.
+After a lock the first word to take is the first word of pair ``f+1`` of the
+first counting release, and that release takes nothing. A pair is valid when,
+in the cycle of the release that takes the word holding its last bit, its
+block is marked and its slot's record names its frame, as both stood before
+any commit in that cycle. The samples of the first two counting releases
+after a lock are zero, and so is every sample whose four pairs are not all
+valid, so the first four samples after a lock are zero. A lock discards the
+valid pairs and any correction pending from before it.
 
 **Frame entry.** A counting release whose frame number ``F = p[31:22]``
 differs from that of the previous release (for the first counting release,
-the locking release) enters frame ``F``. If the record of slot
-``F mod 16`` holds frame ``F`` with timestamp ``T_F``, the phase error is
+the locking release) enters frame ``F``. It clears the record of slot
+``r - 2`` (modulo 21) if that names a frame at or before ``F - 2``, compared
+as a 10-bit signed difference, so that a frame is never read again 21 x 1024
+frames later. If the record of slot ``r`` holds
+frame ``F`` with timestamp ``T_F``, the phase error is
 ``e = (F << 22) + (((rd_time << 8) - T_F) << 8) - p`` (signed 32 bit), and if
 ``|e| < 2^18`` the correction is ``c = e >>> phase_shift`` limited to
-``[-32768, 32767]``. If the record of slot ``(F - 1) mod 16`` holds frame
-``F - 1`` too (whatever ``e`` is) and ``d = 16384 - (T_F - T_(F-1))`` has ``|d| <= 64``, the rate
+``[-32768, 32767]``. If the record of slot ``r - 1`` (20 when ``r`` is 0)
+holds frame ``F - 1`` too (whatever ``e`` is) and ``d = 16384 - (T_F - T_(F-1))`` has ``|d| <= 64``, the rate
 becomes ``step + (((d << 2) - (step - 0x10000)) >>> rate_shift)``, also two
 releases later.
 
@@ -389,7 +410,7 @@ Address    Name         Access Reset       Fields
 ========== ============ ====== =========== ========================================================
 0x000      ID           RO     0x52414701  identification
 0x004      CTRL         RW     0           ``[3:0]`` ENABLE, one bit a stream, ``[5:4]`` TIME_SOURCE
-0x008      OUT_DELAY    RW     400         ``[9:0]`` output delay in hub periods, 128 to 1000
+0x008      OUT_DELAY    RW     400         ``[10:0]`` output delay in hub periods, 128 to 1320
 0x00C      DROP_WAIT    RW     48          ``[7:0]`` cycles, 1 to 64
 0x010      LINK_DELAY   RW     200         ``[11:0]`` hub periods added when hub time is loaded
 0x014      LOOP         RW     0x32        ``[2:0]`` PHASE_SHIFT, ``[6:4]`` RATE_SHIFT
@@ -535,9 +556,15 @@ Node frame while the configuration returns       Ignored if its ``node_sof`` com
 after a core reset                               open (see Release timing), taken whole after.
 Core reset and register port reset together      Both sides reset. The configuration is the default.
 Two counting events of one counter in a cycle    Cannot happen: each counter has one event a cycle.
-Write and read of one SRAM address in a cycle    Cannot happen for a pair the reader uses: the overflow
-                                                 rule stops the writer first. A stream that does not
-                                                 hold may read such a pair, and its sample is not used.
+Write and read of one SRAM address in a cycle    Cannot happen for a word the reader takes: the overflow
+                                                 rule stops the writer first. A word that the release
+                                                 does not take may be written in that cycle, and it is
+                                                 discarded. A stream that does not hold may take such a
+                                                 word, and its sample is not used.
+Commit in the cycle of a release                 The release sees the marks and records before the
+                                                 commit, and so does a frame entry.
+Frame entry clearing a record that a commit      The commit's record stands.
+writes in the same cycle
 Output buffer write and read of one word         The read is issued only for words written at least one
                                                  cycle earlier.
 Disable and re-enable of a stream within a frame The stream leaves the sum at once and restarts: buffer

@@ -32,14 +32,16 @@ finds the frame on ``node_sof``, checks the marker, seed and length and
 captures the header. The descrambler removes the x^15 + x^14 + 1 additive
 scrambling 32 bits a cycle, reseeded from word 0 of every frame. The CRC unit
 checks the frame at its last word and commits or discards it. The unpacker
-turns each three payload words into four 24-bit pairs and writes them, with
-an 8-bit tag, into the elastic buffer.
+marks the payload words and their blocks, and the buffer writes each word,
+still packed as the link carries it (four 24-bit pairs in three words), into
+the elastic buffer.
 
-The elastic buffer is two 512x32 banks holding 1024 pairs, organised as 16
-frame slots of 64 pairs. Bank 0 holds the even pair addresses and bank 1 the
-odd ones, so one release can read two consecutive pairs. Frame numbering,
-slot choice, valid marks and the overflow rule are given in the interface
-specification under Frame acceptance.
+The elastic buffer is two 512x32 banks holding 21 frame slots of 48 words,
+1,344 pairs in all. Words alternate between the banks by their address
+parity, so any two consecutive words sit in different banks and one release
+can fetch both. Frame numbering, slot choice, valid marks and the overflow
+rule are given in the interface specification under Frame acceptance, and
+the organisation is derived below under Elastic buffer organisation.
 
 Read side
 ~~~~~~~~~
@@ -48,9 +50,9 @@ The read side is driven by the top. The arbiter keeps ``rd_time``, the hub
 sample index of the next output sample, and pulses ``rd_en`` in all four
 partitions when that sample is due and every joined stream holds. In each
 partition the loop turns ``rd_time`` into a read position in node pairs,
-reads the next two pairs and hands the four-pair window and the fraction
-``mu`` to the Farrow interpolator. The gain stage scales, rounds and
-saturates to 16 bits, and the sample leaves the partition 14 cycles after its
+fetches the buffer words that the next two pairs need and hands the
+four-pair window and the fraction ``mu`` to the Farrow interpolator. The
+gain stage scales, rounds and saturates to 16 bits, and the sample leaves the partition 14 cycles after its
 ``rd_en``.
 
 The top registers the four samples, sums them with saturation, and the framer
@@ -68,7 +70,7 @@ Level    Instance           Module            Function
 node     ``u_deframer``     node_deframer     frame search on ``node_sof``, length and header checks
 node     ``u_descrambler``  node_descrambler  15-bit LFSR reseeded every frame, 32 bits a cycle
 node     ``u_crc``          node_crc          CRC-32 check, commit or discard
-node     ``u_unpack``       node_unpack       three words to four pairs, tags
+node     ``u_unpack``       node_unpack       payload word and block numbering
 node     ``u_buffer``       node_buffer       slots, block valid marks, overflow, ``hold``
 node     ``u_loop``         node_loop         lock, phase accumulator, read address and ``mu``
 node     ``u_farrow``       node_farrow       Farrow interpolator for I and Q (``FARROW_ORDER``)
@@ -103,10 +105,111 @@ Each partition has ``u_bank0`` and ``u_bank1``. The top has ``u_buffer``
 inside ``u_out_fifo``. The output buffer never holds more than 22 words,
 because of the token rule below, so most of its depth is unused.
 
+Elastic buffer organisation
+---------------------------
+
+Release 1.0 stored one pair in each 32-bit bank word with an 8-bit tag, so the
+two banks held 1024 pairs and covered 873 periods of skew (finding S-2).
+Revision 1.1 stores the payload words as they arrive. Four pairs then take
+three words, a 64-pair frame slot takes 48 words, and the two banks hold 21
+slots (1,008 of their 1,024 words, 1,344 pairs).
+
+Payload word ``k`` (0 to 47) of the frame in slot ``s`` goes to bank ``k[0]``
+at row ``24 s + (k >> 1)``. Because a slot has an even number of words, word
+address parity alternates across slot ends too, and any two consecutive words
+of the buffer lie in different banks. Rows 504 to 511 are never written.
+
+**Slots.** The slot is a 5-bit counter of its own. The first frame after a
+restart takes slot 0, and every later accepted frame takes ``s_last + m``,
+less 21 when that reaches 21, where ``s_last`` is the slot of the reference
+frame and ``m`` (1 to 4) the frame number step of the header check. Frame
+numbers wrap at 1024 = 48 x 21 + 16, so a slot taken as the frame number
+modulo 21 would jump at the wrap (finding R1.1-1). With the counter, frames
+``n`` and ``n + 21`` always share a slot.
+
+**Validity.** A block is 8 pairs, which is exactly 6 words, so block edges
+fall on word edges and no word holds pairs of two blocks. The buffer keeps a
+mark for each of the 168 blocks, and a record for each slot with a valid
+bit, the full 10-bit frame number and the timestamp of the frame last
+committed there. An invalid record names no frame. Marks are cleared just
+before their block is written (an overflowing block is not written and keeps
+its mark), and marks and records are set only by a commit. A pair is valid
+when its block is marked and its slot's record names the frame it belongs
+to. A failed, cut or overflowed frame therefore reads as zeros, and so does a
+frame that never arrived, since its slot's record still names a frame 21 (or
+42, or more) frames older (finding R1.1-2). The 1.0 tag is not needed, and no
+per-block tags are kept.
+
+Frame numbers are 10 bits and 21 x 1024 frames (13.8 ms) bring the reader
+back to the same slot with the same frame number. A link that stays dark
+that long sends no frame, so nothing restarts the stream, and release 1.0's
+``hold`` test, a 10-bit difference, reads true again 512 frames into the
+outage. So that an old frame is never read again, each frame entry into
+``F`` clears the record of slot ``r - 2`` if it names a frame at or before
+``F - 2`` (10-bit signed). Nothing reads a record that old: the window
+reaches back to ``F - 1`` and frame entry uses ``F`` and ``F - 1``. A record
+that names a newer frame (``F + 19`` near the upper bound) is left alone.
+After 21 frames with no commit no record is valid, and a dark stream that
+rejoins adds zeros only, as in release 1.0 (finding R1.1-5).
+
+**Reader.** The loop keeps its read position ``p`` as before and, next to
+it, the slot ``r`` of the frame ``F = p[31:22]``. ``r`` steps with the frame
+number and serves frame entry. At lock, ``r = s_last + (F - n_last)``
+reduced modulo 21. The frame difference is taken as a 10-bit signed number,
+whose value modulo 21 is that of the sum of its upper four bits (signed, -8
+to 7) and its lower six bits (unsigned, 0 to 63), since 64 is 1 modulo 21.
+With ``s_last`` added the sum lies between -8 and 90. Adding 21 gives 13 to
+111, and subtracting 84, 42 and 21, each when it fits, leaves 0 to 20. The
+reduction covers every difference, so a stream that is late by more than a
+few frames still locks and is flagged ``LATE`` as in release 1.0. The lock
+discards any correction still pending from the old lock, as in release 1.0.
+
+**Fetch.** Every ``rd_en`` reads one word from each bank, as in release 1.0.
+Pairs ``f+1`` and ``f+2`` together are 48 bits and can span three words, so
+the reader keeps the last four words that it took, each with a valid bit. It
+also keeps a fetch position, the last word taken, as a frame number, a slot
+and a word index 0 to 47. Words follow each other in slot order, and word 47
+of slot ``s`` and frame ``G`` is followed by word 0 of slot ``s + 1`` (0
+after 20) and frame ``G + 1``. The rows of the next release are those of the
+two words after the fetch position, one in each bank. A counting release
+takes of its two words those up to the last word of its pair ``f+2``, so 0,
+1 or 2, and the others are discarded. The count and the next rows are worked
+out in the ``rd_en`` cycle from the registered position and fetch position,
+and the rows are registered at its end, so the banks see registered
+addresses even when releases come on consecutive cycles. The window stage
+only shifts the words in and selects the pairs.
+
+After a lock the first word to take is the first word of pair ``f+1`` of the
+first counting release (frame and slot from ``p`` and ``r``, since that word
+can lie in the next frame), and that release takes nothing, which gives the
+lock computation a second cycle. The kept words' valid bits are cleared at
+the lock. The next two counting releases take four words, which is enough
+for the four pairs ``f-1`` to ``f+2`` of the third counting release, the
+first sample that release 1.0 did not force to zero. So the zero samples
+after a lock are those of release 1.0. An advance of two pairs needs at most
+two new words, so the reader stays level with the position afterwards. The
+window's four pairs are taken from the four kept words, oldest first, at a
+bit offset of ``32 - 8 ((f - 1) mod 4)``, pair index counted within the
+slot.
+
+A pair's valid bit is that of its block mark and slot record in the cycle of
+the release that takes the word holding its last bit, as they stood before
+any commit in that cycle. Release 1.0 read pairs ``f+1`` and ``f+2`` at
+every release and took their validity from the last such read, which can be
+one release later. The two differ only when a pair's frame commits between
+those two releases while the stream does not hold, and the stream then joins
+while the pair is still in the window. A stream that holds has every frame
+up to its pair ``f+2`` resolved, so the samples of joined streams are the
+same.
+
+The read rows of the next release depend only on the fetch position, so the
+carry of the phase accumulator no longer reaches the read address. It only
+decides how many of the fetched words the next release takes.
+
 Elastic buffer budget
 ---------------------
 
-The 1024 pairs of a partition have to cover the fiber skew between nodes, the
+The 1,344 pairs of a partition have to cover the fiber skew between nodes, the
 wait for a frame to commit, the lag of the reader behind hub time, and the
 block granularity of the valid marks. This section derives how they share it.
 All figures are in hub periods (10 ns), and a core cycle is 0.851 periods.
@@ -126,18 +229,20 @@ Upper bound
 We number pairs so that pair ``64n + i`` is the one that falls due with
 ``rd_time = T_n + i``. Block ``j`` of frame ``n`` (pairs ``64n + 8j`` to
 ``64n + 8j + 7``) is first written when payload word ``2 + 6j`` arrives.
-It replaces the pairs 1024 lower, and the overflow rule stops the write if
-any of them is still at or above the lowest pair of the read window, which is
-``rd_time - 1``. Writing is safe when
+It replaces the pairs 1344 lower (frame ``n - 21`` in the same slot), and the
+overflow rule stops the write if any of them is still at or above the lowest
+pair of the read window, which is ``rd_time - 1``. The words that the reader
+keeps are flops, so a write cannot change them, and the words it takes next
+lie at or beyond that pair. Writing is safe when
 
-    ``T_n + 8j + 7 - 1024 < T_n + 64 + f + 0.851 (2 + 6j) - OUT_DELAY - L - 1``
+    ``T_n + 8j + 7 - 1344 < T_n + 64 + f + 0.851 (2 + 6j) - OUT_DELAY - L - 1``
 
-that is ``OUT_DELAY < f + 1081.7 - L - 2.9 j``. The writer covers 8 pairs in
+that is ``OUT_DELAY < f + 1401.7 - L - 2.9 j``. The writer covers 8 pairs in
 6 cycles while the reader covers about 5 pairs, so the last block of a burst
 (``j = 7``) is the tightest, 20 periods tighter than the first. With the full
 lag tolerance ``L = 64``:
 
-    ``OUT_DELAY <= f_min + 997``
+    ``OUT_DELAY <= f_min + 1317``
 
 Lower bound
 ~~~~~~~~~~~
@@ -151,17 +256,25 @@ periods) after the commit. For the stream with the longest link:
 
     ``OUT_DELAY >= f_max + 64 + 47 + 10 + 3 = f_max + 124``
 
+The packed buffer leaves this bound as it was, because a release fetches no
+word beyond the last one of pair ``f + 2``, and ``hold`` still asks for the
+frame of ``f + 10``.
+
 Skew
 ~~~~
 
-Together the bounds allow a skew ``f_max - f_min`` of at most 873 periods,
-8.7 us. This is less than the figure of about 10 us in the requirements, and
-the two 512x32 banks leave no room for more. Both bounds carry a few periods
-of pipeline uncertainty, so integration keeps some margin at each end.
+Together the bounds allow a skew ``f_max - f_min`` of at most
+1317 - 124 = 1193 periods, 11.9 us, against about 10 us in the requirements.
+Release 1.0, with 1024 pairs, reached 873 periods. Both bounds carry a few
+periods of pipeline uncertainty, so integration keeps some margin at each end.
 
-The ``OUT_DELAY`` register accepts 128 to 1000. Its lower end is the lower
-bound for a node with almost no latency, and its upper end the upper bound
-for the nearest node with a few periods of latency.
+The ``OUT_DELAY`` register is 11 bits wide and accepts 128 to 1320. Its lower
+end is the lower bound for a node with almost no latency, and its upper end
+the upper bound for the nearest node with a few periods of latency. With the
+10 bits of release 1.0 a skew of 1,060 periods with ``TIME_SOURCE`` on the
+nearest node would have had no setting (finding R1.1-4), so the field is 11
+bits through the register file, the configuration crossing and the
+arbiter.
 
 Hub time load
 ~~~~~~~~~~~~~
@@ -173,7 +286,7 @@ that frame started to arrive, so hub time runs ``LINK_DELAY - 114 - f_r``
 periods ahead of the nodes' time base, where ``f_r`` is the latency of the
 loading stream. Every stream's ``f`` moves by that offset, and for the buffer
 only ``D = OUT_DELAY - LINK_DELAY`` matters. It must lie between
-``f_max - f_r + 10`` and ``f_min - f_r + 883``, which leaves the full 873
+``f_max - f_r + 10`` and ``f_min - f_r + 1203``, which leaves the full 1193
 periods of skew.
 
 The plan loaded hub time from whichever enabled stream committed first. Its
@@ -193,12 +306,17 @@ through such a frame with only its own 64 samples at zero.
 
 Two cases resolve a little later. A frame that never arrives, or fails its
 header check, is resolved when the next frame's header is accepted with
-``m > 1``, about 17 periods after it would have committed. A frame that loses
-its last words is cut short only by the next ``node_sof``, up to about 20
-periods late. At ``OUT_DELAY = f_max + 124`` the farthest stream then stops
-the releases for up to 20 periods, which is less than the default drop wait
+``m > 1``. Its status comes 5 cycles after word 1 of that frame, which
+started 64 periods after the lost one, so at 64 + 0.85 + 4.3 = 69.1 periods,
+about 22 periods after the lost frame would have committed (46.8 periods).
+A frame that loses its last words is cut short only by the next
+``node_sof``, 5 cycles after it, about 21.5 periods late. At
+``OUT_DELAY = f_max + 124`` the farthest stream then stops the releases for
+up to about 22 periods (26 cycles), which is less than the default drop wait
 (48 cycles, 41 periods), so it is not dropped and the other streams only
-take the lag, which is recovered afterwards.
+take the lag, which is recovered afterwards. A ``DROP_WAIT`` of 26 cycles or
+less drops it instead, so integration keeps ``DROP_WAIT`` at 27 or more where
+the farthest stream sits at the lower bound (finding R1.1-10).
 
 Lag tolerance
 ~~~~~~~~~~~~~
@@ -290,7 +408,8 @@ design review.
   farthest stream needed 64 more periods of ``OUT_DELAY``.
 - Valid marks are cleared only when their block is about to be written and
   are set only by a commit. A pair is valid when its block is marked and its
-  tag matches the frame number, so a skipped frame number, a failed frame or
+  slot's record names its frame (release 1.0 checked a tag stored with each
+  pair instead), so a skipped frame number, a failed frame or
   an overflow no longer invalidates pairs that the reader still needs.
 - Frame entry takes the phase and rate corrections from the slot records,
   which hold the frame number and timestamp of the frame last committed into
@@ -640,9 +759,10 @@ The node link runs from the top's west pins straight to the partition's.
 Of the 3.8 ns of input delay at the top's pin, the top's port buffer and the
 channel take 0.4 ns, so the partition sees 4.2 ns.
 
-The phase accumulator carries into the registered read address in one cycle,
-so the loop precomputes both increments of the address and selects one with
-the carry.
+The plan had the phase accumulator carry into the registered read address in
+one cycle. With the packed buffer the read rows of the next release follow
+from the fetch position, which the ``rd_en`` cycle updates from registers,
+so the carry only decides how many fetched words the next release takes.
 
 Hold buffers stay below 8% of cell area at each level.
 
@@ -682,3 +802,27 @@ and Q pipelines, and the top's runs below its 13,500, because the output
 buffer is one SRAM and the register file is small. Synthesis keeps every
 register of the RTL as written, so that the equivalence and reset checks see
 each one. No logic is added or removed for the count.
+
+Revision 1.1 estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+The packed buffer adds state more than logic, so its cost is estimated in
+flops first. A scan flop with reset is about 65 um2 here, and a logic cell
+about 12 um2 on average.
+
+======================================== ========= =========================================
+Change in the partition                  Flops     Logic
+======================================== ========= =========================================
+block marks, 128 to 168                  +40       168-entry mark lookups for two words
+slot records, 16 x 39 to 21 x 43 bits    +279      21-entry record lookups and compares
+slot counters (write, reference, read)   +15       modulo-21 reduction at lock
+fetch position and word lookups          +40       word and block numbering
+four kept words and their valid bits     +132      window taken at one of four bit offsets
+pair registers and tags of 1.0 removed   -110      pair unpacking on the write side
+total                                    about +400 about 1,500 cells
+======================================== ========= =========================================
+
+That is about 26,000 um2 of flops and 18,000 um2 of logic, some 44,000 um2,
+which widens the partition by about 44,000 / 0.53 / 684 = 120 um at 53%
+utilization, and the top by the same. Both outlines are set again from the
+synthesized area once the RTL is frozen.
