@@ -1,8 +1,9 @@
 // The buffer decides the fate of every link frame and drives the bank writes.
-// A frame gets its number and slot from its timestamp, and its blocks are
-// written after an overflow check against the read window. A passing CRC word
-// commits it (block marks set, slot record written, new reference), and every
-// accepted frame that ends moves the resolved frame number that hold uses.
+// A frame gets its number and its slot (a counter modulo 21) from its
+// timestamp, and its blocks are written after an overflow check against the
+// read window. A passing CRC word commits it (block marks set, slot record
+// written, new reference), and every accepted frame that ends moves the
+// resolved frame number that hold uses.
 module node_buffer (
     input  logic          clk,
     input  logic          rst_n,
@@ -19,28 +20,29 @@ module node_buffer (
     input  logic          word_write0,
     input  logic          word_write1,
     input  logic [4:0]    word_row,
-    input  logic [23:0]   word_pair0,
-    input  logic [23:0]   word_pair1,
 
     input  logic          locked,
     input  logic [15:0]   next_pair,
-    input  logic [6:0]    read_block0,
-    input  logic [6:0]    read_block1,
+    input  logic [7:0]    read_block0,
+    input  logic [7:0]    read_block1,
     output logic          read_mark0,
     output logic          read_mark1,
+    input  logic          entry_check,
+    input  logic [9:0]    entry_frame,
+    input  logic [4:0]    stale_slot,
 
     output logic          bank_write0,
     output logic          bank_write1,
     output logic [8:0]    bank_row,
-    output logic [31:0]   bank_data0,
-    output logic [31:0]   bank_data1,
+    output logic [31:0]   bank_data,
 
     output logic          has_reference,
     output logic [9:0]    last_frame,
+    output logic [4:0]    last_slot,
     output logic [31:0]   last_timestamp,
-    output logic [15:0]   record_valid,
-    output logic [95:0]   record_frames,
-    output logic [511:0]  record_timestamps,
+    output logic [20:0]   record_valid,
+    output logic [209:0]  record_frames,
+    output logic [671:0]  record_timestamps,
     output logic          new_time_base,
 
     output logic          hold,
@@ -60,14 +62,12 @@ module node_buffer (
 
     frame_state_t frame_state;
     logic [9:0]   frame_number;
+    logic [4:0]   frame_slot;
     logic [31:0]  frame_timestamp;
-    logic [127:0] block_marks;
+    logic [167:0] block_marks;
     logic         base_candidate;
     logic [31:0]  base_timestamp;
     logic [9:0]   resolved_frame;
-
-    logic [3:0] frame_slot;
-    assign frame_slot = frame_number[3:0];
 
     // Word kinds
     logic header_word;
@@ -87,6 +87,8 @@ module node_buffer (
     logic        time_ok;
     logic        accept;
     logic [9:0]  accepted_number;
+    logic [5:0]  slot_sum;
+    logic [4:0]  accepted_slot;
 
     assign distance = word_data - last_timestamp + 32'd8192;
     assign multiple = distance[31:14];
@@ -95,6 +97,17 @@ module node_buffer (
                    && (remainder >= 14'd7936) && (remainder <= 14'd8448);
     assign accept = time_word & (~has_reference | time_ok);
     assign accepted_number = has_reference ? (last_frame + {7'd0, multiple[2:0]}) : 10'd0;
+    assign slot_sum = {1'b0, last_slot} + {3'd0, multiple[2:0]};
+
+    always_comb begin
+        if (!has_reference) begin
+            accepted_slot = 5'd0;
+        end else if (slot_sum >= 6'd21) begin
+            accepted_slot = 5'(slot_sum - 6'd21);
+        end else begin
+            accepted_slot = slot_sum[4:0];
+        end
+    end
 
     // Overflow check at the first word of a block
     logic [15:0]        previous_last_pair;
@@ -102,8 +115,8 @@ module node_buffer (
     logic signed [15:0] overflow_margin;
     logic               overflow;
 
-    // Pair numbers wrap at 2^16, so the old block is compared by the sign of the difference
-    assign previous_last_pair = {frame_number - 10'd16, word_block, 3'b111};
+    // Pair numbers wrap at 2^16, so the old block (frame n - 21) is compared by the sign of the difference
+    assign previous_last_pair = {frame_number - 10'd21, word_block, 3'b111};
     assign lowest_pair = next_pair - 16'd1;
     assign overflow_margin = previous_last_pair - lowest_pair;
     assign overflow = payload_word & word_block_start & (frame_state == FRAME_WRITE)
@@ -148,6 +161,7 @@ module node_buffer (
         if (!rst_n) begin
             frame_state <= FRAME_IDLE;
             frame_number <= '0;
+            frame_slot <= '0;
             frame_timestamp <= '0;
             base_candidate <= 1'b0;
             base_timestamp <= '0;
@@ -162,6 +176,7 @@ module node_buffer (
                 frame_timestamp <= word_data;
                 if (accept) begin
                     frame_number <= accepted_number;
+                    frame_slot <= accepted_slot;
                 end
             end else if (overflow) begin
                 frame_state <= FRAME_DROP;
@@ -182,19 +197,31 @@ module node_buffer (
         end
     end
 
+    // Stale record of slot r - 2 at a frame entry into F
+    // A record at or before F - 2 would read as valid again 21 x 1024 frames
+    // later, so the entry clears it. A newer record (up to F + 19) stays.
+    logic [9:0] stale_named;
+    logic signed [9:0] stale_lead;
+    logic       stale_clear;
+
+    assign stale_named = record_frames[stale_slot * 10 +: 10];
+    assign stale_lead = entry_frame - 10'd2 - stale_named;
+    assign stale_clear = entry_check & (stale_lead >= 10'sd0);
+
     // Reference, slot records and marks
-    logic [5:0]  record_frame [16];
-    logic [31:0] record_timestamp [16];
+    logic [9:0]  record_frame [21];
+    logic [31:0] record_timestamp [21];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             has_reference <= 1'b0;
             last_frame <= '0;
+            last_slot <= '0;
             last_timestamp <= '0;
             resolved_frame <= '0;
             record_valid <= '0;
             block_marks <= '0;
-            for (int s = 0; s < 16; s++) begin
+            for (int s = 0; s < 21; s++) begin
                 record_frame[s] <= '0;
                 record_timestamp[s] <= '0;
             end
@@ -203,8 +230,8 @@ module node_buffer (
             record_valid <= '0;
             block_marks <= '0;
         end else begin
-            if (accept) begin
-                record_valid[accepted_number[3:0]] <= 1'b0;
+            if (stale_clear) begin
+                record_valid[stale_slot] <= 1'b0;
             end
             if (writing && word_block_start) begin
                 block_marks[{frame_slot, word_block}] <= 1'b0;
@@ -214,17 +241,19 @@ module node_buffer (
             end else if (skip_resolves) begin
                 resolved_frame <= skipped_last;
             end
+            // A commit into the slot that the entry clears wins
             if (commit) begin
                 has_reference <= 1'b1;
                 last_frame <= frame_number;
+                last_slot <= frame_slot;
                 last_timestamp <= frame_timestamp;
                 record_valid[frame_slot] <= 1'b1;
-                record_frame[frame_slot] <= frame_number[9:4];
+                record_frame[frame_slot] <= frame_number;
                 record_timestamp[frame_slot] <= frame_timestamp;
                 // Marks are set slot by slot at constant offsets, because Yosys turns a
                 // part-select at frame_slot*8 into a select that Verilator reads as zero.
-                for (int s = 0; s < 16; s++) begin
-                    if (frame_slot == 4'(s)) begin
+                for (int s = 0; s < 21; s++) begin
+                    if (frame_slot == 5'(s)) begin
                         block_marks[s*8 +: 8] <= '1;
                     end
                 end
@@ -232,10 +261,9 @@ module node_buffer (
         end
     end
 
-    // The slot index gives the low four bits of a record's frame number
     always_comb begin
-        for (int s = 0; s < 16; s++) begin
-            record_frames[s*6 +: 6] = record_frame[s];
+        for (int s = 0; s < 21; s++) begin
+            record_frames[s*10 +: 10] = record_frame[s];
             record_timestamps[s*32 +: 32] = record_timestamp[s];
         end
     end
@@ -243,21 +271,22 @@ module node_buffer (
     assign read_mark0 = block_marks[read_block0];
     assign read_mark1 = block_marks[read_block1];
 
-    // Bank writes
+    // Bank writes, row 24 s + (k >> 1) for payload word k of slot s
+    logic [8:0] slot_row;
+    assign slot_row = {frame_slot, 4'd0} + {1'b0, frame_slot, 3'd0} + {4'd0, word_row};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_write0 <= 1'b0;
             bank_write1 <= 1'b0;
             bank_row <= '0;
-            bank_data0 <= '0;
-            bank_data1 <= '0;
+            bank_data <= '0;
         end else begin
             bank_write0 <= writing & word_write0 & ~restart;
             bank_write1 <= writing & word_write1 & ~restart;
             if (writing) begin
-                bank_row <= {frame_slot, word_row};
-                bank_data0 <= {frame_number[7:0], word_pair0};
-                bank_data1 <= {frame_number[7:0], word_pair1};
+                bank_row <= slot_row;
+                bank_data <= word_data;
             end
         end
     end
@@ -292,6 +321,18 @@ module node_buffer (
     reader_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
         (overflow_margin >= 16'sd0 && payload_word && word_block_start && frame_state == FRAME_WRITE && locked)
         |-> !writing);
+    slot_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+        frame_slot <= 5'd20 && last_slot <= 5'd20 && stale_slot <= 5'd20);
+    rows_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+        (bank_write0 || bank_write1) |-> bank_row < 9'd504);
+    read_blocks_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+        read_block0 < 8'd168 && read_block1 < 8'd168);
+    one_bank_a_word: assert property (@(posedge clk) disable iff (!rst_n)
+        !(bank_write0 && bank_write1));
+    stale_record_cleared: assert property (@(posedge clk) disable iff (!rst_n)
+        (entry_check && !restart && !rebase && !(commit && frame_slot == stale_slot))
+        |=> (!record_valid[$past(stale_slot)]
+             || (10'($past(entry_frame) - 10'd2 - record_frame[$past(stale_slot)]) & 10'h200) != 10'd0));
 
     assign busy = bank_write0 | bank_write1 | status_commit | status_bad | status_discard | new_time_base;
 

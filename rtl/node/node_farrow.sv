@@ -1,8 +1,9 @@
-// The interpolator registers the two bank words of a release, checks their
-// marks and tags, and shifts them into a four-pair window by the integer
-// advance of the loop. A window with any pair missing is replaced by zeros.
-// The Farrow coefficients are then evaluated at mu in Horner form, one
-// multiply and one add stage per step, for I and Q side by side.
+// The interpolator registers the two bank words of a release and keeps the
+// last four buffer words taken, each with the validity it had when taken.
+// The four-pair window is read from them at one of four bit offsets, and a
+// window with any pair missing is replaced by zeros. The Farrow coefficients
+// are then evaluated at mu in Horner form, one multiply and one add stage per
+// step, for I and Q side by side.
 module node_farrow #(
     parameter int FARROW_ORDER = 3
 ) (
@@ -11,11 +12,12 @@ module node_farrow #(
 
     input  logic                release_valid,
     input  logic                release_void,
-    input  logic [15:0]         release_pair,
     input  logic [9:0]          release_mu,
-    input  logic [1:0]          release_delta,
-    input  logic                release_mark0,
-    input  logic                release_mark1,
+    input  logic [1:0]          release_offset,
+    input  logic [1:0]          release_take,
+    input  logic                release_first,
+    input  logic                release_word_ok0,
+    input  logic                release_word_ok1,
     input  logic [31:0]         bank0_word,
     input  logic [31:0]         bank1_word,
 
@@ -28,45 +30,35 @@ module node_farrow #(
     // Read register
     logic        read_valid;
     logic        read_void;
-    logic        read_odd;
-    logic [7:0]  read_tag_near;
-    logic [7:0]  read_tag_far;
     logic [9:0]  read_mu;
-    logic [1:0]  read_delta;
-    logic        read_mark0;
-    logic        read_mark1;
+    logic [1:0]  read_offset;
+    logic [1:0]  read_take;
+    logic        read_first;
+    logic        read_ok0;
+    logic        read_ok1;
     logic [31:0] read_word0;
     logic [31:0] read_word1;
-
-    // Tags are the low 8 bits of the frame numbers of pairs f+1 and f+2
-    logic [7:0] near_tag;
-    logic [7:0] far_tag;
-
-    assign near_tag = 8'((release_pair + 16'd1) >> 6);
-    assign far_tag = 8'((release_pair + 16'd2) >> 6);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
             read_void <= 1'b0;
-            read_odd <= 1'b0;
-            read_tag_near <= '0;
-            read_tag_far <= '0;
             read_mu <= '0;
-            read_delta <= '0;
-            read_mark0 <= 1'b0;
-            read_mark1 <= 1'b0;
+            read_offset <= '0;
+            read_take <= '0;
+            read_first <= 1'b0;
+            read_ok0 <= 1'b0;
+            read_ok1 <= 1'b0;
         end else begin
             read_valid <= release_valid;
             if (release_valid) begin
                 read_void <= release_void;
-                read_odd <= release_pair[0];
-                read_tag_near <= near_tag;
-                read_tag_far <= far_tag;
                 read_mu <= release_mu;
-                read_delta <= release_delta;
-                read_mark0 <= release_mark0;
-                read_mark1 <= release_mark1;
+                read_offset <= release_offset;
+                read_take <= release_take;
+                read_first <= release_first;
+                read_ok0 <= release_word_ok0;
+                read_ok1 <= release_word_ok1;
             end
         end
     end
@@ -82,76 +74,100 @@ module node_farrow #(
         end
     end
 
-    // Pair f+1 is in bank 1 when f is even
-    logic [31:0] near_word;
-    logic [31:0] far_word;
-    logic        near_mark;
-    logic        far_mark;
-    logic        near_ok;
-    logic        far_ok;
+    // The word after the fetch position comes first, from either bank
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    logic        first_ok;
+    logic        second_ok;
 
-    assign near_word = read_odd ? read_word0 : read_word1;
-    assign far_word = read_odd ? read_word1 : read_word0;
-    assign near_mark = read_odd ? read_mark0 : read_mark1;
-    assign far_mark = read_odd ? read_mark1 : read_mark0;
-    assign near_ok = ~read_void & near_mark & (near_word[31:24] == read_tag_near);
-    assign far_ok = ~read_void & far_mark & (far_word[31:24] == read_tag_far);
+    assign first_word = read_first ? read_word1 : read_word0;
+    assign second_word = read_first ? read_word0 : read_word1;
+    assign first_ok = read_first ? read_ok1 : read_ok0;
+    assign second_ok = read_first ? read_ok0 : read_ok1;
 
-    // Window of pairs f-1, f, f+1, f+2
-    logic [23:0] window [4];
-    logic [3:0]  window_ok;
+    // Kept words, oldest first. The window starts at bit 8 of the oldest word
+    // at the earliest, so its low byte is not kept.
+    logic [31:8] kept0;
+    logic [31:0] kept1;
+    logic [31:0] kept2;
+    logic [31:0] kept3;
+    logic [3:0]  kept_ok;
+    logic [3:0]  held_ok;
     logic        window_valid;
+    logic        window_void;
     logic [9:0]  window_mu;
+    logic [1:0]  window_offset;
+
+    assign held_ok = kept_ok & {4{~read_void}};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 0; i < 4; i++) begin
-                window[i] <= '0;
-            end
-            window_ok <= '0;
+            kept0 <= '0;
+            kept1 <= '0;
+            kept2 <= '0;
+            kept3 <= '0;
+            kept_ok <= '0;
             window_valid <= 1'b0;
+            window_void <= 1'b0;
             window_mu <= '0;
+            window_offset <= '0;
         end else begin
             window_valid <= read_valid;
             if (read_valid) begin
+                window_void <= read_void;
                 window_mu <= read_mu;
-                window[2] <= near_word[23:0];
-                window[3] <= far_word[23:0];
-                window_ok[2] <= near_ok;
-                window_ok[3] <= far_ok;
-                case (read_delta)
+                window_offset <= read_offset;
+                case (read_take)
                     2'd0: begin
-                        window_ok[0] <= window_ok[0] & ~read_void;
-                        window_ok[1] <= window_ok[1] & ~read_void;
+                        kept_ok <= held_ok;
                     end
                     2'd1: begin
-                        window[0] <= window[1];
-                        window[1] <= window[2];
-                        window_ok[0] <= window_ok[1] & ~read_void;
-                        window_ok[1] <= window_ok[2] & ~read_void;
+                        kept0 <= kept1[31:8];
+                        kept1 <= kept2;
+                        kept2 <= kept3;
+                        kept3 <= first_word;
+                        kept_ok <= {first_ok, held_ok[3:1]};
                     end
                     default: begin
-                        window[0] <= window[2];
-                        window[1] <= window[3];
-                        window_ok[0] <= window_ok[2] & ~read_void;
-                        window_ok[1] <= window_ok[3] & ~read_void;
+                        kept0 <= kept2[31:8];
+                        kept1 <= kept3;
+                        kept2 <= first_word;
+                        kept3 <= second_word;
+                        kept_ok <= {second_ok, first_ok, held_ok[3:2]};
                     end
                 endcase
             end
         end
     end
 
+    // Window of pairs f-1, f, f+1, f+2 at bit 32 - 8 ((f-1) mod 4) of the kept
+    // words. A pair is valid when the word holding its last bit is, so the
+    // oldest word counts only at the lowest offset.
+    logic [119:0] kept_bits;
+    logic [95:0]  window_bits;
+    logic         window_full;
+
+    assign kept_bits = {kept3, kept2, kept1, kept0};
+
+    always_comb begin
+        case (window_offset)
+            2'd0: window_bits = kept_bits[119:24];
+            2'd1: window_bits = kept_bits[111:16];
+            2'd2: window_bits = kept_bits[103:8];
+            default: window_bits = kept_bits[95:0];
+        endcase
+    end
+
+    assign window_full = ~window_void & (&kept_ok[3:1]) & (kept_ok[0] | (window_offset != 2'd3));
+
     // Coefficients, scaled by 6
     logic signed [11:0] x_i [4];
     logic signed [11:0] x_q [4];
-    logic               window_full;
-
-    assign window_full = &window_ok;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            x_i[i] = window_full ? window[i][23:12] : 12'd0;
-            x_q[i] = window_full ? window[i][11:0] : 12'd0;
+            x_i[i] = window_full ? window_bits[i*24 + 12 +: 12] : 12'd0;
+            x_q[i] = window_full ? window_bits[i*24 +: 12] : 12'd0;
         end
     end
 

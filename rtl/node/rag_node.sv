@@ -189,8 +189,6 @@ module rag_node #(
     logic        pair_write0;
     logic        pair_write1;
     logic [4:0]  pair_row;
-    logic [23:0] pair_value0;
-    logic [23:0] pair_value1;
     logic        unpack_busy;
 
     node_unpack u_unpack (
@@ -213,8 +211,6 @@ module rag_node #(
         .out_write0      (pair_write0),
         .out_write1      (pair_write1),
         .out_row         (pair_row),
-        .out_pair0       (pair_value0),
-        .out_pair1       (pair_value1),
         .busy            (unpack_busy)
     );
 
@@ -223,18 +219,23 @@ module rag_node #(
     logic [15:0]  next_pair;
     logic [8:0]   read_row0;
     logic [8:0]   read_row1;
+    logic [7:0]   read_block0;
+    logic [7:0]   read_block1;
     logic         read_mark0;
     logic         read_mark1;
+    logic         entry_check;
+    logic [9:0]   entry_frame;
+    logic [4:0]   stale_slot;
     logic         bank_write0;
     logic         bank_write1;
     logic [8:0]   bank_row;
-    logic [31:0]  bank_data0;
-    logic [31:0]  bank_data1;
+    logic [31:0]  bank_data;
     logic         has_reference;
     logic [9:0]   last_frame;
-    logic [15:0]  record_valid;
-    logic [95:0]  record_frames;
-    logic [511:0] record_timestamps;
+    logic [4:0]   last_slot;
+    logic [20:0]  record_valid;
+    logic [209:0] record_frames;
+    logic [671:0] record_timestamps;
     logic         new_time_base;
     logic         buffer_busy;
 
@@ -253,21 +254,22 @@ module rag_node #(
         .word_write0       (pair_write0),
         .word_write1       (pair_write1),
         .word_row          (pair_row),
-        .word_pair0        (pair_value0),
-        .word_pair1        (pair_value1),
         .locked            (locked),
         .next_pair         (next_pair),
-        .read_block0       (read_row0[8:2]),
-        .read_block1       (read_row1[8:2]),
+        .read_block0       (read_block0),
+        .read_block1       (read_block1),
         .read_mark0        (read_mark0),
         .read_mark1        (read_mark1),
+        .entry_check       (entry_check),
+        .entry_frame       (entry_frame),
+        .stale_slot        (stale_slot),
         .bank_write0       (bank_write0),
         .bank_write1       (bank_write1),
         .bank_row          (bank_row),
-        .bank_data0        (bank_data0),
-        .bank_data1        (bank_data1),
+        .bank_data         (bank_data),
         .has_reference     (has_reference),
         .last_frame        (last_frame),
+        .last_slot         (last_slot),
         .last_timestamp    (st_ts),
         .record_valid      (record_valid),
         .record_frames     (record_frames),
@@ -280,7 +282,7 @@ module rag_node #(
         .busy              (buffer_busy)
     );
 
-    // Banks: even pair addresses in bank 0, odd in bank 1
+    // Banks: even payload words in bank 0, odd in bank 1
     logic [31:0] bank0_word;
     logic [31:0] bank1_word;
 
@@ -289,7 +291,7 @@ module rag_node #(
         .scan_mode (scan_mode),
         .wr_en     (bank_write0),
         .wr_addr   (bank_row),
-        .wr_data   (bank_data0),
+        .wr_data   (bank_data),
         .rd_en     (rd_en),
         .rd_addr   (read_row0),
         .rd_data   (bank0_word)
@@ -300,7 +302,7 @@ module rag_node #(
         .scan_mode (scan_mode),
         .wr_en     (bank_write1),
         .wr_addr   (bank_row),
-        .wr_data   (bank_data1),
+        .wr_data   (bank_data),
         .rd_en     (rd_en),
         .rd_addr   (read_row1),
         .rd_data   (bank1_word)
@@ -309,11 +311,12 @@ module rag_node #(
     // Read path
     logic        release_valid;
     logic        release_void;
-    logic [15:0] release_pair;
     logic [9:0]  release_mu;
-    logic [1:0]  release_delta;
-    logic        release_mark0;
-    logic        release_mark1;
+    logic [1:0]  release_offset;
+    logic [1:0]  release_take;
+    logic        release_first;
+    logic        release_word_ok0;
+    logic        release_word_ok1;
     logic        loop_busy;
 
     node_loop u_loop (
@@ -329,6 +332,7 @@ module rag_node #(
         .rate_shift        (rate_shift),
         .has_reference     (has_reference),
         .last_frame        (last_frame),
+        .last_slot         (last_slot),
         .last_timestamp    (st_ts[23:0]),
         .record_valid      (record_valid),
         .record_frames     (record_frames),
@@ -337,13 +341,19 @@ module rag_node #(
         .read_mark1        (read_mark1),
         .read_row0         (read_row0),
         .read_row1         (read_row1),
+        .read_block0       (read_block0),
+        .read_block1       (read_block1),
+        .entry_check       (entry_check),
+        .entry_frame       (entry_frame),
+        .stale_slot        (stale_slot),
         .release_valid     (release_valid),
         .release_void      (release_void),
-        .release_pair      (release_pair),
         .release_mu        (release_mu),
-        .release_delta     (release_delta),
-        .release_mark0     (release_mark0),
-        .release_mark1     (release_mark1),
+        .release_offset    (release_offset),
+        .release_take      (release_take),
+        .release_first     (release_first),
+        .release_word_ok0  (release_word_ok0),
+        .release_word_ok1  (release_word_ok1),
         .locked            (locked),
         .next_pair         (next_pair),
         .busy              (loop_busy)
@@ -359,21 +369,22 @@ module rag_node #(
     node_farrow #(
         .FARROW_ORDER (FARROW_ORDER)
     ) u_farrow (
-        .clk           (clock),
-        .rst_n         (reset_n),
-        .release_valid (release_valid),
-        .release_void  (release_void),
-        .release_pair  (release_pair),
-        .release_mu    (release_mu),
-        .release_delta (release_delta),
-        .release_mark0 (release_mark0),
-        .release_mark1 (release_mark1),
-        .bank0_word    (bank0_word),
-        .bank1_word    (bank1_word),
-        .sample_valid  (interpolated_valid),
-        .sample_i      (interpolated_i),
-        .sample_q      (interpolated_q),
-        .busy          (farrow_busy)
+        .clk              (clock),
+        .rst_n            (reset_n),
+        .release_valid    (release_valid),
+        .release_void     (release_void),
+        .release_mu       (release_mu),
+        .release_offset   (release_offset),
+        .release_take     (release_take),
+        .release_first    (release_first),
+        .release_word_ok0 (release_word_ok0),
+        .release_word_ok1 (release_word_ok1),
+        .bank0_word       (bank0_word),
+        .bank1_word       (bank1_word),
+        .sample_valid     (interpolated_valid),
+        .sample_i         (interpolated_i),
+        .sample_q         (interpolated_q),
+        .busy             (farrow_busy)
     );
 
     logic               scaled_valid;

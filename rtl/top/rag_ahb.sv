@@ -22,7 +22,7 @@ module rag_ahb (
     output logic         ahb_hresp,
 
     output logic         busy,
-    output logic [105:0] config_word,
+    output logic [106:0] config_word,
     output logic         config_write,
     output logic         time_command,
 
@@ -66,7 +66,7 @@ module rag_ahb (
 
     logic [3:0]  ctrl_enable;
     logic [1:0]  time_source;
-    logic [9:0]  out_delay;
+    logic [10:0] out_delay;
     logic [7:0]  drop_wait;
     logic [11:0] link_delay;
     logic [2:0]  phase_shift;
@@ -91,7 +91,7 @@ module rag_ahb (
             end
             12'h008: begin
                 select[SELECT_OUT_DELAY] = 1'b1;
-                config_value = {22'd0, out_delay};
+                config_value = {21'd0, out_delay};
             end
             12'h00C: begin
                 select[SELECT_DROP_WAIT] = 1'b1;
@@ -153,7 +153,7 @@ module rag_ahb (
         value_ok = 1'b0;
         case (1'b1)
             write_select[SELECT_CTRL]: value_ok = ahb_hwdata[31:6] == '0;
-            write_select[SELECT_OUT_DELAY]: value_ok = ahb_hwdata[31:10] == '0 && ahb_hwdata[9:0] >= 10'd128 && ahb_hwdata[9:0] <= 10'd1000;
+            write_select[SELECT_OUT_DELAY]: value_ok = ahb_hwdata[31:11] == '0 && ahb_hwdata[10:0] >= 11'd128 && ahb_hwdata[10:0] <= 11'd1320;
             write_select[SELECT_DROP_WAIT]: value_ok = ahb_hwdata[31:8] == '0 && ahb_hwdata[7:0] >= 8'd1 && ahb_hwdata[7:0] <= 8'd64;
             write_select[SELECT_LINK_DELAY]: value_ok = ahb_hwdata[31:12] == '0;
             write_select[SELECT_LOOP]: value_ok = ahb_hwdata[31:7] == '0 && !ahb_hwdata[3];
@@ -224,7 +224,7 @@ module rag_ahb (
         if (!rst_n) begin
             ctrl_enable <= '0;
             time_source <= '0;
-            out_delay <= 10'd400;
+            out_delay <= 11'd400;
             drop_wait <= 8'd48;
             link_delay <= 12'd200;
             phase_shift <= 3'd2;
@@ -243,7 +243,7 @@ module rag_ahb (
                     time_source <= ahb_hwdata[5:4];
                 end
                 if (write_select[SELECT_OUT_DELAY]) begin
-                    out_delay <= ahb_hwdata[9:0];
+                    out_delay <= ahb_hwdata[10:0];
                 end
                 if (write_select[SELECT_DROP_WAIT]) begin
                     drop_wait <= ahb_hwdata[7:0];

@@ -10,7 +10,7 @@ module rag_arbiter (
     input  logic        rst_n,
 
     input  logic [3:0]  enable,
-    input  logic [9:0]  out_delay,
+    input  logic [10:0] out_delay,
     input  logic [7:0]  drop_wait,
     input  logic [23:0] hub_index,
     input  logic        hub_valid,
@@ -89,7 +89,7 @@ module rag_arbiter (
     // register and updated with the same choice that updates next_time, so the
     // due test at the head of the token decision is a register bit and not a
     // subtraction.
-    assign hub_due = hub_index - {14'd0, out_delay};
+    assign hub_due = hub_index - {13'd0, out_delay};
     assign lag_hold = hub_due - next_time;
     assign lag_step = hub_due + ~next_time;
 

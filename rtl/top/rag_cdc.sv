@@ -7,7 +7,7 @@
 // sends the configuration again afterwards, and while the register port is in
 // reset the core holds the default set.
 module rag_cdc #(
-    parameter int CONFIG_WIDTH = 104,
+    parameter int CONFIG_WIDTH = 107,
     parameter logic [CONFIG_WIDTH-1:0] CONFIG_DEFAULT = '0
 ) (
     // hclk side, free-running tree

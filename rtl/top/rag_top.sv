@@ -48,7 +48,7 @@ module rag_top (
     output logic [19:0] scan_out
 );
 
-    localparam logic [105:0] CONFIG_DEFAULT = {2'd0, {4{16'h4000}}, 3'd3, 3'd2, 12'd200, 8'd48, 10'd400, 4'd0};
+    localparam logic [106:0] CONFIG_DEFAULT = {2'd0, {4{16'h4000}}, 3'd3, 3'd2, 12'd200, 8'd48, 11'd400, 4'd0};
 
     // Clocks and resets
     logic         clk_core_free;
@@ -67,13 +67,13 @@ module rag_top (
     logic         register_enable;
 
     // Configuration
-    logic [105:0] config_word;
-    logic [105:0] core_config;
+    logic [106:0] config_word;
+    logic [106:0] core_config;
     logic         config_write;
     logic         time_command;
     logic         time_load;
     logic [3:0]   cfg_enable;
-    logic [9:0]   cfg_out_delay;
+    logic [10:0]  cfg_out_delay;
     logic [7:0]   cfg_drop_wait;
     logic [11:0]  cfg_link_delay;
     logic [2:0]   cfg_phase_shift;
@@ -250,7 +250,7 @@ module rag_top (
     );
 
     rag_cdc #(
-        .CONFIG_WIDTH   (106),
+        .CONFIG_WIDTH   (107),
         .CONFIG_DEFAULT (CONFIG_DEFAULT)
     ) u_cdc (
         .hclk              (clk_hclk_free),
@@ -273,13 +273,13 @@ module rag_top (
     );
 
     assign cfg_enable = core_config[3:0];
-    assign cfg_out_delay = core_config[13:4];
-    assign cfg_drop_wait = core_config[21:14];
-    assign cfg_link_delay = core_config[33:22];
-    assign cfg_phase_shift = core_config[36:34];
-    assign cfg_rate_shift = core_config[39:37];
-    assign cfg_gain = core_config[103:40];
-    assign cfg_time_source = core_config[105:104];
+    assign cfg_out_delay = core_config[14:4];
+    assign cfg_drop_wait = core_config[22:15];
+    assign cfg_link_delay = core_config[34:23];
+    assign cfg_phase_shift = core_config[37:35];
+    assign cfg_rate_shift = core_config[40:38];
+    assign cfg_gain = core_config[104:41];
+    assign cfg_time_source = core_config[106:105];
     assign time_source_enable = cfg_enable & (4'b0001 << cfg_time_source);
 
     // Partitions
