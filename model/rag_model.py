@@ -9,6 +9,14 @@ PAIRS_PER_FRAME = 64
 HEADER_MARKER = 0xA55A
 OUT_MARKER = 0x5247
 
+# Elastic buffer
+SLOTS = 21
+SLOT_WORDS = 48
+BLOCK_PAIRS = 8
+BUFFER_PAIRS = SLOTS * PAIRS_PER_FRAME
+OUT_DELAY_MIN = 128
+OUT_DELAY_MAX = 1320
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -125,23 +133,36 @@ class LinkFrame:
 
 
 class Acceptance:
-    """Write side of one partition: frame numbers, commits and counters.
+    """Write side of one partition: frame numbers, slots, commits and counters.
 
     Frames are kept by their frame number counted on without the 10-bit wrap,
     so that a reader never mistakes a frame 1024 later for the one it wants.
+    A pair is then valid exactly when its frame is in committed, which is what
+    the block marks and slot records give as long as no block is written
+    before the reader has passed the frame 21 back (the overflow rule). The
+    slot counter and records are kept as well, and every commit checks that
+    the counter puts frames n and n + 21 into one slot.
     """
 
-    def __init__(self):
+    def __init__(self, overflow=None):
+        # overflow(frame, number, block) is true when that block of the frame would
+        # overwrite pairs the reader still needs, while the loop is locked
+        self.overflow = overflow
         self.restart()
         self.frames_ok = 0
         self.frames_bad = 0
         self.discards = 0
+        self.overflows = 0
 
     def restart(self):
         self.have_reference = False
         self.n_last = 0
         self.t_last = 0
+        self.s_last = 0
         self.committed = {}
+        self.records = [None] * SLOTS
+        self.slot_of = {}
+        self.n_done = None
         self.pending_base = None
 
     def receive(self, frame):
@@ -161,12 +182,16 @@ class Acceptance:
 
         if not self.have_reference:
             number = 0
+            slot = 0
         else:
             delta = signed(timestamp - self.t_last, 32)
             m = (delta + 8192) >> 14
             r = delta - 16384 * m
             if 1 <= m <= 4 and abs(r) <= 256:
                 number = self.n_last + m
+                slot = self.s_last + m
+                if slot >= SLOTS:
+                    slot -= SLOTS
             else:
                 number = None
 
@@ -181,20 +206,37 @@ class Acceptance:
 
         self.pending_base = None
         self.committed.pop(number, None)
+        frame.number = number
+        frame.slot = slot
+        if slot != number % SLOTS:
+            raise AssertionError(f"frame {number} in slot {slot}")
+
+        # Blocks are written in order, and the first that overflows stops the frame
+        written = (max(0, min(len(words) - 2, SLOT_WORDS)) + 5) // 6
+        for block in range(written):
+            if self.overflow is not None and self.overflow(frame, number, block):
+                frame.outcome = "overflow"
+                frame.overflow_block = block
+                self.discards += 1
+                self.overflows += 1
+                self.n_done = number
+                return
+        self.n_done = number
 
         if len(words) < FRAME_WORDS or crc32_words(words[:50]) != words[50]:
             frame.outcome = "bad"
-            frame.number = number
             self.frames_bad += 1
             return
 
         payload = scramble(seed, words[2:50])
         self.committed[number] = (timestamp, unpack_payload(payload))
+        self.records[slot] = (number, timestamp)
+        self.slot_of[number] = slot
         self.have_reference = True
         self.n_last = number
         self.t_last = timestamp
+        self.s_last = slot
         frame.outcome = "commit"
-        frame.number = number
         self.frames_ok += 1
 
     def _timestamp_fail(self, timestamp):
@@ -202,6 +244,28 @@ class Acceptance:
         self.pending_base = timestamp
         if previous is not None and abs(signed(timestamp - previous - 16384, 32)) <= 256:
             self.restart()
+
+
+def overflows(number, block, low_pair):
+    """The overflow rule: block of frame number may not replace pairs at or
+    above low_pair, the lowest pair of the read window (absolute pair index)."""
+    return PAIRS_PER_FRAME * (number - SLOTS) + BLOCK_PAIRS * block + 7 >= low_pair
+
+
+def lock_slot(s_last, frame, n_last):
+    """Slot of the reader at lock, reduced as the RTL must: the 10-bit signed
+    frame difference split into its upper four bits and lower six bits."""
+    difference = signed(frame - n_last, 10)
+    upper = signed(difference >> 6, 4)
+    lower = difference & 63
+    total = s_last + upper + lower
+    if not -8 <= total <= 90:
+        raise AssertionError(f"lock slot sum {total}")
+    total += SLOTS
+    for subtract in (84, 42, 21):
+        if total >= subtract:
+            total -= subtract
+    return total
 
 
 # Read side: loop, window, Farrow and gain
@@ -245,6 +309,11 @@ class ReadSide:
         self.release_index = 0
         self.previous_frame = self.frame
         self.void = 2
+        self.double_steps = []
+        # Slots follow the absolute frame number, so the reduced lock slot must agree
+        slot = lock_slot(n_ref % SLOTS, self.p >> 22, n_ref & 0x3FF)
+        if slot != self.frame % SLOTS:
+            raise AssertionError(f"lock slot {slot} for frame {self.frame}")
 
     def absolute(self, frame):
         return self.frame + signed(frame - self.frame, 10)
@@ -297,6 +366,8 @@ class ReadSide:
                 self.step = new_step
         self.p = (p + self.step + correction) & MASK32
         self.release_index = index + 1
+        if ((self.p >> 16) - f) & 0xFFFF == 2:
+            self.double_steps.append(f)
         return sample
 
     def _enter(self, frame, rd_time, index):
@@ -317,11 +388,17 @@ class ReadSide:
         self.pending[index] = (correction, new_step)
 
 
-def stream_samples(committed, n_ref, t_first, t_last, **loop):
-    """Samples y(t) for rd_time t_first to t_last, locked at t_first on frame n_ref."""
+def stream_samples(committed, n_ref, t_first, t_last, steps=None, **loop):
+    """Samples y(t) for rd_time t_first to t_last, locked at t_first on frame n_ref.
+
+    steps, if given, collects the pair index f of every release after which
+    the position advanced by two pairs."""
     side = ReadSide(committed, **loop)
     side.lock(t_first & 0xFFFFFF, n_ref)
-    return [side.release((t_first + k) & 0xFFFFFF) for k in range(t_last - t_first + 1)]
+    samples = [side.release((t_first + k) & 0xFFFFFF) for k in range(t_last - t_first + 1)]
+    if steps is not None:
+        steps.extend(side.double_steps)
+    return samples
 
 
 def output_frame(sequence, mask, rd_time, samples):

@@ -178,6 +178,8 @@ class Run:
         self.op(OP_READ, address, expect, mask)
 
     def configure(self, out_delay, link_delay, drop_wait=48, loop=0x32, gains=None):
+        if not model.OUT_DELAY_MIN <= out_delay <= model.OUT_DELAY_MAX:
+            raise ValueError(f"{self.name}: OUT_DELAY {out_delay} out of range")
         self.write(OUT_DELAY, out_delay)
         self.write(LINK_DELAY, link_delay)
         self.write(DROP_WAIT, drop_wait)
@@ -213,19 +215,20 @@ class Run:
             k += 1
         return sent
 
-    def samples(self, stream, frames, t_first, t_last):
-        acceptance = model.Acceptance()
+    def samples(self, stream, frames, t_first, t_last, steps=None, overflow=None):
+        acceptance = model.Acceptance(overflow)
         for frame in frames:
             acceptance.receive(frame)
         first = next(f for f in frames if f.outcome == "commit")
         loop = dict(self.loop, gain=self.gains[stream])
-        samples = model.stream_samples(acceptance.committed, first.number, t_first, t_last, **loop)
+        samples = model.stream_samples(acceptance.committed, first.number, t_first, t_last,
+                                       steps=steps, **loop)
         return acceptance, samples
 
-    def expect(self, stream, frames, t_margin=1300, t_tail=80):
+    def expect(self, stream, frames, t_margin=1300, t_tail=80, steps=None, overflow=None):
         """Add the expected samples of a new epoch."""
         t_first, t_last = time_span(frames, t_margin, t_tail)
-        acceptance, samples = self.samples(stream, frames, t_first, t_last)
+        acceptance, samples = self.samples(stream, frames, t_first, t_last, steps, overflow)
         self.epochs[stream].append((len(self.epochs[stream]), t_first & 0xFFFFFF, samples))
         return acceptance
 
@@ -256,7 +259,8 @@ class Run:
         self.read(frames_ok(stream), acceptance.frames_ok & 0xFFFF, 0xFFFF)
         self.read(frames_bad(stream), acceptance.frames_bad & 0xFFFF, 0xFFFF)
         self.read(discards(stream), acceptance.discards & 0xFFFF, 0xFFFF)
-        self.read(drops(stream), drop_count, 0xFFFF)
+        if drop_count is not None:
+            self.read(drops(stream), drop_count, 0xFFFF)
 
     # Output files
 
@@ -336,6 +340,43 @@ def hub_origin(first_cycle):
     return 60000.0 - first_cycle * PERIODS_PER_CYCLE
 
 
+class OverflowRule:
+    """The overflow rule of one stream, with the reader placed by hub time.
+
+    Hub time is loaded 61 cycles after the loading frame starts and then runs
+    at 0.851 periods a cycle, and the reader releases rd_time = hub time less
+    OUT_DELAY with no lag. The first reference edge after the load may put hub
+    time up to 9.8 periods ahead, and a block is written a few cycles after
+    its first word, so a block whose margin falls within that uncertainty
+    fails the generator. Frames that start after until are not judged.
+    """
+
+    WRITE_CYCLES = 3
+
+    def __init__(self, load_frame, link_delay, out_delay, first_frame, until=None):
+        self.load_cycle = load_frame.start_cycle + 61
+        self.load_value = load_frame.timestamp / 256.0 + link_delay
+        self.out_delay = out_delay
+        self.t0 = first_frame.timestamp / 256.0
+        self.until = until
+        self.margins = []
+
+    def low_pair(self, cycle):
+        hub = self.load_value + (cycle - self.load_cycle) * PERIODS_PER_CYCLE
+        return hub - self.out_delay - self.t0 - 1
+
+    def __call__(self, frame, number, block):
+        if self.until is not None and frame.start_cycle > self.until:
+            return False
+        cycle = frame.start_cycle + 2 + 6 * block + self.WRITE_CYCLES
+        low = self.low_pair(cycle)
+        margin = low - (model.PAIRS_PER_FRAME * (number - model.SLOTS) + model.BLOCK_PAIRS * block + 7)
+        if -3 < margin < 14:
+            raise ValueError(f"frame {number} block {block}: overflow margin {margin:.1f} too close to call")
+        self.margins.append((margin, number, block))
+        return model.overflows(number, block, low)
+
+
 # Runs
 
 def workload():
@@ -402,8 +443,9 @@ def idle():
     run.read(ID, 0x52414701)
 
     # Illegal transfers get ERROR and change nothing
-    run.write(OUT_DELAY, 127, error=1)
-    run.write(OUT_DELAY, 1001, error=1)
+    run.write(OUT_DELAY, model.OUT_DELAY_MIN - 1, error=1)
+    run.write(OUT_DELAY, model.OUT_DELAY_MAX + 1, error=1)
+    run.write(OUT_DELAY, 0x400 | 400, error=1)
     run.write(DROP_WAIT, 0, error=1)
     run.write(DROP_WAIT, 65, error=1)
     run.write(GAIN[2], 0xFFFF8000, error=1)
@@ -414,7 +456,7 @@ def idle():
     run.write(0x01C, 0, error=1)
     run.write(GAIN[3], 0x1234, error=3)
     # One bit above each field, with the field itself legal
-    run.write(OUT_DELAY, 0x400 | 400, error=1)
+    run.write(OUT_DELAY, 0x800 | 400, error=1)
     run.write(DROP_WAIT, 0x100 | 48, error=1)
     run.write(LINK_DELAY, 0x1000 | 200, error=1)
     run.write(LOOP, 0x80 | 0x32, error=1)
@@ -434,7 +476,9 @@ def idle():
     run.read(GAIN[1], 0x4000)
 
     # Legal extremes are taken
-    run.write(OUT_DELAY, 128)
+    run.write(OUT_DELAY, model.OUT_DELAY_MAX)
+    run.read(OUT_DELAY, model.OUT_DELAY_MAX)
+    run.write(OUT_DELAY, model.OUT_DELAY_MIN)
     run.write(DROP_WAIT, 64)
     run.write(GAIN[2], 0x8000)
     run.write(LINK_DELAY, 0xFFF)
@@ -985,7 +1029,7 @@ def faults():
     run.gappy[2] = True
 
     enables = [300, 400, 500, 600]
-    end_links = 11000
+    end_links = 14600
     frames = [[] for _ in range(4)]
     ctrl = 0
     for s in range(4):
@@ -1009,7 +1053,9 @@ def faults():
     for cut_k, words in ((k + 40, 1), (k + 60, 2), (k + 70, 50)):
         cut_before(frames[0], cut_k, words)
 
-    # Stream 1 carries the faults, all after it has joined
+    # Stream 1 carries the faults, all after it has joined. The two frames
+    # lost after the gap of one share their slots with frames lost or kept
+    # 21 and 42 frames before, and 21 frames lost in a row make a new time base.
     source = sources[1]
     k0 = 0
     while source.arrival(k0, h0) < enables[1] + 60:
@@ -1018,6 +1064,8 @@ def faults():
     truncated = k0 + 30
     gap_one = [k0 + 40]
     gap_three = [k0 + 55, k0 + 56, k0 + 57]
+    gap_two = [gap_one[0] + 21, gap_one[0] + 22]
+    gap_long = list(range(k0 + 130, k0 + 151))
     ts_back = next(k for k in range(k0 + 70, k0 + 90) if (source.timestamp(k) >> 14) & 1)
     ts_ahead = next(k for k in range(k0 + 95, k0 + 115) if not (source.timestamp(k) >> 14) & 1)
     faults_by_frame = {
@@ -1027,11 +1075,13 @@ def faults():
         ts_ahead: ("timestamp", 1 << 14),
     }
     frames[1] = run.schedule(source, h0, enables[1] + 60, end_links, faults=faults_by_frame,
-                             skip=set(gap_one + gap_three))
+                             skip=set(gap_one + gap_three + gap_two + gap_long))
     # The truncated frame is cut short by the sof of the next one
     for index, frame in enumerate(frames[1]):
         if frame.k == truncated:
             frames[1][index + 1].start_cycle = frame.start_cycle + 30
+    rebase_1 = next(i for i, f in enumerate(frames[1]) if f.k == gap_long[-1] + 3)
+    leave_1 = frames[1][rebase_1 - 3].start_cycle
 
     # Stream 3 loses four frames: the next two fail the timestamp check and
     # make a new time base, so the stream restarts, is dropped and joins again
@@ -1056,7 +1106,8 @@ def faults():
     frames[2][rebase - 1].timestamp = (frames[2][rebase - 1].timestamp + 256) & model.MASK32
     rebase_cycle = frames[2][rebase - 1].start_cycle + 60
 
-    counts = [run.expect(s, frames[s]) for s in range(2)]
+    counts = [run.expect(0, frames[0])]
+    counts.append(run.expect_restart(1, frames[1], rebase_1))
     counts.append(run.expect_restart(2, frames[2], rebase))
     counts.append(run.expect_restart(3, frames[3], restart))
     if (counts[0].discards, counts[0].frames_bad) != (3, 3):
@@ -1065,6 +1116,16 @@ def faults():
         raise ValueError("faults: the model does not restart stream 2")
     if (counts[3].discards, counts[3].frames_ok) != (2, len(frames[3]) - 2):
         raise ValueError("faults: the model does not restart stream 3")
+
+    # The frames lost in a row must read as zeros, although their slots
+    # still hold committed frames 21 and 42 back
+    _, base_1, samples_1 = run.epochs[1][-1]
+    first = sources[1].timestamp(gap_two[0]) >> 8
+    zeros = [samples_1[(t - base_1) & 0xFFFFFF] for t in range(first + 2, first + 2 * 64 - 1)]
+    kept = [samples_1[(t - base_1) & 0xFFFFFF] for t in (first - 42 * 64 + 5, first - 20 * 64 + 5)]
+    if any(any(sample) for sample in zeros) or not all(any(sample) for sample in kept):
+        raise ValueError("faults: the model does not give zeros for the two lost frames")
+
     run.op(OP_WAIT_JOIN, 0xF, 1500)
     run.op(OP_EXPECT_MASK, 0xF, 1)
     run.wait(restart_cycle - 100)
@@ -1083,35 +1144,111 @@ def faults():
     run.op(OP_WAIT_JOIN, 0x4, 400)
     run.op(OP_ALLOW, 0)
     run.op(OP_EXPECT_MASK, 0xF, 1)
+
+    # Stream 1 stops holding when its reader reaches the long gap and is
+    # dropped. It joins again once the new time base has committed.
+    run.wait(leave_1 + 200)
+    run.op(OP_EXPECT_MASK, 0xF, 0)
+    run.op(OP_ALLOW, 0x2)
+    run.op(OP_WAIT_LEAVE, 0x2, 1500)
+    run.op(OP_WAIT_JOIN, 0x2, 2500)
+    run.op(OP_ALLOW, 0)
+    run.op(OP_EXPECT_MASK, 0xF, 1)
     run.wait(end_links - 100)
     run.op(OP_EXPECT_MASK, 0xF, 0)
     run.read(RESYNCS, 0, 0xFFFF)
+    # Stream 0 leaves the sum in mid-frame when its reader reaches the end of its link
     run.wait(end_links + 120)
     run.op(OP_ALLOW, 0xF)
-    run.write(CTRL, 0)
+    run.write(CTRL, 0x1)
     run.wait(end_links + 500)
-    for s in range(4):
-        run.check_counters(s, counts[s], drop_count=1 if s >= 2 else 0)
-    if (counts[1].frames_bad, counts[1].discards) != (3, 1):
+    for s in range(1, 4):
+        run.check_counters(s, counts[s], drop_count=1)
+    if (counts[1].frames_bad, counts[1].discards) != (3, 3):
         raise ValueError(f"faults: model gives {counts[1].frames_bad} bad, {counts[1].discards} discarded")
     run.op(OP_OUT_FRAMES)
     run.op(OP_MIN_FRAMES, 100)
-    run.watchdog = end_links + 3000
+
+    # Stream 0 stays enabled with its link dark for more than 21 x 1024
+    # frames. It is dropped, joins again once its hold test wraps 512 frames
+    # later, and from then on every word must be zero. After 21 x 1024 frames
+    # its reader is back at the frame numbers and slots of the last frames it
+    # read, which must not be summed again.
+    last = frames[0][-1]
+    dark = last.start_cycle + 2000
+    run.wait(dark)
+    run.op(OP_ALLOW, 0, 0x1)
+    run.op(OP_WAIT_JOIN, 0x1, 45000)
+    span = (21 * 1024 + 30) * 64
+    dark_end = last.start_cycle + math.ceil((span + 700) / PERIODS_PER_CYCLE)
+    run.wait(dark_end)
+    run.read(RESYNCS, 0, 0xFFFF)
+    run.op(OP_READ_MIN, drops(0), 21)
+    run.op(OP_ALLOW, 0x1, 0x1)
+    run.write(CTRL, 0)
+    run.wait(dark_end + 500)
+    run.check_counters(0, counts[0], drop_count=None)
+    run.watchdog = dark_end + 3000
     return run
+
+
+def slot_end(f):
+    """The pairs that a two-pair step after pair f passes or fetches (f + 1 to
+    f + 4) lie on both sides of a slot end."""
+    return (f + 4) >> 6 != (f + 1) >> 6
 
 
 def skew():
     run = Run("skew")
     h0 = hub_origin(0)
-    fiber = [30, 300, 600, 920]
-    ppm = [0, -600, 1000, 0]
-    sources = [Source(s, ppm[s], fiber[s], 59000 + 0.52 * (s + 1) + 10 * s, 900 + s) for s in range(4)]
-    run.configure(1000, link_delay_for(fiber[0], -64), gains=[0x2000] * 4)
+    # 1050 periods of skew with TIME_SOURCE on the nearest stream. D lies in
+    # the middle of its window (1060 to 1203), and LINK_DELAY = 114 + f_r
+    # keeps hub time on the nodes' time base.
+    fiber = [30, 330, 700, 1080]
+    ppm = [0, -600, 1100, 100]
+    low, high = fiber[3] - fiber[0] + 10, fiber[0] - fiber[0] + 1203
+    if fiber[3] - fiber[0] < 1000 or low > high:
+        raise ValueError("skew: no window for D")
+    link_delay = 114 + fiber[0]
+    out_delay = (low + high + 1) // 2 + link_delay
+    # Rate gain 1/2 and phase gain 1/8, so that the step of the 100 ppm stream
+    # carries its rate and its two-pair steps do not all follow frame entries
+    run.configure(out_delay, link_delay, loop=0x13, gains=[0x2000] * 4)
 
     enables = [300, 500, 700, 900]
     end_links = 13000
+
+    # Stream 3 is 100 ppm fast. Its phase is chosen so that one of its
+    # two-pair steps needs the first words of the next slot.
+    for offset in range(128):
+        tau0 = [59000 + 0.52 * (s + 1) + 10 * s for s in range(4)]
+        tau0[3] += offset / 64.0
+        sources = [Source(s, ppm[s], fiber[s], tau0[s], 900 + s) for s in range(4)]
+        frames = [run.schedule(sources[3], h0, enables[3] + 60, end_links)]
+        run.links[3] = []
+        steps = []
+        t_first, t_last = time_span(frames[0], 1300, 80)
+        acceptance = model.Acceptance()
+        for frame in frames[0]:
+            acceptance.receive(frame)
+        model.stream_samples(acceptance.committed, 0, t_first, t_last, steps=steps,
+                             **dict(run.loop, gain=0x2000))
+        if any(slot_end(f) for f in steps):
+            break
+    else:
+        raise ValueError("skew: no phase puts a two-pair step at a slot end")
+
     frames = steady_streams(run, sources, h0, enables, end_links)
-    counts = [run.expect(s, frames[s]) for s in range(4)]
+    counts = []
+    steps = [[] for _ in range(4)]
+    for s in range(4):
+        counts.append(run.expect(s, frames[s], steps=steps[s]))
+    phases = {f % 4 for f in steps[2] + steps[3]}
+    print(f"skew: OUT_DELAY {out_delay}, LINK_DELAY {link_delay}; two-pair steps at pairs "
+          f"{[f % 64 for f in steps[3]]} (100 ppm) and {len(steps[2])} of the {ppm[2]} ppm stream, f mod 4 {sorted(phases)}")
+    if len(phases) != 4 or not any(slot_end(f) for f in steps[3]):
+        raise ValueError("skew: two-pair steps miss a slot end or a word phase")
+
     run.op(OP_WAIT_JOIN, 0xF, 2000)
     run.op(OP_EXPECT_MASK, 0xF, 1)
     run.wait(3000)
@@ -1126,9 +1263,10 @@ def skew():
     run.wait(end_links + 500)
     for s in range(4):
         run.check_counters(s, counts[s])
-    numbers = [f.number for f in frames[2] if f.outcome == "commit"]
-    if numbers != list(range(len(numbers))):
-        raise ValueError("skew: the fast stream skipped a slot in the model")
+    for s in (2, 3):
+        numbers = [f.number for f in frames[s] if f.outcome == "commit"]
+        if numbers != list(range(len(numbers))):
+            raise ValueError(f"skew: the fast stream {s} skipped a slot in the model")
     run.op(OP_OUT_FRAMES)
     run.op(OP_MIN_FRAMES, 100)
     run.watchdog = end_links + 3000
@@ -1205,15 +1343,15 @@ def lower():
 def upper():
     run = Run("upper")
     h0 = hub_origin(0)
-    fiber = [40, 300, 600, 913]
+    fiber = [40, 300, 700, 1233]
     sources = [Source(s, 0, fiber[s], 59000 + 0.27 * (s + 1) + 40 * s, 1100 + s) for s in range(4)]
-    # 873 periods of skew: the nearest stream sits on the upper bound of the
-    # buffer and the farthest on the lower one. OUT_DELAY would exceed 1000,
+    # 1193 periods of skew: the nearest stream sits on the upper bound of the
+    # buffer and the farthest on the lower one. OUT_DELAY would exceed 1320,
     # so LINK_DELAY is lowered and hub time runs behind the nodes.
-    window = fiber[0] - fiber[0] + 883
+    window = fiber[0] - fiber[0] + 1203
     if window != fiber[3] - fiber[0] + 10:
         raise ValueError("upper: the streams are not on both bounds")
-    out_delay = 1000
+    out_delay = model.OUT_DELAY_MAX
     link_delay = out_delay - window
     run.configure(out_delay, link_delay)
 
@@ -1222,18 +1360,24 @@ def upper():
     frames = steady_streams(run, sources, h0, enables, end_links)
 
     # Bit 15 of one timestamp of the nearest stream, set on the line, makes
-    # the frame after n claim n + 3. Block 0 of that slot still holds frame
-    # n - 13, some 30 pairs ahead of the reader, so the frame overflows and
-    # counts as a discard, not as bad. The reader is in frame n - 14, and
+    # the frame after n claim n + 3. Block 0 of its slot still holds frame
+    # n - 18, some 40 pairs ahead of the reader, so the frame overflows and
+    # counts as a discard, not as bad. The reader is in frame n - 19, and
     # neither the skip nor the overflow may touch the marks of the frames
     # it has yet to read.
     flipped = next(f for f in frames[0] if f.start_cycle >= 10000 and not (f.timestamp >> 15) & 1)
     flipped.fault, flipped.fault_arg = "timestamp", 1 << 15
     if flipped.start_cycle + 700 > 11000:
         raise ValueError("upper: the flipped frame comes too late")
-    counts = [run.expect(s, frames[s]) for s in range(4)]
-    if flipped.outcome != "bad" or counts[0].frames_bad != 1:
-        raise ValueError("upper: the model does not refuse the frame with bit 15 set")
+    rule = OverflowRule(frames[0][0], link_delay, out_delay, frames[0][0], until=11000)
+    counts = [run.expect(0, frames[0], overflow=rule)]
+    counts += [run.expect(s, frames[s]) for s in range(1, 4)]
+    if flipped.outcome != "overflow" or counts[0].frames_bad != 0 or counts[0].overflows != 1:
+        raise ValueError("upper: the frame with bit 15 set does not overflow in the model")
+    closest = min(m for m in rule.margins if m[0] > 0)
+    print(f"upper: OUT_DELAY {out_delay}, LINK_DELAY {link_delay}; overflow margin "
+          f"{[round(m[0], 1) for m in rule.margins if m[0] <= 0]} at the flip, "
+          f"least {closest[0]:.1f} pairs elsewhere (block {closest[2]})")
     run.op(OP_WAIT_JOIN, 0xF, 1500)
     run.op(OP_EXPECT_MASK, 0xF, 1)
 
@@ -1303,14 +1447,22 @@ def wrap():
     fiber = [80, 200, 0, 0]
     ppm = [0, 50, 0, 0]
     sources = [Source(s, ppm[s], fiber[s], start + 1000 + 0.43 * (s + 1) + 30 * s, 1200 + s) for s in range(2)]
-    run.configure(500, link_delay_for(fiber[0]))
+    # Stream 0 sits 3 periods below the upper bound, so its slots are
+    # rewritten close behind the reader when frame 1024 takes the slot after
+    # frame 1023 (1024 = 48 x 21 + 16)
+    out_delay = model.OUT_DELAY_MAX
+    link_delay = out_delay - 1200
+    run.configure(out_delay, link_delay)
 
     enables = [300, 900]
     end_links = 81000
     frames = steady_streams(run, sources, h0, enables, end_links, ctrl_mask=0x3)
-    counts = [run.expect(s, frames[s]) for s in range(2)]
-    if len([f for f in frames[0] if f.outcome == "commit"]) < 1030:
+    rule = OverflowRule(frames[0][0], link_delay, out_delay, frames[0][0])
+    counts = [run.expect(0, frames[0], overflow=rule), run.expect(1, frames[1])]
+    if counts[0].overflows or len([f for f in frames[0] if f.outcome == "commit"]) < 1030:
         raise ValueError("wrap: too few frames for the frame numbers to wrap")
+    print(f"wrap: OUT_DELAY {out_delay}, LINK_DELAY {link_delay}; "
+          f"least overflow margin {min(rule.margins)[0]:.1f} pairs")
     run.op(OP_WAIT_JOIN, 0x3, 1500)
     run.op(OP_EXPECT_MASK, 0x3, 1)
 
