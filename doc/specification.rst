@@ -826,3 +826,13 @@ That is about 26,000 um2 of flops and 18,000 um2 of logic, some 44,000 um2,
 which widens the partition by about 44,000 / 0.53 / 684 = 120 um at 53%
 utilization, and the top by the same. Both outlines are set again from the
 synthesized area once the RTL is frozen.
+
+Synthesis of the revision's RTL (commit 3ff905b) gives 22,644 cells against
+19,272, 2,676 flops against 2,399 (+277, fewer than estimated, since the
+kept words replace the 96-bit window and the pair registers), and 41,750 um2
+more area, as estimated. The cells are about 3,400 more, twice the estimate,
+mostly in the 21-entry lookups of the slot records (two 32-bit timestamps and
+three frame numbers in the loop, one more in the buffer). Counted with the
+scan flops that the flow swaps in, the cells take 357,228 um2 against
+335,370, so the core at 53% is 1816.32 x 684.18 um, 60 um wider than in
+release 1.0.
