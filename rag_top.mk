@@ -95,20 +95,24 @@ $(TOP_STAMPS)/route.sum: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) FORCE
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(call flow_stages,rag_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Routed repair against the capture mode, final database, GDS with the partitions' layouts merged, and the
-# DEF that sign-off reads
+# Routed repair against the func and then the capture mode, final database, GDS with the partitions' layouts
+# merged, and the DEF that sign-off reads
 rag_top-final: $(TOP)/6_final.def $(TOP_RESULTS)/6_final.gds
 
-TOP_ECO_SDC := constraints/rag_top.capture.sdc
-TOP_ECO_CONSTRAINTS := $(TOP_ECO_SDC) constraints/rag_top.test.sdc constraints/common.sdc
+TOP_ECO_CONSTRAINTS := constraints/rag_top.func.sdc constraints/rag_top.capture.sdc constraints/rag_top.test.sdc \
+                       constraints/common.sdc
 
 $(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_route.odb $(NODE_VIEWS)/rag_node.gds flow/rag_top/eco.tcl flow/common/rc_corners.tcl \
                          $(TOP_ECO_CONSTRAINTS) $(TOP_SETTINGS) FORCE
 	$(call input_sums)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sum
-	$(call layout_script,rag_top,flow/rag_top/eco.tcl,eco,ODB_IN=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
-	  ODB_OUT=$(CURDIR)/$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(abspath $(TOP_ECO_SDC)))
+	$(call layout_script,rag_top,flow/rag_top/eco.tcl,eco_func,ODB_IN=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
+	  ODB_OUT=$(CURDIR)/$(TOP_RESULTS)/6_0_eco_func.odb ECO_SDC=$(abspath constraints/rag_top.func.sdc) \
+	  ECO_PASS=func)
+	$(call layout_script,rag_top,flow/rag_top/eco.tcl,eco,ODB_IN=$(CURDIR)/$(TOP_RESULTS)/6_0_eco_func.odb \
+	  ODB_OUT=$(CURDIR)/$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(abspath constraints/rag_top.capture.sdc) \
+	  ECO_PASS=capture)
 	$(call flow_stages,rag_top,do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 $(TOP)/6_final.def: $(TOP_RESULTS)/6_final.odb flow/common/write_def.tcl

@@ -143,3 +143,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Capture hold is repaired on the routed database with less margin than the flow's, since the misses it
 # finds are a few tens of ps.
 export ECO_HOLD_MARGIN = 0.05
+# The func pass repairs setup to 0.1 ns, which covers the few tens of ps between its extraction and sign-off's.
+# With its default moves the repair left the framer's CRC tree 0.21 ns short, trading the slack for area,
+# so the pass names the moves: sizing, pin swaps and buffering.
+export ECO_FUNC_SETUP_MARGIN = 0.1
+export ECO_FUNC_REPAIR_ARGS = -sequence sizeup,swap,buffer

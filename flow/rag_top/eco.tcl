@@ -1,4 +1,4 @@
-# Routed repair of the top against the capture constraints, at the slow and fast corners
+# Routed repair of the top against one mode's constraints, at the slow and fast corners
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -65,10 +65,16 @@ while {[llength $pending] > 0} {
     }
 }
 
-# Capture takes every group on one edge, which the staggered layout constraints never show, and the
-# paths from the pins into the root gates count from the top group's mean arrival there. Both are
-# repaired here, with the margins of the layout flow.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+# Two passes run, func first and then capture. The layout flow repairs against estimated wires, so a long
+# path in func mode can miss at sign-off's maximum RC: the framer's CRC tree lost 0.078 ns that way, and the
+# func pass repairs it with a margin for the difference between this extraction and sign-off's. Capture
+# takes every group on one edge, which the staggered layout constraints never show, and the paths from the
+# pins into the root gates count from the top group's mean arrival there.
+if {$::env(ECO_PASS) eq "func"} {
+    repair_timing -setup -setup_margin $::env(ECO_FUNC_SETUP_MARGIN) {*}$::env(ECO_FUNC_REPAIR_ARGS)
+} else {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
 detailed_placement
 check_placement
