@@ -563,29 +563,36 @@ base, which moves every stream's effective latency by the same amount. For
 the buffer only ``D = OUT_DELAY - LINK_DELAY`` matters, and it must lie in
 the window
 
-    ``f_max - f_r + 10 <= D <= f_min - f_r + 883``
+    ``f_max - f_r + 10 <= D <= f_min - f_r + 1203``
 
-which is open for a skew of up to 873 periods (8.7 us). The window holds
+which is open for a skew of up to 1193 periods (11.9 us). The window holds
 across core resets and ``TIME_CMD``, because the same stream loads hub time
 every time. We take the middle of the window, so that the pipeline
 uncertainty of a few periods at each end stays well covered. ``LINK_DELAY``
 then only decides how far hub time runs from the nodes' time base. With
 ``LINK_DELAY = 114 + f_r`` the two agree and ``OUT_DELAY`` is
-``D + 114 + f_r``. When that would be above 1000, ``LINK_DELAY`` is lowered by
-the excess, and hub time runs behind the nodes.
+``D + 114 + f_r``. When that would be above 1320, the top of the
+``OUT_DELAY`` range, ``LINK_DELAY`` is lowered by the excess, and hub time
+runs behind the nodes.
 
 For example, with nodes at ``f`` = 150, 260, 380 and 520 periods and
-``TIME_SOURCE = 0``, the window for ``D`` runs from 380 to 883. With
-``D = 630``, ``LINK_DELAY = 264`` and ``OUT_DELAY = 894``, hub time matches
-the nodes' time base and every bound keeps about 250 periods of margin.
+``TIME_SOURCE = 0``, the window for ``D`` runs from 380 to 1203. With
+``D = 790``, ``LINK_DELAY = 264`` and ``OUT_DELAY = 1054``, hub time matches
+the nodes' time base and every bound keeps about 410 periods of margin.
+
+At the widest skew, with nodes at 100 and 1,160 periods and
+``TIME_SOURCE`` on the nearer one, the window runs from 1070 to 1203. The
+middle, ``D = 1136``, would need ``OUT_DELAY = 1350`` with ``LINK_DELAY =
+214``, above the range, so ``LINK_DELAY`` is lowered to 184 and
+``OUT_DELAY`` is 1320, with about 66 periods of margin at each bound.
 
 The reset values (``OUT_DELAY`` 400, ``LINK_DELAY`` 200, ``TIME_SOURCE`` 0,
 so ``D = 200``) suit nodes whose latencies lie at most 190 periods above
-stream 0's and at most 683 periods below it.
+stream 0's and at most 1003 periods below it.
 
 A frame that never arrives, fails its header check or loses its last words
-resolves up to about 20 periods late. On the farthest stream this stops the
-releases for that long, so ``DROP_WAIT`` should be at least 24 cycles (the
+resolves up to about 22 periods late. On the farthest stream this stops the
+releases for that long, so ``DROP_WAIT`` should be at least 27 cycles (the
 reset value is 48) for the stream to ride through without a drop.
 
 ``DROP_WAIT`` and receiver stalls share a lag of 64 periods before the output
@@ -603,11 +610,11 @@ Known limits
   block against the die's limit of 70%. Sign-off figures are from ``make
   signoff`` on commit 7034bab.
 
-- The fiber skew that the buffer covers is 873 periods (8.7 us). The
-  requirements ask for about 10 us.
+- The fiber skew that the buffer covers is 1193 periods (11.9 us) from
+  revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).
 - A frame of the farthest stream that never arrives, fails its header check
-  or loses its last words stops the releases for up to about 20 periods
-  while the stream waits for it, and a ``DROP_WAIT`` below 24 cycles then
+  or loses its last words stops the releases for up to about 22 periods
+  while the stream waits for it, and a ``DROP_WAIT`` below 27 cycles then
   drops the stream. A frame that arrives whole but fails its CRC costs only
   its own samples.
 - After a core reset the output starts only once the ``TIME_SOURCE`` stream
