@@ -934,6 +934,25 @@ def hold_boundary(run, stream, frames, t_first, t_last):
     raise ValueError("hold never falls")
 
 
+def relock_zeros(run, stream, frames, t_first, t_last, step=3):
+    """Check in the model that a lock at any rd_time from t_first to t_last
+    gives exactly four zero samples and then the samples of the stream's
+    current epoch, which hold data there."""
+    acceptance = model.Acceptance()
+    for frame in frames:
+        acceptance.receive(frame)
+    _, base, samples = run.epochs[stream][-1]
+    loop = dict(run.loop, gain=run.gains[stream])
+    for t in range(t_first, t_last, step):
+        # Any recent reference gives the same position at 0 ppm, so take the
+        # newest frame whose pairs are all older than rd_time
+        n_ref = max(n for n, (stamp, _) in acceptance.committed.items() if (stamp >> 8) + 64 <= t)
+        relocked = model.stream_samples(acceptance.committed, n_ref, t, t + 7, **loop)
+        steady = samples[t - base:t - base + 8]
+        if relocked[:4] != [(0, 0)] * 4 or relocked[4:] != steady[4:] or steady[3] == (0, 0):
+            raise ValueError(f"{run.name}: stream {stream} locked at rd_time {t} gives {relocked}")
+
+
 def ready():
     run = Run("ready")
     h0 = hub_origin(0)
@@ -960,6 +979,30 @@ def ready():
     counts = [run.expect(s, frames[s]) for s in range(4)]
     run.op(OP_WAIT_JOIN, 0xF, 1500)
 
+    # The streams lock again at sample 0 of the first frame after each
+    # resynchronization, while that frame already names them, so exactly its
+    # first four samples are zero. The model must agree wherever rd_time lands.
+    t_join = (frames[3][0].timestamp >> 8) + 200
+    for s in range(4):
+        relock_zeros(run, s, frames[s], t_join, t_join + 9000)
+
+    # Stall with time_ref held across its end. Hub time stands still when the
+    # output resynchronizes, so the release after the locking one comes only
+    # once it moves again, and that release must still be void.
+    run.wait(1000)
+    run.op(OP_ALLOW, 0xF)
+    run.op(OP_ARM_JUMP, 150)
+    run.op(OP_READY, 2)
+    run.wait(1280)
+    run.op(OP_REF_HOLD, 10)
+    run.wait(1300)
+    run.op(OP_READY, 0)
+    run.wait(1500)
+    run.op(OP_CHECK_JUMP, 0, 0xF)
+    run.read(RESYNCS, 1, 0xFFFF)
+    run.op(OP_WAIT_JOIN, 0xF, 2000)
+    run.op(OP_ALLOW, 0)
+
     # Random backpressure
     run.wait(2000)
     run.op(OP_READY, 1, 243)
@@ -975,18 +1018,18 @@ def ready():
     run.op(OP_STEADY, 1)
     run.wait(7600)
     run.op(OP_STEADY, 2)
-    run.read(RESYNCS, 0, 0xFFFF)
+    run.read(RESYNCS, 1, 0xFFFF)
 
-    # Long stall: the output falls behind and resynchronizes
+    # Long stall: the output falls behind and resynchronizes. Here the
+    # release after the locking one follows it at once.
     run.op(OP_ALLOW, 0xF)
-    # The first frame after the jump may still name the streams while they lock again
     run.op(OP_ARM_JUMP, 200)
     run.op(OP_READY, 2)
     run.wait(8000)
     run.op(OP_READY, 0)
     run.wait(8600)
-    run.op(OP_CHECK_JUMP)
-    run.read(RESYNCS, 1, 0xFFFF)
+    run.op(OP_CHECK_JUMP, 0, 0xF)
+    run.read(RESYNCS, 2, 0xFFFF)
     run.op(OP_WAIT_JOIN, 0xF, 2000)
     run.op(OP_ALLOW, 0)
 
@@ -1006,7 +1049,7 @@ def ready():
     run.op(OP_DROP_GAPS, 1)
     run.op(OP_WAIT_LEAVE, 0x6, 1500)
     run.op(OP_DROP_GAPS, 2, 30)
-    run.read(RESYNCS, 1, 0xFFFF)
+    run.read(RESYNCS, 2, 0xFFFF)
 
     run.wait(end_links + 120)
     run.op(OP_ALLOW, 0xF)
@@ -1444,27 +1487,41 @@ def wrap():
     # Hub time and rd_time cross 2^24 periods, and the frame numbers wrap
     start = (1 << 24) - 30000
     h0 = start + 1000 - 400 * PERIODS_PER_CYCLE
-    fiber = [80, 200, 0, 0]
+    fiber = [80, 130, 110, 150]
     ppm = [0, 50, 0, 0]
-    sources = [Source(s, ppm[s], fiber[s], start + 1000 + 0.43 * (s + 1) + 30 * s, 1200 + s) for s in range(2)]
+    sources = [Source(s, ppm[s], fiber[s], start + 1000 + 0.43 * (s + 1) + 30 * s, 1200 + s) for s in range(4)]
     # Stream 0 sits 3 periods below the upper bound, so its slots are
     # rewritten close behind the reader when frame 1024 takes the slot after
     # frame 1023 (1024 = 48 x 21 + 16)
     out_delay = model.OUT_DELAY_MAX
     link_delay = out_delay - 1200
-    run.configure(out_delay, link_delay)
+    # Half gain, so that the sum of four streams seldom saturates
+    run.configure(out_delay, link_delay, gains=[0x2000] * 4)
 
-    enables = [300, 900]
+    enables = [300, 900, 1100, 1300]
     end_links = 81000
-    frames = steady_streams(run, sources, h0, enables, end_links, ctrl_mask=0x3)
-    rule = OverflowRule(frames[0][0], link_delay, out_delay, frames[0][0])
-    counts = [run.expect(0, frames[0], overflow=rule), run.expect(1, frames[1])]
+    frames = steady_streams(run, sources, h0, enables, end_links)
+
+    # Streams 1 to 3 each overflow once. Bits 14 and 15 of one timestamp, set
+    # on the line, make the frame after n claim n + 4, whose slot still holds
+    # frame n - 17, which the reader has not reached.
+    flipped = [None]
+    for s, after in ((1, 15000), (2, 25000), (3, 50000)):
+        frame = next(f for f in frames[s] if f.start_cycle >= after and not (f.timestamp >> 14) & 3)
+        frame.fault, frame.fault_arg = "timestamp", 3 << 14
+        flipped.append(frame)
+    rules = [OverflowRule(frames[0][0], link_delay, out_delay, frames[s][0]) for s in range(4)]
+    counts = [run.expect(s, frames[s], overflow=rules[s]) for s in range(4)]
     if counts[0].overflows or len([f for f in frames[0] if f.outcome == "commit"]) < 1030:
         raise ValueError("wrap: too few frames for the frame numbers to wrap")
+    for s in (1, 2, 3):
+        if flipped[s].outcome != "overflow" or counts[s].overflows != 1 or counts[s].frames_bad:
+            raise ValueError(f"wrap: the flipped frame of stream {s} does not overflow in the model")
     print(f"wrap: OUT_DELAY {out_delay}, LINK_DELAY {link_delay}; "
-          f"least overflow margin {min(rule.margins)[0]:.1f} pairs")
-    run.op(OP_WAIT_JOIN, 0x3, 1500)
-    run.op(OP_EXPECT_MASK, 0x3, 1)
+          f"least overflow margin {min(rules[0].margins)[0]:.1f} pairs; overflow margins "
+          + ", ".join(f"{max(m[0] for m in rules[s].margins if m[0] <= 0):.1f} (stream {s})" for s in (1, 2, 3)))
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.op(OP_EXPECT_MASK, 0xF, 1)
 
     # One steady window across both wraps, so that a release held back at
     # either shows as arrival spread
@@ -1472,18 +1529,24 @@ def wrap():
     wraps.append(next(f.start_cycle for f in frames[0] if f.number == 1024))
     if not (3000 < min(wraps) - 1000 and max(wraps) + 1000 < end_links - 1200):
         raise ValueError(f"wrap: wraps at cycles {wraps} fall outside the steady window")
+    if any(abs(flipped[s].start_cycle - cycle) < 1000 for s in (1, 2, 3) for cycle in wraps):
+        raise ValueError("wrap: an overflow falls next to a wrap")
     run.wait(3000)
     run.op(OP_STEADY, 1)
+    for s in (1, 2, 3):
+        run.wait(flipped[s].start_cycle + 400)
+        run.read(discards(s), 1, 0xFFFF)
+        run.read(frames_bad(s), 0, 0xFFFF)
     run.wait(end_links - 1200)
     run.op(OP_STEADY, 2)
     run.wait(end_links - 100)
-    run.op(OP_EXPECT_MASK, 0x3, 0)
+    run.op(OP_EXPECT_MASK, 0xF, 0)
     run.read(RESYNCS, 0, 0xFFFF)
     run.wait(end_links + 120)
-    run.op(OP_ALLOW, 0x3)
+    run.op(OP_ALLOW, 0xF)
     run.write(CTRL, 0)
     run.wait(end_links + 500)
-    for s in range(2):
+    for s in range(4):
         run.check_counters(s, counts[s])
     run.op(OP_OUT_FRAMES)
     run.op(OP_MIN_FRAMES, 1000)
