@@ -45,6 +45,7 @@ export SUPPLY_PIN_LAYER = TopMetal1
 export PDN_TOP_WIDTH = 2.2
 export PDN_TOP_PITCH = 75.6
 export PDN_TOP_OFFSET = 13.6
+export PDN_TOP_EAST_INSET = 10
 export PDN_MACRO_WIDTH = 2.0
 export PDN_MACRO_PITCH = 20.0
 export PDN_MACRO_OFFSET = 5.0
