@@ -78,19 +78,38 @@ lassign [lindex $strap_x(POWER) 0] power_x0 power_x1
 lassign [lindex $strap_x(GROUND) 0] ground_x0
 set first [expr {min($power_x0, $ground_x0)}]
 set node_pitch [expr {[lindex $strap_x(POWER) 1 0] - $power_x0}]
+set strap_width [expr {$power_x1 - $power_x0}]
+
+# The partition's straps repeat at one pitch, and an extra strap may stand near its east edge. Each is
+# bridged: the regular pairs by one pattern, the extra straps one by one.
+set extra {}
+set regular_count {}
 foreach type {POWER GROUND} {
     set start [lindex $strap_x($type) 0 0]
+    set count 0
     foreach strap $strap_x($type) {
         set steps [expr {([lindex $strap 0] - $start) / $node_pitch}]
-        if {abs($steps - round($steps)) > 1e-3} {
-            error "partition supply straps are not evenly spaced at [lindex $strap 0] um"
+        if {abs($steps - round($steps)) > 1e-3 || round($steps) != $count} {
+            lappend extra [list $type [lindex $strap 0]]
+        } else {
+            incr count
         }
     }
+    lappend regular_count $count
 }
-add_pdn_stripe -grid core -layer TopMetal1 -width [expr {$power_x1 - $power_x0}] \
-    -pitch $node_pitch -spacing [expr {abs($ground_x0 - $power_x0) - ($power_x1 - $power_x0)}] \
-    -offset [expr {$node_x + $first + ($power_x1 - $power_x0) / 2.0 - $core_x0}] -starts_with [expr {$first == $power_x0 ? "POWER" : "GROUND"}] \
-    -number_of_straps [llength $strap_x(POWER)] -extend_to_boundary
+if {[llength $extra] > 2} {
+    error "the partition has [llength $extra] supply straps off its pitch, at most one a rail is expected"
+}
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
+    -pitch $node_pitch -spacing [expr {abs($ground_x0 - $power_x0) - $strap_width}] \
+    -offset [expr {$node_x + $first + $strap_width / 2.0 - $core_x0}] -starts_with [expr {$first == $power_x0 ? "POWER" : "GROUND"}] \
+    -number_of_straps [tcl::mathfunc::min {*}$regular_count] -extend_to_boundary
+foreach strap $extra {
+    lassign $strap type x0
+    add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $node_pitch \
+        -nets [expr {$type eq "POWER" ? "VDD" : "VSS"}] -offset [expr {$node_x + $x0 + $strap_width / 2.0 - $core_x0}] \
+        -number_of_straps 1 -extend_to_boundary
+}
 
 # TopMetal2 across the whole die
 # The straps repeat every half pitch over the whole core, with one centred in each channel, so that none
