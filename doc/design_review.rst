@@ -7,8 +7,8 @@ those of the second, S-1 to S-11 were found while writing the specification,
 S-12 by the flat timing check, S-13 to S-16 by a pass over what the
 interface left open at the ports, and S-17 and S-18 by the closure of the
 top's hold. R1.1-1 onwards are the findings of the review of revision 1.1,
-the packed elastic buffer that answers S-2. A row marked open names the change that
-would close it. A row that is not covered names the reason.
+the packed elastic buffer that answers S-2. A row marked open names the
+change that would close it. A row that is not covered names the reason.
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +197,14 @@ would close it. A row that is not covered names the reason.
        the requirements. Nodes at 1 us and 10 us have no valid
        ``OUT_DELAY``.
      - serious
-     - None possible within the two 512x32 banks per partition. The limit is
-       stated in the integration notes.
-     - Run ``upper``: 873 periods of skew with the end streams on both
+     - None within release 1.0's buffer of 1024 tagged pairs. Revision 1.1
+       packs the payload words, so the same banks hold 21 slots (1,344
+       pairs) and the bounds allow 1193 periods (11.9 us), with R1.1-1 to
+       R1.1-10 from its review.
+     - Run ``upper``: 1193 periods of skew with the end streams on both
        bounds and the receiver stalls of S-1, with no lost pair and no
-       drop. Run ``skew``: 890 periods with no receiver stall.
+       drop. Run ``skew``: 1050 periods with ``TIME_SOURCE`` on the nearest
+       stream.
    * - S-3
      - Hub time is loaded by whichever enabled stream commits first, and its
        offset follows that stream's latency. With nodes at 100 and 600
@@ -409,8 +412,8 @@ would close it. A row that is not covered names the reason.
        lock is ``s_last + (F - n_last)`` reduced modulo 21 for any frame
        difference.
      - Run ``wrap``: the frame numbers cross 1024 with a stream at the new
-       upper bound. Run ``join`` and ``upper``: locks from a start near
-       each bound.
+       upper bound. Runs ``upper``, ``wrap`` and ``lower``: locks from a
+       start near each bound, and the model checks the slot of every lock.
    * - R1.1-2
      - A tag that only tells ``F`` from ``F - 21``. Frame ``n`` commits in
        slot ``s``, frames ``n + 21`` and ``n + 42`` are lost, and the reader
@@ -454,7 +457,7 @@ would close it. A row that is not covered names the reason.
        no record is valid.
      - Run ``faults``: a link that stays dark for more than 21 x 1024
        frames, with zeros expected throughout. Assertion
-       ``stale_record_cleared`` in ``node_loop``.
+       ``stale_record_cleared`` in ``node_buffer``.
    * - R1.1-6
      - The text tied the read address to the reader's slot ``r``, but at
        ``f = 64 F + 62`` the word needed is word 0 of frame ``F + 1`` in
@@ -496,8 +499,10 @@ would close it. A row that is not covered names the reason.
      - minor
      - Range stated, with the steps: add 21, then subtract 84, 42 and 21
        where each fits.
-     - Assertion ``slot_in_range`` in ``node_loop``. Run ``join``: a
-       stream that locks far behind its reference.
+     - Assertions ``slot_in_range`` in ``node_loop`` and ``node_buffer``.
+       Run ``upper``: the nearest stream locks 20 frames behind its
+       reference, and the model checks the slot of every lock. The case of
+       the finding, a difference of 447 frames, is not run by the bench.
    * - R1.1-10
      - A lost or cut frame resolves about 22 periods late, not 17 or 20, so
        at the lower bound any ``DROP_WAIT`` of 26 cycles or less drops the
