@@ -666,9 +666,13 @@ over core area. With 17,000 cells at about 20 um2 on average (scan flops are
 
 The height is set by the two banks, 2 x 219.77 = 440 um, and a strip of
 250 um between them for the read path, so the outline is 1760 x 690 um
-(1.214 mm2, 52.8%). At RTL freeze the outline was fixed from the measured
-area of the first full pass, 335,370 um2 of cells and 301,300 um2 of banks:
-a core of 1755.84 x 684.18 um and a die of 1759.68 x 691.74 um.
+(1.214 mm2, 52.8%). Release 1.0 fixed the outline at RTL freeze from the
+measured area of the first full pass, 335,370 um2 of cells and 301,300 um2
+of banks: a core of 1755.84 x 684.18 um and a die of 1759.68 x 691.74 um.
+Revision 1.1 fixed it from its synthesized area, 357,228 um2 of cells with
+the flops at their scan size: a core of 1816.32 x 684.18 um and a die of
+1820.16 x 691.74 um (1.259 mm2). Layout adds about 3,100 cells, so the
+placed partition fills 55.0% of its core.
 
 The banks sit at the east end, flush with the east edge: ``u_bank1`` in the
 north-east corner (R0, pins facing south) and ``u_bank0`` in the south-east
@@ -685,8 +689,9 @@ supply pins, and TopMetal1 straps, which are the partition's supply pins.
 Top
 ~~~
 
-The top was planned at about 2110 x 2970 um. At RTL freeze it measures 2179.68
-x 2976.96 um, with 400 um east of the partitions, which the clock trunks,
+The top was planned at about 2110 x 2970 um. It measures 2240.16 x 2976.96
+um in revision 1.1 (2179.68 um wide in release 1.0), with 400 um east of the
+partitions, which the clock trunks,
 repair buffers and routing needed. The four partitions are stacked in the
 west, ``u_node0`` at the south to ``u_node3`` at the north, 20 um from the
 west edge and with 30 um channels. The link pins then run northwards in port
@@ -776,32 +781,38 @@ partition is instantiated with no parameter override.
 
 The plan estimated 17,000 cells a partition and 13,500 in the top, 81,500
 in all. Sign-off counts the logic cells of each level (synthesized cells
-less buffers and ties) as 18,655 in the partition and 6,956 in the top,
-81,576 for the aggregator with its four partitions, which is the plan's
-figure. The plan did not count what layout adds, and the placed figures
-are corrected here to what the final layouts hold (sign-off run of commit
-7034bab, ``runs/signoff_release.rst``):
+less buffers and ties). Release 1.0 had 18,655 in the partition and 6,956 in
+the top, 81,576 for the aggregator with its four partitions, which is the
+plan's figure. Revision 1.1 has 21,895 and 6,989, 94,569 in all, 16% above
+the plan, because the packed buffer adds the slot records and their lookups
+(see Revision 1.1 estimate below). The plan did not count what layout adds,
+so the placed figures are given from the final layouts (sign-off runs of
+commit 7034bab for release 1.0, ``runs/signoff_release.rst``, and of commit
+9cd1f7d for revision 1.1, ``runs/rev_1_1_layout.rst``):
 
-=========== ============ ======== ===================================================
-Level       Synthesized  Placed   Placed cells by kind
-=========== ============ ======== ===================================================
-rag_node    19,270       22,142   15,746 logic, 2,399 flops, 2,794 repair and port
-                                  buffers, 537 clock tree, 515 tie, 126 hold buffers,
-                                  24 antenna diodes, 1 clock gate
-rag_top     7,299        10,534   5,214 logic, 1,721 flops, 1,635 repair and port
-                                  buffers, 730 antenna diodes, 516 clock tree, 447
-                                  hold buffers, 262 tie, 9 latches and clock gates
-Aggregator               99,102   four partitions and the top
-=========== ============ ======== ===================================================
+=========== =========== ============ ======== ===================================================
+Level       Release     Synthesized  Placed   Placed cells by kind (release 1.0)
+=========== =========== ============ ======== ===================================================
+rag_node    1.0         19,270       22,142   15,746 logic, 2,399 flops, 2,794 repair and port
+                                              buffers, 537 clock tree, 515 tie, 126 hold buffers,
+                                              24 antenna diodes, 1 clock gate
+rag_node    1.1         22,642       25,738
+rag_top     1.0         7,299        10,534   5,214 logic, 1,721 flops, 1,635 repair and port
+                                              buffers, 730 antenna diodes, 516 clock tree, 447
+                                              hold buffers, 262 tie, 9 latches and clock gates
+rag_top     1.1         7,335        10,688
+Aggregator  1.0                      99,102   four partitions and the top
+Aggregator  1.1                      113,640  four partitions and the top
+=========== =========== ============ ======== ===================================================
 
-Fill, decap and tap cells are not counted. Of the partition's 22,142 placed
-cells about 4,000 are added by layout (repair buffers, the tree, ties for
+Fill, decap and tap cells are not counted. Of the partition's placed cells
+about 3,000 to 4,000 are added by layout (repair buffers, the tree, ties for
 flops without a reset, hold buffers and diodes). Its logic runs above the
-plan's 17,000 by the 16 slot records, the 128 block marks and the separate I
-and Q pipelines, and the top's runs below its 13,500, because the output
-buffer is one SRAM and the register file is small. Synthesis keeps every
-register of the RTL as written, so that the equivalence and reset checks see
-each one. No logic is added or removed for the count.
+plan's 17,000 by the slot records, the block marks and the separate I and Q
+pipelines, and the top's runs below its 13,500, because the output buffer
+is one SRAM and the register file is small. Synthesis keeps every register
+of the RTL as written, so that the equivalence and reset checks see each
+one. No logic is added or removed for the count.
 
 Revision 1.1 estimate
 ~~~~~~~~~~~~~~~~~~~~~

@@ -185,11 +185,82 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 193,021
      - release_1_0.rst
+   * - rev_1_1_layout, first pass
+     - 3ff905b (outline free)
+     - rag_node
+     - GDS, sign-off timing and layout checks pass
+     - +0.707
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 382,490
+     - rev_1_1_layout.rst
+   * - rev_1_1_layout, first pass
+     - 3ff905b (outline free)
+     - rag_top
+     - GDS, sign-off timing fails (framer CRC in func mode)
+     - -0.078
+     - -0.106
+     - +0.066
+     - 1,984 tracks over the adjusted capacity
+     - 0
+     - 192,300
+     - rev_1_1_layout.rst
+   * - rev_1_1_layout, func repair
+     - b43b72a
+     - rag_top
+     - GDS, sign-off timing and layout checks pass
+     - +0.301
+     - 0
+     - +0.104
+     - \-
+     - 0
+     - 196,120
+     - rev_1_1_layout.rst
+   * - rev_1_1_layout, east strap
+     - 9cd1f7d
+     - rag_node
+     - whole sign-off with --record, SIGNOFF PASS; project checks pass
+     - +0.704
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 382,483
+     - rev_1_1_layout.rst
+   * - rev_1_1_layout, east strap
+     - 9cd1f7d
+     - rag_top
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.284
+     - 0
+     - +0.100
+     - \-
+     - 0
+     - 194,368
+     - rev_1_1_layout.rst
+   * - rev_1_1_mutants
+     - 18eb666
+     - both
+     - design, bench, coverage and mutants; node 27 and 18 of 20, top 26 and 17 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rev_1_1_mutants.rst
 
 RTL freeze
 ----------
 
-The RTL is frozen from the first pass of ``signoff_final`` (commit 18c2097).
+Revision 1.1 lifted the freeze for the units of the packed buffer and the
+OUT_DELAY width (finding S-2, commit 3ff905b) and froze the RTL again at
+commit 4bbc170, once the bench, coverage and both mutant draws passed at
+both levels.
+
+The RTL of release 1.0 was frozen from the first pass of ``signoff_final`` (commit 18c2097).
 The final pass changed only layout constraints and settings.
 The last RTL changes before it came from failing tests and from the second
 review's cases. From here on an RTL change needs a reason from a report, a
