@@ -29,6 +29,14 @@ set group_top [at_mean_arrival shift_clk_top]
 set_input_delay {*}$core -max 3.8 [get_ports node*]
 set_input_delay {*}$core -min 0.0 [get_ports node*]
 
+# Partition read enable
+# rd_en leaves the arbiter's register and reaches the banks of all four partitions in the same cycle. Of the
+# 8.25 ns the top has 3.0 ns from the register's clock pin to each partition pin and the partition 3.5 ns to its
+# banks. The partitions' views give only the whole cycle, which let the layout leave weak inverters on the
+# net (4.0 ns into u_node3), so the layout holds the top's share here. Only the arbiter's register drives these
+# pins, so the bound is taken from the clock. The flat check measures both shares.
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_node*/rd_en}]
+
 # Upstream port
 set upstream_outputs [get_ports {up_data* up_valid up_sof up_eof}]
 set_input_delay {*}$core -max 3.4 [get_ports up_ready]
