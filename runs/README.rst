@@ -240,6 +240,28 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 194,368
      - rev_1_1_layout.rst
+   * - rev_1_1_layout, clean clone
+     - 489a30b
+     - both
+     - make signoff, SIGNOFF PASS at both levels; flat check fails on the rd_en share (4.011 of 3.0 ns)
+     - +0.284 (top)
+     - 0
+     - +0.025 (flat)
+     - \-
+     - 0
+     - 194,368 (top)
+     - rev_1_1_layout.rst
+   * - rev_1_1_layout, rd_en share
+     - cc36db1
+     - rag_top
+     - whole sign-off with --record, SIGNOFF PASS; project checks pass
+     - +0.293
+     - 0
+     - +0.112
+     - \-
+     - 0
+     - 197,574
+     - rev_1_1_layout.rst
    * - rev_1_1_mutants
      - 18eb666
      - both

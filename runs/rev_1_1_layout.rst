@@ -61,8 +61,8 @@ and names its moves (sizing, pin swaps, buffering), because with its
 default moves it left the path at -0.208 ns on its own extraction. On that
 layout the func pass took the top from -0.208 to +0.278 ns on its own
 extraction and to +0.301 ns at sign-off (commit b43b72a). On the final
-layout the placement met func timing by itself (+0.206 ns in the func
-pass, nothing to repair), and sign-off reads +0.284 ns.
+layout (commit cc36db1) the placement met func timing by itself (+0.300 ns
+in the func pass, nothing to repair), and sign-off reads +0.293 ns.
 
 Partition grid at the east edge
 -------------------------------
@@ -86,12 +86,33 @@ VDD         0.231%  0.231%  0.625%
 VSS         0.596%  0.219%  0.625%
 =========== ======= ======= =========
 
+Top: the rd_en share
+--------------------
+
+``make signoff`` on the layout with the east strap (commit 489a30b, from a
+clean clone) gave SIGNOFF PASS at both levels, but the flat check failed in
+func mode at the slow corner::
+
+    FLAT TIMING rag_top func slow FAIL: setup 0.206 ns, hold 0.239 ns, rd_en top 4.011 of 3.0 ns, partition 1.966 of 3.5 ns
+
+The new grid moved the top's cells, and the repair had left the ``rd_en``
+net from the arbiter's register behind two ``sg13g2_inv_1`` cells into 0.22
+and 0.14 pF, at 1.1 to 1.3 ns of slew. Every such path still met setup by
++1.888 ns, because the partitions' views give the whole cycle, so neither
+the flow nor sign-off saw the plan's split of 3.0 ns in the top and 3.5 ns
+in the partition. The top's layout constraints now hold the top's share
+with a bound of 3.0 ns from ``clk_core`` to the partition pins, which only
+the arbiter's register drives (commit cc36db1). The flat check then read
+1.545 ns in the top and 1.749 ns in the partition, and every mode and corner
+passed.
+
 Results against release 1.0
 ---------------------------
 
 Release 1.0 from ``runs/release_1_0.rst`` (commit 03b21ad); revision 1.1
-from the sign-off runs with ``--record`` on commit 9cd1f7d, which the clean
-run of the release repeats (``runs/release_1_1.rst``).
+from the sign-off runs with ``--record`` on commit cc36db1 (the partition's
+at 9cd1f7d, whose layout is the same), which the clean run of the release
+repeats (``runs/release_1_1.rst``).
 
 =============================== ====================== ======================
 Figure                          Release 1.0            Revision 1.1
@@ -104,13 +125,13 @@ Partition flops                 2,399                  2,676
 Partition cells, placed         22,142                 25,738
 Partition cell area             334,999 um2            382,483 um2
 Partition utilization, placed   52.97%                 55.02%
-Top cells, synthesized / placed 7,299 / 10,534         7,335 / 10,688
+Top cells, synthesized / placed 7,299 / 10,534         7,335 / 11,111
 Logic cells, all levels         81,576                 94,569
 Partition setup (slow)          +0.644 ns              +0.704 ns
 Partition hold (fast)           +0.046 ns              +0.035 ns
-Top setup (slow)                +0.197 ns              +0.284 ns
-Top hold (fast)                 +0.076 ns              +0.100 ns
-Power at workload               108.7 mW               112.5 mW
+Top setup (slow)                +0.197 ns              +0.293 ns
+Top hold (fast)                 +0.076 ns              +0.112 ns
+Power at workload               108.7 mW               112.6 mW
 Partition power                 22.84 mW               23.78 mW
 Static IR drop, partition / top 0.063% / 0.201%        0.056% / 0.199%
 =============================== ====================== ======================
