@@ -5,8 +5,11 @@ The chip integrates ``rag_top`` as one hard block, with the four ``rag_node``
 partitions already placed inside it. The hub chip carries two copies, and
 each copy has its own pins, supplies and registers. Ports, budgets, register
 map and reset outcomes are in the interface specification, and the sizes and
-budgets behind them in the specification. Measured figures on this page come
-from the sign-off runs recorded in ``runs/signoff_final.rst``.
+budgets behind them in the specification. Measured figures on this page are
+those of revision 1.1 at commit cc36db1, from its sign-off runs
+(``build/signoff/LEVEL/report.json``) and its project checks (``make
+checks``, which writes under ``build/checks``), unless a section names
+another run.
 
 Views
 -----
@@ -103,29 +106,34 @@ corner. It is the technology LEF's (20 ohm a cut on Via1 to Via4, 4 ohm on
 TopVia1 and 2.2 ohm on TopVia2). The platform's RC settings leave a tenth of
 those figures in the database, and the extraction script sets them back.
 
-Measured on the layouts of commit 43b9457 while the extraction script was
-written, total net capacitance
-and wire resistance compare with the nominal SPEF as follows.
+On the hand-off views of commit 489a30b (``make handoff``), total net
+capacitance and wire resistance compare with the nominal SPEF as follows.
 
 =========== ================ ================ ================ ================
 Level       C at max RC      C at min RC      R at max RC      R at min RC
 =========== ================ ================ ================ ================
-rag_node    +11.6%           -12.0%           +2.0%            -2.0%
+rag_node    +11.6%           -11.9%           +2.0%            -2.0%
 rag_top     +11.5%           -11.6%           +3.4%            -3.4%
 =========== ================ ================ ================ ================
 
 Resistance moves less than the layer factors because most of it sits in vias.
 The sign-off command extracts its own parasitics and scales capacitance by 12%
 at slow and fast, with resistance left at nominal. On the six longest nets of
-``rag_node`` our maximum-RC capacitance is 0 to 1.2% below sign-off's slow
-figure and our minimum-RC capacitance about 2% above its fast figure. The
-nominal resistance of those nets is within 0.6% of sign-off's.
+``rag_node`` at commit 43b9457 (release 1.0), our maximum-RC capacitance was
+0 to 1.2% below sign-off's slow figure and our minimum-RC capacitance about
+2% above its fast figure, and the nominal resistance of those nets was within
+0.6% of sign-off's. That comparison was not repeated for revision 1.1. It
+still holds because the rules and their scaling have not changed, and the
+totals above are within 0.1 point of those measured at 43b9457.
 
 Outline and pins
 ----------------
 
-The block is 2179.68 x 2976.96 um (core 2169.12 x 2963.52 um), fixed at
-RTL freeze. It routes signals on Metal1 to TopMetal1 and carries its grid
+The block is 2240.16 x 2976.96 um (core 2229.6 x 2963.52 um). Revision 1.1
+made it 60.48 um wider than release 1.0 (2179.68 um), because each partition
+grew to 1820.16 x 691.74 um for the packed elastic buffer. The height is
+unchanged, and every pin on the east edge moved out with the edge. The block
+routes signals on Metal1 to TopMetal1 and carries its grid
 on TopMetal2 over the whole outline. The LEF obstructs every layer from
 Metal1 to TopMetal2 over the whole outline, so the chip routes around the
 block and reaches its pins only from the die edge side. Signal pins are on
@@ -172,24 +180,24 @@ The GDS of both levels carries no metal, active or poly fill. The sign-off
 DRC judges every rule except density, and the chip's own fill has to bring
 each layer within the kit's density rules over the whole die. The kit's
 density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``,
-commit 7034bab), gives these global densities of the block:
+commit cc36db1), gives these global densities of the block:
 
 ============ ========= ================ ===========================================
 Layer        Density   Global limits    Note
 ============ ========= ================ ===========================================
-Activ        31.5%     35% to 55%       fill needed, also 25% in every 800 um window
-GatPoly      23.8%     at least 15%     met
-Metal1       23.4%     35% to 60%       fill needed
-Metal2       12.9%     35% to 60%       fill needed
-Metal3       15.2%     35% to 60%       fill needed
-Metal4       13.7%     35% to 60%       fill needed
-Metal5        8.2%     35% to 60%       fill needed
-TopMetal1    15.3%     25% to 70%       fill needed
+Activ        31.7%     35% to 55%       fill needed, also 25% in every 800 um window
+GatPoly      23.4%     at least 15%     met
+Metal1       23.9%     35% to 60%       fill needed
+Metal2       13.0%     35% to 60%       fill needed
+Metal3       15.3%     35% to 60%       fill needed
+Metal4       14.1%     35% to 60%       fill needed
+Metal5        8.3%     35% to 60%       fill needed
+TopMetal1    15.1%     25% to 70%       fill needed
 TopMetal2    66.5%     25% to 70%       no fill, close to the maximum
 ============ ========= ================ ===========================================
 
 Metal1 to Metal5 must also reach 25% in every 800 x 800 um window, and the
-block alone misses that in 14 to 35 windows a layer. TopMetal2 is the
+block alone misses that in 17 to 35 windows a layer. TopMetal2 is the
 block's supply grid and covers two thirds of its area. The global limit of
 70% holds for the whole die, so the chip puts no TopMetal2 fill over the
 blocks, and its own TopMetal2 elsewhere must keep the die's average under
@@ -218,8 +226,9 @@ Clocks
      - 125 MHz
      - test modes only, held low in func mode
 
-Every clock enters on Metal2 or Metal3 at one pin (coordinates from the
-block's LEF, origin at the south-west corner):
+Every clock enters on Metal2 or Metal3 at one pin (pin centres from
+``build/rag_top/views/rag_top.lef`` at commit cc36db1, origin at the
+south-west corner):
 
 .. list-table::
    :header-rows: 1
@@ -231,36 +240,35 @@ block's LEF, origin at the south-west corner):
      - Drives
    * - ``clk_core``
      - east
-     - 2179.68, 1488.5
+     - 2240.16, 1488.5
      - H-tree in the spine to the four partition clock pins, and the top's own core trees
    * - ``hclk``
      - south
-     - 1873.9, 0
+     - 1934.4, 0
      - register port tree and the crossing flops
    * - ``test_clk``
      - south
-     - 1867.7, 0
+     - 1928.2, 0
      - phase ring in ``u_scan_ctrl`` at the spine's centre, then the five group trees
    * - ``time_ref``
      - south
-     - 1869.6, 0
+     - 1930.1, 0
      - two synchronizer flops in ``u_hub_time``, as data
    * - ``rst_core_n``
      - east
-     - 2179.68, 1480.5
+     - 2240.16, 1480.5
      - core reset synchronizers of the top and of each partition
    * - ``hresetn``
      - south
-     - 1871.5, 0
+     - 1932.0, 0
      - register port reset synchronizer
 
 ``time_ref`` has to be the reference that the nodes' time bases follow,
 because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
 Port budgets count from the mean clock arrival at the block's port registers
-(3.6 ns after the clock pin at the slow corner in the final layout, given by
-the Liberty),
-so the chip balances the PCS and the receiver to that arrival.
+(about 2.6 ns after the clock pin at the slow corner, sign-off at commit
+cc36db1), so the chip balances the PCS and the receiver to that arrival.
 
 In func mode ``scan_mode`` and ``scan_en`` are tied low and ``test_clk`` is
 held low. In the test modes ``clk_core`` and ``hclk`` are not used and can be
@@ -273,7 +281,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing, ``runs/signoff_final.rst``).
+timing at commit cc36db1).
 
 .. list-table::
    :header-rows: 1
@@ -358,9 +366,10 @@ Scan chains
 -----------
 
 The block has 20 scan chains in five groups. Each partition carries four
-chains of 599 flops, and the top carries four of 428. Every group has its own
-shift clock, which ``u_scan_ctrl`` gates from ``test_clk``, so the groups
-shift one after another within a 40 ns frame and never on the same edge.
+chains, three of 668 flops and one of 669, and the top carries one of 428
+and three of 429. Every group has its own shift clock, which
+``u_scan_ctrl`` gates from ``test_clk``, so the groups shift one after
+another within a 40 ns frame and never on the same edge.
 
 The pattern tool reads the chain definitions from
 ``build/rag_top/views/rag_top.chains`` and, for the flops inside the
@@ -369,25 +378,26 @@ and ``make chains-rag_top`` write both from the routed databases and read them
 back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
-``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit.
+``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
+are those of the files that ``make handoff`` wrote at commit cc36db1.
 
-======== ================== ===== =============== ============= ======== =======
-Chains   Ports              Group Shift clock     Edge in 40 ns Flops    Lockups
-======== ================== ===== =============== ============= ======== =======
-0 to 3   scan_in/out[3:0]   node0 shift_clk_node0 0 ns          599 each none
-4 to 7   scan_in/out[7:4]   node1 shift_clk_node1 8 ns          599 each none
-8 to 11  scan_in/out[11:8]  node2 shift_clk_node2 16 ns         599 each none
-12 to 15 scan_in/out[15:12] node3 shift_clk_node3 24 ns         599 each none
-16       scan_in/out[16]    top   shift_clk_top   32 ns         428      1
-17       scan_in/out[17]    top   shift_clk_top   32 ns         428      1
-18, 19   scan_in/out[19:18] top   shift_clk_top   32 ns         428 each none
-======== ================== ===== =============== ============= ======== =======
+======== ================== ===== =============== ============= ================== =======
+Chains   Ports              Group Shift clock     Edge in 40 ns Flops              Lockups
+======== ================== ===== =============== ============= ================== =======
+0 to 3   scan_in/out[3:0]   node0 shift_clk_node0 0 ns          668, 668, 668, 669 none
+4 to 7   scan_in/out[7:4]   node1 shift_clk_node1 8 ns          668, 668, 668, 669 none
+8 to 11  scan_in/out[11:8]  node2 shift_clk_node2 16 ns         668, 668, 668, 669 none
+12 to 15 scan_in/out[15:12] node3 shift_clk_node3 24 ns         668, 668, 668, 669 none
+16       scan_in/out[16]    top   shift_clk_top   32 ns         428                1
+17       scan_in/out[17]    top   shift_clk_top   32 ns         429                1
+18, 19   scan_in/out[19:18] top   shift_clk_top   32 ns         429 each           none
+======== ================== ===== =============== ============= ================== =======
 
 Every flop shifts on the rising edge of its group clock and no chain inverts
 its data. Chains 16 and 17 start on registers of the register port's clock
 tree and end on registers of the core tree. Between the two parts each has a
 lockup latch on the first part's clock, transparent while that clock is low,
-which adds no shift (after bit 242 of chain 16 and bit 40 of chain 17).
+which adds no shift (after bit 228 of chain 16 and bit 56 of chain 17).
 
 Tester sequence
 ~~~~~~~~~~~~~~~
@@ -418,12 +428,13 @@ cleared. In capture they are timed from their pins like ``scan_en``.
 
 A pattern runs as follows:
 
-1. Load and unload. With ``scan_en`` high, the tester runs 599 frames. Each
+1. Load and unload. With ``scan_en`` high, the tester runs 669 frames. Each
    group shifts once a frame, on its own edge. A group's ``scan_in`` may
    change up to 10 ns after that group's edge and holds until its next edge,
    and its ``scan_out`` is valid from 30 ns after the edge until the next one.
-   The top's chains are 171 flops shorter than the partitions', so the first
-   171 bits shifted into them leave again before the load ends.
+   The first bits shifted into a shorter chain leave it again before the
+   load ends: one bit in the partitions' 668-flop chains, 240 in the top's
+   429-flop chains and 241 in chain 16.
 2. ``scan_en`` falls after the top's edge of the last frame. It, and the
    resets, may change only in the first 2 ns after a rising edge of
    ``test_clk`` at the block's pins. Inside the partitions they arrive about
@@ -450,10 +461,9 @@ drop. The sign-off runs time each level in shift and capture with the
 partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
-edges and the drop at shift power. Every figure comes from ``make signoff``
-on commit 7034bab (``runs/signoff_release.rst``), whose checks write their
-result files under ``build/checks``, except the group hold figures, which
-``make check-group-hold-rag_top`` wrote on the same layouts.
+edges and the drop at shift power. Every figure comes from ``make checks``
+on the layouts of commit cc36db1, which writes its result files under
+``build/checks``.
 
 Timing in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,10 +474,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     1.999 ns       0.209 ns
-shift     fast     3.246 ns       0.110 ns
-capture   slow     0.761 ns       0.209 ns
-capture   fast     3.508 ns       0.110 ns
+shift     slow     2.130 ns       0.336 ns
+shift     fast     3.263 ns       0.095 ns
+capture   slow     0.408 ns       0.336 ns
+capture   fast     3.538 ns       0.092 ns
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -479,10 +489,10 @@ partition pins.
 ========== ======== ============== ======== ==========================
 Mode       Corner   Worst pair     Slack    Pairs with paths
 ========== ======== ============== ======== ==========================
-shift      slow     node0 to top   8.559 ns 8 of 20
-shift      fast     node0 to top   8.268 ns 8 of 20
-capture    slow     node0 to top   0.559 ns 8 of 20
-capture    fast     top to node1   0.179 ns 8 of 20
+shift      slow     node0 to top   9.021 ns 8 of 20
+shift      fast     node0 to top   8.377 ns 8 of 20
+capture    slow     node2 to top   0.642 ns 8 of 20
+capture    fast     top to node0   0.177 ns 8 of 20
 ========== ======== ============== ======== ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
@@ -490,7 +500,7 @@ about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
 fast corner the tightest case. The lockup latches of chains 16 and 17 stay
 inside the top group. The worst hold into them at the fast corner in capture
-is 0.166 ns (``scan_lockup_16``) and out of them 4.062 ns.
+is 0.149 ns (``scan_lockup_17``) and out of them 4.062 ns.
 
 Separation of the shift edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,8 +512,8 @@ arrival with the early derate less this group's latest with the late derate.
 ======== ============= ============= ============= ============= ============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
 ======== ============= ============= ============= ============= ============
-slow     7.201 ns      7.107 ns      7.115 ns      7.277 ns      7.185 ns
-fast     7.689 ns      7.643 ns      7.659 ns      7.668 ns      7.745 ns
+slow     7.092 ns      7.117 ns      7.159 ns      7.284 ns      7.323 ns
+fast     7.617 ns      7.625 ns      7.632 ns      7.651 ns      7.755 ns
 ======== ============= ============= ============= ============= ============
 
 Every separation is above the 6 ns that the requirement asks for.
@@ -518,8 +528,8 @@ a fresh seed for every pattern as in section 2.1.2 of "In-depth exploration
 and optimization of low-power test vector generation based on LFSR
 reseeding". No low-power fill or seed ordering is used, so the shift is the
 high-activity case that section 2.2.1 of that document names as the main
-source of test power. The fill made 48.0% of the partition's 2,396 scan
-flops and 49.0% of the top's 1,712 change on each shift edge. The functional
+source of test power. The fill made 47.4% of the partition's 2,673 scan
+flops and 48.0% of the top's 1,715 change on each shift edge. The functional
 clocks, which the shift harness ties low, are held at 0 in the analysis.
 
 Power is taken at slow_1p08V_125C with the final parasitics, and each drop is
@@ -529,20 +539,20 @@ four partitions.
 ========= ========= ========== ============ ============ ========
 Level     Case      Power      VDD drop     VSS drop     Limit
 ========= ========= ========== ============ ============ ========
-rag_node  shift     5.304 mW   0.047%       0.062%       0.625%
-rag_node  workload  21.217 mW  0.243%       0.253%       0.625%
-rag_top   shift     25.702 mW  0.214%       0.181%       1.375%
-rag_top   workload  101.430 mW 0.784%       0.677%       1.375%
+rag_node  shift     5.884 mW   0.052%       0.052%       0.625%
+rag_node  workload  21.837 mW  0.231%       0.219%       0.625%
+rag_top   shift     28.033 mW  0.228%       0.192%       1.375%
+rag_top   workload  103.998 mW 0.748%       0.699%       1.375%
 ========= ========= ========== ============ ============ ========
 
-Full load draws about four times the shift power at both levels, so the
-workload case sets the judged drop (0.253% in the partition and 0.784% in
+Full load draws about 3.7 times the shift power at both levels, so the
+workload case sets the judged drop (0.231% in the partition and 0.748% in
 the top). The limit of each level is 1.25 times its share of the 2% at
-workload power. The partition's worst VDD node at workload lies at its east
-edge, next to the root of its core clock tree, where the last TopMetal1
-strap is a VSS strap and VDD reaches the cells through Metal1 rails from a
-strap 25 to 40 um away. It is within the limit, and a VDD strap there would
-take it down by about 0.04 points.
+workload power. The root of the partition's core clock tree sits at its
+east edge, and at the width of revision 1.1 the last regular VSS strap on
+TopMetal1 lies 62 um from it. The partition's grid therefore adds one VSS
+strap 10 um inside the east edge, and the top bridges that strap across the
+channels like the others.
 
 Setting OUT_DELAY and LINK_DELAY
 --------------------------------
@@ -580,7 +590,7 @@ For example, with nodes at ``f`` = 150, 260, 380 and 520 periods and
 ``D = 790``, ``LINK_DELAY = 264`` and ``OUT_DELAY = 1054``, hub time matches
 the nodes' time base and every bound keeps about 410 periods of margin.
 
-At the widest skew, with nodes at 100 and 1,160 periods and
+With a skew of 1,060 periods, nodes at 100 and 1,160 periods and
 ``TIME_SOURCE`` on the nearer one, the window runs from 1070 to 1203. The
 middle, ``D = 1136``, would need ``OUT_DELAY = 1350`` with ``LINK_DELAY =
 214``, above the range, so ``LINK_DELAY`` is lowered to 184 and
@@ -602,13 +612,20 @@ of up to 75 cycles, or 27 cycles during a drop wait, is bridged without loss.
 Known limits
 ------------
 
-- The thinnest measured margins, all met: the top's hold at the fast corner,
-  +0.076 ns in sign-off (func mode, into the output buffer SRAM) and
-  +0.011 ns flat (``scan_out[17]`` in func mode, counted from the flat mean
-  arrival); the partition's hold, +0.046 ns at the fast corner; the top's
-  setup, +0.197 ns at the slow corner; TopMetal2 density, 66.5% of the
-  block against the die's limit of 70%. Sign-off figures are from ``make
-  signoff`` on commit 7034bab.
+- The thinnest measured margins are listed below. Sign-off figures are
+  from the sign-off runs at commit cc36db1 and flat figures from ``make
+  checks`` on the same layouts.
+
+  ======================= ============ ==========================================================
+  Margin                  Figure       Where
+  ======================= ============ ==========================================================
+  top hold, sign-off      +0.112 ns    fast, func, ``u_hreset_sync`` stage 1 to stage 2
+  top hold, flat          +0.009 ns    fast, func, ``scan_out[17]``, from the flat mean arrival
+  partition hold          +0.035 ns    fast, func
+  top setup               +0.293 ns    slow, func, output buffer SRAM read data
+  partition setup         +0.704 ns    slow, func, lock slot into ``u_loop.entry_base``
+  TopMetal2 density       66.5%        of the block, against the die's limit of 70%
+  ======================= ============ ==========================================================
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).
