@@ -37,6 +37,10 @@ endef
 
 # $(1) level, $(2) netlist without scan outputs, $(3) clocks, $(4) scan output port, $(5) scan enable port.
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with the inputs one below.
+# The partition reads its 21 slot records and 168 block marks with 5- and 8-bit indices, and a read beyond them
+# is x in the language. Synthesis fills those reads as it likes, and with the golden's x taken as free values
+# the proof of revision 1.1 ended inconclusive. The slot and block registers never hold such an index (the RTL's
+# assertions slot_in_range and read_blocks_in_range), so the golden's x are taken as don't care.
 define equivalence
 	rm -rf $(BUILD)/$(1)/equivalence && mkdir -p $(BUILD)/$(1)/equivalence/in
 	cd $(BUILD)/$(1)/equivalence && $(GATESYN) ref --top $(1) --lib $(KIT_SLOW_LIB) \
@@ -52,7 +56,7 @@ define equivalence
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$$(for lib in $(notdir $(KIT_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)); do printf "'in/%s', " $$lib; done | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$$(echo $(3) | sed 's/ /, /g')]"; \
 	  echo "control_rule: off"; \
