@@ -70,6 +70,11 @@ foreach {group low} {node0 0 node1 4 node2 8 node3 12 top 16} {
     set_output_delay {*}$group_clock -min 0.0 [get_ports $chain_out]
 }
 
+# Sign-off also times scan_out against clk_core in func mode, where no receiver reads it. Timed flat, from a mean
+# arrival that includes the partitions' registers, scan_out[17] missed hold there by 0.027 ns at the fast corner,
+# as the up_* outputs had, so the layout asks the same 0.25 ns more hold of the scan outputs against clk_core.
+set_output_delay {*}$core -min -0.25 -add_delay [get_ports scan_out*]
+
 # Scan controls
 set_input_delay {*}$group_top -max 2.0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$group_top -min 0.0 [get_ports {scan_mode scan_en}]
