@@ -14,16 +14,16 @@ rag_node,synth_cells,22642
 rag_node,timed_endpoints,21602
 rag_node,wire_length_um,1.12941e+06
 rag_top,bench_sample_cycles,1.175
-rag_top,cell_area_um2,197574
+rag_top,cell_area_um2,194934
 rag_top,core_area_um2,6.60746e+06
 rag_top,die_area_um2,6.66887e+06
 rag_top,excepted_endpoints,2712
 rag_top,exceptions,24
-rag_top,hold_slack_ns,0.111587
+rag_top,hold_slack_ns,0.103764
 rag_top,max_delays_ns,8.5
 rag_top,period_ns,8.5106
-rag_top,power_mw,112.598
-rag_top,setup_slack_ns,0.293441
+rag_top,power_mw,112.406
+rag_top,setup_slack_ns,0.388363
 rag_top,synth_cells,7335
 rag_top,timed_endpoints,15017
-rag_top,wire_length_um,1.19779e+06
+rag_top,wire_length_um,1.19983e+06
