@@ -6,7 +6,7 @@ partitions already placed inside it. The hub chip carries two copies, and
 each copy has its own pins, supplies and registers. Ports, budgets, register
 map and reset outcomes are in the interface specification, and the sizes and
 budgets behind them in the specification. Measured figures on this page are
-those of revision 1.1 at commit cc36db1, from its sign-off runs
+those of revision 1.1 at commit 2f4ccfd, from its sign-off runs
 (``build/signoff/LEVEL/report.json``) and its project checks (``make
 checks``, which writes under ``build/checks``), unless a section names
 another run.
@@ -180,7 +180,7 @@ The GDS of both levels carries no metal, active or poly fill. The sign-off
 DRC judges every rule except density, and the chip's own fill has to bring
 each layer within the kit's density rules over the whole die. The kit's
 density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``,
-commit cc36db1), gives these global densities of the block:
+commit 2f4ccfd), gives these global densities of the block:
 
 ============ ========= ================ ===========================================
 Layer        Density   Global limits    Note
@@ -189,10 +189,10 @@ Activ        31.7%     35% to 55%       fill needed, also 25% in every 800 um wi
 GatPoly      23.4%     at least 15%     met
 Metal1       23.9%     35% to 60%       fill needed
 Metal2       13.0%     35% to 60%       fill needed
-Metal3       15.3%     35% to 60%       fill needed
+Metal3       15.4%     35% to 60%       fill needed
 Metal4       14.1%     35% to 60%       fill needed
 Metal5        8.3%     35% to 60%       fill needed
-TopMetal1    15.1%     25% to 70%       fill needed
+TopMetal1    15.2%     25% to 70%       fill needed
 TopMetal2    66.5%     25% to 70%       no fill, close to the maximum
 ============ ========= ================ ===========================================
 
@@ -227,7 +227,7 @@ Clocks
      - test modes only, held low in func mode
 
 Every clock enters on Metal2 or Metal3 at one pin (pin centres from
-``build/rag_top/views/rag_top.lef`` at commit cc36db1, origin at the
+``build/rag_top/views/rag_top.lef`` at commit 2f4ccfd, origin at the
 south-west corner):
 
 .. list-table::
@@ -268,7 +268,7 @@ because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
 Port budgets count from the mean clock arrival at the block's port registers
 (about 2.6 ns after the clock pin at the slow corner, sign-off at commit
-cc36db1), so the chip balances the PCS and the receiver to that arrival.
+2f4ccfd), so the chip balances the PCS and the receiver to that arrival.
 
 In func mode ``scan_mode`` and ``scan_en`` are tied low and ``test_clk`` is
 held low. In the test modes ``clk_core`` and ``hclk`` are not used and can be
@@ -281,7 +281,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing at commit cc36db1).
+timing at commit 2f4ccfd).
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +379,7 @@ back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
-are those of the files that ``make handoff`` wrote at commit cc36db1.
+are those of the files that ``make handoff`` wrote at commit 2f4ccfd.
 
 ======== ================== ===== =============== ============= ================== =======
 Chains   Ports              Group Shift clock     Edge in 40 ns Flops              Lockups
@@ -397,7 +397,7 @@ Every flop shifts on the rising edge of its group clock and no chain inverts
 its data. Chains 16 and 17 start on registers of the register port's clock
 tree and end on registers of the core tree. Between the two parts each has a
 lockup latch on the first part's clock, transparent while that clock is low,
-which adds no shift (after bit 228 of chain 16 and bit 56 of chain 17).
+which adds no shift (after bit 230 of chain 16 and bit 54 of chain 17).
 
 Tester sequence
 ~~~~~~~~~~~~~~~
@@ -462,7 +462,7 @@ partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
 edges and the drop at shift power. Every figure comes from ``make checks``
-on the layouts of commit cc36db1, which writes its result files under
+on the layouts of commit 2f4ccfd, which writes its result files under
 ``build/checks``.
 
 Timing in the test modes
@@ -474,10 +474,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     2.130 ns       0.336 ns
-shift     fast     3.263 ns       0.095 ns
-capture   slow     0.408 ns       0.336 ns
-capture   fast     3.538 ns       0.092 ns
+shift     slow     2.074 ns       0.330 ns
+shift     fast     3.270 ns       0.107 ns
+capture   slow     1.046 ns       0.330 ns
+capture   fast     3.432 ns       0.107 ns
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -489,10 +489,10 @@ partition pins.
 ========== ======== ============== ======== ==========================
 Mode       Corner   Worst pair     Slack    Pairs with paths
 ========== ======== ============== ======== ==========================
-shift      slow     node0 to top   9.021 ns 8 of 20
-shift      fast     node0 to top   8.377 ns 8 of 20
-capture    slow     node2 to top   0.642 ns 8 of 20
-capture    fast     top to node0   0.177 ns 8 of 20
+shift      slow     node0 to top   8.928 ns 8 of 20
+shift      fast     node0 to top   8.409 ns 8 of 20
+capture    slow     node1 to top   0.569 ns 8 of 20
+capture    fast     top to node0   0.179 ns 8 of 20
 ========== ======== ============== ======== ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
@@ -500,7 +500,7 @@ about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
 fast corner the tightest case. The lockup latches of chains 16 and 17 stay
 inside the top group. The worst hold into them at the fast corner in capture
-is 0.149 ns (``scan_lockup_17``) and out of them 4.062 ns.
+is 0.156 ns (``scan_lockup_16``) and out of them 4.032 ns.
 
 Separation of the shift edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,8 +512,8 @@ arrival with the early derate less this group's latest with the late derate.
 ======== ============= ============= ============= ============= ============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
 ======== ============= ============= ============= ============= ============
-slow     7.092 ns      7.117 ns      7.159 ns      7.284 ns      7.323 ns
-fast     7.617 ns      7.625 ns      7.632 ns      7.651 ns      7.755 ns
+slow     7.118 ns      7.151 ns      7.120 ns      7.193 ns      7.286 ns
+fast     7.630 ns      7.631 ns      7.624 ns      7.571 ns      7.763 ns
 ======== ============= ============= ============= ============= ============
 
 Every separation is above the 6 ns that the requirement asks for.
@@ -529,7 +529,7 @@ and optimization of low-power test vector generation based on LFSR
 reseeding". No low-power fill or seed ordering is used, so the shift is the
 high-activity case that section 2.2.1 of that document names as the main
 source of test power. The fill made 47.4% of the partition's 2,673 scan
-flops and 48.0% of the top's 1,715 change on each shift edge. The functional
+flops and 47.3% of the top's 1,715 change on each shift edge. The functional
 clocks, which the shift harness ties low, are held at 0 in the analysis.
 
 Power is taken at slow_1p08V_125C with the final parasitics, and each drop is
@@ -541,12 +541,12 @@ Level     Case      Power      VDD drop     VSS drop     Limit
 ========= ========= ========== ============ ============ ========
 rag_node  shift     5.884 mW   0.052%       0.052%       0.625%
 rag_node  workload  21.837 mW  0.231%       0.219%       0.625%
-rag_top   shift     28.033 mW  0.228%       0.192%       1.375%
-rag_top   workload  103.998 mW 0.748%       0.699%       1.375%
+rag_top   shift     27.977 mW  0.238%       0.193%       1.375%
+rag_top   workload  103.811 mW 0.762%       0.684%       1.375%
 ========= ========= ========== ============ ============ ========
 
 Full load draws about 3.7 times the shift power at both levels, so the
-workload case sets the judged drop (0.231% in the partition and 0.748% in
+workload case sets the judged drop (0.231% in the partition and 0.762% in
 the top). The limit of each level is 1.25 times its share of the 2% at
 workload power. The root of the partition's core clock tree sits at its
 east edge, and at the width of revision 1.1 the last regular VSS strap on
@@ -613,16 +613,16 @@ Known limits
 ------------
 
 - The thinnest measured margins are listed below. Sign-off figures are
-  from the sign-off runs at commit cc36db1 and flat figures from ``make
+  from the sign-off runs at commit 2f4ccfd and flat figures from ``make
   checks`` on the same layouts.
 
   ======================= ============ ==========================================================
   Margin                  Figure       Where
   ======================= ============ ==========================================================
-  top hold, sign-off      +0.112 ns    fast, func, ``u_hreset_sync`` stage 1 to stage 2
-  top hold, flat          +0.009 ns    fast, func, ``scan_out[17]``, from the flat mean arrival
-  partition hold          +0.035 ns    fast, func
-  top setup               +0.293 ns    slow, func, output buffer SRAM read data
+  top hold, sign-off      +0.104 ns    fast, func, ``u_framer.write_data[1]`` into the output buffer SRAM
+  top hold, flat          +0.075 ns    fast, func, ``u_node3`` enable register, from the flat mean arrival
+  partition hold          +0.035 ns    fast, func, ``cfg_phase_shift[1]`` into its input register
+  top setup               +0.388 ns    slow, func, output buffer SRAM read data
   partition setup         +0.704 ns    slow, func, lock slot into ``u_loop.entry_base``
   TopMetal2 density       66.5%        of the block, against the die's limit of 70%
   ======================= ============ ==========================================================

@@ -788,7 +788,7 @@ the plan, because the packed buffer adds the slot records and their lookups
 (see Revision 1.1 estimate below). The plan did not count what layout adds,
 so the placed figures are given from the final layouts (sign-off runs of
 commit 7034bab for release 1.0, ``runs/signoff_release.rst``, and of commit
-cc36db1 for revision 1.1, ``runs/rev_1_1_layout.rst``):
+2f4ccfd for revision 1.1, ``runs/release_1_1.rst``):
 
 =========== =========== ============ ======== ===================================================
 Level       Release     Synthesized  Placed   Placed cells by kind (release 1.0)
@@ -800,9 +800,9 @@ rag_node    1.1         22,642       25,738
 rag_top     1.0         7,299        10,534   5,214 logic, 1,721 flops, 1,635 repair and port
                                               buffers, 730 antenna diodes, 516 clock tree, 447
                                               hold buffers, 262 tie, 9 latches and clock gates
-rag_top     1.1         7,335        11,111
+rag_top     1.1         7,335        10,700
 Aggregator  1.0                      99,102   four partitions and the top
-Aggregator  1.1                      114,063  four partitions and the top
+Aggregator  1.1                      113,652  four partitions and the top
 =========== =========== ============ ======== ===================================================
 
 Fill, decap and tap cells are not counted. Of the partition's placed cells

@@ -262,6 +262,50 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 197,574
      - rev_1_1_layout.rst
+   * - rev_1_1_layout, clean clone
+     - 3d08971
+     - both
+     - make signoff, SIGNOFF PASS at both levels; flat check fails on scan_out[17] hold (-0.027 ns, func fast)
+     - +0.293 (top)
+     - 0
+     - -0.027 (flat)
+     - \-
+     - 0
+     - \-
+     - rev_1_1_layout.rst
+   * - rev_1_1_layout, scan_out hold
+     - b8be091
+     - rag_top
+     - whole sign-off with --record, SIGNOFF PASS; flat check passes
+     - +0.388
+     - 0
+     - +0.104
+     - \-
+     - 0
+     - 194,934
+     - rev_1_1_layout.rst
+   * - release_1_1
+     - 2f4ccfd
+     - rag_node
+     - clean clone, make signoff and --release, SIGNOFF PASS; project checks pass
+     - +0.704
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 382,483
+     - release_1_1.rst
+   * - release_1_1
+     - 2f4ccfd
+     - rag_top
+     - clean clone, make signoff and --release, SIGNOFF PASS; project checks pass
+     - +0.388
+     - 0
+     - +0.104
+     - \-
+     - 0
+     - 194,934
+     - release_1_1.rst
    * - rev_1_1_mutants
      - 18eb666
      - both

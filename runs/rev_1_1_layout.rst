@@ -106,13 +106,33 @@ the arbiter's register drives (commit cc36db1). The flat check then read
 1.545 ns in the top and 1.749 ns in the partition, and every mode and corner
 passed.
 
+Top: scan_out hold and the pinned thread count
+----------------------------------------------
+
+The figures of commit cc36db1 came from top runs made with eight threads
+on the command line, while ``rag_top.mk`` pins the top's flow to six. The
+clean run of commit 3d08971, at six threads, placed the top differently
+from the global placement on, passed sign-off at both levels, and failed
+the flat check once::
+
+    FLAT TIMING rag_top func fast FAIL: setup 3.108 ns, hold -0.027 ns, rd_en top 0.579 of 3.0 ns, partition 0.709 of 3.5 ns
+
+The path runs from ``u_status.discards[3][10]`` through the port buffer to
+``scan_out[17]``, which sign-off's func constraints time against
+``clk_core`` with no receiver behind it. Counted from the flat mean
+arrival, which includes the partitions' registers and lies after the
+top's own at the fast corner, it is the same case as the ``up_*`` outputs
+of S-18. The top's layout constraints now ask the same 0.25 ns more hold of
+the scan outputs against ``clk_core`` (commit b8be091), and the flat func
+fast hold is +0.075 ns. From here on every top run uses the pinned six
+threads, and a second clean clone gave the same DEF, byte for byte, as the
+working build of the same commit.
+
 Results against release 1.0
 ---------------------------
 
 Release 1.0 from ``runs/release_1_0.rst`` (commit 03b21ad); revision 1.1
-from the sign-off runs with ``--record`` on commit cc36db1 (the partition's
-at 9cd1f7d, whose layout is the same), which the clean run of the release
-repeats (``runs/release_1_1.rst``).
+from the clean run of the release on commit 2f4ccfd (``runs/release_1_1.rst``).
 
 =============================== ====================== ======================
 Figure                          Release 1.0            Revision 1.1
@@ -125,15 +145,15 @@ Partition flops                 2,399                  2,676
 Partition cells, placed         22,142                 25,738
 Partition cell area             334,999 um2            382,483 um2
 Partition utilization, placed   52.97%                 55.02%
-Top cells, synthesized / placed 7,299 / 10,534         7,335 / 11,111
+Top cells, synthesized / placed 7,299 / 10,534         7,335 / 10,700
 Logic cells, all levels         81,576                 94,569
 Partition setup (slow)          +0.644 ns              +0.704 ns
 Partition hold (fast)           +0.046 ns              +0.035 ns
-Top setup (slow)                +0.197 ns              +0.293 ns
-Top hold (fast)                 +0.076 ns              +0.112 ns
-Power at workload               108.7 mW               112.6 mW
+Top setup (slow)                +0.197 ns              +0.388 ns
+Top hold (fast)                 +0.076 ns              +0.104 ns
+Power at workload               108.7 mW               112.4 mW
 Partition power                 22.84 mW               23.78 mW
-Static IR drop, partition / top 0.063% / 0.201%        0.056% / 0.199%
+Static IR drop, partition / top 0.063% / 0.201%        0.056% / 0.201%
 =============================== ====================== ======================
 
 The partition's utilization was set at 53% from the synthesized area, as

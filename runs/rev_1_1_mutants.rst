@@ -25,7 +25,9 @@ rag_top     all         26 of 30         26 of 30
 rag_top     control     16 of 20         17 of 20
 =========== =========== ================ ================
 
-The clean sign-off of the release repeats both draws (``runs/release_1_1.rst``).
+The clean run of the release (commit 2f4ccfd, ``runs/release_1_1.rst``)
+repeated both draws: node 27 of 30 and 19 of 20, top 26 of 30 and 17 of
+20, with the survivors named below except node control 95.
 
 Caught by new tests
 -------------------
@@ -69,9 +71,10 @@ rag_node, control logic:
 
 - 95 also updates ``u_crc.remainder`` at word 50. That value is never read:
   the check at word 50 compares the remainder from before the update, and
-  word 0 of the next frame starts again from all ones. The two earlier runs
-  did not list it as a survivor, and the run of commit 18eb666 did; why the
-  outcome differs between runs of the same RTL was not examined.
+  word 0 of the next frame starts again from all ones. Only the run of
+  commit 18eb666 listed it as a survivor; the runs before it and the clean
+  run of the release caught it. Why the outcome differs between runs of the
+  same RTL was not examined.
 - 112 lets a void release take two words into the interpolator's kept words.
   Void releases give zero samples, a lock clears the kept words' valid bits,
   and the first sample that uses kept words (the third counting release)
