@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit tagged ``v1.1``. It brings revision 1.1, the
+Release 1.1 is commit 2c565fa, tagged ``v1.1``. It brings revision 1.1, the
 packed elastic buffer that answers finding S-2, to sign-off. Its build
 inputs are those of commit 2f4ccfd, which was built and signed off from a
 clean clone beside the locked limits, with an empty build folder::
@@ -46,8 +46,12 @@ was run once with KLayout on the top's merged GDS, partitions included, in
 8 minutes, and reported no antenna violation. Its copy of the deck lives
 outside the repository.
 
-A second clean clone of the same inputs gave the same DEF at both levels,
-byte for byte, as the working build (``runs/rev_1_1_layout.rst``).
+A second clean clone, of the release commit 2c565fa itself, repeated
+``make signoff`` in 23 minutes 9 seconds with ``4 passed, 0 open, 0
+failed``, SIGNOFF PASS at both levels (30 and 31 passed), and the same DEF
+at both levels, byte for byte, as the run of 2f4ccfd. A local run of
+``.ci/run`` from a clean clone of 2c565fa with an empty HOME passed all six
+steps in 15 minutes 51 seconds, with the clean sign-off running beside it.
 
 Figures
 -------
