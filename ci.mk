@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 CI_CORES ?= 4
 SIGNOFF ?= signoff
 
-CI_STEPS := ci-node-function ci-top-function ci-place ci-equivalence ci-node-early ci-top-early
+CI_STEPS := ci-vectors ci-node-function ci-top-function ci-place ci-equivalence ci-node-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -22,6 +22,13 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Vectors made again from the model and compared with the committed ones
+ci-vectors:
+	rm -rf $(CI_OUT)/cases
+	mkdir -p $(CI_OUT)
+	python3 tests/gen_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/cases.log
+	tests/compare_cases.sh $(CI_OUT)/cases tests/cases
 
 # Testbench, coverage and mutants of both levels
 ci-node-function:

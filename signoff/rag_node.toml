@@ -91,6 +91,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [power]
 workload = "test=workload"
 
+# Power goal of release 1.2: 10% below release 1.1's 23.78 mW at the workload
+[[goal]]
+figure = "power_mw"
+max = 21.40
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -90,6 +90,11 @@ lib = { slow = "build/rag_node/views/rag_node_slow_1p08V_125C.lib", typical = "b
 [power]
 workload = "test=workload"
 
+# Power goal of release 1.2: 10% below release 1.1's 112.4 mW at the workload
+[[goal]]
+figure = "power_mw"
+max = 101.1
+
 # The top has over 10,000 cells, so DRC runs the rules of a release.
 [decks]
 extra_rules = false
