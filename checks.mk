@@ -140,3 +140,15 @@ density-rag_top:
 	grep -E 'Total Area|Density %' $(CHECKS)/density/density.log | sed 's/.*) : //' > $(CHECKS)/density/density.txt
 	test $$(grep -c 'Density %' $(CHECKS)/density/density.txt) -eq 10
 	cat $(CHECKS)/density/density.txt
+
+# Power by group and unit of a level, from a sign-off run whose power check ran (an analysis, not a check)
+POWER_RUN_rag_node ?= $(BUILD)/signoff/rag_node
+POWER_RUN_rag_top ?= $(BUILD)/signoff/rag_top
+power-breakdown-%:
+	@mkdir -p $(BUILD)/power
+	LEVEL=$* POWER_RUN=$(abspath $(POWER_RUN_$*)) OUT=$(abspath $(BUILD)/power/$*.tsv) \
+	  LIBS="$(KIT_SLOW_LIB) $$(ls $(POWER_RUN_$*)/power/macro*.lib | tr '\n' ' ')" \
+	  openroad -no_splash -no_init -exit checks/power/breakdown.tcl > $(BUILD)/power/$*.log 2>&1 \
+	  || { tail -3 $(BUILD)/power/$*.log; exit 1; }
+	tail -1 $(BUILD)/power/$*.log
+	python3 checks/power/breakdown.py $(BUILD)/power/$*.tsv
