@@ -4,9 +4,10 @@ CI_OUT := $(BUILD)/ci
 CI_CORES ?= 4
 SIGNOFF ?= signoff
 
-CI_STEPS := ci-vectors ci-node-function ci-top-function ci-place ci-equivalence ci-node-early ci-top-early
+CI_STEPS := ci-vectors ci-slot-proof ci-node-function ci-top-function ci-place ci-equivalence ci-node-early \
+            ci-top-early
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci slot-proof $(CI_STEPS)
 
 # Every step runs even after a failure, and the last line counts them.
 ci:
@@ -29,6 +30,12 @@ ci-vectors:
 	mkdir -p $(CI_OUT)
 	python3 tests/gen_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/cases.log
 	tests/compare_cases.sh $(CI_OUT)/cases tests/cases
+
+# Lock slot of the partition's loop, proved for every slot and frame difference
+slot-proof:
+	SLOT_PROOF_OUT=$(BUILD)/slot_proof tests/slot_reduction/run.sh
+
+ci-slot-proof: slot-proof
 
 # Testbench, coverage and mutants of both levels
 ci-node-function:

@@ -497,12 +497,17 @@ change that would close it. A row that is not covered names the reason.
        ``s_last = 20`` and a frame difference of 447 the sum is 89, and a
        reducer sized for 83 gives slot 26.
      - minor
-     - Range stated, with the steps: add 21, then subtract 84, 42 and 21
-       where each fits.
-     - Assertions ``slot_in_range`` in ``node_loop`` and ``node_buffer``.
-       Run ``upper``: the nearest stream locks 20 frames behind its
-       reference, and the model checks the slot of every lock. The case of
-       the finding, a difference of 447 frames, is not run by the bench.
+     - Range stated. The RTL adds 21 and takes off the largest of 105, 84,
+       63, 42 and 21 that fits, in one parallel compare.
+     - The slot proof (``make slot-proof``) shows that the lock slot of
+       ``node_loop`` is ``s_last`` plus the frame difference, plus one when
+       the next position crosses into the next frame, modulo 21, for every
+       ``s_last`` from 0 to 20 and every 10-bit difference, so the case of
+       the finding is included. With the 105 step removed, a reducer sized
+       for 83, it fails (``runs/slot_reduction.rst``). Assertions
+       ``slot_in_range`` in ``node_loop`` and ``node_buffer``, and run
+       ``upper``, in which the nearest stream locks 20 frames behind its
+       reference and the model checks the slot of every lock.
    * - R1.1-10
      - A lost or cut frame resolves about 22 periods late, not 17 or 20, so
        at the lower bound any ``DROP_WAIT`` of 26 cycles or less drops the

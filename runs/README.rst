@@ -317,6 +317,17 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - \-
      - \-
      - rev_1_1_mutants.rst
+   * - slot_reduction
+     - 8990ba5, uncommitted proof
+     - rag_node
+     - lock slot proof PASS; FAIL with a reducer sized for 83
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slot_reduction.rst
 
 RTL freeze
 ----------
