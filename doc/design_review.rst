@@ -7,7 +7,10 @@ those of the second, S-1 to S-11 were found while writing the specification,
 S-12 by the flat timing check, S-13 to S-16 by a pass over what the
 interface left open at the ports, and S-17 and S-18 by the closure of the
 top's hold. R1.1-1 onwards are the findings of the review of revision 1.1,
-the packed elastic buffer that answers S-2. A row marked open names the
+the packed elastic buffer that answers S-2. R1.2-1 to R1.2-5 are the
+findings of the review of the release 1.2 plan (power recovery), and R1.2-6
+to R1.2-13 those of a second review of its specification (Power), made with
+the power breakdown of release 1.1. A row marked open names the
 change that would close it. A row that is not covered names the reason.
 
 .. list-table::
@@ -517,3 +520,131 @@ change that would close it. A row that is not covered names the reason.
        or more where the farthest stream is at the lower bound.
      - Run ``lower``: the late-resolving losses ride through at the
        default ``DROP_WAIT`` of 48.
+   * - R1.2-1
+     - New gate enables against a locked bench. A gate on the slot records
+       and marks that misses the restart term (both edges of ``cfg_enable``,
+       a new time base) corrupts only a case that the bench may never
+       build, such as a frame lost after a restart whose slot still holds a
+       stale mark and record of the same frame.
+     - serious
+     - Every register keeps its 1.1 load condition on its data input. A
+       gate's enable is a coarse superset of the load conditions it covers,
+       made of terms that the bench toggles (restart and rebase included).
+       A mutant of an enable that changes no output is replaced by the
+       mutant check's proof, and a survivor is listed with its cause.
+     - Assertions that every load of a gated register falls in a cycle
+       where its gate is enabled, in every run. Both mutant draws at both
+       levels, with every survivor in ``runs/release_1_2.rst``.
+   * - R1.2-2
+     - The top's share. 112.4 - 4 x 23.78 = 17.28 mW is the top's own. With
+       partitions at 21.40 mW it must still fall 1.68 mW, and about 4.5 mW
+       of it runs even at idle. 101.2 mW would be only 9.96% below 112.4.
+     - moderate
+     - Aggregate goal 101.1 mW. The top's measures are planned by name
+       (T1 status counters, T2 crossings, T3 commit times, about 2.7 mW with
+       their tree), and the partitions carry the rest.
+     - Sign-off's ``power_mw`` at both levels, and the top's own figure by
+       ``make power-breakdown-rag_top`` in ``runs/release_1_2.rst``.
+   * - R1.2-3
+     - Clock-tree changes bounded only by insertion and skew. A gate stage
+       costs about 0.2 ns at slow. A partition whose clock latency moves
+       shifts its capture arrival against the top's test tree (0.179 ns of
+       capture hold at fast, 0.156 ns into the lockup latches) and moves the
+       port-register arrival that the integration notes publish.
+     - moderate
+     - Gates take the place of a buffer of the first tree level. The
+       partition's port registers stay ungated, and their mean arrival stays
+       within 0.1 ns of 1.1's (1.922 ns func slow, 0.839 ns func fast).
+     - Sign-off's ``clock_arrival`` figures of both releases, and the core
+       clock, stagger, group hold and flat timing checks, in
+       ``runs/release_1_2.rst``.
+   * - R1.2-4
+     - Recovery sizing judged by functional slack. Scan control, the phase
+       ring, group gate enables and the shift clock distribution show no
+       slack in func mode and carry the thinnest test margins (capture
+       setup 1.046 ns slow, shift and capture hold 0.107 ns fast).
+     - moderate
+     - No recovery sizing in this release. Only cells with positive slack
+       in func, shift and capture at both corners may be sized, never
+       clock, scan control or lockup cells.
+     - Sign-off's slack in every mode at both corners, and the flat check.
+   * - R1.2-5
+     - Operand isolation saves nothing at the workload: void samples occur
+       only around a lock and invalid pairs, and a disabled partition is
+       already stopped at its root gate.
+     - minor
+     - Left out (specification, Power).
+     - Not applicable: nothing was built.
+   * - R1.2-6
+     - The crossings' core-side gate misses the register port reset. While
+       ``registers_alive`` is low, ``core_config`` loads the default set on
+       every edge with no transfer. After an even number of configuration
+       writes, ``hresetn`` asserted alone leaves the toggle unchanged, the
+       gate stays closed and all four streams keep running through the
+       reset, where the interface disables them from the first cycle.
+     - serious
+     - The core-side enable includes ``~registers_alive``.
+     - Run ``reset_hclk`` (register port reset in mid-traffic, and both
+       resets together) and the load assertion of ``rag_cdc``.
+   * - R1.2-7
+     - Crossing pulses and deferred sends. ``time_load`` behind a gate
+       opened by ``config_arrived`` stays high after a ``TIME_CMD``, and
+       every later commit loads hub time again. On the ``hclk`` side
+       ``config_held`` loads when a waiting send goes out, with no bus
+       access in that cycle, so an enable made of bus writes sends the old
+       set again after a write that waited or after a core reset.
+     - moderate
+     - ``time_load``, ``config_ack`` and ``status_ack`` stay ungated. The
+       ``hclk`` enable is the send condition itself.
+     - Runs ``join`` (``TIME_CMD`` twice, writes that cross) and
+       ``reset_core`` (resend after a core reset), and the load assertions.
+   * - R1.2-8
+     - The stale record clear carries the unregistered ``rd_en``. On the
+       1.1 layout it reaches ``record_valid`` at 9.03 ns against a flop
+       clocked 1.73 ns late. A gate at the first tree level near the clock
+       pin, 1.2 mm away, would see it about 0.15 to 0.3 ns too late at slow.
+     - moderate
+     - ``record_valid`` and ``has_reference`` stay on the ungated clock, so
+       no gate enable carries ``rd_en``.
+     - Sign-off's setup slack at slow in func mode.
+   * - R1.2-9
+     - "New time base" names the registered ``new_time_base``, one cycle
+       after the rebase cycle in which the marks and reference are cleared.
+       A gate opened by it misses the clear, the reference keeps the old
+       timestamp, and the stream never takes its new time base.
+     - moderate
+     - The specification names rebase, the CRC word of a tracking frame
+       that matches its candidate, and the gates use that term.
+     - Run ``faults`` (two new time bases) and the load assertions.
+   * - R1.2-10
+     - ``last_timestamp`` is the ``st_ts`` output register, a port register
+       of the partition, which the plan leaves ungated.
+     - moderate
+     - ``last_timestamp`` stays ungated (about 0.1 mW).
+     - Sign-off's port budgets and ``clock_arrival`` figures of the
+       partition.
+   * - R1.2-11
+     - ``scan_mode`` on the test enable passes every capture edge, so a gate
+       enable stuck low is untestable, and it leaves a stream dead in the
+       field.
+     - moderate
+     - ``scan_en`` on the test enable: open in shift, functional in
+       capture, with the enables timed as capture paths.
+     - Scan flush check, and sign-off's capture timing at both corners.
+   * - R1.2-12
+     - The reason given for leaving out SRAM read qualification was wrong.
+       A bank's "word needed" bit comes from registers and the read enable
+       is already an AND gate, so no stage is added to ``rd_en``. It would
+       save about 1.9 mW a partition.
+     - minor
+     - Reason corrected: left for a later release, since the gates meet
+       both goals with room.
+     - Not applicable: nothing was built.
+   * - R1.2-13
+     - Figures. ``u_status`` has 288 counter flops, not 302 (0.99 mW saved,
+       not 1.05). N2 opens up to ten times a frame. Shift power does not
+       become the larger IR case: the workload is about 3.7 times shift
+       power at both levels.
+     - minor
+     - Figures and the IR paragraph corrected.
+     - Shift IR check of both levels.

@@ -530,6 +530,178 @@ during accesses. What still toggles is the ``clk_core`` trunk up to the root
 gates, the free trees and the ``time_ref`` logic. Idle standard-cell power
 must stay within 15% of full-load standard-cell power.
 
+Power
+-----
+
+Release 1.2 draws at least 10% less than release 1.1 at the workload, the
+slow corner and the 8.5106 ns period, with every port, latency and limit
+unchanged. The figures are sign-off's ``power_mw`` of each level:
+
+============================ ============ ============
+Level                        Release 1.1  Release 1.2
+============================ ============ ============
+``rag_node``                 23.78 mW     21.40 mW at most
+``rag_top``, whole block     112.41 mW    101.1 mW at most
+top's own cells and SRAM     17.27 mW     about 15.6 mW, or the partitions carry the rest
+============================ ============ ============
+
+The breakdown of release 1.1 (``runs/power_1_2.rst``) puts half of each level
+in its clock network. A register draws about 3.1 uW at its clock pin in every
+cycle its tree runs, and the largest groups of registers load once a frame or
+less. So the plan is to stop their clocks, with one clock gate for each group
+of registers that load together.
+
+Clock gates of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= =================== ============================================ ======= ===========================================================
+Gate    Unit                Registers                                    Flops   Enable
+======= =================== ============================================ ======= ===========================================================
+N1      ``u_buffer``        slot records (frame number and timestamp),   897     commit, restart or rebase
+                            ``last_frame``, ``last_slot``
+N2      ``u_buffer``        ``block_marks``                              168     commit, restart, rebase, or the first payload word of a block
+                                                                                 that is written
+N3      ``u_buffer``        ``frame_number``, ``frame_slot``,            47      timestamp word of a frame, or restart
+                            ``frame_timestamp``
+T1      ``u_status``        frame, discard, drop, resync and output      288     any count
+                            frame counters
+T2      ``u_cdc``           held configuration and status index          about   hclk side: a configuration send or status request; core
+                            (``hclk``), core configuration and status    250     side: a configuration or status arrival, or the register port
+                            word (``clk_core``)                                  in reset
+T3      ``rag_top``         ``commit_time_reg``                          128     a commit of any stream
+======= =================== ============================================ ======= ===========================================================
+
+Each gate is a ``rag_clock_gate_scan`` (``sg13g2_slgcp_1``) with ``scan_en``
+on its test enable. It sits below its tree's root gate and shift clock mux
+and takes the place of a buffer of the first tree level, so that its
+registers get their own subtree.
+
+Rebase is the cycle of the CRC word of a tracking frame that matches its
+candidate, in which the buffer clears its reference, records and marks. The
+``new_time_base`` output is that cycle registered, one cycle too late for a
+gate. Some registers of these units stay on the ungated clock on purpose:
+``last_timestamp`` is the ``st_ts`` output register, a port register of the
+partition. ``record_valid`` and ``has_reference`` are cleared by the stale
+record check, whose term carries the unregistered ``rd_en`` and would reach a
+gate at the root of the tree too late. ``time_load``, ``config_ack`` and
+``status_ack`` of the crossings are pulses that must fall in the cycle after
+they rise.
+
+Expected savings
+~~~~~~~~~~~~~~~~
+
+The expected saving of a gate is the clock pin power of its registers, less
+the cycles in which the gate opens (a record loads once a frame, every 75
+cycles at 100 Msample/s, and a mark up to nine times a frame), plus the share
+of the tree buffers that drive only those registers. The registers left
+ungated above cost about 0.2 mW of the first estimate.
+
+======================================= ============ ============
+Measure                                 rag_node     rag_top own
+======================================= ============ ============
+N1 slot records                         2.8 mW
+N2 marks                                0.5 mW
+N3 frame registers                      0.15 mW
+T1 status counters                                   0.99 mW
+T2 crossings                                         0.9 mW
+T3 commit times                                      0.42 mW
+tree below the gates                    about 1.0 mW about 0.4 mW
+expected level figure                   about 19.4   about 14.6
+======================================= ============ ============
+
+With four partitions at about 19.4 mW and the top's own at about 14.6 mW the
+block comes to about 92 mW, 18% below release 1.1, so each level meets its
+goal with room for the gates' own power and for a tree that the gates leave
+less balanced. T2 also stops at idle, where the crossings drew 0.99 of the
+top's 3.66 mW.
+
+Measures that were considered and not taken:
+
+- SRAM reads only of used words. Every release reads both banks of a
+  partition (port B is enabled on 80% of the cycles), and about 3 mW of a
+  partition's 5.1 mW of SRAM power is reads. A release takes 0.75 of a word
+  on average, so a read enable for each bank that a register marks as
+  needed would save about 1.9 mW a partition, more than N1. It is left for
+  a later release, because the gates meet both goals with room and it
+  changes the read side of the buffer, which the locked testbench covers
+  less closely than the write side.
+- Operand isolation of the interpolator. With four joined streams a release
+  comes in 85% of the cycles and void samples are rare, so it saves almost
+  nothing and puts a gate on every Horner operand.
+- Gating the interpolator's registers (4.0 mW). They load on every counting
+  release.
+- A tree rebuilt for power and recovery sizing. The tree is rebuilt by the
+  flow with the gates in place, and its share is measured before and after.
+  No cell is resized for power.
+
+Rules for every gate
+~~~~~~~~~~~~~~~~~~~~
+
+Every register keeps its release 1.1 load condition on its data input. A
+gate's enable is a coarse superset of the load conditions of its registers,
+made of terms that the testbench toggles (restart, which both edges of
+``cfg_enable`` make, and rebase included). A gate that misses a load
+therefore shows at an output as a register that kept its old value, and an
+assertion in each unit checks that every load falls in a cycle where its
+gate is enabled.
+
+Scan. ``scan_en`` holds every gate open in shift, so every flop shifts as in
+release 1.1, and the chains, their lengths and the flush test are unchanged.
+In capture ``scan_en`` is low and each gate follows its enable, which is
+made from scanned registers, so a pattern reaches a gated flop by loading
+an enable that opens its gate. A gate with ``scan_mode`` on its test pin
+would pass every capture edge, and a gate enable stuck low would then be
+untestable while it leaves a stream dead in the field. In capture the gate
+enables are timed like any capture path, including T3's, whose enable
+comes from the partitions' ``st_commit`` outputs.
+
+Insertion, skew and port registers. The gates are placed and balanced by the
+tree builder like the buffers they replace. Insertion delay stays at most
+4.6 ns and skew at most 0.8 ns at the slow corner, measured flat. The port
+registers of a partition (its registered inputs and output flops) stay on
+ungated branches, and their mean clock arrival stays within 0.1 ns of
+release 1.1's, which the integration notes publish and the chip balances
+against: 1.922 ns in func at slow and 0.839 ns at fast, 1.751 ns and 0.766 ns
+for ``shift_clk`` in shift and capture.
+
+Stagger and capture hold. In shift the gates are open, so a gated subtree
+shifts on its group's edge with one more cell in its path. The group's
+spread (at most 0.8 ns), the group means (within 0.5 ns) and the 6 ns
+separation are checked again on the routed layout, and so is capture hold
+between the top's test tree and each partition (0.179 ns at fast in release
+1.1, 0.156 ns into the lockup latches), since chains are stitched by location
+and a gated flop can end a chain.
+
+Hold at fast. Where a gated register talks to an ungated one, the gate adds
+latency to one side of the path. The flow repairs hold at both corners with
+the gates in place, and the project's flat timing check covers the paths
+across the partition boundary. The partition's thinnest hold is a
+configuration input register, which stays ungated.
+
+Gate-level simulation. The gate's latch is transparent while the clock is
+low, so from any random start it takes its enable before the first rising
+edge. Every enable is a function of registers with a reset and of
+``restart``, so the gate-level runs from three random starts and from all
+ones give the RTL's outputs after reset.
+
+Equivalence. The gates are instances in the RTL and synthesis keeps them, so
+the netlist is compared with the gates in the same places.
+
+Crossings. Each gate's enable is made from signals of its own clock domain.
+T2 has one gate on each side of the crossings.
+
+IR drop. The gates are open in shift, so shift power is that of release 1.1
+while full-load power falls. The static drop check takes 1.25 times the
+larger of the two. In release 1.1 the workload was about 3.7 times shift
+power at both levels (21.8 against 5.9 mW in the partition, 103.8 against
+28.0 mW at the top), so after an 18% cut the workload still sets the drop,
+and the drop falls with it. The levels' shares of the drop (0.5% for the
+partition and 1.1% for the top) do not change.
+
+Idle. A lower full-load figure raises the idle ratio. The gates of T1 to T3
+are closed at idle, so idle power falls too, and the ratio is measured again
+at both levels.
+
 Resets
 ------
 
@@ -830,7 +1002,7 @@ slot counters (write, reference, read)   +15       modulo-21 reduction at lock
 fetch position and word lookups          +40       word and block numbering
 four kept words and their valid bits     +132      window taken at one of four bit offsets
 pair registers and tags of 1.0 removed   -110      pair unpacking on the write side
-total                                    about +400 about 1,500 cells
+total, about                             +400      1,500 cells
 ======================================== ========= =========================================
 
 That is about 26,000 um2 of flops and 18,000 um2 of logic, some 44,000 um2,
