@@ -71,10 +71,11 @@ rag_node, control logic:
 
 - 95 also updates ``u_crc.remainder`` at word 50. That value is never read:
   the check at word 50 compares the remainder from before the update, and
-  word 0 of the next frame starts again from all ones. Only the run of
-  commit 18eb666 listed it as a survivor; the runs before it and the clean
-  run of the release caught it. Why the outcome differs between runs of the
-  same RTL was not examined.
+  word 0 of the next frame starts again from all ones. No run caught it.
+  The runs that did not list it proved it equivalent, or set it aside, and
+  drew a spare. Which of the three verdicts a run gives depends on whether
+  the mutant check's proof finishes within its processor-time limit, which
+  load decides (``runs/mutant_95.rst``).
 - 112 lets a void release take two words into the interpolator's kept words.
   Void releases give zero samples, a lock clears the kept words' valid bits,
   and the first sample that uses kept words (the third counting release)
