@@ -2,6 +2,7 @@
   "top": "rag_top",
   "files": [
     "rtl/common/rag_clock_gate.sv",
+    "rtl/common/rag_clock_gate_scan.sv",
     "rtl/common/rag_clock_mux.sv",
     "rtl/common/rag_reset_sync.sv",
     "rtl/common/rag_sram_2p.sv",

@@ -7,6 +7,7 @@
 module node_buffer (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          scan_en,
     input  logic          restart,
 
     input  logic          word_valid,
@@ -160,9 +161,6 @@ module node_buffer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_state <= FRAME_IDLE;
-            frame_number <= '0;
-            frame_slot <= '0;
-            frame_timestamp <= '0;
             base_candidate <= 1'b0;
             base_timestamp <= '0;
         end else if (restart) begin
@@ -173,11 +171,6 @@ module node_buffer (
                 frame_state <= word_header_ok ? FRAME_HEAD : FRAME_DROP;
             end else if (time_word) begin
                 frame_state <= accept ? FRAME_WRITE : FRAME_TRACK;
-                frame_timestamp <= word_data;
-                if (accept) begin
-                    frame_number <= accepted_number;
-                    frame_slot <= accepted_slot;
-                end
             end else if (overflow) begin
                 frame_state <= FRAME_DROP;
             end else if (crc_word) begin
@@ -208,48 +201,132 @@ module node_buffer (
     assign stale_lead = entry_frame - 10'd2 - stale_named;
     assign stale_clear = entry_check & (stale_lead >= 10'sd0);
 
+    // Register group gates
+    // Each enable is a coarse superset of its group's loads, which keep their
+    // own conditions on D, so an edge without a load leaves the group as it
+    // is. The record gate also opens on restart and rebase, where the records
+    // hold.
+    logic record_enable;
+    logic mark_enable;
+    logic frame_enable;
+    logic record_clock;
+    logic mark_clock;
+    logic frame_clock;
+
+    assign record_enable = commit | restart | rebase;
+    assign mark_enable = restart | rebase | commit | (writing & word_block_start);
+    assign frame_enable = time_word | restart;
+
+    rag_clock_gate_scan u_gate_records (
+        .clk         (clk),
+        .enable      (record_enable),
+        .test_enable (scan_en),
+        .gclk        (record_clock)
+    );
+
+    rag_clock_gate_scan u_gate_marks (
+        .clk         (clk),
+        .enable      (mark_enable),
+        .test_enable (scan_en),
+        .gclk        (mark_clock)
+    );
+
+    rag_clock_gate_scan u_gate_frame (
+        .clk         (clk),
+        .enable      (frame_enable),
+        .test_enable (scan_en),
+        .gclk        (frame_clock)
+    );
+
+    // Frame number, slot and timestamp
+    always_ff @(posedge frame_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_number <= '0;
+            frame_slot <= '0;
+            frame_timestamp <= '0;
+        end else if (!restart) begin
+            if (time_word) begin
+                frame_timestamp <= word_data;
+                if (accept) begin
+                    frame_number <= accepted_number;
+                    frame_slot <= accepted_slot;
+                end
+            end
+        end
+    end
+
     // Reference, slot records and marks
     logic [9:0]  record_frame [21];
     logic [31:0] record_timestamp [21];
 
+    // last_timestamp drives the st_ts port, so it stays on the ungated tree
+    // with the partition's other port registers.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            has_reference <= 1'b0;
-            last_frame <= '0;
-            last_slot <= '0;
             last_timestamp <= '0;
             resolved_frame <= '0;
-            record_valid <= '0;
-            block_marks <= '0;
-            for (int s = 0; s < 21; s++) begin
-                record_frame[s] <= '0;
-                record_timestamp[s] <= '0;
-            end
-        end else if (restart || rebase) begin
-            has_reference <= 1'b0;
-            record_valid <= '0;
-            block_marks <= '0;
-        end else begin
-            if (stale_clear) begin
-                record_valid[stale_slot] <= 1'b0;
-            end
-            if (writing && word_block_start) begin
-                block_marks[{frame_slot, word_block}] <= 1'b0;
-            end
+        end else if (!restart && !rebase) begin
             if (resolving) begin
                 resolved_frame <= frame_number;
             end else if (skip_resolves) begin
                 resolved_frame <= skipped_last;
             end
+            if (commit) begin
+                last_timestamp <= frame_timestamp;
+            end
+        end
+    end
+
+    always_ff @(posedge record_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            last_frame <= '0;
+            last_slot <= '0;
+            for (int s = 0; s < 21; s++) begin
+                record_frame[s] <= '0;
+                record_timestamp[s] <= '0;
+            end
+        end else if (!restart && !rebase) begin
+            if (commit) begin
+                last_frame <= frame_number;
+                last_slot <= frame_slot;
+                record_frame[frame_slot] <= frame_number;
+                record_timestamp[frame_slot] <= frame_timestamp;
+            end
+        end
+    end
+
+    // Validity and reference, on the ungated clock: the stale record check
+    // that clears a valid bit carries the unregistered read enable, which
+    // would reach a gate at the root of the tree too late.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            has_reference <= 1'b0;
+            record_valid <= '0;
+        end else if (restart || rebase) begin
+            has_reference <= 1'b0;
+            record_valid <= '0;
+        end else begin
+            if (stale_clear) begin
+                record_valid[stale_slot] <= 1'b0;
+            end
             // A commit into the slot that the entry clears wins
             if (commit) begin
                 has_reference <= 1'b1;
-                last_frame <= frame_number;
-                last_slot <= frame_slot;
-                last_timestamp <= frame_timestamp;
                 record_valid[frame_slot] <= 1'b1;
-                record_frame[frame_slot] <= frame_number;
-                record_timestamp[frame_slot] <= frame_timestamp;
+            end
+        end
+    end
+
+    always_ff @(posedge mark_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            block_marks <= '0;
+        end else if (restart || rebase) begin
+            block_marks <= '0;
+        end else begin
+            if (writing && word_block_start) begin
+                block_marks[{frame_slot, word_block}] <= 1'b0;
+            end
+            if (commit) begin
                 // Marks are set slot by slot at constant offsets, because Yosys turns a
                 // part-select at frame_slot*8 into a select that Verilator reads as zero.
                 for (int s = 0; s < 21; s++) begin
@@ -329,6 +406,12 @@ module node_buffer (
         read_block0 < 8'd168 && read_block1 < 8'd168);
     one_bank_a_word: assert property (@(posedge clk) disable iff (!rst_n)
         !(bank_write0 && bank_write1));
+    record_loads_gated: assert property (@(posedge clk) disable iff (!rst_n)
+        (commit && !restart && !rebase) |-> record_enable);
+    mark_loads_gated: assert property (@(posedge clk) disable iff (!rst_n)
+        (restart || rebase || (writing && word_block_start) || commit) |-> mark_enable);
+    frame_loads_gated: assert property (@(posedge clk) disable iff (!rst_n)
+        (time_word && !restart) |-> frame_enable);
     stale_record_cleared: assert property (@(posedge clk) disable iff (!rst_n)
         (entry_check && !restart && !rebase && !(commit && frame_slot == stale_slot))
         |=> (!record_valid[$past(stale_slot)]

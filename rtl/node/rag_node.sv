@@ -242,6 +242,7 @@ module rag_node #(
     node_buffer u_buffer (
         .clk               (clock),
         .rst_n             (reset_n),
+        .scan_en           (scan_en),
         .restart           (restart),
         .word_valid        (pair_valid),
         .word_index        (pair_index),

@@ -10,6 +10,8 @@ module rag_cdc #(
     parameter int CONFIG_WIDTH = 107,
     parameter logic [CONFIG_WIDTH-1:0] CONFIG_DEFAULT = '0
 ) (
+    input  logic                    scan_en,
+
     // hclk side, free-running tree
     input  logic                    hclk,
     input  logic                    hreset_n,
@@ -52,13 +54,47 @@ module rag_cdc #(
     logic                    status_ack;
     logic                    status_arrived;
 
+    // Held register clocks
+    // Each side has its own gate, and its enable is made only of that side's
+    // signals, so the gates add no crossing.
+    logic                    register_side_enable;
+    logic                    register_side_clock;
+    logic                    core_side_enable;
+    logic                    core_side_clock;
+
+    assign register_side_enable = core_alive & ((send_pending & ~config_busy) | status_start);
+    assign core_side_enable = ~registers_alive | config_arrived | status_arrived;
+
+    rag_clock_gate_scan u_gate_register_side (
+        .clk         (hclk),
+        .enable      (register_side_enable),
+        .test_enable (scan_en),
+        .gclk        (register_side_clock)
+    );
+
+    rag_clock_gate_scan u_gate_core_side (
+        .clk         (clk_core),
+        .enable      (core_side_enable),
+        .test_enable (scan_en),
+        .gclk        (core_side_clock)
+    );
+
     // Configuration, hclk side
     assign config_busy = config_request != config_ack_seen;
     assign config_event = config_write | time_command;
 
-    always_ff @(posedge hclk or negedge hreset_n) begin
+    always_ff @(posedge register_side_clock or negedge hreset_n) begin
         if (!hreset_n) begin
             config_held <= CONFIG_DEFAULT;
+        end else if (core_alive) begin
+            if (send_pending && !config_busy) begin
+                config_held <= config_word;
+            end
+        end
+    end
+
+    always_ff @(posedge hclk or negedge hreset_n) begin
+        if (!hreset_n) begin
             time_load_held <= 1'b0;
             config_request <= 1'b0;
             send_pending <= 1'b1;
@@ -70,7 +106,6 @@ module rag_cdc #(
                 time_pending <= 1'b1;
             end
         end else if (send_pending && !config_busy) begin
-            config_held <= config_word;
             time_load_held <= time_pending;
             config_request <= ~config_request;
             send_pending <= config_event;
@@ -110,32 +145,47 @@ module rag_cdc #(
 
     assign config_arrived = config_request_seen != config_ack;
 
-    always_ff @(posedge clk_core or negedge core_reset_n) begin
+    always_ff @(posedge core_side_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             core_config <= CONFIG_DEFAULT;
-            time_load <= 1'b0;
         end else if (!registers_alive) begin
             core_config <= CONFIG_DEFAULT;
-            time_load <= 1'b0;
         end else begin
             if (config_arrived) begin
                 core_config <= config_held;
             end
+        end
+    end
+
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            time_load <= 1'b0;
+        end else if (!registers_alive) begin
+            time_load <= 1'b0;
+        end else begin
             time_load <= config_arrived & time_load_held;
         end
     end
 
     // Status request, hclk side
-    always_ff @(posedge hclk or negedge hreset_n) begin
+    always_ff @(posedge register_side_clock or negedge hreset_n) begin
         if (!hreset_n) begin
             status_index_held <= '0;
+        end else if (core_alive) begin
+            if (status_start) begin
+                status_index_held <= status_index;
+            end
+        end
+    end
+
+    always_ff @(posedge hclk or negedge hreset_n) begin
+        if (!hreset_n) begin
             status_request <= 1'b0;
             status_waiting <= 1'b0;
         end else if (!core_alive) begin
             status_request <= 1'b0;
             status_waiting <= 1'b0;
         end else if (status_start) begin
-            status_index_held <= status_index;
             status_request <= ~status_request;
             status_waiting <= 1'b1;
         end else if (status_done) begin
@@ -166,13 +216,27 @@ module rag_cdc #(
     always_ff @(posedge clk_core or negedge core_reset_n) begin
         if (!core_reset_n) begin
             status_ack <= 1'b0;
-            status_data <= '0;
         end else begin
             status_ack <= status_request_seen;
+        end
+    end
+
+    always_ff @(posedge core_side_clock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            status_data <= '0;
+        end else begin
             if (status_arrived) begin
                 status_data <= core_status_value;
             end
         end
     end
+
+    // Checks
+    /* verilator lint_off SYNCASYNCNET */
+    register_side_loads_gated: assert property (@(posedge hclk) disable iff (!hreset_n)
+        (core_alive && ((send_pending && !config_busy) || status_start)) |-> register_side_enable);
+    core_side_loads_gated: assert property (@(posedge clk_core) disable iff (!core_reset_n)
+        (!registers_alive || config_arrived || status_arrived) |-> core_side_enable);
+    /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -2,6 +2,7 @@
 module rag_status (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [3:0]  commit,
     input  logic [3:0]  bad,
@@ -29,8 +30,21 @@ module rag_status (
     logic [15:0] resyncs;
     logic [1:0]  stream;
 
+    // Counter clock
+    logic count_enable;
+    logic count_clock;
+
+    assign count_enable = (|commit) | (|bad) | (|discard) | (|drop) | resync | frame_done;
+
+    rag_clock_gate_scan u_gate_counters (
+        .clk         (clk),
+        .enable      (count_enable),
+        .test_enable (scan_en),
+        .gclk        (count_clock)
+    );
+
     // Counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int s = 0; s < 4; s++) begin
                 frames_ok[s] <= '0;
@@ -63,6 +77,9 @@ module rag_status (
             end
         end
     end
+
+    counts_gated: assert property (@(posedge clk) disable iff (!rst_n)
+        (|{commit, bad, discard, drop, resync, frame_done}) |-> count_enable);
 
     // Read multiplexer, stream counters at 16 + 4 * stream + kind
     assign stream = index[3:2];

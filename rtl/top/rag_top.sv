@@ -253,6 +253,7 @@ module rag_top (
         .CONFIG_WIDTH   (107),
         .CONFIG_DEFAULT (CONFIG_DEFAULT)
     ) u_cdc (
+        .scan_en           (scan_en),
         .hclk              (clk_hclk_free),
         .hreset_n          (hreset_n),
         .core_alive        (core_alive),
@@ -401,18 +402,36 @@ module rag_top (
     );
 
     // Partition status inputs, free-running tree
+    logic commit_time_enable;
+    logic clk_commit_time;
+
+    assign commit_time_enable = |st_commit;
+
+    rag_clock_gate_scan u_gate_commit_time (
+        .clk         (clk_core_free),
+        .enable      (commit_time_enable),
+        .test_enable (scan_en),
+        .gclk        (clk_commit_time)
+    );
+
     always_ff @(posedge clk_core_free or negedge core_reset_n) begin
         if (!core_reset_n) begin
             commit_reg <= '0;
             bad_reg <= '0;
             discard_reg <= '0;
             locked_reg <= '0;
-            commit_time_reg <= '0;
         end else begin
             commit_reg <= st_commit;
             bad_reg <= st_bad;
             discard_reg <= st_discard;
             locked_reg <= st_locked;
+        end
+    end
+
+    always_ff @(posedge clk_commit_time or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            commit_time_reg <= '0;
+        end else begin
             for (int s = 0; s < 4; s++) begin
                 if (st_commit[s]) begin
                     commit_time_reg[32*s +: 32] <= st_ts[32*s +: 32];
@@ -511,6 +530,7 @@ module rag_top (
     rag_status u_status (
         .clk       (clk_datapath),
         .rst_n     (core_reset_n),
+        .scan_en   (scan_en),
         .commit    (commit_reg),
         .bad       (bad_reg),
         .discard   (discard_reg),
@@ -563,6 +583,8 @@ module rag_top (
     /* verilator lint_off SYNCASYNCNET */
     release_latency: assert property (@(posedge clk_datapath) disable iff (!core_reset_n)
         probe_arrived && probe_ready |-> probe_age <= 5'd24);
+    commit_times_gated: assert property (@(posedge clk_core_free) disable iff (!core_reset_n)
+        (|st_commit) |-> commit_time_enable);
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule
