@@ -35,7 +35,7 @@ proc ::arrival {iterm} {
     return [expr {[sta::Pin_arrival [sta::db_to_sta_pin $iterm] rise max] * 1e9}]
 }
 
-# Clock pins below a net, through the buffers and inverters of the tree
+# Clock pins below a net, through the buffers, inverters and register group gates of the tree
 proc ::tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -43,7 +43,7 @@ proc ::tree_sinks {net} {
             continue
         }
         set master [[$iterm getInst] getMaster]
-        if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] || [$master getName] eq $::env(CLOCK_GROUP_GATE_CELL)} {
             foreach out [[$iterm getInst] getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend sinks {*}[tree_sinks [$out getNet]]

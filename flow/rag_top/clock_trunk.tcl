@@ -196,6 +196,14 @@ set tree_nets {}
 foreach mux $::env(CLOCK_TREE_MUXES) {
     lappend tree_nets [[output_net_of $mux] getName]
 }
+
+# Register group gates below the muxes
+# A net behind a clock gate gets a tree only when it is listed, so each gate's output joins the list.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(CLOCK_GROUP_GATE_CELL)} {
+        lappend tree_nets [[output_net_of [$inst getName]] getName]
+    }
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \

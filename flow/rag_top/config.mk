@@ -115,6 +115,7 @@ export CLOCK_GATE_TOP = u_scan_ctrl.u_gate_top.u_icg
 export CLOCK_HCLK_MUXES = u_mux_hclk_free.u_mux u_mux_hclk_gated.u_mux
 export CLOCK_TREE_MUXES = u_mux_datapath.u_mux u_mux_core_free.u_mux u_mux_hclk_free.u_mux u_mux_hclk_gated.u_mux
 export CLOCK_DELAY_CELL = sg13g2_buf_2
+export CLOCK_GROUP_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_BALANCE_STEPS = 24
 export CLOCK_BALANCE_TOLERANCE = 0.05
 export CLOCK_CORE_BRANCHES = datapath u_gate_datapath.u_icg/CLK u_mux_datapath.u_mux \

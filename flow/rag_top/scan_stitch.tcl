@@ -7,7 +7,8 @@ set chain_count $::env(SCAN_CHAINS)
 set first_chain $::env(SCAN_FIRST_CHAIN)
 set scan_masters [dict values [dict create {*}$::env(SCAN_CELL_MAP)]]
 
-# Clock tree of a register, found by walking back from its clock pin to a root mux
+# Clock tree of a register, found by walking back from its clock pin to a root mux, through buffers and
+# register group gates
 proc ::clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
@@ -20,6 +21,11 @@ proc ::clock_root {iterm} {
             if {[string match $pattern [$inst getName]]} {
                 return [$inst getName]
             }
+        }
+        # A register group gate passes its tree on from its clock pin
+        if {[[$inst getMaster] getName] eq $::env(CLOCK_GROUP_GATE_CELL)} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
         }
         set inputs {}
         foreach pin [$inst getITerms] {
