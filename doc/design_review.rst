@@ -10,7 +10,9 @@ top's hold. R1.1-1 onwards are the findings of the review of revision 1.1,
 the packed elastic buffer that answers S-2. R1.2-1 to R1.2-5 are the
 findings of the review of the release 1.2 plan (power recovery), and R1.2-6
 to R1.2-13 those of a second review of its specification (Power), made with
-the power breakdown of release 1.1. A row marked open names the
+the power breakdown of release 1.1. R1.2-14 to R1.2-16 were found by the
+sign-off runs and project checks of the first release 1.2 layout. A row
+marked open names the
 change that would close it. A row that is not covered names the reason.
 
 .. list-table::
@@ -648,3 +650,47 @@ change that would close it. A row that is not covered names the reason.
      - minor
      - Figures and the IR paragraph corrected.
      - Shift IR check of both levels.
+   * - R1.2-14
+     - Gated registers that a simulation never resets. A simulation whose
+       synchronized reset starts low sees no falling edge of it, so the
+       asynchronous clears never fire, and a register takes its reset only
+       at a clock edge. The group gates were closed through the reset, so
+       their registers kept their random start values: in sign-off's
+       gate-level runs of the top, which simulate the partitions from their
+       RTL, ``slot_in_range`` of ``u_node1`` failed in every run from two
+       of the three random starts (``frame_slot`` beyond 20 at the
+       partition's first clock edge).
+     - serious
+     - Every clock gate of the block, the partition's root gate and the
+       top's root gates included, is also open while its registers are held
+       in reset. In silicon the clears act on the level, so this changes
+       nothing there.
+     - Sign-off's gate-level runs of both levels from three random starts
+       and from all ones, and the four-state reset check. With the reset
+       term, the top's bench binary of the failing runs passes ``workload``
+       from both starts.
+   * - R1.2-15
+     - Gated registers clocked late. The tree builder hangs a group gate on
+       a leaf of its tree like a register, so the registers below it come a
+       gate and a subtree later: on the first layout the top's flat core
+       clock skew was 1.161 ns (limit 0.8, ``u_status`` counters latest),
+       and the port skew of ``clk_core`` in func mode 0.607 ns (limit 0.5),
+       where chains end on gated counters.
+     - serious
+     - At the top, the balance step after the tree moves each gate's clock
+       pin up the tree, one buffer level at a time, until the mean arrival
+       of its registers meets that of the ungated registers of its root mux,
+       and adds delay cells where a gate is early. A net that already
+       drives eight pins is passed over.
+     - The project's core clock check (flat insertion and skew) and
+       sign-off's ``clocks`` check of both levels.
+   * - R1.2-16
+     - The commit time gate's enable is made from the partitions'
+       ``st_commit``. In capture mode the partitions run on their group
+       clocks and the gate's latch on the top group's, and the partition's
+       view also gives the port an arc against ``clk_core``, so the
+       crossing search sees an unlisted crossing into the gate.
+     - minor
+     - The gate's enable pin joins the capture-mode entry that already
+       lists ``commit_time_reg`` behind it, with the reason.
+     - Sign-off's ``crossings`` check of the top.

@@ -572,9 +572,8 @@ T3      ``rag_top``         ``commit_time_reg``                          128    
 ======= =================== ============================================ ======= ===========================================================
 
 Each gate is a ``rag_clock_gate_scan`` (``sg13g2_slgcp_1``) with ``scan_en``
-on its test enable. It sits below its tree's root gate and shift clock mux
-and takes the place of a buffer of the first tree level, so that its
-registers get their own subtree.
+on its test enable. It sits below its tree's root gate and shift clock mux,
+and its registers get their own subtree.
 
 Rebase is the cycle of the CRC word of a tracking frame that matches its
 candidate, in which the buffer clears its reference, records and marks. The
@@ -655,8 +654,13 @@ untestable while it leaves a stream dead in the field. In capture the gate
 enables are timed like any capture path, including T3's, whose enable
 comes from the partitions' ``st_commit`` outputs.
 
-Insertion, skew and port registers. The gates are placed and balanced by the
-tree builder like the buffers they replace. Insertion delay stays at most
+Insertion, skew and port registers. The tree builder hangs a gate on a leaf
+of its tree like a register, so the registers below it would come a gate and
+a subtree later than the others (1.16 ns of flat skew in the first layout,
+review finding R1.2-15). At the top, the balance step after the tree moves
+each gate's clock pin up the tree until the mean arrival of its registers
+meets that of the ungated registers of its root mux; in the partition the
+tree builder balances the gates' subtrees itself. Insertion delay stays at most
 4.6 ns and skew at most 0.8 ns at the slow corner, measured flat. The port
 registers of a partition (its registered inputs and output flops) stay on
 ungated branches, and their mean clock arrival stays within 0.1 ns of
@@ -681,8 +685,15 @@ configuration input register, which stays ungated.
 Gate-level simulation. The gate's latch is transparent while the clock is
 low, so from any random start it takes its enable before the first rising
 edge. Every enable is a function of registers with a reset and of
-``restart``, so the gate-level runs from three random starts and from all
-ones give the RTL's outputs after reset.
+``restart``, and every gate (the partition's root gate and the top's root
+gates included) is also open while its registers are held in reset. A
+simulation whose synchronized reset starts low sees no falling edge of it,
+so a register behind a gate that stayed closed through the reset would keep
+its random start value: the top's gate-level runs, which simulate the
+partitions from their RTL, did so from two of the three random starts
+before the reset term was added (review finding R1.2-14). With it every
+register takes its reset at a clock edge, and the gate-level runs from
+three random starts and from all ones give the RTL's outputs after reset.
 
 Equivalence. The gates are instances in the RTL and synthesis keeps them, so
 the netlist is compared with the gates in the same places.

@@ -205,7 +205,8 @@ module node_buffer (
     // Each enable is a coarse superset of its group's loads, which keep their
     // own conditions on D, so an edge without a load leaves the group as it
     // is. The record gate also opens on restart and rebase, where the records
-    // hold.
+    // hold. Every gate is open in reset, so that its registers take their reset
+    // at a clock edge in a simulation whose reset starts low.
     logic record_enable;
     logic mark_enable;
     logic frame_enable;
@@ -213,9 +214,9 @@ module node_buffer (
     logic mark_clock;
     logic frame_clock;
 
-    assign record_enable = commit | restart | rebase;
-    assign mark_enable = restart | rebase | commit | (writing & word_block_start);
-    assign frame_enable = time_word | restart;
+    assign record_enable = commit | restart | rebase | ~rst_n;
+    assign mark_enable = restart | rebase | commit | (writing & word_block_start) | ~rst_n;
+    assign frame_enable = time_word | restart | ~rst_n;
 
     rag_clock_gate_scan u_gate_records (
         .clk         (clk),

@@ -68,7 +68,10 @@ module rag_node #(
     logic enabled;
     logic busy;
 
-    assign gate_enable = enable_requested | enabled | busy;
+    // The gate also opens while the partition is held in reset, so that every
+    // register behind it takes its reset at a clock edge in a simulation whose
+    // synchronized reset starts low and so has no falling edge.
+    assign gate_enable = enable_requested | enabled | busy | ~reset_n;
 
     rag_clock_gate u_root_gate (
         .clk    (clk_core),

@@ -56,14 +56,16 @@ module rag_cdc #(
 
     // Held register clocks
     // Each side has its own gate, and its enable is made only of that side's
-    // signals, so the gates add no crossing.
+    // signals, so the gates add no crossing. Each is open while its side is
+    // held in reset, so that its registers take their reset at a clock edge in
+    // a simulation whose reset starts low.
     logic                    register_side_enable;
     logic                    register_side_clock;
     logic                    core_side_enable;
     logic                    core_side_clock;
 
-    assign register_side_enable = core_alive & ((send_pending & ~config_busy) | status_start);
-    assign core_side_enable = ~registers_alive | config_arrived | status_arrived;
+    assign register_side_enable = (core_alive & ((send_pending & ~config_busy) | status_start)) | ~hreset_n;
+    assign core_side_enable = ~registers_alive | config_arrived | status_arrived | ~core_reset_n;
 
     rag_clock_gate_scan u_gate_register_side (
         .clk         (hclk),

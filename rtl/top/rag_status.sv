@@ -34,7 +34,9 @@ module rag_status (
     logic count_enable;
     logic count_clock;
 
-    assign count_enable = (|commit) | (|bad) | (|discard) | (|drop) | resync | frame_done;
+    // Open in reset too, so that the counters take their reset at a clock edge
+    // in a simulation whose reset starts low
+    assign count_enable = (|commit) | (|bad) | (|discard) | (|drop) | resync | frame_done | ~rst_n;
 
     rag_clock_gate_scan u_gate_counters (
         .clk         (clk),

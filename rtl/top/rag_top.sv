@@ -163,8 +163,12 @@ module rag_top (
 
     // Datapath tree
     // The gate stays open until the frame in progress has left the port, so
-    // a disable or a register port reset never freezes a half-sent frame.
-    assign datapath_enable = (|cfg_enable) | arbiter_busy | buffer_busy | (|commit_reg) | (|bad_reg) | (|discard_reg);
+    // a disable or a register port reset never freezes a half-sent frame. It is
+    // also open in reset, as every clock gate of the block, so that its
+    // registers take their reset at a clock edge in a simulation whose reset
+    // starts low.
+    assign datapath_enable = (|cfg_enable) | arbiter_busy | buffer_busy | (|commit_reg) | (|bad_reg) | (|discard_reg)
+                           | ~core_reset_n;
 
     rag_clock_gate u_gate_datapath (
         .clk    (clk_core),
@@ -180,7 +184,7 @@ module rag_top (
     );
 
     // Register port tree
-    assign register_enable = ahb_hsel | ahb_busy;
+    assign register_enable = ahb_hsel | ahb_busy | ~hreset_n;
 
     rag_clock_gate u_gate_hclk (
         .clk    (hclk),
@@ -405,7 +409,8 @@ module rag_top (
     logic commit_time_enable;
     logic clk_commit_time;
 
-    assign commit_time_enable = |st_commit;
+    // Open in reset too, as every group gate
+    assign commit_time_enable = (|st_commit) | ~core_reset_n;
 
     rag_clock_gate_scan u_gate_commit_time (
         .clk         (clk_core_free),

@@ -15,13 +15,13 @@ ONLY=${GATE_ASSERTIONS_ONLY:-}
 UNCHANGED=${GATE_ASSERTIONS_UNCHANGED:-0}
 
 # name @ level @ file @ enable as written @ enable with a load missing @ assertion
-CASES="records@rag_node@rtl/node/node_buffer.sv@assign record_enable = commit | restart | rebase;@assign record_enable = restart | rebase;@record_loads_gated
-marks@rag_node@rtl/node/node_buffer.sv@assign mark_enable = restart | rebase | commit | (writing & word_block_start);@assign mark_enable = rebase | commit | (writing & word_block_start);@mark_loads_gated
-frame@rag_node@rtl/node/node_buffer.sv@assign frame_enable = time_word | restart;@assign frame_enable = restart;@frame_loads_gated
-counters@rag_top@rtl/top/rag_status.sv@assign count_enable = (|commit) | (|bad) | (|discard) | (|drop) | resync | frame_done;@assign count_enable = (|commit) | (|bad) | (|discard) | (|drop) | resync;@counts_gated
-cdc_register@rag_top@rtl/top/rag_cdc.sv@assign register_side_enable = core_alive & ((send_pending & ~config_busy) | status_start);@assign register_side_enable = core_alive & (send_pending & ~config_busy);@register_side_loads_gated
-cdc_core@rag_top@rtl/top/rag_cdc.sv@assign core_side_enable = ~registers_alive | config_arrived | status_arrived;@assign core_side_enable = config_arrived | status_arrived;@core_side_loads_gated
-commit_time@rag_top@rtl/top/rag_top.sv@assign commit_time_enable = |st_commit;@assign commit_time_enable = |st_commit[2:0];@commit_times_gated"
+CASES="records@rag_node@rtl/node/node_buffer.sv@assign record_enable = commit | restart | rebase | ~rst_n;@assign record_enable = restart | rebase | ~rst_n;@record_loads_gated
+marks@rag_node@rtl/node/node_buffer.sv@assign mark_enable = restart | rebase | commit | (writing & word_block_start) | ~rst_n;@assign mark_enable = rebase | commit | (writing & word_block_start) | ~rst_n;@mark_loads_gated
+frame@rag_node@rtl/node/node_buffer.sv@assign frame_enable = time_word | restart | ~rst_n;@assign frame_enable = restart | ~rst_n;@frame_loads_gated
+counters@rag_top@rtl/top/rag_status.sv@assign count_enable = (|commit) | (|bad) | (|discard) | (|drop) | resync | frame_done | ~rst_n;@assign count_enable = (|commit) | (|bad) | (|discard) | (|drop) | resync | ~rst_n;@counts_gated
+cdc_register@rag_top@rtl/top/rag_cdc.sv@assign register_side_enable = (core_alive & ((send_pending & ~config_busy) | status_start)) | ~hreset_n;@assign register_side_enable = (core_alive & (send_pending & ~config_busy)) | ~hreset_n;@register_side_loads_gated
+cdc_core@rag_top@rtl/top/rag_cdc.sv@assign core_side_enable = ~registers_alive | config_arrived | status_arrived | ~core_reset_n;@assign core_side_enable = config_arrived | status_arrived | ~core_reset_n;@core_side_loads_gated
+commit_time@rag_top@rtl/top/rag_top.sv@assign commit_time_enable = (|st_commit) | ~core_reset_n;@assign commit_time_enable = (|st_commit[2:0]) | ~core_reset_n;@commit_times_gated"
 
 mkdir -p "$OUT" || { echo "gate assertions FAIL: cannot make $OUT"; exit 1; }
 OUT=$(realpath "$OUT")
