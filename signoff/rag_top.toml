@@ -165,9 +165,9 @@ reason = "The reset synchronizers are bypassed in scan mode, so the reset pins d
 [[crossing]]
 scheme = "other"
 from = ["u_node*.smp_valid", "u_node*.smp_i", "u_node*.smp_q", "u_node*.hold", "u_node*.st_locked", "u_node*.st_discard", "u_node*.st_ts", "u_node*.st_commit", "u_node*.st_bad", "u_arbiter.rd_time", "u_arbiter.rd_sync", "u_arbiter.rd_en", "u_cdc.core_config"]
-to = ["u_sum.sample_valid", "u_sum.sample_i", "u_sum.sample_q", "u_arbiter.hold_reg", "locked_reg", "discard_reg", "commit_time_reg", "commit_reg", "bad_reg", "u_node*.rd_time", "u_node*.rd_sync", "u_node*.rd_en", "u_node*.cfg_enable", "u_node*.cfg_gain", "u_node*.cfg_phase_shift", "u_node*.cfg_rate_shift"]
+to = ["u_sum.sample_valid", "u_sum.sample_i", "u_sum.sample_q", "u_arbiter.hold_reg", "locked_reg", "discard_reg", "commit_time_reg", "u_gate_commit_time.u_icg.GATE", "commit_reg", "bad_reg", "u_node*.rd_time", "u_node*.rd_sync", "u_node*.rd_en", "u_node*.cfg_enable", "u_node*.cfg_gain", "u_node*.cfg_phase_shift", "u_node*.cfg_rate_shift"]
 modes = ["capture"]
-reason = "In capture every register behind these partition ports runs on its group clock, which comes from test_clk like the top group's. The partition's timing view cannot tell the modes apart and also gives the ports arcs against clk_core, so the search sees a crossing that no pair of registers makes."
+reason = "In capture every register behind these partition ports runs on its group clock, which comes from test_clk like the top group's. The partition's timing view cannot tell the modes apart and also gives the ports arcs against clk_core, so the search sees a crossing that no pair of registers makes. The enable of the commit time gate is made from st_commit and its latch runs on the top group clock, like commit_time_reg behind it."
 
 [[crossing]]
 scheme = "other"

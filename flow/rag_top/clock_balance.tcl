@@ -110,6 +110,146 @@ proc ::balance_branch {label branch_pin sinks offset target} {
     return $added
 }
 
+# Register clock pins below a net that no register group gate stands in front of. Macro pins (the
+# partitions and the SRAM) are left out: they are balanced on their own.
+proc ::ungated_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $::env(CLOCK_GROUP_GATE_CELL) || [$master getType] eq "BLOCK"} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend sinks {*}[ungated_sinks [$out getNet]]
+                }
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Register group gates below a root mux
+proc ::group_gates {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {$name eq $::env(CLOCK_GROUP_GATE_CELL)} {
+            lappend gates $inst
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $name]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend gates {*}[group_gates [$out getNet]]
+                }
+            }
+        }
+    }
+    return $gates
+}
+
+# Moves a register group gate up its tree until the mean arrival at its registers meets that of the
+# registers of its root mux that no gate stands in front of. The tree builder hangs a gate on a leaf of the
+# tree like a register, so its registers come a gate and a subtree later than the others. The walk goes
+# up through the tree's buffers and inverters to the root mux, and only a net of the gate's own polarity (an
+# even number of inverters up) can take its clock pin. Of those, the one whose mean comes nearest the
+# target without falling more than the tolerance short of it is kept, and a net that already drives eight
+# pins (the kit's fanout limit) is passed over. The delay cells that bring the groups together come after.
+proc ::lift_gate {gate mux_net target} {
+    set clock_pin [$gate findITerm CLK]
+    set sinks [tree_sinks [output_net_of [$gate getName]]]
+    set start_net [$clock_pin getNet]
+    set start_pin_arrival [arrival $clock_pin]
+    set before [mean_arrival $sinks 0.0]
+    set best_net $start_net
+    set best_levels 0
+    set best_mean $before
+    set net $start_net
+    set levels 0
+    set inversions 0
+    while {$net ne $mux_net} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            break
+        }
+        if {[string match sg13g2_inv* $master]} {
+            incr inversions
+        }
+        set input [[$driver getInst] findITerm A]
+        set net [$input getNet]
+        incr levels
+        if {$inversions % 2 != 0} {
+            continue
+        }
+        set candidate [expr {$before - ($start_pin_arrival - [arrival $input])}]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$candidate >= $target - $::tolerance && $loads < 8 && $candidate < $best_mean} {
+            set best_net $net
+            set best_levels $levels
+            set best_mean $candidate
+        }
+    }
+    if {$best_net ne $start_net} {
+        $clock_pin disconnect
+        $clock_pin connect $best_net
+        estimate_parasitics -placement
+    }
+    set mean [mean_arrival $sinks 0.0]
+    puts [format "Clock gate %-36s %2d levels up, mean arrival %.3f -> %.3f ns, ungated %.3f ns" [$gate getName] \
+        $best_levels $before $mean $target]
+}
+
+# Brings the ungated registers of a root mux and the registers of each of its group gates to one mean
+# arrival, the latest of them, with delay cells in front of each gate's clock pin and in front of the
+# other pins of the mux's net, from which the ungated registers hang.
+proc ::equalise_groups {label mux_net gates} {
+    set groups {}
+    foreach gate $gates {
+        set pin [$gate findITerm CLK]
+        lappend groups [list "gate_[string map {. _} [$gate getName]]" $pin [tree_sinks [output_net_of [$gate getName]]]]
+    }
+    set index 0
+    foreach iterm [$mux_net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GROUP_GATE_CELL)} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+            set sinks [ungated_sinks [output_net_of [[$iterm getInst] getName]]]
+        } elseif {[$master getType] eq "BLOCK"} {
+            continue
+        } else {
+            set sinks [list $iterm]
+        }
+        if {[llength $sinks] > 0} {
+            lappend groups [list "${label}_ungated_[incr index]" $iterm $sinks]
+        }
+    }
+    set target 0.0
+    foreach group $groups {
+        set target [expr {max($target, [mean_arrival [lindex $group 2] 0.0])}]
+    }
+    set added 0
+    foreach group $groups {
+        lassign $group name pin sinks
+        incr added [balance_branch $name $pin $sinks 0.0 $target]
+    }
+    return $added
+}
+
 estimate_parasitics -placement
 set total 0
 
@@ -128,6 +268,20 @@ for {set k 0} {$k < 4} {incr k} {
 set core_target [tcl::mathfunc::max {*}$node_arrivals]
 puts [format "Partition flops on clk_core: %s ns (view latency %.3f ns)" \
     [join [lmap value $node_arrivals {format %.3f $value}] {, }] $node_latency]
+# Register group gates first: each is lifted towards its root mux, then the ungated registers and each gate's
+# registers are brought to one mean arrival
+foreach {label branch mux} [concat $::env(CLOCK_CORE_BRANCHES) $::env(CLOCK_HCLK_BRANCHES)] {
+    set mux_net [output_net_of $mux]
+    set gates [group_gates $mux_net]
+    if {[llength $gates] == 0} {
+        continue
+    }
+    set target [mean_arrival [ungated_sinks $mux_net] 0.0]
+    foreach gate $gates {
+        lift_gate $gate $mux_net $target
+    }
+    incr total [equalise_groups $label $mux_net $gates]
+}
 foreach {label branch mux} $::env(CLOCK_CORE_BRANCHES) {
     set sinks [tree_sinks [output_net_of $mux]]
     set pin [[$block findInst [lindex [split $branch /] 0]] findITerm [lindex [split $branch /] 1]]
