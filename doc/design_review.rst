@@ -664,7 +664,10 @@ change that would close it. A row that is not covered names the reason.
      - Every clock gate of the block, the partition's root gate and the
        top's root gates included, is also open while its registers are held
        in reset. In silicon the clears act on the level, so this changes
-       nothing there.
+       nothing there. The root gates take the term only outside scan mode:
+       with it in capture, the bypassed reset pin reached the partition's
+       root gate 0.684 ns late against ``clk_core`` at slow, and that gate
+       feeds only the deselected input of the shift clock mux there.
      - Sign-off's gate-level runs of both levels from three random starts
        and from all ones, and the four-state reset check. With the reset
        term, the top's bench binary of the failing runs passes ``workload``

@@ -686,7 +686,10 @@ Gate-level simulation. The gate's latch is transparent while the clock is
 low, so from any random start it takes its enable before the first rising
 edge. Every enable is a function of registers with a reset and of
 ``restart``, and every gate (the partition's root gate and the top's root
-gates included) is also open while its registers are held in reset. A
+gates included) is also open while its registers are held in reset. The
+root gates take that term only outside scan mode: there the reset comes
+straight from its pin, and a root gate feeds only the deselected input of
+its clock mux. A
 simulation whose synchronized reset starts low sees no falling edge of it,
 so a register behind a gate that stayed closed through the reset would keep
 its random start value: the top's gate-level runs, which simulate the

@@ -13,31 +13,33 @@ Runs
 From the working tree of the RTL of release 1.2, with the partition's and
 the top's runs side by side::
 
-    signoff run signoff/rag_node.toml -j 5 --only lock,design,bench,coverage,mutants --out build/rtl12b/node_fn
-    signoff run signoff/rag_top.toml -j 5 --only lock,design,bench,coverage,mutants --out build/rtl12b/top_fn
+    signoff run signoff/rag_node.toml -j 4 --only lock,design,bench,coverage,mutants --out build/rtl12c/node_fn
+    signoff run signoff/rag_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/rtl12c/top_fn
 
-=========== =========== ============= ================= ==================
-Level       Draw        Release 1.1   Gates, first RTL  Release 1.2
-=========== =========== ============= ================= ==================
-rag_node    all         27 of 30      24 of 30          23 of 30 (76.7%)
-rag_node    control     19 of 20      19 of 20          18 of 20
-rag_top     all         26 of 30      24 of 30          24 of 30 (80%)
-rag_top     control     17 of 20      16 of 20          15 of 20
-=========== =========== ============= ================= ==================
+=========== =========== ============= ============ ============ ================
+Level       Draw        Release 1.1   Gates        Reset term   Release 1.2
+=========== =========== ============= ============ ============ ================
+rag_node    all         27 of 30      24 of 30     23 of 30     24 of 30 (80%)
+rag_node    control     19 of 20      19 of 20     18 of 20     18 of 20
+rag_top     all         26 of 30      24 of 30     24 of 30     24 of 30 (80%)
+rag_top     control     17 of 20      16 of 20     15 of 20     16 of 20
+=========== =========== ============= ============ ============ ================
 
-The first RTL with the gates (commit c1ded2a) gave new draws. The reset
-term of every gate (review finding R1.2-14) changed the RTL again and gave
-the draws of the last column, which this record answers. Both "all" draws
-miss the 85% bar, and both control draws pass. The bench, coverage and the
-lock passed in the same runs. The miss stands in ``tb/pending`` with this
-record as its cause.
+Each change of the RTL gave new draws: the gates as first written (commit
+c1ded2a), the reset term of every gate (commit 72a566e, review finding
+R1.2-14), and the reset term of the root gates cut in scan mode, the RTL of
+the release, which this record answers. Both "all" draws miss the 85% bar,
+and both control draws pass. The bench, coverage and the lock passed in the
+same runs. The miss stands in ``tb/pending`` with this record as its cause.
 
 Most survivors are of the kinds that survived release 1.1's draws: a
 register that is never reset and that a restart loads before it is read,
-and scan mode terms. New are mutants that only keep a clock running (node
-7, top control 106), which change power and nothing that a bench can see,
-and mutants of the gates' enables and of the slot records (node 24 and 30,
-top 2).
+and scan mode terms. New are a mutant of a gate's enable (node 24) and
+registers of the slot records that are never reset (node 30, top 2). The
+intermediate draw also held mutants that only keep a clock running (the
+partition's root gate stuck open, and the reset term of the register
+port's root gate inverted); they change power, which no bench sees, and
+they are not in the release's draws.
 
 The mutant check proves equivalence of a mutant with a 20-second processor
 limit for each proof. Every survivor below left an empty proof log, that is
@@ -50,10 +52,6 @@ Survivors, rag_node, all modules
 
 - 2 never resets ``u_loop.read_slot``, as release 1.1's survivor 2: the
   locking cycle loads it before any counting release reads it.
-- 7 holds the partition's root gate open. Its units then run while the
-  stream is disabled, but the bench compares nothing of a disabled stream,
-  and the restart at its next enable clears the stream's state. The mutant
-  changes power only.
 - 9 holds a bank's read enable on in scan mode, as release 1.1's survivor
   9: the wrapper forces the read data to zero in scan mode.
 - 14 holds the select of the partition's shift clock mux at the functional
@@ -112,20 +110,15 @@ Survivors, rag_top, all modules
 Survivors, rag_top, control logic
 ---------------------------------
 
-- 92 inverts ``u_node3.u_gain.busy`` and 103 the whole ``busy`` of
+- 92 inverts ``u_node3.u_gain.busy`` and 102 the whole ``busy`` of
   ``u_node3``, as release 1.1's 93 and 102: both feed only the partition's
   root gate enable, which the stream's enable holds open while it runs.
-- 95 never resets ``u_node0.u_buffer.has_reference``, as release 1.1's 95.
-- 96 loads ``u_node1.u_buffer.last_slot`` at a commit in a restart cycle.
+- 94 never resets ``u_node0.u_buffer.has_reference``, as release 1.1's 95.
+- 95 loads ``u_node1.u_buffer.last_slot`` at a commit in a restart cycle.
   ``last_frame`` and ``last_slot`` are read only while ``has_reference`` is
   set (the accepted slot and number, and the lock, whose release needs
   ``has_reference``). The restart clears ``has_reference`` in that edge, and
   the commit that sets it again loads both.
-- 106 inverts the reset term of the register port's root gate, which then
-  stays open whenever the port is out of reset. While the gate would be
-  closed (no transfer selected and the port idle), every register of
-  ``u_ahb`` loads the value it holds: the state stays ``IDLE`` and the
-  one-cycle strobes stay low. The mutant changes power only.
 
 Gate assertions, seen to fail
 -----------------------------

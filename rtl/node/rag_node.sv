@@ -70,8 +70,10 @@ module rag_node #(
 
     // The gate also opens while the partition is held in reset, so that every
     // register behind it takes its reset at a clock edge in a simulation whose
-    // synchronized reset starts low and so has no falling edge.
-    assign gate_enable = enable_requested | enabled | busy | ~reset_n;
+    // synchronized reset starts low and so has no falling edge. In scan mode
+    // the reset comes straight from its pin and the gate feeds only the
+    // deselected input of the shift clock mux, so the term is cut there.
+    assign gate_enable = enable_requested | enabled | busy | (~reset_n & ~scan_mode);
 
     rag_clock_gate u_root_gate (
         .clk    (clk_core),

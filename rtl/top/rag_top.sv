@@ -166,9 +166,11 @@ module rag_top (
     // a disable or a register port reset never freezes a half-sent frame. It is
     // also open in reset, as every clock gate of the block, so that its
     // registers take their reset at a clock edge in a simulation whose reset
-    // starts low.
+    // starts low. In scan mode the reset comes straight from its pin and the
+    // gate feeds only the deselected input of its clock mux, so the term is
+    // cut there.
     assign datapath_enable = (|cfg_enable) | arbiter_busy | buffer_busy | (|commit_reg) | (|bad_reg) | (|discard_reg)
-                           | ~core_reset_n;
+                           | (~core_reset_n & ~scan_mode);
 
     rag_clock_gate u_gate_datapath (
         .clk    (clk_core),
@@ -184,7 +186,7 @@ module rag_top (
     );
 
     // Register port tree
-    assign register_enable = ahb_hsel | ahb_busy | ~hreset_n;
+    assign register_enable = ahb_hsel | ahb_busy | (~hreset_n & ~scan_mode);
 
     rag_clock_gate u_gate_hclk (
         .clk    (hclk),
