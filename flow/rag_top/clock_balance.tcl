@@ -157,6 +157,32 @@ proc ::group_gates {net} {
     return $gates
 }
 
+# Removes a tree buffer or inverter whose net no longer drives anything, and then the ones above it that fed
+# only it, so that no dangling driver is left without a wire when a gate moves up.
+proc ::remove_dead_tree_cell {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ::removed_tree_cells
+    remove_dead_tree_cell $input
+}
+
 # Moves a register group gate up its tree until the mean arrival at its registers meets that of the
 # registers of its root mux that no gate stands in front of. The tree builder hangs a gate on a leaf of the
 # tree like a register, so its registers come a gate and a subtree later than the others. The walk goes
@@ -205,6 +231,7 @@ proc ::lift_gate {gate mux_net target} {
     if {$best_net ne $start_net} {
         $clock_pin disconnect
         $clock_pin connect $best_net
+        remove_dead_tree_cell $start_net
         estimate_parasitics -placement
     }
     set mean [mean_arrival $sinks 0.0]
@@ -270,6 +297,7 @@ puts [format "Partition flops on clk_core: %s ns (view latency %.3f ns)" \
     [join [lmap value $node_arrivals {format %.3f $value}] {, }] $node_latency]
 # Register group gates first: each is lifted towards its root mux, then the ungated registers and each gate's
 # registers are brought to one mean arrival
+set ::removed_tree_cells 0
 foreach {label branch mux} [concat $::env(CLOCK_CORE_BRANCHES) $::env(CLOCK_HCLK_BRANCHES)] {
     set mux_net [output_net_of $mux]
     set gates [group_gates $mux_net]
@@ -282,6 +310,7 @@ foreach {label branch mux} [concat $::env(CLOCK_CORE_BRANCHES) $::env(CLOCK_HCLK
     }
     incr total [equalise_groups $label $mux_net $gates]
 }
+puts "Clock gates lifted: $::removed_tree_cells tree cells left without a load removed"
 foreach {label branch mux} $::env(CLOCK_CORE_BRANCHES) {
     set sinks [tree_sinks [output_net_of $mux]]
     set pin [[$block findInst [lindex [split $branch /] 0]] findITerm [lindex [split $branch /] 1]]

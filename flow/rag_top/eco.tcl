@@ -75,7 +75,67 @@ if {$::env(ECO_PASS) eq "func"} {
 } else {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+# In capture the reset pin reaches the top's flops past their bypassed synchronizer and needs delay for
+# their hold, which the repair put on the trunk ahead of every branch (0.93 ns at slow). The partitions
+# need none, since their views have no hold check on the pin, and that delay left the flat capture path
+# to u_node3's enable register 0.106 ns short of recovery. So the nets from the pin to the partitions'
+# reset pins are kept from the hold repair, which then delays only the top's own branches.
+if {$::env(ECO_PASS) eq "func"} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+} else {
+    set partition_reset_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(ANTENNA_BLOCK)} {
+            continue
+        }
+        set net [[$inst findITerm rst_core_n] getNet]
+        while {$net ne "NULL" && [lsearch -exact $partition_reset_nets $net] < 0} {
+            lappend partition_reset_nets $net
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+    }
+    # Loads of those nets that lead elsewhere get a buffer of their own, on whose net the repair can add delay.
+    set split 0
+    foreach net $partition_reset_nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::env(ANTENNA_BLOCK)} {
+                continue
+            }
+            set on_path 0
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [lsearch -exact $partition_reset_nets [$out getNet]] >= 0} {
+                    set on_path 1
+                }
+            }
+            if {!$on_path} {
+                lappend loads [sta::db_to_sta_pin $iterm]
+            }
+        }
+        if {[llength $loads] > 0} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name eco_reset_split \
+                -net_name eco_reset_split
+            incr split
+        }
+    }
+    set partition_reset_names [lmap net $partition_reset_nets {$net getName}]
+    puts "ECO: [llength $partition_reset_names] nets from rst_core_n to the partitions kept from the hold repair, $split split"
+    set_dont_touch [get_nets $partition_reset_names]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+    unset_dont_touch [get_nets $partition_reset_names]
+}
 detailed_placement
 check_placement
 
