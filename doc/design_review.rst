@@ -535,8 +535,12 @@ change that would close it. A row that is not covered names the reason.
        A mutant of an enable that changes no output is replaced by the
        mutant check's proof, and a survivor is listed with its cause.
      - Assertions that every load of a gated register falls in a cycle
-       where its gate is enabled, in every run. Both mutant draws at both
-       levels, with every survivor in ``runs/release_1_2.rst``.
+       where its gate is enabled, in every run; ``tests/gate_assertions``
+       shows each of the seven failing the locked bench when its enable
+       misses one load term. Both mutant draws at both levels, with every
+       survivor's cause in ``runs/rev_1_2_mutants.rst``: the mark gate
+       without ``restart`` (node mutant 24) survives the netlist draw, and
+       its assertion catches it in RTL simulation.
    * - R1.2-2
      - The top's share. 112.4 - 4 x 23.78 = 17.28 mW is the top's own. With
        partitions at 21.40 mW it must still fall 1.68 mW, and about 4.5 mW
@@ -554,9 +558,11 @@ change that would close it. A row that is not covered names the reason.
        capture hold at fast, 0.156 ns into the lockup latches) and moves the
        port-register arrival that the integration notes publish.
      - moderate
-     - Gates take the place of a buffer of the first tree level. The
-       partition's port registers stay ungated, and their mean arrival stays
-       within 0.1 ns of 1.1's (1.922 ns func slow, 0.839 ns func fast).
+     - The partition's port registers stay ungated, and their mean arrival
+       stays within 0.1 ns of 1.1's (1.922 ns func slow, 0.839 ns func
+       fast). The gates could not take the place of a first-level buffer:
+       the tree builder hangs them on leaves, and at the top the balance
+       step moves them up (R1.2-15).
      - Sign-off's ``clock_arrival`` figures of both releases, and the core
        clock, stagger, group hold and flat timing checks, in
        ``runs/release_1_2.rst``.

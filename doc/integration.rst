@@ -6,7 +6,7 @@ partitions already placed inside it. The hub chip carries two copies, and
 each copy has its own pins, supplies and registers. Ports, budgets, register
 map and reset outcomes are in the interface specification, and the sizes and
 budgets behind them in the specification. Measured figures on this page are
-those of revision 1.1 at commit 2f4ccfd, from its sign-off runs
+those of release 1.2 from the clean run of commit f7dce51, from its sign-off runs
 (``build/signoff/LEVEL/report.json``) and its project checks (``make
 checks``, which writes under ``build/checks``), unless a section names
 another run.
@@ -173,6 +173,19 @@ full-load and shift power. The block uses all of it, measured from its taps
 chip's own grid up to the taps is not covered by that figure and has to be
 budgeted by the chip.
 
+Power
+-----
+
+Sign-off's power check simulates the bench's workload run (four streams)
+at slow_1p08V_125C and the 8.5106 ns period. Release 1.2 draws 89.56 mW
+there: 18.88 mW in each partition and 14.05 mW in the top's own cells and
+its output buffer SRAM (release 1.1: 112.41, 23.78 and 17.27 mW). With
+every stream disabled the standard cells draw 2.96% of their workload
+power. The register group gates of release 1.2 are latch-based gates with
+``scan_en`` on their test enable, so in shift every flop takes every shift
+edge as in release 1.1, and shift power is unchanged (Shift power and IR
+drop below).
+
 Metal fill
 ----------
 
@@ -180,7 +193,7 @@ The GDS of both levels carries no metal, active or poly fill. The sign-off
 DRC judges every rule except density, and the chip's own fill has to bring
 each layer within the kit's density rules over the whole die. The kit's
 density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``,
-commit 2f4ccfd), gives these global densities of the block:
+commit f7dce51), gives these global densities of the block:
 
 ============ ========= ================ ===========================================
 Layer        Density   Global limits    Note
@@ -190,14 +203,16 @@ GatPoly      23.4%     at least 15%     met
 Metal1       23.9%     35% to 60%       fill needed
 Metal2       13.0%     35% to 60%       fill needed
 Metal3       15.4%     35% to 60%       fill needed
-Metal4       14.1%     35% to 60%       fill needed
+Metal4       13.8%     35% to 60%       fill needed
 Metal5        8.3%     35% to 60%       fill needed
-TopMetal1    15.2%     25% to 70%       fill needed
+TopMetal1    15.3%     25% to 70%       fill needed
 TopMetal2    66.5%     25% to 70%       no fill, close to the maximum
 ============ ========= ================ ===========================================
 
 Metal1 to Metal5 must also reach 25% in every 800 x 800 um window, and the
-block alone misses that in 17 to 35 windows a layer. TopMetal2 is the
+block alone missed that in 17 to 35 windows a layer at commit 2f4ccfd
+(release 1.1); the window count was not taken again for release 1.2, whose
+global densities differ from release 1.1's by 0.4 point at most. TopMetal2 is the
 block's supply grid and covers two thirds of its area. The global limit of
 70% holds for the whole die, so the chip puts no TopMetal2 fill over the
 blocks, and its own TopMetal2 elsewhere must keep the die's average under
@@ -227,7 +242,7 @@ Clocks
      - test modes only, held low in func mode
 
 Every clock enters on Metal2 or Metal3 at one pin (pin centres from
-``build/rag_top/views/rag_top.lef`` at commit 2f4ccfd, origin at the
+``build/rag_top/views/rag_top.lef`` at commit f7dce51, origin at the
 south-west corner):
 
 .. list-table::
@@ -267,8 +282,9 @@ south-west corner):
 because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
 Port budgets count from the mean clock arrival at the block's port registers
-(about 2.6 ns after the clock pin at the slow corner, sign-off at commit
-2f4ccfd), so the chip balances the PCS and the receiver to that arrival.
+(2.64 ns after the clock pin at the slow corner and 1.06 ns at the fast one,
+sign-off at commit f7dce51; 2.65 ns at slow in release 1.1), so the chip
+balances the PCS and the receiver to that arrival.
 
 In func mode ``scan_mode`` and ``scan_en`` are tied low and ``test_clk`` is
 held low. In the test modes ``clk_core`` and ``hclk`` are not used and can be
@@ -281,7 +297,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing at commit 2f4ccfd).
+timing at commit f7dce51).
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +395,7 @@ back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
-are those of the files that ``make handoff`` wrote at commit 2f4ccfd.
+are those of the files that ``make handoff`` wrote at commit f7dce51.
 
 ======== ================== ===== =============== ============= ================== =======
 Chains   Ports              Group Shift clock     Edge in 40 ns Flops              Lockups
@@ -397,7 +413,7 @@ Every flop shifts on the rising edge of its group clock and no chain inverts
 its data. Chains 16 and 17 start on registers of the register port's clock
 tree and end on registers of the core tree. Between the two parts each has a
 lockup latch on the first part's clock, transparent while that clock is low,
-which adds no shift (after bit 230 of chain 16 and bit 54 of chain 17).
+which adds no shift (after bit 239 of chain 16 and bit 45 of chain 17).
 
 Tester sequence
 ~~~~~~~~~~~~~~~
@@ -462,7 +478,7 @@ partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
 edges and the drop at shift power. Every figure comes from ``make checks``
-on the layouts of commit 2f4ccfd, which writes its result files under
+on the layouts of commit f7dce51, which writes its result files under
 ``build/checks``.
 
 Timing in the test modes
@@ -474,10 +490,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     2.074 ns       0.330 ns
-shift     fast     3.270 ns       0.107 ns
-capture   slow     1.046 ns       0.330 ns
-capture   fast     3.432 ns       0.107 ns
+shift     slow     1.751 ns       0.312 ns
+shift     fast     3.235 ns       0.108 ns
+capture   slow     0.682 ns       0.312 ns
+capture   fast     3.538 ns       0.108 ns
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -489,10 +505,10 @@ partition pins.
 ========== ======== ============== ======== ==========================
 Mode       Corner   Worst pair     Slack    Pairs with paths
 ========== ======== ============== ======== ==========================
-shift      slow     node0 to top   8.928 ns 8 of 20
-shift      fast     node0 to top   8.409 ns 8 of 20
-capture    slow     node1 to top   0.569 ns 8 of 20
-capture    fast     top to node0   0.179 ns 8 of 20
+shift      slow     node0 to top   9.238 ns 8 of 20
+shift      fast     top to node3   8.480 ns 8 of 20
+capture    slow     node1 to top   0.623 ns 8 of 20
+capture    fast     top to node0   0.145 ns 8 of 20
 ========== ======== ============== ======== ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
@@ -500,7 +516,7 @@ about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
 fast corner the tightest case. The lockup latches of chains 16 and 17 stay
 inside the top group. The worst hold into them at the fast corner in capture
-is 0.156 ns (``scan_lockup_16``) and out of them 4.032 ns.
+is 0.150 ns (``scan_lockup_17``) and out of them 4.042 ns.
 
 Separation of the shift edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,8 +528,8 @@ arrival with the early derate less this group's latest with the late derate.
 ======== ============= ============= ============= ============= ============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
 ======== ============= ============= ============= ============= ============
-slow     7.118 ns      7.151 ns      7.120 ns      7.193 ns      7.286 ns
-fast     7.630 ns      7.631 ns      7.624 ns      7.571 ns      7.763 ns
+slow     7.126 ns      6.988 ns      7.072 ns      7.122 ns      7.184 ns
+fast     7.632 ns      7.568 ns      7.618 ns      7.554 ns      7.751 ns
 ======== ============= ============= ============= ============= ============
 
 Every separation is above the 6 ns that the requirement asks for.
@@ -528,8 +544,8 @@ a fresh seed for every pattern as in section 2.1.2 of "In-depth exploration
 and optimization of low-power test vector generation based on LFSR
 reseeding". No low-power fill or seed ordering is used, so the shift is the
 high-activity case that section 2.2.1 of that document names as the main
-source of test power. The fill made 47.4% of the partition's 2,673 scan
-flops and 47.3% of the top's 1,715 change on each shift edge. The functional
+source of test power. The fill made 47.7% of the partition's 2,673 scan
+flops and 47.1% of the top's 1,715 change on each shift edge. The functional
 clocks, which the shift harness ties low, are held at 0 in the analysis.
 
 Power is taken at slow_1p08V_125C with the final parasitics, and each drop is
@@ -539,15 +555,16 @@ four partitions.
 ========= ========= ========== ============ ============ ========
 Level     Case      Power      VDD drop     VSS drop     Limit
 ========= ========= ========== ============ ============ ========
-rag_node  shift     5.884 mW   0.052%       0.052%       0.625%
-rag_node  workload  21.837 mW  0.231%       0.219%       0.625%
-rag_top   shift     27.977 mW  0.238%       0.193%       1.375%
-rag_top   workload  103.811 mW 0.762%       0.684%       1.375%
+rag_node  shift     5.946 mW   0.051%       0.060%       0.625%
+rag_node  workload  18.163 mW  0.215%       0.262%       0.625%
+rag_top   shift     28.323 mW  0.228%       0.196%       1.375%
+rag_top   workload  87.083 mW  0.667%       0.628%       1.375%
 ========= ========= ========== ============ ============ ========
 
-Full load draws about 3.7 times the shift power at both levels, so the
-workload case sets the judged drop (0.231% in the partition and 0.762% in
-the top). The limit of each level is 1.25 times its share of the 2% at
+Full load draws about 3.1 times the shift power at both levels (3.7 in
+release 1.1, before the register group gates), so the workload case sets
+the judged drop (0.262% in the partition and 0.667% in the top). The gates
+are open in shift, so shift power is that of release 1.1. The limit of each level is 1.25 times its share of the 2% at
 workload power. The root of the partition's core clock tree sits at its
 east edge, and at the width of revision 1.1 the last regular VSS strap on
 TopMetal1 lies 62 um from it. The partition's grid therefore adds one VSS
@@ -613,17 +630,17 @@ Known limits
 ------------
 
 - The thinnest measured margins are listed below. Sign-off figures are
-  from the sign-off runs at commit 2f4ccfd and flat figures from ``make
+  from the sign-off runs at commit f7dce51 and flat figures from ``make
   checks`` on the same layouts.
 
   ======================= ============ ==========================================================
   Margin                  Figure       Where
   ======================= ============ ==========================================================
-  top hold, sign-off      +0.104 ns    fast, func, ``u_framer.write_data[1]`` into the output buffer SRAM
-  top hold, flat          +0.075 ns    fast, func, ``u_node3`` enable register, from the flat mean arrival
-  partition hold          +0.035 ns    fast, func, ``cfg_phase_shift[1]`` into its input register
-  top setup               +0.388 ns    slow, func, output buffer SRAM read data
-  partition setup         +0.704 ns    slow, func, lock slot into ``u_loop.entry_base``
+  top hold, sign-off      +0.108 ns    fast, func, ``u_hreset_sync`` first stage into its second
+  top hold, flat          +0.103 ns    fast, func, ``u_node1`` buffer write data into bank 1's SRAM
+  partition hold          +0.074 ns    fast, func, ``rd_time[13]`` into its input register
+  top setup               +0.173 ns    slow, func, ``ahb_hwdata[14]`` into ``u_ahb.gain[2][5]``
+  partition setup         +0.284 ns    slow, func, lock slot into ``u_loop.entry_rate_ok``
   TopMetal2 density       66.5%        of the block, against the die's limit of 70%
   ======================= ============ ==========================================================
 

@@ -611,7 +611,10 @@ expected level figure                   about 19.4   about 14.6
 With four partitions at about 19.4 mW and the top's own at about 14.6 mW the
 block comes to about 92 mW, 18% below release 1.1, so each level meets its
 goal with room for the gates' own power and for a tree that the gates leave
-less balanced. T2 also stops at idle, where the crossings drew 0.99 of the
+less balanced. Measured on the layout of release 1.2 (``runs/release_1_2.rst``,
+clean run of commit f7dce51), the partition draws 18.88 mW and the top's
+own cells and SRAM 14.05 mW, so the block draws 89.56 mW, 20.3% below
+release 1.1. T2 also stops at idle, where the crossings drew 0.99 of the
 top's 3.66 mW.
 
 Measures that were considered and not taken:

@@ -318,7 +318,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - \-
      - rev_1_1_mutants.rst
    * - slot_reduction
-     - 8990ba5, uncommitted proof
+     - 1bbdb64
      - rag_node
      - lock slot proof PASS; FAIL with a reducer sized for 83
      - \-
@@ -328,9 +328,82 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - \-
      - \-
      - slot_reduction.rst
+   * - power_1_2
+     - 2f4ccfd (release 1.1 layout)
+     - both
+     - power check and breakdown; node 23.783 mW, top own 17.272 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - power_1_2.rst
+   * - mutant_95
+     - 2c565fa
+     - rag_node
+     - node control mutant 95 proof against the check's time limit
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant_95.rst
+   * - rev_1_2_layout, gates
+     - c1ded2a, b7da19b
+     - both
+     - GDS and sign-off; core clock skew 1.161 ns, top gatesim, port skew and crossing fail
+     - +0.664 node, +0.630 top (flow)
+     - 0
+     - +0.056 node
+     - 0
+     - 0
+     - 380,416 node
+     - rev_1_2_layout.rst
+   * - rev_1_2_layout, release RTL
+     - aa88739, b81a5d1
+     - both
+     - GDS and sign-off; OPEN on mutants only, every project check passes
+     - +0.284 node, +0.173 top
+     - 0
+     - +0.074 node, +0.108 top
+     - 0
+     - 0
+     - 381,204 node, 197,833 top
+     - rev_1_2_layout.rst
+   * - rev_1_2_mutants
+     - aa88739
+     - both
+     - design, bench, coverage and mutants; node 24 and 18 of 20, top 24 and 16 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rev_1_2_mutants.rst
+   * - release_1_2
+     - f7dce51
+     - both
+     - clean make signoff: OPEN on mutants at both levels; power 18.877 and 89.562 mW
+     - +0.284 node, +0.173 top
+     - 0
+     - +0.074 node, +0.108 top
+     - 0
+     - 0
+     - 381,204 node, 197,833 top
+     - release_1_2.rst
 
 RTL freeze
 ----------
+
+Release 1.2 lifted the freeze for power-only changes: the register group
+gates (commit c1ded2a), their reset term (72a566e) and the root gates' reset
+term outside scan mode (aa88739), each naming the line of the power
+breakdown or the sign-off finding behind it. The RTL is frozen again at
+aa88739 with the locked bench, coverage, the four-state check and
+equivalence passing and the mutant bar of both "all" draws open.
 
 Revision 1.1 lifted the freeze for the units of the packed buffer and the
 OUT_DELAY width (finding S-2, commit 3ff905b) and froze the RTL again at

@@ -32,6 +32,11 @@ the release, which this record answers. Both "all" draws miss the 85% bar,
 and both control draws pass. The bench, coverage and the lock passed in the
 same runs. The miss stands in ``tb/pending`` with this record as its cause.
 
+The clean run of the release (commit f7dce51, ``runs/release_1_2.rst``)
+drew the same mutants and gave the same survivors, except the partition's
+control mutant 96, which its proof settled as equivalent there: partition
+24 of 30 and 19 of 20, top 24 of 30 and 16 of 20.
+
 Most survivors are of the kinds that survived release 1.1's draws: a
 register that is never reset and that a restart loads before it is read,
 and scan mode terms. New are a mutant of a gate's enable (node 24) and
