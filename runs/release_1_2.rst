@@ -70,6 +70,14 @@ A local run of ``.ci/run`` from a clean clone of f7dce51 with an empty HOME
 passed all eight steps (``8 passed, 0 failed``) in 23 minutes 37 seconds,
 with the release bars running beside it.
 
+A second clean clone, of the release commit edf4a80 itself, repeated
+``make signoff`` in 27 minutes 56 seconds with ``2 passed, 2 open, 0
+failed``, the same verdicts at both levels (29 passed each, only the mutant
+bar open) and the same DEF at both levels, byte for byte, as the run of
+f7dce51. Beside it, ``.ci/run`` from a clean clone of commit cd73537, which
+names the release in the README, passed all eight steps with an empty HOME
+in 22 minutes 50 seconds.
+
 The kit's extra DRC rules took 9 minutes 49 seconds in the partition and
 10 minutes 32 seconds at the top, side by side, and passed with no marker
 (``PASS  drc  3 of 3 items passed`` at both levels). The top's run takes the
