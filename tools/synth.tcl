@@ -39,6 +39,11 @@ set_keep_hierarchy -all
 link_design $top
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Nets that a later metal-only change taps stay in the netlist under their own names
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+    set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
 synthesize -stages $out_dir/stages
 
 report_results
