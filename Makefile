@@ -9,6 +9,10 @@ include flow/common/kit.mk
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_rag_node ?= $(RTL_COMMON) $(sort $(wildcard rtl/node/*.sv))
 SDC_rag_node ?= constraints/rag_node.flow.sdc
+
+# Nets that the read qualification of release 1.3.1 taps by a metal-only change: the loop's take count and
+# the bank of its fetch position. Synthesis keeps them under their own names.
+SYNTH_KEEP_NETS_rag_node := u_loop/take[0] u_loop/take[1] u_loop/fetch_word[0]
 SDC_HELPER_DIR := /opt/signoff
 
 include tools/flow.mk
@@ -57,9 +61,10 @@ rag_node: rag_node-gds rag_node-views rag_node-picture
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps a file of their sums, and
 # that file is rewritten only when a sum differs, so its date moves with the content and not with the files.
+# A stage's settings that live in this file are given as $(1) and kept beside the sums.
 define input_sums
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -67,7 +72,7 @@ endef
 rag_node-synth: $(NODE)/synth/rag_node.v
 
 $(NODE_STAMPS)/synth.sum: $(RTL_rag_node) $(NODE_CONSTRAINTS) tools/synth.tcl $(NODE_SETTINGS) FORCE
-	$(call input_sums)
+	$(call input_sums,$(SYNTH_KEEP_NETS_rag_node))
 
 $(NODE)/synth/rag_node.v: $(NODE_STAMPS)/synth.sum
 	$(call synthesize,rag_node)
@@ -105,7 +110,7 @@ $(NODE_STAMPS)/globalplace.sum: $(NODE_RESULTS)/2_floorplan.odb flow/common/pins
 $(NODE_RESULTS)/3_3_place_gp.odb: $(NODE_STAMPS)/globalplace.sum
 	$(call flow_stages,rag_node,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-$(NODE_STAMPS)/place.sum: $(NODE_RESULTS)/3_3_place_gp.odb $(NODE_SETTINGS) FORCE
+$(NODE_STAMPS)/place.sum: $(NODE_RESULTS)/3_3_place_gp.odb flow/common/spares.tcl $(NODE_SETTINGS) FORCE
 	$(call input_sums)
 
 $(NODE_RESULTS)/3_place.odb: $(NODE_STAMPS)/place.sum

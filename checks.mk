@@ -6,10 +6,12 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
 
 .PHONY: checks check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
-        check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top
+        check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
+        check-reach-rag_node check-reach-rag_top test-spare-reach
 checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top check-group-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
-        check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top
+        check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
+        check-reach-rag_node check-reach-rag_top
 
 # Scan chain flush
 check-flush-rag_node:
@@ -46,6 +48,19 @@ check-shift-rag_top: check-idle-rag_top check-shift-rag_node
 	checks/shift_power/activity.sh rag_top $(TOP_FINAL).v $(TOP)/chains.txt $(NODE_FINAL).v $(NODE)/chains.txt
 	$(call layout_script,rag_top,checks/shift_power/shift_ir.tcl,check_shift_ir,CHECKS_DIR=$(CURDIR)/$(CHECKS) \
 	  CHECK_DB=$(CURDIR)/$(TOP_FINAL).odb CHECK_SPEF=$(CURDIR)/$(TOP_FINAL).spef CHECK_SDC=$(abspath $(SDC_rag_top)))
+
+# Spare cell reach
+SPARE_REACH_UM := 150
+
+check-reach-rag_node:
+	checks/spare_reach.py rag_node $(NODE)/6_final.def $(SPARE_REACH_UM) $(KIT_CELL_LEF)
+
+check-reach-rag_top:
+	checks/spare_reach.py rag_top $(TOP)/6_final.def $(SPARE_REACH_UM) $(KIT_CELL_LEF)
+
+# The reach check on the partition's DEF and on a copy without one group, which must fail
+test-spare-reach:
+	SPARE_REACH_UM=$(SPARE_REACH_UM) tests/spare_reach/run.sh $(NODE)/6_final.def $(KIT_CELL_LEF)
 
 # Flat timing across the levels
 # The partitions enter with their own netlists and parasitics, and every mode and corner runs in a session of

@@ -25,7 +25,7 @@ rag_top-node-views:
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/rag_top/,macro_place.tcl scan_swap.tcl pins.tcl rows.tcl root_cells.tcl \
                          pdn.tcl pdn_taps.tcl) flow/common/tracks.tcl flow/rag_top/route_layers.tcl
-TOP_PLACE_SCRIPTS := flow/rag_top/scan_stitch.tcl flow/rag_top/test_nets.tcl
+TOP_PLACE_SCRIPTS := flow/rag_top/scan_stitch.tcl flow/rag_top/test_nets.tcl flow/common/spares.tcl
 TOP_CTS_SCRIPTS := $(addprefix flow/rag_top/,clock_trunk.tcl clock_balance.tcl post_cts.tcl)
 TOP_ROUTE_SCRIPTS := flow/rag_top/antenna_guard.tcl
 

@@ -75,3 +75,14 @@ KIT_TECH_LEF = $(KIT_DIR)/lef/sg13g2_tech.lef
 KIT_CELL_LEF = $(KIT_DIR)/lef/sg13g2_stdcell.lef
 KIT_SLOW_LIB = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 KIT_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Spare cells
+# Groups are placed and fixed after global placement, ahead of legalisation and the clock tree.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
+export SPARE_REACH = 150
+export SPARE_MARGIN = 10
+export SPARE_GROUP_WIDTH = 36
+export SPARE_SRAM_MASTER = RM_IHPSG13_*
+export SPARE_SRAM_PIN = B_MEN
+export SPARE_LINK_MASTER =
+export SPARE_LINK_PINS = node_*

@@ -3,9 +3,47 @@
 # The kit has no tap or end cap cells, so the rows are only cut.
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# West of each partition the rows beside its link pins run up to the partition's edge, so that a spare group,
+# whose flop is 13.92 um wide, fits into the 15 um margin there.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set reach [expr {round($::env(SPARE_LINK_ROWS) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SPARE_LINK_MASTER)} {
+        continue
+    }
+    set edge [[$inst getBBox] xMin]
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+        if {[string match $::env(SPARE_LINK_PINS) [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+            set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+        }
+    }
+    set extended 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] >= $edge || [$box yMax] < $low - $reach || [$box yMin] > $high + $reach} {
+            continue
+        }
+        set site [$row getSite]
+        lassign [$row getOrigin] x y
+        set count [expr {($edge - $x) / [$site getWidth]}]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        set spacing [$row getSpacing]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site $x $y $orient $direction $count $spacing
+        incr extended
+    }
+    puts "Rows: $extended rows west of [$inst getName] run to its edge"
+}
+
 # The channels and the margins north and south of the stack carry no logic, only supply bridges and taps,
 # so they are closed to the placer. The west margin stays open for the link inputs.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set boxes {}
 foreach inst [$block getInsts] {
