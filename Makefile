@@ -211,3 +211,4 @@ include rag_top.mk
 include checks.mk
 include signoff.mk
 include ci.mk
+include eco.mk
