@@ -183,8 +183,12 @@ rag_node-report: $(NODE_RESULTS)/6_final.odb flow/common/report_routed.tcl
 	  ODB_IN=$(CURDIR)/$< SPEF_IN=$(CURDIR)/$(NODE_RESULTS)/6_final.spef CHECK_SDC=$(abspath $(SDC_rag_node)) \
 	  REPORT_CORNER=$(corner)) &&) true
 
-# Picture of the routed partition, drawn by OpenROAD from DEF
-rag_node-picture: $(NODE)/rag_node.png
+# Picture of the routed partition, drawn by OpenROAD from DEF, and one with the spare groups marked
+rag_node-picture: $(NODE)/rag_node.png doc/images/rag_node_spares.png
+
+doc/images/rag_node_spares.png: $(NODE)/6_final.def flow/common/spare_picture.py
+	$(KLAYOUT_PYTHON) flow/common/spare_picture.py $< $@ 900 $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS) \
+	  > $(NODE)/spare_picture.log 2>&1 || { tail -3 $(NODE)/spare_picture.log; exit 1; }
 
 $(NODE)/rag_node.png: $(NODE)/6_final.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS)" \

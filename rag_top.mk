@@ -151,7 +151,11 @@ rag_top-flat: $(TOP)/views/rag_top.gds flow/rag_top/report_flat.tcl
 	  REPORT_MODE=$(mode) CHECK_SDC=$(abspath constraints/rag_top.$(mode).sdc)) &&)) true
 
 # Picture of the routed top
-rag_top-picture: doc/images/rag_top.png
+rag_top-picture: doc/images/rag_top.png doc/images/rag_top_spares.png
+
+doc/images/rag_top_spares.png: $(TOP)/6_final.def flow/common/spare_picture.py
+	$(KLAYOUT_PYTHON) flow/common/spare_picture.py $< $@ 700 $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS) \
+	  $(NODE_VIEWS)/rag_node.lef > $(TOP)/spare_picture.log 2>&1 || { tail -3 $(TOP)/spare_picture.log; exit 1; }
 
 doc/images/rag_top.png: $(TOP)/6_final.def flow/rag_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(CURDIR)/$@ \

@@ -1,7 +1,9 @@
 # Sign-off of every level, from the RTL to GDS, then the project's own checks
 
 SIGNOFF_CORES ?= 8
-SIGNOFF_LEVELS := rag_node rag_top
+# Release 1.3 at both levels, then the ECO variant of release 1.3.1, whose top reads the changed partition's
+# run
+SIGNOFF_CONFIGS := signoff/rag_node.toml signoff/rag_top.toml signoff/eco/rag_node.toml signoff/eco/rag_top.toml
 
 .PHONY: signoff signoff-run handoff
 
@@ -13,22 +15,27 @@ handoff:
 	checks/views.sh rag_node $(NODE)/views
 	checks/views.sh rag_top $(TOP)/views
 	$(MAKE) --no-print-directory chains-rag_top
+	$(MAKE) --no-print-directory rag_node-eco-views
+	$(MAKE) --no-print-directory rag_top-eco-views
+	checks/views.sh rag_node $(NODE_ECO_VIEWS)
+	checks/views.sh rag_top $(TOP_ECO)/views
 
 # Every level and every check runs even after a failure, and the last line counts them. Only SIGNOFF PASS
 # counts as passed: a level with open items is counted apart and fails the target too.
-signoff: rag_node rag_top
+signoff: rag_node rag_top rag_node-eco rag_node-eco-views rag_top-eco
 	@passed=0; open=0; failed=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "== signoff $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff-$$level.log; \
-	  verdict=$$(tail -n 1 $(BUILD)/signoff-$$level.log | cut -d ' ' -f 2); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== signoff $$config"; \
+	  log=$(BUILD)/signoff-$$(echo $$config | sed 's|signoff/||; s|/|-|; s|\.toml||').log; \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) | tee $$log; \
+	  verdict=$$(tail -n 1 $$log | cut -d ' ' -f 2); \
 	  case "$$verdict" in \
 	    PASS) passed=$$((passed + 1)) ;; \
 	    OPEN) open=$$((open + 1)) ;; \
 	    *) failed=$$((failed + 1)) ;; \
 	  esac; \
 	done; \
-	for step in checks xcheck; do \
+	for step in checks checks-eco xcheck; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
