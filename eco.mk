@@ -37,7 +37,8 @@ test-eco-assertion:
 # The base is release 1.3 as make rebuilds it from this checkout. The ECO stage first holds it to the
 # checksums recorded at that release and refuses a base that differs, since the masks of the base layers
 # are made from that release.
-ECO_SUMS := eco/release_1_3.sums
+ECO_SUMS_rag_node := eco/release_1_3.rag_node.sums
+ECO_SUMS_rag_top := eco/release_1_3.rag_top.sums
 ECO_SCRIPTS := flow/common/base_sums.py flow/common/eco_edit.tcl flow/common/eco_route.tcl \
                flow/common/eco_splice.py flow/common/eco_load.tcl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
@@ -52,15 +53,15 @@ export ECO_LONG_LAYERS = Metal4-Metal5
 
 # Written once, at release 1.3, from its clean build
 eco-record-base:
-	rm -f $(ECO_SUMS)
-	$(BASE_SUMS) record $(ECO_SUMS) rag_node $(NODE)/6_final.def $(NODE_RESULTS)/6_final.gds --release "release 1.3"
-	$(BASE_SUMS) record $(ECO_SUMS) rag_top $(TOP)/6_final.def $(TOP_RESULTS)/6_final.gds --release "release 1.3"
+	rm -f $(ECO_SUMS_rag_node) $(ECO_SUMS_rag_top)
+	$(BASE_SUMS) record $(ECO_SUMS_rag_node) rag_node $(NODE)/6_final.def $(NODE_RESULTS)/6_final.gds --release "release 1.3"
+	$(BASE_SUMS) record $(ECO_SUMS_rag_top) rag_top $(TOP)/6_final.def $(TOP_RESULTS)/6_final.gds --release "release 1.3"
 
 # The check must refuse a base whose DEF differs by one line
 test-eco-refuse: $(NODE)/6_final.def $(NODE_RESULTS)/6_final.gds
 	@mkdir -p $(BUILD)/eco/refuse
 	sed '0,/^COMPONENTS/s//# changed base\nCOMPONENTS/' $(NODE)/6_final.def > $(BUILD)/eco/refuse/6_final.def
-	@if $(BASE_SUMS) check $(ECO_SUMS) rag_node $(BUILD)/eco/refuse/6_final.def $(NODE_RESULTS)/6_final.gds \
+	@if $(BASE_SUMS) check $(ECO_SUMS_rag_node) rag_node $(BUILD)/eco/refuse/6_final.def $(NODE_RESULTS)/6_final.gds \
 	  | tee $(BUILD)/eco/refuse/check.log | grep -q "REFUSED"; then \
 	  echo "ECO REFUSE PASS: a changed base is refused"; \
 	else echo "ECO REFUSE FAIL: a changed base was not refused"; exit 1; fi
@@ -77,14 +78,14 @@ NODE_ECO_RESULTS := $(NODE)/results/$(PLATFORM)/rag_node/eco
 
 rag_node-eco: $(NODE_ECO)/6_final.def $(NODE_ECO_RESULTS)/6_final.gds rag_node-eco-synth
 
-$(NODE_STAMPS)/eco.sum: $(NODE)/6_final.def $(NODE_RESULTS)/6_final.odb $(NODE_RESULTS)/6_final.gds $(ECO_SUMS) \
+$(NODE_STAMPS)/eco.sum: $(NODE)/6_final.def $(NODE_RESULTS)/6_final.odb $(NODE_RESULTS)/6_final.gds $(ECO_SUMS_rag_node) \
                         eco/rag_node.eco eco.mk $(ECO_SCRIPTS) $(NODE_SETTINGS) FORCE
 	$(call input_sums)
 
 # Edit in the base database, route the changed nets alone in a scratch session, splice their wires into the
 # patched DEF, and give the stock flow's final steps the result as a flow variant of its own
 $(NODE_ECO_RESULTS)/6_1_fill.odb: $(NODE_STAMPS)/eco.sum
-	$(BASE_SUMS) check $(ECO_SUMS) rag_node $(NODE)/6_final.def $(NODE_RESULTS)/6_final.gds
+	$(BASE_SUMS) check $(ECO_SUMS_rag_node) rag_node $(NODE)/6_final.def $(NODE_RESULTS)/6_final.gds
 	rm -rf $(NODE_ECO) $(NODE_ECO_RESULTS)
 	mkdir -p $(NODE_ECO) $(NODE_ECO_RESULTS)
 	$(call layout_script,rag_node,flow/common/eco_edit.tcl,eco_edit,ODB_IN=$(CURDIR)/$(NODE_RESULTS)/6_final.odb \
@@ -113,7 +114,8 @@ NODE_ECO_VIEWS := $(NODE)/eco_views
 
 rag_node-eco-views: $(NODE_ECO_VIEWS)/rag_node.gds
 
-$(NODE_ECO_VIEWS)/rag_node.gds: $(NODE_ECO_RESULTS)/6_final.odb $(NODE_ECO_RESULTS)/6_final.gds $(NODE_CONSTRAINTS) \
+$(NODE_ECO_VIEWS)/rag_node.gds: $(NODE_ECO_RESULTS)/6_final.odb $(NODE_ECO_RESULTS)/6_final.gds $(NODE_ECO)/6_final.def \
+                                $(NODE_CONSTRAINTS) \
                                 $(wildcard constraints/rag_node.*.sdc) $(VIEW_SCRIPTS)
 	$(call layout_views,rag_node,$(NODE_ECO_RESULTS),$(NODE_ECO_VIEWS))
 
@@ -123,15 +125,16 @@ TOP_ECO_RESULTS := $(TOP)/results/$(PLATFORM)/rag_top/eco
 
 rag_top-eco: $(TOP_ECO)/6_final.def $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_STAMPS)/eco.sum: $(TOP)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(ECO_SUMS) \
+$(TOP_STAMPS)/eco.sum: $(TOP)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(ECO_SUMS_rag_top) \
                        $(NODE_ECO_VIEWS)/rag_node.gds eco.mk flow/common/base_sums.py $(TOP_SETTINGS) FORCE
 	$(call input_sums)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco.sum
-	$(BASE_SUMS) check $(ECO_SUMS) rag_top $(TOP)/6_final.def $(TOP_RESULTS)/6_final.gds
+	$(BASE_SUMS) check $(ECO_SUMS_rag_top) rag_top $(TOP)/6_final.def $(TOP_RESULTS)/6_final.gds
 	rm -rf $(TOP_ECO) $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS)
 	cp $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc spef) $(TOP_ECO_RESULTS)/
+	mkdir -p $(TOP)/logs/$(PLATFORM)/rag_top/eco $(TOP)/objects/$(PLATFORM)/rag_top/eco
 	$(call stock_flow,rag_top) FLOW_VARIANT=eco NODE_VIEWS=$(abspath $(NODE_ECO_VIEWS)) do-gds
 
 $(TOP_ECO)/6_final.def: $(TOP_ECO_RESULTS)/6_final.gds

@@ -44,9 +44,10 @@ export MACRO_PLACEMENT_TCL =
 export MACRO_HALO = 5
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
-# Spare groups at each partition's link pins, in rows that run to the partition's edge 60 um either side
+# Spare groups at each partition's link pins, in rows that run towards the partition's edge 60 um either side
 export SPARE_LINK_MASTER = rag_node
 export SPARE_LINK_ROWS = 60
+export SPARE_LINK_GAP = 0.6
 export POST_TAPCELL_TCL = $(TOP_FLOW)/root_cells.tcl
 export PRE_IO_PLACEMENT_TCL =
 export PRE_GLOBAL_PLACE_TCL =

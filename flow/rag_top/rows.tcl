@@ -3,11 +3,14 @@
 # The kit has no tap or end cap cells, so the rows are only cut.
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# West of each partition the rows beside its link pins run up to the partition's edge, so that a spare group,
-# whose flop is 13.92 um wide, fits into the 15 um margin there.
+# West of each partition the rows beside its link pins run on towards the partition's edge, so that a spare
+# group, whose flop is 13.92 um wide, fits into the 15 um margin there. They stop SPARE_LINK_GAP short of it:
+# the cells' NWell reaches 0.24 um past the row and the partition's starts 1.68 um inside its edge, and the
+# kit wants 1.8 um of PWell between the two (NW.b1).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set reach [expr {round($::env(SPARE_LINK_ROWS) * $dbu)}]
+set gap [expr {round($::env(SPARE_LINK_GAP) * $dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SPARE_LINK_MASTER)} {
         continue
@@ -30,7 +33,7 @@ foreach inst [$block getInsts] {
         }
         set site [$row getSite]
         lassign [$row getOrigin] x y
-        set count [expr {($edge - $x) / [$site getWidth]}]
+        set count [expr {($edge - $gap - $x) / [$site getWidth]}]
         set name [$row getName]
         set orient [$row getOrient]
         set direction [$row getDirection]
@@ -39,7 +42,7 @@ foreach inst [$block getInsts] {
         odb::dbRow_create $block $name $site $x $y $orient $direction $count $spacing
         incr extended
     }
-    puts "Rows: $extended rows west of [$inst getName] run to its edge"
+    puts "Rows: $extended rows west of [$inst getName] run towards its edge"
 }
 
 # The channels and the margins north and south of the stack carry no logic, only supply bridges and taps,

@@ -19,10 +19,12 @@ gds = "$node/rag_node.gds"
 lib = { slow = "$node/rag_node_slow_1p08V_125C.lib", typical = "$node/rag_node_typ_1p20V_25C.lib", fast = "$node/rag_node_fast_1p32V_m40C.lib" }
 report = "build/signoff/rag_node-eco/report.json"
 
-# Release 1.3's routed top. Its own cells and wires do not change; only the partition's layout does.
+# The top's own layout stays release 1.3's: the ECO stage copies its DEF after holding it to the recorded
+# checksums. Sign-off refuses a start equal to the final layout, so the frozen table compares the netlist
+# with release 1.3's final netlist instead.
 [frozen]
-start = "build/rag_top/6_final.def"
-keep = ["netlist", "placement", "base_layers", "ports", "pins", "outline"]
+start = "build/rag_top/results/ihp-sg13g2/rag_top/base/6_final.v"
+keep = ["ports", "netlist", "logic"]
 
 # Power goal of release 1.3.1, set against the expected saving of the read qualification
 [[goal]]

@@ -2,5 +2,3 @@
 # Written by flow/common/base_sums.py record; the ECO stage refuses a rebuilt base that differs.
 rag_node def f039f77bd35aa3fefbcea94c413153529529763163787b24829c2559ea7b2c69
 rag_node gds b909d4a6a0f02ddbc8d80498dab8b28587bd9dae63a93b355855c63d60f28203
-rag_top def cddac02eca5cea590c95b31aa5a71ec33f259cf449cfe3a140f3d983877d2909
-rag_top gds 11d606a6bc2936c8f2e11dc4c46210454cb1b5525149eb002496a188c4d2a3dc
