@@ -11,8 +11,10 @@ the packed elastic buffer that answers S-2. R1.2-1 to R1.2-5 are the
 findings of the review of the release 1.2 plan (power recovery), and R1.2-6
 to R1.2-13 those of a second review of its specification (Power), made with
 the power breakdown of release 1.1. R1.2-14 to R1.2-16 were found by the
-sign-off runs and project checks of the first release 1.2 layout. A row
-marked open names the
+sign-off runs and project checks of the first release 1.2 layout. R1.3-1
+to R1.3-5 are the findings of the review of the release 1.3 plan (spare
+cells) and its metal-only change of release 1.3.1, and R1.3-6 to R1.3-9 were
+found while building them. A row marked open names the
 change that would close it. A row that is not covered names the reason.
 
 .. list-table::
@@ -703,3 +705,117 @@ change that would close it. A row that is not covered names the reason.
      - The gate's enable pin joins the capture-mode entry that already
        lists ``commit_time_reg`` behind it, with the reason.
      - Sign-off's ``crossings`` check of the top.
+   * - R1.3-1
+     - The read need taken from a register. With far pairs 13 to 16 taking
+       word 10 (bank 0), word 11 (bank 1), nothing, then word 12, a need
+       registered at the previous release leaves bank 1 unread at pair 14,
+       and ``kept3`` would take the word still in ``read_word1``. A spare
+       flop ahead of the macro's enable would also leave 0.21 to 0.24 ns
+       of hold against 0.25 to 0.28 ns needed at fast, and synthesis could
+       fold ``rd_en`` into ``take0`` and ``take1`` and leave no net to tap.
+     - serious
+     - The bank read enable is ``rd_en & take & ~scan_mode`` of the same
+       cycle, with no new register. Release 1.3's synthesis keeps
+       ``u_loop.take[1:0]`` and ``u_loop.fetch_word[0]`` as nets, from
+       which spare gates form each bank's take. The patched RTL asserts
+       ``taken_words_read``: every word that the interpolator keeps was
+       read in its release cycle.
+     - The locked bench on the patched RTL at both levels, sign-off's
+       ``equiv`` and ``slack`` of the ECO variant (hold +0.062 ns at
+       fast), and ``tests/eco_assertion``, in which the registered need
+       fails the bench on ``taken_words_read`` (R1.3-9).
+   * - R1.3-2
+     - Fifteen groups along the top's 400 x 2963 um spine. A 150 um disc
+       covers at most 300 um of its width, so one column leaves the spine's
+       edges out of reach, and the link input cells in the 20 um west margin
+       lie about 1,800 um from the spine with no group near them.
+     - serious
+     - The placing stage derives a staggered lattice from the reach: at the
+       top two columns 196 um apart with groups 146 um apart in a column,
+       29 groups after those that no cell needs are dropped, plus one group
+       at each partition's link pins and one at the output buffer's read
+       port.
+     - The project's reach check (``make check-reach-rag_top``, largest
+       reach 147.2 um), seen to fail on the partition with one group
+       removed (``make test-spare-reach``).
+   * - R1.3-3
+     - The plan lifted the freeze in ``rtl/`` for the change. CI would then
+       place a layout that never ships, or compare the old base with the
+       new RTL, and nothing would show that the rebuilt base equals
+       release 1.3.
+     - moderate
+     - ``rtl/`` and the flow's scripts stay at release 1.3, and the change
+       is ``eco/rag_node_read_qualification.patch``, applied to a copy in
+       ``build/eco/rtl``. The checksums of release 1.3's final DEF and GDS
+       (GDS written without time stamps) are in
+       ``eco/release_1_3.LEVEL.sums``, and the ECO stage refuses a rebuilt base
+       that differs.
+     - ``make test-eco-refuse`` (a base with one changed line is refused)
+       and sign-off's ``frozen`` check of both ECO variants.
+   * - R1.3-4
+     - A dont_touch spare flop stops the clock tree builder, so the flow
+       would end at the tree step.
+     - moderate
+     - Every spare is placed and fixed before the tree. Gates and tie cells
+       are dont_touch, the flop is not; its clock is tied low, so neither
+       the tree nor the repairs reach it.
+     - The clock tree stage of both levels and sign-off's ``clocks`` check.
+   * - R1.3-5
+     - An ECO route moves what the ECO may not. The router also moves
+       neighbours and the clock trunks, which would shift the held
+       port-register arrival and the hold at fast; a new net of about
+       190 um of Metal2 into an ``and3_2`` input can break the antenna
+       ratio; and frozen base layers forbid new diodes or hold buffers.
+     - moderate
+     - The changed nets are routed in a scratch session from the DEF in
+       which every other net is held as special wiring, and their wires are
+       spliced into the patched DEF. Each group carries its own diode and
+       delay cell; the two long take nets take the diode of the group at
+       their load.
+     - Sign-off's ``frozen`` (no cell added, removed, resized or moved; 20
+       nets rerouted), ``antenna`` and ``slack`` checks of the ECO variant,
+       and the port-register arrival in ``runs/release_1_3_1.rst``.
+   * - R1.3-6
+     - The plan's group has one ``tielo`` and one ``tiehi`` for 30 tied
+       inputs. Liberty gives every output, tie cells included, a fanout
+       limit of 8, which sign-off's ``electrical`` check holds.
+     - minor
+     - A group has two tie cells of each kind, none with more than eight
+       loads (about 15 um2 more a group).
+     - Sign-off's ``electrical`` check of both levels.
+   * - R1.3-7
+     - The top's west margin holds rows 9.6 um wide beside the partitions,
+       so a group, whose flop is 13.92 um wide, does not fit at the link
+       pins.
+     - moderate
+     - Beside each partition's link pins, 60 um either way, the rows run
+       to the partition's edge (14.4 um), and the link group stands there
+       in six rows just north of the pins.
+     - The placing stage (it stops if a group finds no place) and the reach
+       check of the top.
+   * - R1.3-8
+     - The first ECO formed both takes in one group 100 um west of the
+       loop, with an or, a mux and a buffer for bank 0. The whole of
+       ``take[0]`` was routed again through the crowded lower layers
+       (83 um before, 510 um after), its ``nor2_1`` then drove 106 fF, and
+       setup at slow failed by 0.106 ns into bank 0's ``B_MEN``.
+     - serious
+     - Each bank's take is formed by an ``a21oi_1`` and the group's
+       ``inv_4`` in the group just east of the loop on the way to that
+       bank (g17, g18), and changed nets whose pins span more than 300 um
+       are routed on Metal4 and Metal5.
+     - Sign-off's ``slack`` check of the ECO variant (setup +0.519 ns at
+       slow); record in ``runs/release_1_3_1.rst``.
+   * - R1.3-9
+     - R1.3-1's failing case in the bench. With the need registered at the
+       previous release the bench still gives the right samples: the SRAM
+       model holds its output while the port is idle, and a bank's row only
+       moves on when a word is taken from it, so the late read fetches the
+       next word early and the macro holds it until it is used. Only the
+       assertion sees the missed read.
+     - minor
+     - No change: the ECO uses the same cycle's take, so both the data and
+       the assertion hold. A macro that does not hold its output, or a
+       write to the row in between, would give wrong words.
+     - ``tests/eco_assertion`` (the assertion fires in 11 of 12 runs; the
+       bench's data checks pass).

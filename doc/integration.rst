@@ -74,6 +74,35 @@ driver into every arc.
 A SPEF file carries the name of the PVT corner that it is used with, so that
 each Liberty file and its parasitics share one stem.
 
+Releases and the ECO variant
+----------------------------
+
+Release 1.3 is the base whose base layers the chip takes: release 1.2's RTL
+laid out again with spare cells (see Spare cells in the specification).
+Release 1.3.1 changes only metal on that base, so its views replace those of
+release 1.3 with the same cells in the same places, the same pins and the
+same outline. ``make handoff`` writes both:
+
+=================== ============================ ================================
+Release             Partition views              Top views
+=================== ============================ ================================
+1.3, base           ``build/rag_node/views``     ``build/rag_top/views``
+1.3.1, metal only   ``build/rag_node/eco_views`` ``build/rag_top/eco/views``
+=================== ============================ ================================
+
+The top of release 1.3.1 keeps the top's own layout of release 1.3 and merges
+the changed partition into it, so its LEF, pins and outline are those of
+release 1.3, and its Liberty and GDS carry the changed partition. The
+checksums of release 1.3's final DEF and GDS (the GDS rewritten without time
+stamps) are in ``eco/release_1_3.LEVEL.sums``. The ECO stage refuses a rebuilt base
+that differs from them, and the same file lets the chip check that its copy
+of the base is the one the change was made on.
+
+A later change of function or power is made the same way, in the spare
+groups within 150 um of every standard cell. What a group holds, how its
+inputs are tied and which groups are already used are in the specification
+and in ``eco/``.
+
 Parasitic corners
 ~~~~~~~~~~~~~~~~~
 

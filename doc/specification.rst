@@ -636,6 +636,41 @@ Measures that were considered and not taken:
   flow with the gates in place, and its share is measured before and after.
   No cell is resized for power.
 
+SRAM read qualification of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 takes up the first measure above, by metal only on release
+1.3's spare cells. A partition bank is read only in a release cycle that
+takes a word from it:
+
+    bank read enable = ``rd_en & take & ~scan_mode``
+
+where ``take`` is the loop's ``take0`` or ``take1`` of that same cycle,
+formed from ``take[1:0]`` and the bank of the fetch position
+(``take0 = take[1] | (take[0] & fetch_word[0])``, ``take1 = take[1] |
+(take[0] & ~fetch_word[0])``). The need is not registered: a register would
+lag one release and leave the word that the release keeps unread, and its
+path into the macro's enable would miss hold at fast. A bank that is not read
+holds its last output word, and the read pipeline takes no word from a bank
+that was not read, which the assertion ``taken_words_read`` checks.
+
+At the workload of release 1.3 port B of each bank is enabled in 80.4% of
+the cycles and a word is taken from it in 30.1%, so 62.5% of the reads are
+used by no release. Sign-off's power check puts each bank at 2.55 mW, almost
+all of it reads, which set the goals below. The output buffer at the top is
+read only when a word leaves it for the output stage, so every read there is
+used, and it is not changed.
+
+============================ ============ ================= ==================
+Level                        Release 1.3  Goal of 1.3.1     Release 1.3.1
+============================ ============ ================= ==================
+``rag_node``                 18.96 mW     17.40 mW at most  15.36 mW
+============================ ============ ================= ==================
+
+The change is carried out by ``eco/rag_node.eco`` on release 1.3's routed
+partition (see Spare cells), and the figures are those of
+``runs/release_1_3_1.rst``.
+
 Rules for every gate
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -910,6 +945,111 @@ Metal1 rails in the spine reach TopMetal1 through via stacks.
 Each rail is fed from five TopMetal2 taps, alternating with the other rail
 along the north and south edges: VDD has three taps on the north edge and
 two on the south, and VSS the reverse.
+
+Spare cells
+-----------
+
+From release 1.3 the base layers of both levels are frozen for the chip, and a
+later change to function or power goes in by metal only. Both levels
+therefore carry groups of spare cells, placed and fixed before the clock
+tree. A group stands in adjacent rows and holds:
+
+================== ===== ==============================================
+Cell               Count Use
+================== ===== ==============================================
+``nand2_2``        2     logic, or an inverter with its inputs joined
+``nor2_2``         2     logic, or an inverter with its inputs joined
+``and3_2``         1     gating an enable
+``a21oi_1``        1     and-or-invert
+``o21ai_1``        1     or-and-invert
+``inv_4``          2     inversion, driving a long net
+``buf_4``          1     driving a long net
+``mux2_2``         1     selection
+``xor2_1``         1     comparison
+``dfrbp_1``        1     one register bit
+``dlygate4sd3_1``  1     delay for a hold miss
+``antennanp``      1     diode for a long new net
+``tielo``          2     ties of the group's inputs
+``tiehi``          2     ties of the group's inputs
+================== ===== ==============================================
+
+A group takes 248.6 um2. Liberty gives every output a fanout limit of 8, tie
+cells included, so the 31 tied inputs need two tie cells of each kind. Every
+input is tied through the group's own tie cells: the flop's clock and data
+low and its reset inactive, the gates' inputs low or high. Every output is
+open. Instance names start with ``spare_``, then the group (``g07``,
+``sram0``, ``link2``), then the cell's role (``spare_g07_nand2_0``).
+
+The rule is reach: every standard cell has a whole group within 150 um,
+measured from the cell's centre to the centre of each member of the group.
+The placing stage (``flow/common/spares.tcl``) aims at 140 um, because
+legalisation and the later stages move cells and add buffers and diodes.
+It places, in this order:
+
+- a group beside each SRAM's read port, at the pin that enables the read
+  (two in the partition, one at the top's output buffer);
+- at the top, a group at each partition's link pins in the west margin;
+- a staggered lattice over the cells that are still out of reach. With R
+  the aim less half a group's diagonal, columns stand cx apart and groups d
+  apart in a column, every other column shifted by d / 2. A point halfway
+  between two groups of the outer column lies within R if
+  (cx / 2)^2 + (d / 2)^2 <= R^2, and the centre of the triangle between two
+  columns if (cx^2 + d^2 / 4) / (2 cx) <= R. The stage takes the column
+  count that needs the fewest groups over the region's width.
+
+Lattice groups that no cell needs are then dropped, those that reach the
+fewest cells first. The result:
+
+============ ======= ====================================== ============ ===============
+Level        Groups  Lattice                                Area         Largest reach
+============ ======= ====================================== ============ ===============
+``rag_node`` 32      10 columns 175 um apart, 170 um        7,955 um2    133.8 um
+                     in a column, 30 kept; two at the banks
+``rag_top``  34      2 columns 196 um apart, 146 um in a    8,452 um2    147.2 um
+                     column, 29 kept; four at the links,
+                     one at the output buffer
+============ ======= ====================================== ============ ===============
+
+The top's west margin beside the partitions holds rows only 9.6 um wide, too
+narrow for the 13.92 um flop, so beside each partition's link pins (60 um
+either way) the rows run up to the partition's edge, and the link group
+stands there in six rows just north of the pins.
+
+Gates and tie cells are dont_touch. The flop is not, because a dont_touch
+flop stops the tree builder; its tied clock keeps the tree and the repairs
+away from it. No scan chain, clock tree, repair, hold buffer or antenna diode
+of the flow uses a spare. The cost is 0.6 points of the partition's placed
+utilization (7,955 um2 in a core of 1.243 mm2) and 0.13% of the top's
+spine area, and leakage only.
+
+Release 1.3's synthesis also keeps ``u_loop.take[1:0]`` and
+``u_loop.fetch_word[0]`` as nets under their own names, since release 1.3.1
+taps them. That changes no function.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change after release 1.3 leaves ``rtl/`` and the flow's scripts as they
+are, so that make rebuilds the base from the same checkout. Its RTL is a
+patch in ``eco/`` that make applies to a copy in ``build/eco/rtl``, on which
+the bench, coverage, mutants and the reference synthesis run. The ECO stage
+(``eco.mk``) then:
+
+1. holds the rebuilt base to the checksums of release 1.3's final DEF and
+   GDS in ``eco/release_1_3.LEVEL.sums``, and refuses a base that differs;
+2. reconnects spare cells in the base database by the level's ECO file
+   (``eco/rag_node.eco``), which names each pin and the net it joins;
+3. routes only the nets that gained or lost a pin, in a scratch session from
+   the DEF in which every other net is held as special wiring, with changed
+   nets that span more than 300 um on Metal4 and Metal5;
+4. splices their wires into the patched DEF and hands it to the stock final
+   steps as the flow variant ``eco``.
+
+A long new net takes its group's diode, and a hold miss its group's delay
+cell. The top's variant keeps the top's own layout and is merged again with
+the changed partition. Each variant has its own sign-off configuration in
+``signoff/eco/``, with the same limits and a ``[frozen]`` table on release
+1.3's routed DEF.
 
 Power and IR drop
 -----------------
