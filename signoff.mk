@@ -21,14 +21,25 @@ handoff:
 	checks/views.sh rag_top $(TOP_ECO)/views
 
 # Every level and every check runs even after a failure, and the last line counts them. Only SIGNOFF PASS
-# counts as passed: a level with open items is counted apart and fails the target too.
+# counts as passed: a level with open items is counted apart and fails the target too. The base top and the
+# changed partition each need only the base partition's run, so they run side by side; the changed top
+# reads the changed partition's run and comes last.
+SIGNOFF_LOG = $(BUILD)/signoff-$(subst /,-,$(patsubst signoff/%.toml,%,$(1))).log
+signoff_config = $(SIGNOFF) run $(1) -j $(2) > $(call SIGNOFF_LOG,$(1)) 2>&1
+SIGNOFF_PAIR_CORES ?= 6
+
 signoff: rag_node rag_top rag_node-eco rag_node-eco-views rag_top-eco
+	-$(call signoff_config,signoff/rag_node.toml,$(SIGNOFF_CORES))
+	-$(call signoff_config,signoff/rag_top.toml,$(SIGNOFF_PAIR_CORES)) & \
+	  $(call signoff_config,signoff/eco/rag_node.toml,$(SIGNOFF_PAIR_CORES)); wait
+	-$(call signoff_config,signoff/eco/rag_top.toml,$(SIGNOFF_CORES))
 	@passed=0; open=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
+	  log=$(BUILD)/signoff-$$(echo $$config | sed 's|signoff/||; s|/|-|; s|\.toml$$||').log; \
 	  echo "== signoff $$config"; \
-	  log=$(BUILD)/signoff-$$(echo $$config | sed 's|signoff/||; s|/|-|; s|\.toml||').log; \
-	  $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) | tee $$log; \
+	  grep -E '^(FAIL|OPEN|ERROR) |^ +(fail|error) ' $$log | cut -c1-300; \
 	  verdict=$$(tail -n 1 $$log | cut -d ' ' -f 2); \
+	  tail -n 1 $$log; \
 	  case "$$verdict" in \
 	    PASS) passed=$$((passed + 1)) ;; \
 	    OPEN) open=$$((open + 1)) ;; \

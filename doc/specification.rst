@@ -1018,9 +1018,11 @@ stands there in six rows just north of the pins.
 Gates and tie cells are dont_touch. The flop is not, because a dont_touch
 flop stops the tree builder; its tied clock keeps the tree and the repairs
 away from it. No scan chain, clock tree, repair, hold buffer or antenna diode
-of the flow uses a spare. The cost is 0.6 points of the partition's placed
-utilization (7,955 um2 in a core of 1.243 mm2) and 0.13% of the top's
-spine area, and leakage only.
+of the flow uses a spare. The cost in the partition is 0.6 points of placed
+utilization (7,955 um2 in a core of 1.243 mm2; 55.6% placed against 54.9%
+in release 1.2) and 0.48 uW of leakage at the slow corner, 1.9% of its
+25.2 uW; at the top it is 8,452 um2, 4.1% of the top's own cell area. The
+spares draw no switching power, since every input is tied.
 
 Release 1.3's synthesis also keeps ``u_loop.take[1:0]`` and
 ``u_loop.fetch_word[0]`` as nets under their own names, since release 1.3.1
