@@ -30,12 +30,12 @@ check-hold-rag_top:
 # Idle power, then shift power and IR drop
 # The top takes its partitions' figures from the rag_node checks.
 check-idle-rag_node:
-	checks/power/activity.sh rag_node $(NODE_FINAL).v
+	ACTIVITY_OUT=$(CHECKS)/power checks/power/activity.sh rag_node $(NODE_FINAL).v
 	$(call layout_script,rag_node,checks/power/idle_power.tcl,check_idle_power,CHECKS_DIR=$(CURDIR)/$(CHECKS) \
 	  CHECK_DB=$(CURDIR)/$(NODE_FINAL).odb CHECK_SPEF=$(CURDIR)/$(NODE_FINAL).spef CHECK_SDC=$(abspath $(SDC_rag_node)))
 
 check-idle-rag_top: check-idle-rag_node
-	checks/power/activity.sh rag_top $(TOP_FINAL).v $(NODE_FINAL).v
+	ACTIVITY_OUT=$(CHECKS)/power checks/power/activity.sh rag_top $(TOP_FINAL).v $(NODE_FINAL).v
 	$(call layout_script,rag_top,checks/power/idle_power.tcl,check_idle_power,CHECKS_DIR=$(CURDIR)/$(CHECKS) \
 	  CHECK_DB=$(CURDIR)/$(TOP_FINAL).odb CHECK_SPEF=$(CURDIR)/$(TOP_FINAL).spef CHECK_SDC=$(abspath $(SDC_rag_top)))
 

@@ -19,8 +19,8 @@ puts $report "# Written by [file tail [info script]], mode $mode, corner $corner
 puts $report "# Parasitics from $::env(TOP_SPEF) and $::env(NODE_SPEF)"
 
 # Parasitics
-# Only the write port's read data of each SRAM is left open, so those drivers are the only ones allowed
-# without parasitics.
+# Only the write port's read data of each SRAM and the outputs of unused spare cells are left open, so those
+# drivers are the only ones allowed without parasitics.
 set annotation [command_text {report_parasitic_annotation -report_unannotated}]
 set unannotated 0
 foreach line [split $annotation \n] {
@@ -28,12 +28,12 @@ foreach line [split $annotation \n] {
     if {$line eq "" || [regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $line]} {
         continue
     }
-    if {![regexp {u_macro/A_DOUT\[[0-9]+\]$} $line]} {
+    if {![regexp {u_macro/A_DOUT\[[0-9]+\]$} $line] && ![regexp {(^|/)spare_[^/]+/(X|Y|Q|Q_N)$} $line]} {
         fail "driver without parasitics: $line"
     }
     incr unannotated
 }
-puts "open SRAM outputs without parasitics: $unannotated"
+puts "open SRAM and spare outputs without parasitics: $unannotated"
 
 # Worst slacks
 set slacks {}

@@ -20,7 +20,7 @@ for file in "${@:2}"; do
 done
 
 SIMULATE=${SIMULATE:-tools/simulate.sh}
-out=build/checks/power/$level
+out=${ACTIVITY_OUT:-build/checks/power}/$level
 mkdir -p "$out" || fail "cannot make $out"
 
 # Design files
