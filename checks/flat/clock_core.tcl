@@ -23,8 +23,11 @@ proc level_of {pin} {
 }
 set sinks [all_registers -clock_pins -clock clk_core]
 set every_count {}
+# The spare flops have their clock tied low and are on no clock.
 foreach pin [all_registers -clock_pins] {
-    dict incr every_count [level_of $pin]
+    if {![regexp {(^|/)spare_[^/]+/CLK$} [get_full_name $pin]]} {
+        dict incr every_count [level_of $pin]
+    }
 }
 set counts {}
 set srams 0
