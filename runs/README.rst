@@ -394,9 +394,47 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 381,204 node, 197,833 top
      - release_1_2.rst
+   * - release_1_3, first layouts
+     - 027b0e7 to 325fd0f
+     - both
+     - GDS and sign-off; top DRC fails NW.b1 (102) at the link groups' rows
+     - +0.693 node, +0.328 top
+     - 0
+     - +0.062 node, +0.108 top
+     - 0
+     - 102 top
+     - 389,116 node, 207,277 top
+     - release_1_3.rst
+   * - release_1_3_1, attempt 1
+     - 1839768 (ECO file never committed)
+     - rag_node
+     - ECO stage and sign-off subset; setup fails into bank 0's ``B_MEN``
+     - -0.106
+     - -0.146
+     - +0.062
+     - 0
+     - 0
+     - 389,116
+     - release_1_3_1.rst
+   * - release_1_3 and release_1_3_1
+     - 6955475
+     - both
+     - clean make signoff of both releases: OPEN on mutants; power 18.955 and 89.888 mW, 15.362 and 75.515 mW
+     - +0.693 node, +0.244 top; ECO +0.519, +0.244
+     - 0
+     - +0.062 node, +0.070 top
+     - 0
+     - 0
+     - 389,116 node, 208,208 top
+     - release_1_3.rst, release_1_3_1.rst
 
 RTL freeze
 ----------
+
+Release 1.3 keeps the RTL of release 1.2 (frozen at aa88739); its synthesis
+only keeps three nets by name. Release 1.3.1's change of function is a
+patch in ``eco/`` that make applies to a copy, so ``rtl/`` stays release
+1.3's and make rebuilds that base from the same checkout.
 
 Release 1.2 lifted the freeze for power-only changes: the register group
 gates (commit c1ded2a), their reset term (72a566e) and the root gates' reset
