@@ -207,10 +207,25 @@ scan flush and group hold                  pass           pass
 ========================================== ============== ==============
 
 The flat hold at fast is thinnest in capture mode (+0.050 ns). The core
-clock, stagger and channel checks and the ECO variant's checks did not run
-to their end in that pass; their second pass on the same build, with the
-fixed scripts, was still running when this record was written, and its
-result is not recorded here.
+clock, stagger and channel checks and the ECO variant's checks failed or did
+not run in that pass. A second pass of ``make checks`` and ``make
+checks-eco`` on the same build, with the scripts of f793aa8, passed every
+check of both releases::
+
+    CORE CLOCK rag_top PASS: insertion 3.174 ns (limit 4.6), skew 0.539 ns (limit 0.8)
+    SHIFT STAGGER rag_top slow PASS: separation at least 6.976 ns (limit 6.0), group means within 0.355 ns (limit 0.5), spread at most 0.548 ns (limit 0.8)
+    CHANNELS rag_top PASS: widest channel 30.000 um (limit 30.0), west margins 20.000 um (20.0 required)
+    SPARE REACH rag_top PASS: largest reach 147.2 um, limit 150 um, 34 whole groups
+    FLAT TIMING rag_top func slow PASS: setup 0.184 ns, hold 0.235 ns, rd_en top 1.509 of 3.0 ns, partition 1.699 of 3.5 ns
+    IDLE POWER rag_node PASS: idle 0.66% of full load, limit 15%
+    ECO REFUSE PASS: a changed base is refused
+    SPARE REACH TEST PASS: rag_node passes, and fails without group g17 (19 cells removed)
+
+The second-to-last five lines above are the ECO variant's: flat timing with
+the changed partition gives the same worst slacks as release 1.3 in every
+mode and corner, and its ``rd_en`` path in the partition grows from 1.51 to
+1.70 ns of its 3.5 ns through the new ``and3_2``. A whole clean ``make
+signoff`` with the fixed scripts has not been run.
 
 The kit's extra DRC rules (``signoff/LEVEL.extra_drc.toml``), run once on
 each level's final GDS of release 1.3, passed with no marker in 31 minutes
