@@ -221,9 +221,9 @@ check of both releases::
     ECO REFUSE PASS: a changed base is refused
     SPARE REACH TEST PASS: rag_node passes, and fails without group g17 (19 cells removed)
 
-The second-to-last five lines above are the ECO variant's: flat timing with
-the changed partition gives the same worst slacks as release 1.3 in every
-mode and corner, and its ``rd_en`` path in the partition grows from 1.51 to
+The flat timing, idle, refuse and reach-test lines above come from the ECO
+variant's pass. Flat timing with the changed partition gives the same worst
+slacks as release 1.3 in every mode and corner, and its ``rd_en`` path in the partition grows from 1.51 to
 1.70 ns of its 3.5 ns through the new ``and3_2``. A whole clean ``make
 signoff`` with the fixed scripts has not been run.
 
