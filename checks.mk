@@ -7,7 +7,7 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
 .PHONY: checks check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
-        check-reach-rag_node check-reach-rag_top test-spare-reach
+        check-reach-rag_node check-reach-rag_top test-spare-reach test-views
 checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top check-group-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
@@ -61,6 +61,12 @@ check-reach-rag_top:
 # The reach check on the partition's DEF and on a copy without one group, which must fail
 test-spare-reach:
 	SPARE_REACH_UM=$(SPARE_REACH_UM) tests/spare_reach/run.sh $(NODE)/6_final.def $(KIT_CELL_LEF)
+
+# The views check on both levels' hand-off views and on copies whose fast view holds slow delays, which
+# must fail (run after make handoff)
+test-views:
+	tests/views/run.sh rag_node $(NODE)/views
+	tests/views/run.sh rag_top $(TOP)/views
 
 # Flat timing across the levels
 # The partitions enter with their own netlists and parasitics, and every mode and corner runs in a session of

@@ -62,9 +62,41 @@ for corner in fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C; do
     previous=$total
 done
 
+# Clock-to-output delay rises from the fast corner through typical to slow: a view written with another
+# corner's delays (several corners loaded in one session) gives the same figure as that corner. The figure is
+# the mean of the first entry of every cell_rise table in a rising_edge or falling_edge timing group, and
+# every corner must have the same number of such groups.
+previous=0
+arcs=""
+for corner in fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C; do
+    lib=$views/${level}_$corner.lib
+    [ -s "$lib" ] || continue
+    read -r mean groups < <(awk '
+        /^ *timing\(\) *\{/ { edge = 0; want = 0 }
+        /timing_type : (rising|falling)_edge;/ { edge = 1 }
+        edge && /^ *cell_rise\(/ { want = 1; next }
+        want && /values\("/ {
+            line = $0; sub(/^[^"]*"/, "", line); split(line, entries, /[,"]/)
+            if (entries[1] ~ /^[0-9.eE+-]+$/) { sum += entries[1]; groups++ } else bad = 1
+            want = 0; edge = 0
+        }
+        END { if (bad || groups == 0) print "bad", groups + 0; else printf "%.4f %d\n", sum / groups, groups }' "$lib")
+    if [ "$mean" = bad ]; then
+        fault "${level}_$corner.lib has no clock-to-output arc or an unparsed cell_rise table"
+        continue
+    fi
+    echo "views: ${level}_$corner.lib has $groups clock-to-output arcs, mean $mean ns"
+    [ -z "$arcs" ] || [ "$groups" = "$arcs" ] \
+        || fault "${level}_$corner.lib has $groups clock-to-output arcs, the corner below it $arcs"
+    arcs=$groups
+    awk -v a="$mean" -v b="$previous" 'BEGIN { exit !(a > b) }' \
+        || fault "${level}_$corner.lib has a clock-to-output delay no longer than the corner below it"
+    previous=$mean
+done
+
 count=$(echo $expected | wc -w)
 if [ $faults -eq 0 ]; then
-    echo "CHECK $level PASS: $count view files, Liberty and SPEF in corner order"
+    echo "CHECK $level PASS: $count view files, Liberty delays and SPEF in corner order"
 else
     echo "CHECK $level FAIL: $faults faults in $views"
     exit 1

@@ -22,8 +22,9 @@ Both levels are built by make from a clean checkout, and ``make handoff``
 writes every view of both levels into ``build/LEVEL/views``. It then runs
 ``checks/views.sh`` on each folder. The check fails if a file is missing or
 empty, if a Liberty file names a different corner in its library name, nominal
-voltage or temperature, or if the total net capacitance of the SPEF files does
-not rise from fast through typical to slow. The chip needs the top's views.
+voltage or temperature, if the mean clock-to-output delay of the Liberty files
+does not rise from fast through typical to slow, or if the total net
+capacitance of the SPEF files does not. The chip needs the top's views.
 The partition's views are handed over as well, because its GDS is merged into
 the top's and its Liberty times the top.
 
