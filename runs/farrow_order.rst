@@ -7,12 +7,12 @@ figure. We synthesized ``rag_node`` once with each order, at the slow corner
 (1.08 V, 125 C) with the technology LEF, at the 8.5106 ns period, before scan
 insertion.
 
-======== ======= ========= ============================================ =========
-Order    Cells   Registers Worst path                                   Slack (ns)
-======== ======= ========= ============================================ =========
-3        20,487  2,531     ``u_loop.position[25]`` to ``u_loop.entry_base[31]``  0.13
-2        18,420  2,325     ``u_gain.gained_i`` to ``u_gain.scaled_i``             0.15
-======== ======= ========= ============================================ =========
+===== ====== ========= ==================================================== ==========
+Order Cells  Registers Worst path                                           Slack (ns)
+===== ====== ========= ==================================================== ==========
+3     20,487 2,531     ``u_loop.position[25]`` to ``u_loop.entry_base[31]`` 0.13
+2     18,420 2,325     ``u_gain.gained_i`` to ``u_gain.scaled_i``           0.15
+===== ====== ========= ==================================================== ==========
 
 Order 2 comes nearer 17,000 cells, so ``FARROW_ORDER`` defaults to 2 and the
 partition is hardened with it. Throughput does not depend on the order, and

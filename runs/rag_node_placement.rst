@@ -72,15 +72,15 @@ shape on any other layer.
 Worst paths
 -----------
 
-=================================================== ========= ==============================================
-Path                                                Slack     Cause
-=================================================== ========= ==============================================
-``rd_en`` to ``u_loop.position[31]``                +0.45 ns  enable merged into the 32-bit accumulator carry
-``u_loop.position`` to ``u_loop.read_row1[7]``      +0.49 ns  read address from the accumulator
-``u_bank*.u_macro/B_CLK`` to ``u_farrow.read_word*`` +0.66 ns  SRAM read access of 6.97 ns of 8.25
-``rd_en`` to ``u_bank*.u_macro/B_MEN``              +2.18 ns  input delay of 4.75 ns, two gates inside
-``u_buffer.bank_data*`` to ``u_bank0/A_DIN`` (hold) -0.53 ns  SRAM hold time of 0.84 ns at the slow corner
-=================================================== ========= ==============================================
+==================================================== ======== ===============================================
+Path                                                 Slack    Cause
+==================================================== ======== ===============================================
+``rd_en`` to ``u_loop.position[31]``                 +0.45 ns enable merged into the 32-bit accumulator carry
+``u_loop.position`` to ``u_loop.read_row1[7]``       +0.49 ns read address from the accumulator
+``u_bank*.u_macro/B_CLK`` to ``u_farrow.read_word*`` +0.66 ns SRAM read access of 6.97 ns of 8.25
+``rd_en`` to ``u_bank*.u_macro/B_MEN``               +2.18 ns input delay of 4.75 ns, two gates inside
+``u_buffer.bank_data*`` to ``u_bank0/A_DIN`` (hold)  -0.53 ns SRAM hold time of 0.84 ns at the slow corner
+==================================================== ======== ===============================================
 
 ``rd_en`` arrives 4.75 ns into the cycle, and synthesis folded it into the
 carry chain of the phase accumulator, 18 gates deep. Selecting between the

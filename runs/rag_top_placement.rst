@@ -66,14 +66,13 @@ Beside the turned buffer the spine is a channel of only 95 um, and at that
 height it carried the ports of both northern partitions on their way to the
 arbiter. Three placements were then judged at global route:
 
-====================================== ===================== ============================
-Floorplan                              Overflow (gcell edges) Router's finding
-====================================== ===================== ============================
-330 um, buffer at mid-height           23,198                534 nets for 330 tracks
-330 um, buffer at the north end        3,828                 255 nets for 194 tracks
-400 um, buffer at the north end        1,362 (all with free  96% of what detailed
-                                       tracks)               routing can fill
-====================================== ===================== ============================
+=============================== ============================ =====================================
+Floorplan                       Overflow (gcell edges)       Router's finding
+=============================== ============================ =====================================
+330 um, buffer at mid-height    23,198                       534 nets for 330 tracks
+330 um, buffer at the north end 3,828                        255 nets for 194 tracks
+400 um, buffer at the north end 1,362 (all with free tracks) 96% of what detailed routing can fill
+=============================== ============================ =====================================
 
 The buffer now sits level with the top of the partition stack, with the
 ``up_*`` pins just south of it, and the spine is 400 um wide. The die grows
