@@ -7,7 +7,7 @@ each copy has its own pins, supplies and registers. Ports, budgets, register
 map and reset outcomes are in the interface specification, and the sizes and
 budgets behind them in the specification. Releases 1.3 and 1.3.1 keep the
 ports, budgets and outlines; their own figures are in ``runs/release_1_3.rst``
-and ``runs/release_1_3_1.rst`` (clean run of commit 6955475), and the
+and ``runs/release_1_3_1.rst`` (clean run of commit aeea65c), and the
 thinnest margins there are the partition's hold at fast, +0.062 ns, and the
 flat capture hold at fast, +0.050 ns. The other measured figures on this page
 are those of release 1.2 from the clean run of commit f7dce51, from its sign-off runs

@@ -419,7 +419,18 @@ measured. Each run with a record has an ``.rst`` file of the same name.
    * - release_1_3 and release_1_3_1
      - 6955475
      - both
-     - clean make signoff of both releases: OPEN on mutants; power 18.955 and 89.888 mW, 15.362 and 75.515 mW
+     - clean make signoff of both releases: OPEN on mutants, three project checks failed on spare handling; power 18.955 and 89.888 mW, 15.362 and 75.515 mW
+     - +0.693 node, +0.244 top; ECO +0.519, +0.244
+     - 0
+     - +0.062 node, +0.070 top
+     - 0
+     - 0
+     - 389,116 node, 208,208 top
+     - release_1_3.rst, release_1_3_1.rst
+   * - release_1_3 and release_1_3_1, run of record
+     - aeea65c
+     - both
+     - clean make signoff of both releases: OPEN on mutants; every project check passed (3 passed, 4 open, 0 failed); layouts byte-equal to 6955475's
      - +0.693 node, +0.244 top; ECO +0.519, +0.244
      - 0
      - +0.062 node, +0.070 top

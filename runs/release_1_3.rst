@@ -14,31 +14,50 @@ with an empty build folder, in the same ``make signoff`` as release 1.3.1
     git clone REPOSITORY src && cd src && ln -s EMPTY_FOLDER build
     make signoff && make handoff
 
-The clean ``make signoff`` of commit 6955475 took 56 minutes 20 seconds and
-built both releases at both levels: the ECO stage accepted the rebuilt base
-(``BASE rag_node PASS: DEF and GDS equal the recorded base``, and likewise
-for the top), and the final DEFs of both releases equal, byte for byte, those
-of the working build from which the checksums and ``runs/signoff.csv`` were
-recorded. All four sign-off configurations ended OPEN, with every check
-passed but the mutant bar of the draw over all modules (and at the top the
-``levels`` item that repeats it)::
+The sign-off run of record is a clean ``make signoff`` of commit aeea65c,
+tagged ``v1.3`` and ``v1.3.1``. It took 65 minutes 44 seconds (3943.75 s)
+and built both releases at both levels: the ECO stage accepted the rebuilt
+base (``BASE rag_node PASS: DEF and GDS equal the recorded base``, and
+likewise for the top), and the final DEFs of both releases equal, byte for
+byte, those of the first clean run (commit 6955475, below) and of the
+working build from which the checksums and ``runs/signoff.csv`` were
+recorded; every figure of ``runs/signoff.csv`` came out the same to its
+last recorded digit. All four sign-off configurations ended OPEN, with
+every check passed but the mutant bar of the draw over all modules (and at
+the top the ``levels`` item that repeats it)::
 
     SIGNOFF OPEN rag_node (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN rag_top (not signed off): 29 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults
     SIGNOFF OPEN rag_node-eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
     SIGNOFF OPEN rag_top-eco (not signed off): 30 passed; open: mutants, levels; not applicable: rebuilt, faults
 
-The project checks of that run did not all pass, so the run ended ``1
-passed, 4 open, 2 failed`` (the four-state check passed). Three checks were
-wrong about the spare cells, not the layouts: flat timing failed on an open
+Every project check of both releases (``make checks``, ``make
+checks-eco``) and the four-state check passed, and the run ended::
+
+    3 passed, 4 open, 0 failed
+
+``make handoff`` after it wrote and checked the views of both releases
+(``CHECK rag_node PASS: 12 view files``, and likewise for the top and for
+both ECO folders). The views check of commit 72d1c10, which also compares
+the Liberty files' clock-to-output delays across corners, passed on all
+four folders (partition 1.156, 1.767 and 2.872 ns fast, typical and slow;
+top 1.690, 2.612 and 4.271 ns), and ``tests/views/run.sh`` saw it fail on
+a copy whose fast view holds the slow delays.
+
+The first clean ``make signoff``, of commit 6955475 (56 minutes 20
+seconds), built the same layouts and ended with the same four verdicts, but
+three project checks were wrong about the spare cells, not the layouts, so
+that run ended ``1 passed, 4 open, 2 failed``: flat timing failed on an open
 spare output without parasitics (``spare_g00_a21oi/Y``), the core clock
 check counted the spare flops, whose clock is tied low, as registers off
 ``clk_core``, and the ECO variant's idle check read its activity from a
 folder that the activity script did not write. They were fixed in 46cf5ce
-and f793aa8, which change no layout. The project checks of both releases were run again on the same build with those fixes; their results are in ``runs/release_1_3.rst``, Project checks.
+and f793aa8, which change no layout, and the tags ``v1.3`` and ``v1.3.1``,
+first set at 6955475, were moved to aeea65c once its complete run had
+passed every project check.
 
 ``.ci/run`` from a clean clone of 6955475 with an empty HOME passed all
-eight steps in 26 minutes 47 seconds, beside the sign-off run.
+eight steps in 26 minutes 47 seconds, and again on aeea65c in 1701 s.
 
 What was built, and what failed first
 -------------------------------------
@@ -96,28 +115,28 @@ Against release 1.2
 Release 1.2's figures are those of its clean run (``runs/release_1_2.rst``,
 commit f7dce51). Worst slack of each mode and corner, sign-off's figures:
 
-========= ======== ======== ============ ============ ============ ============
-Level     Mode     Corner   Setup 1.2    Setup 1.3    Hold 1.2     Hold 1.3
-========= ======== ======== ============ ============ ============ ============
-rag_node  func     slow     +0.284 ns   +0.693 ns   +0.283 ns   +0.202 ns
-rag_node  func     typical  +1.680 ns   +1.845 ns   +0.156 ns   +0.120 ns
-rag_node  func     fast     +2.306 ns   +2.402 ns   +0.074 ns   +0.062 ns
-rag_node  shift    slow     +1.752 ns   +1.490 ns   +0.298 ns   +0.217 ns
-rag_node  shift    typical  +2.663 ns   +2.525 ns   +0.164 ns   +0.128 ns
-rag_node  shift    fast     +3.168 ns   +3.091 ns   +0.081 ns   +0.068 ns
-rag_node  capture  slow     +1.752 ns   +1.490 ns   +0.298 ns   +0.217 ns
-rag_node  capture  typical  +2.663 ns   +2.525 ns   +0.164 ns   +0.128 ns
-rag_node  capture  fast     +3.168 ns   +3.091 ns   +0.081 ns   +0.068 ns
-rag_top   func     slow     +0.173 ns   +0.244 ns   +0.324 ns   +0.325 ns
-rag_top   func     typical  +2.069 ns   +2.445 ns   +0.186 ns   +0.187 ns
-rag_top   func     fast     +3.145 ns   +3.298 ns   +0.108 ns   +0.108 ns
-rag_top   shift    slow     +0.819 ns   +1.002 ns   +0.324 ns   +0.325 ns
-rag_top   shift    typical  +2.363 ns   +2.481 ns   +0.186 ns   +0.187 ns
-rag_top   shift    fast     +3.220 ns   +3.304 ns   +0.108 ns   +0.108 ns
-rag_top   capture  slow     +0.819 ns   +1.002 ns   +0.324 ns   +0.325 ns
-rag_top   capture  typical  +2.363 ns   +2.481 ns   +0.186 ns   +0.187 ns
-rag_top   capture  fast     +3.220 ns   +3.304 ns   +0.108 ns   +0.070 ns
-========= ======== ======== ============ ============ ============ ============
+======== ======= ======= ========= ========= ========= =========
+Level    Mode    Corner  Setup 1.2 Setup 1.3 Hold 1.2  Hold 1.3
+======== ======= ======= ========= ========= ========= =========
+rag_node func    slow    +0.284 ns +0.693 ns +0.283 ns +0.202 ns
+rag_node func    typical +1.680 ns +1.845 ns +0.156 ns +0.120 ns
+rag_node func    fast    +2.306 ns +2.402 ns +0.074 ns +0.062 ns
+rag_node shift   slow    +1.752 ns +1.490 ns +0.298 ns +0.217 ns
+rag_node shift   typical +2.663 ns +2.525 ns +0.164 ns +0.128 ns
+rag_node shift   fast    +3.168 ns +3.091 ns +0.081 ns +0.068 ns
+rag_node capture slow    +1.752 ns +1.490 ns +0.298 ns +0.217 ns
+rag_node capture typical +2.663 ns +2.525 ns +0.164 ns +0.128 ns
+rag_node capture fast    +3.168 ns +3.091 ns +0.081 ns +0.068 ns
+rag_top  func    slow    +0.173 ns +0.244 ns +0.324 ns +0.325 ns
+rag_top  func    typical +2.069 ns +2.445 ns +0.186 ns +0.187 ns
+rag_top  func    fast    +3.145 ns +3.298 ns +0.108 ns +0.108 ns
+rag_top  shift   slow    +0.819 ns +1.002 ns +0.324 ns +0.325 ns
+rag_top  shift   typical +2.363 ns +2.481 ns +0.186 ns +0.187 ns
+rag_top  shift   fast    +3.220 ns +3.304 ns +0.108 ns +0.108 ns
+rag_top  capture slow    +0.819 ns +1.002 ns +0.324 ns +0.325 ns
+rag_top  capture typical +2.363 ns +2.481 ns +0.186 ns +0.187 ns
+rag_top  capture fast    +3.220 ns +3.304 ns +0.108 ns +0.070 ns
+======== ======= ======= ========= ========= ========= =========
 
 Setup is better or equal at the slow corner in the functional mode at both
 levels. The partition's test modes lose 0.26 ns of setup and every hold
@@ -192,7 +211,7 @@ of each level are reported below.
 Project checks and extra DRC
 ----------------------------
 
-On the clean run's build (first pass, before the fixes above):
+From the clean run of record (commit aeea65c), the same figures as the first clean run's:
 
 ========================================== ============== ==============
 Figure                                     Release 1.2    Release 1.3
@@ -206,26 +225,28 @@ flat hold, worst mode (fast)               +0.103 ns      +0.050 ns
 scan flush and group hold                  pass           pass
 ========================================== ============== ==============
 
-The flat hold at fast is thinnest in capture mode (+0.050 ns). The core
-clock, stagger and channel checks and the ECO variant's checks failed or did
-not run in that pass. A second pass of ``make checks`` and ``make
-checks-eco`` on the same build, with the scripts of f793aa8, passed every
-check of both releases::
+The flat hold at fast is thinnest in capture mode (+0.050 ns). In the run
+of record every project check of both releases passed; among them::
 
     CORE CLOCK rag_top PASS: insertion 3.174 ns (limit 4.6), skew 0.539 ns (limit 0.8)
     SHIFT STAGGER rag_top slow PASS: separation at least 6.976 ns (limit 6.0), group means within 0.355 ns (limit 0.5), spread at most 0.548 ns (limit 0.8)
     CHANNELS rag_top PASS: widest channel 30.000 um (limit 30.0), west margins 20.000 um (20.0 required)
+    SPARE REACH rag_node PASS: largest reach 133.8 um, limit 150 um, 32 whole groups
     SPARE REACH rag_top PASS: largest reach 147.2 um, limit 150 um, 34 whole groups
+    FLAT TIMING rag_top capture fast PASS: setup 3.448 ns, hold 0.050 ns
     FLAT TIMING rag_top func slow PASS: setup 0.184 ns, hold 0.235 ns, rd_en top 1.509 of 3.0 ns, partition 1.699 of 3.5 ns
     IDLE POWER rag_node PASS: idle 0.66% of full load, limit 15%
     ECO REFUSE PASS: a changed base is refused
     SPARE REACH TEST PASS: rag_node passes, and fails without group g17 (19 cells removed)
 
-The flat timing, idle, refuse and reach-test lines above come from the ECO
-variant's pass. Flat timing with the changed partition gives the same worst
-slacks as release 1.3 in every mode and corner, and its ``rd_en`` path in the partition grows from 1.51 to
-1.70 ns of its 3.5 ns through the new ``and3_2``. A whole clean ``make
-signoff`` with the fixed scripts has not been run.
+The last four lines come from the ECO variant's checks (``make
+checks-eco``). Flat timing with the changed partition gives the same worst
+slacks as release 1.3 in every mode and corner, and its ``rd_en`` path in
+the partition grows from 1.51 to 1.70 ns of its 3.5 ns through the new
+``and3_2``. In the first clean run (6955475) the core clock, stagger and
+channel checks and the ECO variant's checks failed or did not run, for the
+script faults named above; a second pass on that build with the scripts of
+f793aa8 passed them with the same figures.
 
 The kit's extra DRC rules (``signoff/LEVEL.extra_drc.toml``), run once on
 each level's final GDS of release 1.3, passed with no marker in 31 minutes

@@ -10,31 +10,50 @@ which make applies to a copy, and the layout change is
 ``eco/rag_node.eco``, which the ECO stage carries out on the rebuilt base.
 Both levels' variants are signed off by ``signoff/eco/LEVEL.toml``.
 
-The clean ``make signoff`` of commit 6955475 took 56 minutes 20 seconds and
-built both releases at both levels: the ECO stage accepted the rebuilt base
-(``BASE rag_node PASS: DEF and GDS equal the recorded base``, and likewise
-for the top), and the final DEFs of both releases equal, byte for byte, those
-of the working build from which the checksums and ``runs/signoff.csv`` were
-recorded. All four sign-off configurations ended OPEN, with every check
-passed but the mutant bar of the draw over all modules (and at the top the
-``levels`` item that repeats it)::
+The sign-off run of record is a clean ``make signoff`` of commit aeea65c,
+tagged ``v1.3`` and ``v1.3.1``. It took 65 minutes 44 seconds (3943.75 s)
+and built both releases at both levels: the ECO stage accepted the rebuilt
+base (``BASE rag_node PASS: DEF and GDS equal the recorded base``, and
+likewise for the top), and the final DEFs of both releases equal, byte for
+byte, those of the first clean run (commit 6955475, below) and of the
+working build from which the checksums and ``runs/signoff.csv`` were
+recorded; every figure of ``runs/signoff.csv`` came out the same to its
+last recorded digit. All four sign-off configurations ended OPEN, with
+every check passed but the mutant bar of the draw over all modules (and at
+the top the ``levels`` item that repeats it)::
 
     SIGNOFF OPEN rag_node (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN rag_top (not signed off): 29 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults
     SIGNOFF OPEN rag_node-eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
     SIGNOFF OPEN rag_top-eco (not signed off): 30 passed; open: mutants, levels; not applicable: rebuilt, faults
 
-The project checks of that run did not all pass, so the run ended ``1
-passed, 4 open, 2 failed`` (the four-state check passed). Three checks were
-wrong about the spare cells, not the layouts: flat timing failed on an open
+Every project check of both releases (``make checks``, ``make
+checks-eco``) and the four-state check passed, and the run ended::
+
+    3 passed, 4 open, 0 failed
+
+``make handoff`` after it wrote and checked the views of both releases
+(``CHECK rag_node PASS: 12 view files``, and likewise for the top and for
+both ECO folders). The views check of commit 72d1c10, which also compares
+the Liberty files' clock-to-output delays across corners, passed on all
+four folders (partition 1.156, 1.767 and 2.872 ns fast, typical and slow;
+top 1.690, 2.612 and 4.271 ns), and ``tests/views/run.sh`` saw it fail on
+a copy whose fast view holds the slow delays.
+
+The first clean ``make signoff``, of commit 6955475 (56 minutes 20
+seconds), built the same layouts and ended with the same four verdicts, but
+three project checks were wrong about the spare cells, not the layouts, so
+that run ended ``1 passed, 4 open, 2 failed``: flat timing failed on an open
 spare output without parasitics (``spare_g00_a21oi/Y``), the core clock
 check counted the spare flops, whose clock is tied low, as registers off
 ``clk_core``, and the ECO variant's idle check read its activity from a
 folder that the activity script did not write. They were fixed in 46cf5ce
-and f793aa8, which change no layout. The project checks of both releases were run again on the same build with those fixes; their results are in ``runs/release_1_3.rst``, Project checks.
+and f793aa8, which change no layout, and the tags ``v1.3`` and ``v1.3.1``,
+first set at 6955475, were moved to aeea65c once its complete run had
+passed every project check.
 
 ``.ci/run`` from a clean clone of 6955475 with an empty HOME passed all
-eight steps in 26 minutes 47 seconds, beside the sign-off run.
+eight steps in 26 minutes 47 seconds, and again on aeea65c in 1701 s.
 
 Breakdown first
 ---------------
@@ -141,47 +160,41 @@ netlist and logic kept), and passed.
 Power at the workload, slow corner (sign-off's ``power_mw``, breakdown by
 ``make power-breakdown-rag_node``):
 
-=============================== ============ ============ ============
-Figure                          Release 1.3  Release 1.3.1 Change
-=============================== ============ ============ ============
-partition                       18.955 mW    15.362 mW    -3.593 mW
-of it, SRAM banks               5.104 mW     1.486 mW     -3.618 mW
-bank 0, bank 1                  2.552 mW     0.743 mW     each
-partition clock, registers,     13.851 mW    13.876 mW    +0.025 mW
-logic and ports
-whole block                     89.888 mW    75.515 mW    -14.373 mW
-top's own share                 14.067 mW    14.067 mW
-=============================== ============ ============ ============
-
-Both goals are met: 15.362 mW against 17.40 for the partition and 75.515 mW
-against 83.6 for the block. Port B of each bank is now enabled in 30.1% of
-the cycles. The five spare cells that switch and the longer take nets add
-0.025 mW.
+=========================== =========== ============= ==========
+Figure                      Release 1.3 Release 1.3.1 Change
+=========================== =========== ============= ==========
+partition                   18.955 mW   15.362 mW     -3.593 mW
+of it, SRAM banks           5.104 mW    1.486 mW      -3.618 mW
+bank 0, bank 1              2.552 mW    0.743 mW      each
+rest of the partition       13.851 mW   13.876 mW     +0.025 mW
+whole block                 89.888 mW   75.515 mW     -14.373 mW
+top's own share             14.067 mW   14.067 mW
+=========================== =========== ============= ==========
 
 Worst slack of each mode and corner:
 
-========= ======== ======== ============ ============ ============ ============
-Level     Mode     Corner   Setup 1.3    Setup 1.3.1  Hold 1.3     Hold 1.3.1
-========= ======== ======== ============ ============ ============ ============
-rag_node  func     slow     +0.693 ns   +0.519 ns   +0.202 ns   +0.203 ns
-rag_node  func     typical  +1.845 ns   +1.844 ns   +0.120 ns   +0.120 ns
-rag_node  func     fast     +2.402 ns   +2.402 ns   +0.062 ns   +0.062 ns
-rag_node  shift    slow     +1.490 ns   +1.489 ns   +0.217 ns   +0.217 ns
-rag_node  shift    typical  +2.525 ns   +2.525 ns   +0.128 ns   +0.128 ns
-rag_node  shift    fast     +3.091 ns   +3.091 ns   +0.068 ns   +0.068 ns
-rag_node  capture  slow     +1.490 ns   +1.489 ns   +0.217 ns   +0.217 ns
-rag_node  capture  typical  +2.525 ns   +2.525 ns   +0.128 ns   +0.128 ns
-rag_node  capture  fast     +3.091 ns   +3.091 ns   +0.068 ns   +0.068 ns
-rag_top   func     slow     +0.244 ns   +0.244 ns   +0.325 ns   +0.325 ns
-rag_top   func     typical  +2.445 ns   +2.445 ns   +0.187 ns   +0.187 ns
-rag_top   func     fast     +3.298 ns   +3.298 ns   +0.108 ns   +0.108 ns
-rag_top   shift    slow     +1.002 ns   +1.002 ns   +0.325 ns   +0.325 ns
-rag_top   shift    typical  +2.481 ns   +2.481 ns   +0.187 ns   +0.187 ns
-rag_top   shift    fast     +3.304 ns   +3.304 ns   +0.108 ns   +0.108 ns
-rag_top   capture  slow     +1.002 ns   +1.002 ns   +0.325 ns   +0.325 ns
-rag_top   capture  typical  +2.481 ns   +2.481 ns   +0.187 ns   +0.187 ns
-rag_top   capture  fast     +3.304 ns   +3.304 ns   +0.070 ns   +0.070 ns
-========= ======== ======== ============ ============ ============ ============
+======== ======= ======= ========= =========== ========= ==========
+Level    Mode    Corner  Setup 1.3 Setup 1.3.1 Hold 1.3  Hold 1.3.1
+======== ======= ======= ========= =========== ========= ==========
+rag_node func    slow    +0.693 ns +0.519 ns   +0.202 ns +0.203 ns
+rag_node func    typical +1.845 ns +1.844 ns   +0.120 ns +0.120 ns
+rag_node func    fast    +2.402 ns +2.402 ns   +0.062 ns +0.062 ns
+rag_node shift   slow    +1.490 ns +1.489 ns   +0.217 ns +0.217 ns
+rag_node shift   typical +2.525 ns +2.525 ns   +0.128 ns +0.128 ns
+rag_node shift   fast    +3.091 ns +3.091 ns   +0.068 ns +0.068 ns
+rag_node capture slow    +1.490 ns +1.489 ns   +0.217 ns +0.217 ns
+rag_node capture typical +2.525 ns +2.525 ns   +0.128 ns +0.128 ns
+rag_node capture fast    +3.091 ns +3.091 ns   +0.068 ns +0.068 ns
+rag_top  func    slow    +0.244 ns +0.244 ns   +0.325 ns +0.325 ns
+rag_top  func    typical +2.445 ns +2.445 ns   +0.187 ns +0.187 ns
+rag_top  func    fast    +3.298 ns +3.298 ns   +0.108 ns +0.108 ns
+rag_top  shift   slow    +1.002 ns +1.002 ns   +0.325 ns +0.325 ns
+rag_top  shift   typical +2.481 ns +2.481 ns   +0.187 ns +0.187 ns
+rag_top  shift   fast    +3.304 ns +3.304 ns   +0.108 ns +0.108 ns
+rag_top  capture slow    +1.002 ns +1.002 ns   +0.325 ns +0.325 ns
+rag_top  capture typical +2.481 ns +2.481 ns   +0.187 ns +0.187 ns
+rag_top  capture fast    +3.304 ns +3.304 ns   +0.070 ns +0.070 ns
+======== ======= ======= ========= =========== ========= ==========
 
 Only the partition's functional setup at slow changes: its worst path is
 now ``u_loop.position[16]`` into ``u_bank1.u_macro``'s read enable, +0.519
