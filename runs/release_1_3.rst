@@ -251,3 +251,9 @@ f793aa8 passed them with the same figures.
 The kit's extra DRC rules (``signoff/LEVEL.extra_drc.toml``), run once on
 each level's final GDS of release 1.3, passed with no marker in 31 minutes
 (partition) and 26 minutes (top): ``PASS  drc  3 of 3 items passed``.
+
+The kit's antenna deck, made stricter so that a driver joined only by a
+higher metal is not taken for a diode (as for release 1.2), was run once
+with KLayout on the top's merged GDS of the run of record (aeea65c),
+partitions included, in 11 minutes 35 seconds, and reported no item. Its
+copy of the deck lives outside the repository.

@@ -218,7 +218,11 @@ The static IR drop is 0.058% in the partition, as in release 1.3, and
 ``routing``, ``drc`` and ``lvs`` checks passed on both variants. The ECO's
 scratch route reported no antenna violation, so the groups' delay cells were
 not needed; the two diodes on the long take nets are connected as the ECO
-file plans.
+file plans. The kit's antenna deck, made stricter so that a driver
+joined only by a higher metal is not taken for a diode, was run once with
+KLayout on the ECO top's merged GDS of the run of record (aeea65c), the
+changed partitions included, in 12 minutes 6 seconds, and reported no
+item.
 
 Open
 ----
