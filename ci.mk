@@ -9,17 +9,32 @@ CI_STEPS := ci-vectors ci-slot-proof ci-node-function ci-top-function ci-place c
 
 .PHONY: ci slot-proof $(CI_STEPS)
 
-# Every step runs even after a failure, and the last line counts them.
+# Every step runs even after a failure, and the last line counts them. The two function steps, which take
+# most of the time in their mutant runs, run side by side on CI_CORES each; their logs are shown in order.
+CI_SIDE_BY_SIDE := ci-node-function ci-top-function
+
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
+	count() { if [ "$$1" -eq 0 ]; then passed=$$((passed + 1)); \
+	          else failed=$$((failed + 1)); echo "== $$2 failed"; fi; }; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "== $$step failed"; \
-	  fi; \
+	  case " $(CI_SIDE_BY_SIDE) " in \
+	    *" $$step "*) \
+	      [ "$$step" = "$(firstword $(CI_SIDE_BY_SIDE))" ] || continue; \
+	      pids=""; \
+	      for pair in $(CI_SIDE_BY_SIDE); do \
+	        $(MAKE) --no-print-directory $$pair > $(CI_OUT)/$$pair.log 2>&1 & pids="$$pids $$!"; \
+	      done; \
+	      set -- $$pids; \
+	      for pair in $(CI_SIDE_BY_SIDE); do \
+	        status=0; wait $$1 || status=$$?; shift; \
+	        echo "== $$pair"; cat $(CI_OUT)/$$pair.log; count $$status $$pair; \
+	      done ;; \
+	    *) \
+	      echo "== $$step"; status=0; $(MAKE) --no-print-directory $$step || status=$$?; \
+	      count $$status $$step ;; \
+	  esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
