@@ -53,7 +53,9 @@ first set at 6955475, were moved to aeea65c once its complete run had
 passed every project check.
 
 ``.ci/run`` from a clean clone of 6955475 with an empty HOME passed all
-eight steps in 26 minutes 47 seconds, and again on aeea65c in 1701 s.
+eight steps in 26 minutes 47 seconds, on 4474da6 (this record's first
+form) in 25 minutes 52 seconds, and on 0fffb03, which runs the two function
+steps side by side, in 14 minutes 42 seconds with the same verdicts.
 
 Breakdown first
 ---------------
