@@ -438,6 +438,17 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 389,116 node, 208,208 top
      - release_1_3.rst, release_1_3_1.rst
+   * - release_1_3 and release_1_3_1, repeat on a second machine
+     - d9b121d
+     - both
+     - clean make signoff, same verdicts and figures as aeea65c's, bases equal to the recorded sums (3052 s); then the extra DRC rules on the ECO variant's GDS of both levels: no marker
+     - +0.693 node, +0.244 top; ECO +0.519, +0.244
+     - 0
+     - +0.062 node, +0.070 top
+     - 0
+     - 0
+     - 389,116 node, 208,208 top
+     - release_1_3.rst, release_1_3_1.rst
 
 RTL freeze
 ----------

@@ -210,6 +210,32 @@ chip adds; gate-level simulation with delays; R1.1-8's case; resets shorter
 than the synchronizers' window. The kit's extra DRC rules on the final GDS
 of each level are reported below.
 
+Repeat on a second machine
+--------------------------
+
+A clean ``make signoff`` of commit d9b121d, whose flow and design inputs
+are those of aeea65c, was run once more on a newly booted machine with an
+empty build folder, in 50 minutes 52 seconds (3052 s). The ECO stage
+accepted both rebuilt bases (``BASE rag_node PASS`` and ``BASE rag_top
+PASS``: DEF and GDS equal ``eco/release_1_3.LEVEL.sums``), and the four
+verdicts, the power figures (18.955, 89.888, 15.362 and 75.515 mW) and
+every project check line were those of the run of record, ending ``3
+passed, 4 open, 0 failed``. Checksums (SHA-256) of the final DEFs of that
+build:
+
+=============================== ================================================================
+DEF                             SHA-256
+=============================== ================================================================
+rag_node, release 1.3           f039f77bd35aa3fefbcea94c413153529529763163787b24829c2559ea7b2c69
+rag_top, both releases          46136cef1ac46254d69c40244c1b358cd94d9e9a148b7e98b10bb5b61566730a
+rag_node, release 1.3.1         f8fa4919987126fa8b15211da63a594e67d48720a3a8c624ae9070a966a75c27
+=============================== ================================================================
+
+The top's own DEF is release 1.3's in both releases, since the ECO stage
+copies it after holding it to the recorded sums. ``make handoff`` after it
+passed (the same clock-to-output means as above), and ``.ci/run`` from a
+clean clone of d9b121d with an empty HOME passed 8 of 8 steps in 890 s.
+
 Project checks and extra DRC
 ----------------------------
 
@@ -252,7 +278,8 @@ f793aa8 passed them with the same figures.
 
 The kit's extra DRC rules (``signoff/LEVEL.extra_drc.toml``), run once on
 each level's final GDS of release 1.3, passed with no marker in 31 minutes
-(partition) and 26 minutes (top): ``PASS  drc  3 of 3 items passed``.
+(partition) and 26 minutes (top): ``PASS  drc  3 of 3 items passed``. On
+release 1.3.1's changed GDS they passed likewise (``runs/release_1_3_1.rst``).
 
 The kit's antenna deck, made stricter so that a driver joined only by a
 higher metal is not taken for a diode (as for release 1.2), was run once

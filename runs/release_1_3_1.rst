@@ -217,14 +217,24 @@ rag_node  shift clk shift slow                  1.762 ns   1.762 ns
 
 The static IR drop is 0.058% in the partition, as in release 1.3, and
 0.144% for the top with its partitions (0.167%). Sign-off's ``antenna``,
-``routing``, ``drc`` and ``lvs`` checks passed on both variants. The ECO's
-scratch route reported no antenna violation, so the groups' delay cells were
-not needed; the two diodes on the long take nets are connected as the ECO
-file plans. The kit's antenna deck, made stricter so that a driver
+``routing``, ``drc`` and ``lvs`` checks passed on both variants. No changed
+net misses hold (the partition's hold figures are release 1.3's above), so
+the groups' delay cells were not needed; the ECO's scratch route reported no
+antenna violation, and the two diodes on the long take nets are connected as
+the ECO file plans. The kit's antenna deck, made stricter so that a driver
 joined only by a higher metal is not taken for a diode, was run once with
 KLayout on the ECO top's merged GDS of the run of record (aeea65c), the
 changed partitions included, in 12 minutes 6 seconds, and reported no
 item.
+
+The kit's extra DRC rules, which a level's own configuration leaves out
+above 10,000 cells, were run once on the ECO variant's final GDS of both
+levels (``signoff/eco/LEVEL.extra_drc.toml``, commit 0225686) on the build
+of the repeat run of commit d9b121d (``runs/release_1_3.rst``, Repeat on a
+second machine), whose final DEFs equal those of the run of record: ``PASS
+drc 3 of 3 items passed`` for the partition (644 s) and for the top with
+the changed partitions as black boxes (653 s). Density was not checked, as
+for release 1.3.
 
 Open
 ----
