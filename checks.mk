@@ -173,3 +173,64 @@ power-breakdown-%:
 	  || { tail -3 $(BUILD)/power/$*.log; exit 1; }
 	tail -1 $(BUILD)/power/$*.log
 	python3 checks/power/breakdown.py $(BUILD)/power/$*.tsv
+
+# Gate-level simulation with delays
+# The SDF of each level is written from its sign-off database and parasitics, so the level's sign-off run
+# comes first. The partition runs at slow and fast, the top with its four partitions at fast.
+GLS := $(CHECKS)/gls
+GLS_RUN_rag_node ?= $(BUILD)/signoff/rag_node
+GLS_RUN_rag_top ?= $(BUILD)/signoff/rag_top
+GLS_CHAINS_rag_node ?= $(NODE)/chains.txt
+GLS_CHAINS_rag_top ?= $(TOP)/chains.txt
+GLS_NODE_LIB ?= $(NODE_VIEWS)/rag_node_fast_1p32V_m40C.lib
+GLS_CORNER_slow := slow_1p08V_125C
+GLS_CORNER_fast := fast_1p32V_m40C
+GLS_LIBS_slow = $(SLOW_LIB_FILES)
+GLS_LIBS_fast = $(FAST_LIB_FILES)
+GLS_SDF = $(GLS)/sdf/$(1)_$(2).sdf
+
+# $(1) level, $(2) corner (slow or fast), $(3) more Liberty files
+define gls_sdf
+	@mkdir -p $(GLS)/sdf
+	GLS_LIBS="$(GLS_LIBS_$(2)) $(3)" GLS_ODB=$(abspath $(GLS_RUN_$(1)))/layout/final.odb \
+	  GLS_SPEF=$(abspath $(GLS_RUN_$(1)))/parasitics/$(GLS_CORNER_$(2)).spef \
+	  GLS_SDC=$(abspath constraints/$(1).shift.sdc) GLS_SDF=$(abspath $(call GLS_SDF,$(1),$(2))) \
+	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(GLS)/sdf/$(1)_$(2).log; exit 1; }
+	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_$(2).log
+endef
+
+.PHONY: gls gls-sdf-rag_node gls-rag_node gls-rag_top test-gls-bad-sdf
+gls: gls-rag_node gls-rag_top
+
+gls-sdf-rag_node:
+	$(call gls_sdf,rag_node,slow)
+	$(call gls_sdf,rag_node,fast)
+
+gls-rag_node: gls-sdf-rag_node
+	checks/gls/run.sh rag_node $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
+	  slow=$(call GLS_SDF,rag_node,slow) fast=$(call GLS_SDF,rag_node,fast)
+
+gls-rag_top: gls-sdf-rag_node
+	$(call gls_sdf,rag_top,fast,$(GLS_NODE_LIB))
+	checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
+	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
+	  fast=$(call GLS_SDF,rag_top,fast)=$(call GLS_SDF,rag_node,fast)
+
+# The top's run on a copy of its fast SDF in which the delay cells on the scan input crossing of chain
+# GLS_BAD_CHAIN have no delay. It passes only when the run fails (run after make gls-rag_top). Without
+# only the largest of them (0.364 ns of 0.865 on chain 7) the run still passed, so all are taken out;
+# GLS_BAD_CELLS=largest repeats that case.
+GLS_BAD_CHAIN ?= 7
+GLS_BAD_CELLS ?= all
+test-gls-bad-sdf:
+	@mkdir -p $(GLS)/bad_sdf
+	checks/gls/bad_sdf.py --chain $(GLS_BAD_CHAIN) $(if $(filter all,$(GLS_BAD_CELLS)),--all) \
+	  $(GLS_RUN_rag_top)/layout/final.v $(call GLS_SDF,rag_top,fast) $(GLS)/bad_sdf/rag_top_fast.sdf
+	GLS_OUT=$(GLS)/bad_sdf checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
+	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
+	  fast=$(GLS)/bad_sdf/rag_top_fast.sdf=$(call GLS_SDF,rag_node,fast) > $(GLS)/bad_sdf/run.txt; \
+	  status=$$?; grep -E 'GLS rag_top|violations|^  |chain $(GLS_BAD_CHAIN):' $(GLS)/bad_sdf/run.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^GLS rag_top FAIL: fast FAIL' $(GLS)/bad_sdf/run.txt; then \
+	    echo "GLS BAD SDF PASS: the run fails without the delay cells"; \
+	  else echo "GLS BAD SDF FAIL: the run does not fail without the delay cells"; exit 1; fi

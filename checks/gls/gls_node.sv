@@ -1,0 +1,426 @@
+// Gate-level run of one rag_node: reset, scan shift and capture, then a functional run
+`timescale 1ns/1ps
+
+module gls_node;
+
+`ifndef GLS_RTL
+    import flush_chains::*;
+    import flush_pattern::*;
+`endif
+
+    localparam real CORE_PERIOD = 8.5106;
+    localparam real SHIFT_PERIOD = 40.0;
+    localparam real SCAN_SAMPLE_NS = 30.0;
+    localparam real INPUT_NS = 2.0;
+    localparam real OUTPUT_NS = 6.0;
+    localparam int RESET_CYCLES = 8;
+    localparam int FUNCTIONAL_CYCLES = 2400;
+    localparam int SYNC_CYCLE = 700;
+    localparam int LINK_DEPTH = 65536;
+
+    localparam logic [3:0] LINK_IDLE = 4'h0;
+    localparam logic [3:0] LINK_WORD = 4'h1;
+    localparam logic [3:0] LINK_SOF = 4'h3;
+    localparam logic [3:0] LINK_WAIT = 4'h8;
+
+    // Ports
+    logic        clk_core = 1'b0;
+    logic        rst_core_n = 1'b1;
+    logic        shift_clk = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic        scan_en = 1'b0;
+    logic [3:0]  scan_in = 4'd0;
+    wire  [3:0]  scan_out;
+    logic [31:0] node_data = 32'd0;
+    logic        node_valid = 1'b0;
+    logic        node_sof = 1'b0;
+    logic        cfg_enable = 1'b0;
+    logic [23:0] rd_time = 24'd0;
+    logic        rd_en = 1'b0;
+    logic        rd_sync = 1'b0;
+    wire         hold;
+    wire         smp_valid;
+    wire  [15:0] smp_i;
+    wire  [15:0] smp_q;
+    wire         st_commit;
+    wire  [31:0] st_ts;
+    wire         st_bad;
+    wire         st_discard;
+    wire         st_locked;
+
+    rag_node dut (
+        .clk_core        (clk_core),
+        .rst_core_n      (rst_core_n),
+        .shift_clk       (shift_clk),
+        .scan_mode       (scan_mode),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out),
+        .node_data       (node_data),
+        .node_valid      (node_valid),
+        .node_sof        (node_sof),
+        .cfg_enable      (cfg_enable),
+        .cfg_phase_shift (3'd2),
+        .cfg_rate_shift  (3'd3),
+        .cfg_gain        (16'h4000),
+        .rd_time         (rd_time),
+        .rd_en           (rd_en),
+        .rd_sync         (rd_sync),
+        .hold            (hold),
+        .smp_valid       (smp_valid),
+        .smp_i           (smp_i),
+        .smp_q           (smp_q),
+        .st_commit       (st_commit),
+        .st_ts           (st_ts),
+        .st_bad          (st_bad),
+        .st_discard      (st_discard),
+        .st_locked       (st_locked)
+    );
+
+    int trace;
+    string trace_name;
+
+    // Clock arrival at the chain flops
+    // The mean arrival after a clock edge at the pin is the reference of the port budgets, so scan_in and
+    // the functional inputs change relative to it.
+    realtime edge_time = 0.0;
+    bit measuring = 1'b0;
+    real arrival_sum = 0.0;
+    int arrival_count = 0;
+    real core_arrival = 0.0;
+    real shift_arrival = 0.0;
+
+`ifndef GLS_RTL
+`include "gls_probes.svh"
+
+    bit probe_seen [PROBE_COUNT];
+
+    for (genvar probe = 0; probe < PROBE_COUNT; probe++) begin : g_probe
+        always @(posedge probe_clock[probe]) begin
+            if (measuring && !probe_seen[probe]) begin
+                probe_seen[probe] = 1'b1;
+                arrival_sum += $realtime - edge_time;
+                arrival_count++;
+            end
+        end
+    end
+
+    task automatic measure_arrival(ref logic clock, input real period, output real mean);
+        foreach (probe_seen[probe]) probe_seen[probe] = 1'b0;
+        arrival_sum = 0.0;
+        arrival_count = 0;
+        measuring = 1'b1;
+        #(period / 2.0);
+        clock = 1'b1;
+        edge_time = $realtime;
+        #(period / 2.0);
+        clock = 1'b0;
+        measuring = 1'b0;
+        if (arrival_count != PROBE_COUNT) begin
+            $display("GLS rag_node FAIL: the clock reached %0d of %0d chain flops", arrival_count, PROBE_COUNT);
+            $finish;
+        end
+        mean = arrival_sum / arrival_count;
+    endtask
+`endif
+
+    // Core clock
+    bit core_running = 1'b0;
+    longint cycle = 0;
+
+    initial begin
+        forever begin
+            wait (core_running);
+            #(CORE_PERIOD / 2.0);
+            clk_core = 1'b1;
+            #(CORE_PERIOD / 2.0);
+            clk_core = 1'b0;
+        end
+    end
+
+    // Link words of the generator's workload run, stream 0, with its waits counted from the functional start
+    logic [35:0] records [LINK_DEPTH];
+    int pointer = 0;
+    bit link_open = 1'b0;
+    logic [23:0] first_timestamp;
+
+    initial begin
+        for (int i = 0; i < LINK_DEPTH; i++) records[i] = {4'hF, 32'd0};
+        $readmemh("tests/cases/workload.link0.hex", records);
+        first_timestamp = 24'd0;
+        for (int i = 1; i < LINK_DEPTH; i++) begin
+            if (records[i - 1][35:32] == LINK_SOF) begin
+                first_timestamp = records[i][31:8];
+                break;
+            end
+        end
+    end
+
+    task automatic link_step();
+        logic [35:0] record;
+        record = records[pointer];
+        while (record[35:32] == LINK_WAIT && cycle >= longint'(record[31:0])) begin
+            pointer++;
+            record = records[pointer];
+        end
+        if (link_open && (record[35:32] == LINK_WORD || record[35:32] == LINK_SOF)) begin
+            node_data = record[31:0];
+            node_valid = 1'b1;
+            node_sof = record[33];
+            pointer++;
+        end else begin
+            node_data = 32'd0;
+            node_valid = 1'b0;
+            node_sof = 1'b0;
+            if (link_open && record[35:32] == LINK_IDLE) pointer++;
+        end
+    endtask
+
+    // Releases
+    // After the first frames are in, the loop is locked once on the second frame's first pair, then five of
+    // every six cycles release the next hub sample, a little slower than the link delivers.
+    task automatic release_step();
+        rd_sync = 1'b0;
+        rd_en = 1'b0;
+        if (cycle == SYNC_CYCLE) begin
+            rd_sync = 1'b1;
+            rd_time = first_timestamp + 24'd64;
+        end else if (cycle > SYNC_CYCLE && cycle % 6 != 5) begin
+            rd_en = 1'b1;
+            rd_time = rd_time + 24'd1;
+        end
+    endtask
+
+    // Functional run
+    // Inputs change INPUT_NS after the mean clock arrival, and outputs are taken OUTPUT_NS after it, before
+    // the next edge can move them. Every output is written every cycle and compared with the RTL's run.
+    int commits = 0;
+    int samples = 0;
+
+    task automatic functional_run();
+        link_open = 1'b1;
+        cfg_enable = 1'b1;
+        cycle = 0;
+        for (int count = 0; count < FUNCTIONAL_CYCLES; count++) begin
+            @(posedge clk_core);
+            fork
+                begin
+                    #(core_arrival + INPUT_NS);
+                    link_step();
+                    release_step();
+                end
+                begin
+                    #(core_arrival + OUTPUT_NS);
+                    $fdisplay(trace, "F %0d %b %b %h %h %b %h %b %b %b", cycle, hold, smp_valid, smp_i, smp_q,
+                              st_commit, st_ts, st_bad, st_discard, st_locked);
+                    if (st_commit === 1'b1) commits++;
+                    if (smp_valid === 1'b1) samples++;
+                end
+            join
+            cycle++;
+        end
+    endtask
+
+    task automatic core_reset();
+        rst_core_n = 1'b0;
+        core_running = 1'b1;
+        repeat (RESET_CYCLES) @(posedge clk_core);
+        #(CORE_PERIOD / 4.0);
+        rst_core_n = 1'b1;
+        repeat (RESET_CYCLES) @(posedge clk_core);
+        #(CORE_PERIOD / 4.0);
+    endtask
+
+`ifndef GLS_RTL
+    // Port reference latencies, one line a scan input: scan_in[N] NS
+    task automatic read_references(ref real reference [CHAIN_COUNT]);
+        string name;
+        int file;
+        int chain;
+        real latency;
+        int count = 0;
+        if (!$value$plusargs("scan_in_reference=%s", name)) return;
+        file = $fopen(name, "r");
+        if (file == 0) begin
+            $display("GLS rag_node FAIL: cannot read %s", name);
+            $finish;
+        end
+        while ($fscanf(file, "scan_in[%d] %f\n", chain, latency) == 2) begin
+            if (chain >= 0 && chain < CHAIN_COUNT) begin
+                reference[chain] = latency;
+                count++;
+            end
+        end
+        $fclose(file);
+        if (count != CHAIN_COUNT) begin
+            $display("GLS rag_node FAIL: %0d scan input latencies in %s, %0d expected", count, name, CHAIN_COUNT);
+            $finish;
+        end
+        $display("scan_in reference latency %.3f to %.3f ns", reference.min()[0], reference.max()[0]);
+    endtask
+
+    // Scan shift and capture
+    // scan_in changes at the latency that the shift constraints take as reference of the port (the
+    // earliest that its budget allows), read from +scan_in_reference, plus +scan_in_offset_ns. Without
+    // the file it changes at the measured mean arrival. scan_out is taken SCAN_SAMPLE_NS after the edge.
+    localparam int LONGEST = max_length();
+    localparam int SHIFTS = LONGEST + CHECKED_BITS;
+
+    function automatic int max_length();
+        int longest = 0;
+        foreach (CHAIN_LENGTH[chain]) begin
+            if (CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
+        end
+        return longest;
+    endfunction
+
+    real scan_in_offset = 0.0;
+    real input_reference [CHAIN_COUNT];
+    int delivered [CHAIN_COUNT];
+    int wrong [CHAIN_COUNT];
+    int first_wrong [CHAIN_COUNT];
+    int shift_failures = 0;
+
+    task automatic drive_scan_in(int chain, logic value, real delay);
+        #(delay);
+        scan_in[chain] = value;
+    endtask
+
+    task automatic shift_pulse();
+        shift_clk = 1'b1;
+        #(SHIFT_PERIOD / 2.0);
+        shift_clk = 1'b0;
+        #(SHIFT_PERIOD / 2.0);
+    endtask
+
+    task automatic scan_shift();
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+            delivered[chain] = 0;
+            wrong[chain] = 0;
+            first_wrong[chain] = -1;
+            scan_in[chain] = pattern_bit(chain, 0);
+        end
+        #(SHIFT_PERIOD / 2.0);
+        for (int count = 1; count <= SHIFTS; count++) begin
+            fork
+                shift_pulse();
+                for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+                    automatic int target = chain;
+                    automatic logic value = pattern_bit(chain, count);
+                    fork
+                        drive_scan_in(target, value, input_reference[target] + scan_in_offset);
+                    join_none
+                end
+                begin
+                    #(SCAN_SAMPLE_NS);
+                    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+                        if (count < CHAIN_LENGTH[chain]) continue;
+                        delivered[chain]++;
+                        if (scan_out[chain] !== pattern_bit(chain, count - CHAIN_LENGTH[chain])) begin
+                            wrong[chain]++;
+                            if (first_wrong[chain] < 0) first_wrong[chain] = count;
+                        end
+                    end
+                end
+            join
+        end
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+            $display("chain %0d: %0d flops, %0d bits compared, %0d wrong%s", chain, CHAIN_LENGTH[chain],
+                     delivered[chain], wrong[chain],
+                     first_wrong[chain] < 0 ? "" : $sformatf(", first after shift %0d", first_wrong[chain]));
+            if (wrong[chain] != 0 || delivered[chain] < CHECKED_BITS) shift_failures++;
+        end
+    endtask
+
+    // One capture edge with scan_en low, which changes half a period away from the edges, then an unload
+    // that writes what every chain flop captured.
+    task automatic scan_capture();
+        scan_en = 1'b0;
+        #(SHIFT_PERIOD / 2.0);
+        fork
+            shift_pulse();
+            begin
+                #(SHIFT_PERIOD / 2.0);
+                scan_en = 1'b1;
+            end
+        join
+        for (int count = 0; count < LONGEST; count++) begin
+            fork
+                if (count > 0) shift_pulse();
+                begin
+                    #(SCAN_SAMPLE_NS);
+                    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+                        if (count < CHAIN_LENGTH[chain]) begin
+                            $fdisplay(trace, "C %0d %0d %b", chain, CHAIN_LENGTH[chain] - count, scan_out[chain]);
+                        end
+                    end
+                end
+            join
+            if (count == 0) #(SHIFT_PERIOD - SCAN_SAMPLE_NS);
+        end
+    endtask
+`endif
+
+    initial begin
+        if (!$value$plusargs("trace=%s", trace_name)) begin
+            $display("GLS rag_node FAIL: no +trace file given");
+            $finish;
+        end
+        trace = $fopen(trace_name, "w");
+        if (trace == 0) begin
+            $display("GLS rag_node FAIL: cannot write %s", trace_name);
+            $finish;
+        end
+
+        // Reset, with the core clock arrival measured while the root gate is open. The first edge waits
+        // until the logic has settled from the reset, so that no check fires on the start-up values.
+        #5;
+        rst_core_n = 1'b0;
+        #(10 * CORE_PERIOD);
+`ifndef GLS_RTL
+        measure_arrival(clk_core, CORE_PERIOD, core_arrival);
+`endif
+        core_reset();
+
+`ifndef GLS_RTL
+        core_running = 1'b0;
+        // Shift through every chain, then one capture pulse, with the core clock stopped
+        if ($value$plusargs("scan_in_offset_ns=%f", scan_in_offset)) begin
+            $display("scan_in moves %.3f ns from the mean clock arrival", scan_in_offset);
+        end
+        #(SHIFT_PERIOD);
+        scan_mode = 1'b1;
+        scan_en = 1'b1;
+        #(SHIFT_PERIOD);
+        measure_arrival(shift_clk, SHIFT_PERIOD, shift_arrival);
+        $display("mean clock arrival %.3f ns core, %.3f ns shift", core_arrival, shift_arrival);
+        foreach (input_reference[chain]) input_reference[chain] = shift_arrival;
+        read_references(input_reference);
+        scan_shift();
+        scan_capture();
+        scan_en = 1'b0;
+        #(SHIFT_PERIOD);
+        scan_mode = 1'b0;
+        #(SHIFT_PERIOD);
+
+        // Functional mode again, from a fresh reset
+        rst_core_n = 1'b0;
+        #(CORE_PERIOD);
+        core_reset();
+`endif
+
+        functional_run();
+        $fclose(trace);
+        $display("functional run: %0d cycles, %0d commits, %0d samples", FUNCTIONAL_CYCLES, commits, samples);
+`ifndef GLS_RTL
+        if (shift_failures == 0) begin
+            $display("GLS rag_node SHIFT PASS: %0d chains of %0d flops at most, %0d shifts", CHAIN_COUNT, LONGEST, SHIFTS);
+        end else begin
+            $display("GLS rag_node SHIFT FAIL: %0d of %0d chains wrong", shift_failures, CHAIN_COUNT);
+        end
+`endif
+        $display("GLS rag_node DONE");
+        $finish;
+    end
+
+endmodule
