@@ -200,20 +200,26 @@ define gls_sdf
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_$(2).log
 endef
 
-.PHONY: gls gls-sdf-rag_node gls-rag_node gls-rag_top test-gls-bad-sdf
+.PHONY: gls gls-eco gls-sdf-rag_node gls-rag_node gls-rag_top test-gls-bad-sdf
 gls: gls-rag_node gls-rag_top
+
+# Release 1.3.1, whose partition changed by metal only. Its functional run is compared with release 1.3's
+# RTL and not with the patched copy, so a difference there can also come from the patch.
+gls-eco:
+	$(MAKE) --no-print-directory gls GLS=$(CHECKS)/gls_eco GLS_RUN_rag_node=$(BUILD)/signoff/rag_node-eco \
+	  GLS_RUN_rag_top=$(BUILD)/signoff/rag_top-eco GLS_NODE_LIB=$(abspath $(NODE_ECO_VIEWS))/rag_node_fast_1p32V_m40C.lib
 
 gls-sdf-rag_node:
 	$(call gls_sdf,rag_node,slow)
 	$(call gls_sdf,rag_node,fast)
 
 gls-rag_node: gls-sdf-rag_node
-	checks/gls/run.sh rag_node $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
+	GLS_OUT=$(GLS)/rag_node checks/gls/run.sh rag_node $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
 	  slow=$(call GLS_SDF,rag_node,slow) fast=$(call GLS_SDF,rag_node,fast)
 
 gls-rag_top: gls-sdf-rag_node
 	$(call gls_sdf,rag_top,fast,$(GLS_NODE_LIB))
-	checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
+	GLS_OUT=$(GLS)/rag_top checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
 	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
 	  fast=$(call GLS_SDF,rag_top,fast)=$(call GLS_SDF,rag_node,fast)
 

@@ -46,7 +46,7 @@ signoff: rag_node rag_top rag_node-eco rag_node-eco-views rag_top-eco
 	    *) failed=$$((failed + 1)) ;; \
 	  esac; \
 	done; \
-	for step in checks checks-eco xcheck gls; do \
+	for step in checks checks-eco xcheck gls gls-eco; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
