@@ -48,6 +48,7 @@ OP_ARM_JUMP, OP_CHECK_JUMP, OP_OUT_FRAMES, OP_MIN_FRAMES, OP_DROP_GAPS = 16, 17,
 OP_HUB_MARK, OP_HUB_CHECK, OP_WAIT_LEAVE, OP_HUB_NEAR, OP_BOTH_RESET, OP_READ_MIN = 21, 22, 23, 24, 25, 26
 OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET, OP_FRAMES_LATE = 27, 28, 29, 30
 OP_END = 31
+OP_TESTER_CAPTURE, OP_CAPTURE_LINKS, OP_CAPTURE_EDGES = 40, 41, 42
 
 # Core reset options of the bench
 RESET_READS = 0x01
@@ -63,6 +64,7 @@ HRESET_STATUS_READ = 0x8
 
 # Link records
 LINK_IDLE, LINK_WORD, LINK_SOF, LINK_WAIT, LINK_AFTER_RESET, LINK_END = 0x0, 0x1, 0x3, 0x8, 0x9, 0xF
+LINK_CAPTURE_WORD, LINK_CAPTURE_SOF, LINK_CAPTURE_END = 0xC, 0xD, 0xE
 
 
 def core_release(options):
@@ -145,6 +147,14 @@ class Source:
         pairs = [(rng.randint(-a - 1, a), rng.randint(-a - 1, a)) for _ in range(64)]
         link_seed = rng.randint(1, 0x7FFF)
         return model.LinkFrame(self.timestamp(k), pairs, link_seed, fault, fault_arg)
+
+
+class CaptureWords:
+    """One link's part of a block of words shown in capture, one a capture edge."""
+
+    def __init__(self, cycle, frame=None):
+        self.start_cycle = cycle
+        self.frame = frame
 
 
 def time_span(frames, t_margin, t_tail):
@@ -249,6 +259,17 @@ class Run:
         self.epochs[stream].append((len(self.epochs[stream]), t_first & 0xFFFFFF, samples))
         return acceptance
 
+    def capture(self, cycle, frames):
+        """A block of capture words on every link, frames giving a stream's frame.
+        cycle is the core cycle at which the core clock stops."""
+        for stream in range(4):
+            self.links[stream].append(CaptureWords(cycle, frames.get(stream)))
+
+    def pad_epochs(self, stream, epoch):
+        """Empty sets for the epochs that the bench counts and this run does not check."""
+        while len(self.epochs[stream]) < epoch:
+            self.epochs[stream].append((len(self.epochs[stream]), 0, []))
+
     def send_after_reset(self, frame, reset, edge, nominal):
         """Start frame so that its node_sof is sampled at the given clk_core edge
         after the end of core reset number reset (counted from 1)."""
@@ -270,6 +291,14 @@ class Run:
         cursor = 0
         rng = random.Random(7919 * (stream + 1))
         for index, frame in enumerate(frames):
+            if isinstance(frame, CaptureWords):
+                if frame.start_cycle < cursor:
+                    raise ValueError(f"{self.name}: stream {stream} still sends at capture cycle {frame.start_cycle}")
+                if frame.frame is not None:
+                    for position, word in enumerate(frame.frame.words()):
+                        records.append((LINK_CAPTURE_SOF if position == 0 else LINK_CAPTURE_WORD, word))
+                records.append((LINK_CAPTURE_END, 0))
+                continue
             words = frame.words()
             if frame.start_cycle < cursor:
                 raise ValueError(f"{self.name}: stream {stream} frames overlap at {frame.start_cycle}")
@@ -907,13 +936,133 @@ def disable():
     run.write(GAIN[3], 0x4000)
     run.write(CTRL, 0x1)
     finish = scan + 3000
-    run.expect(0, run.schedule(sources[0], h0, scan + 1200, finish))
+    since_reset = [run.expect(0, run.schedule(sources[0], h0, scan + 1200, finish)),
+                   model.Acceptance(), model.Acceptance(), model.Acceptance()]
     run.op(OP_WAIT_JOIN, 0x1, 1500)
     run.wait(finish + 120)
     run.op(OP_ALLOW, 0x1)
     run.write(CTRL, 0)
     run.wait(finish + 500)
-    run.watchdog = finish + 3000
+
+    # Epochs as the bench counts them: stream 0 took three new ones and every
+    # stream one at the core reset
+    bench_epoch = [3, 1, 1, 1]
+
+    # All four streams, then stream 3 off and on again within one frame while
+    # its partition is busy: a frame is being written and the releases of the
+    # other streams are in flight. Later stream 3 stays off for three frames,
+    # and stream 0 leaves and comes back within one frame. The frame in
+    # progress at the disable is lost whole, so is every frame whose node_sof
+    # comes before the enable, and the stream restarts with the next one.
+    four = finish + 700
+    tester = four + 5200
+    run.wait(four)
+    run.op(OP_ALLOW, 0)
+    run.op(OP_EPOCH, 0xF)
+    run.write(CTRL, 0xF)
+    sent = [run.schedule(sources[s], h0, four + 80, tester - 60) for s in range(4)]
+    toggles = []
+    last_piece = [None] * 4
+    for stream, start, lost in [(3, four + 1600, 1), (3, four + 2600, 4), (0, four + 3800, 1)]:
+        index = next(i for i, f in enumerate(sent[stream]) if f.start_cycle >= start)
+        cut = sent[stream][index]
+        last = sent[stream][index + lost - 1]
+        toggles.append((stream, cut, last.start_cycle + (30 if lost == 1 else 10)))
+    for stream in range(4):
+        pieces = [sent[stream]]
+        for toggled, cut, enable in toggles:
+            if toggled == stream:
+                head = [f for f in pieces[-1] if f.start_cycle < cut.start_cycle]
+                tail = [f for f in pieces[-1] if f.start_cycle > enable]
+                pieces[-1:] = [head, tail]
+        for number, piece in enumerate(pieces):
+            if number > 0:
+                bench_epoch[stream] += 1
+            run.pad_epochs(stream, bench_epoch[stream] + 1)
+            counts = run.expect(stream, piece)
+            since_reset[stream].frames_ok += counts.frames_ok
+            since_reset[stream].frames_bad += counts.frames_bad
+            since_reset[stream].discards += counts.discards
+        sent[stream] = pieces[-1]
+        last_piece[stream] = counts
+    bench_epoch = [epoch + 1 for epoch in bench_epoch]
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.op(OP_EXPECT_MASK, 0xF, 1)
+
+    for stream, cut, enable in toggles:
+        run.op(OP_EXPECT_MASK, 0xF, 0)
+        run.op(OP_ALLOW, 1 << stream)
+        run.wait(cut.start_cycle + 2)
+        run.write(CTRL, 0xF & ~(1 << stream))
+        run.wait(enable)
+        run.write(CTRL, 0xF)
+        run.op(OP_WAIT_LEAVE, 1 << stream, 300)
+        run.op(OP_EPOCH, 1 << stream)
+        run.op(OP_ALLOW, 0)
+        run.op(OP_WAIT_JOIN, 0xF, 1500)
+        run.op(OP_EXPECT_MASK, 0xF, 1)
+    run.read(STATE, 0x100FF, 0x10FFF)
+    run.op(OP_EXPECT_MASK, 0xF, 0)
+
+    # Capture as a tester applies it, with clk_core and hclk stopped and only
+    # test_clk running. Every partition takes one more frame on its shift
+    # clock: good ones on streams 0 and 2, a CRC error on stream 1 and a bad
+    # marker on stream 3. The counters count them, so a partition that does
+    # not run on its shift clock shows, and so does an extra edge when
+    # scan_mode rises, which would take word 0 twice. A core reset pulse then
+    # clears the core. The partitions' enable registers run on clk_core, so
+    # they stay clear, and a frame sent after the pulse is ignored. Back in
+    # functional mode a core reset restarts all four streams.
+    outcomes = {0: (None, "commit"), 1: ("crc", "bad"), 2: (None, "commit"), 3: ("marker", "discard")}
+    captured = {}
+    for stream, (fault, outcome) in outcomes.items():
+        frame = sources[stream].frame(sent[stream][-1].k + 1, fault)
+        frame.k = sent[stream][-1].k + 1
+        before = (last_piece[stream].frames_ok, last_piece[stream].frames_bad, last_piece[stream].discards)
+        last_piece[stream].receive(frame)
+        if frame.outcome != outcome:
+            raise ValueError(f"disable: capture frame of stream {stream} gives {frame.outcome}")
+        since_reset[stream].frames_ok += last_piece[stream].frames_ok - before[0]
+        since_reset[stream].frames_bad += last_piece[stream].frames_bad - before[1]
+        since_reset[stream].discards += last_piece[stream].discards - before[2]
+        captured[stream] = frame
+    run.wait(tester)
+    run.capture(tester, captured)
+    run.op(OP_TESTER_CAPTURE, 1, 1)
+    run.op(OP_CAPTURE_EDGES, 12)
+    for stream in range(4):
+        run.check_counters(stream, since_reset[stream])
+    run.read(STATE, 0x100F0, 0x100F0)
+    run.op(OP_SCAN_RESET)
+    run.op(OP_CAPTURE_EDGES, 4)
+    run.read(STATE, 0, 0x1FFFF)
+    for stream in range(4):
+        run.check_counters(stream, model.Acceptance())
+    ignored = sources[0].frame(captured[0].k + 1)
+    run.capture(tester, {0: ignored})
+    run.op(OP_CAPTURE_LINKS, 0, 12)
+    run.check_counters(0, model.Acceptance())
+    run.read(STATE, 0, 0x1FFFF)
+    run.op(OP_TESTER_CAPTURE, 0)
+
+    run.op(OP_CORE_RESET, tester + 20, 20, 0)
+    bench_epoch = [epoch + 1 for epoch in bench_epoch]
+    final = tester + 2600
+    after = []
+    for stream in range(4):
+        run.pad_epochs(stream, bench_epoch[stream])
+        after.append(run.expect(stream, run.schedule(sources[stream], h0, tester + 200, final)))
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.op(OP_EXPECT_MASK, 0xF, 1)
+    run.wait(final + 120)
+    run.op(OP_EXPECT_MASK, 0xF, 0)
+    run.op(OP_ALLOW, 0xF)
+    run.write(CTRL, 0)
+    run.wait(final + 500)
+    for stream in range(4):
+        run.check_counters(stream, after[stream])
+    run.op(OP_OUT_FRAMES)
+    run.watchdog = final + 3000
     return run
 
 
