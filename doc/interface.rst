@@ -570,3 +570,102 @@ Output buffer write and read of one word         The read is issued only for wor
 Disable and re-enable of a stream within a frame The stream leaves the sum at once and restarts: buffer
                                                  invalid, loop unlocked, link ignored until ``sof``.
 ================================================ =======================================================
+
+Test modes
+----------
+
+Both test modes run with ``scan_mode`` high. Every clock tree of both levels
+then takes its group's shift clock from ``u_scan_ctrl`` in place of
+``clk_core`` or ``hclk``, and the reset synchronizers are bypassed, so
+``rst_core_n`` and ``hresetn`` act on the flops directly, on assertion and on
+release. A tester stops ``clk_core`` and ``hclk`` low and holds ``time_ref``
+before ``scan_mode`` rises, and runs only ``test_clk`` (125 MHz).
+
+======== ============= ============ ========================================================
+Mode     ``scan_mode`` ``scan_en``  Edges of group ``g`` after ``scan_mode`` rises
+======== ============= ============ ========================================================
+shift    1             1            rising edges ``5k + g + 1`` of ``test_clk``
+capture  1             0            rising edges ``5k + 1`` of ``test_clk``, for all groups
+======== ============= ============ ========================================================
+
+Groups 0 to 3 are the partitions and group 4 is the top.
+
+The group gates are closed while ``scan_mode`` is low, so the rise of
+``scan_mode`` itself gives no edge, at either level of ``test_clk``. The
+first capture edge is the first rising edge of ``test_clk`` after the rise. For
+example, with ``scan_mode`` rising while ``test_clk`` is high, a link word
+shown before the rise is taken exactly once, at that first edge.
+
+A few flops stay on ``clk_core`` in both modes: each partition's enable
+register (``enable_requested``, which samples ``cfg_enable``) and the stages of
+its reset synchronizer, on the ungated ``clk_core`` branch. While ``clk_core``
+is stopped, a partition therefore keeps the enable that it had when the clock
+stopped. A ``CTRL`` write in capture reaches the arbiter in the top but not the
+partitions.
+
+Capture
+~~~~~~~
+
+In capture the block runs as one synchronous design on the capture edges,
+40 ns apart, and every register group gate follows its own enable.
+
+- The register port works as in functional mode, with the top group's edges
+  in place of ``hclk``. Configuration writes take effect and are kept after
+  the test mode, and status reads cross to the core and back in a few edges.
+- Each partition takes its link words at its group's edges, one word an edge,
+  and deframes, checks and commits them as in functional mode, so
+  ``st_commit``, ``st_bad``, ``st_discard`` and the counters of its stream
+  change as they would for the same words in functional mode.
+- The SRAMs are neither written nor read (their enables carry
+  ``~scan_mode``), and their read data is zero. A frame committed in capture
+  sets its block marks and its slot record, but its words are not written.
+- Hub time counts capture edges in place of core cycles. With ``time_ref``
+  held, it moves by at most 2499/256 periods (9.76), so at most 10 samples
+  fall due, and releases go on as in functional mode while they do. Their
+  samples are zero.
+- The output buffer reads nothing from its SRAM, so every word that it reads
+  in capture reaches the port with ``up_data`` zero, while ``up_sof`` and
+  ``up_eof`` still mark words 0 and 66. The up to four words held in the
+  output register and its three-entry stage when capture starts keep their
+  data. Words are transferred at the top group's edges at which ``up_valid``
+  and ``up_ready`` are high.
+
+A ``rst_core_n`` pulse in capture clears the core part of the top and every
+partition at once: counters zero, hub time invalid, loops unlocked and the
+output idle. It also resets the phase ring, whose reset state opens every
+gate, so a rising edge of ``test_clk`` while ``rst_core_n`` is low clocks
+every flop. The first rising edge of ``test_clk`` after ``rst_core_n`` rises
+is then a capture edge, and every fifth one after it. The registers keep
+their values and send the configuration again, but with ``clk_core`` stopped
+the partitions' enable registers stay clear, so every partition stays
+disabled and ignores its link until ``clk_core`` runs.
+
+Shift
+~~~~~
+
+In shift every gate is open and each group's flops shift their chains on the
+group's own edges, so every output of a group's registers (``up_*``,
+``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and the partition outputs)
+changes with the pattern and has no function. ``scan_out`` shows the last flop
+of each chain once the chains are stitched, and is tied low in the RTL.
+
+Back to functional mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_mode`` must fall while ``clk_core`` and ``hclk`` are low, because a
+clock mux that passes from a low shift clock to a high functional clock makes a
+rising edge. The top's reset synchronizers took the shift edges, so with
+both resets high for two edges before the fall they leave bypass without a
+reset. Each partition's synchronizer runs on ``clk_core``: after a
+``rst_core_n`` pulse in capture with ``clk_core`` stopped, it still holds the
+partition in reset when ``scan_mode`` falls and releases it at the second
+``clk_core`` edge.
+
+A core reset is needed after either test mode before functional traffic,
+because the buffers may name words that were never written: slot records and
+marks of frames committed in capture, and output buffer words read as zero.
+The outputs are not specified from the fall of ``scan_mode`` to the end of
+that reset. After it, everything is as after any core reset alone (see
+Resets): the registers keep their values, the configuration is sent again,
+and the enabled streams start again by themselves. After shift every
+register holds pattern data, so ``hresetn`` is needed as well.
