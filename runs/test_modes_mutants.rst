@@ -20,8 +20,7 @@ mid-frame while their partitions are busy, and rejoin with exact samples.
 Runs
 ----
 
-On commit f53221b with ``tb/pending`` as in this branch, one level after
-the other::
+On commit d9aba06, one level after the other::
 
     signoff run signoff/rag_node.toml -j 3 --only lock,design,bench,coverage,mutants --out build/fn_node2
     signoff run signoff/rag_top.toml -j 3 --only lock,design,bench,coverage,mutants --out build/fn_top2
@@ -53,8 +52,8 @@ and drew mutant 115 in its place, so one control mutant fewer counts as
 caught (``runs/mutant_95.rst``). Coverage
 and the bench passed in both runs. The top now passes its bar, and its row
 in ``tb/pending`` is removed. The bench took 19.4 s of simulation in a run
-of its own (``rtl_simulation_s`` of ``--only design,bench``), of which
-``disable`` took 0.44 s.
+of its own on d9aba06 (``rtl_simulation_s`` of ``--only design,bench``), of
+which ``disable`` took 0.44 s.
 
 Survivors still open
 --------------------
