@@ -1030,9 +1030,14 @@ def disable():
     run.capture(tester, captured)
     run.op(OP_TESTER_CAPTURE, 1, 1)
     run.op(OP_CAPTURE_EDGES, 12)
+    # With time_ref held, hub time stops 2499/256 periods after its last
+    # reference edge, long before these reads, and the bench's cycle count
+    # stands still, so HUB_CHECK expects no move at all
+    run.op(OP_HUB_MARK)
     for stream in range(4):
         run.check_counters(stream, since_reset[stream])
     run.read(STATE, 0x100F0, 0x100F0)
+    run.op(OP_HUB_CHECK, 0, 0)
     run.op(OP_SCAN_RESET)
     run.op(OP_CAPTURE_EDGES, 4)
     run.read(STATE, 0, 0x1FFFF)
