@@ -1038,12 +1038,29 @@ def disable():
         run.check_counters(stream, since_reset[stream])
     run.read(STATE, 0x100F0, 0x100F0)
     run.op(OP_HUB_CHECK, 0, 0)
+
+    # A CTRL write in capture reaches the arbiter, so every stream leaves the
+    # sum, but not the partitions' enable registers on the stopped clk_core:
+    # the loops stay locked and stream 2 still commits its next frame
+    run.write(CTRL, 0)
+    more = sources[2].frame(captured[2].k + 1)
+    more.k = captured[2].k + 1
+    last_piece[2].receive(more)
+    if more.outcome != "commit":
+        raise ValueError(f"disable: second capture frame of stream 2 gives {more.outcome}")
+    since_reset[2].frames_ok += 1
+    run.capture(tester, {2: more})
+    run.op(OP_CAPTURE_LINKS, 0, 12)
+    run.read(STATE, 0x100F0, 0x10FFF)
+    run.check_counters(2, since_reset[2])
+    run.write(CTRL, 0xF)
     run.op(OP_SCAN_RESET)
     run.op(OP_CAPTURE_EDGES, 4)
     run.read(STATE, 0, 0x1FFFF)
     for stream in range(4):
         run.check_counters(stream, model.Acceptance())
     ignored = sources[0].frame(captured[0].k + 1)
+    ignored.k = captured[0].k + 1
     run.capture(tester, {0: ignored})
     run.op(OP_CAPTURE_LINKS, 0, 12)
     run.check_counters(0, model.Acceptance())
