@@ -662,8 +662,9 @@ partition in reset when ``scan_mode`` falls and releases it at the second
 ``clk_core`` edge.
 
 A core reset is needed after either test mode before functional traffic,
-because the buffers may name words that were never written: slot records and
-marks of frames committed in capture, and output buffer words read as zero.
+because the buffers may name words that were never written: the slot records
+and marks of frames committed in capture, and the output buffer words that
+the framer wrote in capture.
 The outputs are not specified from the fall of ``scan_mode`` to the end of
 that reset. After it, everything is as after any core reset alone (see
 Resets): the registers keep their values, the configuration is sent again,
