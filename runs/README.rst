@@ -450,9 +450,9 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 389,116 node, 208,208 top
      - release_1_3.rst, release_1_3_1.rst
    * - test_modes_mutants
-     - d9aba06
+     - 83bef5e
      - both
-     - design, bench, coverage and mutants; node 25 and 18 of 20, top 26 and 16 of 20
+     - design, bench, coverage and mutants; node 25 and 19 of 20, top 26 and 16 of 20
      - \-
      - \-
      - \-

@@ -20,22 +20,22 @@ mid-frame while their partitions are busy, and rejoin with exact samples.
 Runs
 ----
 
-On commit d9aba06, one level after the other::
+On commit 83bef5e, one level after the other::
 
-    signoff run signoff/rag_node.toml -j 3 --only lock,design,bench,coverage,mutants --out build/fn_node2
-    signoff run signoff/rag_top.toml -j 3 --only lock,design,bench,coverage,mutants --out build/fn_top2
+    signoff run signoff/rag_node.toml -j 4 --only lock,design,bench,coverage,mutants --out build/fn_node3
+    signoff run signoff/rag_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/fn_top3
 
 From the reports::
 
-    OPEN  mutants      1 of 2 items passed, 797 s
+    OPEN  mutants      1 of 2 items passed, 643 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
-    PASS  mutants      2 of 2 items passed, 932 s
+    PASS  mutants      2 of 2 items passed, 690 s
 
 =========== =========== ======================== ====================
 Level       Draw        Release 1.3.1 sign-off   This branch
 =========== =========== ======================== ====================
 rag_node    all         24 of 30                 25 of 30 (83%)
-rag_node    control     19 of 20                 18 of 20
+rag_node    control     19 of 20                 19 of 20
 rag_top     all         24 of 30                 26 of 30 (87%)
 rag_top     control     16 of 20                 16 of 20
 =========== =========== ======================== ====================
@@ -45,15 +45,15 @@ Node 14 fails ``disable`` because no partition counts its capture frame
 partition 2 does not (``read of 220``), and top 25 because an edge at the
 rise of ``scan_mode`` takes word 0 of every capture frame twice, which cuts
 the frame (``read of 204 gave 00000001, expected 00000000``, one more
-``FRAMES_BAD`` on stream 0). The draws are those of release 1.3.1, except
-in the partition's control draw. Its mutant 96 left an empty proof log at
-the 20 s limit in this run, where release 1.3.1's run proved it equivalent
-and drew mutant 115 in its place, so one control mutant fewer counts as
-caught (``runs/mutant_95.rst``). Coverage
-and the bench passed in both runs. The top now passes its bar, and its row
-in ``tb/pending`` is removed. The bench took 19.4 s of simulation in a run
-of its own on d9aba06 (``rtl_simulation_s`` of ``--only design,bench``), of
-which ``disable`` took 0.44 s.
+``FRAMES_BAD`` on stream 0). The draws are those of release 1.3.1. An
+earlier run of the same checks on d9aba06 gave the same verdicts, except
+that the partition's control mutant 96 left an empty proof log at the 20 s
+limit there (18 of 20, ``runs/mutant_95.rst``). Coverage and the bench
+passed in both runs (lines 100% and 99.8%, branches 99.2% and 99.0%). The
+top now passes its bar, and its row in ``tb/pending`` is removed. The bench
+took 19.4 s of simulation in a run of its own on d9aba06
+(``rtl_simulation_s`` of ``--only design,bench``), of which ``disable``
+took 0.44 s, and 15.3 s in the top's run above.
 
 Survivors still open
 --------------------
