@@ -472,3 +472,40 @@ def register_release(rise, hclk_edge):
 
 def transfer_after_register_reset(address_edge, release):
     return "ignored" if address_edge <= release["end"] + 0.001 else "taken"
+
+
+def register_write_release(rise, core_edge, hclk_edge):
+    """Edges of a configuration write taken in the first cycle after a register port reset.
+
+    The port leaves reset at the second hclk edge after rise (end) and sends
+    the default set at the next one, where the write's address phase also
+    ends (first). The core takes that set at the third clk_core edge after
+    first and returns its acknowledge in the same edge, which passes two hclk
+    flops. The write, pending since it was checked, leaves at the hclk edge
+    after that (send), and the links of the streams it enables open at the
+    fifth clk_core edge after send. Edges are also given from the first
+    clk_core edge after end (anchor).
+    """
+    first_hclk = next_edge(rise, hclk_edge, HCLK_PERIOD_NS)
+    end = first_hclk + HCLK_PERIOD_NS
+    first = end + HCLK_PERIOD_NS
+    anchor = next_edge(end, core_edge, CORE_PERIOD_NS)
+    taken = next_edge(first, core_edge, CORE_PERIOD_NS)
+    acknowledge = taken + 2 * CORE_PERIOD_NS
+    seen = next_edge(acknowledge, hclk_edge, HCLK_PERIOD_NS)
+    send = seen + 2 * HCLK_PERIOD_NS
+    arrival = next_edge(send, core_edge, CORE_PERIOD_NS)
+    margin = min(distance % period for distance, period in (
+        (first_hclk - rise, HCLK_PERIOD_NS), (rise - first_hclk, HCLK_PERIOD_NS),
+        (anchor - end, CORE_PERIOD_NS), (end - anchor, CORE_PERIOD_NS),
+        (taken - first, CORE_PERIOD_NS), (first - taken, CORE_PERIOD_NS),
+        (seen - acknowledge, HCLK_PERIOD_NS), (acknowledge - seen, HCLK_PERIOD_NS),
+        (arrival - send, CORE_PERIOD_NS), (send - arrival, CORE_PERIOD_NS)))
+    return {
+        "end": end,
+        "anchor": anchor,
+        "send": send,
+        "config": arrival + 2 * CORE_PERIOD_NS,
+        "link": arrival + 4 * CORE_PERIOD_NS,
+        "certain": margin >= SYNC_WINDOW_NS,
+    }

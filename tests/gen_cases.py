@@ -48,6 +48,7 @@ OP_ARM_JUMP, OP_CHECK_JUMP, OP_OUT_FRAMES, OP_MIN_FRAMES, OP_DROP_GAPS = 16, 17,
 OP_HUB_MARK, OP_HUB_CHECK, OP_WAIT_LEAVE, OP_HUB_NEAR, OP_BOTH_RESET, OP_READ_MIN = 21, 22, 23, 24, 25, 26
 OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET, OP_FRAMES_LATE = 27, 28, 29, 30
 OP_END = 31
+OP_HRESET_WRITE = 32
 
 # Core reset options of the bench
 RESET_READS = 0x01
@@ -63,6 +64,7 @@ HRESET_STATUS_READ = 0x8
 
 # Link records
 LINK_IDLE, LINK_WORD, LINK_SOF, LINK_WAIT, LINK_AFTER_RESET, LINK_END = 0x0, 0x1, 0x3, 0x8, 0x9, 0xF
+LINK_AFTER_HRESET = 0xA
 
 
 def core_release(options):
@@ -111,6 +113,24 @@ def register_release(options):
     if not release["certain"] or model.transfer_after_register_reset(second, release) != "ignored" \
             or model.transfer_after_register_reset(second + hclk, release) != "taken":
         raise ValueError("register port reset: the first accesses are not fixed")
+
+
+def register_write_release(low_ps, width_ps):
+    """Edge after the anchor of a register port reset at which the links of a
+    CTRL write taken in its first cycle open. The bench releases hresetn 1 ns
+    after an hclk edge whose next clk_core edge lies low_ps to low_ps +
+    width_ps after the release, modulo the core period."""
+    core = model.CORE_PERIOD_NS
+    edges = set()
+    for step in range(width_ps // 10 + 1):
+        distance = ((low_ps + 10 * step) / 1000.0) % core or core
+        release = model.register_write_release(1.0, 1.0 + distance, 0.0)
+        if not release["certain"]:
+            raise ValueError(f"register port reset: {distance:.2f} ns leaves the write open")
+        edges.add(round((release["link"] - release["anchor"]) / core))
+    if len(edges) != 1:
+        raise ValueError(f"register port reset: the links open at edges {sorted(edges)}")
+    return edges.pop()
 
 
 class Source:
@@ -255,6 +275,12 @@ class Run:
         frame.after_reset = (reset, edge)
         frame.start_cycle = nominal + edge
 
+    def send_after_register_reset(self, frame, reset, edge, nominal):
+        """Start frame so that its node_sof is sampled at the given clk_core edge
+        after the anchor of register port reset number reset (counted from 1)."""
+        frame.after_register_reset = (reset, edge)
+        frame.start_cycle = nominal + edge
+
     def check_counters(self, stream, acceptance, drop_count=0):
         self.read(frames_ok(stream), acceptance.frames_ok & 0xFFFF, 0xFFFF)
         self.read(frames_bad(stream), acceptance.frames_bad & 0xFFFF, 0xFFFF)
@@ -275,6 +301,9 @@ class Run:
                 raise ValueError(f"{self.name}: stream {stream} frames overlap at {frame.start_cycle}")
             if getattr(frame, "after_reset", None):
                 records.append((LINK_AFTER_RESET, (frame.after_reset[0] << 24) | frame.after_reset[1]))
+            elif getattr(frame, "after_register_reset", None):
+                records.append((LINK_AFTER_HRESET,
+                                (frame.after_register_reset[0] << 24) | frame.after_register_reset[1]))
             else:
                 records.append((LINK_WAIT, frame.start_cycle))
             cursor = frame.start_cycle
@@ -712,7 +741,36 @@ def reset_hclk():
     run.op(OP_HRESET, 3, options, 0)
     run.read(GAIN[1], 0x4000)
     run.read(GAIN[0], 0x4000)
-    run.watchdog = both + 3000
+
+    # Register port reset with streams 0 and 1 enabled by the CTRL write that
+    # its first cycle takes. The port sends the default set first, so the
+    # write's links open only after that set's acknowledge. Stream 0's frame
+    # one edge before they open is ignored, and stream 1's at that edge is
+    # taken. Hub time loads from stream 0, at the default delays.
+    timed = both + 1600
+    low_ps, width_ps = 7550, 1800
+    link_edge = register_write_release(low_ps, width_ps)
+    number = 1 + sum(1 for entry in run.script if entry[0] in (OP_HRESET, OP_HRESET_WRITE))
+    run.wait(timed)
+    run.op(OP_SILENT, 0)
+    run.op(OP_HRESET_WRITE, 3 | (0x03 << 8), low_ps, width_ps)
+    run.loop["phase_shift"], run.loop["rate_shift"] = 2, 3
+    end_links = timed + 3400
+    early = []
+    for s, edge in ((0, link_edge - 1), (1, link_edge)):
+        early.append(run.schedule(sources[s], h0, timed + 1, timed + 80, count=1)[0])
+        run.send_after_register_reset(early[s], number, edge, timed + 12)
+    later = [run.schedule(sources[s], h0, timed + 200, end_links) for s in range(2)]
+    counts = [run.expect(0, later[0]), run.expect(1, [early[1]] + later[1])]
+    run.op(OP_WAIT_JOIN, 0x3, 2500)
+    run.read(STATE, 0x30033, 0x30FFF)
+    run.wait(end_links + 120)
+    run.op(OP_ALLOW, 0x3)
+    run.write(CTRL, 0)
+    run.wait(end_links + 500)
+    for s in range(2):
+        run.check_counters(s, counts[s])
+    run.watchdog = end_links + 1500
     return run
 
 
