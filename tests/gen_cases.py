@@ -48,7 +48,7 @@ OP_ARM_JUMP, OP_CHECK_JUMP, OP_OUT_FRAMES, OP_MIN_FRAMES, OP_DROP_GAPS = 16, 17,
 OP_HUB_MARK, OP_HUB_CHECK, OP_WAIT_LEAVE, OP_HUB_NEAR, OP_BOTH_RESET, OP_READ_MIN = 21, 22, 23, 24, 25, 26
 OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET, OP_FRAMES_LATE = 27, 28, 29, 30
 OP_END = 31
-OP_HRESET_WRITE = 32
+OP_HRESET_WRITE, OP_READ_RANGE, OP_SHORT_CORE_RESET, OP_SHORT_HRESET = 32, 33, 34, 35
 
 # Core reset options of the bench
 RESET_READS = 0x01
@@ -268,6 +268,11 @@ class Run:
             samples.append((i0 + i1, q0 + q1))
         self.epochs[stream].append((len(self.epochs[stream]), t_first & 0xFFFFFF, samples))
         return acceptance
+
+    def skip_epochs(self, stream, epoch):
+        """Give stream empty epochs up to epoch, for core resets after which it stays off."""
+        while len(self.epochs[stream]) < epoch:
+            self.epochs[stream].append((len(self.epochs[stream]), 0, []))
 
     def send_after_reset(self, frame, reset, edge, nominal):
         """Start frame so that its node_sof is sampled at the given clk_core edge
@@ -645,7 +650,110 @@ def reset_core():
         outcome = first_read if options & READ_FIRST_CYCLE else second_read
         run.op(OP_CORE_RESET, start, 4, options | (EXPECT_OKAY if outcome == "OKAY" else 0))
         start += 100
-    run.watchdog = end_links + 3000
+
+    # Streams on again, stream 3 the time source, and three more resets in
+    # mid-traffic at other phases of the link frames, each followed by a read
+    # of every register from the first access the port takes. No frame starts
+    # before those reads end, so the counters read zero.
+    resets = 5
+    for s in range(4):
+        run.skip_epochs(s, resets)
+    enable = start + 100
+    run.wait(enable)
+    run.write(CTRL, 0xF | (3 << 4))
+    phase_start = enable + 60
+    frames = [run.schedule(far[s], h1, phase_start, phase_start + 2400) for s in range(4)]
+
+    def stop_links(frames, cycle):
+        """Send no frame that starts after cycle, and return those sent in full before it."""
+        for s in range(4):
+            for frame in [f for f in frames[s] if f.start_cycle > cycle]:
+                run.links[s].remove(frame)
+        return [[f for f in frames[s] if f.start_cycle + 60 < cycle] for s in range(4)]
+
+    def after_reset_reads():
+        # Hub time runs from zero at the reset, invalid: here at most three
+        # reference periods have passed
+        run.op(OP_READ_RANGE, HUB_TIME, 0, 32 * 256)
+        for s in range(4):
+            for address in (frames_ok(s), frames_bad(s), discards(s), drops(s)):
+                run.read(address, 0, 0xFFFF)
+        run.read(OUT_FRAMES, 0, 0xFFFF)
+        run.read(RESYNCS, 0, 0xFFFF)
+        run.read(ID, 0x52414701)
+        run.read(CTRL, 0xF | (3 << 4))
+        run.read(OUT_DELAY, 600)
+        run.read(LINK_DELAY, link_delay_for(fiber[3]))
+        for s in range(4):
+            run.read(GAIN[s], 0x4000)
+
+    # Core reset with stream 0 in mid-payload (word 40), a STATE read in the
+    # second hclk cycle after it, the first that the port takes
+    cut = frames[0][-3]
+    assert_cycle = cut.start_cycle + 40
+    committed = stop_links(frames, assert_cycle)
+    for s in range(4):
+        run.expect(s, committed[s])
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    options = READ_SECOND_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE
+    _, _, second_read = core_release(options)
+    if second_read != "OKAY":
+        raise ValueError("reset_core: the second hclk cycle after the reset must be taken")
+    run.op(OP_CORE_RESET, assert_cycle, 20, options | EXPECT_OKAY)
+    after_reset_reads()
+
+    # Streams rejoin by themselves with frames from 400 cycles after the reset.
+    # The next reset falls when the time source's frame is at its CRC word,
+    # with a refused STATE read in the first hclk cycle after it.
+    release = assert_cycle + 20
+    frames = [run.schedule(far[s], h1, release + 400, release + 2800) for s in range(4)]
+    crc = frames[3][-3]
+    assert_cycle = crc.start_cycle + 52
+    committed = stop_links(frames, assert_cycle)
+    for s in range(4):
+        run.expect(s, committed[s])
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.read(STATE, 0x300FF, 0x30FFF)
+    options = READ_FIRST_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE
+    _, first_read, _ = core_release(options)
+    if first_read != "ERROR":
+        raise ValueError("reset_core: the first hclk cycle after the reset must be refused")
+    run.op(OP_CORE_RESET, assert_cycle, 20, options)
+    after_reset_reads()
+
+    # A core reset pulse of 3 ns, 1 ns after a clk_core edge, which no edge
+    # samples. The core is reset all the same and leaves reset at the second
+    # edge after the pulse, as after any other reset. It falls with stream 1
+    # at the timestamp word of a frame.
+    release = assert_cycle + 20
+    frames = [run.schedule(far[s], h1, release + 400, release + 2800) for s in range(4)]
+    stamp = frames[1][-3]
+    assert_cycle = stamp.start_cycle + 1
+    committed = stop_links(frames, assert_cycle)
+    for s in range(4):
+        run.expect(s, committed[s])
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.op(OP_SHORT_CORE_RESET, assert_cycle, 3000, 1000)
+    # The fifth hclk edge after the pulse ends is always taken
+    run.wait(assert_cycle + 7)
+    run.read(STATE, 0, 0x10FFF)
+    after_reset_reads()
+
+    release = assert_cycle + 2
+    end_links = release + 2800
+    frames = [run.schedule(far[s], h1, release + 400, end_links) for s in range(4)]
+    counts = [run.expect(s, frames[s]) for s in range(4)]
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.read(STATE, 0x300FF, 0x30FFF)
+    run.wait(end_links + 120)
+    run.op(OP_ALLOW, 0xF)
+    run.write(CTRL, 3 << 4)
+    run.wait(end_links + 500)
+    for s in range(4):
+        run.check_counters(s, counts[s])
+    run.read(RESYNCS, 0, 0xFFFF)
+    run.op(OP_OUT_FRAMES)
+    run.watchdog = end_links + 1500
     return run
 
 
@@ -764,10 +872,23 @@ def reset_hclk():
     counts = [run.expect(0, later[0]), run.expect(1, [early[1]] + later[1])]
     run.op(OP_WAIT_JOIN, 0x3, 2500)
     run.read(STATE, 0x30033, 0x30FFF)
+
+    # A register port reset pulse of 4 ns, 1 ns after an hclk edge, which no
+    # edge samples. Every register returns to its reset value at once, so the
+    # streams leave in mid-frame and the output stops, and the core keeps its
+    # counters. The bus stays idle for 26 ns after hresetn falls.
     run.wait(end_links + 120)
     run.op(OP_ALLOW, 0x3)
-    run.write(CTRL, 0)
+    run.op(OP_SHORT_HRESET, 4000, 1000)
+    run.wait(end_links + 140)
+    for address, value in ((CTRL, 0), (OUT_DELAY, 400), (DROP_WAIT, 48), (LINK_DELAY, 200), (LOOP, 0x32)):
+        run.read(address, value)
+    for s in range(4):
+        run.read(GAIN[s], 0x4000)
+    run.wait(end_links + 400)
+    run.op(OP_SILENT, 1)
     run.wait(end_links + 500)
+    run.read(STATE, 0x10000, 0x30FFF)
     for s in range(2):
         run.check_counters(s, counts[s])
     run.watchdog = end_links + 1500
