@@ -450,6 +450,84 @@ are high in its address phase. IDLE and BUSY get a zero-wait OKAY. An ERROR
 response is one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high,
 followed by one with both high.
 
+Outputs in every cycle
+----------------------
+
+Every output of both levels leaves a flip-flop, so it has a defined value in
+every cycle once the reset of its clock domain has acted, and not only while
+it is marked valid. The tables give that value. Unless a row says otherwise,
+a core reset clears the outputs on ``clk_core`` and a register port reset
+those on ``hclk`` at once, and they stay cleared until the first edge after
+the reset ends.
+
+.. list-table:: Top level (``rag_top``), functional mode
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - Value
+   * - ``up_valid``
+     - High while a word is shown. A word shown with ``up_ready`` low stays
+       shown, unchanged, until it is transferred.
+   * - ``up_sof``, ``up_eof``
+     - Low whenever ``up_valid`` is low.
+   * - ``up_data``
+     - While ``up_valid`` is low, the oldest entry of the three-word stage in
+       front of the output register, which is the word transferred three
+       words before the newest (the third-last word transferred since the
+       core reset). It is zero until three words have been transferred after
+       a core reset. For example, when the output stops after a frame it
+       shows word 64 of that frame.
+   * - ``ahb_hreadyout``
+     - High whenever no transfer is in its data phase. A configuration read
+       takes no wait state, a write one, a status read 5 to 8, and an ERROR
+       response ends as described under AHB-Lite behaviour.
+   * - ``ahb_hresp``
+     - OKAY except in the two cycles of an ERROR response.
+   * - ``ahb_hrdata``
+     - The data of the last read that ended with OKAY, zero after a register
+       port reset. A configuration read loads it at the end of its address
+       phase, so it is valid in the one cycle of its data phase. A status read
+       loads it in the last cycle of its data phase. Writes, ERROR responses
+       and transfers in the register port reset leave it unchanged.
+   * - ``scan_out[19:0]``
+     - Tied low in the RTL. After stitching each bit is the last flip-flop of
+       its chain, which follows the state of the design in functional mode,
+       so it has no defined function value.
+
+.. list-table:: Partition (``rag_node``), functional mode
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - Value
+   * - ``hold``
+     - As under Read side. Low in reset, while unlocked and in the cycle
+       after a restart.
+   * - ``smp_valid``
+     - High for one cycle 14 cycles after every ``rd_en`` for which
+       ``cfg_enable`` was high two cycles before, low otherwise.
+   * - ``smp_i``, ``smp_q``
+     - The last sample given, held while ``smp_valid`` is low, zero after a
+       core reset. A disable, an enable or a new time base does not clear
+       them.
+   * - ``st_commit``, ``st_bad``, ``st_discard``
+     - One-cycle pulses as under Partition status timing, low otherwise.
+   * - ``st_ts``
+     - The timestamp of the last frame committed since the core reset, zero
+       before the first. A restart does not clear it, so after a disable it
+       still names the last frame committed before.
+   * - ``st_locked``
+     - High while the loop is locked.
+   * - ``scan_out[3:0]``
+     - As ``scan_out`` of the top.
+
+The testbench checks the top's rows in every cycle (``scan_out`` aside),
+from the first cycle in which the reset has acted. The partition's outputs
+reach the top's ports only through the sum, the counters and hub time, and
+the top takes ``smp_i`` and ``smp_q`` only with ``smp_valid``, so their
+values between samples are stated here from the RTL and are not checked.
+
 Resets
 ------
 
@@ -464,15 +542,33 @@ words are ignored.
 **Core reset alone** (``rst_core_n`` low, ``hresetn`` high). Every partition
 and the core part of the top are cleared: buffers invalid, loops unlocked,
 hub time invalid, counters zero, the output idle and the sequence number
-zero. The registers keep their values. A read of a status register while the
-core is in reset, including one already waiting when the reset arrives, ends
-with ERROR. When the reset ends, the register port sends the configuration
-again without any bus access, so enabled streams start again by themselves.
+zero. ``up_valid``, ``up_sof``, ``up_eof`` and ``up_data`` are low from the
+assertion. The registers keep their values and can be read and written
+throughout. A read of a status register while the core is in reset,
+including one already waiting when the reset arrives, ends with ERROR. When
+the reset ends, the register port sends the configuration again without any
+bus access, so enabled streams start again by themselves. From the first
+status read that gets OKAY every counter reads zero, HUB_VALID is low, and
+HUB_TIME shows the reference count restarted from zero at the end of the
+reset (2500 more at each ``time_ref`` edge and 218 a cycle in between) until
+a commit of the time source loads it.
+
+**Partition reset.** Inside the top every partition takes ``rst_core_n``
+through its own synchronizer, on the same clock edges as the top's core
+logic. All of its registers are cleared at the assertion and its outputs are
+low (``smp_i``, ``smp_q`` and ``st_ts`` zero). It leaves reset at the second
+``clk_core`` edge after ``rst_core_n`` rises (``C`` below). If ``cfg_enable``
+is already high then, the partition restarts at the first edge after ``C``,
+and a ``node_sof`` sampled at the second edge after ``C`` starts a frame. In
+the top ``cfg_enable`` only comes with the configuration that the register
+port sends again, so the links open later, as the table below gives, and the
+partition's own case is not run.
 
 **Register port reset alone** (``hresetn`` low, ``rst_core_n`` high). The
 registers return to their reset values. The core sees every stream disabled
 from the first ``clk_core`` cycle after the synchronized reset reaches it,
-completes the output frame in progress as for a disable, and stops.
+completes the output frame in progress as for a disable, and stops. The
+core's counters, hub time and the sequence number are kept.
 
 Release timing
 ~~~~~~~~~~~~~~
@@ -522,6 +618,32 @@ other, a status read included. ``hresetn`` must stay low for at least 26 ns
 reset with it and needs that long to return its acknowledge to rest, and
 after a shorter pulse the first status read can end early with a stale
 value.
+
+At ``R3`` the register port also sends the default set to the core again.
+A configuration write whose address phase ends at ``R3`` therefore waits for
+that set's acknowledge before it is sent. The core takes the default set at
+the third ``clk_core`` edge after ``R3`` and returns the acknowledge in the
+same edge, the port sees it through two ``hclk`` flops, and the write leaves
+at the next ``hclk`` edge. From there it reaches the core as any other set,
+and the links of the streams that it enables open at the fifth ``clk_core``
+edge after it leaves. For example, with ``hresetn`` rising 1 ns after an
+``hclk`` edge and the next ``clk_core`` edge 0 to 0.84 ns or 7.55 to 8.51 ns
+after the rise, a CTRL write at ``R3`` opens the links at the twelfth
+``clk_core`` edge after ``R2``: a ``node_sof`` sampled at the eleventh is
+ignored and one sampled at the twelfth is taken.
+
+Resets shorter than a clock period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because both resets are asserted asynchronously, a pulse of any length
+clears its domain at once, even one that falls between two edges of its
+clock and that the synchronizer never samples low. The domain then leaves
+reset at the second rising edge after the pulse ends, as after a long
+reset, and the tables above apply from that edge. A pulse of ``rst_core_n``
+shorter than a ``clk_core`` period is therefore a full core reset. A pulse
+of ``hresetn`` shorter than 26 ns is a full register port reset, with the
+hazard given above: the bus must stay idle until 26 ns after ``hresetn``
+fell.
 
 Each of these counts passes one synchronizer. Where the signal that it
 samples changes within 1 ns of an edge (``rst_core_n`` or ``hresetn`` rising
