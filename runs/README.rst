@@ -449,6 +449,17 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 389,116 node, 208,208 top
      - release_1_3.rst, release_1_3_1.rst
+   * - resets_1_3_2
+     - b19d962
+     - both
+     - lock, design, bench, coverage and mutants with the reset and every-cycle tests; node 24 and 18 of 20, top 25 and 16 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - resets_1_3_2.rst
 
 RTL freeze
 ----------
