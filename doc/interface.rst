@@ -674,6 +674,9 @@ Status read just after a core reset              ERROR in the first ``hclk`` cyc
                                                  ends, OKAY from the second (see Release timing).
 Transfer at the last edge of a register port     No effect, OKAY at once. A transfer in the next
 reset                                            cycle is taken.
+Configuration write in the first cycle after a   Taken, and sent once the default set that the port
+register port reset                              sends again at the same edge is acknowledged (see
+                                                 Release timing).
 Node frame while the configuration returns       Ignored if its ``node_sof`` comes before the links
 after a core reset                               open (see Release timing), taken whole after.
 Core reset and register port reset together      Both sides reset. The configuration is the default.

@@ -104,10 +104,21 @@ None of these changes an output of the partition in any cycle in these
 runs, so no port of either level can show them. They stay in
 ``tb/pending`` with the draws.
 
+Netlists
+--------
+
+Sign-off's gatesim check ran this bench on the synthesized and final
+netlists of the release 1.3 build, whose RTL is the same, from a scratch
+checkout of b19d962 whose build folder pointed at that build::
+
+    PASS  gatesim      24 of 24 items passed, 248 s      (rag_node)
+    PASS  gatesim      24 of 24 items passed, 109 s      (rag_top)
+
 Not run
 -------
 
-The netlist runs of the bench (sign-off's gatesim check) were not run on
-this bench. The survivors in scan mode (partition 9 and 14, top 0, 23 and
+The netlists of release 1.3.1 (the ECO variants) were not simulated with
+this bench. Its RTL bench passed (``signoff/eco/rag_node.toml``, design and
+bench). The survivors in scan mode (partition 9 and 14, top 0, 23 and
 25) and the ``busy`` mutants of the top's control draw belong to the test
 mode and stream enable runs and were not looked at here.
