@@ -785,6 +785,11 @@ def reset_hclk():
     run.read(OUT_DELAY, 400)
     run.read(DROP_WAIT, 48)
     run.read(LOOP, 0x32)
+    run.read(LINK_DELAY, 200)
+    run.read(TIME_CMD, 0)
+    run.read(GAIN[2], 0x4000)
+    run.read(GAIN[3], 0x4000)
+    run.read(ID, 0x52414701)
     run.wait(hreset + 600)
     run.op(OP_SILENT, 1)
     for s in range(4):
@@ -849,6 +854,9 @@ def reset_hclk():
     run.op(OP_HRESET, 3, options, 0)
     run.read(GAIN[1], 0x4000)
     run.read(GAIN[0], 0x4000)
+    for address, value in ((CTRL, 0), (OUT_DELAY, 400), (DROP_WAIT, 48), (LINK_DELAY, 200), (LOOP, 0x32),
+                           (TIME_CMD, 0), (GAIN[2], 0x4000), (GAIN[3], 0x4000), (ID, 0x52414701)):
+        run.read(address, value)
 
     # Register port reset with streams 0 and 1 enabled by the CTRL write that
     # its first cycle takes. The port sends the default set first, so the
@@ -862,6 +870,11 @@ def reset_hclk():
     run.wait(timed)
     run.op(OP_SILENT, 0)
     run.op(OP_HRESET_WRITE, 3 | (0x03 << 8), low_ps, width_ps)
+    for address, value in ((CTRL, 0x03), (OUT_DELAY, 400), (DROP_WAIT, 48), (LINK_DELAY, 200), (LOOP, 0x32),
+                           (TIME_CMD, 0), (ID, 0x52414701)):
+        run.read(address, value)
+    for s in range(4):
+        run.read(GAIN[s], 0x4000)
     run.loop["phase_shift"], run.loop["rate_shift"] = 2, 3
     end_links = timed + 3400
     early = []
