@@ -450,9 +450,9 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 389,116 node, 208,208 top
      - release_1_3.rst, release_1_3_1.rst
    * - resets_1_3_2
-     - b19d962
+     - 2e643fb
      - both
-     - lock, design, bench, coverage and mutants with the reset and every-cycle tests; node 24 and 18 of 20, top 25 and 16 of 20
+     - lock, design, bench, coverage and mutants with the reset and every-cycle tests; node 24 and 19 of 20, top 25 and 16 of 20
      - \-
      - \-
      - \-

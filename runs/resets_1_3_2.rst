@@ -11,35 +11,38 @@ states and read data (d69d6d0). ``reset_core`` gained three mid-traffic core
 resets at other phases of the link frames, one of them a 3 ns pulse that no
 clock edge samples, each followed by a read of every register from the first
 access the port takes, and ``reset_hclk`` a 4 ns ``hresetn`` pulse in
-mid-frame (7b1c027).
+mid-frame (7b1c027) and reads of every configuration register after each
+register port reset (2e643fb).
 
 Runs
 ----
 
-On commit b19d962, one level after the other::
+On commit 2e643fb, one level after the other::
 
     signoff run signoff/rag_node.toml -j 4 --only lock,design,bench,coverage,mutants --out build/fn_node
     signoff run signoff/rag_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/fn_top
 
 Lock, design, bench and coverage passed at both levels. The bench took
-18.8 s (partition) and 19.4 s (top) for its twelve runs, against about
-16 s before, most of the rise in ``faults``, whose 1.6 million cycles now
-pass the output monitor.
+21.0 s (partition) and 15.9 s (top) for its twelve runs, against about
+16 s before. The figure moves with the machine's load (18.8 and 19.4 s in
+the same runs on b19d962), and ``faults``, whose 1.6 million cycles now
+pass the output monitor, takes most of it.
 
 =========== ========= ===================== ====================== =====================
 Level       Draw      Release 1.3           This run               Coverage, this run
 =========== ========= ===================== ====================== =====================
 rag_node    all       24 of 30 (80%)        24 of 30 (80%)         lines 100%
-rag_node    control   19 of 20 (95%)        18 of 20 (90%)         branches 99.2%
+rag_node    control   19 of 20 (95%)        19 of 20 (95%)         branches 99.2%
 rag_top     all       24 of 30 (80%)        25 of 30 (83.3%)       lines 99.8%
 rag_top     control   16 of 20 (80%)        16 of 20 (80%)         branches 99.0%
 =========== ========= ===================== ====================== =====================
 
 The figures of release 1.3 come from its clean sign-off
 (``runs/release_1_3.rst``). Both "all" draws still miss the 85% bar. The
-partition's control mutant 96, whose proof ends within its time limit or
-not depending on load (``runs/mutant_95.rst``), was not proved equivalent
-this time, as in release 1.3's ECO run.
+same runs on b19d962 gave the same figures except the partition's control
+draw, 18 of 20: control mutant 96, whose proof ends within its time limit
+or not depending on load (``runs/mutant_95.rst``), was not proved
+equivalent there.
 
 Caught
 ------
@@ -65,7 +68,7 @@ made by hand in a scratch copy of the RTL, in the one instance that the
 mutant names, and a scratch copy of the bench traced the top's outputs and
 the registers concerned once a cycle, from an all-ones start as in the
 mutant runs, in ``workload``, ``idle``, ``reset_core``, ``reset_hclk``,
-``disable``, ``join`` and ``ready``. In every one of these runs the top's
+``disable``, ``join`` and ``ready`` with the vectors of 7b1c027. In every one of these runs the top's
 outputs are identical in every cycle. The copies are not in the
 repository.
 
@@ -109,16 +112,16 @@ Netlists
 
 Sign-off's gatesim check ran this bench on the synthesized and final
 netlists of the release 1.3 build, whose RTL is the same, from a scratch
-checkout of b19d962 whose build folder pointed at that build::
+checkout of 2e643fb whose build folder pointed at that build::
 
-    PASS  gatesim      24 of 24 items passed, 248 s      (rag_node)
-    PASS  gatesim      24 of 24 items passed, 109 s      (rag_top)
+    PASS  gatesim      24 of 24 items passed, 181 s      (rag_node)
+    PASS  gatesim      24 of 24 items passed, 88 s       (rag_top)
 
 Not run
 -------
 
 The netlists of release 1.3.1 (the ECO variants) were not simulated with
-this bench. Its RTL bench passed (``signoff/eco/rag_node.toml``, design and
-bench). The survivors in scan mode (partition 9 and 14, top 0, 23 and
+this bench. Its RTL bench passed on b19d962 (``signoff/eco/rag_node.toml``,
+design and bench). The survivors in scan mode (partition 9 and 14, top 0, 23 and
 25) and the ``busy`` mutants of the top's control draw belong to the test
 mode and stream enable runs and were not looked at here.
