@@ -449,6 +449,10 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 389,116 node, 208,208 top
      - release_1_3.rst, release_1_3_1.rst
+   * - resets_1_3_2
+     - 2e643fb
+     - both
+     - lock, design, bench, coverage and mutants with the reset and every-cycle tests; node 24 and 19 of 20, top 25 and 16 of 20
    * - test_modes_mutants
      - 83bef5e
      - both
@@ -459,6 +463,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - \-
      - \-
      - \-
+     - resets_1_3_2.rst
      - test_modes_mutants.rst
 
 RTL freeze

@@ -48,6 +48,7 @@ OP_ARM_JUMP, OP_CHECK_JUMP, OP_OUT_FRAMES, OP_MIN_FRAMES, OP_DROP_GAPS = 16, 17,
 OP_HUB_MARK, OP_HUB_CHECK, OP_WAIT_LEAVE, OP_HUB_NEAR, OP_BOTH_RESET, OP_READ_MIN = 21, 22, 23, 24, 25, 26
 OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET, OP_FRAMES_LATE = 27, 28, 29, 30
 OP_END = 31
+OP_HRESET_WRITE, OP_READ_RANGE, OP_SHORT_CORE_RESET, OP_SHORT_HRESET = 32, 33, 34, 35
 OP_TESTER_CAPTURE, OP_CAPTURE_LINKS, OP_CAPTURE_EDGES = 40, 41, 42
 
 # Core reset options of the bench
@@ -64,6 +65,7 @@ HRESET_STATUS_READ = 0x8
 
 # Link records
 LINK_IDLE, LINK_WORD, LINK_SOF, LINK_WAIT, LINK_AFTER_RESET, LINK_END = 0x0, 0x1, 0x3, 0x8, 0x9, 0xF
+LINK_AFTER_HRESET = 0xA
 LINK_CAPTURE_WORD, LINK_CAPTURE_SOF, LINK_CAPTURE_END = 0xC, 0xD, 0xE
 
 
@@ -113,6 +115,24 @@ def register_release(options):
     if not release["certain"] or model.transfer_after_register_reset(second, release) != "ignored" \
             or model.transfer_after_register_reset(second + hclk, release) != "taken":
         raise ValueError("register port reset: the first accesses are not fixed")
+
+
+def register_write_release(low_ps, width_ps):
+    """Edge after the anchor of a register port reset at which the links of a
+    CTRL write taken in its first cycle open. The bench releases hresetn 1 ns
+    after an hclk edge whose next clk_core edge lies low_ps to low_ps +
+    width_ps after the release, modulo the core period."""
+    core = model.CORE_PERIOD_NS
+    edges = set()
+    for step in range(width_ps // 10 + 1):
+        distance = ((low_ps + 10 * step) / 1000.0) % core or core
+        release = model.register_write_release(1.0, 1.0 + distance, 0.0)
+        if not release["certain"]:
+            raise ValueError(f"register port reset: {distance:.2f} ns leaves the write open")
+        edges.add(round((release["link"] - release["anchor"]) / core))
+    if len(edges) != 1:
+        raise ValueError(f"register port reset: the links open at edges {sorted(edges)}")
+    return edges.pop()
 
 
 class Source:
@@ -265,8 +285,9 @@ class Run:
         for stream in range(4):
             self.links[stream].append(CaptureWords(cycle, frames.get(stream)))
 
-    def pad_epochs(self, stream, epoch):
-        """Empty sets for the epochs that the bench counts and this run does not check."""
+    def skip_epochs(self, stream, epoch):
+        """Give stream empty epochs up to epoch: core resets after which it stays off, and epochs
+        that the bench counts and the run does not check."""
         while len(self.epochs[stream]) < epoch:
             self.epochs[stream].append((len(self.epochs[stream]), 0, []))
 
@@ -274,6 +295,12 @@ class Run:
         """Start frame so that its node_sof is sampled at the given clk_core edge
         after the end of core reset number reset (counted from 1)."""
         frame.after_reset = (reset, edge)
+        frame.start_cycle = nominal + edge
+
+    def send_after_register_reset(self, frame, reset, edge, nominal):
+        """Start frame so that its node_sof is sampled at the given clk_core edge
+        after the anchor of register port reset number reset (counted from 1)."""
+        frame.after_register_reset = (reset, edge)
         frame.start_cycle = nominal + edge
 
     def check_counters(self, stream, acceptance, drop_count=0):
@@ -304,6 +331,9 @@ class Run:
                 raise ValueError(f"{self.name}: stream {stream} frames overlap at {frame.start_cycle}")
             if getattr(frame, "after_reset", None):
                 records.append((LINK_AFTER_RESET, (frame.after_reset[0] << 24) | frame.after_reset[1]))
+            elif getattr(frame, "after_register_reset", None):
+                records.append((LINK_AFTER_HRESET,
+                                (frame.after_register_reset[0] << 24) | frame.after_register_reset[1]))
             else:
                 records.append((LINK_WAIT, frame.start_cycle))
             cursor = frame.start_cycle
@@ -645,7 +675,110 @@ def reset_core():
         outcome = first_read if options & READ_FIRST_CYCLE else second_read
         run.op(OP_CORE_RESET, start, 4, options | (EXPECT_OKAY if outcome == "OKAY" else 0))
         start += 100
-    run.watchdog = end_links + 3000
+
+    # Streams on again, stream 3 the time source, and three more resets in
+    # mid-traffic at other phases of the link frames, each followed by a read
+    # of every register from the first access the port takes. No frame starts
+    # before those reads end, so the counters read zero.
+    resets = 5
+    for s in range(4):
+        run.skip_epochs(s, resets)
+    enable = start + 100
+    run.wait(enable)
+    run.write(CTRL, 0xF | (3 << 4))
+    phase_start = enable + 60
+    frames = [run.schedule(far[s], h1, phase_start, phase_start + 2400) for s in range(4)]
+
+    def stop_links(frames, cycle):
+        """Send no frame that starts after cycle, and return those sent in full before it."""
+        for s in range(4):
+            for frame in [f for f in frames[s] if f.start_cycle > cycle]:
+                run.links[s].remove(frame)
+        return [[f for f in frames[s] if f.start_cycle + 60 < cycle] for s in range(4)]
+
+    def after_reset_reads():
+        # Hub time runs from zero at the reset, invalid: here at most three
+        # reference periods have passed
+        run.op(OP_READ_RANGE, HUB_TIME, 0, 32 * 256)
+        for s in range(4):
+            for address in (frames_ok(s), frames_bad(s), discards(s), drops(s)):
+                run.read(address, 0, 0xFFFF)
+        run.read(OUT_FRAMES, 0, 0xFFFF)
+        run.read(RESYNCS, 0, 0xFFFF)
+        run.read(ID, 0x52414701)
+        run.read(CTRL, 0xF | (3 << 4))
+        run.read(OUT_DELAY, 600)
+        run.read(LINK_DELAY, link_delay_for(fiber[3]))
+        for s in range(4):
+            run.read(GAIN[s], 0x4000)
+
+    # Core reset with stream 0 in mid-payload (word 40), a STATE read in the
+    # second hclk cycle after it, the first that the port takes
+    cut = frames[0][-3]
+    assert_cycle = cut.start_cycle + 40
+    committed = stop_links(frames, assert_cycle)
+    for s in range(4):
+        run.expect(s, committed[s])
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    options = READ_SECOND_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE
+    _, _, second_read = core_release(options)
+    if second_read != "OKAY":
+        raise ValueError("reset_core: the second hclk cycle after the reset must be taken")
+    run.op(OP_CORE_RESET, assert_cycle, 20, options | EXPECT_OKAY)
+    after_reset_reads()
+
+    # Streams rejoin by themselves with frames from 400 cycles after the reset.
+    # The next reset falls when the time source's frame is at its CRC word,
+    # with a refused STATE read in the first hclk cycle after it.
+    release = assert_cycle + 20
+    frames = [run.schedule(far[s], h1, release + 400, release + 2800) for s in range(4)]
+    crc = frames[3][-3]
+    assert_cycle = crc.start_cycle + 52
+    committed = stop_links(frames, assert_cycle)
+    for s in range(4):
+        run.expect(s, committed[s])
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.read(STATE, 0x300FF, 0x30FFF)
+    options = READ_FIRST_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE
+    _, first_read, _ = core_release(options)
+    if first_read != "ERROR":
+        raise ValueError("reset_core: the first hclk cycle after the reset must be refused")
+    run.op(OP_CORE_RESET, assert_cycle, 20, options)
+    after_reset_reads()
+
+    # A core reset pulse of 3 ns, 1 ns after a clk_core edge, which no edge
+    # samples. The core is reset all the same and leaves reset at the second
+    # edge after the pulse, as after any other reset. It falls with stream 1
+    # at the timestamp word of a frame.
+    release = assert_cycle + 20
+    frames = [run.schedule(far[s], h1, release + 400, release + 2800) for s in range(4)]
+    stamp = frames[1][-3]
+    assert_cycle = stamp.start_cycle + 1
+    committed = stop_links(frames, assert_cycle)
+    for s in range(4):
+        run.expect(s, committed[s])
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.op(OP_SHORT_CORE_RESET, assert_cycle, 3000, 1000)
+    # The fifth hclk edge after the pulse ends is always taken
+    run.wait(assert_cycle + 7)
+    run.read(STATE, 0, 0x10FFF)
+    after_reset_reads()
+
+    release = assert_cycle + 2
+    end_links = release + 2800
+    frames = [run.schedule(far[s], h1, release + 400, end_links) for s in range(4)]
+    counts = [run.expect(s, frames[s]) for s in range(4)]
+    run.op(OP_WAIT_JOIN, 0xF, 1500)
+    run.read(STATE, 0x300FF, 0x30FFF)
+    run.wait(end_links + 120)
+    run.op(OP_ALLOW, 0xF)
+    run.write(CTRL, 3 << 4)
+    run.wait(end_links + 500)
+    for s in range(4):
+        run.check_counters(s, counts[s])
+    run.read(RESYNCS, 0, 0xFFFF)
+    run.op(OP_OUT_FRAMES)
+    run.watchdog = end_links + 1500
     return run
 
 
@@ -677,6 +810,11 @@ def reset_hclk():
     run.read(OUT_DELAY, 400)
     run.read(DROP_WAIT, 48)
     run.read(LOOP, 0x32)
+    run.read(LINK_DELAY, 200)
+    run.read(TIME_CMD, 0)
+    run.read(GAIN[2], 0x4000)
+    run.read(GAIN[3], 0x4000)
+    run.read(ID, 0x52414701)
     run.wait(hreset + 600)
     run.op(OP_SILENT, 1)
     for s in range(4):
@@ -741,7 +879,57 @@ def reset_hclk():
     run.op(OP_HRESET, 3, options, 0)
     run.read(GAIN[1], 0x4000)
     run.read(GAIN[0], 0x4000)
-    run.watchdog = both + 3000
+    for address, value in ((CTRL, 0), (OUT_DELAY, 400), (DROP_WAIT, 48), (LINK_DELAY, 200), (LOOP, 0x32),
+                           (TIME_CMD, 0), (GAIN[2], 0x4000), (GAIN[3], 0x4000), (ID, 0x52414701)):
+        run.read(address, value)
+
+    # Register port reset with streams 0 and 1 enabled by the CTRL write that
+    # its first cycle takes. The port sends the default set first, so the
+    # write's links open only after that set's acknowledge. Stream 0's frame
+    # one edge before they open is ignored, and stream 1's at that edge is
+    # taken. Hub time loads from stream 0, at the default delays.
+    timed = both + 1600
+    low_ps, width_ps = 7550, 1800
+    link_edge = register_write_release(low_ps, width_ps)
+    number = 1 + sum(1 for entry in run.script if entry[0] in (OP_HRESET, OP_HRESET_WRITE))
+    run.wait(timed)
+    run.op(OP_SILENT, 0)
+    run.op(OP_HRESET_WRITE, 3 | (0x03 << 8), low_ps, width_ps)
+    for address, value in ((CTRL, 0x03), (OUT_DELAY, 400), (DROP_WAIT, 48), (LINK_DELAY, 200), (LOOP, 0x32),
+                           (TIME_CMD, 0), (ID, 0x52414701)):
+        run.read(address, value)
+    for s in range(4):
+        run.read(GAIN[s], 0x4000)
+    run.loop["phase_shift"], run.loop["rate_shift"] = 2, 3
+    end_links = timed + 3400
+    early = []
+    for s, edge in ((0, link_edge - 1), (1, link_edge)):
+        early.append(run.schedule(sources[s], h0, timed + 1, timed + 80, count=1)[0])
+        run.send_after_register_reset(early[s], number, edge, timed + 12)
+    later = [run.schedule(sources[s], h0, timed + 200, end_links) for s in range(2)]
+    counts = [run.expect(0, later[0]), run.expect(1, [early[1]] + later[1])]
+    run.op(OP_WAIT_JOIN, 0x3, 2500)
+    run.read(STATE, 0x30033, 0x30FFF)
+
+    # A register port reset pulse of 4 ns, 1 ns after an hclk edge, which no
+    # edge samples. Every register returns to its reset value at once, so the
+    # streams leave in mid-frame and the output stops, and the core keeps its
+    # counters. The bus stays idle for 26 ns after hresetn falls.
+    run.wait(end_links + 120)
+    run.op(OP_ALLOW, 0x3)
+    run.op(OP_SHORT_HRESET, 4000, 1000)
+    run.wait(end_links + 140)
+    for address, value in ((CTRL, 0), (OUT_DELAY, 400), (DROP_WAIT, 48), (LINK_DELAY, 200), (LOOP, 0x32)):
+        run.read(address, value)
+    for s in range(4):
+        run.read(GAIN[s], 0x4000)
+    run.wait(end_links + 400)
+    run.op(OP_SILENT, 1)
+    run.wait(end_links + 500)
+    run.read(STATE, 0x10000, 0x30FFF)
+    for s in range(2):
+        run.check_counters(s, counts[s])
+    run.watchdog = end_links + 1500
     return run
 
 
@@ -978,7 +1166,7 @@ def disable():
         for number, piece in enumerate(pieces):
             if number > 0:
                 bench_epoch[stream] += 1
-            run.pad_epochs(stream, bench_epoch[stream] + 1)
+            run.skip_epochs(stream, bench_epoch[stream] + 1)
             counts = run.expect(stream, piece)
             since_reset[stream].frames_ok += counts.frames_ok
             since_reset[stream].frames_bad += counts.frames_bad
@@ -1072,7 +1260,7 @@ def disable():
     final = tester + 2600
     after = []
     for stream in range(4):
-        run.pad_epochs(stream, bench_epoch[stream])
+        run.skip_epochs(stream, bench_epoch[stream])
         after.append(run.expect(stream, run.schedule(sources[stream], h0, tester + 200, final)))
     run.op(OP_WAIT_JOIN, 0xF, 1500)
     run.op(OP_EXPECT_MASK, 0xF, 1)
