@@ -497,8 +497,16 @@ change that would close it. A row that is not covered names the reason.
        holding its last bit. The difference left, a commit between two
        releases of a stream that does not hold, changes no sample of a
        joined stream and is stated in the specification.
-     - Not covered by a run: the bench cannot place a commit between two
-       given releases. Stated in the specification.
+     - Not covered by a run, because the case cannot be placed or seen at
+       the ports. The model computes samples from the set of committed
+       frames and knows neither release nor commit cycles, and the
+       generator places releases only to within hub time's uncertainty
+       after a load (up to 9.8 periods), where the case needs a commit
+       between two releases 1.175 cycles apart. A stream that does not hold
+       is not in the sum either: it joins only while holding at a frame
+       start, and the top takes a partition's sample only with
+       ``smp_valid`` for joined streams, so the pair's validity stays inside
+       ``u_loop``. Stated in the specification.
    * - R1.1-9
      - The lock's modulo-21 sum was given as -8 to 83. It is -8 to 90: with
        ``s_last = 20`` and a frame difference of 447 the sum is 89, and a
