@@ -453,10 +453,6 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 2e643fb
      - both
      - lock, design, bench, coverage and mutants with the reset and every-cycle tests; node 24 and 19 of 20, top 25 and 16 of 20
-   * - test_modes_mutants
-     - 83bef5e
-     - both
-     - design, bench, coverage and mutants; node 25 and 19 of 20, top 26 and 16 of 20
      - \-
      - \-
      - \-
@@ -464,6 +460,16 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - \-
      - \-
      - resets_1_3_2.rst
+   * - test_modes_mutants
+     - 83bef5e
+     - both
+     - design, bench, coverage and mutants with the test mode and stream enable tests; node 25 and 19 of 20, top 26 and 16 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - test_modes_mutants.rst
 
 RTL freeze
