@@ -471,6 +471,17 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - \-
      - \-
      - test_modes_mutants.rst
+   * - release_1_3_2
+     - b198afb
+     - both
+     - clean make signoff of both releases with the release 1.3.2 bench and the gate-level runs with delays (4099 s): bases equal to the recorded sums, every figure as recorded; mutants node 25 (open) and 18 of 20, top 27 and 16 of 20
+     - +0.693 node, +0.244 top; ECO +0.519, +0.244
+     - 0
+     - +0.062 node, +0.070 top
+     - 0
+     - 0
+     - 389,116 node, 208,208 top
+     - release_1_3_2.rst
 
 RTL freeze
 ----------
