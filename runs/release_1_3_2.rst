@@ -237,7 +237,8 @@ configurations' flow and with the survivor traces (20.5 and 22.3 s in
 runs side by side on a quiet machine at c385e8f, against 40 s allowed, and
 about 16 s before this release). ``.ci/run`` with an empty HOME passed 8 of
 8 in 875 s (14 minutes 35 seconds) on c385e8f, whose bench and vectors are
-those of the run of record.
+those of the run of record, and in 825 s on 061c1ba, this record's first
+form.
 
 Not run
 -------
