@@ -200,7 +200,27 @@ define gls_sdf
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_$(2).log
 endef
 
-.PHONY: gls gls-eco gls-sdf-rag_node gls-rag_node gls-rag_top test-gls-bad-sdf
+# $(1) corner (slow or fast): the top with its four partitions in one timing session, each level with its
+# sign-off netlist and parasitics. The partitions' port nets are joined into the top's nets first, because the
+# timer takes a net's parasitics from its highest level, and a partition's output driver would otherwise see
+# only the top's wire.
+GLS_FLAT_SDC ?= constraints/rag_top.func.sdc
+define gls_sdf_flat
+	@mkdir -p $(GLS)/sdf
+	checks/gls/stitch_spef.py --instances u_node0,u_node1,u_node2,u_node3 \
+	  --top $(GLS_RUN_rag_top)/parasitics/$(GLS_CORNER_$(1)).spef --node $(GLS_RUN_rag_node)/parasitics/$(GLS_CORNER_$(1)).spef \
+	  --out $(GLS)/sdf/flat_$(1).spef
+	GLS_FLAT=1 GLS_LIBS="$(GLS_LIBS_$(1))" GLS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS)" \
+	  GLS_TOP_NETLIST=$(GLS_RUN_rag_top)/layout/final.v GLS_NODE_NETLIST=$(GLS_RUN_rag_node)/layout/final.v \
+	  GLS_SPEF=$(GLS)/sdf/flat_$(1).spef GLS_SDC=$(GLS_FLAT_SDC) GLS_SDF=$(call GLS_SDF,flat,$(1)) \
+	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/flat_$(1).log 2>&1 \
+	  || { tail -5 $(GLS)/sdf/flat_$(1).log; exit 1; }
+	@grep '^WRITE SDF' $(GLS)/sdf/flat_$(1).log
+	rm -f $(GLS)/sdf/flat_$(1).spef
+endef
+
+.PHONY: gls gls-eco gls-sdf-rag_node gls-sdf-flat gls-sdf-flat-slow gls-sdf-flat-fast gls-boundary gls-rag_node gls-rag_top \
+        test-gls-bad-sdf test-gls-flat-unjoined
 gls: gls-rag_node gls-rag_top
 
 # Release 1.3.1, whose partition changed by metal only. Its functional run is compared with release 1.3's
@@ -212,6 +232,32 @@ gls-eco:
 gls-sdf-rag_node:
 	$(call gls_sdf,rag_node,slow)
 	$(call gls_sdf,rag_node,fast)
+
+gls-sdf-flat: gls-sdf-flat-slow gls-sdf-flat-fast
+gls-sdf-flat-slow:
+	$(call gls_sdf_flat,slow)
+gls-sdf-flat-fast:
+	$(call gls_sdf_flat,fast)
+
+# How far the partition's own SDF is from the flat one at its ports
+gls-boundary: gls-sdf-rag_node gls-sdf-flat
+	for corner in slow fast; do \
+	  checks/gls/boundary.py $$corner $(GLS_RUN_rag_node)/layout/final.v $(GLS)/sdf/rag_node_$$corner.sdf \
+	    $(GLS)/sdf/flat_$$corner.sdf || exit 1; \
+	done | tee $(GLS)/boundary.txt
+
+# The flat SDF must fail without the partitions' nets, as when the joined SPEF lacks them
+test-gls-flat-unjoined:
+	@mkdir -p $(GLS)/unjoined
+	GLS_FLAT=1 GLS_LIBS="$(GLS_LIBS_fast)" GLS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS)" \
+	  GLS_TOP_NETLIST=$(GLS_RUN_rag_top)/layout/final.v GLS_NODE_NETLIST=$(GLS_RUN_rag_node)/layout/final.v \
+	  GLS_SPEF=$(GLS_RUN_rag_top)/parasitics/$(GLS_CORNER_fast).spef GLS_SDC=$(GLS_FLAT_SDC) \
+	  GLS_SDF=$(GLS)/unjoined/flat_fast.sdf \
+	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/unjoined/flat_fast.log 2>&1; \
+	  grep '^WRITE SDF' $(GLS)/unjoined/flat_fast.log; \
+	  if grep -q '^WRITE SDF FAIL: [0-9]* drivers without parasitics' $(GLS)/unjoined/flat_fast.log; then \
+	    echo "GLS FLAT UNJOINED PASS: the flat SDF is refused without the partitions' parasitics"; \
+	  else echo "GLS FLAT UNJOINED FAIL: the flat SDF is written without the partitions' parasitics"; exit 1; fi
 
 gls-rag_node: gls-sdf-rag_node
 	GLS_OUT=$(GLS)/rag_node checks/gls/run.sh rag_node $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \

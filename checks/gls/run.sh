@@ -13,7 +13,7 @@ fail() {
 
 case "$level" in
     rag_node) [ $# -ge 4 ] || fail "usage: run.sh rag_node NETLIST CHAINS CORNER=SDF..." ;;
-    rag_top)  [ $# -eq 6 ] || fail "usage: run.sh rag_top NETLIST CHAINS NODE_NETLIST NODE_CHAINS CORNER=SDF=NODE_SDF" ;;
+    rag_top)  [ $# -eq 6 ] || fail "usage: run.sh rag_top NETLIST CHAINS NODE_NETLIST NODE_CHAINS CORNER=SDF[=NODE_SDF]" ;;
     *)        fail "usage: run.sh rag_node|rag_top ..." ;;
 esac
 netlist=$2
@@ -172,22 +172,26 @@ if [ "$level" = rag_node ]; then
     done
     records="$(grep -c '^C ' "$out/zero.trace") capture bits, $(grep -c '^F ' "$out/rtl.trace") functional cycles"
 else
+    # One SDF of the whole hierarchy, or the top's own and the partition's at each instance
     run=${runs[0]}
     corner=${run%%=*}
     rest=${run#*=}
     sdf=${rest%%=*}
-    node_sdf=${rest#*=}
-    for file in "$sdf" "$node_sdf"; do
+    node_sdf=
+    [ "$rest" = "$sdf" ] || node_sdf=${rest#*=}
+    for file in "$sdf" $node_sdf; do
         [ -s "$file" ] || fail "missing or empty SDF $file"
     done
     scopes=("gls_top.dut=$sdf")
-    for group in 0 1 2 3; do
-        scopes+=("gls_top.dut.u_node$group=$node_sdf")
-    done
-    simulate "$corner" "$sdf.inputs" "${scopes[@]}"
+    if [ -n "$node_sdf" ]; then
+        for group in 0 1 2 3; do
+            scopes+=("gls_top.dut.u_node$group=$node_sdf")
+        done
+    fi
+    simulate "$corner" "${GLS_SCAN_IN_REFERENCES:-$sdf.inputs}" "${scopes[@]}"
     grep -E '^(mean clock|scan_in |chain [0-9]+:)' "$out/$corner.log" | sed "s/^/$corner: /"
     problems=()
-    judge_timing "$corner" "$sdf" "$node_sdf"
+    judge_timing "$corner" "$sdf" $node_sdf
     [ $violations -eq 0 ] || problems+=("$violations timing check violations")
     grep -q "^GLS $level SHIFT PASS" "$out/$corner.log" || problems+=("shift wrong")
     if [ ${#problems[@]} -eq 0 ]; then
