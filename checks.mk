@@ -217,11 +217,14 @@ gls-rag_node: gls-sdf-rag_node
 	GLS_OUT=$(GLS)/rag_node checks/gls/run.sh rag_node $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
 	  slow=$(call GLS_SDF,rag_node,slow) fast=$(call GLS_SDF,rag_node,fast)
 
+# The top's SDF by scope: its own at the top and the partition's in each partition instance
+GLS_TOP_SCOPES ?= gls_top.dut=$(call GLS_SDF,rag_top,fast) \
+                  $(foreach group,0 1 2 3,gls_top.dut.u_node$(group)=$(call GLS_SDF,rag_node,fast))
+
 gls-rag_top: gls-sdf-rag_node
 	$(call gls_sdf,rag_top,fast,$(GLS_NODE_LIB))
 	GLS_OUT=$(GLS)/rag_top checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
-	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
-	  fast=$(call GLS_SDF,rag_top,fast)=$(call GLS_SDF,rag_node,fast)
+	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) fast $(GLS_TOP_SCOPES)
 
 # The top's run on a copy of its fast SDF in which the delay cells on the scan input crossing of chain
 # GLS_BAD_CHAIN have no delay. It passes only when the run fails (run after make gls-rag_top). Without
@@ -240,3 +243,4 @@ test-gls-bad-sdf:
 	  if [ $$status -ne 0 ] && grep -q '^GLS rag_top FAIL: fast FAIL' $(GLS)/bad_sdf/run.txt; then \
 	    echo "GLS BAD SDF PASS: the run fails without the delay cells"; \
 	  else echo "GLS BAD SDF FAIL: the run does not fail without the delay cells"; exit 1; fi
+

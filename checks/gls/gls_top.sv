@@ -1,4 +1,4 @@
-// Gate-level run of rag_top with its four partitions: a full staggered shift through every chain
+// Gate-level run of rag_top with its four partitions: a full staggered shift, one capture and an unload
 `timescale 1ns/1ps
 
 module gls_top;
@@ -11,6 +11,7 @@ module gls_top;
     localparam int GROUPS = 5;
     localparam int LONGEST = max_length();
     localparam int SHIFTS = LONGEST + CHECKED_BITS;
+    localparam int TOP_CHAIN = 16;
 
     function automatic int max_length();
         int longest = 0;
@@ -26,18 +27,33 @@ module gls_top;
     endfunction
 
     // Test clock
+    // While clock_held is set the clock stays low, as a tester leaves out the pulses of the idle frame.
     logic test_clk = 1'b0;
     bit clock_on = 1'b0;
+    bit clock_held = 1'b0;
 
     initial begin
         wait (clock_on);
         forever begin
             #(TEST_PERIOD / 2.0);
-            test_clk = ~test_clk;
+            if (test_clk || !clock_held) test_clk = ~test_clk;
         end
     end
 
-    // DUT in shift mode, functional clocks stopped and inputs idle
+    // Functional inputs, idle until the capture
+    logic [31:0] node_data [4] = '{default: 32'd0};
+    logic [3:0]  node_valid = 4'd0;
+    logic [3:0]  node_sof = 4'd0;
+    logic        up_ready = 1'b1;
+    logic        ahb_hsel = 1'b0;
+    logic [11:0] ahb_haddr = 12'd0;
+    logic [1:0]  ahb_htrans = 2'd0;
+    logic        ahb_hwrite = 1'b0;
+    logic [2:0]  ahb_hsize = 3'd2;
+    logic [31:0] ahb_hwdata = 32'd0;
+    logic        ahb_hready = 1'b1;
+
+    // DUT in the test modes, functional clocks stopped and time_ref held
     logic        rst_core_n = 1'b1;
     logic        hresetn = 1'b1;
     logic        scan_mode = 1'b0;
@@ -48,32 +64,32 @@ module gls_top;
     rag_top dut (
         .clk_core      (1'b0),
         .rst_core_n    (rst_core_n),
-        .node0_data    (32'd0),
-        .node0_valid   (1'b0),
-        .node0_sof     (1'b0),
-        .node1_data    (32'd0),
-        .node1_valid   (1'b0),
-        .node1_sof     (1'b0),
-        .node2_data    (32'd0),
-        .node2_valid   (1'b0),
-        .node2_sof     (1'b0),
-        .node3_data    (32'd0),
-        .node3_valid   (1'b0),
-        .node3_sof     (1'b0),
+        .node0_data    (node_data[0]),
+        .node0_valid   (node_valid[0]),
+        .node0_sof     (node_sof[0]),
+        .node1_data    (node_data[1]),
+        .node1_valid   (node_valid[1]),
+        .node1_sof     (node_sof[1]),
+        .node2_data    (node_data[2]),
+        .node2_valid   (node_valid[2]),
+        .node2_sof     (node_sof[2]),
+        .node3_data    (node_data[3]),
+        .node3_valid   (node_valid[3]),
+        .node3_sof     (node_sof[3]),
         .up_data       (),
         .up_valid      (),
         .up_sof        (),
         .up_eof        (),
-        .up_ready      (1'b1),
+        .up_ready      (up_ready),
         .hclk          (1'b0),
         .hresetn       (hresetn),
-        .ahb_hsel      (1'b0),
-        .ahb_haddr     (12'd0),
-        .ahb_htrans    (2'd0),
-        .ahb_hwrite    (1'b0),
-        .ahb_hsize     (3'd2),
-        .ahb_hwdata    (32'd0),
-        .ahb_hready    (1'b1),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
         .ahb_hrdata    (),
         .ahb_hreadyout (),
         .ahb_hresp     (),
@@ -186,9 +202,83 @@ module gls_top;
         join
     endtask
 
+    // Capture and unload
+    // The capture edge pulses every group at once. Every functional input except time_ref takes a capture
+    // value (INPUT_CAPTURE) before the edge and its complement at the top group's reference latency after
+    // it, which is the earliest that the ports' budgets allow, so every input path into a flop is checked
+    // for hold. The unload writes what every chain flop captured, as in the partition's run.
+    // Fields in the order of apply_inputs
+    localparam logic [188:0] INPUT_CAPTURE = {
+        32'h6C1E_A553, 32'h93B4_0F2D, 32'h2D78_C19A, 32'hB0E5_6A37,
+        4'b1010, 4'b0110, 1'b1,
+        1'b1, 12'hA5C, 2'b10, 1'b1, 3'b010, 32'h5AC3_3CA5, 1'b1
+    };
+
+    int trace;
+    string trace_name;
+    realtime capture_edge = 0.0;
+
+    task automatic apply_inputs(logic [188:0] value);
+        {node_data[0], node_data[1], node_data[2], node_data[3], node_valid, node_sof, up_ready,
+         ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready} = value;
+    endtask
+
+    task automatic unload_group(int group, int count);
+        fork
+            for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+                automatic int target = chain;
+                if (group_of(chain) != group) continue;
+                fork
+                    drive_scan_in(target, pattern_bit(target, count), input_reference[target] + scan_in_offset);
+                join_none
+            end
+            begin
+                #(SCAN_SAMPLE_NS);
+                for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+                    if (group_of(chain) != group || count >= CHAIN_LENGTH[chain]) continue;
+                    $fdisplay(trace, "C %0d %0d %b", chain, CHAIN_LENGTH[chain] - count, scan_out[chain]);
+                end
+            end
+        join
+    endtask
+
+    // Clock and data arrival at the watched flops in the capture frame
+    // The first change of D after the capture edge is the one that the flop's hold check sees.
+`include "gls_watch.svh"
+
+    bit watching = 1'b0;
+    real watch_clock_time [WATCH_COUNT];
+    real watch_data_time [WATCH_COUNT];
+    logic watch_data_value [WATCH_COUNT];
+
+    for (genvar watch = 0; watch < WATCH_COUNT; watch++) begin : g_watch
+        always @(posedge watch_clock[watch]) begin
+            if (watching && $realtime >= capture_edge && watch_clock_time[watch] < 0.0) begin
+                watch_clock_time[watch] = $realtime - capture_edge;
+            end
+        end
+        always @(watch_data[watch]) begin
+            if (watching && $realtime >= capture_edge && watch_data_time[watch] < 0.0) begin
+                watch_data_time[watch] = $realtime - capture_edge;
+                watch_data_value[watch] = watch_data[watch];
+            end
+        end
+    end
+
     initial begin
         int failed;
         int group;
+        realtime last_edge;
+
+        if (!$value$plusargs("trace=%s", trace_name)) begin
+            $display("GLS rag_top FAIL: no +trace file given");
+            $finish;
+        end
+        trace = $fopen(trace_name, "w");
+        if (trace == 0) begin
+            $display("GLS rag_top FAIL: cannot write %s", trace_name);
+            $finish;
+        end
 
         if (CHAIN_COUNT != 20) begin
             $display("GLS rag_top FAIL: %0d chains in the chain files, the top has 20", CHAIN_COUNT);
@@ -254,7 +344,66 @@ module gls_top;
                 shift_group(group);
             join_none
         end
+        last_edge = $realtime;
+
+        // Capture
+        // scan_en falls and the inputs take their capture values at the top group's reference latency
+        // after its last shift edge. The five pulses of the next frame are left out, and the first edge
+        // of the frame after it captures.
+        clock_held = 1'b1;
+        #(input_reference[TOP_CHAIN]);
+        scan_en = 1'b0;
+        apply_inputs(INPUT_CAPTURE);
+        wait fork;
+        #(last_edge + (GROUPS + 0.75) * TEST_PERIOD - $realtime);
+        foreach (watch_clock_time[watch]) begin
+            watch_clock_time[watch] = -1.0;
+            watch_data_time[watch] = -1.0;
+        end
+        capture_edge = last_edge + (GROUPS + 1) * TEST_PERIOD;
+        watching = 1'b1;
+        clock_held = 1'b0;
+        @(posedge test_clk);
+        if ($realtime != capture_edge) begin
+            $display("GLS rag_top FAIL: capture edge at %.3f ns, %.3f ns expected", $realtime, capture_edge);
+            $finish;
+        end
+        #(input_reference[TOP_CHAIN]);
+        apply_inputs(~INPUT_CAPTURE);
+
+        // Watched arrivals, and the last flop of every chain
+        #(SCAN_SAMPLE_NS - input_reference[TOP_CHAIN]);
+        watching = 1'b0;
+        $display("capture edge at %.3f ns, inputs changed %.4f ns after it", capture_edge, input_reference[TOP_CHAIN]);
+        for (int watch = 0; watch < WATCH_COUNT; watch++) begin
+            if (watch_data_time[watch] < 0.0) begin
+                $display("watch %s: clock %.4f ns, data unchanged", WATCH_NAME[watch], watch_clock_time[watch]);
+            end else begin
+                $display("watch %s: clock %.4f ns, data %.4f ns %s", WATCH_NAME[watch], watch_clock_time[watch],
+                         watch_data_time[watch], watch_data_value[watch] === 1'b1 ? "rise" : "fall");
+            end
+        end
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+            $fdisplay(trace, "C %0d %0d %b", chain, CHAIN_LENGTH[chain], scan_out[chain]);
+        end
+
+        // The other four edges of the capture frame pulse nothing. scan_en rises after the last of them,
+        // and the unload starts with the next frame.
+        #((GROUPS - 1) * TEST_PERIOD + input_reference[TOP_CHAIN] - SCAN_SAMPLE_NS);
+        scan_en = 1'b1;
+        // A forked task reads its arguments only when it starts, after the loop has moved on, so the group
+        // and count are copied first.
+        for (int edge_count = GROUPS; edge_count < GROUPS * LONGEST; edge_count++) begin
+            automatic int unload_group_number = edge_count % GROUPS;
+            automatic int unload_count = edge_count / GROUPS;
+            @(posedge test_clk);
+            fork
+                unload_group(unload_group_number, unload_count);
+            join_none
+        end
         #(SCAN_SAMPLE_NS + TEST_PERIOD);
+        $fclose(trace);
+        $display("capture: %0d chain flops unloaded", PROBE_COUNT);
 
         failed = 0;
         for (int chain = 0; chain < CHAIN_COUNT; chain++) begin

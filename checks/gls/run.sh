@@ -1,6 +1,7 @@
 #!/bin/bash
 # Gate-level simulation with delays of one level: run.sh rag_node NETLIST CHAINS CORNER=SDF...
 #                                              or run.sh rag_top NETLIST CHAINS NODE_NETLIST NODE_CHAINS CORNER=SDF=NODE_SDF
+#                                              or run.sh rag_top NETLIST CHAINS NODE_NETLIST NODE_CHAINS CORNER SCOPE=SDF...
 # Outputs go to $GLS_OUT (default build/checks/gls/LEVEL).
 set -u
 cd "$(dirname "$0")/../.."
@@ -13,7 +14,7 @@ fail() {
 
 case "$level" in
     rag_node) [ $# -ge 4 ] || fail "usage: run.sh rag_node NETLIST CHAINS CORNER=SDF..." ;;
-    rag_top)  [ $# -eq 6 ] || fail "usage: run.sh rag_top NETLIST CHAINS NODE_NETLIST NODE_CHAINS CORNER=SDF=NODE_SDF" ;;
+    rag_top)  [ $# -ge 6 ] || fail "usage: run.sh rag_top NETLIST CHAINS NODE_NETLIST NODE_CHAINS CORNER=SDF=NODE_SDF|CORNER SCOPE=SDF..." ;;
     *)        fail "usage: run.sh rag_node|rag_top ..." ;;
 esac
 netlist=$2
@@ -33,7 +34,7 @@ done
 SIMULATE=${GLS_SIMULATE:-tools/gls.sh}
 out=${GLS_OUT:-build/checks/gls/$level}
 mkdir -p "$out" || fail "cannot make $out"
-rm -f "$out"/*.log "$out"/*.summary "$out"/*.trace "$out"/*.violations "$out"/result.txt
+rm -f "$out"/*.log "$out"/*.summary "$out"/*.trace "$out"/*.violations "$out"/*.margins "$out"/result.txt
 
 # Chain lengths and the clock pins of every chain flop
 checks/scan_flush/chain_package.sh "$out/flush_chains.sv" "$level" "$chains" ${node_chains:-} 2> "$out/chains.err" \
@@ -172,33 +173,96 @@ if [ "$level" = rag_node ]; then
     done
     records="$(grep -c '^C ' "$out/zero.trace") capture bits, $(grep -c '^F ' "$out/rtl.trace") functional cycles"
 else
-    run=${runs[0]}
-    corner=${run%%=*}
-    rest=${run#*=}
-    sdf=${rest%%=*}
-    node_sdf=${rest#*=}
-    for file in "$sdf" "$node_sdf"; do
+    # SDF by scope: the top's own at gls_top.dut and the partition's at each u_nodeN, or any other list
+    if [ ${#runs[@]} -eq 1 ]; then
+        corner=${runs[0]%%=*}
+        rest=${runs[0]#*=}
+        scopes=("gls_top.dut=${rest%%=*}")
+        for group in 0 1 2 3; do
+            scopes+=("gls_top.dut.u_node$group=${rest#*=}")
+        done
+    else
+        corner=${runs[0]}
+        scopes=("${runs[@]:1}")
+    fi
+    sdf_files=()
+    references=
+    for pair in "${scopes[@]}"; do
+        file=${pair#*=}
+        [ "$file" != "$pair" ] || fail "not a SCOPE=SDF pair: $pair"
         [ -s "$file" ] || fail "missing or empty SDF $file"
+        [[ " ${sdf_files[*]} " == *" $file "* ]] || sdf_files+=("$file")
+        [ "${pair%%=*}" = gls_top.dut ] && references=$file.inputs
     done
-    scopes=("gls_top.dut=$sdf")
+    [ -n "$references" ] || fail "no SDF for scope gls_top.dut"
+
+    # Clock and data pins of every partition's link flops, whose arrivals the capture run reports
+    watched=$(grep -o '^ *sg13g2_[a-z0-9_]* \\link_[a-z]*\(\[[0-9]*\]\)\?\$_[A-Z0-9_]* ' "$node_netlist" | awk '{ print substr($2, 2) }' | sort -u)
+    [ -n "$watched" ] || fail "no link flops in $node_netlist"
     for group in 0 1 2 3; do
-        scopes+=("gls_top.dut.u_node$group=$node_sdf")
-    done
-    simulate "$corner" "$sdf.inputs" "${scopes[@]}"
-    grep -E '^(mean clock|scan_in |chain [0-9]+:)' "$out/$corner.log" | sed "s/^/$corner: /"
+        for flop in $watched; do
+            echo "u_node$group/$flop"
+        done
+    done | awk -v COUNT=$((4 * $(echo "$watched" | wc -l))) '
+        BEGIN {
+            print "// Written by checks/gls/run.sh from the partition netlist"
+            print "localparam int WATCH_COUNT = " COUNT ";"
+            print "wire [WATCH_COUNT-1:0] watch_clock;"
+            print "wire [WATCH_COUNT-1:0] watch_data;"
+        }
+        {
+            name[NR - 1] = $1
+            split($1, part, "/")
+            printf "assign watch_clock[%d] = dut.%s.\\%s .CLK;\n", NR - 1, part[1], part[2]
+            printf "assign watch_data[%d] = dut.%s.\\%s .D;\n", NR - 1, part[1], part[2]
+        }
+        END {
+            printf "localparam string WATCH_NAME [WATCH_COUNT] = {"
+            for (i = 0; i < NR; i++) printf "%s\"%s\"", (i ? ", " : ""), name[i]
+            print "};"
+        }' > "$out/gls_watch.svh" || fail "cannot write $out/gls_watch.svh"
+
+    # The same harness without delays gives the reference of every captured bit. Its inputs change at
+    # the same latencies, so that no input races a clock edge.
+    simulate zero "$references"
+    grep -q "^GLS $level SHIFT PASS" "$out/zero.log" || fail "zero: $(grep "^GLS $level SHIFT" "$out/zero.log")"
+    bits=$(grep -c '^C ' "$out/zero.trace")
+    [ "$bits" -eq "$(sed -n 's/^capture: \([0-9]*\) chain flops unloaded$/\1/p' "$out/zero.log")" ] \
+        || fail "zero: $bits capture bits written, not one a chain flop"
+    grep '^C .*[xXzZ]$' "$out/zero.trace" > "$out/zero.unknown"
+    [ -s "$out/zero.unknown" ] && echo "zero: $(wc -l < "$out/zero.unknown") captured bits unknown without delays"
+
+    simulate "$corner" "$references" "${scopes[@]}"
+    grep -E '^(mean clock|scan_in |chain [0-9]+:|capture edge)' "$out/$corner.log" | sed "s/^/$corner: /"
     problems=()
-    judge_timing "$corner" "$sdf" "$node_sdf"
+    judge_timing "$corner" "${sdf_files[@]}"
     [ $violations -eq 0 ] || problems+=("$violations timing check violations")
     grep -q "^GLS $level SHIFT PASS" "$out/$corner.log" || problems+=("shift wrong")
+    compare_trace "$corner" zero C || problems+=("capture differs from the netlist without delays")
+
+    # Hold margin of the link flops in the capture frame, the least first, and of the path that the flat
+    # timing gives the least slack
+    path_flop=${GLS_CAPTURE_PATH:-u_node1/link_data[27]\$_DFF_PN0_}
+    if checks/gls/capture_margin.py "$out/$corner.log" "${scopes[@]}" > "$out/$corner.margins" 2> "$out/margins.err"; then
+        grep -F -m1 "margin $path_flop:" "$out/$corner.margins" | sed "s/^/$corner: path /"
+        head -3 "$out/$corner.margins" | sed "s/^/$corner: least /"
+        least=$(head -1 "$out/$corner.margins" | sed -n 's/.*, margin \([-0-9.]*\) ns$/\1/p')
+        [ -n "$least" ] || problems+=("no capture hold margin")
+        awk -v M="${least:-0}" 'BEGIN { exit !(M < 0) }' && problems+=("capture hold margin $least ns")
+    else
+        cat "$out/$corner.margins" "$out/margins.err" | tail -3 | sed "s/^/$corner: /"
+        problems+=("capture hold margins not measured")
+    fi
+
     if [ ${#problems[@]} -eq 0 ]; then
         summary+=("$corner PASS")
     else
         summary+=("$corner FAIL ($(IFS=,; echo "${problems[*]}" | sed 's/,/, /g'))")
         status=1
     fi
-    records="$(sed -n "s/^GLS $level SHIFT [A-Z]*: //p" "$out/$corner.log")"
+    records="$(sed -n "s/^GLS $level SHIFT [A-Z]*: //p" "$out/$corner.log"), $bits capture bits"
+    [ -n "${least:-}" ] && records="$records, least capture hold margin $least ns"
 fi
-
 verdict=PASS
 [ $status -eq 0 ] || verdict=FAIL
 result="GLS $level $verdict: $(IFS=';'; echo "${summary[*]}" | sed 's/;/; /g'), $records"
