@@ -200,7 +200,7 @@ define gls_sdf
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_$(2).log
 endef
 
-.PHONY: gls gls-eco gls-sdf-rag_node gls-rag_node gls-rag_top test-gls-bad-sdf
+.PHONY: gls gls-eco gls-sdf-rag_node gls-rag_node gls-rag_top test-gls-bad-sdf test-gls-bad-capture-sdf
 gls: gls-rag_node gls-rag_top
 
 # Release 1.3.1, whose partition changed by metal only. Its functional run is compared with release 1.3's
@@ -244,3 +244,32 @@ test-gls-bad-sdf:
 	    echo "GLS BAD SDF PASS: the run fails without the delay cells"; \
 	  else echo "GLS BAD SDF FAIL: the run does not fail without the delay cells"; exit 1; fi
 
+# The top's run with the delay cells of one link input path set to zero, in a copy of the top's fast SDF
+# and in a copy of the partition's that only the path's partition takes. The default is the path with the
+# least hold slack in the flat capture timing at fast. It passes only when the capture fails (run after
+# make gls-rag_top). GLS_BAD_PATH_CELLS=largest takes out only the largest delay cell, all every cell.
+GLS_BAD_PORT ?= node1_data[27]
+GLS_BAD_FLOP ?= u_node1/link_data[27]$$_DFF_PN0_
+GLS_BAD_PATH_CELLS ?= delay
+GLS_BAD_CAPTURE := $(GLS)/bad_capture_sdf
+test-gls-bad-capture-sdf:
+	@mkdir -p $(GLS_BAD_CAPTURE)
+	checks/gls/bad_capture_sdf.py --port '$(GLS_BAD_PORT)' --flop '$(GLS_BAD_FLOP)' --cells $(GLS_BAD_PATH_CELLS) \
+	  $(GLS_RUN_rag_top)/layout/final.v $(GLS_RUN_rag_node)/layout/final.v \
+	  $(call GLS_SDF,rag_top,fast) $(call GLS_SDF,rag_node,fast) \
+	  $(GLS_BAD_CAPTURE)/rag_top_fast.sdf $(GLS_BAD_CAPTURE)/rag_node_fast.sdf
+	bad_group=$$(echo '$(GLS_BAD_FLOP)' | sed -n 's|^u_node\([0-3]\)/.*|\1|p'); \
+	  scopes="gls_top.dut=$(GLS_BAD_CAPTURE)/rag_top_fast.sdf"; \
+	  for group in 0 1 2 3; do \
+	    node_sdf=$(call GLS_SDF,rag_node,fast); \
+	    [ "$$group" = "$$bad_group" ] && node_sdf=$(GLS_BAD_CAPTURE)/rag_node_fast.sdf; \
+	    scopes="$$scopes gls_top.dut.u_node$$group=$$node_sdf"; \
+	  done; \
+	  GLS_OUT=$(GLS_BAD_CAPTURE) GLS_CAPTURE_PATH='$(GLS_BAD_FLOP)' checks/gls/run.sh rag_top \
+	  $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) $(GLS_RUN_rag_node)/layout/final.v \
+	  $(GLS_CHAINS_rag_node) fast $$scopes > $(GLS_BAD_CAPTURE)/run.txt; \
+	  status=$$?; grep -E 'GLS rag_top|violations|^  |: path ' $(GLS_BAD_CAPTURE)/run.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^GLS rag_top FAIL: fast FAIL (.*\(capture differs\|timing check violations\)' \
+	       $(GLS_BAD_CAPTURE)/run.txt; then \
+	    echo "GLS BAD CAPTURE SDF PASS: the capture fails without the path's delay cells"; \
+	  else echo "GLS BAD CAPTURE SDF FAIL: the capture does not fail without the path's delay cells"; exit 1; fi
