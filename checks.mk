@@ -182,7 +182,8 @@ GLS_RUN_rag_node ?= $(BUILD)/signoff/rag_node
 GLS_RUN_rag_top ?= $(BUILD)/signoff/rag_top
 GLS_CHAINS_rag_node ?= $(NODE)/chains.txt
 GLS_CHAINS_rag_top ?= $(TOP)/chains.txt
-GLS_NODE_LIB ?= $(NODE_VIEWS)/rag_node_fast_1p32V_m40C.lib
+GLS_NODE_VIEWS ?= $(NODE_VIEWS)
+GLS_NODE_LIB ?= $(GLS_NODE_VIEWS)/rag_node_fast_1p32V_m40C.lib
 GLS_CORNER_slow := slow_1p08V_125C
 GLS_CORNER_fast := fast_1p32V_m40C
 GLS_LIBS_slow = $(SLOW_LIB_FILES)
@@ -200,14 +201,30 @@ define gls_sdf
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_$(2).log
 endef
 
-.PHONY: gls gls-eco gls-sdf-rag_node gls-rag_node gls-rag_top test-gls-bad-sdf
-gls: gls-rag_node gls-rag_top
+# The same in functional mode, whose constraints leave the functional clock paths of the scan muxes
+# timed. $(4) names the inputs whose reference latency is written beside the SDF.
+GLS_FUNC_SDF = $(GLS)/sdf/$(1)_func_$(2).sdf
+
+define gls_func_sdf
+	@mkdir -p $(GLS)/sdf
+	GLS_LIBS="$(GLS_LIBS_$(2)) $(3)" GLS_ODB=$(abspath $(GLS_RUN_$(1)))/layout/final.odb \
+	  GLS_SPEF=$(abspath $(GLS_RUN_$(1)))/parasitics/$(GLS_CORNER_$(2)).spef \
+	  GLS_SDC=$(abspath constraints/$(1).func.sdc) GLS_INPUT_PORTS="$(4)" \
+	  GLS_SDF=$(abspath $(call GLS_FUNC_SDF,$(1),$(2))) \
+	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/$(1)_func_$(2).log 2>&1 \
+	  || { tail -5 $(GLS)/sdf/$(1)_func_$(2).log; exit 1; }
+	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_func_$(2).log
+endef
+
+.PHONY: gls gls-eco gls-sdf-rag_node gls-rag_node gls-rag_top gls-sdf-func gls-top-func test-gls-top-func-sync \
+        test-gls-bad-sdf
+gls: gls-rag_node gls-rag_top gls-top-func
 
 # Release 1.3.1, whose partition changed by metal only. Its functional run is compared with release 1.3's
 # RTL and not with the patched copy, so a difference there can also come from the patch.
 gls-eco:
 	$(MAKE) --no-print-directory gls GLS=$(CHECKS)/gls_eco GLS_RUN_rag_node=$(BUILD)/signoff/rag_node-eco \
-	  GLS_RUN_rag_top=$(BUILD)/signoff/rag_top-eco GLS_NODE_LIB=$(abspath $(NODE_ECO_VIEWS))/rag_node_fast_1p32V_m40C.lib
+	  GLS_RUN_rag_top=$(BUILD)/signoff/rag_top-eco GLS_NODE_VIEWS=$(abspath $(NODE_ECO_VIEWS))
 
 gls-sdf-rag_node:
 	$(call gls_sdf,rag_node,slow)
@@ -222,6 +239,38 @@ gls-rag_top: gls-sdf-rag_node
 	GLS_OUT=$(GLS)/rag_top checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
 	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
 	  fast=$(call GLS_SDF,rag_top,fast)=$(call GLS_SDF,rag_node,fast)
+
+# Functional run of the top with its four partitions at both corners, side by side. Each corner takes
+# the SCOPE=SDF pairs of GLS_FUNC_SCOPES, so the arrangement of the SDF files can change here alone.
+GLS_FUNC_CORNERS ?= slow fast
+GLS_FUNC_SCOPES = gls_top_func.dut=$(call GLS_FUNC_SDF,rag_top,$(1)) \
+  $(foreach group,0 1 2 3,gls_top_func.dut.u_node$(group)=$(call GLS_FUNC_SDF,rag_node,$(1)))
+
+gls-sdf-func:
+	$(call gls_func_sdf,rag_node,slow,,node_valid)
+	$(call gls_func_sdf,rag_node,fast,,node_valid)
+	$(call gls_func_sdf,rag_top,slow,$(GLS_NODE_VIEWS)/rag_node_slow_1p08V_125C.lib,node0_valid ahb_hsel)
+	$(call gls_func_sdf,rag_top,fast,$(GLS_NODE_VIEWS)/rag_node_fast_1p32V_m40C.lib,node0_valid ahb_hsel)
+
+GLS_FUNC_OUT ?= $(GLS)/rag_top_func
+
+gls-top-func: gls-sdf-func
+	GLS_OUT=$(GLS_FUNC_OUT) checks/gls/run_top_func.sh $(GLS_RUN_rag_top)/layout/final.v \
+	  $(GLS_RUN_rag_node)/layout/final.v $(foreach corner,$(GLS_FUNC_CORNERS),--corner $(corner) \
+	  $(call GLS_FUNC_SDF,rag_top,$(corner)).inputs $(call GLS_FUNC_SCOPES,$(corner)))
+
+# The functional run at fast with the first stages' timing checks kept. It passes only when that run
+# fails and every violation lies on a listed first stage (run after make gls-top-func).
+test-gls-top-func-sync:
+	GLS_KEEP_SYNC_CHECKS=1 $(MAKE) --no-print-directory gls-top-func GLS_FUNC_CORNERS=fast \
+	  GLS_FUNC_OUT=$(GLS)/rag_top_func_sync > $(GLS)/rag_top_func_sync.txt 2>&1; \
+	  status=$$?; grep -E '^GLS rag_top FUNC|violations|^  ' $(GLS)/rag_top_func_sync.txt; \
+	  others=$$(awk 'NR == FNR { if ($$0 !~ /^#/) { name = $$1; gsub("/", ".", name); listed["gls_top_func.dut." name] = 1 }; next } \
+	    { name = $$2; gsub(/\\/, "", name) } !(name in listed) { print name }' \
+	    $(GLS)/rag_top_func_sync/sync_stages.txt $(GLS)/rag_top_func_sync/fast.violations | sort -u); \
+	  if [ $$status -ne 0 ] && [ -s $(GLS)/rag_top_func_sync/fast.violations ] && [ -z "$$others" ]; then \
+	    echo "GLS SYNC CHECKS PASS: the run fails on $$(wc -l < $(GLS)/rag_top_func_sync/fast.violations) violations, all on first stages"; \
+	  else echo "GLS SYNC CHECKS FAIL: status $$status, violations off the list: $${others:-none}"; exit 1; fi
 
 # The top's run on a copy of its fast SDF in which the delay cells on the scan input crossing of chain
 # GLS_BAD_CHAIN have no delay. It passes only when the run fails (run after make gls-rag_top). Without

@@ -28,13 +28,18 @@ if {[catch {
     read_spef $::env(GLS_SPEF)
     sta::set_path_divider /
 
-    # Latency that the shift constraints take as reference of each scan input, which is where a tester
-    # may change it at the earliest: the clock network delay of the input's worst hold path
+    # Latency that the constraints take as reference of each input (the scan inputs unless
+    # GLS_INPUT_PORTS names others), which is where a tester may change it at the earliest: the clock
+    # network delay of the input's worst hold path
     if {[info exists ::env(GLS_SDC)] && $::env(GLS_SDC) ne ""} {
         set ::clock_tree_built 1
         read_sdc $::env(GLS_SDC)
+        set patterns scan_in*
+        if {[info exists ::env(GLS_INPUT_PORTS)] && $::env(GLS_INPUT_PORTS) ne ""} {
+            set patterns $::env(GLS_INPUT_PORTS)
+        }
         set references [open $::env(GLS_SDF).inputs w]
-        foreach port [get_ports -quiet scan_in*] {
+        foreach port [get_ports -quiet $patterns] {
             set name [get_full_name $port]
             sta::redirect_string_begin
             report_checks -path_delay min -from $port -digits 4
