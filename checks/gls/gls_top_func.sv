@@ -4,7 +4,7 @@
 module gls_top_func;
 
     localparam real CORE_PERIOD = 8.5106;
-    localparam real HCLK_PERIOD = 10.0371;
+    localparam real HCLK_PERIOD = 10.041;
     localparam real TIME_REF_PERIOD = 97.65625;
     localparam real CLOCK_START = 80.0;
     localparam real HCLK_OFFSET = 3.3;
@@ -26,7 +26,7 @@ module gls_top_func;
     localparam int POLL_SLOT = 50;
     localparam int STATUS_WINDOW = 10;
     localparam int DISABLE_TOGGLE = 4;
-    localparam int PHASE_BINS = 34;
+    localparam int PHASE_BINS = 85;
 
     localparam logic [3:0] LINK_IDLE = 4'h0;
     localparam logic [3:0] LINK_WORD = 4'h1;
@@ -126,7 +126,8 @@ module gls_top_func;
 
     // Edge times
     // Edges sit at absolute times so that rounding never accumulates. The hclk period is not a simple
-    // ratio of the core period, so its edges slide through the core cycle by 1.5265 ns an hclk cycle.
+    // ratio of the core period, so its edges slide through the core cycle by 1.5304 ns an hclk cycle,
+    // and a transfer 50 hclk cycles after another starts 0.075 ns earlier in the core cycle.
     function automatic real core_rise(longint index);
         return CLOCK_START + (real'(index) + 0.5) * CORE_PERIOD;
     endfunction

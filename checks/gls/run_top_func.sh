@@ -191,7 +191,7 @@ run_corner() {
     if [ ${#problems[@]} -eq 0 ]; then
         echo "PASS" > "$out/$corner.result"
     else
-        echo "FAIL ($(IFS=';'; echo "${problems[*]}" | sed 's/;/; /g'))" > "$out/$corner.result"
+        echo "FAIL ($(IFS=','; echo "${problems[*]}" | sed 's/,/, /g'))" > "$out/$corner.result"
     fi
 }
 
