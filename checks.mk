@@ -240,3 +240,42 @@ test-gls-bad-sdf:
 	  if [ $$status -ne 0 ] && grep -q '^GLS rag_top FAIL: fast FAIL' $(GLS)/bad_sdf/run.txt; then \
 	    echo "GLS BAD SDF PASS: the run fails without the delay cells"; \
 	  else echo "GLS BAD SDF FAIL: the run does not fail without the delay cells"; exit 1; fi
+
+# Register port resets of 4 to 40 ns with a configuration write and a status read crossing. The RTL run
+# is part of CI. The netlist runs take the sign-off netlists of make gls, and the runs with delays also
+# their SDF, as SCOPE=SDF pairs below the harness so that another arrangement of the files needs no change
+# in the script. The top's slow SDF is written here, with the partition's slow timing view.
+SHORT_RESET := $(BUILD)/short_reset
+SHORT_RESET_CORNERS ?= fast slow
+GLS_NODE_LIB_slow ?= $(NODE_VIEWS)/rag_node_slow_1p08V_125C.lib
+SHORT_RESET_SDF = dut=$(call GLS_SDF,rag_top,$(1)) $(foreach group,0 1 2 3,dut.u_node$(group)=$(call GLS_SDF,rag_node,$(1)))
+SHORT_RESET_SDF_fast ?= $(call SHORT_RESET_SDF,fast)
+SHORT_RESET_SDF_slow ?= $(call SHORT_RESET_SDF,slow)
+
+.PHONY: short-reset short-reset-netlist short-reset-gls gls-sdf-rag_top-slow test-short-reset-bad
+short-reset:
+	SHORT_RESET_OUT=$(SHORT_RESET)/rtl tests/short_reset/run.sh rtl
+
+short-reset-netlist:
+	SHORT_RESET_OUT=$(SHORT_RESET)/netlist tests/short_reset/run.sh netlist $(GLS_RUN_rag_top)/layout/final.v \
+	  $(GLS_RUN_rag_node)/layout/final.v
+
+gls-sdf-rag_top-slow:
+	$(call gls_sdf,rag_top,slow,$(GLS_NODE_LIB_slow))
+
+# Every corner runs even after a failure
+short-reset-gls:
+	@status=0; $(foreach corner,$(SHORT_RESET_CORNERS),SHORT_RESET_OUT=$(SHORT_RESET)/$(corner) \
+	  tests/short_reset/run.sh sdf $(GLS_RUN_rag_top)/layout/final.v $(GLS_RUN_rag_node)/layout/final.v $(corner) \
+	  $(SHORT_RESET_SDF_$(corner)) || status=1;) exit $$status
+
+# The boundary set on the RTL with every case asked to end as after a long reset. It passes only when the
+# run fails on the stale reads of the 4 ns pulses.
+test-short-reset-bad:
+	@mkdir -p $(SHORT_RESET)
+	SHORT_RESET_OUT=$(SHORT_RESET)/bad SHORT_RESET_SETS=boundary SHORT_RESET_ARGS=+clean_from_ns=4 \
+	  tests/short_reset/run.sh rtl > $(SHORT_RESET)/bad.txt; \
+	  status=$$?; grep -E '^SHORT RESET|^  length' $(SHORT_RESET)/bad.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^SHORT RESET rtl FAIL: boundary .*stale-read' $(SHORT_RESET)/bad.txt; then \
+	    echo "SHORT RESET BAD PASS: the run fails when a 4 ns pulse must end as a long reset"; \
+	  else echo "SHORT RESET BAD FAIL: the run does not fail on the stale reads"; exit 1; fi

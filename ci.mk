@@ -4,8 +4,8 @@ CI_OUT := $(BUILD)/ci
 CI_CORES ?= 4
 SIGNOFF ?= signoff
 
-CI_STEPS := ci-vectors ci-slot-proof ci-node-function ci-top-function ci-place ci-equivalence ci-node-early \
-            ci-top-early
+CI_STEPS := ci-vectors ci-slot-proof ci-short-reset ci-node-function ci-top-function ci-place ci-equivalence \
+            ci-node-early ci-top-early
 
 .PHONY: ci slot-proof $(CI_STEPS)
 
@@ -51,6 +51,10 @@ slot-proof:
 	SLOT_PROOF_OUT=$(BUILD)/slot_proof tests/slot_reduction/run.sh
 
 ci-slot-proof: slot-proof
+
+# Register port resets of 4 to 40 ns on the RTL (about 30 s)
+ci-short-reset:
+	SHORT_RESET_OUT=$(CI_OUT)/short_reset tests/short_reset/run.sh rtl
 
 # Testbench, coverage and mutants of both levels
 ci-node-function:
