@@ -275,7 +275,8 @@ test-short-reset-bad:
 	@mkdir -p $(SHORT_RESET)
 	SHORT_RESET_OUT=$(SHORT_RESET)/bad SHORT_RESET_SETS=boundary SHORT_RESET_ARGS=+clean_from_ns=4 \
 	  tests/short_reset/run.sh rtl > $(SHORT_RESET)/bad.txt; \
-	  status=$$?; grep -E '^SHORT RESET|^  length' $(SHORT_RESET)/bad.txt; \
-	  if [ $$status -ne 0 ] && grep -q '^SHORT RESET rtl FAIL: boundary .*stale-read' $(SHORT_RESET)/bad.txt; then \
+	  status=$$?; grep -E '^SHORT RESET|^  length [0-9.]* phase' $(SHORT_RESET)/bad.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^SHORT RESET rtl FAIL: boundary .*fail their stated outcome' $(SHORT_RESET)/bad.txt \
+	    && grep -q '^  length 4.0 phase .*: stale-read$$' $(SHORT_RESET)/bad.txt; then \
 	    echo "SHORT RESET BAD PASS: the run fails when a 4 ns pulse must end as a long reset"; \
 	  else echo "SHORT RESET BAD FAIL: the run does not fail on the stale reads"; exit 1; fi

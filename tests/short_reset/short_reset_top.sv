@@ -503,9 +503,9 @@ module short_reset_top;
         if (!alive_at_first) begin
             behind_in_reset++;
         end
-        $display("CASE length %5.2f phase %3.1f position %0d raise %0d %s start %4.2f after clk_core: in flight write %s read %s 0x%08h;%0d fillers; first read %s %0d waits 0x%08h; first write %s %0d waits, STATE active %0d edges after; core side %s, status %s;%s %s",
+        $display("CASE length %5.2f phase %3.1f position %0d raise %0d %s start %4.2f after clk_core at %0.3f ns: in flight write %s read %s 0x%08h;%0d fillers; first read %s %0d waits 0x%08h; first write %s %0d waits, STATE active %0d edges after; core side %s, status %s;%s %s",
                  length, phase, position, raise, read_first ? "read-first " : "write-first",
-                 core_phase(pulse_start),
+                 core_phase(pulse_start), pulse_start,
                  write_in_flight.error ? "ERROR" : "OKAY", read_in_flight.error ? "ERROR" : "OKAY", read_in_flight.data,
                  fillers.size(), first_read.error ? "ERROR" : "OKAY", first_read.waits, first_read.data,
                  first_write.error ? "ERROR" : "OKAY", first_write.waits,
