@@ -410,7 +410,20 @@ After a core reset, status reads end with ERROR until the second ``hclk``
 edge after the core leaves reset, and the links take frames from the seventh
 or eighth ``clk_core`` edge after it (interface specification, Release
 timing). A frame that starts earlier is ignored whole, so the nodes need not
-wait for the block. ``hresetn`` must be held low for at least 26 ns.
+wait for the block.
+
+The chip's reset logic must hold ``hresetn`` low for at least 26 ns, whatever
+drives it (a power-on reset, a watchdog or a software-controlled reset
+register). The register port reset clears only the ``hclk`` side of the
+status crossing, and the core side needs up to three ``clk_core`` periods to
+return its acknowledge to rest. With ``hclk`` at 100 MHz a pulse shorter than
+about 5.5 ns can make a status read issued in the first ``hclk`` cycle after
+the reset ends return at once with OKAY and a stale value (interface
+specification, Short register port resets). The block recovers by itself,
+but software would not see the error. A glitch filter or a reset stretcher
+on the chip's side meets the minimum. Where that is not possible, software
+must not read a status register in the first ``hclk`` cycle after the reset
+ends.
 
 Scan chains
 -----------

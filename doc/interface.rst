@@ -614,10 +614,7 @@ The register port leaves reset at the second rising edge of ``hclk`` after
 earlier has no effect and gets OKAY at once. One whose address phase ends at
 the next edge, in the first cycle after the reset ends, is taken like any
 other, a status read included. ``hresetn`` must stay low for at least 26 ns
-(three ``clk_core`` periods). The core side of the status crossing is not
-reset with it and needs that long to return its acknowledge to rest, and
-after a shorter pulse the first status read can end early with a stale
-value.
+(see Short register port resets).
 
 At ``R3`` the register port also sends the default set to the core again.
 A configuration write whose address phase ends at ``R3`` therefore waits for
@@ -641,9 +638,9 @@ clock and that the synchronizer never samples low. The domain then leaves
 reset at the second rising edge after the pulse ends, as after a long
 reset, and the tables above apply from that edge. A pulse of ``rst_core_n``
 shorter than a ``clk_core`` period is therefore a full core reset. A pulse
-of ``hresetn`` shorter than 26 ns is a full register port reset, with the
-hazard given above: the bus must stay idle until 26 ns after ``hresetn``
-fell.
+of ``hresetn`` shorter than a ``hclk`` period is a full register port reset,
+but it is below the minimum of 26 ns, with the hazard given in Short register
+port resets.
 
 Each of these counts passes one synchronizer. Where the signal that it
 samples changes within 1 ns of an edge (``rst_core_n`` or ``hresetn`` rising
@@ -651,6 +648,65 @@ within 1 ns of an edge of its own clock, ``C`` within 1 ns of an ``hclk``
 edge, or ``H3`` within 1 ns of a ``clk_core`` edge), that edge may or may not
 take the change, every count after it may move by one edge of that clock,
 and either outcome is correct. Everywhere else the outcome is fixed.
+
+Short register port resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hresetn`` must stay low for at least 26 ns, three ``clk_core`` periods.
+It resets the ``hclk`` side of both crossings but not the core side, which
+follows the requests through its synchronizers. When the pulse takes a
+request from 1 back to 0, the core sees the change late, and its acknowledge
+returns to 0 at the third ``clk_core`` edge after ``hresetn`` falls, at most
+25.5 ns after the fall. A status read that starts before then takes the old
+acknowledge as its answer. The port takes its first transfer at ``R3``, more
+than two ``hclk`` periods after ``hresetn`` rises, so with ``hclk`` at
+100 MHz only a pulse shorter than 3 x 8.51 - 2 x 10 = 5.5 ns can meet this
+case. The minimum of 26 ns holds at any ``hclk`` period.
+
+The runs of ``tests/short_reset`` pulse ``hresetn`` for 4 to 40 ns with a
+configuration write and a status read crossing, at phases across ``hclk``
+and ``clk_core``, and then issue a read and a write in the first cycle after
+the reset ends. With ``hclk`` at 100 MHz they give these outcomes.
+
+============= ==================================================================
+Pulse         Outcome
+============= ==================================================================
+26 ns or more As for any register port reset: the transfers during the reset
+              end at once with OKAY and no effect, the first read (``R3``)
+              takes 5 to 8 wait states and returns a current value, and the
+              first write takes its wait state and reaches the core.
+5.5 to 26 ns  The same in every run. This is outside the stated minimum and
+              not guaranteed at another ``hclk`` period.
+4 to 5.5 ns   The same, except that a status read at ``R3`` can end after two
+              wait states with OKAY and a stale value.
+============= ==================================================================
+
+These outcomes hold on the RTL, on the top's netlist without delays and on
+it with the fast corner's delays, where the stale reads reached 5.25 ns.
+The run with delays also reported timing check violations at the fall of
+``hresetn``, for long pulses as well, which are not yet explained (see the
+test notes).
+
+A stale read needs three things: the status request at 1 when the pulse
+falls (an odd number of status reads since the last register port reset,
+the one in flight included), the fall less than about ``5.5 - L`` ns after a
+``clk_core`` edge for a pulse of ``L`` ns, and the rise just before an
+``hclk`` edge. The value returned is the last one that the core loaded for
+the crossing, usually STATE, because the pulse also clears the index that
+the core reads. The block recovers by itself. The core still answers the
+stale read's request, after which request and acknowledge are in step, and
+every later read and write in the runs was correct. A configuration write at
+``R3`` is not affected. Keeping status reads away from the first ``hclk``
+cycle after the reset ends avoids the case, as does the minimum length.
+
+At ``R3`` the core's copy of the register port reset (``registers_alive``),
+which passes two ``clk_core`` flops after ``R2``, can still hold the core's
+configuration at the default set. A write taken at ``R3`` waits for the
+acknowledge of the default set that the port sends at ``R3``, and in the
+runs no set sent after a reset reached the core before ``registers_alive``
+rose. A status read at ``R3`` is answered by the core logic, which the
+register port reset does not clear. So no transfer taken at ``R3`` acts on
+logic that is still in reset.
 
 Requests that meet
 ------------------
