@@ -201,23 +201,23 @@ define gls_sdf
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_$(2).log
 endef
 
-# $(1) corner (slow or fast): the top with its four partitions in one timing session, each level with its
-# sign-off netlist and parasitics. The partitions' port nets are joined into the top's nets first, because the
-# timer takes a net's parasitics from its highest level, and a partition's output driver would otherwise see
-# only the top's wire.
-GLS_FLAT_SDC ?= constraints/rag_top.func.sdc
+# $(1) mode (func or shift), $(2) corner (slow or fast): the top with its four partitions in one timing
+# session, each level with its sign-off netlist and parasitics. The partitions' port nets are joined into the
+# top's nets first, because the timer takes a net's parasitics from its highest level, and a partition's output
+# driver would otherwise see only the top's wire. The SDF writer gives no delay to an arc that the mode's
+# constraints disable (the clock muxes' functional input in shift mode, for one), so each mode has its own.
 define gls_sdf_flat
 	@mkdir -p $(GLS)/sdf
 	checks/gls/stitch_spef.py --instances u_node0,u_node1,u_node2,u_node3 \
-	  --top $(GLS_RUN_rag_top)/parasitics/$(GLS_CORNER_$(1)).spef --node $(GLS_RUN_rag_node)/parasitics/$(GLS_CORNER_$(1)).spef \
-	  --out $(GLS)/sdf/flat_$(1).spef
-	GLS_FLAT=1 GLS_LIBS="$(GLS_LIBS_$(1))" GLS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS)" \
+	  --top $(GLS_RUN_rag_top)/parasitics/$(GLS_CORNER_$(2)).spef --node $(GLS_RUN_rag_node)/parasitics/$(GLS_CORNER_$(2)).spef \
+	  --out $(GLS)/sdf/flat_$(1)_$(2).spef
+	GLS_FLAT=1 GLS_LIBS="$(GLS_LIBS_$(2))" GLS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS)" \
 	  GLS_TOP_NETLIST=$(GLS_RUN_rag_top)/layout/final.v GLS_NODE_NETLIST=$(GLS_RUN_rag_node)/layout/final.v \
-	  GLS_SPEF=$(GLS)/sdf/flat_$(1).spef GLS_SDC=$(GLS_FLAT_SDC) GLS_SDF=$(call GLS_SDF,flat,$(1)) \
-	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/flat_$(1).log 2>&1 \
-	  || { tail -5 $(GLS)/sdf/flat_$(1).log; exit 1; }
-	@grep '^WRITE SDF' $(GLS)/sdf/flat_$(1).log
-	rm -f $(GLS)/sdf/flat_$(1).spef
+	  GLS_SPEF=$(GLS)/sdf/flat_$(1)_$(2).spef GLS_SDC=constraints/rag_top.$(1).sdc GLS_SDF=$(call GLS_SDF,flat_$(1),$(2)) \
+	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/flat_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(GLS)/sdf/flat_$(1)_$(2).log; exit 1; }
+	@grep '^WRITE SDF' $(GLS)/sdf/flat_$(1)_$(2).log
+	rm -f $(GLS)/sdf/flat_$(1)_$(2).spef
 endef
 
 # The same in functional mode, whose constraints leave the functional clock paths of the scan muxes
@@ -235,9 +235,9 @@ define gls_func_sdf
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_func_$(2).log
 endef
 
-.PHONY: gls gls-eco gls-sdf-rag_node gls-sdf-flat gls-sdf-flat-slow gls-sdf-flat-fast gls-boundary gls-rag_node gls-rag_top \
+.PHONY: gls gls-eco gls-sdf-rag_node gls-sdf-flat $(GLS_FLAT_SDFS) gls-boundary gls-rag_node gls-rag_top \
         gls-sdf-func gls-top-func test-gls-top-func-sync test-gls-bad-sdf test-gls-bad-capture-sdf test-gls-flat-unjoined
-gls: gls-rag_node gls-rag_top gls-top-func
+gls: gls-rag_node gls-rag_top gls-top-func gls-boundary
 
 # Release 1.3.1, whose partition changed by metal only. Its functional run is compared with release 1.3's
 # RTL and not with the patched copy, so a difference there can also come from the patch.
@@ -249,17 +249,16 @@ gls-sdf-rag_node:
 	$(call gls_sdf,rag_node,slow)
 	$(call gls_sdf,rag_node,fast)
 
-gls-sdf-flat: gls-sdf-flat-slow gls-sdf-flat-fast
-gls-sdf-flat-slow:
-	$(call gls_sdf_flat,slow)
-gls-sdf-flat-fast:
-	$(call gls_sdf_flat,fast)
+GLS_FLAT_SDFS := gls-sdf-flat-func-slow gls-sdf-flat-func-fast gls-sdf-flat-shift-fast
+gls-sdf-flat: $(GLS_FLAT_SDFS)
+$(GLS_FLAT_SDFS): gls-sdf-flat-%:
+	$(call gls_sdf_flat,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
 # How far the partition's own SDF is from the flat one at its ports
-gls-boundary: gls-sdf-rag_node gls-sdf-flat
+gls-boundary: gls-sdf-rag_node gls-sdf-flat-func-slow gls-sdf-flat-func-fast
 	for corner in slow fast; do \
 	  checks/gls/boundary.py $$corner $(GLS_RUN_rag_node)/layout/final.v $(GLS)/sdf/rag_node_$$corner.sdf \
-	    $(GLS)/sdf/flat_$$corner.sdf || exit 1; \
+	    $(GLS)/sdf/flat_func_$$corner.sdf || exit 1; \
 	done | tee $(GLS)/boundary.txt
 
 # The flat SDF must fail without the partitions' nets, as when the joined SPEF lacks them
@@ -267,7 +266,7 @@ test-gls-flat-unjoined:
 	@mkdir -p $(GLS)/unjoined
 	GLS_FLAT=1 GLS_LIBS="$(GLS_LIBS_fast)" GLS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS)" \
 	  GLS_TOP_NETLIST=$(GLS_RUN_rag_top)/layout/final.v GLS_NODE_NETLIST=$(GLS_RUN_rag_node)/layout/final.v \
-	  GLS_SPEF=$(GLS_RUN_rag_top)/parasitics/$(GLS_CORNER_fast).spef GLS_SDC=$(GLS_FLAT_SDC) \
+	  GLS_SPEF=$(GLS_RUN_rag_top)/parasitics/$(GLS_CORNER_fast).spef GLS_SDC=constraints/rag_top.func.sdc \
 	  GLS_SDF=$(GLS)/unjoined/flat_fast.sdf \
 	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/unjoined/flat_fast.log 2>&1; \
 	  grep '^WRITE SDF' $(GLS)/unjoined/flat_fast.log; \
@@ -280,29 +279,28 @@ gls-rag_node: gls-sdf-rag_node
 	  slow=$(call GLS_SDF,rag_node,slow) fast=$(call GLS_SDF,rag_node,fast)
 
 # The top's SDF by scope: its own at the top and the partition's in each partition instance
-GLS_TOP_SCOPES ?= gls_top.dut=$(call GLS_SDF,rag_top,fast) \
-                  $(foreach group,0 1 2 3,gls_top.dut.u_node$(group)=$(call GLS_SDF,rag_node,fast))
+GLS_TOP_SCOPES ?= gls_top.dut=$(call GLS_SDF,flat_shift,fast)
+GLS_TOP_REFERENCES = $(call GLS_SDF,rag_top,fast).inputs
 
-gls-rag_top: gls-sdf-rag_node
+gls-rag_top: gls-sdf-flat-shift-fast
 	$(call gls_sdf,rag_top,fast,$(GLS_NODE_LIB))
-	GLS_OUT=$(GLS)/rag_top checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
+	GLS_OUT=$(GLS)/rag_top GLS_SCAN_IN_REFERENCES=$(GLS_TOP_REFERENCES) checks/gls/run.sh rag_top \
+	  $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
 	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) fast $(GLS_TOP_SCOPES)
 
 # Functional run of the top with its four partitions at both corners, side by side. Each corner takes
 # the SCOPE=SDF pairs of GLS_FUNC_SCOPES, so the arrangement of the SDF files can change here alone.
 GLS_FUNC_CORNERS ?= slow fast
-GLS_FUNC_SCOPES = gls_top_func.dut=$(call GLS_FUNC_SDF,rag_top,$(1)) \
-  $(foreach group,0 1 2 3,gls_top_func.dut.u_node$(group)=$(call GLS_FUNC_SDF,rag_node,$(1)))
+GLS_FUNC_SCOPES = gls_top_func.dut=$(call GLS_SDF,flat_func,$(1))
 
+# The top's own sessions give the reference latencies of the inputs
 gls-sdf-func:
-	$(call gls_func_sdf,rag_node,slow,,node_valid)
-	$(call gls_func_sdf,rag_node,fast,,node_valid)
 	$(call gls_func_sdf,rag_top,slow,$(GLS_NODE_VIEWS)/rag_node_slow_1p08V_125C.lib,node0_valid ahb_hsel)
 	$(call gls_func_sdf,rag_top,fast,$(GLS_NODE_VIEWS)/rag_node_fast_1p32V_m40C.lib,node0_valid ahb_hsel)
 
 GLS_FUNC_OUT ?= $(GLS)/rag_top_func
 
-gls-top-func: gls-sdf-func
+gls-top-func: gls-sdf-func gls-sdf-flat-func-slow gls-sdf-flat-func-fast
 	GLS_OUT=$(GLS_FUNC_OUT) checks/gls/run_top_func.sh $(GLS_RUN_rag_top)/layout/final.v \
 	  $(GLS_RUN_rag_node)/layout/final.v $(foreach corner,$(GLS_FUNC_CORNERS),--corner $(corner) \
 	  $(call GLS_FUNC_SDF,rag_top,$(corner)).inputs $(call GLS_FUNC_SCOPES,$(corner)))
@@ -329,10 +327,10 @@ GLS_BAD_CELLS ?= all
 test-gls-bad-sdf:
 	@mkdir -p $(GLS)/bad_sdf
 	checks/gls/bad_sdf.py --chain $(GLS_BAD_CHAIN) $(if $(filter all,$(GLS_BAD_CELLS)),--all) \
-	  $(GLS_RUN_rag_top)/layout/final.v $(call GLS_SDF,rag_top,fast) $(GLS)/bad_sdf/rag_top_fast.sdf
-	GLS_OUT=$(GLS)/bad_sdf checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
-	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
-	  fast=$(GLS)/bad_sdf/rag_top_fast.sdf=$(call GLS_SDF,rag_node,fast) > $(GLS)/bad_sdf/run.txt; \
+	  $(GLS_RUN_rag_top)/layout/final.v $(call GLS_SDF,flat_shift,fast) $(GLS)/bad_sdf/flat_shift_fast.sdf
+	GLS_OUT=$(GLS)/bad_sdf GLS_SCAN_IN_REFERENCES=$(GLS_TOP_REFERENCES) checks/gls/run.sh rag_top \
+	  $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
+	  fast gls_top.dut=$(GLS)/bad_sdf/flat_shift_fast.sdf > $(GLS)/bad_sdf/run.txt; \
 	  status=$$?; grep -E 'GLS rag_top|violations|^  |chain $(GLS_BAD_CHAIN):' $(GLS)/bad_sdf/run.txt; \
 	  if [ $$status -ne 0 ] && grep -q '^GLS rag_top FAIL: fast FAIL' $(GLS)/bad_sdf/run.txt; then \
 	    echo "GLS BAD SDF PASS: the run fails without the delay cells"; \
@@ -350,18 +348,11 @@ test-gls-bad-capture-sdf:
 	@mkdir -p $(GLS_BAD_CAPTURE)
 	checks/gls/bad_capture_sdf.py --port '$(GLS_BAD_PORT)' --flop '$(GLS_BAD_FLOP)' --cells $(GLS_BAD_PATH_CELLS) \
 	  $(GLS_RUN_rag_top)/layout/final.v $(GLS_RUN_rag_node)/layout/final.v \
-	  $(call GLS_SDF,rag_top,fast) $(call GLS_SDF,rag_node,fast) \
-	  $(GLS_BAD_CAPTURE)/rag_top_fast.sdf $(GLS_BAD_CAPTURE)/rag_node_fast.sdf
-	bad_group=$$(echo '$(GLS_BAD_FLOP)' | sed -n 's|^u_node\([0-3]\)/.*|\1|p'); \
-	  scopes="gls_top.dut=$(GLS_BAD_CAPTURE)/rag_top_fast.sdf"; \
-	  for group in 0 1 2 3; do \
-	    node_sdf=$(call GLS_SDF,rag_node,fast); \
-	    [ "$$group" = "$$bad_group" ] && node_sdf=$(GLS_BAD_CAPTURE)/rag_node_fast.sdf; \
-	    scopes="$$scopes gls_top.dut.u_node$$group=$$node_sdf"; \
-	  done; \
-	  GLS_OUT=$(GLS_BAD_CAPTURE) GLS_CAPTURE_PATH='$(GLS_BAD_FLOP)' checks/gls/run.sh rag_top \
-	  $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) $(GLS_RUN_rag_node)/layout/final.v \
-	  $(GLS_CHAINS_rag_node) fast $$scopes > $(GLS_BAD_CAPTURE)/run.txt; \
+	  $(call GLS_SDF,flat_shift,fast) $(GLS_BAD_CAPTURE)/flat_shift_fast.sdf
+	GLS_OUT=$(GLS_BAD_CAPTURE) GLS_CAPTURE_PATH='$(GLS_BAD_FLOP)' GLS_SCAN_IN_REFERENCES=$(GLS_TOP_REFERENCES) \
+	  checks/gls/run.sh rag_top $(GLS_RUN_rag_top)/layout/final.v $(GLS_CHAINS_rag_top) \
+	  $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) fast gls_top.dut=$(GLS_BAD_CAPTURE)/flat_shift_fast.sdf \
+	  > $(GLS_BAD_CAPTURE)/run.txt; \
 	  status=$$?; grep -E 'GLS rag_top|violations|^  |: path ' $(GLS_BAD_CAPTURE)/run.txt; \
 	  if [ $$status -ne 0 ] && grep -q '^GLS rag_top FAIL: fast FAIL (.*\(capture differs\|timing check violations\)' \
 	       $(GLS_BAD_CAPTURE)/run.txt; then \
@@ -370,16 +361,12 @@ test-gls-bad-capture-sdf:
 
 # Register port resets of 4 to 40 ns with a configuration write and a status read crossing. The RTL run
 # is part of CI. The netlist runs take the sign-off netlists of make gls, and the runs with delays also
-# their SDF, as SCOPE=SDF pairs below the harness so that another arrangement of the files needs no change
-# in the script. The top's slow SDF is written here, with the partition's slow timing view.
+# the flat functional SDF of each corner.
 SHORT_RESET := $(BUILD)/short_reset
 SHORT_RESET_CORNERS ?= fast slow
-GLS_NODE_LIB_slow ?= $(NODE_VIEWS)/rag_node_slow_1p08V_125C.lib
-SHORT_RESET_SDF = dut=$(call GLS_SDF,rag_top,$(1)) $(foreach group,0 1 2 3,dut.u_node$(group)=$(call GLS_SDF,rag_node,$(1)))
-SHORT_RESET_SDF_fast ?= $(call SHORT_RESET_SDF,fast)
-SHORT_RESET_SDF_slow ?= $(call SHORT_RESET_SDF,slow)
+SHORT_RESET_SDF = dut=$(call GLS_SDF,flat_func,$(1))
 
-.PHONY: short-reset short-reset-netlist short-reset-gls gls-sdf-rag_top-slow test-short-reset-bad
+.PHONY: short-reset short-reset-netlist short-reset-gls test-short-reset-bad
 short-reset:
 	SHORT_RESET_OUT=$(SHORT_RESET)/rtl tests/short_reset/run.sh rtl
 
@@ -387,14 +374,11 @@ short-reset-netlist:
 	SHORT_RESET_OUT=$(SHORT_RESET)/netlist tests/short_reset/run.sh netlist $(GLS_RUN_rag_top)/layout/final.v \
 	  $(GLS_RUN_rag_node)/layout/final.v
 
-gls-sdf-rag_top-slow:
-	$(call gls_sdf,rag_top,slow,$(GLS_NODE_LIB_slow))
-
 # Every corner runs even after a failure
-short-reset-gls:
+short-reset-gls: $(foreach corner,$(SHORT_RESET_CORNERS),gls-sdf-flat-func-$(corner))
 	@status=0; $(foreach corner,$(SHORT_RESET_CORNERS),SHORT_RESET_OUT=$(SHORT_RESET)/$(corner) \
 	  tests/short_reset/run.sh sdf $(GLS_RUN_rag_top)/layout/final.v $(GLS_RUN_rag_node)/layout/final.v $(corner) \
-	  $(SHORT_RESET_SDF_$(corner)) || status=1;) exit $$status
+	  $(call SHORT_RESET_SDF,$(corner)) || status=1;) exit $$status
 
 # The boundary set on the RTL with every case asked to end as after a long reset. It passes only when the
 # run fails on the stale reads of the 4 ns pulses.

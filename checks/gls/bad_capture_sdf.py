@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Copies of the top's and the partition's SDF with the delay cells of one link input path set to zero delay."""
+"""Copy of the top's flat SDF with the delay cells of one link input path set to zero delay."""
 
 import argparse
 import re
-import shutil
 import sys
 
 from bad_sdf import read_netlist
@@ -61,10 +60,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("top_netlist")
     parser.add_argument("node_netlist")
-    parser.add_argument("top_sdf")
-    parser.add_argument("node_sdf")
-    parser.add_argument("out_top_sdf")
-    parser.add_argument("out_node_sdf")
+    parser.add_argument("sdf", help="SDF of the top with its partitions")
+    parser.add_argument("out_sdf")
     parser.add_argument("--port", required=True, help="top input port, such as node1_data[27]")
     parser.add_argument("--flop", required=True, help="partition flop at the end of the path, such as "
                         "u_node1/link_data[27]$_DFF_PN0_")
@@ -93,10 +90,9 @@ def main():
         pin_net = re.search(r"\.%s\(([^()]*)\)" % node_port, match.group(1)).group(1).strip()
     top_path = trace_back(top_instances, top_drivers, pin_net, args.port)
 
-    top_sdf = open(args.top_sdf).read()
-    node_sdf = open(args.node_sdf).read()
-    cells = [(name, cell, "top", iopath(top_sdf, name)) for name, cell in reversed(top_path)]
-    cells += [(name, cell, "node", iopath(node_sdf, name)) for name, cell in reversed(node_path)]
+    sdf = open(args.sdf).read()
+    cells = [(name, cell, "top", iopath(sdf, name)) for name, cell in reversed(top_path)]
+    cells += [(name, cell, "node", iopath(sdf, partition + "/" + name)) for name, cell in reversed(node_path)]
     print("path: %s %s %s/%s/D" % (args.port, " ".join("%s%s(%.3f)" % ("" if level == "top" else partition + "/",
                                                                      name, delay)
                                                      for name, _, level, delay in cells), partition, flop))
@@ -112,15 +108,10 @@ def main():
         chosen = delay_cells
 
     for name, cell, level, delay in chosen:
-        if level == "top":
-            top_sdf = zero(top_sdf, name)
-        else:
-            node_sdf = zero(node_sdf, name)
-        print("zeroed: %s%s, %s, %.3f ns" % ("" if level == "top" else partition + "/", name, cell, delay))
-    open(args.out_top_sdf, "w").write(top_sdf)
-    open(args.out_node_sdf, "w").write(node_sdf)
-    shutil.copyfile(args.top_sdf + ".inputs", args.out_top_sdf + ".inputs")
-
+        full_name = name if level == "top" else partition + "/" + name
+        sdf = zero(sdf, full_name)
+        print("zeroed: %s, %s, %.3f ns" % (full_name, cell, delay))
+    open(args.out_sdf, "w").write(sdf)
 
 if __name__ == "__main__":
     main()

@@ -3,7 +3,6 @@
 
 import argparse
 import re
-import shutil
 import sys
 
 DRIVER_PINS = ("X", "Y", "Q")
@@ -85,7 +84,6 @@ def main():
         if count != 1:
             sys.exit("%d IOPATH entries of %s edited, 1 expected" % (count, name))
     open(args.out, "w").write(sdf)
-    shutil.copyfile(args.sdf + ".inputs", args.out + ".inputs")
     cells = " ".join("%s(%.3f)" % (name, delays[name]) if name in delays else name for name, _ in reversed(path))
     print("crossing of chain %d: scan_in[%d] %s %s" % (args.chain, args.chain, cells, pin))
     for name in chosen:

@@ -155,5 +155,6 @@ close $input
 close $output
 file delete $raw
 
-puts "WRITE SDF [file tail $::env(GLS_SDF)]: $moved check conditions moved to the clock event, $dropped partition cells dropped,\
-    $nested partition names made hierarchical"
+set flat_names [expr {$flat ? ", $nested partition names made hierarchical" : ""}]
+puts "WRITE SDF [file tail $::env(GLS_SDF)]: $moved check conditions moved to the clock event, $dropped partition cells\
+    dropped$flat_names"

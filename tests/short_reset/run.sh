@@ -64,18 +64,19 @@ else
         defines=""
         corner=$4
         shift 4
-        # The timing checks of synchronizer first stages come off a copy of each file
-        mkdir -p "$out/sdf" || fail "cannot make $out/sdf"
+        # The timing checks of the synchronizer first stages in the crossing lists come off a copy of each file
+        checks/gls/sync_stages.py --top-toml signoff/rag_top.common.toml --node-toml signoff/rag_node.common.toml \
+            --top-netlist "$2" --node-netlist "$3" -o "$out/sync_stages.txt" > "$out/sync_stages.log" 2>&1 \
+            || fail "synchronizer stages: $(tail -3 "$out/sync_stages.log")"
+        pairs=()
         for pair in "$@"; do
-            file=${pair#*=}
-            [ -s "$file" ] || fail "missing or empty SDF $file"
-            copy=$out/sdf/$(basename "$file")
-            if [ ! -s "$copy" ] || [ "$file" -nt "$copy" ]; then
-                tests/short_reset/first_stage_sdf.py "$file" "$copy" > "$copy.txt" || fail "cannot copy $file"
-            fi
-            head -1 "$copy.txt"
-            timing+=("short_reset_top.${pair%%=*}=$copy")
+            [ -s "${pair#*=}" ] || fail "missing or empty SDF ${pair#*=}"
+            pairs+=("short_reset_top.$pair")
         done
+        copies=$(checks/gls/drop_checks.py --root short_reset_top.dut "$out/sync_stages.txt" "$out/sdf" "${pairs[@]}" \
+            2> "$out/sdf.log") || fail "cannot copy the SDF: $(tail -3 "$out/sdf.log")"
+        echo "$(cat "$out/sync_stages.log"); $(tail -1 "$out/sdf.log")"
+        read -r -a timing <<< "$copies"
         simulator=tools/gls.sh
     fi
 fi
