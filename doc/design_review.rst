@@ -14,7 +14,8 @@ the power breakdown of release 1.1. R1.2-14 to R1.2-16 were found by the
 sign-off runs and project checks of the first release 1.2 layout. R1.3-1
 to R1.3-5 are the findings of the review of the release 1.3 plan (spare
 cells) and its metal-only change of release 1.3.1, and R1.3-6 to R1.3-9 were
-found while building them. A row marked open names the
+found while building them. R1.3-10 to R1.3-12 were found by the short
+register port reset runs of release 1.3.3. A row marked open names the
 change that would close it. A row that is not covered names the reason.
 
 .. list-table::
@@ -827,3 +828,63 @@ change that would close it. A row that is not covered names the reason.
        write to the row in between, would give wrong words.
      - ``tests/eco_assertion`` (the assertion fires in 11 of 12 runs; the
        bench's data checks pass).
+   * - R1.3-10
+     - ``hresetn`` is low for 4 ns, falling 0.1 ns after a ``clk_core`` edge
+       and rising 1 ns before an ``hclk`` edge, while a status read is
+       crossing. The pulse takes the status request back to 0, but the
+       core's acknowledge returns to rest only at the third ``clk_core``
+       edge after the fall (up to 25.5 ns), and the port takes a transfer at
+       ``R3``, about 24.5 ns after the fall. A status read there ends after
+       two wait states with OKAY and the last value that the core loaded
+       (0x00000000, STATE). Seen up to 4.25 ns on the RTL and the netlist
+       and up to 5.25 ns with the fast corner's delays. The block recovers
+       by itself.
+     - minor
+     - Documentation, because no metal-only change is small: the core side
+       of the status crossing would need the register port reset through a
+       new reset crossing, or the port would need to wait for the
+       acknowledge to return to rest, and both need new flops. The
+       interface states the minimum of 26 ns with its reason and the
+       outcome of each length (Short register port resets), and the
+       integration notes pass the minimum to the chip with a glitch filter
+       or reset stretcher, or no status read in the first ``hclk`` cycle
+       after the reset.
+     - ``make short-reset`` (RTL, in CI) and ``short-reset-netlist``: 16032
+       cases a run, the stale reads counted; ``make test-short-reset-bad``
+       fails the run when a 4 ns pulse must end as a long one.
+   * - R1.3-11
+     - The port takes its first transfer at ``R3`` while the core's copy of
+       the register port reset (``registers_alive``), two ``clk_core`` flops
+       behind ``R2``, may still be low and hold the core's configuration at
+       the default set (10998 of 12960 sweep cases on the RTL).
+     - minor
+     - None needed: a write at ``R3`` waits for the acknowledge of the
+       default set that the port sends at ``R3``, and a status read is
+       answered by core logic that this reset does not clear. The interface
+       states it.
+     - ``make short-reset``: no set sent after a reset reached the core
+       while ``registers_alive`` was low.
+   * - R1.3-12
+     - The register port reset clears ``u_hreset_view`` at once, so
+       ``registers_alive`` falls at any phase of ``clk_core``. It selects the
+       default set at the data inputs of ``core_config`` and opens the
+       enable of ``u_gate_core_side``, so in the ``clk_core`` cycle of the
+       fall a configuration bit can take its old or its default value, or
+       go metastable, and the gated clock can pass a short pulse. With the
+       fast corner's delays the short reset runs report setup violations
+       there (4 on ``core_config`` in the boundary set), besides those of
+       the reset view's own flops, whose data and reset fall together at
+       the assertion and whose release is asynchronous by design.
+     - minor
+     - Documentation. The next ``clk_core`` edge loads the default set
+       whole, because ``registers_alive`` stays low and holds the gate open,
+       so the configuration is mixed for one cycle at most and the block
+       needs no second reset. The interface states that the output frame in
+       progress when ``hresetn`` falls may carry one sample formed with that
+       mix, and the integration notes pass it to the chip: a register port
+       reset in traffic ends the frame in progress, whose last samples are
+       not to be used. Synchronizing the view's assertion would need new
+       flops.
+     - ``make short-reset-gls`` at fast, kept as a listed miss
+       (``tests/README.rst``); not run at slow in the record.
+

@@ -6,14 +6,14 @@ partitions already placed inside it. The hub chip carries two copies, and
 each copy has its own pins, supplies and registers. Ports, budgets, register
 map and reset outcomes are in the interface specification, and the sizes and
 budgets behind them in the specification. Releases 1.3 and 1.3.1 keep the
-ports, budgets and outlines; their own figures are in ``runs/release_1_3.rst``
-and ``runs/release_1_3_1.rst`` (clean run of commit aeea65c), and the
-thinnest margins there are the partition's hold at fast, +0.062 ns, and the
-flat capture hold at fast, +0.050 ns. The other measured figures on this page
-are those of release 1.2 from the clean run of commit f7dce51, from its sign-off runs
-(``build/signoff/LEVEL/report.json``) and its project checks (``make
-checks``, which writes under ``build/checks``), unless a section names
-another run.
+ports, budgets and outlines of release 1.2. The measured figures on this
+page come from the clean ``make signoff`` of commit b198afb (release 1.3.2,
+``runs/release_1_3_2.rst``), which built the layouts of releases 1.3 and
+1.3.1, from its sign-off runs (``build/signoff/LEVEL/report.json``) and its
+project checks (``make checks`` and ``make checks-eco``, which write under
+``build/checks``). Where a section names another run, its figures were not
+taken again on these layouts. The gate-level runs with delays are described
+in ``checks/gls/README.rst``.
 
 Views
 -----
@@ -211,11 +211,14 @@ Power
 -----
 
 Sign-off's power check simulates the bench's workload run (four streams)
-at slow_1p08V_125C and the 8.5106 ns period. Release 1.2 draws 89.56 mW
-there: 18.88 mW in each partition and 14.05 mW in the top's own cells and
-its output buffer SRAM (release 1.1: 112.41, 23.78 and 17.27 mW). With
-every stream disabled the standard cells draw 2.96% of their workload
-power. The register group gates of release 1.2 are latch-based gates with
+at slow_1p08V_125C and the 8.5106 ns period. Release 1.3 draws 89.89 mW
+there: 18.96 mW in each partition and 14.07 mW in the top's own cells and
+its output buffer SRAM. Release 1.3.1, which qualifies the partition's SRAM
+reads, draws 75.52 mW: 15.36 mW in each partition and the same 14.07 mW in
+the top (release 1.2: 89.56, 18.88 and 14.05 mW; release 1.1: 112.41,
+23.78 and 17.27 mW). With every stream disabled the standard cells of
+release 1.3 draw 3.05% of their workload power. The register group gates
+of release 1.2 and later are latch-based gates with
 ``scan_en`` on their test enable, so in shift every flop takes every shift
 edge as in release 1.1, and shift power is unchanged (Shift power and IR
 drop below).
@@ -276,7 +279,8 @@ Clocks
      - test modes only, held low in func mode
 
 Every clock enters on Metal2 or Metal3 at one pin (pin centres from
-``build/rag_top/views/rag_top.lef`` at commit f7dce51, origin at the
+``build/rag_top/views/rag_top.lef`` at commit f7dce51, which releases 1.3
+and 1.3.1 keep, origin at the
 south-west corner):
 
 .. list-table::
@@ -316,8 +320,9 @@ south-west corner):
 because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
 Port budgets count from the mean clock arrival at the block's port registers
-(2.64 ns after the clock pin at the slow corner and 1.06 ns at the fast one,
-sign-off at commit f7dce51; 2.65 ns at slow in release 1.1), so the chip
+(2.67 ns after the clock pin at the slow corner and 1.05 ns at the fast one,
+sign-off of commit b198afb, both releases; 2.64 and 1.06 ns in release 1.2),
+so the chip
 balances the PCS and the receiver to that arrival.
 
 In func mode ``scan_mode`` and ``scan_en`` are tied low and ``test_clk`` is
@@ -331,7 +336,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing at commit f7dce51).
+timing of commit b198afb, both releases).
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +430,14 @@ on the chip's side meets the minimum. Where that is not possible, software
 must not read a status register in the first ``hclk`` cycle after the reset
 ends.
 
+The register port reset reaches the core's configuration asynchronously, so
+in the ``clk_core`` cycle in which it arrives the configuration can be a mix
+of the old and the default set. The output frame in progress when
+``hresetn`` falls ends as for a disable, and its last samples should be
+dropped by the receiver. A chip that must keep the output clean through a
+register port reset writes CTRL to 0 and waits for the frame to end before
+asserting ``hresetn``.
+
 Scan chains
 -----------
 
@@ -442,7 +455,8 @@ back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
-are those of the files that ``make handoff`` wrote at commit f7dce51.
+are those of the files that ``make handoff`` wrote at commit f7dce51, and
+the chain files of the clean run of commit b198afb give the same.
 
 ======== ================== ===== =============== ============= ================== =======
 Chains   Ports              Group Shift clock     Edge in 40 ns Flops              Lockups
@@ -525,8 +539,12 @@ partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
 edges and the drop at shift power. Every figure comes from ``make checks``
-on the layouts of commit f7dce51, which writes its result files under
-``build/checks``.
+in the clean run of commit b198afb, which writes its result files under
+``build/checks``. The flat timing, group hold and stagger figures are those
+of release 1.3.1 (``make checks-eco``, whose files replace release 1.3's),
+and release 1.3 gave the same worst slacks in every mode and corner
+(``runs/release_1_3.rst``). The shift power figures are release 1.3's and
+were not measured for release 1.3.1.
 
 Timing in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,10 +555,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     1.751 ns       0.312 ns
-shift     fast     3.235 ns       0.108 ns
-capture   slow     0.682 ns       0.312 ns
-capture   fast     3.538 ns       0.108 ns
+shift     slow     1.125 ns       0.321 ns
+shift     fast     3.339 ns       0.109 ns
+capture   slow     0.406 ns       0.321 ns
+capture   fast     3.448 ns       0.050 ns
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -552,10 +570,10 @@ partition pins.
 ========== ======== ============== ======== ==========================
 Mode       Corner   Worst pair     Slack    Pairs with paths
 ========== ======== ============== ======== ==========================
-shift      slow     node0 to top   9.238 ns 8 of 20
-shift      fast     top to node3   8.480 ns 8 of 20
-capture    slow     node1 to top   0.623 ns 8 of 20
-capture    fast     top to node0   0.145 ns 8 of 20
+shift      slow     node0 to top   9.131 ns 8 of 20
+shift      fast     node0 to top   8.442 ns 8 of 20
+capture    slow     top to node0   0.685 ns 8 of 20
+capture    fast     top to node0   0.142 ns 8 of 20
 ========== ======== ============== ======== ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
@@ -563,7 +581,9 @@ about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
 fast corner the tightest case. The lockup latches of chains 16 and 17 stay
 inside the top group. The worst hold into them at the fast corner in capture
-is 0.150 ns (``scan_lockup_17``) and out of them 4.042 ns.
+is 0.168 ns (``scan_lockup_16``) and out of them 3.953 ns. The thinnest
+capture hold of all, 0.050 ns, is not between groups: it is the link input
+``node1_data[27]`` into ``u_node1``, referred to the top group's clock.
 
 Separation of the shift edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,8 +595,8 @@ arrival with the early derate less this group's latest with the late derate.
 ======== ============= ============= ============= ============= ============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
 ======== ============= ============= ============= ============= ============
-slow     7.126 ns      6.988 ns      7.072 ns      7.122 ns      7.184 ns
-fast     7.632 ns      7.568 ns      7.618 ns      7.554 ns      7.751 ns
+slow     7.172 ns      6.976 ns      7.165 ns      7.152 ns      7.128 ns
+fast     7.652 ns      7.507 ns      7.624 ns      7.591 ns      7.749 ns
 ======== ============= ============= ============= ============= ============
 
 Every separation is above the 6 ns that the requirement asks for.
@@ -591,8 +611,8 @@ a fresh seed for every pattern as in section 2.1.2 of "In-depth exploration
 and optimization of low-power test vector generation based on LFSR
 reseeding". No low-power fill or seed ordering is used, so the shift is the
 high-activity case that section 2.2.1 of that document names as the main
-source of test power. The fill made 47.7% of the partition's 2,673 scan
-flops and 47.1% of the top's 1,715 change on each shift edge. The functional
+source of test power. The fill made 47.1% of the partition's 2,673 scan
+flops and 48.8% of the top's 1,715 change on each shift edge. The functional
 clocks, which the shift harness ties low, are held at 0 in the analysis.
 
 Power is taken at slow_1p08V_125C with the final parasitics, and each drop is
@@ -602,15 +622,15 @@ four partitions.
 ========= ========= ========== ============ ============ ========
 Level     Case      Power      VDD drop     VSS drop     Limit
 ========= ========= ========== ============ ============ ========
-rag_node  shift     5.946 mW   0.051%       0.060%       0.625%
-rag_node  workload  18.163 mW  0.215%       0.262%       0.625%
-rag_top   shift     28.323 mW  0.228%       0.196%       1.375%
-rag_top   workload  87.083 mW  0.667%       0.628%       1.375%
+rag_node  shift     5.928 mW   0.058%       0.072%       0.625%
+rag_node  workload  18.251 mW  0.263%       0.218%       0.625%
+rag_top   shift     28.409 mW  0.228%       0.196%       1.375%
+rag_top   workload  87.422 mW  0.736%       0.630%       1.375%
 ========= ========= ========== ============ ============ ========
 
 Full load draws about 3.1 times the shift power at both levels (3.7 in
 release 1.1, before the register group gates), so the workload case sets
-the judged drop (0.262% in the partition and 0.667% in the top). The gates
+the judged drop (0.263% in the partition and 0.736% in the top). The gates
 are open in shift, so shift power is that of release 1.1. The limit of each level is 1.25 times its share of the 2% at
 workload power. The root of the partition's core clock tree sits at its
 east edge, and at the width of revision 1.1 the last regular VSS strap on
@@ -676,20 +696,31 @@ of up to 75 cycles, or 27 cycles during a drop wait, is bridged without loss.
 Known limits
 ------------
 
-- The thinnest measured margins are listed below. Sign-off figures are
-  from the sign-off runs at commit f7dce51 and flat figures from ``make
-  checks`` on the same layouts.
+- The thinnest measured margins are listed below, from the sign-off runs
+  and ``make checks-eco`` of the clean run of commit b198afb. Releases 1.3
+  and 1.3.1 give the same figures except where both are shown. The density
+  is that of commit f7dce51 (release 1.2), not measured again.
 
-  ======================= ============ ==========================================================
-  Margin                  Figure       Where
-  ======================= ============ ==========================================================
-  top hold, sign-off      +0.108 ns    fast, func, ``u_hreset_sync`` first stage into its second
-  top hold, flat          +0.103 ns    fast, func, ``u_node1`` buffer write data into bank 1's SRAM
-  partition hold          +0.074 ns    fast, func, ``rd_time[13]`` into its input register
-  top setup               +0.173 ns    slow, func, ``ahb_hwdata[14]`` into ``u_ahb.gain[2][5]``
-  partition setup         +0.284 ns    slow, func, lock slot into ``u_loop.entry_rate_ok``
-  TopMetal2 density       66.5%        of the block, against the die's limit of 70%
-  ======================= ============ ==========================================================
+  ======================= =================== ===================================================
+  Margin                  Figure              Where
+  ======================= =================== ===================================================
+  top hold, flat          +0.050 ns           fast, capture, ``node1_data[27]`` into
+                                              ``u_node1/link_data[27]``
+  partition hold          +0.062 ns           fast, func, ``rd_time[8]`` into ``release_time[8]``
+  top hold, sign-off      +0.070 ns           fast, capture, ``node1_data[27]`` into ``u_node1``
+  flat setup              +0.184 ns           slow, func, ``u_cdc.core_config[5]`` into
+                                              ``u_arbiter.lag[23]``
+  top setup               +0.244 ns           slow, func, output buffer SRAM into
+                                              ``u_out_fifo.stage[1][28]``
+  partition setup         +0.693 ns (1.3),    slow, func, ``u_loop.read_slot[4]`` into
+                          +0.519 ns (1.3.1)   ``u_loop.entry_rate_ok`` (1.3); ``u_loop.position``
+                                              into the banks' read enables (1.3.1)
+  TopMetal2 density       66.5%               of the block, against the die's limit of 70%
+  ======================= =================== ===================================================
+
+  In the gate-level capture run with delays the flat capture hold path keeps
+  0.195 ns between its data and the flop's hold limit, which has no derate
+  or uncertainty (``checks/gls/README.rst``).
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).

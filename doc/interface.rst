@@ -683,9 +683,19 @@ Pulse         Outcome
 
 These outcomes hold on the RTL, on the top's netlist without delays and on
 it with the fast corner's delays, where the stale reads reached 5.25 ns.
-The run with delays also reported timing check violations at the fall of
-``hresetn``, for long pulses as well, which are not yet explained (see the
-test notes).
+The run with delays also reports timing check violations at the fall of
+``hresetn``, for pulses of every length, which the next paragraph explains.
+
+The register port reset clears the core's copy of it (``registers_alive``)
+at once, at any phase of ``clk_core``. In the ``clk_core`` cycle of that
+fall each bit of the core's configuration can take its old or its default
+value, because ``registers_alive`` selects the default set at their inputs
+and opens their clock gate, and the next edge loads the default set whole.
+So for one cycle the partitions and the output logic can see a mix of the
+old and the default set, and the output frame in progress when ``hresetn``
+falls may carry samples formed with it. Its last samples should not be used
+(this is read from the RTL and the timing check reports; the mix itself
+was not seen in the runs). The block needs no second reset.
 
 A stale read needs three things: the status request at 1 when the pulse
 falls (an odd number of status reads since the last register port reset,
