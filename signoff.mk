@@ -27,6 +27,8 @@ handoff:
 SIGNOFF_LOG = $(BUILD)/signoff-$(subst /,-,$(patsubst signoff/%.toml,%,$(1))).log
 signoff_config = $(SIGNOFF) run $(1) -j $(2) > $(call SIGNOFF_LOG,$(1)) 2>&1
 SIGNOFF_PAIR_CORES ?= 6
+# The gate-level steps run three SDF writers or simulations of four threads side by side
+GLS_JOBS ?= 3
 
 signoff: rag_node rag_top rag_node-eco rag_node-eco-views rag_top-eco
 	-$(call signoff_config,signoff/rag_node.toml,$(SIGNOFF_CORES))
@@ -48,7 +50,8 @@ signoff: rag_node rag_top rag_node-eco rag_node-eco-views rag_top-eco
 	done; \
 	for step in checks checks-eco xcheck gls gls-eco; do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  case $$step in gls*) jobs="-j $(GLS_JOBS) -O" ;; *) jobs= ;; esac; \
+	  if $(MAKE) --no-print-directory $$jobs $$step; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$open open, $$failed failed"; \

@@ -61,14 +61,16 @@ if {[catch {
             if {$line eq "" || [string match "Found *" $line]} {
                 continue
             }
-            set port [get_ports -quiet $line]
-            set net [get_nets -quiet $line]
-            if {$port ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+            if {[regexp {(^|/)spare_[^/]*/[A-Z_]+$} $line] || [regexp {u_macro/A_DOUT\[[0-9]+\]$} $line]} {
                 continue
             }
-            if {![regexp {(^|/)spare_[^/]*/[A-Z_]+$} $line] && ![regexp {u_macro/A_DOUT\[[0-9]+\]$} $line]} {
-                lappend unannotated $line
+            if {[string first / $line] < 0 && [get_ports -quiet $line] ne ""} {
+                set net [get_nets -quiet $line]
+                if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+                    continue
+                }
             }
+            lappend unannotated $line
         }
         if {[llength $unannotated]} {
             error "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]"
