@@ -57,6 +57,8 @@ else
         [ -s "$file" ] || fail "missing or empty netlist $file"
     done
     sources="$2 $3"
+    top_netlist=$2
+    node_netlist=$3
     simulator=tools/simulate.sh
     defines=-DNETLIST
     if [ "$mode" = sdf ]; then
@@ -66,7 +68,7 @@ else
         shift 4
         # The timing checks of the synchronizer first stages in the crossing lists come off a copy of each file
         checks/gls/sync_stages.py --top-toml signoff/rag_top.common.toml --node-toml signoff/rag_node.common.toml \
-            --top-netlist "$2" --node-netlist "$3" -o "$out/sync_stages.txt" > "$out/sync_stages.log" 2>&1 \
+            --top-netlist "$top_netlist" --node-netlist "$node_netlist" -o "$out/sync_stages.txt" > "$out/sync_stages.log" 2>&1 \
             || fail "synchronizer stages: $(tail -3 "$out/sync_stages.log")"
         pairs=()
         for pair in "$@"; do
