@@ -837,8 +837,8 @@ change that would close it. A row that is not covered names the reason.
        ``R3``, about 24.5 ns after the fall. A status read there ends after
        two wait states with OKAY and the last value that the core loaded
        (0x00000000, STATE). Seen up to 4.25 ns on the RTL and the netlist
-       and up to 5.25 ns with the fast corner's delays. The block recovers
-       by itself.
+       and up to 5 ns and 6 ns with the fast and slow corners' delays. The
+       block recovers by itself.
      - minor
      - Documentation, because no metal-only change is small: the core side
        of the status crossing would need the register port reset through a
@@ -872,9 +872,11 @@ change that would close it. A row that is not covered names the reason.
        fall a configuration bit can take its old or its default value, or
        go metastable, and the gated clock can pass a short pulse. With the
        fast corner's delays the short reset runs report setup violations
-       there (4 on ``core_config`` in the boundary set), besides those of
-       the reset view's own flops, whose data and reset fall together at
-       the assertion and whose release is asynchronous by design.
+       there (53 on ``core_config``, 144 on ``status_data`` and 19 on the
+       gate in the sweep at fast, all within 7 ns of the fall), besides those
+       of ``hclk`` registers held in reset, whose models check data whatever
+       the reset does, and of the reset view's two stages, whose release is
+       asynchronous by design.
      - minor
      - Documentation. The next ``clk_core`` edge loads the default set
        whole, because ``registers_alive`` stays low and holds the gate open,
@@ -885,6 +887,7 @@ change that would close it. A row that is not covered names the reason.
        reset in traffic ends the frame in progress, whose last samples are
        not to be used. Synchronizing the view's assertion would need new
        flops.
-     - ``make short-reset-gls`` at fast, kept as a listed miss
-       (``tests/README.rst``); not run at slow in the record.
+     - ``make short-reset-gls`` at fast and slow, which fails on these
+       checks and is kept as a listed miss (``tests/README.rst``). The mix
+       itself was not seen: every case ended with the RTL's outcome.
 

@@ -422,7 +422,7 @@ drives it (a power-on reset, a watchdog or a software-controlled reset
 register). The register port reset clears only the ``hclk`` side of the
 status crossing, and the core side needs up to three ``clk_core`` periods to
 return its acknowledge to rest. With ``hclk`` at 100 MHz a pulse shorter than
-about 5.5 ns can make a status read issued in the first ``hclk`` cycle after
+about 6 ns can make a status read issued in the first ``hclk`` cycle after
 the reset ends return at once with OKAY and a stale value (interface
 specification, Short register port resets). The block recovers by itself,
 but software would not see the error. A glitch filter or a reset stretcher

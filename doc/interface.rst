@@ -660,8 +660,10 @@ returns to 0 at the third ``clk_core`` edge after ``hresetn`` falls, at most
 25.5 ns after the fall. A status read that starts before then takes the old
 acknowledge as its answer. The port takes its first transfer at ``R3``, more
 than two ``hclk`` periods after ``hresetn`` rises, so with ``hclk`` at
-100 MHz only a pulse shorter than 3 x 8.51 - 2 x 10 = 5.5 ns can meet this
-case. The minimum of 26 ns holds at any ``hclk`` period.
+100 MHz only a pulse shorter than about 3 x 8.51 - 2 x 10 = 5.5 ns can meet
+this case. The clock arrival at the registers moves that bound with the
+corner, and in the runs it reached 6 ns at slow. The minimum of 26 ns holds
+at any ``hclk`` period and corner.
 
 The runs of ``tests/short_reset`` pulse ``hresetn`` for 4 to 40 ns with a
 configuration write and a status read crossing, at phases across ``hclk``
@@ -675,16 +677,23 @@ Pulse         Outcome
               end at once with OKAY and no effect, the first read (``R3``)
               takes 5 to 8 wait states and returns a current value, and the
               first write takes its wait state and reaches the core.
-5.5 to 26 ns  The same in every run. This is outside the stated minimum and
-              not guaranteed at another ``hclk`` period.
-4 to 5.5 ns   The same, except that a status read at ``R3`` can end after two
+7 to 26 ns    The same in every run. This is outside the stated minimum and
+              not guaranteed at another ``hclk`` period. Pulses between 6
+              and 7 ns were not run.
+4 to 6 ns     The same, except that a status read at ``R3`` can end after two
               wait states with OKAY and a stale value.
 ============= ==================================================================
 
-These outcomes hold on the RTL, on the top's netlist without delays and on
-it with the fast corner's delays, where the stale reads reached 5.25 ns.
-The run with delays also reports timing check violations at the fall of
-``hresetn``, for pulses of every length, which the next paragraph explains.
+These outcomes hold on the RTL and on the top's netlist without delays,
+where the stale reads reached 4.25 ns, and on it with the delays of the fast
+and slow corners, where they reached 5 ns and 6 ns. The runs with delays
+also report timing check violations within 7 ns after ``hresetn`` falls,
+for pulses of every length, and at the release of the core's copy of the
+reset. Most lie on ``hclk`` registers that the reset already holds, whose
+cell models check their data whatever the reset pin does, and on the two
+stages of that copy, a reset synchronizer whose second stage takes its
+first stage's 0 whatever its timing. The rest lie on the core side of the
+crossing, which the next paragraph explains.
 
 The register port reset clears the core's copy of it (``registers_alive``)
 at once, at any phase of ``clk_core``. In the ``clk_core`` cycle of that
@@ -699,7 +708,8 @@ was not seen in the runs). The block needs no second reset.
 
 A stale read needs three things: the status request at 1 when the pulse
 falls (an odd number of status reads since the last register port reset,
-the one in flight included), the fall less than about ``5.5 - L`` ns after a
+the one in flight included), the fall less than about ``5.5 - L`` ns (at
+the slow corner ``6 - L`` ns) after a
 ``clk_core`` edge for a pulse of ``L`` ns, and the rise just before an
 ``hclk`` edge. The value returned is the last one that the core loaded for
 the crossing, usually STATE, because the pulse also clears the index that
