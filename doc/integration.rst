@@ -719,7 +719,7 @@ Known limits
   ======================= =================== ===================================================
 
   In the gate-level capture run with delays the flat capture hold path keeps
-  0.195 ns between its data and the flop's hold limit, which has no derate
+  0.197 ns between its data and the flop's hold limit, which has no derate
   or uncertainty (``checks/gls/README.rst``).
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
