@@ -11,7 +11,9 @@ page come from the clean ``make signoff`` of commit b198afb (release 1.3.2,
 ``runs/release_1_3_2.rst``), which built the layouts of releases 1.3 and
 1.3.1, from its sign-off runs (``build/signoff/LEVEL/report.json``) and its
 project checks (``make checks`` and ``make checks-eco``, which write under
-``build/checks``). Where a section names another run, its figures were not
+``build/checks``). The run of record of release 1.3.3 (commit 1dd67ea,
+``runs/release_1_3_3.rst``) gave the same final DEFs, sign-off figures and
+project check lines. Where a section names another run, its figures were not
 taken again on these layouts. The gate-level runs with delays are described
 in ``checks/gls/README.rst``.
 

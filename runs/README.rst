@@ -482,6 +482,17 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 389,116 node, 208,208 top
      - release_1_3_2.rst
+   * - release_1_3_3
+     - 1dd67ea
+     - both
+     - clean make signoff of both releases with the top's functional and capture runs with delays on the flat SDF (4455 s): bases and final DEFs equal to the recorded, every figure as in release 1.3.2; short register port resets of 4 to 40 ns (R1.3-10 to R1.3-12)
+     - +0.693 node, +0.244 top; ECO +0.519, +0.244
+     - 0
+     - +0.062 node, +0.070 top
+     - 0
+     - 0
+     - 389,116 node, 208,208 top
+     - release_1_3_3.rst
 
 RTL freeze
 ----------
