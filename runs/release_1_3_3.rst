@@ -77,10 +77,11 @@ timing checks by name (``checks/gls/sync_stages.py``, 13 instances):
   partition's ``u_reset_sync.stage1``.
 
 Every other check stays on. ``make test-gls-top-func-sync`` keeps those
-checks too and passes only when the run then fails on them alone; with the
-partitions' own SDF it failed on one setup check of
-``u_cdc.u_status_request_sync.stage1`` (missed by 8 ps), whose unknown
-reached ``ahb_hreadyout``.
+checks too and passes only when the run then fails on them alone. On the
+flat SDF it failed on one setup check of
+``u_cdc.u_status_request_sync.stage1`` at 30578.690 ns (limit 131 ps,
+missed by 8 ps), whose unknown reached the register port, and ended ``GLS
+SYNC CHECKS PASS: the run fails on 1 violations, all on first stages``.
 
 =================== ======= ======= ====================================================================
 Release             slow    fast    Result
@@ -125,8 +126,10 @@ of the flat SDF (``hold2885``, 0.157 ns, and ``u_node1/hold5727``, 0.097 ns).
 The data then changes 0.035 ns ahead of the flop's hold limit, the flop takes
 the new value without a check firing, and 1 of 12,407 bits differs:
 ``GLS BAD CAPTURE SDF PASS: the capture fails without the path's delay
-cells``. ``make test-gls-bad-sdf`` (chain 7's crossing) still fails its run,
-now also with 307 captured bits wrong.
+cells``. With ``hold2885`` alone zeroed (``GLS_BAD_PATH_CELLS=largest``) the
+run still passes with a margin of 0.051 ns, so both cells must go, as on the
+partitions' own SDF. ``make test-gls-bad-sdf`` (chain 7's crossing) still
+fails its run, now also with 307 captured bits wrong.
 
 Short register port resets
 --------------------------
@@ -217,12 +220,17 @@ reset runs were made on a complete build of commit b198afb, whose layouts
 are these, with the scripts of this release; they are not part of ``make
 signoff``.
 
+CI (``.ci/run`` with an empty ``HOME``, clean clone of commit 4581cf7, whose
+build inputs are those of 1dd67ea) passed 9 of 9 steps in 866 s. The new
+step runs the short resets on the RTL in about 40 s. The partition's
+function step ends open on its mutant draw, which ``tb/pending`` lists,
+and the sign-off command then exits 0, so CI counts the step as passed, as
+in every run since release 1.2.
+
 Not run
 -------
 
 - The partition's mutant bar, as in release 1.3.2.
-- ``make test-gls-top-func-sync`` and the single-cell case of the capture
-  failing input on the flat SDF; both were run on the partitions' own SDF.
 - Reset releases swept in phase in the top's functional run: the second
   stages' recovery checks are on, and the releases are placed.
 - A register port reset in mid-traffic with delays other than the short
