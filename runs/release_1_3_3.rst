@@ -31,7 +31,8 @@ because it is refused (``WRITE SDF FAIL: 104633 drivers without
 parasitics``).
 
 The partition's own SDF differs from the flat one only at its port cells
-(``make gls-boundary``, release 1.3):
+and at arcs that the two modes' constraints disable (``make gls-boundary``,
+release 1.3):
 
 ======== ====================================================== ======================================
 Corner   Largest output driver difference (280 arcs)            Largest input cell difference (348)
