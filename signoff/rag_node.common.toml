@@ -74,8 +74,14 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The macro simulates as the kit's model, its two files unchanged, with the
+# project's checker of the macro's pin rules bound to it (tb/rag_sram_monitor.sv,
+# specification "Memories"), in the bench and in every netlist run.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/rag_sram_monitor.sv"]
 
 [power]
 workload = "test=workload"

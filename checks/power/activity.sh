@@ -48,7 +48,7 @@ for run in workload idle; do
     [ $run = workload ] && window="+steady +window_ns=20000"
     log=$out/$run.log
     rm -f "$out/$run.vcd"
-    $SIMULATE "power_dump_${level#rag_}" "$log" $rtl "${@:2}" tb/rag_tb.sv checks/power/power_dump.sv \
+    $SIMULATE "power_dump_${level#rag_}" "$log" $rtl "${@:2}" tb/rag_sram_monitor.sv tb/rag_tb.sv checks/power/power_dump.sv \
         +test=$run +period_ns=$period $window +vcd="$out/$run.vcd"
     status=$?
     window_line=$(grep "^POWER WINDOW from" "$log")
