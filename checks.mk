@@ -391,3 +391,27 @@ test-short-reset-bad:
 	    && grep -q '^  length 4.0 phase .*: stale-read$$' $(SHORT_RESET)/bad.txt; then \
 	    echo "SHORT RESET BAD PASS: the run fails when a 4 ns pulse must end as a long reset"; \
 	  else echo "SHORT RESET BAD FAIL: the run does not fail on the stale reads"; exit 1; fi
+
+# SRAM pin rules (tb/rag_sram_monitor.sv): the monitor seen to fail on each rule in scratch copies, and the
+# same-edge reads of sign-off's bench runs of both partition releases, repeated with the corruption on and
+# off with every output compared, and counted by macro and run.
+.PHONY: sram-rules test-sram-rules sram-trace sram-counts
+SRAM_RULES := $(CHECKS)/sram_rules
+SRAM_BENCHES := rag_node rag_node-eco
+
+sram-rules: test-sram-rules sram-trace sram-counts
+
+test-sram-rules:
+	SRAM_RULES_OUT=$(SRAM_RULES)/cases tests/sram_rules/run.sh
+
+sram-trace:
+	for level in $(SRAM_BENCHES); do \
+	  echo "== $$level"; \
+	  tests/sram_rules/trace.sh $(BUILD)/signoff/$$level/bench $(SRAM_RULES)/trace_$$level || exit 1; \
+	done
+
+sram-counts:
+	for level in $(SRAM_BENCHES); do \
+	  echo "== $$level"; \
+	  python3 tests/sram_rules/counts.py $(BUILD)/signoff/$$level/bench || exit 1; \
+	done

@@ -48,7 +48,7 @@ signoff: rag_node rag_top rag_node-eco rag_node-eco-views rag_top-eco
 	    *) failed=$$((failed + 1)) ;; \
 	  esac; \
 	done; \
-	for step in checks checks-eco xcheck gls gls-eco; do \
+	for step in checks checks-eco xcheck sram-rules gls gls-eco; do \
 	  echo "== $$step"; \
 	  case $$step in gls*) jobs="-j $(GLS_JOBS) -O" ;; *) jobs= ;; esac; \
 	  if $(MAKE) --no-print-directory $$jobs $$step; then \
