@@ -42,7 +42,7 @@ for window in shift capture; do
     log=$out/$window.log
     rm -f "$out/$window.vcd"
     $SIMULATE "$harness" "$log" "$out/flush_chains.sv" checks/shift_power/scan_fill.sv "${netlists[@]}" \
-        "checks/shift_power/$harness.sv" +window=$window +vcd="$out/$window.vcd"
+        tb/rag_sram_monitor.sv "checks/shift_power/$harness.sv" +window=$window +vcd="$out/$window.vcd"
     status=$?
     if [ $status -ne 0 ]; then
         tail -10 "$log"
@@ -51,6 +51,7 @@ for window in shift capture; do
     grep -q "^ERROR" "$log" && fail "$(grep -m1 "^ERROR" "$log"), log in $log"
     grep -q "^POWER WINDOW to" "$log" || fail "$window window never closed, log in $log"
     [ -s "$out/$window.vcd" ] || fail "$window run wrote no activity"
+    grep -q "^SRAM .* scan mode edges, 0 rule violations" "$log" || fail "no SRAM monitor report, log in $log"
     echo "$window: $(grep "^POWER WINDOW" "$log" | sed 's/^POWER WINDOW //' | paste -sd' ')"
 done
 echo "SHIFT ACTIVITY $level PASS: $out/shift.vcd and $out/capture.vcd"

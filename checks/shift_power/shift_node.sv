@@ -81,9 +81,28 @@ module shift_node;
         $dumpvars(2, dut);
     endtask
 
+    // The figures assume idle macros: both MEN pins of every macro low at
+    // each of its clock edges in scan mode, checked by the bench's monitor
+    // (tb/rag_sram_monitor.sv), which reports here before the run ends.
+    localparam int SRAM_MACROS = 2;
+    initial rag_sram_monitor_pkg::scan_mode = 1'b1;
+
+    task automatic report_macros();
+        int macros = 0;
+        foreach (rag_sram_monitor_pkg::scan_edges[name]) begin
+            macros++;
+            $display("SRAM %s: %0d scan mode edges, %0d rule violations", name,
+                     rag_sram_monitor_pkg::scan_edges[name], rag_sram_monitor_pkg::violations[name]);
+            if (rag_sram_monitor_pkg::violations[name] != 0) $display("ERROR: SRAM %s broke a pin rule", name);
+            if (rag_sram_monitor_pkg::scan_edges[name] == 0) $display("ERROR: SRAM %s saw no clock edge in scan mode", name);
+        end
+        if (macros != SRAM_MACROS) $display("ERROR: %0d SRAM monitors found, %0d expected", macros, SRAM_MACROS);
+    endtask
+
     task automatic close_window(string name, int edges);
         if (name != window) return;
         $dumpflush;
+        report_macros();
         $display("POWER WINDOW to %0.1f ns, %0d edges", $realtime, edges);
         $finish;
     endtask
