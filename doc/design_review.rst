@@ -15,7 +15,8 @@ sign-off runs and project checks of the first release 1.2 layout. R1.3-1
 to R1.3-5 are the findings of the review of the release 1.3 plan (spare
 cells) and its metal-only change of release 1.3.1, and R1.3-6 to R1.3-9 were
 found while building them. R1.3-10 to R1.3-12 were found by the short
-register port reset runs of release 1.3.3. A row marked open names the
+register port reset runs of release 1.3.3, and R1.3-13 and R1.3-14 by the
+SRAM pin rule monitor of release 1.3.4. A row marked open names the
 change that would close it. A row that is not covered names the reason.
 
 .. list-table::
@@ -890,4 +891,45 @@ change that would close it. A row that is not covered names the reason.
      - ``make short-reset-gls`` at fast and slow, which fails on these
        checks and is kept as a listed miss (``tests/README.rst``). The mix
        itself was not seen: every case ended with the RTL's outcome.
+   * - R1.3-13
+     - The partition reads both banks at every ``rd_en`` (release 1.3.1 at
+       every release that takes a word from the bank), locked or not. While
+       the writer fills slot 0 with a stream's first frame after a restart,
+       the reader reads rows of the same slot (row 0, where it rests, and
+       rows 18 to 20 in ``disable`` and ``faults``), so port B can read the
+       row that port A writes at the same edge: the monitor counts 0 to 2
+       such reads a bank in each run of the bench, 63 over the twelve runs
+       of the eight banks at release 1.3 and none at release 1.3.1. The
+       macro has no conflict handling ("RM_IHPSG13_2P_512x32_c2_bm_bist
+       datasheet", Introduction), so the word read is undefined, and the
+       kit's model, which returns the old word, could not show a use.
+     - minor
+     - None needed. The loop takes a word's validity from its block mark in
+       the cycle that reads it. The mark is cleared at the edge that
+       registers the block's first bank write, one edge before the macro
+       writes the row, and set again only by the frame's commit, which
+       comes with the CRC word after the last payload word, so a word read
+       at an edge that writes its row is always taken as invalid and every
+       pair it carries reads as zero. The specification (Memories) states
+       it for each of the nine memories.
+     - The monitor in every run of the bench and of sign-off's gate-level
+       check returns a corrupted word for each such read, and the runs
+       pass. ``tests/sram_rules/trace.sh``: with the corruption on and off,
+       no output of the top or of any partition differs in any nanosecond
+       of the twelve runs.
+   * - R1.3-14
+     - Nothing checked the macro's pin rules. A bank read in scan mode
+       (partition mutant 9) or written in scan mode (top mutant 0) changes
+       no port, because the wrapper forces the read data to zero and the
+       core reset after capture clears what the words could reach, yet it
+       breaks the specification's rule that the macros are idle in shift
+       and capture, on which the shift power and shift IR figures rest.
+     - minor
+     - A monitor bound to the macro checks, at every clock edge of each of
+       the nine macros, both ``MEN`` pins low in scan mode, the tie-offs of
+       ``A_DLY``, ``B_DLY``, the BIST inputs, ``A_REN``, ``B_WEN`` and
+       ``A_BM``, and one clock for both ports. The RTL keeps every rule.
+     - ``make test-sram-rules``: a wrapper without ``~scan_mode`` in its
+       read enable fails the ``disable`` run on the scan mode rule. The
+       mutant check now catches partition mutant 9 in that run.
 
