@@ -4,8 +4,8 @@ CI_OUT := $(BUILD)/ci
 CI_CORES ?= 4
 SIGNOFF ?= signoff
 
-CI_STEPS := ci-vectors ci-slot-proof ci-short-reset ci-node-function ci-top-function ci-place ci-equivalence \
-            ci-node-early ci-top-early
+CI_STEPS := ci-vectors ci-slot-proof ci-short-reset ci-sram-rules ci-node-function ci-top-function ci-place \
+            ci-equivalence ci-node-early ci-top-early
 
 .PHONY: ci slot-proof $(CI_STEPS)
 
@@ -55,6 +55,10 @@ ci-slot-proof: slot-proof
 # Register port resets of 4 to 40 ns on the RTL (about 30 s)
 ci-short-reset:
 	SHORT_RESET_OUT=$(CI_OUT)/short_reset tests/short_reset/run.sh rtl
+
+# The SRAM pin rule monitor seen to fail on each rule, on scratch copies (about half a minute)
+ci-sram-rules:
+	SRAM_RULES_OUT=$(CI_OUT)/sram_rules tests/sram_rules/run.sh
 
 # Testbench, coverage and mutants of both levels
 ci-node-function:
