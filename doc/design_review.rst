@@ -899,7 +899,8 @@ change that would close it. A row that is not covered names the reason.
        rows 18 to 20 in ``disable`` and ``faults``), so port B can read the
        row that port A writes at the same edge: the monitor counts 0 to 2
        such reads a bank in each run of the bench, 63 over the twelve runs
-       of the eight banks at release 1.3 and none at release 1.3.1. The
+       of the eight banks at release 1.3, all with the stream not locked,
+       and none at release 1.3.1. The
        macro has no conflict handling ("RM_IHPSG13_2P_512x32_c2_bm_bist
        datasheet", Introduction), so the word read is undefined, and the
        kit's model, which returns the old word, could not show a use.

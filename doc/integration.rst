@@ -12,8 +12,9 @@ page come from the clean ``make signoff`` of commit b198afb (release 1.3.2,
 1.3.1, from its sign-off runs (``build/signoff/LEVEL/report.json``) and its
 project checks (``make checks`` and ``make checks-eco``, which write under
 ``build/checks``). The run of record of release 1.3.3 (commit 1dd67ea,
-``runs/release_1_3_3.rst``) gave the same final DEFs, sign-off figures and
-project check lines. Where a section names another run, its figures were not
+``runs/release_1_3_3.rst``) and that of release 1.3.4 (commit b9c5768,
+``runs/release_1_3_4.rst``), which signed off all four configurations, gave
+the same final DEFs, sign-off figures and project check lines. Where a section names another run, its figures were not
 taken again on these layouts. The gate-level runs with delays are described
 in ``checks/gls/README.rst``.
 
@@ -532,6 +533,32 @@ they are shifted one at a time, with the idle copy's ``test_clk`` held low. An
 idle copy with ``scan_mode`` high and ``test_clk`` running would capture on
 every frame.
 
+Memories in test and in chip simulation
+---------------------------------------
+
+The nine SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``) are reached only
+through the block's ports. Their BIST inputs are tied off inside the block
+(``A_BIST_EN`` and ``B_BIST_EN`` low), so a chip-level memory BIST cannot
+reach them, and the block offers no memory test mode of its own; the
+functional ports and the bench's runs are the only access. In scan mode
+both ``MEN`` pins of every macro are held low and its read data is forced
+to zero, so the pattern tool may treat each macro as a black box whose
+outputs read zero in shift and capture, and no macro current adds to the
+shift figures below. The rules the block keeps at the macro pins, with the
+macro datasheet's sections, are in the specification (Memories, Macro
+rules).
+
+A chip-level simulation that wants the same checks can compile
+``tb/rag_sram_monitor.sv`` beside the kit's two model files and set
+``rag_sram_monitor_pkg::scan_mode`` from the chip's ``scan_mode`` of this
+block: the monitor binds itself to every instance of the macro, reports
+rule violations as ``ERROR`` lines and, at a port B read of the row written
+at the same edge, returns a corrupted word in place of the kit model's old
+word. The chip's simulation should judge the counts and violations in the
+package before it ends, as ``tb/rag_tb.sv`` does. In the block's own runs
+of release 1.3.4 no rule was broken, and the same-edge reads that release
+1.3 makes reach no output (``runs/release_1_3_4.rst``).
+
 Shift-mode results
 ------------------
 
@@ -741,3 +768,6 @@ Known limits
 - The phase ring, the reset synchronizer stages and the flops on a
   partition's ungated clock branch are not scanned.
 - The two copies on the hub chip must not shift at the same time.
+- The SRAM macros have no memory test access: their BIST inputs are tied
+  off inside the block, and scan mode keeps them idle (Memories in test and
+  in chip simulation).

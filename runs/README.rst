@@ -493,6 +493,17 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 389,116 node, 208,208 top
      - release_1_3_3.rst
+   * - release_1_3_4
+     - b9c5768
+     - both
+     - clean make signoff with the SRAM pin rule monitor in the bench, the mutant runs and the netlist runs (3760 s): bases and final DEFs equal to the recorded, every figure as recorded; SIGNOFF PASS at all four configurations; mutants node 26 and 19 of 20, top 28 and 16 of 20; 63 same-edge reads at release 1.3, no output reached
+     - +0.693 node, +0.244 top; ECO +0.519, +0.244
+     - 0
+     - +0.062 node, +0.070 top
+     - 0
+     - 0
+     - 389,116 node, 208,208 top
+     - release_1_3_4.rst
 
 RTL freeze
 ----------
