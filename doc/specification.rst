@@ -52,8 +52,8 @@ partitions when that sample is due and every joined stream holds. In each
 partition the loop turns ``rd_time`` into a read position in node pairs,
 fetches the buffer words that the next two pairs need and hands the
 four-pair window and the fraction ``mu`` to the Farrow interpolator. The
-gain stage scales, rounds and saturates to 16 bits, and the sample leaves the partition 14 cycles after its
-``rd_en``.
+gain stage scales, rounds and saturates to 16 bits, and the sample leaves
+the partition 14 cycles after its ``rd_en``.
 
 The top registers the four samples, sums them with saturation, and the framer
 packs 64 sums into an output frame with a header and a CRC-32 trailer. The
@@ -172,137 +172,6 @@ How each memory keeps its used reads off the written address:
     runs with the corruption on and off give the same value on every
     output of the top and of the four partitions in every nanosecond
     (``tests/sram_rules/trace.sh``).
-
-Elastic buffer organisation.
-
-Read side
-~~~~~~~~~
-
-The read side is driven by the top. The arbiter keeps ``rd_time``, the hub
-sample index of the next output sample, and pulses ``rd_en`` in all four
-partitions when that sample is due and every joined stream holds. In each
-partition the loop turns ``rd_time`` into a read position in node pairs,
-fetches the buffer words that the next two pairs need and hands the
-four-pair window and the fraction ``mu`` to the Farrow interpolator. The
-gain stage scales, rounds and saturates to 16 bits, and the sample leaves the partition 14 cycles after its
-``rd_en``.
-
-The top registers the four samples, sums them with saturation, and the framer
-packs 64 sums into an output frame with a header and a CRC-32 trailer. The
-output buffer drives ``up_*`` with valid/ready. The live ``up_ready`` loads
-the output register directly, with a two-entry skid stage behind it, so the
-SRAM read stays out of the receiver's path.
-
-Units
------
-
-======== ================== ================= =========================================================
-Level    Instance           Module            Function
-======== ================== ================= =========================================================
-node     ``u_deframer``     node_deframer     frame search on ``node_sof``, length and header checks
-node     ``u_descrambler``  node_descrambler  15-bit LFSR reseeded every frame, 32 bits a cycle
-node     ``u_crc``          node_crc          CRC-32 check, commit or discard
-node     ``u_unpack``       node_unpack       payload word and block numbering
-node     ``u_buffer``       node_buffer       slots, block valid marks, overflow, ``hold``
-node     ``u_loop``         node_loop         lock, phase accumulator, read address and ``mu``
-node     ``u_farrow``       node_farrow       Farrow interpolator for I and Q (``FARROW_ORDER``)
-node     ``u_gain``         node_gain         16-bit gain, rounding, saturation
-top      ``u_hub_time``     rag_hub_time      ``time_ref`` synchronizer, hub time, hub time load
-top      ``u_arbiter``      rag_arbiter       tokens, ``rd_en``, join, drop and resynchronization
-top      ``u_sum``          rag_sum           saturating sum of I and Q
-top      ``u_framer``       rag_framer        output frames and their CRC
-top      ``u_out_fifo``     rag_out_fifo      output buffer (SRAM ``u_buffer``), skid stage, ``up_*``
-top      ``u_ahb``          rag_ahb           AHB-Lite slave and register file
-top      ``u_cdc``          rag_cdc           configuration and status crossings
-top      ``u_status``       rag_status        status counters
-top      ``u_scan_ctrl``    rag_scan_ctrl     test clock ring, group clock gates
-======== ================== ================= =========================================================
-
-SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers are
-used only through the wrappers in ``rtl/common`` (``rag_sram_2p``,
-``rag_clock_gate``, ``rag_clock_mux``, ``rag_sync``, ``rag_reset_sync``),
-which are the only files that name kit cells.
-
-Memories
---------
-
-All nine memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77
-um) with every signal pin on one long edge in Metal2 and supplies on Metal4.
-Each partition has ``u_bank0`` and ``u_bank1``. The top has ``u_buffer``
-inside ``u_out_fifo``. The output buffer never holds more than 22 words,
-because of the token rule below, so most of its depth is unused.
-
-Macro rules
-~~~~~~~~~~~
-
-The design relies on the following rules of the macro, taken from its
-datasheet in the kit's SRAM library ("RM_IHPSG13_2P_512x32_c2_bm_bist
-datasheet", sections Introduction, Macro Interface Signal List and
-Operation Tables). The wrapper ``rag_sram_2p`` is the only place that drives
-the macro's pins, and the bench's monitor (``tb/rag_sram_monitor.sv``)
-checks each rule at every rising clock edge of every macro, on the RTL and
-on the netlists.
-
-1. **Delay setting.** ``A_DLY`` and ``B_DLY`` are tied to 1 (Introduction
-   and Macro Interface Signal List: mandatory setting).
-2. **BIST pins.** ``A_BIST_EN`` and ``B_BIST_EN`` are tied to 0, which
-   selects the functional address, data, enable and clock pins (Operation
-   Tables), and every other BIST input is tied to 0.
-3. **Port roles.** Port A only writes and port B only reads, on one clock.
-   Port A has ``A_MEN = A_WEN`` and ``A_REN = 0``, so it performs Write or
-   No Operation and never Write-Through, with ``A_BM`` all ones (whole
-   words). Port B has ``B_MEN = B_REN`` and ``B_WEN = 0``, so it performs
-   Read or No Operation. ``A_CLK`` and ``B_CLK`` are the same net.
-4. **Scan mode.** With ``scan_mode`` high the wrapper holds both ``MEN``
-   pins low, which is No Operation on both ports (Operation Tables), and
-   forces the read data to zero. No macro is read or written in shift or
-   capture, so no unknown value from a macro reaches a scan flop, and the
-   shift power and shift IR figures, which are simulated with the macros
-   idle, hold for the silicon.
-5. **Same-edge read and write.** The two ports have no conflict handling
-   (Introduction). A port B read of the address that port A writes at the
-   same clock edge returns an undefined word, so the design may use the
-   word of such a read only where nothing depends on its value. The kit's
-   behavioural model returns the old word in that case, which hides any
-   use; the bench's monitor returns a word that differs from both the old
-   and the written word instead, for that one read, so that a use fails the
-   end-to-end checks.
-
-How each memory keeps its used reads off the written address:
-
-``u_out_fifo.u_buffer`` (top)
-    Such reads never occur. The buffer writes at ``write_pointer`` and
-    issues a read only when ``read_pointer != write_pointer``, and at most
-    22 words wait between the two pointers of a 512-word space, so the row
-    read at an edge is never the row written at it. The monitor counts no
-    such read in any run, so the corruption is not exercised at this macro
-    (``tests/README.rst``).
-
-``u_nodeN.u_bank0`` and ``u_nodeN.u_bank1`` (each partition)
-    Such reads occur, and their words are never used. Release 1.3 reads both
-    banks at every ``rd_en`` (release 1.3.1 at every release that takes a
-    word from the bank), whether or not the stream is locked or its pairs
-    are valid, so a read can meet the write of its row. The bench shows it
-    at release 1.3 while the writer fills slot 0 with a stream's first
-    frame after a restart and the reader, not yet locked, reads rows of the
-    same slot. At release 1.3.1, which reads a bank only in a release that
-    takes a word from it, the bench counts none. A word is used only
-    through a
-    valid pair, and the loop takes a word's validity (its block mark) in
-    the ``rd_en`` cycle that reads it, from the mark register as it stands
-    before that edge (``release_word_ok0/1``). A block's mark is cleared at
-    the edge that registers the block's first bank write, one edge before
-    the macro writes that row, and is set again only by the commit of its
-    frame, which comes with the CRC word, at least one cycle after the
-    frame's last payload word, so at the earliest at the edge of the last
-    macro write. At every edge that writes a row, the mark of the row's
-    block is therefore clear in the cycle before, and a word read at that
-    edge is taken as invalid: every pair it carries reads as zero, and the
-    reader's four kept words keep the valid bit they were taken with. A
-    restart or rebase clears every mark. The bench counts such reads at
-    every partition bank, and the runs with the corruption on and off give
-    the same value on every output of the top and of the four partitions in
-    every nanosecond (``tests/sram_rules/trace.sh``).
 
 Elastic buffer organisation
 ---------------------------

@@ -164,7 +164,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 193,021
      - signoff_release.rst
    * - signoff_release, release run
-     - 03b21ad (v1.0)
+     - 03b21ad
      - rag_node
      - clean clone, make signoff and --release, SIGNOFF PASS
      - +0.644
@@ -175,7 +175,7 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 334,999
      - release_1_0.rst
    * - signoff_release, release run
-     - 03b21ad (v1.0)
+     - 03b21ad
      - rag_top
      - clean clone, make signoff and --release, SIGNOFF PASS
      - +0.197

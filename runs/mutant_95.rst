@@ -93,7 +93,7 @@ Run                                       Verdict     Decisive query
 ``run2`` and ``run3``, side by side, -j 2 equivalent  one-step proved, 9.86 s to 9.97 s
 ========================================= =========== ==========================================
 
-The last two rows are our three runs of a clean worktree of ``v1.1``::
+The last two rows are our three runs of a clean worktree of commit 2c565fa (release 1.1)::
 
     signoff run signoff/rag_node.toml -j 4 --only design,bench,mutants --out build/mutant95/run1
     signoff run signoff/rag_node.toml -j 2 --only design,bench,mutants --out build/mutant95/run2   (and run3, at the same time)

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 03b21ad, tagged ``v1.0``. It was built and signed off
+Release 1.0 is commit 03b21ad. It was built and signed off
 from a clean clone with an empty build folder::
 
     git clone REPOSITORY src && cd src && ln -s EMPTY_FOLDER build

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 2c565fa, tagged ``v1.1``. It brings revision 1.1, the
+Release 1.1 is commit 2c565fa. It brings revision 1.1, the
 packed elastic buffer that answers finding S-2, to sign-off. Its build
 inputs are those of commit 2f4ccfd, which was built and signed off from a
 clean clone beside the locked limits, with an empty build folder::

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit edf4a80, tagged ``v1.2``. It cuts the block's
+Release 1.2 is commit edf4a80. It cuts the block's
 power at the workload by 20% with register group clock gates (specification, Power),
 with every port, latency, throughput, outline and limit of release 1.1
 held. Its build inputs are those of commit f7dce51, which was built and

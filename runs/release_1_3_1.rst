@@ -10,8 +10,7 @@ which make applies to a copy, and the layout change is
 ``eco/rag_node.eco``, which the ECO stage carries out on the rebuilt base.
 Both levels' variants are signed off by ``signoff/eco/LEVEL.toml``.
 
-The sign-off run of record is a clean ``make signoff`` of commit aeea65c,
-tagged ``v1.3`` and ``v1.3.1``. It took 65 minutes 44 seconds (3943.75 s)
+The sign-off run of record is a clean ``make signoff`` of commit aeea65c, the commit of releases 1.3 and 1.3.1. It took 65 minutes 44 seconds (3943.75 s)
 and built both releases at both levels: the ECO stage accepted the rebuilt
 base (``BASE rag_node PASS: DEF and GDS equal the recorded base``, and
 likewise for the top), and the final DEFs of both releases equal, byte for
@@ -48,8 +47,8 @@ spare output without parasitics (``spare_g00_a21oi/Y``), the core clock
 check counted the spare flops, whose clock is tied low, as registers off
 ``clk_core``, and the ECO variant's idle check read its activity from a
 folder that the activity script did not write. They were fixed in 46cf5ce
-and f793aa8, which change no layout, and the tags ``v1.3`` and ``v1.3.1``,
-first set at 6955475, were moved to aeea65c once its complete run had
+and f793aa8, which change no layout, and the commit of record of releases 1.3 and 1.3.1,
+first 6955475, became aeea65c once its complete run had
 passed every project check.
 
 ``.ci/run`` from a clean clone of 6955475 with an empty HOME passed all

@@ -177,7 +177,7 @@ seen: every case ended with the RTL's outcome. These runs are a listed miss
 Run of record
 -------------
 
-A clean ``make signoff`` of commit 1dd67ea (tag ``v1.3.3``) from a clean
+A clean ``make signoff`` of commit 1dd67ea from a clean
 clone beside the locked limits, with an empty build folder, took 74 minutes
 15 seconds (4455 s) and a peak of 4.2 GB. It rebuilt both releases at both
 levels (``BASE rag_node PASS: DEF and GDS equal the recorded base`` and the

@@ -192,7 +192,7 @@ node 9, top 0   a bank read (9) or written (0) in scan mode           caught by 
 Run of record
 -------------
 
-A clean ``make signoff`` of commit b9c5768 (tag ``v1.3.4``) from a clean
+A clean ``make signoff`` of commit b9c5768 from a clean
 clone beside the locked limits, with an empty build folder, took 62
 minutes 40 seconds (3760 s). It rebuilt both releases at both levels
 (``BASE rag_node PASS: DEF and GDS equal the recorded base`` and the same
