@@ -4,6 +4,7 @@
     "rtl/common/rag_clock_gate.sv",
     "rtl/common/rag_clock_gate_scan.sv",
     "rtl/common/rag_clock_mux.sv",
+    "rtl/common/rag_mbist.sv",
     "rtl/common/rag_reset_sync.sv",
     "rtl/common/rag_sram_2p.sv",
     "rtl/common/rag_sync.sv",

@@ -4,6 +4,7 @@
     "rtl/common/rag_clock_gate.sv",
     "rtl/common/rag_clock_gate_scan.sv",
     "rtl/common/rag_clock_mux.sv",
+    "rtl/common/rag_mbist.sv",
     "rtl/common/rag_reset_sync.sv",
     "rtl/common/rag_sram_2p.sv",
     "rtl/common/rag_sync.sv",
@@ -22,6 +23,7 @@
     "rtl/top/rag_cdc.sv",
     "rtl/top/rag_framer.sv",
     "rtl/top/rag_hub_time.sv",
+    "rtl/top/rag_mbist_status.sv",
     "rtl/top/rag_out_fifo.sv",
     "rtl/top/rag_scan_ctrl.sv",
     "rtl/top/rag_status.sv",

@@ -105,6 +105,11 @@ Port                       Dir   Function
 ``st_bad``                 out   one-cycle pulse: a frame failed its CRC or was truncated
 ``st_discard``             out   one-cycle pulse: a frame was discarded before writing, or overflowed
 ``st_locked``              out   the loop is locked
+``mbist_start``            in    one-cycle pulse: run the memory self-test of both banks
+``mbist_done``             out   the last self-test ran to its end
+``mbist_fail[1:0]``        out   bank ``b`` failed the last self-test (bit ``b``)
+``mbist_fail_row[8:0]``    out   first failing row of the last self-test
+``mbist_fail_bank``        out   bank of that row
 ========================== ===== =====================================================
 
 Node link frame
@@ -415,6 +420,7 @@ Address    Name         Access Reset       Fields
 0x010      LINK_DELAY   RW     200         ``[11:0]`` hub periods added when hub time is loaded
 0x014      LOOP         RW     0x32        ``[2:0]`` PHASE_SHIFT, ``[6:4]`` RATE_SHIFT
 0x018      TIME_CMD     WO     0           ``[0]`` 1: load hub time at the next commit, 0: no effect. Reads 0
+0x01C      MBIST_CTRL   WO     0           ``[0]`` 1: start the memory self-test, 0: no effect. Reads 0
 0x020      GAIN0        RW     0x4000      ``[15:0]`` gain of stream 0, signed, 0x4000 is 1.0
 0x024      GAIN1        RW     0x4000      as GAIN0
 0x028      GAIN2        RW     0x4000      as GAIN0
@@ -432,6 +438,10 @@ Address    Name         Access Fields
 0x104      HUB_TIME     RO     hub time, ``[31:8]`` periods, ``[7:0]`` fraction
 0x108      OUT_FRAMES   RO     ``[15:0]`` output frames completed
 0x10C      RESYNCS      RO     ``[15:0]`` resynchronizations
+0x110      MBIST_STATUS RO     ``[4:0]`` DONE, ``[8]`` RUNNING, ``[9]`` REFUSED, ``[24:16]`` FAIL
+0x114      MBIST_ROW01  RO     ``[8:0]`` row and ``[9]`` bank of stream 0, ``[24:16]`` row and ``[25]`` bank of stream 1
+0x118      MBIST_ROW23  RO     as MBIST_ROW01 for streams 2 and 3
+0x11C      MBIST_ROWOB  RO     ``[8:0]`` row of the output buffer
 0x200+16s  FRAMES_OK    RO     ``[15:0]`` frames of stream s committed
 0x204+16s  FRAMES_BAD   RO     ``[15:0]`` frames of stream s that failed the CRC or were cut short
 0x208+16s  DISCARDS     RO     ``[15:0]`` frames of stream s discarded at the header or by overflow
@@ -449,6 +459,104 @@ A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
 are high in its address phase. IDLE and BUSY get a zero-wait OKAY. An ERROR
 response is one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high,
 followed by one with both high.
+
+Memory self-test
+----------------
+
+The nine SRAMs are tested by a built-in March C- test that the register port
+starts and reads. Each level has its own controller, and all nine macros run
+the test at once: each partition tests its two banks in parallel and the top
+tests the output buffer. The specification gives the algorithm, its cycle
+count and the faults that it finds.
+
+Writing 1 to MBIST_CTRL sends a start request to the core with the next
+configuration set, in the same way as TIME_CMD. At the ``clk_core`` edge where
+the request arrives the core accepts it only if the whole output datapath is
+idle:
+
+- every ENABLE bit of the core's configuration set is 0,
+- no output frame is open and no token is outstanding (no release in flight
+  in any partition),
+- the output buffer and its skid stage are empty and ``up_valid`` is low,
+- no test is running.
+
+An accepted request sets RUNNING and clears DONE, FAIL, REFUSED and the row
+registers. A refused request sets REFUSED and changes nothing else, so a
+running test goes on. RUNNING falls when all five controllers have finished,
+10,248 ``clk_core`` cycles after the request arrives (87.2 us), and DONE then
+reads 0x1F.
+
+============ =========================================================================
+Field        Meaning
+============ =========================================================================
+DONE         bit ``n`` (0 to 3): stream ``n``'s partition finished the test of both of
+             its banks; bit 4: the output buffer's test finished
+RUNNING      a request was accepted and not every controller has finished
+REFUSED      the last request was refused
+FAIL         bit ``16 + 2n + b``: bank ``b`` of stream ``n``'s partition failed; bit 24:
+             the output buffer failed. Valid where DONE is set
+row fields   the first read of the level in test order that returned a wrong word: its
+             row and, in a partition, its bank (bank 0 when both banks fail at that
+             read). Zero while the level has no fail
+============ =========================================================================
+
+Every field is cleared by a core reset and kept through a register port
+reset.
+
+Requests and resets that meet a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================== ====================================================
+Event                                      Outcome
+========================================== ====================================================
+Start while a stream is enabled, an output Refused. After CTRL is cleared in mid-frame the
+frame is open or the buffer holds words    framer completes the frame with its CRC, so a
+                                           start that arrives before the frame has left is
+                                           refused; a later one is accepted
+Start while a test runs                    Refused; the running test is not disturbed
+CTRL write enabling a stream during a test The register takes the value at once. The core
+                                           treats every stream as disabled until RUNNING
+                                           falls, and each enabled stream then starts
+                                           afresh, as after an enable
+Other configuration write during a test    Taken as usual
+TIME_CMD during a test                     Taken as usual: hub time loads at the first commit
+                                           of the time source, which comes after the test
+Status read during a test                  Taken as usual; RUNNING reads 1
+Core reset during a test                   The test is aborted and every field reads 0. The
+                                           macros stop at once and leave test mode at the
+                                           next ``clk_core`` edge in reset
+Register port reset during a test          The registers return to their reset values
+                                           (ENABLE 0) and the test runs to its end; its
+                                           result is read after the reset as usual
+Status read in the first cycle after a     ERROR, as every status register (Release timing)
+core reset
+Access in the first cycle after a          Taken like any other, an MBIST_CTRL write and a
+register port reset                        status read included
+========================================== ====================================================
+
+A test leaves the banks and the output buffer holding its patterns. The
+first enable of a stream after a test restarts that stream, which clears its
+block marks, so no pattern word is ever taken as a sample. The output buffer
+is empty after the test as before it.
+
+A test must end before ``scan_mode`` is raised: RUNNING must read 0. Scan mode
+forces every macro enable and ``BIST_EN`` low at once, which breaks the
+macro's rule on ``BIST_EN`` changes, and the contents of the macros and the
+fields are then undefined until a core reset.
+
+Partition
+~~~~~~~~~
+
+In a partition ``mbist_start`` is registered on the ungated ``clk_core``
+branch. The test begins once the stream is disabled and its pipelines have
+drained, and ``cfg_enable`` is not taken while a start is pending or the test
+runs (at the top this is always the case, since the top only sends a start to
+idle partitions). ``mbist_done`` falls in the second cycle after
+``mbist_start`` and rises 10,244 cycles later with ``mbist_fail``,
+``mbist_fail_row`` and ``mbist_fail_bank``, which hold until the next start
+or a core reset. ``rd_en`` must stay low from ``mbist_start`` until
+``mbist_done`` rises, and the top holds it low because it sees every stream
+disabled.
 
 Outputs in every cycle
 ----------------------

@@ -33,6 +33,8 @@ module node_loop (
     output logic [8:0]    read_row1,
     output logic [7:0]    read_block0,
     output logic [7:0]    read_block1,
+    output logic          bank_take0,
+    output logic          bank_take1,
 
     output logic          entry_check,
     output logic [9:0]    entry_frame,
@@ -565,6 +567,8 @@ module node_loop (
              && {1'b0, read_block0} == 9'(read_row0 / 9'd3)
              && {1'b0, read_block1} == 9'(read_row1 / 9'd3)));
 
+    assign bank_take0 = take0;
+    assign bank_take1 = take1;
     assign next_pair = position[31:16];
     assign busy = release_valid | locking | entry_pending;
 

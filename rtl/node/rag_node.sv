@@ -1,8 +1,9 @@
 // The node partition deframes one link into its elastic buffer and answers
 // every release of the top with an interpolated, scaled sample 14 cycles
 // later. Its clock tree hangs below a root gate that stays open while the
-// stream is enabled or any work is left in flight, and below the shift clock
-// mux. Every input except rd_en is registered first, every output is a flop.
+// stream is enabled, any work is left in flight or a memory self-test is
+// pending or running, and below the shift clock mux. Every input except rd_en
+// is registered first, every output is a flop.
 module rag_node #(
     parameter int FARROW_ORDER = 2
 ) (
@@ -36,15 +37,24 @@ module rag_node #(
     output logic [31:0] st_ts,
     output logic        st_bad,
     output logic        st_discard,
-    output logic        st_locked
+    output logic        st_locked,
+
+    input  logic        mbist_start,
+    output logic        mbist_done,
+    output logic [1:0]  mbist_fail,
+    output logic [8:0]  mbist_fail_row,
+    output logic        mbist_fail_bank
 );
 
     // Chains are stitched in the flow
     assign scan_out = 4'b0000;
 
-    // Reset and enable on the free clock
+    // Reset, enable and self-test request on the free clock
     logic reset_n;
     logic enable_requested;
+    logic test_requested;
+    logic test_active;
+    logic test_finish;
 
     rag_reset_sync u_reset_sync (
         .clk       (clk_core),
@@ -53,11 +63,21 @@ module rag_node #(
         .rst_n_out (reset_n)
     );
 
+    // An enable waits while a self-test is pending or running, and a start
+    // that comes while one runs is ignored.
     always_ff @(posedge clk_core or negedge reset_n) begin
         if (!reset_n) begin
             enable_requested <= 1'b0;
+            test_requested <= 1'b0;
+            test_active <= 1'b0;
         end else begin
-            enable_requested <= cfg_enable;
+            enable_requested <= cfg_enable & ~test_active;
+            test_requested <= mbist_start;
+            if (test_active) begin
+                test_active <= ~test_finish;
+            end else begin
+                test_active <= test_requested;
+            end
         end
     end
 
@@ -73,7 +93,7 @@ module rag_node #(
     // synchronized reset starts low and so has no falling edge. In scan mode
     // the reset comes straight from its pin and the gate feeds only the
     // deselected input of the shift clock mux, so the term is cut there.
-    assign gate_enable = enable_requested | enabled | busy | (~reset_n & ~scan_mode);
+    assign gate_enable = enable_requested | enabled | busy | test_active | (~reset_n & ~scan_mode);
 
     rag_clock_gate u_root_gate (
         .clk    (clk_core),
@@ -288,9 +308,27 @@ module rag_node #(
         .busy              (buffer_busy)
     );
 
+    // Self-test access to the banks
+    logic        test_start;
+    logic        bist_enable;
+    logic        bist_write;
+    logic        bist_read;
+    logic [8:0]  bist_addr;
+    logic [31:0] bist_data;
+
     // Banks: even payload words in bank 0, odd in bank 1
     logic [31:0] bank0_word;
     logic [31:0] bank1_word;
+    logic        bank_take0;
+    logic        bank_take1;
+    logic        bank_read0;
+    logic        bank_read1;
+
+    // A bank is read only in a release that takes a word from it. The take
+    // comes from the loop in the cycle of rd_en itself, because a registered
+    // one would lag by a release and leave the kept word unread.
+    assign bank_read0 = rd_en & bank_take0;
+    assign bank_read1 = rd_en & bank_take1;
 
     rag_sram_2p u_bank0 (
         .clk       (clock),
@@ -298,9 +336,14 @@ module rag_node #(
         .wr_en     (bank_write0),
         .wr_addr   (bank_row),
         .wr_data   (bank_data),
-        .rd_en     (rd_en),
+        .rd_en     (bank_read0),
         .rd_addr   (read_row0),
-        .rd_data   (bank0_word)
+        .rd_data   (bank0_word),
+        .bist_enable (bist_enable),
+        .bist_write  (bist_write),
+        .bist_read   (bist_read),
+        .bist_addr   (bist_addr),
+        .bist_data   (bist_data)
     );
 
     rag_sram_2p u_bank1 (
@@ -309,9 +352,40 @@ module rag_node #(
         .wr_en     (bank_write1),
         .wr_addr   (bank_row),
         .wr_data   (bank_data),
-        .rd_en     (rd_en),
+        .rd_en     (bank_read1),
         .rd_addr   (read_row1),
-        .rd_data   (bank1_word)
+        .rd_data   (bank1_word),
+        .bist_enable (bist_enable),
+        .bist_write  (bist_write),
+        .bist_read   (bist_read),
+        .bist_addr   (bist_addr),
+        .bist_data   (bist_data)
+    );
+
+    // Self-test of both banks
+    // It begins once the stream is disabled and every pipeline has drained,
+    // so no functional access is near the change of BIST_EN.
+    assign test_start = test_active & ~enable_requested & ~enabled & ~busy;
+
+    rag_mbist #(
+        .BANKS (2)
+    ) u_mbist (
+        .clk         (clock),
+        .rst_n       (reset_n),
+        .scan_en     (scan_en),
+        .active      (test_active),
+        .start       (test_start),
+        .finish      (test_finish),
+        .done        (mbist_done),
+        .fail        (mbist_fail),
+        .fail_row    (mbist_fail_row),
+        .fail_bank   (mbist_fail_bank),
+        .bist_enable (bist_enable),
+        .bist_write  (bist_write),
+        .bist_read   (bist_read),
+        .bist_addr   (bist_addr),
+        .bist_data   (bist_data),
+        .read_data   ({bank1_word, bank0_word})
     );
 
     // Read path
@@ -349,6 +423,8 @@ module rag_node #(
         .read_row1         (read_row1),
         .read_block0       (read_block0),
         .read_block1       (read_block1),
+        .bank_take0        (bank_take0),
+        .bank_take1        (bank_take1),
         .entry_check       (entry_check),
         .entry_frame       (entry_frame),
         .stale_slot        (stale_slot),
@@ -429,5 +505,18 @@ module rag_node #(
     // The gate stays open until every pipeline and status pulse has drained
     assign busy = deframer_busy | descrambler_busy | unpack_busy | buffer_busy
                 | loop_busy | farrow_busy | gain_busy | smp_valid;
+
+    // Checks
+    // The loop registers a release's take at the edge that reads the banks, so
+    // the words that the interpolator keeps from a release were read one cycle
+    // before its take shows here.
+    taken_words_read: assert property (@(posedge clock) disable iff (!reset_n)
+        (release_valid && release_take != 2'd0)
+        |-> ((release_take == 2'd1 && release_first) || $past(bank_read0))
+            && ((release_take == 2'd1 && !release_first) || $past(bank_read1)));
+
+    // The top holds rd_en low while a self-test is pending or running
+    no_release_in_test: assert property (@(posedge clk_core) disable iff (!reset_n)
+        test_active |-> !rd_en);
 
 endmodule

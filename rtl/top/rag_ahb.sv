@@ -25,6 +25,7 @@ module rag_ahb (
     output logic [106:0] config_word,
     output logic         config_write,
     output logic         time_command,
+    output logic         test_command,
 
     input  logic         core_alive,
     output logic         status_start,
@@ -51,6 +52,7 @@ module rag_ahb (
     localparam int SELECT_LOOP = 4;
     localparam int SELECT_TIME_CMD = 5;
     localparam int SELECT_GAIN = 6;
+    localparam int SELECT_MBIST_CTRL = 10;
 
     state_t      state;
     logic        take;
@@ -58,8 +60,8 @@ module rag_ahb (
     logic        address_ok;
     logic        is_status;
     logic        is_writable;
-    logic [9:0]  select;
-    logic [9:0]  write_select;
+    logic [10:0] select;
+    logic [10:0] write_select;
     logic [4:0]  index;
     logic [31:0] config_value;
     logic        value_ok;
@@ -106,6 +108,7 @@ module rag_ahb (
                 config_value = {25'd0, rate_shift, 1'b0, phase_shift};
             end
             12'h018: select[SELECT_TIME_CMD] = 1'b1;
+            12'h01C: select[SELECT_MBIST_CTRL] = 1'b1;
             12'h020: begin
                 select[SELECT_GAIN] = 1'b1;
                 config_value = {16'd0, gain[0]};
@@ -135,6 +138,22 @@ module rag_ahb (
                 is_status = 1'b1;
                 index = 5'd3;
             end
+            12'h110: begin
+                is_status = 1'b1;
+                index = 5'd4;
+            end
+            12'h114: begin
+                is_status = 1'b1;
+                index = 5'd5;
+            end
+            12'h118: begin
+                is_status = 1'b1;
+                index = 5'd6;
+            end
+            12'h11C: begin
+                is_status = 1'b1;
+                index = 5'd7;
+            end
             default: begin
                 if (ahb_haddr[11:6] == 6'b0010_00 && ahb_haddr[1:0] == 2'b00) begin
                     is_status = 1'b1;
@@ -158,6 +177,7 @@ module rag_ahb (
             write_select[SELECT_LINK_DELAY]: value_ok = ahb_hwdata[31:12] == '0;
             write_select[SELECT_LOOP]: value_ok = ahb_hwdata[31:7] == '0 && !ahb_hwdata[3];
             write_select[SELECT_TIME_CMD]: value_ok = ahb_hwdata[31:1] == '0;
+            write_select[SELECT_MBIST_CTRL]: value_ok = ahb_hwdata[31:1] == '0;
             default: value_ok = ahb_hwdata[31:16] == '0;
         endcase
     end
@@ -234,9 +254,11 @@ module rag_ahb (
             end
             config_write <= 1'b0;
             time_command <= 1'b0;
+            test_command <= 1'b0;
         end else begin
             config_write <= 1'b0;
             time_command <= 1'b0;
+            test_command <= 1'b0;
             if (state == WRITE_CHECK && value_ok) begin
                 if (write_select[SELECT_CTRL]) begin
                     ctrl_enable <= ahb_hwdata[3:0];
@@ -260,8 +282,9 @@ module rag_ahb (
                         gain[s] <= ahb_hwdata[15:0];
                     end
                 end
-                config_write <= ~write_select[SELECT_TIME_CMD];
+                config_write <= ~write_select[SELECT_TIME_CMD] & ~write_select[SELECT_MBIST_CTRL];
                 time_command <= write_select[SELECT_TIME_CMD] & ahb_hwdata[0];
+                test_command <= write_select[SELECT_MBIST_CTRL] & ahb_hwdata[0];
             end
         end
     end
@@ -269,6 +292,6 @@ module rag_ahb (
     assign config_word = {time_source, gain[3], gain[2], gain[1], gain[0], rate_shift, phase_shift, link_delay, drop_wait, out_delay, ctrl_enable};
 
     // Keep the clock running until the pulses are taken
-    assign busy = state != IDLE || config_write || time_command || status_start;
+    assign busy = state != IDLE || config_write || time_command || test_command || status_start;
 
 endmodule

@@ -19,6 +19,7 @@ module rag_cdc #(
     input  logic [CONFIG_WIDTH-1:0] config_word,
     input  logic                    config_write,
     input  logic                    time_command,
+    input  logic                    test_command,
     input  logic                    status_start,
     input  logic [4:0]              status_index,
     output logic                    status_done,
@@ -30,12 +31,15 @@ module rag_cdc #(
     input  logic                    registers_alive,
     output logic [CONFIG_WIDTH-1:0] core_config,
     output logic                    time_load,
+    output logic                    test_request,
     output logic [4:0]              core_status_index,
     input  logic [31:0]             core_status_value
 );
 
     logic [CONFIG_WIDTH-1:0] config_held;
     logic                    time_load_held;
+    logic                    test_request_held;
+    logic                    test_pending;
     logic                    config_request;
     logic                    config_ack_seen;
     logic                    config_busy;
@@ -83,7 +87,7 @@ module rag_cdc #(
 
     // Configuration, hclk side
     assign config_busy = config_request != config_ack_seen;
-    assign config_event = config_write | time_command;
+    assign config_event = config_write | time_command | test_command;
 
     always_ff @(posedge register_side_clock or negedge hreset_n) begin
         if (!hreset_n) begin
@@ -98,26 +102,36 @@ module rag_cdc #(
     always_ff @(posedge hclk or negedge hreset_n) begin
         if (!hreset_n) begin
             time_load_held <= 1'b0;
+            test_request_held <= 1'b0;
             config_request <= 1'b0;
             send_pending <= 1'b1;
             time_pending <= 1'b0;
+            test_pending <= 1'b0;
         end else if (!core_alive) begin
             config_request <= 1'b0;
             send_pending <= 1'b1;
             if (time_command) begin
                 time_pending <= 1'b1;
             end
+            if (test_command) begin
+                test_pending <= 1'b1;
+            end
         end else if (send_pending && !config_busy) begin
             time_load_held <= time_pending;
+            test_request_held <= test_pending;
             config_request <= ~config_request;
             send_pending <= config_event;
             time_pending <= time_command;
+            test_pending <= test_command;
         end else begin
             if (config_event) begin
                 send_pending <= 1'b1;
             end
             if (time_command) begin
                 time_pending <= 1'b1;
+            end
+            if (test_command) begin
+                test_pending <= 1'b1;
             end
         end
     end
@@ -162,10 +176,13 @@ module rag_cdc #(
     always_ff @(posedge clk_core or negedge core_reset_n) begin
         if (!core_reset_n) begin
             time_load <= 1'b0;
+            test_request <= 1'b0;
         end else if (!registers_alive) begin
             time_load <= 1'b0;
+            test_request <= 1'b0;
         end else begin
             time_load <= config_arrived & time_load_held;
+            test_request <= config_arrived & test_request_held;
         end
     end
 

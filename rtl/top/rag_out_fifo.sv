@@ -21,7 +21,14 @@ module rag_out_fifo (
 
     output logic        transfer,
     output logic        frame_done,
-    output logic        busy
+    output logic        busy,
+
+    input  logic        bist_enable,
+    input  logic        bist_write,
+    input  logic        bist_read,
+    input  logic [8:0]  bist_addr,
+    input  logic [31:0] bist_data,
+    output logic [31:0] bist_read_data
 );
 
     localparam int STAGE_DEPTH = 3;
@@ -54,8 +61,15 @@ module rag_out_fifo (
         .wr_data   (write_data),
         .rd_en     (read_issue),
         .rd_addr   (read_pointer),
-        .rd_data   (read_data)
+        .rd_data   (read_data),
+        .bist_enable (bist_enable),
+        .bist_write  (bist_write),
+        .bist_read   (bist_read),
+        .bist_addr   (bist_addr),
+        .bist_data   (bist_data)
     );
+
+    assign bist_read_data = read_data;
 
     // Write side
     always_ff @(posedge clk or negedge rst_n) begin

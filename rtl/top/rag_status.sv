@@ -17,6 +17,10 @@ module rag_status (
     input  logic        hub_valid,
     input  logic        active,
     input  logic [31:0] hub_time,
+    input  logic [31:0] test_status,
+    input  logic [31:0] test_rows01,
+    input  logic [31:0] test_rows23,
+    input  logic [31:0] test_rows_buffer,
 
     input  logic [4:0]  index,
     output logic [31:0] value
@@ -93,6 +97,13 @@ module rag_status (
                 2'd1: value = {16'd0, frames_bad[stream]};
                 2'd2: value = {16'd0, discards[stream]};
                 default: value = {16'd0, drops[stream]};
+            endcase
+        end else if (index[2]) begin
+            case (index[1:0])
+                2'd0: value = test_status;
+                2'd1: value = test_rows01;
+                2'd2: value = test_rows23;
+                default: value = test_rows_buffer;
             endcase
         end else begin
             case (index[1:0])

@@ -1,5 +1,5 @@
 // Top level: four partitions, release arbitration, sum, output framing,
-// register port and scan control
+// register port, memory self-test and scan control
 module rag_top (
     input  logic        clk_core,
     input  logic        rst_core_n,
@@ -72,6 +72,8 @@ module rag_top (
     logic         config_write;
     logic         time_command;
     logic         time_load;
+    logic         test_command;
+    logic         test_request;
     logic [3:0]   cfg_enable;
     logic [10:0]  cfg_out_delay;
     logic [7:0]   cfg_drop_wait;
@@ -109,6 +111,29 @@ module rag_top (
     logic [3:0]   bad_reg;
     logic [3:0]   discard_reg;
     logic [3:0]   locked_reg;
+
+    // Memory self-test
+    logic         test_active;
+    logic         datapath_idle;
+    logic         node_test_start;
+    logic         top_test_start;
+    logic [3:0]   node_test_done;
+    logic [7:0]   node_test_fail;
+    logic [35:0]  node_test_fail_row;
+    logic [3:0]   node_test_fail_bank;
+    logic         top_test_done;
+    logic         top_test_fail;
+    logic [8:0]   top_test_fail_row;
+    logic [31:0]  test_status;
+    logic [31:0]  test_rows01;
+    logic [31:0]  test_rows23;
+    logic [31:0]  test_rows_buffer;
+    logic         bist_enable;
+    logic         bist_write;
+    logic         bist_read;
+    logic [8:0]   bist_addr;
+    logic [31:0]  bist_data;
+    logic [31:0]  bist_read_data;
 
     // Datapath
     logic [31:0]  hub_time;
@@ -163,14 +188,16 @@ module rag_top (
 
     // Datapath tree
     // The gate stays open until the frame in progress has left the port, so
-    // a disable or a register port reset never freezes a half-sent frame. It is
-    // also open in reset, as every clock gate of the block, so that its
-    // registers take their reset at a clock edge in a simulation whose reset
-    // starts low. In scan mode the reset comes straight from its pin and the
-    // gate feeds only the deselected input of its clock mux, so the term is
-    // cut there.
+    // a disable or a register port reset never freezes a half-sent frame, and
+    // while a memory self-test is pending or runs. It is also open in reset,
+    // as every clock gate of the block, so that its registers take their reset
+    // at a clock edge in a simulation whose reset starts low. In scan mode the
+    // reset comes straight from its pin and the gate feeds only the deselected
+    // input of its clock mux, so the term is cut there.
+    assign datapath_idle = ~(|core_config[3:0]) & ~arbiter_busy & ~buffer_busy & ~(|commit_reg) & ~(|bad_reg)
+                         & ~(|discard_reg);
     assign datapath_enable = (|cfg_enable) | arbiter_busy | buffer_busy | (|commit_reg) | (|bad_reg) | (|discard_reg)
-                           | (~core_reset_n & ~scan_mode);
+                           | test_active | (~core_reset_n & ~scan_mode);
 
     rag_clock_gate u_gate_datapath (
         .clk    (clk_core),
@@ -248,6 +275,7 @@ module rag_top (
         .config_word   (config_word),
         .config_write  (config_write),
         .time_command  (time_command),
+        .test_command  (test_command),
         .core_alive    (core_alive),
         .status_start  (status_start),
         .status_index  (status_index),
@@ -266,6 +294,7 @@ module rag_top (
         .config_word       (config_word),
         .config_write      (config_write),
         .time_command      (time_command),
+        .test_command      (test_command),
         .status_start      (status_start),
         .status_index      (status_index),
         .status_done       (status_done),
@@ -275,11 +304,13 @@ module rag_top (
         .registers_alive   (registers_alive),
         .core_config       (core_config),
         .time_load         (time_load),
+        .test_request      (test_request),
         .core_status_index (core_status_index),
         .core_status_value (core_status_value)
     );
 
-    assign cfg_enable = core_config[3:0];
+    // Streams wait while a self-test is pending or runs
+    assign cfg_enable = core_config[3:0] & ~{4{test_active}};
     assign cfg_out_delay = core_config[14:4];
     assign cfg_drop_wait = core_config[22:15];
     assign cfg_link_delay = core_config[34:23];
@@ -317,7 +348,12 @@ module rag_top (
         .st_ts           (st_ts[31:0]),
         .st_bad          (st_bad[0]),
         .st_discard      (st_discard[0]),
-        .st_locked       (st_locked[0])
+        .st_locked       (st_locked[0]),
+        .mbist_start     (node_test_start),
+        .mbist_done      (node_test_done[0]),
+        .mbist_fail      (node_test_fail[1:0]),
+        .mbist_fail_row  (node_test_fail_row[8:0]),
+        .mbist_fail_bank (node_test_fail_bank[0])
     );
 
     rag_node u_node1 (
@@ -346,7 +382,12 @@ module rag_top (
         .st_ts           (st_ts[63:32]),
         .st_bad          (st_bad[1]),
         .st_discard      (st_discard[1]),
-        .st_locked       (st_locked[1])
+        .st_locked       (st_locked[1]),
+        .mbist_start     (node_test_start),
+        .mbist_done      (node_test_done[1]),
+        .mbist_fail      (node_test_fail[3:2]),
+        .mbist_fail_row  (node_test_fail_row[17:9]),
+        .mbist_fail_bank (node_test_fail_bank[1])
     );
 
     rag_node u_node2 (
@@ -375,7 +416,12 @@ module rag_top (
         .st_ts           (st_ts[95:64]),
         .st_bad          (st_bad[2]),
         .st_discard      (st_discard[2]),
-        .st_locked       (st_locked[2])
+        .st_locked       (st_locked[2]),
+        .mbist_start     (node_test_start),
+        .mbist_done      (node_test_done[2]),
+        .mbist_fail      (node_test_fail[5:4]),
+        .mbist_fail_row  (node_test_fail_row[26:18]),
+        .mbist_fail_bank (node_test_fail_bank[2])
     );
 
     rag_node u_node3 (
@@ -404,7 +450,12 @@ module rag_top (
         .st_ts           (st_ts[127:96]),
         .st_bad          (st_bad[3]),
         .st_discard      (st_discard[3]),
-        .st_locked       (st_locked[3])
+        .st_locked       (st_locked[3]),
+        .mbist_start     (node_test_start),
+        .mbist_done      (node_test_done[3]),
+        .mbist_fail      (node_test_fail[7:6]),
+        .mbist_fail_row  (node_test_fail_row[35:27]),
+        .mbist_fail_bank (node_test_fail_bank[3])
     );
 
     // Partition status inputs, free-running tree
@@ -530,7 +581,57 @@ module rag_top (
         .up_ready    (up_ready),
         .transfer    (transfer),
         .frame_done  (frame_done),
-        .busy        (buffer_busy)
+        .busy        (buffer_busy),
+        .bist_enable    (bist_enable),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_addr      (bist_addr),
+        .bist_data      (bist_data),
+        .bist_read_data (bist_read_data)
+    );
+
+    // Memory self-test
+    rag_mbist_status u_mbist_status (
+        .clk            (clk_core_free),
+        .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
+        .request        (test_request),
+        .datapath_idle  (datapath_idle),
+        .active         (test_active),
+        .node_start     (node_test_start),
+        .top_start      (top_test_start),
+        .node_done      (node_test_done),
+        .node_fail      (node_test_fail),
+        .node_fail_row  (node_test_fail_row),
+        .node_fail_bank (node_test_fail_bank),
+        .top_done       (top_test_done),
+        .top_fail       (top_test_fail),
+        .top_fail_row   (top_test_fail_row),
+        .status         (test_status),
+        .rows01         (test_rows01),
+        .rows23         (test_rows23),
+        .rows_buffer    (test_rows_buffer)
+    );
+
+    rag_mbist #(
+        .BANKS (1)
+    ) u_mbist (
+        .clk         (clk_datapath),
+        .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
+        .active      (test_active),
+        .start       (top_test_start),
+        .finish      (),
+        .done        (top_test_done),
+        .fail        (top_test_fail),
+        .fail_row    (top_test_fail_row),
+        .fail_bank   (),
+        .bist_enable (bist_enable),
+        .bist_write  (bist_write),
+        .bist_read   (bist_read),
+        .bist_addr   (bist_addr),
+        .bist_data   (bist_data),
+        .read_data   (bist_read_data)
     );
 
     // Status
@@ -550,6 +651,10 @@ module rag_top (
         .hub_valid (hub_valid),
         .active    (datapath_enable),
         .hub_time  (hub_time),
+        .test_status      (test_status),
+        .test_rows01      (test_rows01),
+        .test_rows23      (test_rows23),
+        .test_rows_buffer (test_rows_buffer),
         .index     (core_status_index),
         .value     (core_status_value)
     );
