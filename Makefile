@@ -10,9 +10,6 @@ RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_rag_node ?= $(RTL_COMMON) $(sort $(wildcard rtl/node/*.sv))
 SDC_rag_node ?= constraints/rag_node.flow.sdc
 
-# Nets that the read qualification of release 1.3.1 taps by a metal-only change: the loop's take count and
-# the bank of its fetch position. Synthesis keeps them under their own names.
-SYNTH_KEEP_NETS_rag_node := u_loop/take[0] u_loop/take[1] u_loop/fetch_word[0]
 SDC_HELPER_DIR := /opt/signoff
 
 include tools/flow.mk

@@ -235,15 +235,9 @@ define gls_func_sdf
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_func_$(2).log
 endef
 
-.PHONY: gls gls-eco gls-sdf-rag_node gls-sdf-flat $(GLS_FLAT_SDFS) gls-boundary gls-rag_node gls-rag_top \
+.PHONY: gls gls-sdf-rag_node gls-sdf-flat $(GLS_FLAT_SDFS) gls-boundary gls-rag_node gls-rag_top \
         gls-sdf-func gls-top-func test-gls-top-func-sync test-gls-bad-sdf test-gls-bad-capture-sdf test-gls-flat-unjoined
 gls: gls-rag_node gls-rag_top gls-top-func gls-boundary
-
-# Release 1.3.1, whose partition changed by metal only. Its functional run is compared with release 1.3's
-# RTL and not with the patched copy, so a difference there can also come from the patch.
-gls-eco:
-	$(MAKE) --no-print-directory gls GLS=$(CHECKS)/gls_eco GLS_RUN_rag_node=$(BUILD)/signoff/rag_node-eco \
-	  GLS_RUN_rag_top=$(BUILD)/signoff/rag_top-eco GLS_NODE_VIEWS=$(abspath $(NODE_ECO_VIEWS))
 
 gls-sdf-rag_node:
 	$(call gls_sdf,rag_node,slow)
@@ -393,11 +387,11 @@ test-short-reset-bad:
 	  else echo "SHORT RESET BAD FAIL: the run does not fail on the stale reads"; exit 1; fi
 
 # SRAM pin rules (tb/rag_sram_monitor.sv): the monitor seen to fail on each rule in scratch copies, and the
-# same-edge reads of sign-off's bench runs of both partition releases, repeated with the corruption on and
-# off with every output compared, and counted by macro and run.
+# same-edge reads of sign-off's bench runs of the partition, repeated with the corruption on and off with
+# every output compared, and counted by macro and run.
 .PHONY: sram-rules test-sram-rules sram-trace sram-counts
 SRAM_RULES := $(CHECKS)/sram_rules
-SRAM_BENCHES := rag_node rag_node-eco
+SRAM_BENCHES := rag_node
 
 sram-rules: test-sram-rules sram-trace sram-counts
 

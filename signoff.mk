@@ -1,9 +1,7 @@
 # Sign-off of every level, from the RTL to GDS, then the project's own checks
 
 SIGNOFF_CORES ?= 8
-# Release 1.3 at both levels, then the ECO variant of release 1.3.1, whose top reads the changed partition's
-# run
-SIGNOFF_CONFIGS := signoff/rag_node.toml signoff/rag_top.toml signoff/eco/rag_node.toml signoff/eco/rag_top.toml
+SIGNOFF_CONFIGS := signoff/rag_node.toml signoff/rag_top.toml
 
 .PHONY: signoff signoff-run handoff
 
@@ -15,29 +13,21 @@ handoff:
 	checks/views.sh rag_node $(NODE)/views
 	checks/views.sh rag_top $(TOP)/views
 	$(MAKE) --no-print-directory chains-rag_top
-	$(MAKE) --no-print-directory rag_node-eco-views
-	$(MAKE) --no-print-directory rag_top-eco-views
-	checks/views.sh rag_node $(NODE_ECO_VIEWS)
-	checks/views.sh rag_top $(TOP_ECO)/views
 
 # Every level and every check runs even after a failure, and the last line counts them. Only SIGNOFF PASS
-# counts as passed: a level with open items is counted apart and fails the target too. The base top and the
-# changed partition each need only the base partition's run, so they run side by side; the changed top
-# reads the changed partition's run and comes last.
-SIGNOFF_LOG = $(BUILD)/signoff-$(subst /,-,$(patsubst signoff/%.toml,%,$(1))).log
+# counts as passed: a level with open items is counted apart and fails the target too. The top reads the
+# partition's run, so it comes second.
+SIGNOFF_LOG = $(BUILD)/signoff-$(patsubst signoff/%.toml,%,$(1)).log
 signoff_config = $(SIGNOFF) run $(1) -j $(2) > $(call SIGNOFF_LOG,$(1)) 2>&1
-SIGNOFF_PAIR_CORES ?= 6
 # The gate-level steps run three SDF writers or simulations of four threads side by side
 GLS_JOBS ?= 3
 
-signoff: rag_node rag_top rag_node-eco rag_node-eco-views rag_top-eco
+signoff: rag_node rag_top
 	-$(call signoff_config,signoff/rag_node.toml,$(SIGNOFF_CORES))
-	-$(call signoff_config,signoff/rag_top.toml,$(SIGNOFF_PAIR_CORES)) & \
-	  $(call signoff_config,signoff/eco/rag_node.toml,$(SIGNOFF_PAIR_CORES)); wait
-	-$(call signoff_config,signoff/eco/rag_top.toml,$(SIGNOFF_CORES))
+	-$(call signoff_config,signoff/rag_top.toml,$(SIGNOFF_CORES))
 	@passed=0; open=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  log=$(BUILD)/signoff-$$(echo $$config | sed 's|signoff/||; s|/|-|; s|\.toml$$||').log; \
+	  log=$(BUILD)/signoff-$$(echo $$config | sed 's|signoff/||; s|\.toml$$||').log; \
 	  echo "== signoff $$config"; \
 	  grep -E '^(FAIL|OPEN|ERROR) |^ +(fail|error) ' $$log | cut -c1-300; \
 	  verdict=$$(tail -n 1 $$log | cut -d ' ' -f 2); \
@@ -48,7 +38,7 @@ signoff: rag_node rag_top rag_node-eco rag_node-eco-views rag_top-eco
 	    *) failed=$$((failed + 1)) ;; \
 	  esac; \
 	done; \
-	for step in checks checks-eco xcheck sram-rules gls gls-eco; do \
+	for step in checks eco-base test-read-qualification xcheck sram-rules gls; do \
 	  echo "== $$step"; \
 	  case $$step in gls*) jobs="-j $(GLS_JOBS) -O" ;; *) jobs= ;; esac; \
 	  if $(MAKE) --no-print-directory $$jobs $$step; then \
