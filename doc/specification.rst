@@ -318,9 +318,10 @@ Lower bound
 A frame commits after its CRC word, 50 cycles (43 periods) after its first
 word, plus about 5 cycles of deframer and CRC pipeline, so about 47 periods
 after its first word. ``hold`` asks for the frame of the pair 10 beyond the
-next release, so the release at pair ``64n - 10`` needs frame ``n``. That release falls due at
-``T_n - 10 + OUT_DELAY``, and the arbiter sees ``hold`` three cycles (2.6
-periods) after the commit. For the stream with the longest link:
+next release, so the release at pair ``64n - 10`` needs frame ``n``. That
+release falls due at ``T_n - 10 + OUT_DELAY``, and the arbiter sees ``hold``
+three cycles (2.6 periods) after the commit. For the stream with the longest
+link:
 
     ``OUT_DELAY >= f_max + 64 + 47 + 10 + 3 = f_max + 124``
 
@@ -413,7 +414,9 @@ token is issued only while fewer than 22 are outstanding. The rule bounds the
 words queued ahead of any release, so a sample that is released while
 ``up_ready`` stays high reaches the port within 24 cycles, as the receiver's
 ranging assumes. Backpressure therefore stops releases within a few cycles and
-moves into the elastic buffers as lag.
+moves into the elastic buffers as lag. The RTL carries an assertion that
+every sample word is transferred within 24 cycles of its release while
+``up_ready`` is high.
 
 =========================================== =======
 Latency segment                             Cycles
@@ -448,9 +451,7 @@ header and the sample.
 
 The partition is built with ``FARROW_ORDER = 2`` (see Sizing): the quadratic
 form drops the ``a3`` term and one Horner step, and the pipeline keeps its
-length with two delay stages, so the partition latency stays 14 cycles. The RTL carries an
-assertion that every sample word is transferred within 24 cycles of its
-release while ``up_ready`` is high.
+length with two delay stages, so the partition latency stays 14 cycles.
 
 Changes from the reviewed plan
 ------------------------------
@@ -691,10 +692,10 @@ Measures that were considered and not taken:
   partition (port B is enabled on 80% of the cycles), and about 3 mW of a
   partition's 5.1 mW of SRAM power is reads. A release takes 0.75 of a word
   on average, so a read enable for each bank that a register marks as
-  needed would save about 1.9 mW a partition, more than N1. It is left for
-  a later release, because the gates meet both goals with room and it
-  changes the read side of the buffer, which the locked testbench covers
-  less closely than the write side.
+  needed would save about 1.9 mW a partition, more than any gate but N1.
+  It is left for a later release, because the gates meet both goals with
+  room and it changes the read side of the buffer, which the locked
+  testbench covers less closely than the write side.
 - Operand isolation of the interpolator. With four joined streams a release
   comes in 85% of the cycles and void samples are rare, so it saves almost
   nothing and puts a gate on every Horner operand.
@@ -724,8 +725,8 @@ that was not read, which the assertion ``taken_words_read`` checks.
 
 At the workload of release 1.3 port B of each bank is enabled in 80.4% of
 the cycles and a word is taken from it in 30.1%, so 62.5% of the reads are
-used by no release. Sign-off's power check puts each bank at 2.55 mW, almost
-all of it reads, which set the goals below. The output buffer at the top is
+used by no release. Sign-off's power check puts each bank at 2.55 mW, most
+of it reads, which set the goals below. The output buffer at the top is
 read only when a word leaves it for the output stage, so every read there is
 used, and it is not changed.
 
@@ -795,14 +796,14 @@ edge. Every enable is a function of registers with a reset and of
 gates included) is also open while its registers are held in reset. The
 root gates take that term only outside scan mode: there the reset comes
 straight from its pin, and a root gate feeds only the deselected input of
-its clock mux. A
-simulation whose synchronized reset starts low sees no falling edge of it,
-so a register behind a gate that stayed closed through the reset would keep
-its random start value: the top's gate-level runs, which simulate the
-partitions from their RTL, did so from two of the three random starts
-before the reset term was added (review finding R1.2-14). With it every
-register takes its reset at a clock edge, and the gate-level runs from
-three random starts and from all ones give the RTL's outputs after reset.
+its clock mux. A simulation whose synchronized reset starts low sees no
+falling edge of it, so a register behind a gate that stayed closed through
+the reset would keep its random start value. The top's gate-level runs,
+which simulate the partitions from their RTL, did so from two of the three
+random starts before the reset term was added (review finding R1.2-14).
+With it every register takes its reset at a clock edge, and the gate-level
+runs from three random starts and from all ones give the RTL's outputs
+after reset.
 
 Equivalence. The gates are instances in the RTL and synthesis keeps them, so
 the netlist is compared with the gates in the same places.
@@ -874,8 +875,9 @@ a capture cycle, and the interface gives the resulting wait in ``hclk``
 cycles. A request that is waiting when the core enters reset ends with
 ERROR through the core reset view. A register write takes one wait state
 because its value is checked in the data phase, against the field's range
-and for zero bits outside the fields, before the register changes. ``time_ref`` is the only asynchronous
-input that is not a reset or a crossing.
+and for zero bits outside the fields, before the register changes.
+``time_ref`` is the only asynchronous input that is not a reset or a
+crossing.
 
 Modes and scan
 --------------
@@ -981,16 +983,16 @@ supply pins, and TopMetal1 straps, which are the partition's supply pins.
 Top
 ~~~
 
-The top was planned at about 2110 x 2970 um. It measures 2240.16 x 2976.96
-um in revision 1.1 (2179.68 um wide in release 1.0), with 400 um east of the
-partitions, which the clock trunks,
-repair buffers and routing needed. The four partitions are stacked in the
-west, ``u_node0`` at the south to ``u_node3`` at the north, 20 um from the
-west edge and with 30 um channels. The link pins then run northwards in port
-order, and node0's scan group lies nearest the scan pins on the south edge.
-That takes 4 x 690 + 3 x 30 = 2850 um of height, leaving 60 um at the north
-and south edges. The spine east of the partitions is 2110 - 20 - 1760 - 30 =
-300 um wide. It holds the arbiter at mid-height, so ``rd_en`` reaches the four
+The top was planned at about 2110 x 2970 um. It measures 2240.16 x 2976.96 um
+in revision 1.1 (2179.68 um wide in release 1.0), with 400 um east of the
+partitions, which the clock trunks, repair buffers and routing needed. The
+four partitions are stacked in the west, ``u_node0`` at the south to
+``u_node3`` at the north, 20 um from the west edge and with 30 um channels.
+The link pins then run northwards in port order, and node0's scan group lies
+nearest the scan pins on the south edge. That takes 4 x 690 + 3 x 30 = 2850 um
+of height, leaving 60 um at the north and south edges. The plan left the spine
+300 um (2110 - 20 - 1760 - 30), east of the partitions and a 30 um channel.
+The spine holds the arbiter at mid-height, so ``rd_en`` reaches the four
 partitions over similar lengths, the sum beside it, the output buffer turned
 by 90 degrees against the east edge with its pins facing west and a keep-out
 of 5 um, and the framer and output registers next to the ``up_*`` pins. The
