@@ -27,7 +27,7 @@ set_input_delay {*}$core -max 4.2 $link_inputs
 set_input_delay {*}$core -min 0.0 $link_inputs
 
 # Inputs registered in the top
-set registered_inputs [get_ports {cfg_* rd_time* rd_sync}]
+set registered_inputs [get_ports {cfg_* rd_time* rd_sync mbist_start}]
 set_input_delay {*}$core -max 4.25 $registered_inputs
 set_input_delay {*}$core -min 0.0 $registered_inputs
 
@@ -38,7 +38,7 @@ set_input_delay {*}$core -max 4.75 [get_ports rd_en]
 set_input_delay {*}$core -min 0.0 [get_ports rd_en]
 
 # Registered outputs
-set registered_outputs [get_ports {hold smp_* st_*}]
+set registered_outputs [get_ports {hold smp_* st_* mbist_done mbist_fail*}]
 set_output_delay {*}$core -max 4.25 $registered_outputs
 set_output_delay {*}$core -min 0.0 $registered_outputs
 

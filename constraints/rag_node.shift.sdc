@@ -37,12 +37,12 @@ set_output_delay {*}$shift -min 0.0 [get_ports scan_out*]
 set link_inputs [get_ports {node_data* node_valid node_sof}]
 set_input_delay {*}$shift -max 4.2 $link_inputs
 set_input_delay {*}$shift -min 0.0 $link_inputs
-set registered_inputs [get_ports {cfg_* rd_time* rd_sync}]
+set registered_inputs [get_ports {cfg_* rd_time* rd_sync mbist_start}]
 set_input_delay {*}$shift -max 4.25 $registered_inputs
 set_input_delay {*}$shift -min 0.0 $registered_inputs
 set_input_delay {*}$shift -max 4.75 [get_ports rd_en]
 set_input_delay {*}$shift -min 0.0 [get_ports rd_en]
-set outputs [get_ports {hold smp_* st_*}]
+set outputs [get_ports {hold smp_* st_* mbist_done mbist_fail*}]
 set_output_delay {*}$shift -max 4.25 $outputs
 set_output_delay {*}$shift -min 0.0 $outputs
 

@@ -48,6 +48,18 @@ name = "st_*"
 output_ns = [0.0, 4.25]
 
 [[timing.port]]
+name = "mbist_start"
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "mbist_done"
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "mbist_fail*"
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
 name = "scan_en"
 modes = ["capture"]
 input_ns = [0.0, 4.0]
@@ -102,9 +114,9 @@ reason = "Asserted asynchronously and released through u_reset_sync."
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "cfg_enable", "enable_requested"]
+from = ["rst_core_n", "cfg_enable", "enable_requested", "mbist_start", "test_requested", "test_active"]
 modes = ["shift", "capture"]
-reason = "In the test modes the tester stops clk_core, so the reset synchronizer and the enable register, which are not scanned, hold their values. The reset bypass hands rst_core_n to the flops directly, and the tester moves it in step with shift_clk."
+reason = "In the test modes the tester stops clk_core, so the reset synchronizer and the enable and self-test request registers, which are not scanned, hold their values. The reset bypass hands rst_core_n to the flops directly, and the tester moves it in step with shift_clk."
 
 [[crossing]]
 scheme = "other"
