@@ -75,6 +75,7 @@ node     ``u_buffer``       node_buffer       slots, block valid marks, overflow
 node     ``u_loop``         node_loop         lock, phase accumulator, read address and ``mu``
 node     ``u_farrow``       node_farrow       Farrow interpolator for I and Q (``FARROW_ORDER``)
 node     ``u_gain``         node_gain         16-bit gain, rounding, saturation
+node     ``u_mbist``        rag_mbist         memory self-test of both banks
 top      ``u_hub_time``     rag_hub_time      ``time_ref`` synchronizer, hub time, hub time load
 top      ``u_arbiter``      rag_arbiter       tokens, ``rd_en``, join, drop and resynchronization
 top      ``u_sum``          rag_sum           saturating sum of I and Q
@@ -84,6 +85,8 @@ top      ``u_ahb``          rag_ahb           AHB-Lite slave and register file
 top      ``u_cdc``          rag_cdc           configuration and status crossings
 top      ``u_status``       rag_status        status counters
 top      ``u_scan_ctrl``    rag_scan_ctrl     test clock ring, group clock gates
+top      ``u_mbist``        rag_mbist         memory self-test of the output buffer
+top      ``u_mbist_status`` rag_mbist_status  self-test start, partition starts, status and fail rows
 ======== ================== ================= =========================================================
 
 SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers are
@@ -113,20 +116,28 @@ on the netlists.
 
 1. **Delay setting.** ``A_DLY`` and ``B_DLY`` are tied to 1 (Introduction
    and Macro Interface Signal List: mandatory setting).
-2. **BIST pins.** ``A_BIST_EN`` and ``B_BIST_EN`` are tied to 0, which
-   selects the functional address, data, enable and clock pins (Operation
-   Tables), and every other BIST input is tied to 0.
-3. **Port roles.** Port A only writes and port B only reads, on one clock.
-   Port A has ``A_MEN = A_WEN`` and ``A_REN = 0``, so it performs Write or
-   No Operation and never Write-Through, with ``A_BM`` all ones (whole
-   words). Port B has ``B_MEN = B_REN`` and ``B_WEN = 0``, so it performs
-   Read or No Operation. ``A_CLK`` and ``B_CLK`` are the same net.
+2. **BIST pins.** ``A_BIST_EN`` and ``B_BIST_EN`` are one signal. While it
+   is low the macro takes the functional address, data and enable pins, and
+   while it is high the BIST pins (Operation Tables). Up to release 1.3.4
+   every BIST input was tied to 0. From release 1.4 the memory self-test
+   drives them, as in the table below, and only ``A_BIST_REN``,
+   ``B_BIST_WEN``, ``B_BIST_DIN`` and ``B_BIST_BM`` (at 0) and
+   ``A_BIST_BM`` (all ones) remain tied.
+3. **Port roles.** Port A only writes and port B only reads, on one clock,
+   with either set of pins. Port A has ``A_MEN = A_WEN`` and ``A_REN = 0``
+   (``A_BIST_MEN = A_BIST_WEN``, ``A_BIST_REN = 0``), so it performs Write
+   or No Operation and never Write-Through, with ``A_BM`` and ``A_BIST_BM``
+   all ones (whole words). Port B has ``B_MEN = B_REN`` and ``B_WEN = 0``
+   (likewise on its BIST pins), so it performs Read or No Operation.
+   ``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` are the same net.
 4. **Scan mode.** With ``scan_mode`` high the wrapper holds both ``MEN``
-   pins low, which is No Operation on both ports (Operation Tables), and
-   forces the read data to zero. No macro is read or written in shift or
-   capture, so no unknown value from a macro reaches a scan flop, and the
-   shift power and shift IR figures, which are simulated with the macros
-   idle, hold for the silicon.
+   pins, both ``BIST_MEN`` pins and ``BIST_EN`` low, which is No Operation
+   on both ports (Operation Tables), and forces the read data to zero. No
+   macro is read or written in shift or capture, so no unknown value from a
+   macro reaches a scan flop, and the shift power and shift IR figures,
+   which are simulated with the macros idle, hold for the silicon. Because
+   ``BIST_EN`` then falls with no idle edge before it (rule 6), a self-test
+   must end before ``scan_mode`` rises, and the interface says so.
 5. **Same-edge read and write.** The two ports have no conflict handling
    (Introduction). A port B read of the address that port A writes at the
    same clock edge returns an undefined word, so the design may use the
@@ -135,6 +146,33 @@ on the netlists.
    use; the bench's monitor returns a word that differs from both the old
    and the written word instead, for that one read, so that a use fails the
    end-to-end checks.
+6. **BIST_EN changes.** At the rising edges on both sides of a change of
+   ``BIST_EN`` (the last edge that samples the old value and the first that
+   samples the new one) neither ``MEN`` pin nor ``BIST_MEN`` pin is high
+   (Operation Tables). ``BIST_EN`` is driven from a flop in ``rag_mbist``
+   through the wrapper's scan-mode gating only. The kit's Liberty has no
+   timing check on ``BIST_EN``, so no timing run judges its path, and the
+   release record reports that path from the flop's clock pin to each
+   macro pin against the period at the slow and fast corners.
+
+============================================================== ===============================
+Macro pins                                                     Driven by
+============================================================== ===============================
+``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``           the level's clock at the macro
+``A_MEN``, ``A_WEN``                                           ``wr_en & ~scan_mode``
+``A_ADDR``, ``A_DIN``                                          ``wr_addr``, ``wr_data``
+``B_MEN``, ``B_REN``                                           ``rd_en & ~scan_mode``
+``B_ADDR``                                                     ``rd_addr``
+``A_BIST_EN``, ``B_BIST_EN``                                   ``bist_enable & ~scan_mode``
+``A_BIST_MEN``, ``A_BIST_WEN``                                 ``bist_write & ~scan_mode``
+``A_BIST_ADDR``, ``B_BIST_ADDR``                               ``bist_addr``
+``A_BIST_DIN``                                                 ``bist_data``
+``B_BIST_MEN``, ``B_BIST_REN``                                 ``bist_read & ~scan_mode``
+``A_DLY``, ``B_DLY``                                           1
+``A_BM``, ``A_BIST_BM``                                        all ones
+``A_REN``, ``A_BIST_REN``, ``B_WEN``, ``B_BIST_WEN``           0
+``B_DIN``, ``B_BIST_DIN``, ``B_BM``, ``B_BIST_BM``             0
+============================================================== ===============================
 
 How each memory keeps its used reads off the written address:
 
@@ -147,14 +185,14 @@ How each memory keeps its used reads off the written address:
     (``tests/README.rst``).
 
 ``u_nodeN.u_bank0`` and ``u_nodeN.u_bank1`` (each partition)
-    Such reads occur at release 1.3, and their words are never used.
-    Release 1.3 reads both banks at every ``rd_en``, whether or not the
-    stream is locked or its pairs are valid, so a read can meet the write
-    of its row. The bench shows it while the writer fills slot 0 with a
-    stream's first frame after a restart and the reader, not yet locked,
-    reads rows of the same slot. Release 1.3.1 reads a bank only in a
-    release that takes a word from it, and the bench counts no such read
-    there; the reason below holds for both.
+    From release 1.4, as in release 1.3.1, a bank is read only in a release
+    that takes a word from it, and the bench counts no such read. Release
+    1.3 read both banks at every ``rd_en``, whether or not the stream was
+    locked or its pairs were valid, so a read could meet the write of its
+    row. The bench showed it while the writer filled slot 0 with a stream's
+    first frame after a restart and the reader, not yet locked, read rows of
+    the same slot. Such words are never used, for the reason below, which
+    holds for every release.
 
     A word is used only through a valid pair, and the loop takes a word's
     validity (its block mark) in the ``rd_en`` cycle that reads it, from
@@ -172,6 +210,166 @@ How each memory keeps its used reads off the written address:
     runs with the corruption on and off give the same value on every
     output of the top and of the four partitions in every nanosecond
     (``tests/sram_rules/trace.sh``).
+
+Every macro in a self-test
+    Such reads never occur, because each macro makes one access a cycle
+    (see Memory self-test).
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+From release 1.4 the nine macros are tested by a built-in March C- test,
+which production test starts and reads through the register port
+(interface specification, Memory self-test). Each level has its own
+controller ``u_mbist`` (``rag_mbist``). A partition's controller tests
+``u_bank0`` and ``u_bank1`` in parallel, and the top's tests the output
+buffer, so all nine macros run at once. The controller drives only the BIST
+pins (Macro rules), so the functional address, data and enable paths keep
+their timing, and ``rd_en`` gains no multiplexer on its way to the banks.
+
+The test runs March C- twice, first on a solid background and then on one
+that alternates between consecutive rows as well as between neighbouring
+bits. A "0" is 0x00000000 and a "1" 0xFFFFFFFF on the solid background. On
+the second a "0" is 0x55555555 in even rows and 0xAAAAAAAA in odd rows, and
+a "1" is the inverse. Up runs rows 0 to 511 and down 511 to 0, so rows 504
+to 511, which the elastic buffer never uses, are tested too. With N = 512
+rows a background takes 10N = 5,120 access cycles:
+
+========= ===== ============= =============
+Element   Order Accesses      Cycles
+========= ===== ============= =============
+M0        up    w0            512
+M1        up    r0, w1        1,024
+M2        up    r1, w0        1,024
+M3        down  r0, w1        1,024
+M4        down  r1, w0        1,024
+M5        up    r0            512
+========= ===== ============= =============
+
+Each macro makes one access a cycle. In a read-write element row ``i`` is
+read on port B at edge ``e``, written on port A at edge ``e + 1``, and row
+``i + 1`` is read at edge ``e + 2``. A read never shares an edge with a
+write, so rule 5 holds with no exception, and every read of a row comes
+after the write of the row before it, so a fault that a write causes in the
+next row in test order is seen at that row's read. The word of a read at
+edge ``e`` is taken from ``rd_data``, after the wrapper's scan-mode gating,
+and compared with the expected word at edge ``e + 1``, all 32 bits. Each
+macro keeps a sticky fail bit, and each level keeps the row and bank of its
+first failing read (bank 0 when both banks fail at that read).
+
+The plan overlapped the read of row ``i`` with the write of row ``i - 1``,
+and neighbouring-row faults then escape (review R1.4-4). Take a coupling
+fault in which bit ``b`` of row ``i`` is forced to 1 when the same bit of
+row ``i - 1`` rises, with the solid background in M1 (up, r0 w1):
+
+========= ============================== ================================ =====================
+Edge      Overlapped order               Order of release 1.4             Row ``i``, bit ``b``,
+                                                                          release 1.4
+========= ============================== ================================ =====================
+``e``     read row ``i``, 0; write row   read row ``i - 1``, 0            0
+          ``i - 1`` to 1
+``e + 1`` read row ``i + 1``; write row  write row ``i - 1`` to 1         1, forced
+          ``i`` to 1
+``e + 2`` read row ``i + 2``; write row  read row ``i``: 1, expected 0,   1
+          ``i + 1`` to 1                 fail at row ``i``
+========= ============================== ================================ =====================
+
+In the overlapped order row ``i`` is read before the coupling acts and is
+then written with the 1 that the fault forced, so every later element reads
+what it expects. The same holds for the mirror cases, and for rows ``2k``
+and ``2k + 1`` aliased by a decoder fault on ``ADDR[0]``. There the write of
+row ``2k`` also writes row ``2k + 1``, and only a read of row ``2k + 1``
+that comes after that write sees it. A background that repeats along the
+rows gives neighbouring rows the same word, so it cannot show a fault
+between them that only acts on a difference. The second background gives
+them opposite words.
+
+Start. In a partition ``mbist_start`` is registered on the ungated
+``clk_core`` branch beside ``cfg_enable``. The registered start sets the
+ungated flop ``test_active``, which the controller clears when it
+finishes. While ``test_active`` is high the stream's enable waits
+(``cfg_enable`` is taken as low), and the controller begins once the stream
+is disabled and its pipelines have drained. At the top ``MBIST_CTRL``
+crosses with the configuration set, as ``TIME_CMD`` does, and reaches the
+core as a one-cycle request. The core accepts it only when the whole output
+datapath is idle and no test runs (every ``ENABLE`` bit 0, no open frame,
+no outstanding token, the output buffer and skid stage empty, ``up_valid``
+low and no status pulse), which is exactly when the top's datapath gate has
+no functional reason to be open. On acceptance ``u_mbist_status`` sets its
+ungated flop ``test_active``, which holds every stream's ``cfg_enable`` low,
+starts the top's controller and sends one ``mbist_start`` pulse, from a
+flop, to all four partitions. It registers each level's done and takes its
+fail bits and first failing row when that level completes, and ``RUNNING``
+falls when all five have completed. The top holds ``rd_en`` low through the
+test, because it sees every stream disabled.
+
+The partition gains five ports, registered at both ends like every other
+partition port except ``rd_en``:
+
+=========================== ===== ==============================================================
+Port                        Dir   Partition side
+=========================== ===== ==============================================================
+``mbist_start``             in    one-cycle pulse, registered on the ungated branch
+``mbist_done``              out   flop in ``u_mbist``: falls after a start, rises at the end
+``mbist_fail[1:0]``         out   flops in ``u_mbist``: sticky fail of bank 0 and bank 1
+``mbist_fail_row[8:0]``     out   flops in ``u_mbist``: row of the first failing read
+``mbist_fail_bank``         out   flop in ``u_mbist``: bank of that read
+=========================== ===== ==============================================================
+
+Entering and leaving the test. ``BIST_EN`` comes from a flop that rises at
+the test's first edge ``B``, so the macros sample it high from ``B + 1`` on,
+and the first access is sampled at ``B + 2``. After the last access, at
+edge ``L``, the flop falls at ``L + 1``, and the macros sample it low at
+``L + 2``. No access is made at ``B``, ``B + 1``, ``L + 1`` or ``L + 2``,
+which is rule 6.
+
+=================================================== ================== ==================
+Span                                                Cycles             Time at 8.5106 ns
+=================================================== ================== ==================
+accesses of one macro, both backgrounds             10,240             87.15 us
+partition, ``mbist_start`` to ``mbist_done`` rising CYCLES (TODO-LEAD) about 87.2 us
+top, request at the core to ``RUNNING`` falling     CYCLES (TODO-LEAD) about 87.2 us
+=================================================== ================== ==================
+
+The test finds, for both backgrounds:
+
+- stuck-at faults in every cell,
+- transition faults, up and down, in every cell,
+- address decoder faults: a row that no address reaches, an address that
+  reaches no row, and rows that share an address or addresses that share a
+  row, neighbouring rows aliased included,
+- inversion and idempotent coupling faults between cells of different rows,
+  in either order of the two rows, neighbouring rows included.
+
+It does not find:
+
+- data retention faults, since no element pauses,
+- faults of the functional address, data and enable pins and of the macro's
+  input multiplexer on their side, which the test bypasses through the BIST
+  pins,
+- faults of port A's read path and port B's write path, which the design
+  never uses,
+- faults of the bit masks, which are tied,
+- coupling between bits of one word beyond what the two backgrounds expose,
+  since a word is written whole,
+- faults linked with others, where one can mask the effect of another.
+
+A start at a busy datapath is refused. The plan checked only the stream
+enables and the output buffer, so a start written right after ``CTRL`` was
+cleared in mid-frame could begin while the framer was still writing its
+last frame, and the receiver would have seen March patterns with a wrong
+CRC (review R1.4-2).
+
+Core reset in mid-test. The access flops (``bist_write``, ``bist_read``)
+have an asynchronous reset, so the reset clears every ``BIST_MEN`` at once.
+The ``bist_enable`` flop has no asynchronous reset and is cleared
+synchronously at the next clock edge in reset. That edge comes, because
+every clock gate of the level is open in reset, the controller's own
+included. If the reset arrives in the cycle after an access at edge ``k``,
+the macros sample ``BIST_EN`` high with no access at ``k + 1`` and low at
+``k + 2``, which is rule 6 again. The test is then aborted and every result
+field reads 0 (interface specification, Memory self-test). Scan mode gives
+no such edge, which is why a test must end before ``scan_mode`` rises.
 
 Elastic buffer organisation
 ---------------------------
@@ -232,7 +430,9 @@ reduction covers every difference, so a stream that is late by more than a
 few frames still locks and is flagged ``LATE`` as in release 1.0. The lock
 discards any correction still pending from the old lock, as in release 1.0.
 
-**Fetch.** Every ``rd_en`` reads one word from each bank, as in release 1.0.
+**Fetch.** Every ``rd_en`` addresses one word in each bank, as in release
+1.0. From release 1.4 it reads only the banks whose word it takes (see SRAM
+read qualification of release 1.3.1).
 Pairs ``f+1`` and ``f+2`` together are 48 bits and can span three words, so
 the reader keeps the last four words that it took, each with a valid bit. It
 also keeps a fetch position, the last word taken, as a frame number, a slot
@@ -551,20 +751,28 @@ its group's shift clock, so the state of the gate above it does not matter.
      - Loads
    * - partition
      - ``u_root_gate``, ``u_shift_mux``
-     - the stream is enabled (registered ``cfg_enable``) or releases are in flight
+     - the stream is enabled (registered ``cfg_enable``), releases are in flight, or a self-test is pending or running (``test_active``)
      - all partition logic and both banks
+   * - partition, self-test
+     - ``u_mbist.u_gate`` below the root cells
+     - ``test_active``, or the partition is in reset
+     - ``u_mbist``
    * - partition, ungated
      - none
      - always
-     - ``u_reset_sync`` and the ``cfg_enable`` input flop
+     - ``u_reset_sync``, the ``cfg_enable`` and ``mbist_start`` input flops, ``test_active``
    * - top datapath
      - ``u_gate_datapath``, ``u_mux_datapath``
-     - a stream is enabled, a frame is open, the output buffer holds words or ``up_valid`` is high
-     - ``u_arbiter``, ``u_sum``, ``u_framer``, ``u_out_fifo``, ``u_status``
+     - a stream is enabled, a frame is open, the output buffer holds words, ``up_valid`` is high, or a self-test is pending or running (``test_active``)
+     - ``u_arbiter``, ``u_sum``, ``u_framer``, ``u_out_fifo``, ``u_status``, ``u_mbist``
+   * - top datapath, self-test
+     - ``u_mbist.u_gate`` below the root cells
+     - ``test_active``, or the core is in reset
+     - ``u_mbist``
    * - top core, free
      - ``u_mux_core_free``
      - always
-     - ``u_hub_time``, core side of ``u_cdc``, the gate enables, users of the core reset
+     - ``u_hub_time``, core side of ``u_cdc``, ``u_mbist_status``, the gate enables, users of the core reset
    * - top ``hclk``, free
      - ``u_mux_hclk_free``
      - always
@@ -582,6 +790,22 @@ drained. When it opens again, ``rd_time`` is reloaded from hub time. The
 sees the core leave reset and sends the configuration again without any bus
 access.
 
+A self-test starts exactly when the partition trees and the top's datapath
+tree are stopped, because it needs every stream disabled and the output
+buffer empty. The macros' clock pins, ``BIST_CLK`` included, and the
+controllers hang below those root gates, so without a term of their own a
+started test would write nothing and compare a ``B_DOUT`` that never
+changes, and a start pulse registered under a closed gate would be lost
+(review R1.4-1). The start is therefore registered on the ungated branch,
+and ``test_active``, an ungated flop that is set by the registered start
+and cleared when the test has finished, joins the enable of the partition's
+root gate and of the top's datapath gate. Each controller also has its own
+scan clock gate (``rag_clock_gate_scan``, ``scan_en`` on its test enable)
+below its level's root cells, open while ``test_active`` is high or the
+level is in reset, so its flops stop between tests and take their reset at
+a clock edge. A test runs the whole tree of each partition and of the top's
+datapath, since the banks and the output buffer sit on those trees.
+
 ``clk_core`` enters on the east edge at mid-height and feeds a balanced
 H-tree in the spine to the four partition clock pins and the top's root
 cells. The insertion delay from the ``clk_core`` pin to every register and
@@ -596,7 +820,8 @@ Idle power
 With every stream disabled and the registers polled, the partition trees and
 the top's datapath tree are stopped, and the gated ``hclk`` tree runs only
 during accesses. What still toggles is the ``clk_core`` trunk up to the root
-gates, the free trees and the ``time_ref`` logic. Idle standard-cell power
+gates, the free trees and the ``time_ref`` logic. The self-test's gate terms
+are low at idle, so they leave this unchanged. Idle standard-cell power
 must stay within 15% of full-load standard-cell power.
 
 Power
@@ -709,8 +934,8 @@ SRAM read qualification of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3.1 takes up the first measure above, by metal only on release
-1.3's spare cells. A partition bank is read only in a release cycle that
-takes a word from it:
+1.3's spare cells, and from release 1.4 on it is part of the RTL. A
+partition bank is read only in a release cycle that takes a word from it:
 
     bank read enable = ``rd_en & take & ~scan_mode``
 
@@ -736,9 +961,13 @@ Level                        Release 1.3  Goal of 1.3.1     Release 1.3.1
 ``rag_node``                 18.96 mW     17.40 mW at most  15.36 mW
 ============================ ============ ================= ==================
 
-The change is carried out by ``eco/rag_node.eco`` on release 1.3's routed
-partition (see Spare cells), and the figures are those of
-``runs/release_1_3_1.rst``.
+Release 1.3.1 carries the change out by ``eco/rag_node.eco`` on release
+1.3's routed partition (see Spare cells), and the figures are those of
+``runs/release_1_3_1.rst``. From release 1.4 the loop forms the two takes
+itself (``bank_take0``, ``bank_take1``), ``rag_node`` ands each with
+``rd_en`` into its bank's read enable, the wrapper adds ``~scan_mode`` as for
+every macro enable, and ``taken_words_read`` stands in ``rag_node``. Both
+levels are laid out again with it, so no metal-only step is involved.
 
 Rules for every gate
 ~~~~~~~~~~~~~~~~~~~~
@@ -858,7 +1087,9 @@ leave it two of its own clock edges after the release. What a reset of one
 domain alone does is given in the interface specification under Resets. A
 core reset keeps the registers, which send the configuration again when it
 ends. A register port reset disables every stream, and the core completes
-its output frame before its datapath stops.
+its output frame before its datapath stops. A core reset in mid-test aborts
+the self-test as given under Memory self-test, and a register port reset
+lets it run to its end.
 
 Crossings
 ---------
@@ -968,12 +1199,21 @@ the flops at their scan size: a core of 1816.32 x 684.18 um and a die of
 1820.16 x 691.74 um (1.259 mm2). Layout adds about 3,100 cells, so the
 placed partition fills 55.0% of its core.
 
+Release 1.4 derives the outline again in the same way, from its own
+synthesized cell area with the flops at their scan size and the two banks,
+at 53% and with the core's height held at 684.18 um. The self-test adds
+about 300 cells a partition, 6,000 to 9,000 um2, which alone widens the
+core by 17 to 25 um (the area / 0.53 / 684.18 um). The core is
+WIDTH (TODO-LEAD) x 684.18 um, and the die is 3.84 um wider and 691.74 um
+high, as before. The self-test ports join the other pins on the east edge of the
+strip.
+
 The banks sit at the east end, flush with the east edge: ``u_bank1`` in the
 north-east corner (R0, pins facing south) and ``u_bank0`` in the south-east
 corner (MX, pins facing north), so both pin edges face the strip. Each bank
 has a placement keep-out of 20 um, which leaves room to reach its pins. The
-read path (loop, Farrow and gain) fills
-the strip, and all pins except the link sit on the east edge of the strip:
+read path (loop, Farrow and gain) fills the strip, and all pins except the
+link sit on the east edge of the strip:
 samples, ``rd_*``, ``hold``, status, configuration, clocks and scan. The
 write path (deframer, descrambler, CRC, unpacker) sits in the west part,
 next to the link pins in the middle of the west edge. Signals route on
@@ -999,6 +1239,12 @@ of 5 um, and the framer and output registers next to the ``up_*`` pins. The
 register port and scan control sit near the south pins. The node link pins of
 partition N sit on the top's west edge in line with that partition's own link
 pins.
+
+Release 1.4 adds about 200 cells to the top. It keeps the top's outline,
+ports and pin positions if the spine still closes with the partitions
+widened into it. Otherwise the top widens by the partition's widening alone,
+with its west channels still 30 um wide. Either way the top's LEF is
+compared with release 1.3's.
 
 ``test_clk`` runs from the south edge to ``u_scan_ctrl`` at the spine's
 centre and from there down a matching tree to the five groups.
@@ -1098,6 +1344,11 @@ Release 1.3's synthesis also keeps ``u_loop.take[1:0]`` and
 ``u_loop.fetch_word[0]`` as nets under their own names, since release 1.3.1
 taps them. That changes no function.
 
+Release 1.4 changes every layer. Its RTL carries release 1.3.1's read
+qualification and the memory self-test, both levels are laid out again, and
+the placing stage places their spare groups again by the same rules.
+Releases 1.3 and 1.3.1 are built from commit b9c5768.
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
@@ -1136,6 +1387,42 @@ filled by a reseeded LFSR, following "In-depth exploration and optimization
 of low-power test vector generation based on LFSR reseeding", sections 2.1.2
 and 2.2.1, and is held to the same shares.
 
+Self-test power
+~~~~~~~~~~~~~~~
+
+A self-test is a third power case, because it runs every macro at one
+access a cycle with the level's whole tree running. The Liberty's
+slow-corner energies of the macro, about 29 pJ a read and 35 pJ a write,
+give about 3.8 mW a macro (reads and writes alternate in four of the six
+elements), 7.5 mW for a partition's two banks. With the root gate open the
+partition's tree adds about 7.4 mW, so a partition's test power lies close
+to its full-load figure of 15.36 mW (release 1.3.1) and must be measured.
+An overlapped read and write every cycle, as the plan had it, would have
+reached about 22.5 mW, above 1.25 times full load (review R1.4-3). Testing
+the levels in turn would lower the block's figure but not a partition's,
+since its two banks test together.
+
+The figure is measured for each level at the slow corner with the final
+parasitics:
+
+1. A test activity run simulates the clean self-test from reset on the
+   level's final netlist, with every stream disabled, and records the
+   activity from the rise of ``BIST_EN`` to its fall, both backgrounds.
+2. Sign-off's power analysis takes that activity, as it takes the
+   workload's, and gives the level's test power (the partition alone, and
+   the top with its four partitions).
+3. Where a level's test power exceeds its full-load power, that level's
+   static IR drop is also computed at 1.25 times its test power, with the
+   test's activity, and held to the level's share (0.5% in the partition,
+   1.1% in the top, so 0.625% and 1.375% at 1.25 times), as for shift.
+
+========= ================ ================ ================ ================
+Level     Full load        Self-test        IR case judged   Drop, VDD / VSS
+========= ================ ================ ================ ================
+rag_node  TODO-LEAD        TODO-LEAD        TODO-LEAD        TODO-LEAD
+rag_top   TODO-LEAD        TODO-LEAD        TODO-LEAD        TODO-LEAD
+========= ================ ================ ================ ================
+
 Timing budgets
 --------------
 
@@ -1169,6 +1456,12 @@ The plan had the phase accumulator carry into the registered read address in
 one cycle. With the packed buffer the read rows of the next release follow
 from the fetch position, which the ``rd_en`` cycle updates from registers,
 so the carry only decides how many fetched words the next release takes.
+
+The self-test's paths are ``clk_core`` paths of the functional mode, with
+no exception. Its access flops reach the BIST pins through the wrapper's
+scan-mode gating alone, and its comparator loads each macro's ``rd_data``
+beside the reader's registers, which adds load to that path. ``BIST_EN`` is
+reported rather than timed (Macro rules, rule 6).
 
 Hold buffers stay below 8% of cell area at each level.
 
