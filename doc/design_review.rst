@@ -11,13 +11,15 @@ the packed elastic buffer that answers S-2. R1.2-1 to R1.2-5 are the
 findings of the review of the release 1.2 plan (power recovery), and R1.2-6
 to R1.2-13 those of a second review of its specification (Power), made with
 the power breakdown of release 1.1. R1.2-14 to R1.2-16 were found by the
-sign-off runs and project checks of the first release 1.2 layout. R1.3-1
-to R1.3-5 are the findings of the review of the release 1.3 plan (spare
-cells) and its metal-only change of release 1.3.1, and R1.3-6 to R1.3-9 were
-found while building them. R1.3-10 to R1.3-12 were found by the short
-register port reset runs of release 1.3.3, and R1.3-13 and R1.3-14 by the
-SRAM pin rule monitor of release 1.3.4. A row marked open names the
-change that would close it. A row that is not covered names the reason.
+sign-off runs and project checks of the first release 1.2 layout. R1.3-1 to
+R1.3-5 are the findings of the review of the release 1.3 plan (spare cells)
+and its metal-only change of release 1.3.1, and R1.3-6 to R1.3-9 were found
+while building them. R1.3-10 to R1.3-12 were found by the short register
+port reset runs of release 1.3.3, and R1.3-13 and R1.3-14 by the SRAM pin
+rule monitor of release 1.3.4. R1.4-1 to R1.4-5 are the findings of the
+review of the release 1.4 plan (memory self-test), and its lesser points
+share the last row. A row marked open names the change that would close it.
+A row that is not covered names the reason.
 
 .. list-table::
    :header-rows: 1
@@ -934,3 +936,109 @@ change that would close it. A row that is not covered names the reason.
        read enable fails the ``disable`` run on the scan mode rule. The
        mutant check now catches partition mutant 9 in that run.
 
+   * - R1.4-1
+     - A start needs every stream disabled and the output buffer empty,
+       which is exactly when each partition's root gate and the top's
+       datapath gate are closed. The macros' ``BIST_CLK`` pins and the
+       controllers hang below those gates, so a started test writes
+       nothing and compares a ``B_DOUT`` that never changes (unknown after
+       power-up): all nine macros fail, or pass by accident. A one-cycle
+       ``mbist_start`` registered under a closed root gate is lost, and
+       ``mbist_done`` never rises.
+     - serious
+     - ``mbist_start`` is registered on the ungated branch beside
+       ``cfg_enable``, and ``test_active``, an ungated flop set by the
+       registered start and cleared when the test has finished, joins the
+       enable of the partition's root gate and of the top's datapath gate.
+       Each controller has its own scan clock gate below them, open while
+       ``test_active`` is high or in reset (specification, Clock trees).
+     - The bench's clean test from reset, with every stream disabled,
+       passes at all nine macros on the RTL and the netlists, and the
+       monitor's count of test edges at each macro equals the
+       specification's access count.
+   * - R1.4-2
+     - Four streams run with ``up_ready`` high, ``CTRL`` is cleared and
+       ``MBIST_CTRL`` set. The framer finishes the open frame, about 77
+       cycles, and the output buffer is empty after every release gap,
+       about one cycle in seven. A start that checks only the enables and
+       the buffer is taken there, ``BIST_EN`` rises while the framer still
+       writes, the buffer's pointers advance over words that the macro
+       ignored, and the receiver gets March patterns and a wrong CRC with
+       ``up_valid`` high.
+     - serious
+     - A start is taken only when the whole output datapath is idle: every
+       ``ENABLE`` bit 0, no open frame, no outstanding token, the buffer and
+       skid stage empty, ``up_valid`` low, no status pulse and no test
+       running, the condition that closes the datapath gate. Otherwise it
+       is refused and ``REFUSED`` is set.
+     - A bench run writes a start right after ``CTRL`` is cleared in
+       mid-frame: it is refused, the frame completes with its CRC, and a
+       later start is accepted and passes.
+   * - R1.4-3
+     - The Liberty's slow-corner energies, about 29 pJ a read and 35 pJ a
+       write, give 7.55 mW a macro at a read and a write every cycle, 15.1
+       mW for a partition's two banks against its full load of 15.36 mW.
+       With the root gate open the tree adds about 7.4 mW, about 22.5 mW
+       against 1.25 x 15.36 = 19.2 mW, and no IR case covers it. Testing
+       the levels in turn does not lower a partition's figure.
+     - serious
+     - One access a cycle a macro (R1.4-4) brings the macros to about 7.5
+       mW a partition. Test power is measured per level, and where it
+       exceeds the level's full load, that level's static IR drop is also
+       computed at 1.25 times test power with the test's activity and held
+       to its share (specification, Self-test power).
+     - The test activity run of each level and its power at the slow
+       corner in the release record; the static IR run at 1.25 times test
+       power at each level where test power exceeds full load.
+   * - R1.4-4
+     - With the read of row ``i`` and the write of row ``i - 1`` at one
+       edge, a coupling fault in which bit ``b`` of row ``i - 1`` rising
+       forces bit ``b`` of row ``i`` to 1 escapes on a solid background: in
+       up (r0, w1) row ``i`` is read before the coupling acts and is then
+       written to 1, and every later element reads what it expects. The
+       same holds for the mirror cases and for rows ``2k`` and ``2k + 1``
+       aliased by an ``ADDR[0]`` decoder fault. A checkerboard that repeats
+       along the rows catches none of them.
+     - serious
+     - In each read-write element row ``i`` is read at one edge and written
+       at the next, and row ``i + 1`` is read only after that write, one
+       access a cycle a macro. The second background alternates between
+       consecutive rows as well as bits. A test takes 10,240 access
+       cycles, about 87 us (specification, Memory self-test).
+     - Bench runs with faults injected in the macro's simulation model: a
+       coupling fault and a decoder fault between neighbouring rows, each
+       caught at the right macro with the model's first failing row, beside
+       a stuck-at and a transition fault.
+   * - R1.4-5
+     - ``BIST_MEN`` is high at edge ``k`` and the core reset is asserted 2 ns
+       later. An asynchronous reset clears ``BIST_EN`` and ``BIST_MEN``
+       together, and the datasheet forbids an access at the edge before a
+       change of ``BIST_EN``, so the monitor fails the mid-traffic core
+       reset run that every reset needs. Raising ``scan_mode`` in mid-test
+       does the same.
+     - moderate
+     - The access flops clear ``BIST_MEN`` at once, and the ``BIST_EN`` flop,
+       which has no asynchronous reset, is cleared synchronously at the
+       next edge in reset, where the level's gates are open. A test must
+       end before ``scan_mode`` rises, which the interface states.
+     - Bench runs with a core reset at several phases of a test (in an
+       element, at a change of element and background, and near the fall
+       of ``BIST_EN``), with the monitor's change rule on, and a status read
+       and a new start after each reset.
+   * - R1.4, lesser points
+     - The first-fail fields of five levels do not fit one 32-bit register.
+       ``BIST_EN`` has no timing check in the Liberty. The comparator could
+       load ``B_DOUT`` before the wrapper's scan-mode gating. The partition
+       widens by 17 to 25 um, not by a few micrometres, which narrows the
+       top's spine.
+     - minor
+     - Three row registers beside ``MBIST_STATUS`` (interface, Registers).
+       The path of ``BIST_EN`` is reported against the period in the
+       release record. The comparator reads ``rd_data`` after the gating,
+       so no unknown reaches a scan flop. The outline is derived again from
+       the synthesized area, and the top keeps its outline only if the
+       spine still closes.
+     - The register reads of the bench's self-test runs; the release
+       record's ``BIST_EN`` report; the four-state simulation and the
+       shift simulation; the floorplan check and the top's LEF compared
+       with release 1.3's.
