@@ -3,8 +3,9 @@
 // then with one that alternates between neighbouring bits and rows. Each macro
 // makes one access a cycle, and in a read-write element a row is read at one
 // edge and written at the next, so no read ever meets the write of its row.
-// The read data is compared one cycle after each read, and the first failing
-// read of the level is kept with its row and bank.
+// The read data is compared one cycle after each read and the result is
+// registered, and the first failing read of the level is kept with its row and
+// bank a cycle later.
 module rag_mbist #(
     parameter int BANKS = 2
 ) (
@@ -28,10 +29,11 @@ module rag_mbist #(
     input  logic [32*BANKS-1:0]   read_data
 );
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         RUN,
         DRAIN,
+        SETTLE,
         LEAVE
     } state_t;
 
@@ -120,6 +122,9 @@ module rag_mbist #(
                     end
                 end
                 DRAIN: begin
+                    state <= SETTLE;
+                end
+                SETTLE: begin
                     state <= LEAVE;
                 end
                 default: begin
@@ -166,8 +171,12 @@ module rag_mbist #(
     end
 
     // Compare
+    // The macro's read data arrives late in the cycle, so only the compare
+    // itself is done in the cycle after the read, into a register.
     logic [31:0]      expected;
     logic [BANKS-1:0] mismatch;
+    logic [BANKS-1:0] compare_fail;
+    logic [8:0]       compare_row;
 
     always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
@@ -191,6 +200,16 @@ module rag_mbist #(
         assign mismatch[b] = check_valid && read_data[32*b +: 32] != expected;
     end
 
+    always_ff @(posedge clock or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_fail <= '0;
+            compare_row <= '0;
+        end else begin
+            compare_fail <= mismatch;
+            compare_row <= check_row;
+        end
+    end
+
     // Results
     always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
@@ -204,10 +223,10 @@ module rag_mbist #(
             fail_row <= '0;
             fail_bank <= 1'b0;
         end else begin
-            fail <= fail | mismatch;
-            if (fail == '0 && mismatch != '0) begin
-                fail_row <= check_row;
-                fail_bank <= !mismatch[0];
+            fail <= fail | compare_fail;
+            if (fail == '0 && compare_fail != '0) begin
+                fail_row <= compare_row;
+                fail_bank <= !compare_fail[0];
             end
             if (state == LEAVE) begin
                 done <= 1'b1;
