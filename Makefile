@@ -83,6 +83,14 @@ $(NODE_STAMPS)/outline.sum: $(NODE)/synth/rag_node.v flow/common/outline.tcl $(N
 $(NODE)/outline.mk: $(NODE_STAMPS)/outline.sum
 	$(call layout_script,rag_node,flow/common/outline.tcl,outline)
 
+# The outline that the synthesized area gives at the utilization target, whatever width is frozen, for a
+# revision that fixes the width again. It goes to a file of its own, which the floorplan does not read.
+.PHONY: rag_node-outline-derived
+rag_node-outline-derived: $(NODE)/synth/rag_node.v flow/common/outline.tcl
+	$(call layout_script,rag_node,flow/common/outline.tcl,outline_derived,CORE_WIDTH_FROZEN= \
+	  OUTLINE_MK=$(CURDIR)/$(NODE)/outline_derived.mk)
+	cat $(NODE)/outline_derived.mk
+
 NODE_FLOORPLAN_SCRIPTS := $(addprefix flow/common/,tracks.tcl route_layers.tcl scan_swap.tcl macro_place.tcl \
                           tapcell.tcl pdn.tcl)
 
