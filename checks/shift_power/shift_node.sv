@@ -63,7 +63,12 @@ module shift_node;
         .st_ts           (),
         .st_bad          (),
         .st_discard      (),
-        .st_locked       ()
+        .st_locked       (),
+        .mbist_start     (1'b0),
+        .mbist_done      (),
+        .mbist_fail      (),
+        .mbist_fail_row  (),
+        .mbist_fail_bank ()
     );
 
     // Dump window
