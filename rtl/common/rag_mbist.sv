@@ -171,12 +171,14 @@ module rag_mbist #(
     end
 
     // Compare
-    // The macro's read data arrives late in the cycle, so only the compare
-    // itself is done in the cycle after the read, into a register.
-    logic [31:0]      expected;
-    logic [BANKS-1:0] mismatch;
-    logic [BANKS-1:0] compare_fail;
-    logic [8:0]       compare_row;
+    // The macro's read data arrives late in the cycle and its pins spread
+    // along the macro's edge, so the cycle after the read only compares each
+    // byte into a register, and the bytes are joined a cycle later.
+    logic [31:0]        expected;
+    logic [4*BANKS-1:0] mismatch;
+    logic [4*BANKS-1:0] compare_bytes;
+    logic [BANKS-1:0]   compare_fail;
+    logic [8:0]         compare_row;
 
     always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
@@ -196,18 +198,22 @@ module rag_mbist #(
 
     assign expected = (check_background ? CHECKERBOARD ^ {32{check_row[0]}} : 32'd0) ^ {32{check_one}};
 
-    for (genvar b = 0; b < BANKS; b++) begin : g_compare
-        assign mismatch[b] = check_valid && read_data[32*b +: 32] != expected;
+    for (genvar b = 0; b < 4 * BANKS; b++) begin : g_compare
+        assign mismatch[b] = check_valid && read_data[8*b +: 8] != expected[8*(b%4) +: 8];
     end
 
     always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
-            compare_fail <= '0;
+            compare_bytes <= '0;
             compare_row <= '0;
         end else begin
-            compare_fail <= mismatch;
+            compare_bytes <= mismatch;
             compare_row <= check_row;
         end
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_join
+        assign compare_fail[b] = |compare_bytes[4*b +: 4];
     end
 
     // Results
