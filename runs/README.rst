@@ -505,6 +505,11 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 389,116 node, 208,208 top
      - release_1_3_4.rst
 
+Releases 1.3 and 1.3.1 are built from commit b9c5768: a checkout of that
+commit and ``make signoff`` rebuild both at both levels. Later commits no
+longer carry release 1.3.1's patch, ECO file and variant configurations
+(``release_1_4_eco_retirement.rst``).
+
 RTL freeze
 ----------
 
