@@ -7,7 +7,8 @@
 // registered, and the first failing read of the level is kept with its row and
 // bank a cycle later.
 module rag_mbist #(
-    parameter int BANKS = 2
+    parameter int BANKS = 2,
+    parameter bit DATA_STAGE = 0
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -34,6 +35,7 @@ module rag_mbist #(
         RUN,
         DRAIN,
         SETTLE,
+        HOLD,
         LEAVE
     } state_t;
 
@@ -125,6 +127,9 @@ module rag_mbist #(
                     state <= SETTLE;
                 end
                 SETTLE: begin
+                    state <= DATA_STAGE ? HOLD : LEAVE;
+                end
+                HOLD: begin
                     state <= LEAVE;
                 end
                 default: begin
@@ -173,12 +178,19 @@ module rag_mbist #(
     // Compare
     // The macro's read data arrives late in the cycle and its pins spread
     // along the macro's edge, so the cycle after the read only compares each
-    // byte into a register, and the bytes are joined a cycle later.
-    logic [31:0]        expected;
-    logic [4*BANKS-1:0] mismatch;
-    logic [4*BANKS-1:0] compare_bytes;
-    logic [BANKS-1:0]   compare_fail;
-    logic [8:0]         compare_row;
+    // byte into a register, and the bytes are joined a cycle later. Where the
+    // macro's clock comes later than the controller's, as at the top, the
+    // read word is registered first and compared a cycle after that.
+    logic [32*BANKS-1:0] word;
+    logic                word_valid;
+    logic [8:0]          word_row;
+    logic                word_one;
+    logic                word_background;
+    logic [31:0]         expected;
+    logic [4*BANKS-1:0]  mismatch;
+    logic [4*BANKS-1:0]  compare_bytes;
+    logic [BANKS-1:0]    compare_fail;
+    logic [8:0]          compare_row;
 
     always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
@@ -196,10 +208,36 @@ module rag_mbist #(
         end
     end
 
-    assign expected = (check_background ? CHECKERBOARD ^ {32{check_row[0]}} : 32'd0) ^ {32{check_one}};
+    if (DATA_STAGE) begin : g_word
+        always_ff @(posedge clock or negedge rst_n) begin
+            if (!rst_n) begin
+                word <= '0;
+                word_valid <= 1'b0;
+                word_row <= '0;
+                word_one <= 1'b0;
+                word_background <= 1'b0;
+            end else begin
+                word_valid <= check_valid;
+                if (check_valid) begin
+                    word <= read_data;
+                    word_row <= check_row;
+                    word_one <= check_one;
+                    word_background <= check_background;
+                end
+            end
+        end
+    end else begin : g_direct
+        assign word = read_data;
+        assign word_valid = check_valid;
+        assign word_row = check_row;
+        assign word_one = check_one;
+        assign word_background = check_background;
+    end
+
+    assign expected = (word_background ? CHECKERBOARD ^ {32{word_row[0]}} : 32'd0) ^ {32{word_one}};
 
     for (genvar b = 0; b < 4 * BANKS; b++) begin : g_compare
-        assign mismatch[b] = check_valid && read_data[8*b +: 8] != expected[8*(b%4) +: 8];
+        assign mismatch[b] = word_valid && word[8*b +: 8] != expected[8*(b%4) +: 8];
     end
 
     always_ff @(posedge clock or negedge rst_n) begin
@@ -208,7 +246,7 @@ module rag_mbist #(
             compare_row <= '0;
         end else begin
             compare_bytes <= mismatch;
-            compare_row <= check_row;
+            compare_row <= word_row;
         end
     end
 

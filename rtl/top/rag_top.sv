@@ -614,7 +614,8 @@ module rag_top (
     );
 
     rag_mbist #(
-        .BANKS (1)
+        .BANKS      (1),
+        .DATA_STAGE (1)
     ) u_mbist (
         .clk         (clk_datapath),
         .rst_n       (core_reset_n),
