@@ -509,3 +509,149 @@ def register_write_release(rise, core_edge, hclk_edge):
         "link": arrival + 4 * CORE_PERIOD_NS,
         "certain": margin >= SYNC_WINDOW_NS,
     }
+
+
+# Memory self-test
+
+ROWS = 512
+WORD_MASK = MASK32
+CHECKERBOARD = 0x55555555
+
+# Register fields of the self-test
+MBIST_RUNNING = 1 << 8
+MBIST_REFUSED = 1 << 9
+MBIST_DONE_ALL = 0x1F
+# Levels: partitions 0 to 3 and the output buffer (4). Macro m of a partition
+# level n is bank m of stream n; the output buffer is macro 8.
+BUFFER_MACRO = 8
+
+# March C- as the controller runs it: each element is its order and its
+# accesses, a read or a write of the background ("0") or its inverse ("1")
+MARCH_C_MINUS = [
+    ("up", [("w", 0)]),
+    ("up", [("r", 0), ("w", 1)]),
+    ("up", [("r", 1), ("w", 0)]),
+    ("down", [("r", 0), ("w", 1)]),
+    ("down", [("r", 1), ("w", 0)]),
+    ("up", [("r", 0)]),
+]
+
+
+def march_word(background, row, one):
+    """The word written or expected at row: solid (0) or checkerboard (1) background."""
+    word = (CHECKERBOARD ^ (WORD_MASK if row & 1 else 0)) if background else 0
+    return word ^ (WORD_MASK if one else 0)
+
+
+def march_accesses():
+    """Every access of a test in order: (kind, row, background, one)."""
+    for background in (0, 1):
+        for order, element in MARCH_C_MINUS:
+            rows = range(ROWS) if order == "up" else range(ROWS - 1, -1, -1)
+            for row in rows:
+                for kind, one in element:
+                    yield kind, row, background, one
+
+
+class FaultyArray:
+    """A 512x32 array with one fault, as tb/rag_sram_fault.sv makes it.
+
+    Kinds: "stuck" (bit of row always reads value), "transition" (bit of row
+    cannot change to value), "alias" (rows row and row + 1 share their cells,
+    so a write to either writes both) and "coupling" (a write that raises bit
+    of row sets bit of row + 1 to value). Unknown bits are tracked, so that a
+    prediction never rests on the array's content before the test.
+    """
+
+    def __init__(self, kind=None, row=0, bit=0, value=1):
+        self.kind = kind
+        self.row = row
+        self.bit = bit
+        self.value = value
+        self.words = [0] * ROWS
+        self.known = [0] * ROWS
+        self.apply_stuck()
+
+    def apply_stuck(self):
+        if self.kind == "stuck":
+            mask = 1 << self.bit
+            self.words[self.row] = (self.words[self.row] & ~mask) | (self.value << self.bit)
+            self.known[self.row] |= mask
+
+    def write(self, row, word):
+        mask = 1 << self.bit
+        old, old_known = self.words[row], self.known[row]
+        self.words[row], self.known[row] = word, WORD_MASK
+        if self.kind == "transition" and row == self.row and old_known & mask:
+            if (old >> self.bit) & 1 != self.value and (word >> self.bit) & 1 == self.value:
+                self.words[row] = (word & ~mask) | (old & mask)
+        elif self.kind == "alias" and row in (self.row, self.row + 1):
+            other = self.row + 1 if row == self.row else self.row
+            self.words[other], self.known[other] = self.words[row], WORD_MASK
+        elif self.kind == "coupling" and row == self.row and old_known & mask:
+            if not (old >> self.bit) & 1 and (word >> self.bit) & 1:
+                victim = self.row + 1
+                self.words[victim] = (self.words[victim] & ~mask) | (self.value << self.bit)
+                self.known[victim] |= mask
+        self.apply_stuck()
+
+    def read(self, row):
+        return self.words[row], self.known[row]
+
+
+def march_test(arrays):
+    """Run March C- on the arrays of one level in parallel.
+
+    Returns the fail bit of each array and the row and bank of the first read
+    that returned a wrong word (bank 0 when both fail at that read), or row 0
+    and bank 0 with no fail.
+    """
+    fails = [0] * len(arrays)
+    first = None
+    for kind, row, background, one in march_accesses():
+        word = march_word(background, row, one)
+        if kind == "w":
+            for array in arrays:
+                array.write(row, word)
+            continue
+        wrong = []
+        for bank, array in enumerate(arrays):
+            value, known = array.read(row)
+            if known != WORD_MASK:
+                raise ValueError(f"self-test: read of row {row} in bank {bank} depends on the content before the test")
+            wrong.append(value != word)
+        for bank, failed in enumerate(wrong):
+            fails[bank] |= failed
+        if first is None and any(wrong):
+            first = (row, wrong.index(True))
+    return fails, first or (0, 0)
+
+
+def mbist_registers(fault=None):
+    """MBIST_STATUS, MBIST_ROW01, MBIST_ROW23 and MBIST_ROWOB after a test that ran
+    to its end, with at most one fault: (macro, kind, row, bit, value), macro as
+    BUFFER_MACRO or 2 n + b."""
+    status = MBIST_DONE_ALL
+    rows = [0] * 5
+    for level in range(5):
+        macros = [BUFFER_MACRO] if level == 4 else [2 * level, 2 * level + 1]
+        arrays = []
+        for macro in macros:
+            if fault is not None and fault[0] == macro:
+                arrays.append(FaultyArray(*fault[1:]))
+            else:
+                arrays.append(FaultyArray())
+        if fault is None or fault[0] not in macros:
+            continue
+        fails, (row, bank) = march_test(arrays)
+        for index, failed in enumerate(fails):
+            if failed:
+                status |= 1 << (16 + (8 if level == 4 else 2 * level + index))
+        rows[level] = row | (bank << 9 if level < 4 else 0)
+    return {"status": status, "row01": rows[0] | (rows[1] << 16),
+            "row23": rows[2] | (rows[3] << 16), "rowob": rows[4]}
+
+# Accesses of one test at every macro, and clk_core cycles from the arrival of
+# the request to the fall of RUNNING
+MBIST_ACCESSES = 2 * 10 * ROWS
+MBIST_CYCLES = 10248
