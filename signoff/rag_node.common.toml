@@ -93,7 +93,8 @@ load_ff = 20
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-         "tb/rag_sram_monitor.sv"]
+         "tb/rag_sram_monitor.sv",
+         "tb/rag_sram_fault.sv"]
 
 [power]
 workload = "test=workload"
