@@ -22,6 +22,8 @@ PERIODS_PER_CYCLE = CORE_PERIOD_NS / 10.0
 ID, CTRL, OUT_DELAY, DROP_WAIT, LINK_DELAY, LOOP, TIME_CMD = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018
 GAIN = [0x020, 0x024, 0x028, 0x02C]
 STATE, HUB_TIME, OUT_FRAMES, RESYNCS = 0x100, 0x104, 0x108, 0x10C
+MBIST_CTRL, MBIST_STATUS, MBIST_ROW01, MBIST_ROW23, MBIST_ROWOB = 0x01C, 0x110, 0x114, 0x118, 0x11C
+MBIST_FIELDS = 0x01FF031F
 
 
 def frames_ok(s):
@@ -50,6 +52,7 @@ OP_REF_HOLD, OP_CAPTURE, OP_SCAN_RESET, OP_FRAMES_LATE = 27, 28, 29, 30
 OP_END = 31
 OP_HRESET_WRITE, OP_READ_RANGE, OP_SHORT_CORE_RESET, OP_SHORT_HRESET = 32, 33, 34, 35
 OP_TESTER_CAPTURE, OP_CAPTURE_LINKS, OP_CAPTURE_EDGES = 40, 41, 42
+OP_MBIST_FAULT, OP_MBIST_START, OP_MBIST_WAIT, OP_MBIST_WINDOW = 43, 44, 45, 46
 
 # Core reset options of the bench
 RESET_READS = 0x01
@@ -57,11 +60,16 @@ READ_FIRST_CYCLE, READ_SECOND_CYCLE = 0x02, 0x04
 RISE_AFTER_CORE_EDGE, RISE_BEFORE_CORE_EDGE = 0x08, 0x10
 END_BEFORE_HCLK_EDGE, END_AFTER_HCLK_EDGE = 0x20, 0x40
 EXPECT_OKAY = 0x80
+READ_MBIST_STATUS = 0x100
 
 # Register port reset options of the bench
 HRESET_ACCESSES = 0x1
 HRISE_AFTER_EDGE, HRISE_BEFORE_EDGE = 0x2, 0x4
 HRESET_STATUS_READ = 0x8
+HRESET_MBIST = 0x10
+
+# Faults of the self-test runs, as the bench numbers them
+FAULT_KINDS = {"stuck": 1, "transition": 2, "alias": 3, "coupling": 4}
 
 # Link records
 LINK_IDLE, LINK_WORD, LINK_SOF, LINK_WAIT, LINK_AFTER_RESET, LINK_END = 0x0, 0x1, 0x3, 0x8, 0x9, 0xF
@@ -303,6 +311,37 @@ class Run:
         frame.after_register_reset = (reset, edge)
         frame.start_cycle = nominal + edge
 
+    # Memory self-test
+
+    def mbist_fault(self, fault=None):
+        """Arm one array fault, (macro, kind, row, bit, value) as model.mbist_registers
+        takes it, or none."""
+        if fault is None:
+            self.op(OP_MBIST_FAULT, 0, 0, 0)
+            return
+        macro, kind, row, bit, value = fault
+        if not 0 <= row < (model.ROWS - 1 if kind in ("alias", "coupling") else model.ROWS):
+            raise ValueError(f"{self.name}: fault row {row} out of range")
+        self.op(OP_MBIST_FAULT, macro, FAULT_KINDS[kind], row | (bit << 16) | (value << 24))
+
+    def mbist_start(self, accepted):
+        """Write MBIST_CTRL, inside a test window of the monitor if it is to be accepted."""
+        self.op(OP_MBIST_START, 1 if accepted else 0)
+
+    def mbist_end(self, fault=None, refused=False):
+        """Wait for RUNNING to fall and read every field of a test that ran to its end."""
+        self.op(OP_MBIST_WAIT, model.MBIST_ACCESSES, model.MBIST_CYCLES + 400, model.MBIST_CYCLES)
+        registers = model.mbist_registers(fault)
+        self.read(MBIST_STATUS, registers["status"] | (model.MBIST_REFUSED if refused else 0), MBIST_FIELDS)
+        self.read(MBIST_ROW01, registers["row01"])
+        self.read(MBIST_ROW23, registers["row23"])
+        self.read(MBIST_ROWOB, registers["rowob"])
+
+    def mbist_cleared(self):
+        """Every self-test field reads zero, as after a core reset."""
+        for address in (MBIST_STATUS, MBIST_ROW01, MBIST_ROW23, MBIST_ROWOB):
+            self.read(address, 0)
+
     def check_counters(self, stream, acceptance, drop_count=0):
         self.read(frames_ok(stream), acceptance.frames_ok & 0xFFFF, 0xFFFF)
         self.read(frames_bad(stream), acceptance.frames_bad & 0xFFFF, 0xFFFF)
@@ -512,7 +551,8 @@ def idle():
     run.write(LOOP, 0x08, error=1)
     run.write(ID, 0, error=1)
     run.write(STATE, 0, error=1)
-    run.write(0x01C, 0, error=1)
+    run.write(MBIST_STATUS, 0, error=1)
+    run.write(0x030, 0, error=1)
     run.write(GAIN[3], 0x1234, error=3)
     # One bit above each field, with the field itself legal
     run.write(OUT_DELAY, 0x800 | 400, error=1)
@@ -520,8 +560,10 @@ def idle():
     run.write(LINK_DELAY, 0x1000 | 200, error=1)
     run.write(LOOP, 0x80 | 0x32, error=1)
     run.write(TIME_CMD, 0x2, error=1)
+    run.write(MBIST_CTRL, 0x2, error=1)
     run.write(GAIN[1], 0x10000 | 0x4000, error=1)
-    run.op(OP_READ_ERR, 0x01C)
+    run.op(OP_READ_ERR, 0x030)
+    run.op(OP_READ_ERR, 0x120)
     run.op(OP_READ_ERR, 0x300)
     run.op(OP_READ_ERR, CTRL, 0, 2)
     run.read(OUT_DELAY, 400)
@@ -531,6 +573,7 @@ def idle():
     run.read(CTRL, 0)
     run.read(LOOP, 0x32)
     run.read(TIME_CMD, 0)
+    run.read(MBIST_CTRL, 0)
     run.read(LINK_DELAY, 200)
     run.read(GAIN[1], 0x4000)
 
@@ -546,7 +589,41 @@ def idle():
     run.read(GAIN[2], 0x8000)
     run.read(LINK_DELAY, 0xFFF)
     run.read(STATE, 0, 0x3FFFF)
-    run.watchdog = 9000
+
+    # Memory self-test with every stream disabled since the reset. A 0 written
+    # to MBIST_CTRL starts nothing. During the test a status read shows
+    # RUNNING, a second start is refused and the test goes on, and
+    # configuration writes and TIME_CMD are taken as usual.
+    run.write(MBIST_CTRL, 0)
+    run.wait(7000)
+    run.mbist_cleared()
+    run.mbist_start(accepted=True)
+    run.wait(7300)
+    run.read(MBIST_STATUS, model.MBIST_RUNNING, MBIST_FIELDS)
+    run.mbist_start(accepted=False)
+    run.wait(7400)
+    run.read(MBIST_STATUS, model.MBIST_RUNNING | model.MBIST_REFUSED, MBIST_FIELDS)
+    run.write(OUT_DELAY, 700)
+    run.write(GAIN[1], 0x1234)
+    run.write(TIME_CMD, 1)
+    run.read(OUT_DELAY, 700)
+    run.read(GAIN[1], 0x1234)
+    run.read(STATE, 0, 0x10FFF)
+    run.wait(12000)
+    run.read(MBIST_STATUS, model.MBIST_RUNNING | model.MBIST_REFUSED, MBIST_FIELDS)
+    run.mbist_end(refused=True)
+
+    # One array fault at a time, each caught at its own macro alone, with the
+    # first failing row that March C- gives on the faulty array
+    faults = [(2, "stuck", 300, 5, 0),
+              (4, "coupling", 128, 0, 1),
+              (7, "alias", 510, 0, 0)]
+    for fault in faults:
+        run.mbist_fault(fault)
+        run.mbist_start(accepted=True)
+        run.mbist_end(fault)
+    run.mbist_fault(None)
+    run.watchdog = 7000 + 5 * (model.MBIST_CYCLES + 1000)
     return run
 
 
@@ -778,7 +855,32 @@ def reset_core():
         run.check_counters(s, counts[s])
     run.read(RESYNCS, 0, 0xFFFF)
     run.op(OP_OUT_FRAMES)
-    run.watchdog = end_links + 1500
+
+    # Core resets early in a memory self-test, in its middle and near its end,
+    # with the streams off. Each aborts the test: every field reads zero, and
+    # the macros stop at once and leave test mode at the next edge in reset,
+    # which the SRAM monitor checks. A MBIST_STATUS read in the first hclk
+    # cycle after each reset ends with ERROR, and a full test runs after them.
+    run.op(OP_SILENT, 1)
+    start = end_links + 700
+    for into, options in ((60, READ_FIRST_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE),
+                          (5000, READ_FIRST_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE),
+                          (model.MBIST_CYCLES - 60, READ_FIRST_CYCLE | RISE_AFTER_CORE_EDGE | END_AFTER_HCLK_EDGE)):
+        _, first_read, _ = core_release(options)
+        run.wait(start)
+        run.mbist_start(accepted=True)
+        if into > 300:
+            run.wait(start + into - 300)
+            run.read(MBIST_STATUS, model.MBIST_RUNNING, MBIST_FIELDS)
+        run.op(OP_CORE_RESET, start + into, 10,
+               options | READ_MBIST_STATUS | (EXPECT_OKAY if first_read == "OKAY" else 0))
+        run.wait(start + into + 60)
+        run.mbist_cleared()
+        start += into + 300
+    run.wait(start)
+    run.mbist_start(accepted=True)
+    run.mbist_end()
+    run.watchdog = start + model.MBIST_CYCLES + 1500
     return run
 
 
@@ -929,7 +1031,39 @@ def reset_hclk():
     run.read(STATE, 0x10000, 0x30FFF)
     for s in range(2):
         run.check_counters(s, counts[s])
-    run.watchdog = end_links + 1500
+
+    # Register port resets during a memory self-test. The test runs to its
+    # end and the fields are kept. The first cycle after one reset takes a
+    # MBIST_STATUS read, which shows RUNNING, and after another a MBIST_CTRL
+    # write, which is refused because the test still runs. After the test a
+    # third reset's first cycle takes a MBIST_CTRL write that starts a test,
+    # which finds a transition fault in the output buffer.
+    start = end_links + 700
+    run.wait(start)
+    run.mbist_start(accepted=True)
+    run.wait(start + 3000)
+    options = HRESET_ACCESSES | HRISE_AFTER_EDGE | HRESET_STATUS_READ | HRESET_MBIST
+    register_release(options)
+    run.op(OP_HRESET, 3, options, model.MBIST_RUNNING)
+    for address, value in ((CTRL, 0), (OUT_DELAY, 400), (GAIN[0], 0x4000), (TIME_CMD, 0), (MBIST_CTRL, 0)):
+        run.read(address, value)
+    run.wait(start + 6000)
+    options = HRESET_ACCESSES | HRISE_BEFORE_EDGE | HRESET_MBIST
+    register_release(options)
+    run.op(OP_HRESET, 3, options, 1)
+    run.wait(start + 6300)
+    run.read(MBIST_STATUS, model.MBIST_RUNNING | model.MBIST_REFUSED, MBIST_FIELDS)
+    run.mbist_end(refused=True)
+
+    fault = (model.BUFFER_MACRO, "transition", 77, 31, 1)
+    run.mbist_fault(fault)
+    run.op(OP_MBIST_WINDOW, 1)
+    options = HRESET_ACCESSES | HRISE_AFTER_EDGE | HRESET_MBIST
+    register_release(options)
+    run.op(OP_HRESET, 3, options, 1)
+    run.mbist_end(fault)
+    run.mbist_fault(None)
+    run.watchdog = start + 3 * model.MBIST_CYCLES + 3000
     return run
 
 
@@ -1004,15 +1138,69 @@ def join():
     run.wait(end_links - 200)
     run.read(STATE, 0x300F7 | 0x800, 0x30FFF)
     run.op(OP_EXPECT_MASK, 0x7, 0)
+
+    # A memory self-test start while streams are enabled is refused, and so is
+    # one written right after CTRL is cleared in mid-frame, because the
+    # framer still completes that frame. A later one is accepted.
+    run.mbist_start(accepted=False)
+    run.wait(end_links - 100)
+    run.read(MBIST_STATUS, model.MBIST_REFUSED, MBIST_FIELDS)
     run.wait(end_links + 120)
     run.op(OP_ALLOW, 0xF)
+    run.op(OP_WAIT_WORDS, 2, 1)
     run.write(CTRL, 0)
+    run.mbist_start(accepted=False)
+    run.wait(end_links + 300)
+    run.read(MBIST_STATUS, model.MBIST_REFUSED, MBIST_FIELDS)
     run.wait(end_links + 500)
     accepted[1].frames_ok += again.frames_ok
     for s in range(4):
         run.check_counters(s, accepted[s])
     run.op(OP_MIN_FRAMES, 60)
-    run.watchdog = end_links + 3000
+
+    # During the test stream 0 is enabled, its gain and the link delay change
+    # and TIME_CMD is written. The core treats the stream as disabled, so its
+    # frames during the test are ignored, and the output stays silent. Once
+    # RUNNING falls the stream starts afresh over the test's patterns, with
+    # the new gain, and its first commit loads hub time with the new delay.
+    test = end_links + 700
+    run.wait(test)
+    run.op(OP_SILENT, 1)
+    run.op(OP_ALLOW, 0)
+    run.mbist_start(accepted=True)
+    run.wait(test + 100)
+    run.read(MBIST_STATUS, model.MBIST_RUNNING, MBIST_FIELDS)
+    run.write(GAIN[0], 0x2000)
+    run.gains[0] = 0x2000
+    link_delay = link_delay_for(fiber[0]) + 50
+    run.write(LINK_DELAY, link_delay)
+    run.write(TIME_CMD, 1)
+    run.write(CTRL, 0x1)
+    run.read(CTRL, 0x1)
+    run.wait(test + 3000)
+    run.read(STATE, 0, 0xFF)
+    run.read(MBIST_STATUS, model.MBIST_RUNNING, MBIST_FIELDS)
+    run.schedule(sources[0], h0, test + 1000, test + model.MBIST_CYCLES - 500)
+    after = test + model.MBIST_CYCLES + 400
+    finish = after + 3000
+    frames = run.schedule(sources[0], h0, after, finish)
+    run.op(OP_EPOCH, 0x1)
+    resumed = run.expect(0, frames)
+    run.wait(test + model.MBIST_CYCLES - 200)
+    run.op(OP_SILENT, 0)
+    run.mbist_end()
+    run.op(OP_WAIT_JOIN, 0x1, 2500)
+    run.op(OP_EXPECT_MASK, 0x1, 1)
+    run.op(OP_HUB_NEAR, frames[0].timestamp + 256 * link_delay, frames[0].start_cycle + 61, 16)
+    run.wait(finish + 120)
+    run.op(OP_EXPECT_MASK, 0x1, 0)
+    run.op(OP_ALLOW, 0x1)
+    run.write(CTRL, 0)
+    run.wait(finish + 500)
+    run.read(frames_ok(0), (accepted[0].frames_ok + resumed.frames_ok) & 0xFFFF, 0xFFFF)
+    run.read(frames_bad(0), 0, 0xFFFF)
+    run.read(discards(0), 0, 0xFFFF)
+    run.watchdog = finish + 3000
     return run
 
 

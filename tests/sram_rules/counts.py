@@ -14,7 +14,7 @@ import re
 import sys
 
 LINE = re.compile(r"^SRAM (\S+): (\d+) reads, (\d+) same-edge reads of the written address "
-                  r"\((corrupted|not corrupted)\), (\d+) scan mode edges, (\d+) rule violations$")
+                  r"\((corrupted|not corrupted)\), (\d+) test accesses, (\d+) scan mode edges, (\d+) rule violations$")
 MACROS = 9
 
 
@@ -44,7 +44,7 @@ def main():
                 continue
             match = LINE.match(line)
             if not match:
-                if ": same-edge read of row " in line:
+                if ": same-edge read of row " in line or " test accesses before the core reset" in line:
                     continue
                 print(f"{run}: unreadable line: {line}")
                 failed = True
@@ -59,11 +59,11 @@ def main():
             failed = True
         runs.append(run)
         for name, match in found.items():
-            if int(match.group(6)) != 0:
-                print(f"{run}: {name} broke a rule at {match.group(6)} edges")
+            if int(match.group(7)) != 0:
+                print(f"{run}: {name} broke a rule at {match.group(7)} edges")
                 failed = True
             table.setdefault(name, {})[run] = int(match.group(3))
-            scan.setdefault(name, {})[run] = int(match.group(5))
+            scan.setdefault(name, {})[run] = int(match.group(6))
     names = sorted(table)
     width = max(len(n) for n in names)
     header = ["macro".ljust(width)] + [r.replace("test=", "") for r in runs]
