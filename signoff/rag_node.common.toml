@@ -115,7 +115,7 @@ reason = "Asserted asynchronously and released through u_reset_sync."
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "cfg_enable", "enable_requested", "mbist_start", "test_requested", "test_active"]
+from = ["rst_core_n", "cfg_enable", "enable_requested", "mbist_start", "test_active"]
 modes = ["shift", "capture"]
 reason = "In the test modes the tester stops clk_core, so the reset synchronizer and the enable and self-test request registers, which are not scanned, hold their values. The reset bypass hands rst_core_n to the flops directly, and the tester moves it in step with shift_clk."
 
@@ -125,6 +125,13 @@ from = ["enabled", "smp_valid", "u_buffer.bank_write0", "u_buffer.bank_write1", 
 to = ["u_root_gate.u_icg.GATE"]
 modes = ["capture"]
 reason = "The busy flags that hold the root gate open run on shift_clk in capture. The gate's output feeds only the functional input of u_shift_mux, which scan_mode disables, and the tester stops clk_core in the test modes."
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.state"]
+to = ["test_active"]
+modes = ["capture"]
+reason = "In capture the self-test controller runs on shift_clk, while test_active is on the ungated clk_core, which the tester stops in the test modes, so it holds its value. A test must end before scan mode is entered (interface, Memory self-test)."
 
 # Structure
 [[allow]]

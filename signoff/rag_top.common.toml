@@ -93,8 +93,8 @@ reason = "The flow swaps in scan registers after the floorplan and stitches the 
 # Structure
 [[allow]]
 what = "latch"
-names = ["scan_lockup_16", "scan_lockup_17"]
-reason = "Lockup latches of chains 16 and 17, where each chain passes once from the hclk trees to the clk_core trees. Each sg13g2_dllrq_1 is open while the clock of the last hclk flop is low and holds that flop's bit for the first clk_core flop."
+names = ["scan_lockup_16"]
+reason = "Lockup latch of chain 16, which holds every hclk register of the top group at release 1.4 and passes once from the hclk trees to the clk_core trees. Each sg13g2_dllrq_1 is open while the clock of the last hclk flop is low and holds that flop's bit for the first clk_core flop."
 
 [[allow]]
 what = "unread_input"
@@ -135,7 +135,7 @@ reason = "Request and acknowledge toggles of the configuration and status handsh
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.config_held", "u_cdc.time_load_held", "u_cdc.status_index_held", "u_cdc.status_data"]
+from = ["u_cdc.config_held", "u_cdc.time_load_held", "u_cdc.test_request_held", "u_cdc.status_index_held", "u_cdc.status_data"]
 modes = ["func"]
 reason = "Held stable while their toggle crosses, and taken only when the synchronized toggle changes."
 
@@ -148,14 +148,14 @@ reason = "The reset synchronizers are bypassed in scan mode, so the reset pins d
 
 [[crossing]]
 scheme = "other"
-from = ["u_node*.smp_valid", "u_node*.smp_i", "u_node*.smp_q", "u_node*.hold", "u_node*.st_locked", "u_node*.st_discard", "u_node*.st_ts", "u_node*.st_commit", "u_node*.st_bad", "u_arbiter.rd_time", "u_arbiter.rd_sync", "u_arbiter.rd_en", "u_cdc.core_config"]
-to = ["u_sum.sample_valid", "u_sum.sample_i", "u_sum.sample_q", "u_arbiter.hold_reg", "locked_reg", "discard_reg", "commit_time_reg", "u_gate_commit_time.u_icg.GATE", "commit_reg", "bad_reg", "u_node*.rd_time", "u_node*.rd_sync", "u_node*.rd_en", "u_node*.cfg_enable", "u_node*.cfg_gain", "u_node*.cfg_phase_shift", "u_node*.cfg_rate_shift"]
+from = ["u_node*.smp_valid", "u_node*.smp_i", "u_node*.smp_q", "u_node*.hold", "u_node*.st_locked", "u_node*.st_discard", "u_node*.st_ts", "u_node*.st_commit", "u_node*.st_bad", "u_arbiter.rd_time", "u_arbiter.rd_sync", "u_arbiter.rd_en", "u_cdc.core_config", "u_node*.mbist_done", "u_node*.mbist_fail", "u_node*.mbist_fail_row", "u_node*.mbist_fail_bank", "u_mbist_status.node_start", "u_mbist_status.active"]
+to = ["u_sum.sample_valid", "u_sum.sample_i", "u_sum.sample_q", "u_arbiter.hold_reg", "locked_reg", "discard_reg", "commit_time_reg", "u_gate_commit_time.u_icg.GATE", "commit_reg", "bad_reg", "u_node*.rd_time", "u_node*.rd_sync", "u_node*.rd_en", "u_node*.cfg_enable", "u_node*.cfg_gain", "u_node*.cfg_phase_shift", "u_node*.cfg_rate_shift", "u_node*.mbist_start", "u_mbist_status.node_done_seen", "u_mbist_status.first_fail", "u_mbist_status.fail"]
 modes = ["capture"]
 reason = "In capture every register behind these partition ports runs on its group clock, which comes from test_clk like the top group's. The partition's timing view cannot tell the modes apart and also gives the ports arcs against clk_core, so the search sees a crossing that no pair of registers makes. The enable of the commit time gate is made from st_commit and its latch runs on the top group clock, like commit_time_reg behind it."
 
 [[crossing]]
 scheme = "other"
-from = ["ahb_hsel", "u_ahb.config_write", "u_ahb.state", "u_ahb.status_start", "u_ahb.time_command", "u_cdc.core_config", "bad_reg", "commit_reg", "discard_reg", "u_arbiter.outstanding", "u_arbiter.running", "u_out_fifo.read_pending", "u_out_fifo.read_pointer", "u_out_fifo.stage_count", "u_out_fifo.up_valid", "u_out_fifo.write_pointer"]
+from = ["ahb_hsel", "u_ahb.config_write", "u_ahb.state", "u_ahb.status_start", "u_ahb.time_command", "u_ahb.test_command", "u_cdc.core_config", "bad_reg", "commit_reg", "discard_reg", "u_arbiter.outstanding", "u_arbiter.running", "u_out_fifo.read_pending", "u_out_fifo.read_pointer", "u_out_fifo.stage_count", "u_out_fifo.up_valid", "u_out_fifo.write_pointer", "u_mbist_status.active"]
 to = ["u_gate_hclk.u_icg.GATE", "u_gate_datapath.u_icg.GATE"]
 modes = ["capture"]
 reason = "In the test modes the root gates on hclk and clk_core feed only the functional inputs of the scan muxes, which scan_mode disables, and the tester stops both clocks. Their enables come from the bus pins and the top group's registers."
