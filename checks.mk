@@ -7,11 +7,12 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
 .PHONY: checks check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
-        check-reach-rag_node check-reach-rag_top test-spare-reach test-views
+        check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top \
+        test-spare-reach test-views test-test-power-no-start
 checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top check-group-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
-        check-reach-rag_node check-reach-rag_top
+        check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top
 
 # Scan chain flush
 check-flush-rag_node:
@@ -48,6 +49,54 @@ check-shift-rag_top: check-idle-rag_top check-shift-rag_node
 	checks/shift_power/activity.sh rag_top $(TOP_FINAL).v $(TOP)/chains.txt $(NODE_FINAL).v $(NODE)/chains.txt
 	$(call layout_script,rag_top,checks/shift_power/shift_ir.tcl,check_shift_ir,CHECKS_DIR=$(CURDIR)/$(CHECKS) \
 	  CHECK_DB=$(CURDIR)/$(TOP_FINAL).odb CHECK_SPEF=$(CURDIR)/$(TOP_FINAL).spef CHECK_SDC=$(abspath $(SDC_rag_top)))
+
+# Memory self-test power against full load, and its IR drop where it draws more
+# The full-load figures come from the idle check's workload dump, and the top takes its partitions' figures
+# from the rag_node check. A session that crashes or runs past the time-out leaves no verdict and fails.
+TEST_POWER := $(CHECKS)/test_power
+TEST_POWER_TIMEOUT := 1200
+
+# $(1) level, $(2) final layout without its suffix, $(3) folder of the session's log, $(4) more variables
+define test_power_session
+mkdir -p $(3) && timeout $(TEST_POWER_TIMEOUT) $(call layout_script,$(1),checks/test_power/test_power.tcl,check_test_power,\
+	  CHECKS_DIR=$(CURDIR)/$(CHECKS) CHECK_DB=$(CURDIR)/$(2).odb CHECK_SPEF=$(CURDIR)/$(2).spef \
+	  CHECK_SDC=$(abspath $(SDC_$(1))) $(4)) > $(3)/session.log 2>&1; status=$$?; \
+	  grep -E '^(slow_1p08V_125C, |with four |test(, top.s own)?: |workload(, top.s own)?: |test power is |IR at )' \
+	    $(3)/session.log; \
+	  verdict=$$(grep '^TEST POWER $(1) \(PASS\|FAIL\): ' $(3)/session.log | tail -1); \
+	  if [ -z "$$verdict" ]; then \
+	    echo "TEST POWER $(1) FAIL: layout session ended with status $$status and no verdict, log in $(3)/session.log"; exit 1; \
+	  fi; \
+	  echo "$$verdict"; \
+	  [ $$status -eq 0 ] && echo "$$verdict" | grep -q ' PASS: '
+endef
+
+check-test-power-rag_node: check-idle-rag_node
+	checks/test_power/activity.sh rag_node $(NODE_FINAL).v
+	@$(call test_power_session,rag_node,$(NODE_FINAL),$(TEST_POWER)/rag_node)
+
+check-test-power-rag_top: check-idle-rag_top check-test-power-rag_node
+	checks/test_power/activity.sh rag_top $(TOP_FINAL).v $(NODE_FINAL).v
+	@$(call test_power_session,rag_top,$(TOP_FINAL),$(TEST_POWER)/rag_top)
+
+# The partition's check on the dump of a run in which the start pulse is left out. It passes only when the
+# activity run fails without a done and the check fails on BIST_EN (run after make check-test-power-rag_node).
+NO_START := $(TEST_POWER)/no_start
+test-test-power-no-start:
+	@mkdir -p $(NO_START)
+	@ACTIVITY_OUT=$(NO_START) TEST_ACTIVITY_ARGS=+no_start checks/test_power/activity.sh rag_node $(NODE_FINAL).v \
+	  > $(NO_START)/activity.txt 2>&1; \
+	  status=$$?; cat $(NO_START)/activity.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q '^ERROR: mbist_done did not rise' $(NO_START)/activity.txt; then \
+	    echo "TEST POWER NO START FAIL: the activity run does not fail without a start"; exit 1; fi
+	@($(call test_power_session,rag_node,$(NODE_FINAL),$(NO_START),\
+	  TEST_POWER_VCD=$(CURDIR)/$(NO_START)/rag_node/test.vcd TEST_POWER_SCOPE=test_node/dut \
+	  TEST_POWER_OUT=$(CURDIR)/$(NO_START))) > $(NO_START)/check.txt 2>&1; \
+	  status=$$?; cat $(NO_START)/check.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^TEST POWER rag_node FAIL: .* holds BIST_EN high for 0.0% of the window' \
+	       $(NO_START)/check.txt; then \
+	    echo "TEST POWER NO START PASS: the activity run and the check both fail when the test never starts"; \
+	  else echo "TEST POWER NO START FAIL: the check does not fail on BIST_EN without a start"; exit 1; fi
 
 # Spare cell reach
 SPARE_REACH_UM := 150
