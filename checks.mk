@@ -54,7 +54,7 @@ check-shift-rag_top: check-idle-rag_top check-shift-rag_node
 # The full-load figures come from the idle check's workload dump, and the top takes its partitions' figures
 # from the rag_node check. A session that crashes or runs past the time-out leaves no verdict and fails.
 TEST_POWER := $(CHECKS)/test_power
-TEST_POWER_TIMEOUT := 1200
+TEST_POWER_TIMEOUT := 600
 
 # $(1) level, $(2) final layout without its suffix, $(3) folder of the session's log, $(4) more variables
 define test_power_session

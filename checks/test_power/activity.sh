@@ -32,9 +32,6 @@ for model in $SIM_LIBRARIES; do
     [ -f "$model" ] || fail "kit model $model not found"
 done
 
-# A whole test is about 87 us of simulated time, longer than the other activity runs
-export SIM_TIMEOUT=${SIM_TIMEOUT:-1800}
-
 harness=test_${level#rag_}
 log=$out/test.log
 rm -f "$out/test.vcd"
