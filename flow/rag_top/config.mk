@@ -21,21 +21,21 @@ export ADDITIONAL_GDS += $(NODE_VIEWS)/rag_node.gds
 
 # Floorplan
 # Four partitions are stacked in the west with channels between them, the spine takes the east, and the
-# margins north and south of the stack hold the edge supply straps and their taps. The die's width has
-# been 2240.16 um since revision 1.1, with a 400 um spine. Release 1.4 widens the partition by 24.48 um
-# and holds the die, so the spine is what is left east of the partitions (375.52 um).
-export DIE_WIDTH_FROZEN = 2240.16
+# margins north and south of the stack hold the edge supply straps and their taps. The die follows the
+# partition's outline in the abstract. Release 1.4 widens the partition by 24.48 um, and the top widens by
+# the same, because the spine did not close 24.48 um narrower: at a die held at 2240.16 um the channel
+# beside the output buffer had 258 tracks for 320 nets and global routing failed.
 NODE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(NODE_LEF) 2>/dev/null)
 export NODE_WIDTH = $(word 1,$(NODE_SIZE))
 export NODE_HEIGHT = $(word 2,$(NODE_SIZE))
 export NODE_COUNT = 4
 export NODE_WEST_MARGIN = 20
 export NODE_CHANNEL = 30
+export SPINE_WIDTH = 400
 export EDGE_MARGIN = 60
 export CORE_INSET = 5
 
-DIE_WIDTH := $(DIE_WIDTH_FROZEN)
-export SPINE_WIDTH := $(shell awk 'BEGIN {printf "%.2f", $(DIE_WIDTH) - $(NODE_WEST_MARGIN) - $(NODE_WIDTH)}')
+DIE_WIDTH := $(shell awk 'BEGIN {printf "%.2f", $(NODE_WEST_MARGIN) + $(NODE_WIDTH) + $(SPINE_WIDTH)}')
 DIE_HEIGHT := $(shell awk 'BEGIN {n = $(NODE_COUNT); printf "%.2f", 2 * $(EDGE_MARGIN) + n * $(NODE_HEIGHT) + (n - 1) * $(NODE_CHANNEL)}')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA := $(shell awk 'BEGIN {m = $(CORE_INSET); printf "%.2f %.2f %.2f %.2f", m, m, $(DIE_WIDTH) - m, $(DIE_HEIGHT) - m}')
@@ -56,6 +56,9 @@ export PRE_GLOBAL_PLACE_TCL =
 
 export OUTPUT_BUFFER_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
 export PIN_PITCH = 2.0
+# The south pins keep the places that they have had since revision 1.1, from 1844.16 um east, although the
+# partitions now end 24.48 um further east.
+export SOUTH_PIN_START = 1844.16
 
 export ROOT_CELLS_CORE = u_gate_datapath?u_icg u_mux_datapath?u_mux u_mux_core_free?u_mux
 export ROOT_CELLS_SCAN = u_scan_ctrl?u_gate_node?.u_icg u_scan_ctrl?u_gate_top?u_icg

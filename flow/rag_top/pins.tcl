@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 }
 set south [concat [ports_matching {scan_in*}] [ports_matching {scan_out*}] scan_mode scan_en test_clk time_ref \
     hresetn hclk [ports_matching {ahb_*}]]
-set x [expr {$spine_x + 2 * $pitch}]
+set x [expr {[info exists ::env(SOUTH_PIN_START)] ? $::env(SOUTH_PIN_START) : $spine_x + 2 * $pitch}]
 foreach port $south {
     place_pin -pin_name $port -layer Metal2 -location [list $x $die_y0] -force_to_die_boundary
     lappend placed $port

@@ -25,7 +25,7 @@ module rag_sum (
     localparam int TOKEN_STAGES = 17;
 
     logic [3:0]  mask_pipe [MASK_STAGES];
-    logic        valid_pipe [TOKEN_STAGES];
+    logic [TOKEN_STAGES-1:0] valid_pipe;
     logic [1:0]  kind_pipe [TOKEN_STAGES];
 
     logic [3:0]  sample_valid;
