@@ -13,12 +13,12 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/rag_node.v
 # The height holds both banks (2 x 219.77 um) and a strip of about 250 um for the read path between them.
 # The width follows from the synthesized area at the utilization target until RTL freeze, and is then fixed.
 # Release 1.0 fixed it at 1755.84 um and revision 1.1 at 1816.32 um. Release 1.4 fixes it from its own
-# synthesis, with the memory self-test: 366,079 um2 of cells (flops at their scan size) and 301,300 um2 of
-# banks at 53% give 1840.80 um.
+# synthesis, with the memory self-test: 363,499 um2 of cells (flops at their scan size) and 301,300 um2 of
+# banks at 53% give 1833.60 um.
 export CORE_UTILIZATION_TARGET = 53
 export UTILIZATION_TOLERANCE = 2
 export DIE_HEIGHT_TARGET = 690
-export CORE_WIDTH_FROZEN = 1840.80
+export CORE_WIDTH_FROZEN = 1833.60
 
 # The core is set back from the die edge by 4 sites and one row, so that no rail touches the edge and
 # becomes a supply pin.
