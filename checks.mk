@@ -239,13 +239,16 @@ GLS_LIBS_slow = $(SLOW_LIB_FILES)
 GLS_LIBS_fast = $(FAST_LIB_FILES)
 GLS_SDF = $(GLS)/sdf/$(1)_$(2).sdf
 
+# Threads of the timer, and of the partition's simulations
+GLS_THREADS ?= 4
+
 # $(1) level, $(2) corner (slow or fast), $(3) more Liberty files
 define gls_sdf
 	@mkdir -p $(GLS)/sdf
 	GLS_LIBS="$(GLS_LIBS_$(2)) $(3)" GLS_ODB=$(abspath $(GLS_RUN_$(1)))/layout/final.odb \
 	  GLS_SPEF=$(abspath $(GLS_RUN_$(1)))/parasitics/$(GLS_CORNER_$(2)).spef \
 	  GLS_SDC=$(abspath constraints/$(1).shift.sdc) GLS_SDF=$(abspath $(call GLS_SDF,$(1),$(2))) \
-	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/$(1)_$(2).log 2>&1 \
+	  openroad -no_splash -no_init -threads $(GLS_THREADS) -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(GLS)/sdf/$(1)_$(2).log; exit 1; }
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_$(2).log
 endef
@@ -263,7 +266,7 @@ define gls_sdf_flat
 	GLS_FLAT=1 GLS_LIBS="$(GLS_LIBS_$(2))" GLS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ADDITIONAL_LEFS)" \
 	  GLS_TOP_NETLIST=$(GLS_RUN_rag_top)/layout/final.v GLS_NODE_NETLIST=$(GLS_RUN_rag_node)/layout/final.v \
 	  GLS_SPEF=$(GLS)/sdf/flat_$(1)_$(2).spef GLS_SDC=constraints/rag_top.$(1).sdc GLS_SDF=$(call GLS_SDF,flat_$(1),$(2)) \
-	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/flat_$(1)_$(2).log 2>&1 \
+	  openroad -no_splash -no_init -threads $(GLS_THREADS) -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/flat_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(GLS)/sdf/flat_$(1)_$(2).log; exit 1; }
 	@grep '^WRITE SDF' $(GLS)/sdf/flat_$(1)_$(2).log
 	rm -f $(GLS)/sdf/flat_$(1)_$(2).spef
@@ -279,7 +282,7 @@ define gls_func_sdf
 	  GLS_SPEF=$(abspath $(GLS_RUN_$(1)))/parasitics/$(GLS_CORNER_$(2)).spef \
 	  GLS_SDC=$(abspath constraints/$(1).func.sdc) GLS_INPUT_PORTS="$(4)" \
 	  GLS_SDF=$(abspath $(call GLS_FUNC_SDF,$(1),$(2))) \
-	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/$(1)_func_$(2).log 2>&1 \
+	  openroad -no_splash -no_init -threads $(GLS_THREADS) -exit checks/gls/write_sdf.tcl > $(GLS)/sdf/$(1)_func_$(2).log 2>&1 \
 	  || { tail -5 $(GLS)/sdf/$(1)_func_$(2).log; exit 1; }
 	@grep '^WRITE SDF' $(GLS)/sdf/$(1)_func_$(2).log
 endef
@@ -311,14 +314,14 @@ test-gls-flat-unjoined:
 	  GLS_TOP_NETLIST=$(GLS_RUN_rag_top)/layout/final.v GLS_NODE_NETLIST=$(GLS_RUN_rag_node)/layout/final.v \
 	  GLS_SPEF=$(GLS_RUN_rag_top)/parasitics/$(GLS_CORNER_fast).spef GLS_SDC=constraints/rag_top.func.sdc \
 	  GLS_SDF=$(GLS)/unjoined/flat_fast.sdf \
-	  openroad -no_splash -no_init -threads 4 -exit checks/gls/write_sdf.tcl > $(GLS)/unjoined/flat_fast.log 2>&1; \
+	  openroad -no_splash -no_init -threads $(GLS_THREADS) -exit checks/gls/write_sdf.tcl > $(GLS)/unjoined/flat_fast.log 2>&1; \
 	  grep '^WRITE SDF' $(GLS)/unjoined/flat_fast.log; \
 	  if grep -q '^WRITE SDF FAIL: [0-9]* drivers without parasitics' $(GLS)/unjoined/flat_fast.log; then \
 	    echo "GLS FLAT UNJOINED PASS: the flat SDF is refused without the partitions' parasitics"; \
 	  else echo "GLS FLAT UNJOINED FAIL: the flat SDF is written without the partitions' parasitics"; exit 1; fi
 
 gls-rag_node: gls-sdf-rag_node
-	GLS_OUT=$(GLS)/rag_node checks/gls/run.sh rag_node $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
+	GLS_OUT=$(GLS)/rag_node SIM_THREADS=$(GLS_THREADS) checks/gls/run.sh rag_node $(GLS_RUN_rag_node)/layout/final.v $(GLS_CHAINS_rag_node) \
 	  slow=$(call GLS_SDF,rag_node,slow) fast=$(call GLS_SDF,rag_node,fast)
 
 # The top's SDF by scope: its own at the top and the partition's in each partition instance
