@@ -22,9 +22,9 @@ export ADDITIONAL_GDS += $(NODE_VIEWS)/rag_node.gds
 # Floorplan
 # Four partitions are stacked in the west with channels between them, the spine takes the east, and the
 # margins north and south of the stack hold the edge supply straps and their taps. The die follows the
-# partition's outline in the abstract. Release 1.4 widens the partition by 24.48 um, and the top widens by
-# the same, because the spine did not close 24.48 um narrower: at a die held at 2240.16 um the channel
-# beside the output buffer had 258 tracks for 320 nets and global routing failed.
+# partition's outline in the abstract. Release 1.4 widens the partition by 17.28 um, and the top widens by
+# the same, because the spine did not close any narrower: with the die held at 2240.16 um the channel
+# beside the output buffer was short of tracks, and detailed routing found no access to 14 of its pins.
 NODE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(NODE_LEF) 2>/dev/null)
 export NODE_WIDTH = $(word 1,$(NODE_SIZE))
 export NODE_HEIGHT = $(word 2,$(NODE_SIZE))
@@ -57,7 +57,7 @@ export PRE_GLOBAL_PLACE_TCL =
 export OUTPUT_BUFFER_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
 export PIN_PITCH = 2.0
 # The south pins keep the places that they have had since revision 1.1, from 1844.16 um east, although the
-# partitions now end 24.48 um further east.
+# partitions now end 17.28 um further east.
 export SOUTH_PIN_START = 1844.16
 
 export ROOT_CELLS_CORE = u_gate_datapath?u_icg u_mux_datapath?u_mux u_mux_core_free?u_mux
