@@ -630,18 +630,19 @@ def march_test(arrays):
 def mbist_registers(fault=None):
     """MBIST_STATUS, MBIST_ROW01, MBIST_ROW23 and MBIST_ROWOB after a test that ran
     to its end, with at most one fault: (macro, kind, row, bit, value), macro as
-    BUFFER_MACRO or 2 n + b."""
+    BUFFER_MACRO, 2 n + b, or a tuple of them for the same fault in each."""
+    faulty = () if fault is None else (fault[0] if isinstance(fault[0], tuple) else (fault[0],))
     status = MBIST_DONE_ALL
     rows = [0] * 5
     for level in range(5):
         macros = [BUFFER_MACRO] if level == 4 else [2 * level, 2 * level + 1]
         arrays = []
         for macro in macros:
-            if fault is not None and fault[0] == macro:
+            if macro in faulty:
                 arrays.append(FaultyArray(*fault[1:]))
             else:
                 arrays.append(FaultyArray())
-        if fault is None or fault[0] not in macros:
+        if not set(faulty) & set(macros):
             continue
         fails, (row, bank) = march_test(arrays)
         for index, failed in enumerate(fails):

@@ -4,7 +4,8 @@
 // Bound to the macro by its module name beside the pin rule monitor, so the
 // same fault acts on the RTL and on the netlists. The bench chooses one fault
 // through rag_sram_monitor_pkg: the macro by its short name (u_node2.u_bank1,
-// u_out_fifo.u_buffer), the kind, the row, the bit and the value. The fault
+// u_out_fifo.u_buffer, or u_node0.* for both banks of a partition), the kind,
+// the row, the bit and the value. The fault
 // edits the kit model's array by its instance names, after each write has
 // landed: a port A write is seen at the rising edge on the pins that BIST_EN
 // selects, and the array is corrected at the falling edge that follows, before
@@ -69,8 +70,16 @@ module rag_sram_fault (
     bit armed = 1'b0;
 
     always @(fault_kind or fault_macro) begin
-        armed = fault_kind != FAULT_NONE && fault_macro == short_name;
+        armed = fault_kind != FAULT_NONE && names_this_macro(fault_macro);
     end
+
+    // A name ending in * names every macro whose name starts with the rest
+    function automatic bit names_this_macro(input string name);
+        if (name.len() > 1 && name[name.len() - 1] == "*") begin
+            return short_name.len() >= name.len() - 1 && short_name.substr(0, name.len() - 2) == name.substr(0, name.len() - 2);
+        end
+        return name == short_name;
+    endfunction
 
     always @(posedge A_CLK) begin
         if (armed) begin

@@ -320,6 +320,11 @@ class Run:
             self.op(OP_MBIST_FAULT, 0, 0, 0)
             return
         macro, kind, row, bit, value = fault
+        if isinstance(macro, tuple):
+            # Both banks of one partition
+            if len(macro) != 2 or macro[0] // 2 != macro[1] // 2 or model.BUFFER_MACRO in macro:
+                raise ValueError(f"{self.name}: fault macros {macro} are not the two banks of a partition")
+            macro = 16 + macro[0] // 2
         if not 0 <= row < (model.ROWS - 1 if kind in ("alias", "coupling") else model.ROWS):
             raise ValueError(f"{self.name}: fault row {row} out of range")
         self.op(OP_MBIST_FAULT, macro, FAULT_KINDS[kind], row | (bit << 16) | (value << 24))
@@ -614,16 +619,19 @@ def idle():
     run.mbist_end(refused=True)
 
     # One array fault at a time, each caught at its own macro alone, with the
-    # first failing row that March C- gives on the faulty array
+    # first failing row that March C- gives on the faulty array. Last, one
+    # stuck bit in both banks of stream 0's partition, which fail at the same
+    # read, so the row fields name bank 0.
     faults = [(2, "stuck", 300, 5, 0),
               (4, "coupling", 128, 0, 1),
-              (7, "alias", 510, 0, 0)]
+              (7, "alias", 510, 0, 0),
+              ((0, 1), "stuck", 5, 17, 1)]
     for fault in faults:
         run.mbist_fault(fault)
         run.mbist_start(accepted=True)
         run.mbist_end(fault)
     run.mbist_fault(None)
-    run.watchdog = 7000 + 5 * (model.MBIST_CYCLES + 1000)
+    run.watchdog = 7000 + 6 * (model.MBIST_CYCLES + 1000)
     return run
 
 
