@@ -8,11 +8,12 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
         check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top \
-        test-spare-reach test-views test-test-power-no-start
+        check-lef-rag_top test-lef-compare test-spare-reach test-views test-test-power-no-start
 checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top check-group-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
-        check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top
+        check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top \
+        check-lef-rag_top test-lef-compare
 
 # Scan chain flush
 check-flush-rag_node:
@@ -116,6 +117,20 @@ test-spare-reach:
 test-views:
 	tests/views/run.sh rag_node $(NODE)/views
 	tests/views/run.sh rag_top $(TOP)/views
+
+# Top abstract against the pin table of release 1.3 (commit b9c5768)
+LEF_REFERENCE := tests/cases/rag_top_pins_b9c5768.txt
+
+check-lef-rag_top:
+	checks/lef_compare.py check $(LEF_REFERENCE) $(TOP)/views/rag_top.lef
+
+# The comparison on a copy of the abstract with one link pin moved by a track, which must fail
+test-lef-compare:
+	@mkdir -p $(CHECKS)/lef
+	sed '0,/RECT  0 380.42 0.72 380.62/s//RECT  0 381.26 0.72 381.46/' $(TOP)/views/rag_top.lef > $(CHECKS)/lef/moved.lef
+	@if checks/lef_compare.py check $(LEF_REFERENCE) $(CHECKS)/lef/moved.lef > $(CHECKS)/lef/moved.log; then \
+	  cat $(CHECKS)/lef/moved.log; echo "TEST LEF COMPARE FAIL: a moved pin passed"; exit 1; \
+	else grep "moved\|FAIL" $(CHECKS)/lef/moved.log; echo "TEST LEF COMPARE PASS: a moved pin fails"; fi
 
 # Flat timing across the levels
 # The partitions enter with their own netlists and parasitics, and every mode and corner runs in a session of
@@ -288,7 +303,8 @@ define gls_func_sdf
 endef
 
 .PHONY: gls gls-sdf-rag_node gls-sdf-flat $(GLS_FLAT_SDFS) gls-boundary gls-rag_node gls-rag_top \
-        gls-sdf-func gls-top-func test-gls-top-func-sync test-gls-bad-sdf test-gls-bad-capture-sdf test-gls-flat-unjoined
+        gls-sdf-func gls-top-func test-gls-top-func-sync test-gls-bad-sdf test-gls-bad-capture-sdf test-gls-flat-unjoined \
+        test-gls-late-read
 gls: gls-rag_node gls-rag_top gls-top-func gls-boundary
 
 gls-sdf-rag_node:
@@ -404,6 +420,23 @@ test-gls-bad-capture-sdf:
 	       $(GLS_BAD_CAPTURE)/run.txt; then \
 	    echo "GLS BAD CAPTURE SDF PASS: the capture fails without the path's delay cells"; \
 	  else echo "GLS BAD CAPTURE SDF FAIL: the capture does not fail without the path's delay cells"; exit 1; fi
+
+# The partition's run on a copy of its slow SDF in which bank 1's read data comes GLS_LATE_READ_NS later.
+# The path from the read data to the self-test's byte compare has 0.39 ns of setup slack at slow in the
+# functional timing, so 1 ns puts the data past the compare register's edge. It passes only when the
+# self-test fails (run after make gls-rag_node).
+GLS_LATE_READ_NS ?= 1.0
+GLS_LATE_READ := $(GLS)/late_read
+test-gls-late-read:
+	@mkdir -p $(GLS_LATE_READ)
+	checks/gls/late_read_sdf.py --add-ns $(GLS_LATE_READ_NS) $(call GLS_SDF,rag_node,slow) $(GLS_LATE_READ)/rag_node_slow.sdf
+	cp $(call GLS_SDF,rag_node,slow).inputs $(GLS_LATE_READ)/rag_node_slow.sdf.inputs
+	GLS_OUT=$(GLS_LATE_READ) SIM_THREADS=$(GLS_THREADS) checks/gls/run.sh rag_node $(GLS_RUN_rag_node)/layout/final.v \
+	  $(GLS_CHAINS_rag_node) slow=$(GLS_LATE_READ)/rag_node_slow.sdf > $(GLS_LATE_READ)/run.txt; \
+	  status=$$?; grep -E '^GLS rag_node|violations|^  |^slow: self-test [0-9]+: [a-z]' $(GLS_LATE_READ)/run.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^GLS rag_node FAIL: slow FAIL (.*self-test' $(GLS_LATE_READ)/run.txt; then \
+	    echo "GLS LATE READ PASS: the self-test fails with bank 1's read data $(GLS_LATE_READ_NS) ns late"; \
+	  else echo "GLS LATE READ FAIL: the self-test does not fail with bank 1's read data $(GLS_LATE_READ_NS) ns late"; exit 1; fi
 
 # Register port resets of 4 to 40 ns with a configuration write and a status read crossing. The RTL run
 # is part of CI. The netlist runs take the sign-off netlists of make gls, and the runs with delays also
