@@ -52,6 +52,33 @@ proc ::free_stretch {block edge halo} {
 }
 
 set placed {}
+
+# Pins with fixed places, in name order from a start at a fixed step along a west edge
+if {[info exists ::env(PIN_FIXED)]} {
+    lassign $::env(PIN_FIXED) layer start step patterns
+    set die [$block getDieArea]
+    set names {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    if {[llength $names] == 0} {
+        error "no pins match $patterns"
+    }
+    set y $start
+    foreach name [lsort $names] {
+        place_pin -pin_name $name -layer $layer -location [list [expr {double([$die xMin]) / $dbu}] $y] \
+            -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+    lappend placed {*}$names
+    puts "Pins: [llength $names] fixed on the west edge from $start um"
+}
+
 foreach {edge patterns} $::env(PIN_GROUPS) {
     set names {}
     foreach bterm [$block getBTerms] {
@@ -68,6 +95,9 @@ foreach {edge patterns} $::env(PIN_GROUPS) {
         }
     }
     if {[llength $names] == 0} {
+        if {[llength [lsearch -all -glob $placed [lindex $patterns 0]]] > 0} {
+            continue
+        }
         error "no pins match $patterns"
     }
     lappend placed {*}$names

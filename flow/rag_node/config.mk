@@ -34,6 +34,9 @@ export MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 
 export PIN_PITCH = 1.5
+# The link pins keep the places that they have had since revision 1.1, in name order 0.84 um apart from
+# 320.46 um, because the top's link ports follow them.
+export PIN_FIXED = Metal3 320.46 0.84 {node_*}
 export PIN_GROUPS = left {node_*} \
                     right {clk_core rst_core_n shift_clk scan_* cfg_* rd_* hold smp_* st_* mbist_*}
 
