@@ -483,7 +483,7 @@ idle:
 An accepted request sets RUNNING and clears DONE, FAIL, REFUSED and the row
 registers. A refused request sets REFUSED and changes nothing else, so a
 running test goes on. RUNNING falls when all five controllers have finished,
-10,248 ``clk_core`` cycles after the request arrives (87.2 us), and DONE then
+10,249 ``clk_core`` cycles after the request arrives (87.2 us), and DONE then
 reads 0x1F.
 
 ============ =========================================================================
@@ -549,14 +549,15 @@ Partition
 
 In a partition ``mbist_start`` is registered on the ungated ``clk_core``
 branch. The test begins once the stream is disabled and its pipelines have
-drained, and ``cfg_enable`` is not taken while a start is pending or the test
-runs (at the top this is always the case, since the top only sends a start to
-idle partitions). ``mbist_done`` falls in the second cycle after
-``mbist_start`` and rises 10,244 cycles later with ``mbist_fail``,
-``mbist_fail_row`` and ``mbist_fail_bank``, which hold until the next start
-or a core reset. ``rd_en`` must stay low from ``mbist_start`` until
-``mbist_done`` rises, and the top holds it low because it sees every stream
-disabled.
+drained, and ``cfg_enable`` is not taken while a start is pending or the
+test runs (at the top this is always the case, since the top only sends a
+start to idle partitions). In an idle partition ``mbist_done`` falls at the
+second ``clk_core`` edge after the edge that samples ``mbist_start``, and
+rises at the 10,245th, with ``mbist_fail``, ``mbist_fail_row`` and
+``mbist_fail_bank``, which hold until the next start or a core reset. A
+start while a test runs is ignored. ``rd_en`` must stay low from
+``mbist_start`` until ``mbist_done`` rises, and the top holds it low because
+it sees every stream disabled.
 
 Outputs in every cycle
 ----------------------

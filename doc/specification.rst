@@ -319,16 +319,20 @@ Port                        Dir   Partition side
 Entering and leaving the test. ``BIST_EN`` comes from a flop that rises at
 the test's first edge ``B``, so the macros sample it high from ``B + 1`` on,
 and the first access is sampled at ``B + 2``. After the last access, at
-edge ``L``, the flop falls at ``L + 1``, and the macros sample it low at
-``L + 2``. No access is made at ``B``, ``B + 1``, ``L + 1`` or ``L + 2``,
-which is rule 6.
+edge ``L``, the compare of the last read takes one more edge in a
+partition and two at the top, where the read word is registered first
+because the output buffer's clock arrives 0.37 ns after the controller's.
+The flop then falls at ``L + 2`` (``L + 3`` at the top), and the macros
+sample it low an edge later. No access is made at ``B`` or ``B + 1``, nor
+from ``L + 1`` until the macros have sampled ``BIST_EN`` low, which is rule
+6.
 
 =================================================== ================== ==================
 Span                                                Cycles             Time at 8.5106 ns
 =================================================== ================== ==================
 accesses of one macro, both backgrounds             10,240             87.15 us
-partition, ``mbist_start`` to ``mbist_done`` rising CYCLES (TODO-LEAD) about 87.2 us
-top, request at the core to ``RUNNING`` falling     CYCLES (TODO-LEAD) about 87.2 us
+partition, ``mbist_start`` to ``mbist_done`` rising 10,245             87.19 us
+top, request at the core to ``RUNNING`` falling     10,249             87.23 us
 =================================================== ================== ==================
 
 The test finds, for both backgrounds:
@@ -1204,9 +1208,11 @@ synthesized cell area with the flops at their scan size and the two banks,
 at 53% and with the core's height held at 684.18 um. The self-test adds
 about 300 cells a partition, 6,000 to 9,000 um2, which alone widens the
 core by 17 to 25 um (the area / 0.53 / 684.18 um). The core is
-WIDTH (TODO-LEAD) x 684.18 um, and the die is 3.84 um wider and 691.74 um
-high, as before. The self-test ports join the other pins on the east edge of the
-strip.
+1833.60 x 684.18 um (363,499 um2 of cells and 301,300 um2 of banks at 53%),
+17.28 um wider than in revision 1.1, and the die is 1837.44 x 691.74 um
+(1.271 mm2). The self-test ports join the other pins on the east edge of
+the strip. The link pins keep their places of revision 1.1, in name order
+0.84 um apart from 320.46 um, because the top's link ports follow them.
 
 The banks sit at the east end, flush with the east edge: ``u_bank1`` in the
 north-east corner (R0, pins facing south) and ``u_bank0`` in the south-east
