@@ -525,6 +525,10 @@ Status read during a test                  Taken as usual; RUNNING reads 1
 Core reset during a test                   The test is aborted and every field reads 0. The
                                            macros stop at once and leave test mode at the
                                            next ``clk_core`` edge in reset
+MBIST_CTRL write while the core is in      Kept, and sent with the configuration when the
+reset                                      core leaves reset; the core then accepts or
+                                           refuses it like any other request, so with
+                                           ENABLE 0 a test starts by itself after the reset
 Register port reset during a test          The registers return to their reset values
                                            (ENABLE 0) and the test runs to its end; its
                                            result is read after the reset as usual
