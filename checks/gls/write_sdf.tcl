@@ -118,6 +118,9 @@ if {[catch {
 # The SRAM's Liberty puts its check condition (A_RW_ACCESS and the like) on both events, and the SRAM
 # model tests it on the clock event alone, so a simulator matches none of those checks and keeps the
 # model's own 1 ns limits. We keep the condition on the clock event only.
+# The SRAM model times its read data from the BIST clock pins too, with its own 1 ns, and the Liberty has
+# no arc from them. Both clock pins of a port are on one net, and a simulator takes the shorter path when
+# its inputs switch together, so we give each BIST clock the read arcs of its port's clock.
 # A hardened partition is simulated from its own netlist and SDF, so its timing view's cell is dropped.
 # In the flat SDF the partitions' cells and pins carry their instance as part of their name, which the
 # simulator finds only as hierarchy.
@@ -127,6 +130,7 @@ set cell {}
 set moved 0
 set dropped 0
 set nested 0
+set copied 0
 while {[gets $input line] >= 0} {
     if {$flat} {
         incr nested [regsub -all {(^|[\s(])(u_node[0-3])\\/} $line {\1\2/} line]
@@ -140,6 +144,11 @@ while {[gets $input line] >= 0} {
     }
     if {[llength $cell]} {
         lappend cell $line
+        if {[regexp {^(\s+\(IOPATH )([AB])_CLK (([AB])_DOUT\[[0-9]+\] .*)$} $line -> head port rest data_port]
+            && $port eq $data_port} {
+            lappend cell "$head${port}_BIST_CLK $rest"
+            incr copied
+        }
         if {$line ne " )"} {
             continue
         }
@@ -158,5 +167,6 @@ close $output
 file delete $raw
 
 set flat_names [expr {$flat ? ", $nested partition names made hierarchical" : ""}]
-puts "WRITE SDF [file tail $::env(GLS_SDF)]: $moved check conditions moved to the clock event, $dropped partition cells\
+puts "WRITE SDF [file tail $::env(GLS_SDF)]: $moved check conditions moved to the clock event, $copied read arcs\
+    copied to the BIST clocks, $dropped partition cells\
     dropped$flat_names"
