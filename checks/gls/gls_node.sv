@@ -1,4 +1,4 @@
-// Gate-level run of one rag_node: reset, scan shift and capture, then a functional run
+// Gate-level run of one rag_node: reset, scan shift and capture, a functional run, then two memory self-tests
 `timescale 1ns/1ps
 
 module gls_node;
@@ -47,6 +47,11 @@ module gls_node;
     wire         st_bad;
     wire         st_discard;
     wire         st_locked;
+    logic        mbist_start = 1'b0;
+    wire         mbist_done;
+    wire  [1:0]  mbist_fail;
+    wire  [8:0]  mbist_fail_row;
+    wire         mbist_fail_bank;
 
     rag_node dut (
         .clk_core        (clk_core),
@@ -75,11 +80,11 @@ module gls_node;
         .st_bad          (st_bad),
         .st_discard      (st_discard),
         .st_locked       (st_locked),
-        .mbist_start     (1'b0),
-        .mbist_done      (),
-        .mbist_fail      (),
-        .mbist_fail_row  (),
-        .mbist_fail_bank ()
+        .mbist_start     (mbist_start),
+        .mbist_done      (mbist_done),
+        .mbist_fail      (mbist_fail),
+        .mbist_fail_row  (mbist_fail_row),
+        .mbist_fail_bank (mbist_fail_bank)
     );
 
     int trace;
@@ -236,6 +241,161 @@ module gls_node;
         #(CORE_PERIOD / 4.0);
     endtask
 
+    // SRAM pin rules and array faults (tb/rag_sram_monitor.sv, tb/rag_sram_fault.sv)
+    always @(scan_mode) rag_sram_monitor_pkg::scan_mode = scan_mode;
+
+    function automatic int bank_of(string name);
+        for (int i = 0; i + 7 <= name.len(); i++) begin
+            if (name.substr(i, i + 5) == "u_bank" && (name[i + 6] == "0" || name[i + 6] == "1")) begin
+                return name[i + 6] - "0";
+            end
+        end
+        return -1;
+    endfunction
+
+    // Memory self-test
+    // The stream stays disabled. The first test runs on sound banks right after a reset, and the second
+    // with one bit of bank 1 stuck, so that mbist_done is also seen to fall. The outputs are written in
+    // every cycle until a few after mbist_done rises.
+    localparam int MBIST_ACCESSES = 10240;
+    localparam int MBIST_CYCLES = MBIST_ACCESSES + 64;
+    localparam int MBIST_FALL_CYCLES = 4;
+    localparam int MBIST_HOLD_CYCLES = 4;
+    localparam int FAULT_BANK = 1;
+    localparam int FAULT_ROW = 421;
+    localparam int FAULT_BIT = 29;
+
+    int mbist_failures = 0;
+    int mbist_rise [2];
+
+    task automatic mbist_fail_test(int test, string reason);
+        $display("self-test %0d: %s", test, reason);
+        mbist_failures++;
+    endtask
+
+    task automatic mbist_test(int test, logic [1:0] expected_fail, logic [8:0] expected_row, logic expected_bank);
+        int unsigned accesses_before [2];
+        logic        done_before;
+        logic [11:0] result;
+        int fall = -1;
+        int rise = -1;
+        int count;
+        accesses_before = '{0, 0};
+        foreach (rag_sram_monitor_pkg::test_accesses[name]) begin
+            if (bank_of(name) >= 0) accesses_before[bank_of(name)] = rag_sram_monitor_pkg::test_accesses[name];
+        end
+        rag_sram_monitor_pkg::test_window = 1'b1;
+        for (count = 0; count <= MBIST_CYCLES; count++) begin
+            @(posedge clk_core);
+            fork
+                begin
+                    #(core_arrival + INPUT_NS);
+                    mbist_start = count == 0;
+                end
+                begin
+                    #(core_arrival + OUTPUT_NS);
+                    $fdisplay(trace, "M %0d %0d %b %b %h %b %b %b %b %b %b %b", test, count, mbist_done, mbist_fail,
+                              mbist_fail_row, mbist_fail_bank, hold, smp_valid, st_commit, st_bad, st_discard,
+                              st_locked);
+                    if (count == 0) done_before = mbist_done;
+                    if (fall < 0 && mbist_done === 1'b0) fall = count;
+                    if (fall >= 0 && rise < 0 && mbist_done === 1'b1) begin
+                        rise = count;
+                        result = {mbist_fail, mbist_fail_row, mbist_fail_bank};
+                    end
+                    if (rise >= 0 && {mbist_done, mbist_fail, mbist_fail_row, mbist_fail_bank} !== {1'b1, result}) begin
+                        mbist_fail_test(test, $sformatf("outputs changed %0d cycles after mbist_done rose", count - rise));
+                    end
+                end
+            join
+            if (rise >= 0 && count == rise + MBIST_HOLD_CYCLES) break;
+        end
+        rag_sram_monitor_pkg::test_window = 1'b0;
+        mbist_rise[test] = rise;
+
+        if (done_before === 1'b1 && (fall < 0 || fall > MBIST_FALL_CYCLES)) begin
+            mbist_fail_test(test, $sformatf("mbist_done did not fall within %0d cycles of mbist_start", MBIST_FALL_CYCLES));
+        end
+        if (done_before !== 1'b1 && fall != 0) begin
+            mbist_fail_test(test, $sformatf("mbist_done %b before the start", done_before));
+        end
+        if (rise < 0) begin
+            mbist_fail_test(test, $sformatf("mbist_done did not rise within %0d cycles of mbist_start", MBIST_CYCLES));
+        end else begin
+            $display("self-test %0d: mbist_done fell %0d and rose %0d cycles after mbist_start, fail %b, row %0d, bank %b",
+                     test, fall, rise, result[11:10], result[9:1], result[0]);
+            if (result !== {expected_fail, expected_row, expected_bank}) begin
+                mbist_fail_test(test, $sformatf("fail %b, row %0d, bank %b expected", expected_fail, expected_row,
+                                                expected_bank));
+            end
+        end
+
+        // Test accesses: edges at which a BIST_MEN was high with BIST_EN
+        foreach (rag_sram_monitor_pkg::test_accesses[name]) begin
+            int bank;
+            int unsigned made;
+            bank = bank_of(name);
+            if (bank < 0) continue;
+            made = rag_sram_monitor_pkg::test_accesses[name] - accesses_before[bank];
+            $fdisplay(trace, "A %0d %0d %0d", test, bank, made);
+            $display("self-test %0d: bank %0d made %0d test accesses", test, bank, made);
+            if (made != MBIST_ACCESSES) begin
+                mbist_fail_test(test, $sformatf("bank %0d made %0d test accesses, %0d expected", bank, made,
+                                                MBIST_ACCESSES));
+            end
+        end
+    endtask
+
+    task automatic mbist_run();
+        string faulty;
+        @(posedge clk_core);
+        #(core_arrival + INPUT_NS);
+        link_open = 1'b0;
+        cfg_enable = 1'b0;
+        node_data = 32'd0;
+        node_valid = 1'b0;
+        node_sof = 1'b0;
+        rd_en = 1'b0;
+        rd_sync = 1'b0;
+        rst_core_n = 1'b0;
+        core_reset();
+        repeat (4) @(posedge clk_core);
+        mbist_test(0, 2'b00, 9'd0, 1'b0);
+
+        // Stuck at 1, so the first read of the row (element 1, solid background) fails
+        foreach (rag_sram_monitor_pkg::fault_macros[name]) begin
+            if (bank_of(name) == FAULT_BANK) faulty = name;
+        end
+        if (rag_sram_monitor_pkg::fault_macros.num() != 2 || faulty == "") begin
+            mbist_fail_test(1, $sformatf("%0d fault models, none at bank %0d", rag_sram_monitor_pkg::fault_macros.num(),
+                                         FAULT_BANK));
+            return;
+        end
+        rag_sram_monitor_pkg::fault_macro = faulty;
+        rag_sram_monitor_pkg::fault_row = FAULT_ROW;
+        rag_sram_monitor_pkg::fault_bit = FAULT_BIT;
+        rag_sram_monitor_pkg::fault_value = 1'b1;
+        rag_sram_monitor_pkg::fault_hits = 0;
+        rag_sram_monitor_pkg::fault_kind = rag_sram_monitor_pkg::FAULT_STUCK;
+        mbist_test(1, 2'b10, 9'(FAULT_ROW), 1'b1);
+        rag_sram_monitor_pkg::fault_kind = rag_sram_monitor_pkg::FAULT_NONE;
+        $display("self-test 1: the fault at %s acted %0d times", faulty, rag_sram_monitor_pkg::fault_hits);
+        if (rag_sram_monitor_pkg::fault_hits == 0) mbist_fail_test(1, "the fault never acted");
+    endtask
+
+    // Pin rule violations over the whole run, which run.sh judges in the runs without delays
+    task automatic sram_report();
+        foreach (rag_sram_monitor_pkg::violations[name]) begin
+            $display("SRAM bank %0d: %0d reads, %0d scan mode edges, %0d test accesses, %0d rule violations",
+                     bank_of(name), rag_sram_monitor_pkg::read_edges[name], rag_sram_monitor_pkg::scan_edges[name],
+                     rag_sram_monitor_pkg::test_accesses[name], rag_sram_monitor_pkg::violations[name]);
+        end
+        if (rag_sram_monitor_pkg::violations.num() != 2) begin
+            $display("%0d SRAM monitors found, 2 expected", rag_sram_monitor_pkg::violations.num());
+            mbist_failures++;
+        end
+    endtask
+
 `ifndef GLS_RTL
     // Port reference latencies, one line a scan input: scan_in[N] NS
     task automatic read_references(ref real reference [CHAIN_COUNT]);
@@ -386,6 +546,7 @@ module gls_node;
         measure_arrival(clk_core, CORE_PERIOD, core_arrival);
 `endif
         core_reset();
+        rag_sram_monitor_pkg::power_up = 1'b0;
 
 `ifndef GLS_RTL
         core_running = 1'b0;
@@ -405,6 +566,8 @@ module gls_node;
         scan_capture();
         scan_en = 1'b0;
         #(SHIFT_PERIOD);
+        // The BIST_EN flop holds a shifted bit until the reset's first clock edge, as at power-up
+        rag_sram_monitor_pkg::power_up = 1'b1;
         scan_mode = 1'b0;
         #(SHIFT_PERIOD);
 
@@ -412,11 +575,20 @@ module gls_node;
         rst_core_n = 1'b0;
         #(CORE_PERIOD);
         core_reset();
+        rag_sram_monitor_pkg::power_up = 1'b0;
 `endif
 
         functional_run();
-        $fclose(trace);
         $display("functional run: %0d cycles, %0d commits, %0d samples", FUNCTIONAL_CYCLES, commits, samples);
+        mbist_run();
+        sram_report();
+        $fclose(trace);
+        if (mbist_failures == 0) begin
+            $display("GLS rag_node MBIST PASS: %0d test accesses a bank, mbist_done after %0d cycles, fault found at row %0d of bank %0d",
+                     MBIST_ACCESSES, mbist_rise[0], FAULT_ROW, FAULT_BANK);
+        end else begin
+            $display("GLS rag_node MBIST FAIL: %0d problems", mbist_failures);
+        end
 `ifndef GLS_RTL
         if (shift_failures == 0) begin
             $display("GLS rag_node SHIFT PASS: %0d chains of %0d flops at most, %0d shifts", CHAIN_COUNT, LONGEST, SHIFTS);

@@ -27,7 +27,11 @@ else
     shift 5
 fi
 runs=("$@")
-for file in "$netlist" "$chains" ${node_netlist:-} ${node_chains:-}; do
+
+# The partition's self-test takes the SRAM pin rule monitor and the array fault model of the testbench
+bench=()
+[ "$level" = rag_node ] && bench=(tb/rag_sram_monitor.sv tb/rag_sram_fault.sv)
+for file in "$netlist" "$chains" ${node_netlist:-} ${node_chains:-} "${bench[@]}"; do
     [ -s "$file" ] || fail "missing or empty file $file"
 done
 
@@ -53,7 +57,8 @@ for model in $SIM_LIBRARIES; do
 done
 
 harness=gls_${level#rag_}
-sources=("$out/flush_chains.sv" checks/scan_flush/flush_pattern.sv "$netlist" ${node_netlist:-} "checks/gls/$harness.sv")
+sources=("$out/flush_chains.sv" checks/scan_flush/flush_pattern.sv "$netlist" ${node_netlist:-} "${bench[@]}"
+         "checks/gls/$harness.sv")
 
 # $1 run name, $2 the scan input latencies (or none), then the simulator's SCOPE=SDF pairs, if any
 simulate() {
@@ -135,6 +140,16 @@ compare_trace() {
         }' "$out/$reference.trace" "$out/$name.trace"
 }
 
+# $1 run: the SRAM pin rules of the monitor must hold at both banks. They are judged only without delays,
+# because the macro's four clock pins take the clock at different times once the tree's wires are in.
+judge_rules() {
+    local name=$1
+    [ "$(grep -c '^SRAM bank [01]: ' "$out/$name.log")" -eq 2 ] || fail "$name: no SRAM monitor report for both banks"
+    grep -q '^SRAM bank [01]: .* [1-9][0-9]* rule violations$' "$out/$name.log" \
+        && fail "$name: SRAM pin rule violations, $(grep -m1 '^ERROR .*SRAM' "$out/$name.log")"
+    return 0
+}
+
 status=0
 summary=()
 if [ "$level" = rag_node ]; then
@@ -142,28 +157,38 @@ if [ "$level" = rag_node ]; then
     rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/rag_node.json"))["files"]))') \
         || fail "cannot read designs/rag_node.json"
     started=$SECONDS
-    GLS_DEFINES=GLS_RTL $SIMULATE gls_node "$out/rtl.log" "$out/rtl.summary" $rtl checks/gls/gls_node.sv \
+    GLS_DEFINES=GLS_RTL $SIMULATE gls_node "$out/rtl.log" "$out/rtl.summary" $rtl "${bench[@]}" checks/gls/gls_node.sv \
         +trace="$out/rtl.trace" || fail "rtl: simulation failed, log in $out/rtl.log"
     grep -q "^GLS $level DONE" "$out/rtl.log" || fail "rtl: the harness did not finish, log in $out/rtl.log"
     echo "rtl: simulated in $((SECONDS - started)) s, $(grep '^functional run' "$out/rtl.log")"
     grep -q '^functional run: [0-9]* cycles, [1-9][0-9]* commits, [1-9][0-9]* samples' "$out/rtl.log" \
         || fail "rtl: the functional run commits no frame or releases no sample"
+    grep -q "^GLS $level MBIST PASS" "$out/rtl.log" || fail "rtl: $(grep "^GLS $level MBIST" "$out/rtl.log")"
+    grep "^GLS $level MBIST" "$out/rtl.log" | sed 's/^/rtl: /'
+    judge_rules rtl
     simulate zero none
     grep -q "^GLS $level SHIFT PASS" "$out/zero.log" || fail "zero: $(grep "^GLS $level SHIFT" "$out/zero.log")"
     compare_trace zero rtl F || fail "zero: the functional run differs from the RTL's"
+    grep -q "^GLS $level MBIST PASS" "$out/zero.log" || fail "zero: $(grep "^GLS $level MBIST" "$out/zero.log")"
+    compare_trace zero rtl M || fail "zero: the self-test outputs differ from the RTL's"
+    compare_trace zero rtl A || fail "zero: the self-test accesses differ from the RTL's"
+    judge_rules zero
 
     for run in "${runs[@]}"; do
         corner=${run%%=*}
         sdf=${run#*=}
         [ -s "$sdf" ] || fail "missing or empty SDF $sdf"
         simulate "$corner" "$sdf.inputs" "gls_node.dut=$sdf"
-        grep -E '^(mean clock|scan_in |chain [0-9]+:)' "$out/$corner.log" | sed "s/^/$corner: /"
+        grep -E '^(mean clock|scan_in |chain [0-9]+:|self-test [0-9]+: |SRAM bank)' "$out/$corner.log" | sed "s/^/$corner: /"
         problems=()
         judge_timing "$corner" "$sdf"
         [ $violations -eq 0 ] || problems+=("$violations timing check violations")
         grep -q "^GLS $level SHIFT PASS" "$out/$corner.log" || problems+=("shift wrong")
         compare_trace "$corner" zero C || problems+=("capture differs from the netlist without delays")
         compare_trace "$corner" rtl F || problems+=("functional run differs from the RTL's")
+        grep -q "^GLS $level MBIST PASS" "$out/$corner.log" || problems+=("self-test wrong")
+        compare_trace "$corner" zero M || problems+=("self-test outputs differ from the netlist without delays")
+        compare_trace "$corner" zero A || problems+=("self-test accesses differ from the netlist without delays")
         if [ ${#problems[@]} -eq 0 ]; then
             summary+=("$corner PASS")
         else
@@ -172,6 +197,7 @@ if [ "$level" = rag_node ]; then
         fi
     done
     records="$(grep -c '^C ' "$out/zero.trace") capture bits, $(grep -c '^F ' "$out/rtl.trace") functional cycles"
+    records="$records, 2 self-tests in $(grep -c '^M ' "$out/zero.trace") cycles"
 else
     # SDF by scope: the top's own at gls_top.dut and the partition's at each u_nodeN, or any other list
     if [ ${#runs[@]} -eq 1 ]; then
