@@ -41,7 +41,8 @@ done
 
 # Runs
 # The full-load window is 20 us of the workload's steady window, about 31 output frames. The idle run is
-# taken whole from the end of the core reset.
+# taken from the end of the core reset to the first memory self-test start, which ends it, so that no
+# self-test activity enters the idle figure.
 period=8.5106
 for run in workload idle; do
     window="+window_ns=1000000"
@@ -65,8 +66,8 @@ for run in workload idle; do
     if [ $run = workload ]; then
         end_line=$(grep "^POWER WINDOW to" "$log") || fail "workload run ended inside its power window"
     else
-        grep -q "^BENCH PASS" "$log" || fail "idle run did not pass, log in $log"
-        end_line="to the end of the run"
+        end_line=$(grep "^POWER WINDOW to .*, at the first self-test start" "$log") \
+            || fail "idle run did not reach its first self-test start, log in $log"
     fi
     echo "$run: ${window_line#POWER WINDOW } ${end_line#POWER WINDOW }"
 done

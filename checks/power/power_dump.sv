@@ -4,7 +4,8 @@
 // The dump holds the cells' ports (depth 2), because the power analysis
 // matches it to cell pins and not to nets. It starts once the core is out of
 // reset, or with +steady once the bench opens its steady window, and lasts
-// +window_ns or until the run ends.
+// +window_ns or until the first memory self-test starts, which ends the run,
+// because the idle case runs its self-tests after its idle part.
 module power_dump_node;
 
     rag_tb bench ();
@@ -20,9 +21,16 @@ module power_dump_node;
         $display("POWER WINDOW from %0.1f ns", $realtime);
         $dumpfile(vcd_file);
         $dumpvars(2, bench.dut.u_node0);
-        #(window_ns);
+        fork
+            #(window_ns);
+            @(posedge bench.dut.u_node0.mbist_start);
+        join_any
         $dumpflush;
-        $display("POWER WINDOW to %0.1f ns", $realtime);
+        if (bench.dut.u_node0.mbist_start) begin
+            $display("POWER WINDOW to %0.1f ns, at the first self-test start", $realtime);
+        end else begin
+            $display("POWER WINDOW to %0.1f ns", $realtime);
+        end
         $finish;
     end
 
@@ -43,9 +51,16 @@ module power_dump_top;
         $display("POWER WINDOW from %0.1f ns", $realtime);
         $dumpfile(vcd_file);
         $dumpvars(2, bench.dut);
-        #(window_ns);
+        fork
+            #(window_ns);
+            @(posedge bench.dut.u_node0.mbist_start);
+        join_any
         $dumpflush;
-        $display("POWER WINDOW to %0.1f ns", $realtime);
+        if (bench.dut.u_node0.mbist_start) begin
+            $display("POWER WINDOW to %0.1f ns, at the first self-test start", $realtime);
+        end else begin
+            $display("POWER WINDOW to %0.1f ns", $realtime);
+        end
         $finish;
     end
 
