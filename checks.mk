@@ -8,12 +8,12 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
         check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top \
-        check-lef-rag_top test-lef-compare test-spare-reach test-views test-test-power-no-start
+        check-bist-en-rag_node check-bist-en-rag_top test-bist-en check-lef-rag_top test-lef-compare test-spare-reach test-views test-test-power-no-start
 checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top check-group-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
         check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top \
-        check-lef-rag_top test-lef-compare
+        check-lef-rag_top test-lef-compare check-bist-en-rag_node check-bist-en-rag_top test-bist-en
 
 # Scan chain flush
 check-flush-rag_node:
@@ -117,6 +117,33 @@ test-spare-reach:
 test-views:
 	tests/views/run.sh rag_node $(NODE)/views
 	tests/views/run.sh rag_top $(TOP)/views
+
+# BIST_EN paths against the period, which the macro's Liberty does not time, at the specification's
+# uncertainty: slow for the late arrival, fast for the early one
+BIST_EN_DIR = $(CHECKS)/bist_en
+BIST_EN_ARGS = SETUP_UNCERTAINTY=$(or $(BIST_EN_SETUP_UNCERTAINTY),0.26) HOLD_UNCERTAINTY=0.05 REPORT_CORNER=$(corner)
+
+check-bist-en-rag_node:
+	@mkdir -p $(BIST_EN_DIR)
+	$(foreach corner,slow fast,$(call layout_script,rag_node,checks/bist_en.tcl,check_bist_en_$(corner),\
+	  CHECK_DB=$(CURDIR)/$(NODE_FINAL).odb CHECK_SPEF=$(CURDIR)/$(NODE_FINAL).spef \
+	  CHECK_SDC=$(abspath constraints/rag_node.func.sdc) $(BIST_EN_ARGS) \
+	  REPORT_OUT=$(abspath $(BIST_EN_DIR))/rag_node_$(corner).txt) &&) true
+
+check-bist-en-rag_top:
+	@mkdir -p $(BIST_EN_DIR)
+	$(foreach corner,slow fast,$(call layout_script,rag_top,checks/bist_en.tcl,check_bist_en_$(corner),\
+	  CHECK_DB=$(CURDIR)/$(TOP_FINAL).odb CHECK_SPEF=$(CURDIR)/$(TOP)/views/rag_top_$(FLAT_CORNER_$(corner)).spef \
+	  CHECK_SDC=$(abspath constraints/rag_top.func.sdc) $(BIST_EN_ARGS) \
+	  REPORT_OUT=$(abspath $(BIST_EN_DIR))/rag_top_$(corner).txt) &&) true
+
+# The BIST_EN check with a setup uncertainty of a whole period, which must fail
+test-bist-en:
+	@mkdir -p $(CHECKS)/bist_en/test
+	@if $(MAKE) --no-print-directory check-bist-en-rag_node BIST_EN_SETUP_UNCERTAINTY=8.6 \
+	  BIST_EN_DIR=$(CHECKS)/bist_en/test > $(CHECKS)/bist_en/test.log 2>&1; then \
+	  echo "TEST BIST_EN FAIL: a whole period of uncertainty passed"; exit 1; \
+	else grep "^CHECK" $(CHECKS)/bist_en/test.log; echo "TEST BIST_EN PASS: the check fails"; fi
 
 # Top abstract against the pin table of release 1.3 (commit b9c5768)
 LEF_REFERENCE := tests/cases/rag_top_pins_b9c5768.txt
