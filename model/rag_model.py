@@ -655,4 +655,4 @@ def mbist_registers(fault=None):
 # Accesses of one test at every macro, and clk_core cycles from the arrival of
 # the request to the fall of RUNNING
 MBIST_ACCESSES = 2 * 10 * ROWS
-MBIST_CYCLES = 10248
+MBIST_CYCLES = 10249
