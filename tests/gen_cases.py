@@ -61,6 +61,7 @@ RISE_AFTER_CORE_EDGE, RISE_BEFORE_CORE_EDGE = 0x08, 0x10
 END_BEFORE_HCLK_EDGE, END_AFTER_HCLK_EDGE = 0x20, 0x40
 EXPECT_OKAY = 0x80
 READ_MBIST_STATUS = 0x100
+MBIST_IN_RESET, MBIST_ACCEPTED = 0x200, 0x400
 
 # Register port reset options of the bench
 HRESET_ACCESSES = 0x1
@@ -674,8 +675,10 @@ def reset_core():
 
     # Core reset with status reads waiting, during and after. The reset ends
     # just before an hclk edge, so the register port sees it two edges later,
-    # and the read in the first cycle after it ends with ERROR.
-    first_options = RESET_READS | READ_FIRST_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE
+    # and the read in the first cycle after it ends with ERROR. A MBIST_CTRL
+    # write during the reset is kept and sent with the configuration, which
+    # enables every stream, so the core refuses it.
+    first_options = RESET_READS | READ_FIRST_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE | MBIST_IN_RESET
     link_edge, first_read, _ = core_release(first_options)
     run.wait(first_reset - 5)
     run.op(OP_CORE_RESET, first_reset, reset_cycles, first_options | (EXPECT_OKAY if first_read == "OKAY" else 0))
@@ -698,6 +701,7 @@ def reset_core():
     counts = [run.expect(s, ([early[s]] if s == 2 else []) + frames[s]) for s in range(4)]
     run.op(OP_WAIT_JOIN, 0xF, 1500)
     run.read(STATE, 0x300FF, 0x30FFF)
+    run.read(MBIST_STATUS, model.MBIST_REFUSED, MBIST_FIELDS)
     run.read(RESYNCS, 0, 0xFFFF)
     run.wait(second_reset - 60)
     for s in range(4):
@@ -885,8 +889,13 @@ def reset_core():
         run.wait(start + into + 60)
         run.mbist_cleared()
         start += into + 300
-    run.wait(start)
-    run.mbist_start(accepted=True)
+
+    # A full test started by a MBIST_CTRL write during a core reset with the
+    # streams off. The request goes with the configuration, so the test
+    # starts by itself where that arrives, two edges before the links open.
+    options = RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE
+    link_edge, _, _ = core_release(options)
+    run.op(OP_CORE_RESET, start, 10, options | MBIST_IN_RESET | MBIST_ACCEPTED | ((link_edge - 2) << 16))
     run.mbist_end()
     run.watchdog = start + model.MBIST_CYCLES + 1500
     return run
