@@ -449,10 +449,10 @@ test-gls-bad-capture-sdf:
 	  else echo "GLS BAD CAPTURE SDF FAIL: the capture does not fail without the path's delay cells"; exit 1; fi
 
 # The partition's run on a copy of its slow SDF in which bank 1's read data comes GLS_LATE_READ_NS later.
-# The path from the read data to the self-test's byte compare has 0.39 ns of setup slack at slow in the
-# functional timing, so 1 ns puts the data past the compare register's edge. It passes only when the
-# self-test fails (run after make gls-rag_node).
-GLS_LATE_READ_NS ?= 1.0
+# In the run at slow the byte compare of B_DOUT[21] settles about 1.1 ns ahead of its register's setup
+# limit (1 ns later still passed), so 1.5 ns puts the data past the register's edge. It passes only when
+# the self-test fails (run after make gls-rag_node).
+GLS_LATE_READ_NS ?= 1.5
 GLS_LATE_READ := $(GLS)/late_read
 test-gls-late-read:
 	@mkdir -p $(GLS_LATE_READ)
