@@ -5,18 +5,18 @@ The chip integrates ``rag_top`` as one hard block, with the four ``rag_node``
 partitions already placed inside it. The hub chip carries two copies, and
 each copy has its own pins, supplies and registers. Ports, budgets, register
 map and reset outcomes are in the interface specification, and the sizes and
-budgets behind them in the specification. Releases 1.3 and 1.3.1 keep the
-ports, budgets and outlines of release 1.2. The measured figures on this
-page come from the clean ``make signoff`` of commit b198afb (release 1.3.2,
-``runs/release_1_3_2.rst``), which built the layouts of releases 1.3 and
-1.3.1, from its sign-off runs (``build/signoff/LEVEL/report.json``) and its
-project checks (``make checks`` and ``make checks-eco``, which write under
-``build/checks``). The run of record of release 1.3.3 (commit 1dd67ea,
-``runs/release_1_3_3.rst``) and that of release 1.3.4 (commit b9c5768,
-``runs/release_1_3_4.rst``), which signed off all four configurations, gave
-the same final DEFs, sign-off figures and project check lines. Where a section names another run, its figures were not
-taken again on these layouts. The gate-level runs with delays are described
-in ``checks/gls/README.rst``.
+budgets behind them in the specification.
+
+Release 1.4 adds a memory self-test of the nine SRAMs, started and read
+through the register port, and changes every layer of both levels. Both
+outlines are 17.28 um wider than in release 1.3, every signal pin keeps its
+place (those on the east edge move out with the edge), and the supply taps
+have moved. The measured figures on this page come from the run of record
+of release 1.4 (commit COMMIT-LEAD), from its sign-off runs
+(``build/signoff/LEVEL/report.json``) and from its project checks
+(``make checks``, which writes under ``build/checks``). Where a section
+names another run, its figures were not taken again on these layouts. The
+gate-level runs with delays are described in ``checks/gls/README.rst``.
 
 Views
 -----
@@ -82,35 +82,6 @@ driver into every arc.
 A SPEF file carries the name of the PVT corner that it is used with, so that
 each Liberty file and its parasitics share one stem.
 
-Releases and the ECO variant
-----------------------------
-
-Release 1.3 is the base whose base layers the chip takes: release 1.2's RTL
-laid out again with spare cells (see Spare cells in the specification).
-Release 1.3.1 changes only metal on that base, so its views replace those of
-release 1.3 with the same cells in the same places, the same pins and the
-same outline. ``make handoff`` writes both:
-
-=================== ============================ ================================
-Release             Partition views              Top views
-=================== ============================ ================================
-1.3, base           ``build/rag_node/views``     ``build/rag_top/views``
-1.3.1, metal only   ``build/rag_node/eco_views`` ``build/rag_top/eco/views``
-=================== ============================ ================================
-
-The top of release 1.3.1 keeps the top's own layout of release 1.3 and merges
-the changed partition into it, so its LEF, pins and outline are those of
-release 1.3, and its Liberty and GDS carry the changed partition. The
-checksums of release 1.3's final DEF and GDS (the GDS rewritten without time
-stamps) are in ``eco/release_1_3.LEVEL.sums``. The ECO stage refuses a rebuilt base
-that differs from them, and the same file lets the chip check that its copy
-of the base is the one the change was made on.
-
-A later change of function or power is made the same way, in the spare
-groups within 150 um of every standard cell. What a group holds, how its
-inputs are tied and which groups are already used are in the specification
-and in ``eco/``.
-
 Parasitic corners
 ~~~~~~~~~~~~~~~~~
 
@@ -163,18 +134,58 @@ at slow and fast, with resistance left at nominal. On the six longest nets of
 still holds because the rules and their scaling have not changed, and the
 totals above are within 0.1 point of those measured at 43b9457.
 
+Releases
+--------
+
+Release 1.4 is a full-layer revision. Its RTL carries release 1.3.1's SRAM
+read qualification and the memory self-test, both levels are laid out again
+with their spare groups placed by the same rules, and the chip takes new
+views of both levels. Releases 1.3 and 1.3.1 are built from commit b9c5768:
+a checkout of that commit and ``make signoff`` rebuild both releases at both
+levels, release 1.3.1's metal-only variant included
+(``runs/release_1_4_eco_retirement.rst``). Later commits carry no ECO
+variant, and ``make handoff`` writes one set of views for each level.
+
+=================== ================== ============================ ================================
+Release             Built from         Partition views              Top views
+=================== ================== ============================ ================================
+1.3, base           commit b9c5768     ``build/rag_node/views``     ``build/rag_top/views``
+1.3.1, metal only   commit b9c5768     ``build/rag_node/eco_views`` ``build/rag_top/eco/views``
+1.4, all layers     commit COMMIT-LEAD ``build/rag_node/views``     ``build/rag_top/views``
+=================== ================== ============================ ================================
+
+Each folder is that of a build of the commit named. The views of release
+1.4 are those that ``make handoff`` writes at its commit of record. Release
+1.3.1 kept the top's own layout of release 1.3 and merged the changed
+partition into it, so its LEF, pins and outline are those of release 1.3.
+
+A later change of function or power on release 1.4 goes in by metal only, in
+the spare groups within 150 um of every standard cell (specification, Spare
+cells). ``make base-sums`` writes the checksums of release 1.4's final DEF
+and GDS (the GDS rewritten without time stamps) to
+``build/base_sums/release_1_4.LEVEL.sums``, and the release keeps both files
+in ``eco/``, so the chip can check that its copy of the base is the one such
+a change is made on. The scripts of a metal-only change are taken from
+commit b9c5768 and proven again on the new base.
+
 Outline and pins
 ----------------
 
-The block is 2240.16 x 2976.96 um (core 2229.6 x 2963.52 um). Revision 1.1
-made it 60.48 um wider than release 1.0 (2179.68 um), because each partition
-grew to 1820.16 x 691.74 um for the packed elastic buffer. The height is
-unchanged, and every pin on the east edge moved out with the edge. The block
-routes signals on Metal1 to TopMetal1 and carries its grid
-on TopMetal2 over the whole outline. The LEF obstructs every layer from
-Metal1 to TopMetal2 over the whole outline, so the chip routes around the
-block and reaches its pins only from the die edge side. Signal pins are on
-Metal2 (south edge) and Metal3 (east and west edges), and the supply taps on
+The block is 2257.44 x 2976.96 um (core FIGURE-LEAD um). Release 1.4 made it
+17.28 um wider than release 1.3 (2240.16 um), because each partition grew to
+1837.44 x 691.74 um for the self-test. Revision 1.1 had widened it by
+60.48 um from release 1.0's 2179.68 um for the packed elastic buffer. The
+height is unchanged. Every signal pin keeps its name, direction, layer, edge
+and place of release 1.3, and the pins on the east edge moved out with the
+edge by 17.28 um. ``make check-lef-rag_top`` holds the abstract to release
+1.3's pin table (``tests/cases/rag_top_pins_b9c5768.txt``). Release 1.4 adds
+no pin, because the self-test is reached through the register port.
+
+The block routes signals on Metal1 to TopMetal1 and carries its grid on
+TopMetal2 over the whole outline. The LEF obstructs every layer from Metal1
+to TopMetal2 over the whole outline, so the chip routes around the block and
+reaches its pins only from the die edge side. Signal pins are on Metal2
+(south edge) and Metal3 (east and west edges), and the supply taps on
 TopMetal2.
 
 .. list-table::
@@ -202,29 +213,55 @@ VDD and VSS are each fed from five TopMetal2 taps on the north and south
 edges, alternating with the other rail: VDD has three taps on the north edge
 and two on the south, and VSS two on the north and three on the south. All
 ten taps must be connected, because the IR analysis takes every tap as an
-ideal source.
+ideal source. The taps are spread evenly over the die's width, so the wider
+outline of release 1.4 moved them east by up to 16 um against release 1.3,
+and the chip's straps to them must follow.
 
 The requirement allows 2% static drop per rail at 1.25 times the larger of
 full-load and shift power. The block uses all of it, measured from its taps
-(1.1% in the top and 0.5% in the partitions at workload power). Drop in the
-chip's own grid up to the taps is not covered by that figure and has to be
-budgeted by the chip.
+(1.1% in the top and 0.5% in the partitions at workload power), and the
+self-test is held to the same shares (Power). Drop in the chip's own grid up
+to the taps is not covered by that figure and has to be budgeted by the chip.
 
 Power
 -----
 
 Sign-off's power check simulates the bench's workload run (four streams)
-at slow_1p08V_125C and the 8.5106 ns period. Release 1.3 draws 89.89 mW
-there: 18.96 mW in each partition and 14.07 mW in the top's own cells and
-its output buffer SRAM. Release 1.3.1, which qualifies the partition's SRAM
-reads, draws 75.52 mW: 15.36 mW in each partition and the same 14.07 mW in
-the top (release 1.2: 89.56, 18.88 and 14.05 mW; release 1.1: 112.41,
-23.78 and 17.27 mW). With every stream disabled the standard cells of
-release 1.3 draw 3.05% of their workload power. The register group gates
-of release 1.2 and later are latch-based gates with
-``scan_en`` on their test enable, so in shift every flop takes every shift
-edge as in release 1.1, and shift power is unchanged (Shift power and IR
+at slow_1p08V_125C and the 8.5106 ns period. Release 1.4 draws FIGURE-LEAD mW
+there: FIGURE-LEAD mW in each partition and FIGURE-LEAD mW in the top's own
+cells and its output buffer SRAM (release 1.3.1: 75.52, 15.36 and 14.07 mW;
+release 1.3: 89.89, 18.96 and 14.07 mW). With every stream disabled the
+standard cells draw FIGURE-LEAD of their workload power in the partition and
+FIGURE-LEAD at the top. The register group gates and the self-test
+controllers' gates are latch-based gates with ``scan_en`` on their test
+enable, so in shift every flop takes every shift edge (Shift power and IR
 drop below).
+
+Self-test power
+~~~~~~~~~~~~~~~
+
+A memory self-test runs every SRAM at one access a cycle for 10,240 cycles,
+with every partition tree and the top's datapath tree running, so it is a
+power case of its own. Each level's test power is measured as the
+specification gives it (Self-test power). The clean test is simulated on the
+level's final netlist without delays and with every stream disabled. Its
+activity from the start to the end of the test goes into sign-off's power
+analysis at slow_1p08V_125C with the final parasitics. Where a level draws
+more in the test than at full load, its static drop is also computed at 1.25
+times test power and held to the level's share, as for shift. ``make
+check-test-power-LEVEL`` writes ``build/checks/test_power/LEVEL/test_power.txt``.
+The top's figures include the four partitions, and the SRAM share is the
+macros' part of the self-test figure.
+
+========= ============ ============ ============ ============ ============== ========
+Level     Workload     Self-test    SRAM share   IR case      VDD / VSS drop Limit
+========= ============ ============ ============ ============ ============== ========
+rag_node  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD    0.625%
+rag_top   FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD    1.375%
+========= ============ ============ ============ ============ ============== ========
+
+The chip's supply has to carry the larger of a copy's workload and
+self-test power while the production test runs.
 
 Metal fill
 ----------
@@ -233,30 +270,29 @@ The GDS of both levels carries no metal, active or poly fill. The sign-off
 DRC judges every rule except density, and the chip's own fill has to bring
 each layer within the kit's density rules over the whole die. The kit's
 density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``,
-commit f7dce51), gives these global densities of the block:
+commit COMMIT-LEAD), gives these global densities of the block:
 
-============ ========= ================ ===========================================
-Layer        Density   Global limits    Note
-============ ========= ================ ===========================================
-Activ        31.7%     35% to 55%       fill needed, also 25% in every 800 um window
-GatPoly      23.4%     at least 15%     met
-Metal1       23.9%     35% to 60%       fill needed
-Metal2       13.0%     35% to 60%       fill needed
-Metal3       15.4%     35% to 60%       fill needed
-Metal4       13.8%     35% to 60%       fill needed
-Metal5        8.3%     35% to 60%       fill needed
-TopMetal1    15.3%     25% to 70%       fill needed
-TopMetal2    66.5%     25% to 70%       no fill, close to the maximum
-============ ========= ================ ===========================================
+============ =========== ================ ===========================================
+Layer        Density     Global limits    Note
+============ =========== ================ ===========================================
+Activ        FIGURE-LEAD 35% to 55%       fill needed, also 25% in every 800 um window
+GatPoly      FIGURE-LEAD at least 15%     met
+Metal1       FIGURE-LEAD 35% to 60%       fill needed
+Metal2       FIGURE-LEAD 35% to 60%       fill needed
+Metal3       FIGURE-LEAD 35% to 60%       fill needed
+Metal4       FIGURE-LEAD 35% to 60%       fill needed
+Metal5       FIGURE-LEAD 35% to 60%       fill needed
+TopMetal1    FIGURE-LEAD 25% to 70%       fill needed
+TopMetal2    FIGURE-LEAD 25% to 70%       no fill, close to the maximum
+============ =========== ================ ===========================================
 
-Metal1 to Metal5 must also reach 25% in every 800 x 800 um window, and the
-block alone missed that in 17 to 35 windows a layer at commit 2f4ccfd
-(release 1.1); the window count was not taken again for release 1.2, whose
-global densities differ from release 1.1's by 0.4 point at most. TopMetal2 is the
-block's supply grid and covers two thirds of its area. The global limit of
-70% holds for the whole die, so the chip puts no TopMetal2 fill over the
-blocks, and its own TopMetal2 elsewhere must keep the die's average under
-70%.
+Metal1 to Metal5 must also reach 25% in every 800 x 800 um window. The block
+alone missed that in 17 to 35 windows a layer at commit 2f4ccfd (release
+1.1), and the window count has not been taken since. TopMetal2 is the
+block's supply grid and covers about two thirds of its area. The global
+limit of 70% holds for the whole die, so the chip puts no TopMetal2 fill
+over the blocks, and its own TopMetal2 elsewhere must keep the die's average
+under 70%.
 
 Clocks
 ------
@@ -281,10 +317,9 @@ Clocks
      - 125 MHz
      - test modes only, held low in func mode
 
-Every clock enters on Metal2 or Metal3 at one pin (pin centres from
-``build/rag_top/views/rag_top.lef`` at commit f7dce51, which releases 1.3
-and 1.3.1 keep, origin at the
-south-west corner):
+Every clock enters on Metal2 or Metal3 at one pin. The pin centres below are
+those of release 1.3's pin table, which release 1.4 keeps with the east edge
+moved out by 17.28 um (origin at the south-west corner):
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +331,7 @@ south-west corner):
      - Drives
    * - ``clk_core``
      - east
-     - 2240.16, 1488.5
+     - 2257.44, 1488.5
      - H-tree in the spine to the four partition clock pins, and the top's own core trees
    * - ``hclk``
      - south
@@ -312,7 +347,7 @@ south-west corner):
      - two synchronizer flops in ``u_hub_time``, as data
    * - ``rst_core_n``
      - east
-     - 2240.16, 1480.5
+     - 2257.44, 1480.5
      - core reset synchronizers of the top and of each partition
    * - ``hresetn``
      - south
@@ -323,10 +358,18 @@ south-west corner):
 because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
 Port budgets count from the mean clock arrival at the block's port registers
-(2.67 ns after the clock pin at the slow corner and 1.05 ns at the fast one,
-sign-off of commit b198afb, both releases; 2.64 and 1.06 ns in release 1.2),
-so the chip
-balances the PCS and the receiver to that arrival.
+(FIGURE-LEAD ns after the clock pin at the slow corner and FIGURE-LEAD ns at
+the fast one, sign-off of commit COMMIT-LEAD; 2.67 and 1.05 ns in releases
+1.3 and 1.3.1), so the chip balances the PCS and the receiver to that
+arrival.
+
+Release 1.4 adds one clock gate for each self-test controller
+(``u_mbist.u_gate`` in each partition and in the top), below its level's
+root cells. It opens while a test is pending or running, or while the level
+is in reset. The partitions' root gates and the top's datapath gate are also
+held open through a test. At idle every one of them is closed, so the idle
+figure holds no self-test clock. A test runs on ``clk_core`` in func mode,
+with ``hclk`` running for the register port.
 
 In func mode ``scan_mode`` and ``scan_en`` are tied low and ``test_clk`` is
 held low. In the test modes ``clk_core`` and ``hclk`` are not used and can be
@@ -339,7 +382,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing of commit b198afb, both releases).
+timing of commit COMMIT-LEAD).
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +433,22 @@ Every input is timed with ``sg13g2_buf_4`` as its driver and every output
 with a load of 20 fF. A stronger driver or a smaller load only helps, but a
 longer wire or a weaker driver at the chip's side has to fit in the chip's
 share above.
+
+The partition's own ports are met inside the block, and they matter to the
+chip only where it times the block flat or uses the partition's views
+(``constraints/README.rst``, Partition budgets). Release 1.4 adds five, all
+registered at both ends, so each carries 4.25 ns of outside delay and the
+partition keeps 4.0 ns of the period:
+
+=========================== ===== ================ =====================================
+Partition port              Dir   Outside delay    Counted from
+=========================== ===== ================ =====================================
+``mbist_start``             in    4.25 ns          half the period, ``clk_core``
+``mbist_done``              out   4.25 ns          half the period, ``clk_core``
+``mbist_fail[1:0]``         out   4.25 ns          half the period, ``clk_core``
+``mbist_fail_row[8:0]``     out   4.25 ns          half the period, ``clk_core``
+``mbist_fail_bank``         out   4.25 ns          half the period, ``clk_core``
+=========================== ===== ================ =====================================
 
 Reset sequence
 --------------
@@ -445,8 +504,7 @@ Scan chains
 -----------
 
 The block has 20 scan chains in five groups. Each partition carries four
-chains, three of 668 flops and one of 669, and the top carries one of 428
-and three of 429. Every group has its own shift clock, which
+chains and the top four. Every group has its own shift clock, which
 ``u_scan_ctrl`` gates from ``test_clk``, so the groups shift one after
 another within a 40 ns frame and never on the same edge.
 
@@ -458,26 +516,26 @@ back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
-are those of the files that ``make handoff`` wrote at commit f7dce51, and
-the chain files of the clean run of commit b198afb give the same.
+are those of the files that ``make handoff`` wrote at commit COMMIT-LEAD.
 
-======== ================== ===== =============== ============= ================== =======
-Chains   Ports              Group Shift clock     Edge in 40 ns Flops              Lockups
-======== ================== ===== =============== ============= ================== =======
-0 to 3   scan_in/out[3:0]   node0 shift_clk_node0 0 ns          668, 668, 668, 669 none
-4 to 7   scan_in/out[7:4]   node1 shift_clk_node1 8 ns          668, 668, 668, 669 none
-8 to 11  scan_in/out[11:8]  node2 shift_clk_node2 16 ns         668, 668, 668, 669 none
-12 to 15 scan_in/out[15:12] node3 shift_clk_node3 24 ns         668, 668, 668, 669 none
-16       scan_in/out[16]    top   shift_clk_top   32 ns         428                1
-17       scan_in/out[17]    top   shift_clk_top   32 ns         429                1
-18, 19   scan_in/out[19:18] top   shift_clk_top   32 ns         429 each           none
-======== ================== ===== =============== ============= ================== =======
+======== ================== ===== =============== ============= ============= =======
+Chains   Ports              Group Shift clock     Edge in 40 ns Flops         Lockups
+======== ================== ===== =============== ============= ============= =======
+0 to 3   scan_in/out[3:0]   node0 shift_clk_node0 0 ns          FIGURE-LEAD   none
+4 to 7   scan_in/out[7:4]   node1 shift_clk_node1 8 ns          as node0      none
+8 to 11  scan_in/out[11:8]  node2 shift_clk_node2 16 ns         as node0      none
+12 to 15 scan_in/out[15:12] node3 shift_clk_node3 24 ns         as node0      none
+16       scan_in/out[16]    top   shift_clk_top   32 ns         FIGURE-LEAD   1
+17 to 19 scan_in/out[19:17] top   shift_clk_top   32 ns         FIGURE-LEAD   none
+======== ================== ===== =============== ============= ============= =======
 
 Every flop shifts on the rising edge of its group clock and no chain inverts
-its data. Chains 16 and 17 start on registers of the register port's clock
-tree and end on registers of the core tree. Between the two parts each has a
-lockup latch on the first part's clock, transparent while that clock is low,
-which adds no shift (after bit 239 of chain 16 and bit 45 of chain 17).
+its data. Chain 16 starts on registers of the register port's clock tree and
+ends on registers of the core tree. Between the two parts it has a lockup
+latch (``scan_lockup_16``) on the first part's clock, transparent while that
+clock is low, which adds no shift (after bit FIGURE-LEAD). Chains 17 to 19
+hold registers of the core trees only and need no latch. Release 1.3 had a
+second latch, in chain 17.
 
 Tester sequence
 ~~~~~~~~~~~~~~~
@@ -499,7 +557,8 @@ Phase        Group       Edge in frame  ``test_clk`` edges
 Edges are counted from the rising edge of ``scan_mode``, which must be set
 while ``test_clk`` is low. While ``scan_mode`` is low, and while the core
 reset is asserted, the ring rests in phase 0, so the first edge always shifts
-node0.
+node0. A memory self-test must have ended before ``scan_mode`` rises (see
+Memory self-test).
 
 Both resets bypass their synchronizers in the test modes, so ``rst_core_n``
 and ``hresetn`` reach the registers (and ``rst_core_n`` the phase ring)
@@ -508,13 +567,13 @@ cleared. In capture they are timed from their pins like ``scan_en``.
 
 A pattern runs as follows:
 
-1. Load and unload. With ``scan_en`` high, the tester runs 669 frames. Each
-   group shifts once a frame, on its own edge. A group's ``scan_in`` may
-   change up to 10 ns after that group's edge and holds until its next edge,
-   and its ``scan_out`` is valid from 30 ns after the edge until the next one.
-   The first bits shifted into a shorter chain leave it again before the
-   load ends: one bit in the partitions' 668-flop chains, 240 in the top's
-   429-flop chains and 241 in chain 16.
+1. Load and unload. With ``scan_en`` high, the tester runs FIGURE-LEAD
+   frames, one for each flop of the longest chain. Each group shifts once a
+   frame, on its own edge. A group's ``scan_in`` may change up to 10 ns
+   after that group's edge and holds until its next edge, and its
+   ``scan_out`` is valid from 30 ns after the edge until the next one. The
+   first bits shifted into a shorter chain leave it again before the load
+   ends, as many as the chain is shorter than the longest.
 2. ``scan_en`` falls after the top's edge of the last frame. It, and the
    resets, may change only in the first 2 ns after a rising edge of
    ``test_clk`` at the block's pins. Inside the partitions they arrive about
@@ -533,31 +592,168 @@ they are shifted one at a time, with the idle copy's ``test_clk`` held low. An
 idle copy with ``scan_mode`` high and ``test_clk`` running would capture on
 every frame.
 
+Memory self-test
+----------------
+
+From release 1.4 the block tests its nine SRAMs itself with a March C- test,
+which the chip's test program starts and reads through the register port.
+One request tests all nine macros at once: each partition's controller tests
+its two banks and the top's controller the output buffer. The algorithm, its
+cycle counts and the faults that it finds are in the specification (Memory
+self-test), and the registers and every outcome in the interface
+specification (Memory self-test).
+
+The test runs in func mode on ``clk_core``, with ``scan_mode`` low and
+``hclk`` running for the register port. The core accepts a start only while
+every stream is disabled and the output datapath is idle, so the test
+program stops the streams first. The nodes and the receiver can keep
+running, because a disabled stream ignores its link and ``up_valid`` stays
+low through the test. The sequence is:
+
+1. Write 0 to ``CTRL``. After a register port reset it is 0 already.
+2. Poll ``STATE`` until ACTIVE (bit 17) reads 0. ACTIVE is high while the
+   output datapath's clock runs, which it does while a stream is enabled, a
+   frame is open, the output buffer holds words or ``up_valid`` is high, so
+   ACTIVE at 0 is the condition under which the core accepts a start. The
+   frame in progress when the ``CTRL`` write arrives is completed with
+   samples of no stream at the normal pace, within about 1 us, and the
+   receiver must take its words, since ``up_valid`` has to fall.
+   ``OUT_FRAMES`` counts the end of that frame, but it cannot show whether a
+   frame was open at all, so it does not replace ACTIVE.
+3. Write 1 to ``MBIST_CTRL``. The request crosses with the next
+   configuration set and reaches the core within 12 ``clk_core`` cycles
+   plus 6 ``hclk`` cycles of the write.
+4. Wait about 88 us, then poll ``MBIST_STATUS`` until RUNNING (bit 8) reads
+   0. RUNNING falls 10,249 ``clk_core`` cycles (87.2 us) after the request
+   reaches the core, and the wait also covers the crossing, so the first
+   poll already sees the request's outcome. A read right after the write
+   may still show the fields of the last test.
+5. Read ``MBIST_STATUS`` and, where a FAIL bit is set, the row registers.
+6. Write ``CTRL`` again to restart the streams.
+
+================================= ==================================================
+``MBIST_STATUS`` after step 4     Meaning
+================================= ==================================================
+0x0000001F                        pass: DONE 0x1F, RUNNING and REFUSED 0, no FAIL bit
+DONE 0x1F with FAIL bits          the macros that the FAIL bits name failed
+REFUSED set                       the start was refused, because the datapath was
+                                  not idle or a test was running. DONE and FAIL are
+                                  still those of the last accepted test, so the
+                                  program goes back to step 2
+0                                 no test has ended since the last core reset
+================================= ==================================================
+
+REFUSED is cleared only by an accepted start, so a program must check it
+before it takes DONE and FAIL as its own result.
+
+=========== ========================= ========================================
+FAIL bit    Macro                     Row and bank
+=========== ========================= ========================================
+16          ``u_node0.u_bank0``       ``MBIST_ROW01`` ``[8:0]`` and ``[9]``
+17          ``u_node0.u_bank1``       as bit 16
+18          ``u_node1.u_bank0``       ``MBIST_ROW01`` ``[24:16]`` and ``[25]``
+19          ``u_node1.u_bank1``       as bit 18
+20          ``u_node2.u_bank0``       ``MBIST_ROW23`` ``[8:0]`` and ``[9]``
+21          ``u_node2.u_bank1``       as bit 20
+22          ``u_node3.u_bank0``       ``MBIST_ROW23`` ``[24:16]`` and ``[25]``
+23          ``u_node3.u_bank1``       as bit 22
+24          ``u_out_fifo.u_buffer``   ``MBIST_ROWOB`` ``[8:0]``
+=========== ========================= ========================================
+
+Partition ``u_nodeN`` serves stream ``N``. A row field names the first read
+of its level, in test order, that returned a wrong word: its row (the word
+address, 0 to 511) and, in a partition, its bank. When both banks of a
+partition fail at that read the field names bank 0, and when they fail at
+different reads only the earlier is named, so the other bank is known from
+its FAIL bit alone. The test runs the solid background before the
+alternating one and each in the order of its elements, so the row named is
+where the fault first showed, not always the lowest faulty row. For
+example, with bit 5 of row 300 of stream 1's bank 0 stuck at 0, the first
+wrong word is read when M2 of the solid background expects a 1 there, and
+the test ends with ``MBIST_STATUS`` at 0x0004001F and ``MBIST_ROW01`` at
+0x012C0000 (row 300, bank 0). The block has no repair, so a FAIL bit fails
+the part, and the rows serve failure analysis.
+
+A test takes 10,249 ``clk_core`` cycles from the request at the core, which
+is 87.2 us at 117.5 MHz. On a tester that runs ``clk_core`` slower the
+cycle count holds and the time grows with the period. With the writes, the
+crossings and the polls a test program needs about 0.09 ms for a copy.
+Each copy on the hub chip is started and read through its own register
+port.
+
+A test must end before ``scan_mode`` rises, so RUNNING must read 0 first.
+Scan mode forces ``BIST_EN`` of every macro low at once with no idle edge
+before it, which breaks the macro's rule, and the macros' contents and the
+test's fields are then undefined until a core reset.
+
+A core reset aborts a test. The macros stop at once and leave test mode at
+the next ``clk_core`` edge in reset, and every field reads 0 afterwards. An
+``MBIST_CTRL`` write made while the core is in reset is kept and sent when
+the core leaves it, and with ``ENABLE`` at 0 the test then starts by itself.
+A register port reset does not stop a test: the registers return to their
+reset values (``ENABLE`` 0), the test runs to its end, and its result is
+read afterwards as usual.
+
+A test leaves its patterns in the eight banks, and the output buffer is
+empty after it as before. The first enable of each stream after a test
+restarts that stream, which clears its block marks, so no pattern word is
+taken as a sample. A ``CTRL`` write that enables a stream during a test is
+taken by the register at once, but the core treats every stream as disabled
+until RUNNING falls, and the stream then starts afresh.
+
+The test finds stuck-at and transition faults of the cells, address decoder
+faults, and coupling faults between rows, all reached through the macros'
+BIST pins. The faults that it leaves out are listed in the specification
+(Memory self-test), and what that means for the chip is under Known limits.
+
 Memories in test and in chip simulation
 ---------------------------------------
 
-The nine SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``) are reached only
-through the block's ports. Their BIST inputs are tied off inside the block
-(``A_BIST_EN`` and ``B_BIST_EN`` low), so a chip-level memory BIST cannot
-reach them, and the block offers no memory test mode of its own; the
-functional ports and the bench's runs are the only access. In scan mode
-both ``MEN`` pins of every macro are held low and its read data is forced
-to zero, so the pattern tool may treat each macro as a black box whose
-outputs read zero in shift and capture, and no macro current adds to the
-shift figures below. The rules the block keeps at the macro pins, with the
-macro datasheet's sections, are in the specification (Memories, Macro
-rules).
+The nine SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``) are reached
+through the block's functional ports and through the memory self-test. From
+release 1.4 the block's self-test controllers drive their BIST pins, and
+only ``A_BIST_REN``, ``B_BIST_WEN``, ``B_BIST_DIN`` and ``B_BIST_BM`` (at 0)
+and ``A_BIST_BM`` (all ones) remain tied. The BIST pins are not brought out,
+so a chip-level memory BIST cannot reach the macros, and the block's own test
+takes its place. In scan mode both ``MEN`` pins, both ``BIST_MEN`` pins and
+``BIST_EN`` of every macro are held low and its read data is forced to zero,
+so the pattern tool may treat each macro as a black box whose outputs read
+zero in shift and capture, and no macro current adds to the shift figures
+below. The rules the block keeps at the macro pins, with the macro
+datasheet's sections, are in the specification (Memories, Macro rules).
+
+The macro's Liberty has no timing check on ``BIST_EN``, so neither sign-off
+nor a chip-level timing run judges the path from the controller's flop to
+the macro pins. ``make check-bist-en-LEVEL`` reports it against the period
+at the slow and fast corners (``build/checks/bist_en/LEVEL_CORNER.txt``),
+and its thinnest margin is under Known limits.
 
 A chip-level simulation that wants the same checks can compile
-``tb/rag_sram_monitor.sv`` beside the kit's two model files and set
-``rag_sram_monitor_pkg::scan_mode`` from the chip's ``scan_mode`` of this
-block: the monitor binds itself to every instance of the macro, reports
-rule violations as ``ERROR`` lines and, at a port B read of the row written
-at the same edge, returns a corrupted word in place of the kit model's old
-word. The chip's simulation should judge the counts and violations in the
-package before it ends, as ``tb/rag_tb.sv`` does. In the block's own runs
-of release 1.3.4 no rule was broken, and the same-edge reads that release
-1.3 makes reach no output (``runs/release_1_3_4.rst``).
+``tb/rag_sram_monitor.sv`` and ``tb/rag_sram_fault.sv`` beside the kit's two
+model files. Both bind themselves to every instance of the macro. The
+simulation sets three flags in ``rag_sram_monitor_pkg``:
+
+- ``scan_mode`` from the chip's ``scan_mode`` of this block;
+- ``power_up`` to 0 once the block's first core reset has ended, because the
+  ``BIST_EN`` flop has no value before it. Until then the ``BIST_EN`` rules
+  are not checked;
+- ``test_window`` to 1 before each ``MBIST_CTRL`` write that it expects to
+  be accepted, and back to 0 once a status read shows RUNNING low, or just
+  after the first ``clk_core`` edge of a core reset. ``BIST_EN`` high
+  outside the window is reported.
+
+The flags are shared by every macro, so with both copies in one simulation
+the window has to cover the tests of both. The monitor reports rule
+violations as ``ERROR`` lines, counts each macro's test accesses (10,240 in
+a whole test) and, at a port B read of the row written at the same edge,
+returns a corrupted word in place of the kit model's old word. The fault
+model stays idle until the simulation arms one array fault through the same
+package, naming the macro by its instance path without the macro's own
+``u_macro`` (in the block's bench also without ``rag_tb.dut``;
+``tests/README.rst``, SRAM pin rules). The
+chip's simulation should judge the counts and violations in the package
+before it ends, as ``tb/rag_tb.sv`` does. The block's bench checks every
+rule at all nine macros on the RTL and in sign-off's netlist runs.
 
 Shift-mode results
 ------------------
@@ -568,12 +764,8 @@ partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
 edges and the drop at shift power. Every figure comes from ``make checks``
-in the clean run of commit b198afb, which writes its result files under
-``build/checks``. The flat timing, group hold and stagger figures are those
-of release 1.3.1 (``make checks-eco``, whose files replace release 1.3's),
-and release 1.3 gave the same worst slacks in every mode and corner
-(``runs/release_1_3.rst``). The shift power figures are release 1.3's and
-were not measured for release 1.3.1.
+in the run of record of release 1.4 (commit COMMIT-LEAD), which writes its
+result files under ``build/checks``.
 
 Timing in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,10 +776,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     1.125 ns       0.321 ns
-shift     fast     3.339 ns       0.109 ns
-capture   slow     0.406 ns       0.321 ns
-capture   fast     3.448 ns       0.050 ns
+shift     slow     FIGURE-LEAD    FIGURE-LEAD
+shift     fast     FIGURE-LEAD    FIGURE-LEAD
+capture   slow     FIGURE-LEAD    FIGURE-LEAD
+capture   fast     FIGURE-LEAD    FIGURE-LEAD
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -596,23 +788,21 @@ crosses a group boundary, and no path runs between two partitions. The eight
 pairs with paths are the top and each partition, both ways, through the
 partition pins.
 
-========== ======== ============== ======== ==========================
-Mode       Corner   Worst pair     Slack    Pairs with paths
-========== ======== ============== ======== ==========================
-shift      slow     node0 to top   9.131 ns 8 of 20
-shift      fast     node0 to top   8.442 ns 8 of 20
-capture    slow     top to node0   0.685 ns 8 of 20
-capture    fast     top to node0   0.142 ns 8 of 20
-========== ======== ============== ======== ==========================
+========== ======== ============== ============ ==========================
+Mode       Corner   Worst pair     Slack        Pairs with paths
+========== ======== ============== ============ ==========================
+shift      slow     FIGURE-LEAD    FIGURE-LEAD  8 of 20
+shift      fast     FIGURE-LEAD    FIGURE-LEAD  8 of 20
+capture    slow     FIGURE-LEAD    FIGURE-LEAD  8 of 20
+capture    fast     FIGURE-LEAD    FIGURE-LEAD  8 of 20
+========== ======== ============== ============ ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
 about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
-fast corner the tightest case. The lockup latches of chains 16 and 17 stay
-inside the top group. The worst hold into them at the fast corner in capture
-is 0.168 ns (``scan_lockup_16``) and out of them 3.953 ns. The thinnest
-capture hold of all, 0.050 ns, is not between groups: it is the link input
-``node1_data[27]`` into ``u_node1``, referred to the top group's clock.
+fast corner the tightest case. The lockup latch of chain 16 stays inside the
+top group. The worst hold into it at the fast corner in capture is
+FIGURE-LEAD and out of it FIGURE-LEAD.
 
 Separation of the shift edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,14 +811,14 @@ Separation of the shift edges
 The separation of a group from the next is the next group's earliest clock
 arrival with the early derate less this group's latest with the late derate.
 
-======== ============= ============= ============= ============= ============
+======== ============= ============= ============= ============= =============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
-======== ============= ============= ============= ============= ============
-slow     7.172 ns      6.976 ns      7.165 ns      7.152 ns      7.128 ns
-fast     7.652 ns      7.507 ns      7.624 ns      7.591 ns      7.749 ns
-======== ============= ============= ============= ============= ============
+======== ============= ============= ============= ============= =============
+slow     FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD
+fast     FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD
+======== ============= ============= ============= ============= =============
 
-Every separation is above the 6 ns that the requirement asks for.
+The requirement asks for at least 6 ns between the edges of any two groups.
 
 Shift power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,30 +830,30 @@ a fresh seed for every pattern as in section 2.1.2 of "In-depth exploration
 and optimization of low-power test vector generation based on LFSR
 reseeding". No low-power fill or seed ordering is used, so the shift is the
 high-activity case that section 2.2.1 of that document names as the main
-source of test power. The fill made 47.1% of the partition's 2,673 scan
-flops and 48.8% of the top's 1,715 change on each shift edge. The functional
-clocks, which the shift harness ties low, are held at 0 in the analysis.
+source of test power. The fill made FIGURE-LEAD of the partition's
+FIGURE-LEAD scan flops and FIGURE-LEAD of the top's FIGURE-LEAD change on
+each shift edge. The functional clocks, which the shift harness ties low,
+are held at 0 in the analysis, and the macros are idle.
 
 Power is taken at slow_1p08V_125C with the final parasitics, and each drop is
 scaled to 1.25 times the power of its case. The top's figures include the
 four partitions.
 
-========= ========= ========== ============ ============ ========
-Level     Case      Power      VDD drop     VSS drop     Limit
-========= ========= ========== ============ ============ ========
-rag_node  shift     5.928 mW   0.058%       0.072%       0.625%
-rag_node  workload  18.251 mW  0.263%       0.218%       0.625%
-rag_top   shift     28.409 mW  0.228%       0.196%       1.375%
-rag_top   workload  87.422 mW  0.736%       0.630%       1.375%
-========= ========= ========== ============ ============ ========
+========= ========= ============ ============ ============ ========
+Level     Case      Power        VDD drop     VSS drop     Limit
+========= ========= ============ ============ ============ ========
+rag_node  shift     FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  0.625%
+rag_node  workload  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  0.625%
+rag_top   shift     FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  1.375%
+rag_top   workload  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  1.375%
+========= ========= ============ ============ ============ ========
 
-Full load draws about 3.1 times the shift power at both levels (3.7 in
-release 1.1, before the register group gates), so the workload case sets
-the judged drop (0.263% in the partition and 0.736% in the top). The gates
-are open in shift, so shift power is that of release 1.1. The limit of each level is 1.25 times its share of the 2% at
+The larger case of each level sets its judged drop. In release 1.3 full
+load drew about 3.1 times the shift power at both levels, so the workload
+set it. The limit of each level is 1.25 times its share of the 2% at
 workload power. The root of the partition's core clock tree sits at its
 east edge, and at the width of revision 1.1 the last regular VSS strap on
-TopMetal1 lies 62 um from it. The partition's grid therefore adds one VSS
+TopMetal1 lay 62 um from it. The partition's grid therefore adds one VSS
 strap 10 um inside the east edge, and the top bridges that strap across the
 channels like the others.
 
@@ -726,30 +916,26 @@ Known limits
 ------------
 
 - The thinnest measured margins are listed below, from the sign-off runs
-  and ``make checks-eco`` of the clean run of commit b198afb. Releases 1.3
-  and 1.3.1 give the same figures except where both are shown. The density
-  is that of commit f7dce51 (release 1.2), not measured again.
+  and ``make checks`` of the run of record of release 1.4 (commit
+  COMMIT-LEAD), and the density from ``make density-rag_top`` at the same
+  commit.
 
   ======================= =================== ===================================================
   Margin                  Figure              Where
   ======================= =================== ===================================================
-  top hold, flat          +0.050 ns           fast, capture, ``node1_data[27]`` into
-                                              ``u_node1/link_data[27]``
-  partition hold          +0.062 ns           fast, func, ``rd_time[8]`` into ``release_time[8]``
-  top hold, sign-off      +0.070 ns           fast, capture, ``node1_data[27]`` into ``u_node1``
-  flat setup              +0.184 ns           slow, func, ``u_cdc.core_config[5]`` into
-                                              ``u_arbiter.lag[23]``
-  top setup               +0.244 ns           slow, func, output buffer SRAM into
-                                              ``u_out_fifo.stage[1][28]``
-  partition setup         +0.693 ns (1.3),    slow, func, ``u_loop.read_slot[4]`` into
-                          +0.519 ns (1.3.1)   ``u_loop.entry_rate_ok`` (1.3); ``u_loop.position``
-                                              into the banks' read enables (1.3.1)
-  TopMetal2 density       66.5%               of the block, against the die's limit of 70%
+  top hold, flat          FIGURE-LEAD         FIGURE-LEAD
+  partition hold          FIGURE-LEAD         FIGURE-LEAD
+  top hold, sign-off      FIGURE-LEAD         FIGURE-LEAD
+  flat setup              FIGURE-LEAD         FIGURE-LEAD
+  top setup               FIGURE-LEAD         FIGURE-LEAD
+  partition setup         FIGURE-LEAD         FIGURE-LEAD
+  ``BIST_EN`` paths       FIGURE-LEAD         FIGURE-LEAD
+  TopMetal2 density       FIGURE-LEAD         of the block, against the die's limit of 70%
   ======================= =================== ===================================================
 
   In the gate-level capture run with delays the flat capture hold path keeps
-  0.197 ns between its data and the flop's hold limit, which has no derate
-  or uncertainty (``checks/gls/README.rst``).
+  FIGURE-LEAD between its data and the flop's hold limit, which has no
+  derate or uncertainty (``checks/gls/README.rst``).
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).
@@ -766,8 +952,30 @@ Known limits
   resynchronize, which ``RESYNCS`` counts.
 - Drop in the chip's grid up to the block's taps is outside the block's 2%.
 - The phase ring, the reset synchronizer stages and the flops on a
-  partition's ungated clock branch are not scanned.
+  partition's ungated clock branch (the enable register, the self-test's
+  start register and ``test_active``) are not scanned.
 - The two copies on the hub chip must not shift at the same time.
-- The SRAM macros have no memory test access: their BIST inputs are tied
-  off inside the block, and scan mode keeps them idle (Memories in test and
-  in chip simulation).
+- The memory self-test does not find every fault of the macros. The
+  specification lists what it leaves out (Memory self-test), data retention
+  faults among them. The macros' functional address, data and enable pins
+  and their side of the macro's input multiplexer are reached neither by the
+  self-test, which uses the BIST pins, nor by scan, which holds the macros
+  idle, so faults there show only in functional traffic.
+- A memory self-test must end (RUNNING reads 0) before ``scan_mode`` rises,
+  or the macros' contents and the test's fields are undefined until a core
+  reset.
+- One request tests all nine macros at once. Through the register port a
+  partition, or the output buffer, cannot be tested alone.
+- A test leaves its March patterns in the eight banks. Every stream starts
+  afresh at its next enable, so no pattern reaches the output.
+- The bench's self-test runs (``tests/README.rst``, Not covered) inject one
+  fault at a time, each at one macro and one row, so no run has two levels
+  fail in one test, and the coupling fault is run upward only. The fault
+  model acts on port A writes only. The bench polls ``MBIST_STATUS`` every
+  64 cycles and so checks only that RUNNING falls between 10,248 and 10,648
+  cycles after the start is written. The figure of 10,249 cycles is the
+  RTL's. Core resets meet a test about 30 accesses in, midway and 60 cycles
+  before its end, but not at the edges where ``BIST_EN`` changes, and no
+  register port reset shorter than 26 ns meets a test. Of the gate-level
+  runs with delays only the partition's carries self-tests, and the SRAM pin
+  rules are judged in the runs without delays.
