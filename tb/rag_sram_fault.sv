@@ -70,16 +70,8 @@ module rag_sram_fault (
     bit armed = 1'b0;
 
     always @(fault_kind or fault_macro) begin
-        armed = fault_kind != FAULT_NONE && names_this_macro(fault_macro);
+        armed = fault_kind != FAULT_NONE && fault_name_matches(short_name, fault_macro);
     end
-
-    // A name ending in * names every macro whose name starts with the rest
-    function automatic bit names_this_macro(input string name);
-        if (name.len() > 1 && name[name.len() - 1] == "*") begin
-            return short_name.len() >= name.len() - 1 && short_name.substr(0, name.len() - 2) == name.substr(0, name.len() - 2);
-        end
-        return name == short_name;
-    endfunction
 
     always @(posedge A_CLK) begin
         if (armed) begin

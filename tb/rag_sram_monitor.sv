@@ -59,6 +59,45 @@ package rag_sram_monitor_pkg;
     bit    fault_value = 1'b0;
     int unsigned fault_hits = 0;
     bit    fault_macros [string];
+
+    // Whether a fault model's macro name answers the bench's name. Both are
+    // paths below the design, split at dots and compared from the end. The
+    // gate-level runs flatten a netlist level into escaped names and prefix
+    // them (u_u_node1.u_bank0 in the top's netlist, u_node1.u_u_bank0 in the
+    // partition's), so each part of the bench's name must end the macro's
+    // part, and a * part stands for any.
+    function automatic bit fault_name_matches(input string macro, input string name);
+        string macro_parts [$];
+        string name_parts [$];
+        split_path(macro, macro_parts);
+        split_path(name, name_parts);
+        if (name_parts.size() == 0 || name_parts.size() > macro_parts.size()) return 1'b0;
+        for (int i = 1; i <= name_parts.size(); i++) begin
+            string part;
+            string wanted;
+            part = macro_parts[macro_parts.size() - i];
+            wanted = name_parts[name_parts.size() - i];
+            if (wanted == "*") continue;
+            if (part.len() < wanted.len()) return 1'b0;
+            if (part.substr(part.len() - wanted.len(), part.len() - 1) != wanted) return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic void split_path(input string path, output string parts [$]);
+        string part;
+        parts = {};
+        part = "";
+        for (int i = 0; i < path.len(); i++) begin
+            if (path[i] == ".") begin
+                parts.push_back(part);
+                part = "";
+            end else begin
+                part = {part, string'(path[i])};
+            end
+        end
+        parts.push_back(part);
+    endfunction
 endpackage
 
 module rag_sram_monitor (
