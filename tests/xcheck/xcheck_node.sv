@@ -36,6 +36,10 @@ module xcheck_node;
     logic        st_discard;
     logic        st_locked;
     logic [3:0]  scan_out;
+    logic        mbist_done;
+    logic [1:0]  mbist_fail;
+    logic [8:0]  mbist_fail_row;
+    logic        mbist_fail_bank;
 
     rag_node dut (
         .clk_core        (clk_core),
@@ -63,7 +67,12 @@ module xcheck_node;
         .st_ts           (st_ts),
         .st_bad          (st_bad),
         .st_discard      (st_discard),
-        .st_locked       (st_locked)
+        .st_locked       (st_locked),
+        .mbist_start     (1'b0),
+        .mbist_done      (mbist_done),
+        .mbist_fail      (mbist_fail),
+        .mbist_fail_row  (mbist_fail_row),
+        .mbist_fail_bank (mbist_fail_bank)
     );
 
     // Probes
@@ -77,15 +86,19 @@ module xcheck_node;
     localparam int SMP_I = 7;
     localparam int SMP_Q = 8;
     localparam int ST_TS = 9;
-    localparam int PROBES = 10;
+    localparam int MBIST_DONE = 10;
+    localparam int MBIST_FAIL = 11;
+    localparam int MBIST_ROW = 12;
+    localparam int PROBES = 13;
 
     string   probe_name [PROBES] = '{"hold", "smp_valid", "st_commit", "st_bad", "st_discard", "st_locked",
-                                     "scan_out", "smp_i", "smp_q", "st_ts"};
+                                     "scan_out", "smp_i", "smp_q", "st_ts", "mbist_done", "mbist_fail",
+                                     "mbist_fail_row"};
     string   probe_group [PROBES] = '{"control", "control", "control", "control", "control", "control",
-                                      "test", "data", "data", "data"};
+                                      "test", "data", "data", "data", "control", "control", "data"};
     string   probe_rule [PROBES] = '{"always", "always", "always", "always", "always", "always",
                                      "always", "while smp_valid is high", "while smp_valid is high",
-                                     "after a st_commit"};
+                                     "after a st_commit", "always", "always", "always"};
     int      samples [PROBES];
     int      unknown [PROBES];
     realtime first_unknown [PROBES];
@@ -126,6 +139,9 @@ module xcheck_node;
             sample(ST_DISCARD, !$isunknown(st_discard));
             sample(ST_LOCKED, !$isunknown(st_locked));
             sample(SCAN_OUT, !$isunknown(scan_out));
+            sample(MBIST_DONE, !$isunknown(mbist_done));
+            sample(MBIST_FAIL, !$isunknown(mbist_fail));
+            sample(MBIST_ROW, !$isunknown({mbist_fail_bank, mbist_fail_row}));
             if (smp_valid === 1'b1) begin
                 sample(SMP_I, !$isunknown(smp_i));
                 sample(SMP_Q, !$isunknown(smp_q));
@@ -162,10 +178,10 @@ module xcheck_node;
         if (failed) begin
             $display("start state was not unknown, so the run proves nothing");
         end
-        $display("%s%s%s%s%s%s", pad("group", 9), pad("output", 12), pad("checked", 25), pad("samples", 9),
+        $display("%s%s%s%s%s%s", pad("group", 9), pad("output", 15), pad("checked", 25), pad("samples", 9),
                  pad("unknown", 9), "first unknown");
         for (int p = 0; p < PROBES; p++) begin
-            $display("%s%s%s%s%s%s", pad(probe_group[p], 9), pad(probe_name[p], 12), pad(probe_rule[p], 25),
+            $display("%s%s%s%s%s%s", pad(probe_group[p], 9), pad(probe_name[p], 15), pad(probe_rule[p], 25),
                      pad($sformatf("%0d", samples[p]), 9), pad($sformatf("%0d", unknown[p]), 9),
                      unknown[p] == 0 ? "-" : $sformatf("%0.3f ns", first_unknown[p]));
             if (unknown[p] != 0 || (probe_rule[p] == "always" && samples[p] == 0)) begin
