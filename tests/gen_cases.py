@@ -53,6 +53,7 @@ OP_END = 31
 OP_HRESET_WRITE, OP_READ_RANGE, OP_SHORT_CORE_RESET, OP_SHORT_HRESET = 32, 33, 34, 35
 OP_TESTER_CAPTURE, OP_CAPTURE_LINKS, OP_CAPTURE_EDGES = 40, 41, 42
 OP_MBIST_FAULT, OP_MBIST_START, OP_MBIST_WAIT, OP_MBIST_WINDOW = 43, 44, 45, 46
+OP_WRITE_BURST = 47
 
 # Core reset options of the bench
 RESET_READS = 0x01
@@ -212,6 +213,12 @@ class Run:
 
     def write(self, address, value, error=0):
         self.op(OP_WRITE, address, value, error)
+
+    def write_burst(self, writes):
+        """Writes back to back, each address phase in the data phase of the one before."""
+        self.op(OP_WRITE_BURST, len(writes))
+        for address, value in writes:
+            self.write(address, value)
 
     def read(self, address, expect, mask=model.MASK32):
         self.op(OP_READ, address, expect, mask)
@@ -627,10 +634,44 @@ def idle():
               (4, "coupling", 128, 0, 1),
               (7, "alias", 510, 0, 0),
               ((0, 1), "stuck", 5, 17, 1)]
-    for fault in faults:
+    # Before the first of them stream 1 is enabled and sends a frame, and
+    # CTRL = 0 and the start reach the core in one set, in the middle of the
+    # next frame. Hub time was never loaded, so the arbiter stays idle and the
+    # start is accepted while the partition still writes that frame. Its test
+    # waits for the stream to drain, and after the test the stream starts
+    # afresh over the patterns.
+    source = Source(1, 0, 120, 60000.8, 700)
+    h0 = hub_origin(0)
+    enable, start, again = 18200, 18352, 29000
+    brief = model.Acceptance()
+    resumed = model.Acceptance()
+    for index, fault in enumerate(faults):
         run.mbist_fault(fault)
-        run.mbist_start(accepted=True)
+        if index == 0:
+            run.wait(enable)
+            run.write(CTRL, 0x2)
+            frames = run.schedule(source, h0, enable + 60, start + 30)
+            if not frames[-1].start_cycle < start + 12 < frames[-1].start_cycle + 40:
+                raise ValueError("idle: the start does not meet stream 1's frame in its payload")
+            for frame in frames[:-1]:
+                brief.receive(frame)
+            run.wait(start)
+            run.op(OP_MBIST_WINDOW, 1)
+            run.write_burst([(GAIN[1], 0x1234), (CTRL, 0), (MBIST_CTRL, 1)])
+        else:
+            run.mbist_start(accepted=True)
         run.mbist_end(fault)
+        if index == 0:
+            run.wait(again)
+            run.write(CTRL, 0x2)
+            for frame in run.schedule(source, h0, again + 60, again + 400):
+                resumed.receive(frame)
+            run.wait(again + 460)
+            run.write(CTRL, 0)
+            run.wait(again + 600)
+            run.read(frames_ok(1), brief.frames_ok + resumed.frames_ok, 0xFFFF)
+            run.read(frames_bad(1), 0, 0xFFFF)
+            run.read(discards(1), 0, 0xFFFF)
     run.mbist_fault(None)
     run.watchdog = 7000 + 6 * (model.MBIST_CYCLES + 1000)
     return run
