@@ -171,10 +171,10 @@ commit b9c5768 and proven again on the new base.
 Outline and pins
 ----------------
 
-The block is 2257.44 x 2976.96 um (core FIGURE-LEAD um). Release 1.4 made it
-17.28 um wider than release 1.3 (2240.16 um), because each partition grew to
-1837.44 x 691.74 um for the self-test. Revision 1.1 had widened it by
-60.48 um from release 1.0's 2179.68 um for the packed elastic buffer. The
+The block is 2257.44 x 2976.96 um (core 2246.88 x 2963.52 um). Release 1.4
+made it 17.28 um wider than release 1.3 (2240.16 um), because each partition
+grew to 1837.44 x 691.74 um for the self-test. Revision 1.1 had widened it
+by 60.48 um from release 1.0's 2179.68 um for the packed elastic buffer. The
 height is unchanged. Every signal pin keeps its name, direction, layer, edge
 and place of release 1.3, and the pins on the east edge moved out with the
 edge by 17.28 um. ``make check-lef-rag_top`` holds the abstract to release
@@ -227,15 +227,15 @@ Power
 -----
 
 Sign-off's power check simulates the bench's workload run (four streams)
-at slow_1p08V_125C and the 8.5106 ns period. Release 1.4 draws FIGURE-LEAD mW
-there: FIGURE-LEAD mW in each partition and FIGURE-LEAD mW in the top's own
-cells and its output buffer SRAM (release 1.3.1: 75.52, 15.36 and 14.07 mW;
-release 1.3: 89.89, 18.96 and 14.07 mW). With every stream disabled the
-standard cells draw FIGURE-LEAD of their workload power in the partition and
-FIGURE-LEAD at the top. The register group gates and the self-test
-controllers' gates are latch-based gates with ``scan_en`` on their test
-enable, so in shift every flop takes every shift edge (Shift power and IR
-drop below).
+at slow_1p08V_125C and the 8.5106 ns period. Release 1.4 draws 75.87 mW
+there: 15.42 mW in each partition and 14.17 mW in the top's own cells and
+its output buffer SRAM (release 1.3.1: 75.52, 15.36 and 14.07 mW; release
+1.3: 89.89, 18.96 and 14.07 mW). With every stream disabled the standard
+cells draw 0.81% of their workload power in the partition and 3.13% at the
+top with its four partitions (``make check-idle-LEVEL``). The register group
+gates and the self-test controllers' gates are latch-based gates with
+``scan_en`` on their test enable, so in shift every flop takes every shift
+edge (Shift power and IR drop below).
 
 Self-test power
 ~~~~~~~~~~~~~~~
@@ -253,12 +253,16 @@ check-test-power-LEVEL`` writes ``build/checks/test_power/LEVEL/test_power.txt``
 The top's figures include the four partitions, and the SRAM share is the
 macros' part of the self-test figure.
 
-========= ============ ============ ============ ============ ============== ========
-Level     Workload     Self-test    SRAM share   IR case      VDD / VSS drop Limit
-========= ============ ============ ============ ============ ============== ========
-rag_node  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD    0.625%
-rag_top   FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD    1.375%
-========= ============ ============ ============ ============ ============== ========
+========= ============ ============ ================= ============ =============== ========
+Level     Workload     Self-test    SRAM share        IR case      VDD / VSS drop  Limit
+========= ============ ============ ================= ============ =============== ========
+rag_node  14.077 mW    10.854 mW    4.170 mW (38.4%)  workload     0.398 / 0.596%  0.625%
+rag_top   70.800 mW    51.139 mW    18.760 mW (36.7%) workload     0.557 / 0.536%  1.375%
+========= ============ ============ ================= ============ =============== ========
+
+Neither level draws more in the test than at full load (77.1% of it in the
+partition and 72.2% at the top), so the drops above are those of the
+workload case under Shift power and IR drop.
 
 The chip's supply has to carry the larger of a copy's workload and
 self-test power while the production test runs.
@@ -269,21 +273,26 @@ Metal fill
 The GDS of both levels carries no metal, active or poly fill. The sign-off
 DRC judges every rule except density, and the chip's own fill has to bring
 each layer within the kit's density rules over the whole die. The kit's
-density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``,
-commit COMMIT-LEAD), gives these global densities of the block:
+density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``),
+gives the global densities of the block. They were not measured at release
+1.4, because the deck did not finish on its GDS within 15 minutes (its
+window rules had reached Metal3). The figures below are those of commit
+f7dce51 (release 1.2). Release 1.4 changed every layer and widened the
+outline by 0.8%, so they give the order of each density, not its value at
+release 1.4.
 
 ============ =========== ================ ===========================================
 Layer        Density     Global limits    Note
 ============ =========== ================ ===========================================
-Activ        FIGURE-LEAD 35% to 55%       fill needed, also 25% in every 800 um window
-GatPoly      FIGURE-LEAD at least 15%     met
-Metal1       FIGURE-LEAD 35% to 60%       fill needed
-Metal2       FIGURE-LEAD 35% to 60%       fill needed
-Metal3       FIGURE-LEAD 35% to 60%       fill needed
-Metal4       FIGURE-LEAD 35% to 60%       fill needed
-Metal5       FIGURE-LEAD 35% to 60%       fill needed
-TopMetal1    FIGURE-LEAD 25% to 70%       fill needed
-TopMetal2    FIGURE-LEAD 25% to 70%       no fill, close to the maximum
+Activ        31.7%       35% to 55%       fill needed, also 25% in every 800 um window
+GatPoly      23.4%       at least 15%     met
+Metal1       23.9%       35% to 60%       fill needed
+Metal2       13.0%       35% to 60%       fill needed
+Metal3       15.4%       35% to 60%       fill needed
+Metal4       13.8%       35% to 60%       fill needed
+Metal5        8.3%       35% to 60%       fill needed
+TopMetal1    15.3%       25% to 70%       fill needed
+TopMetal2    66.5%       25% to 70%       no fill, close to the maximum
 ============ =========== ================ ===========================================
 
 Metal1 to Metal5 must also reach 25% in every 800 x 800 um window. The block
@@ -357,11 +366,12 @@ moved out by 17.28 um (origin at the south-west corner):
 ``time_ref`` has to be the reference that the nodes' time bases follow,
 because hub time counts it and the loop can only track node sample rates
 within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
-Port budgets count from the mean clock arrival at the block's port registers
-(FIGURE-LEAD ns after the clock pin at the slow corner and FIGURE-LEAD ns at
-the fast one, sign-off of commit COMMIT-LEAD; 2.67 and 1.05 ns in releases
-1.3 and 1.3.1), so the chip balances the PCS and the receiver to that
-arrival.
+Port budgets count from the mean clock arrival at the block's port
+registers, so the chip balances the PCS and the receiver to that arrival.
+That arrival was not measured at release 1.4, because sign-off's clock
+checks have not run on its layouts. In releases 1.3 and 1.3.1 it was
+2.67 ns after the clock pin at the slow corner and 1.05 ns at the fast one
+(sign-off of commit b198afb).
 
 Release 1.4 adds one clock gate for each self-test controller
 (``u_mbist.u_gate`` in each partition and in the top), below its level's
@@ -382,7 +392,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing of commit COMMIT-LEAD).
+timing of the run of record, commit COMMIT-LEAD).
 
 .. list-table::
    :header-rows: 1
@@ -516,26 +526,28 @@ back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
-are those of the files that ``make handoff`` wrote at commit COMMIT-LEAD.
+are those of the layouts of the run of record of release 1.4 (commit
+COMMIT-LEAD), as the stitching step's ``chains.txt`` of each level gives
+them and the scan flush check shifted through them.
 
-======== ================== ===== =============== ============= ============= =======
-Chains   Ports              Group Shift clock     Edge in 40 ns Flops         Lockups
-======== ================== ===== =============== ============= ============= =======
-0 to 3   scan_in/out[3:0]   node0 shift_clk_node0 0 ns          FIGURE-LEAD   none
-4 to 7   scan_in/out[7:4]   node1 shift_clk_node1 8 ns          as node0      none
-8 to 11  scan_in/out[11:8]  node2 shift_clk_node2 16 ns         as node0      none
-12 to 15 scan_in/out[15:12] node3 shift_clk_node3 24 ns         as node0      none
-16       scan_in/out[16]    top   shift_clk_top   32 ns         FIGURE-LEAD   1
-17 to 19 scan_in/out[19:17] top   shift_clk_top   32 ns         FIGURE-LEAD   none
-======== ================== ===== =============== ============= ============= =======
+======== ================== ===== =============== ============= ================== =======
+Chains   Ports              Group Shift clock     Edge in 40 ns Flops              Lockups
+======== ================== ===== =============== ============= ================== =======
+0 to 3   scan_in/out[3:0]   node0 shift_clk_node0 0 ns          686, 687, 686, 687 none
+4 to 7   scan_in/out[7:4]   node1 shift_clk_node1 8 ns          as node0           none
+8 to 11  scan_in/out[11:8]  node2 shift_clk_node2 16 ns         as node0           none
+12 to 15 scan_in/out[15:12] node3 shift_clk_node3 24 ns         as node0           none
+16       scan_in/out[16]    top   shift_clk_top   32 ns         476                1
+17 to 19 scan_in/out[19:17] top   shift_clk_top   32 ns         477 each           none
+======== ================== ===== =============== ============= ================== =======
 
 Every flop shifts on the rising edge of its group clock and no chain inverts
 its data. Chain 16 starts on registers of the register port's clock tree and
 ends on registers of the core tree. Between the two parts it has a lockup
 latch (``scan_lockup_16``) on the first part's clock, transparent while that
-clock is low, which adds no shift (after bit FIGURE-LEAD). Chains 17 to 19
-hold registers of the core trees only and need no latch. Release 1.3 had a
-second latch, in chain 17.
+clock is low, which adds no shift (after bit 288). Chains 17 to 19 hold
+registers of the core trees only and need no latch. Release 1.3 had a second
+latch, in chain 17.
 
 Tester sequence
 ~~~~~~~~~~~~~~~
@@ -567,9 +579,9 @@ cleared. In capture they are timed from their pins like ``scan_en``.
 
 A pattern runs as follows:
 
-1. Load and unload. With ``scan_en`` high, the tester runs FIGURE-LEAD
-   frames, one for each flop of the longest chain. Each group shifts once a
-   frame, on its own edge. A group's ``scan_in`` may change up to 10 ns
+1. Load and unload. With ``scan_en`` high, the tester runs 687 frames,
+   one for each flop of the longest chain. Each group shifts once a frame,
+   on its own edge. A group's ``scan_in`` may change up to 10 ns
    after that group's edge and holds until its next edge, and its
    ``scan_out`` is valid from 30 ns after the edge until the next one. The
    first bits shifted into a shorter chain leave it again before the load
@@ -776,10 +788,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     FIGURE-LEAD    FIGURE-LEAD
-shift     fast     FIGURE-LEAD    FIGURE-LEAD
-capture   slow     FIGURE-LEAD    FIGURE-LEAD
-capture   fast     FIGURE-LEAD    FIGURE-LEAD
+shift     slow     1.032 ns       0.272 ns
+shift     fast     3.229 ns       0.097 ns
+capture   slow     0.590 ns       0.272 ns
+capture   fast     3.503 ns       0.097 ns
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -791,10 +803,10 @@ partition pins.
 ========== ======== ============== ============ ==========================
 Mode       Corner   Worst pair     Slack        Pairs with paths
 ========== ======== ============== ============ ==========================
-shift      slow     FIGURE-LEAD    FIGURE-LEAD  8 of 20
-shift      fast     FIGURE-LEAD    FIGURE-LEAD  8 of 20
-capture    slow     FIGURE-LEAD    FIGURE-LEAD  8 of 20
-capture    fast     FIGURE-LEAD    FIGURE-LEAD  8 of 20
+shift      slow     node0 to top   8.769 ns     8 of 20
+shift      fast     node0 to top   8.324 ns     8 of 20
+capture    slow     node1 to top   0.555 ns     8 of 20
+capture    fast     top to node0   0.128 ns     8 of 20
 ========== ======== ============== ============ ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
@@ -802,7 +814,10 @@ about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
 fast corner the tightest case. The lockup latch of chain 16 stays inside the
 top group. The worst hold into it at the fast corner in capture is
-FIGURE-LEAD and out of it FIGURE-LEAD.
+0.218 ns and out of it 4.130 ns. The thinnest hold of the test modes,
+0.097 ns at the fast corner, is not between groups. It is the input
+``up_ready`` into ``u_out_fifo.up_valid``, referred to the top group's
+clock.
 
 Separation of the shift edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -814,11 +829,12 @@ arrival with the early derate less this group's latest with the late derate.
 ======== ============= ============= ============= ============= =============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
 ======== ============= ============= ============= ============= =============
-slow     FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD
-fast     FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD   FIGURE-LEAD
+slow     7.112 ns      7.102 ns      7.095 ns      7.310 ns      7.122 ns
+fast     7.638 ns      7.621 ns      7.624 ns      7.651 ns      7.704 ns
 ======== ============= ============= ============= ============= =============
 
-The requirement asks for at least 6 ns between the edges of any two groups.
+The requirement asks for at least 6 ns between the edges of any two groups,
+and every separation is above it.
 
 Shift power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -830,10 +846,10 @@ a fresh seed for every pattern as in section 2.1.2 of "In-depth exploration
 and optimization of low-power test vector generation based on LFSR
 reseeding". No low-power fill or seed ordering is used, so the shift is the
 high-activity case that section 2.2.1 of that document names as the main
-source of test power. The fill made FIGURE-LEAD of the partition's
-FIGURE-LEAD scan flops and FIGURE-LEAD of the top's FIGURE-LEAD change on
-each shift edge. The functional clocks, which the shift harness ties low,
-are held at 0 in the analysis, and the macros are idle.
+source of test power. The fill made 47.0% of the partition's 2,746 scan
+flops and 48.0% of the top's 1,907 change on each shift edge. The functional
+clocks, which the shift harness ties low, are held at 0 in the analysis, and
+the macros are idle.
 
 Power is taken at slow_1p08V_125C with the final parasitics, and each drop is
 scaled to 1.25 times the power of its case. The top's figures include the
@@ -842,20 +858,21 @@ four partitions.
 ========= ========= ============ ============ ============ ========
 Level     Case      Power        VDD drop     VSS drop     Limit
 ========= ========= ============ ============ ============ ========
-rag_node  shift     FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  0.625%
-rag_node  workload  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  0.625%
-rag_top   shift     FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  1.375%
-rag_top   workload  FIGURE-LEAD  FIGURE-LEAD  FIGURE-LEAD  1.375%
+rag_node  shift     6.039 mW     0.050%       0.134%       0.625%
+rag_node  workload  14.077 mW    0.398%       0.596%       0.625%
+rag_top   shift     29.221 mW    0.249%       0.211%       1.375%
+rag_top   workload  70.800 mW    0.557%       0.536%       1.375%
 ========= ========= ============ ============ ============ ========
 
-The larger case of each level sets its judged drop. In release 1.3 full
-load drew about 3.1 times the shift power at both levels, so the workload
-set it. The limit of each level is 1.25 times its share of the 2% at
-workload power. The root of the partition's core clock tree sits at its
-east edge, and at the width of revision 1.1 the last regular VSS strap on
-TopMetal1 lay 62 um from it. The partition's grid therefore adds one VSS
-strap 10 um inside the east edge, and the top bridges that strap across the
-channels like the others.
+The larger case of each level sets its judged drop. Full load draws 2.3
+times the shift power in the partition and 2.4 times at the top (3.1 times
+at both levels in release 1.3), so the workload sets it, 0.596% in the
+partition and 0.557% in the top. The limit of each level is 1.25 times its
+share of the 2% at workload power. The root of the partition's core clock
+tree sits at its east edge, and at the width of revision 1.1 the last
+regular VSS strap on TopMetal1 lay 62 um from it. The partition's grid
+therefore adds one VSS strap 10 um inside the east edge, and the top bridges
+that strap across the channels like the others.
 
 Setting OUT_DELAY and LINK_DELAY
 --------------------------------
@@ -917,25 +934,35 @@ Known limits
 
 - The thinnest measured margins are listed below, from the sign-off runs
   and ``make checks`` of the run of record of release 1.4 (commit
-  COMMIT-LEAD), and the density from ``make density-rag_top`` at the same
-  commit.
+  COMMIT-LEAD). The partition's sign-off timing has not run on the layouts
+  of release 1.4, so its two rows come from the flow's routed timing of the
+  partition (``make rag_node-report``) with the flow's own parasitics. The
+  density was not measured at release 1.4 and is that of commit f7dce51
+  (release 1.2, see Metal fill).
 
   ======================= =================== ===================================================
   Margin                  Figure              Where
   ======================= =================== ===================================================
-  top hold, flat          FIGURE-LEAD         FIGURE-LEAD
-  partition hold          FIGURE-LEAD         FIGURE-LEAD
-  top hold, sign-off      FIGURE-LEAD         FIGURE-LEAD
-  flat setup              FIGURE-LEAD         FIGURE-LEAD
-  top setup               FIGURE-LEAD         FIGURE-LEAD
-  partition setup         FIGURE-LEAD         FIGURE-LEAD
-  ``BIST_EN`` paths       FIGURE-LEAD         FIGURE-LEAD
-  TopMetal2 density       FIGURE-LEAD         of the block, against the die's limit of 70%
+  top hold, flat          +0.077 ns           fast, func, ``u_node0/u_mbist.bist_addr[4]`` into
+                                              ``u_node0/u_bank0`` (``A_BIST_ADDR[4]``)
+  partition hold          +0.071 ns           fast, func, into ``release_time[5]``
+  top hold, sign-off      +0.102 ns           fast, func, ``u_framer.write_data[9]`` into the
+                                              output buffer SRAM (``A_DIN[9]``)
+  flat setup              +0.212 ns           slow, func, ``up_ready`` into
+                                              ``u_status.out_frames[15]``
+  top setup               +0.256 ns           slow, func, output buffer SRAM (``B_DOUT[5]``)
+                                              into ``u_mbist.word[5]``
+  partition setup         +0.290 ns           slow, func, ``u_gain.gained_q[3]`` into
+                                              ``u_gain.scaled_q[15]``
+  ``BIST_EN`` paths       +0.309 ns           fast, after the launching edge, ``B_BIST_EN``
+                                              of the output buffer SRAM
+  TopMetal2 density       66.5% (1.2)         of the block, against the die's limit of 70%
   ======================= =================== ===================================================
 
-  In the gate-level capture run with delays the flat capture hold path keeps
-  FIGURE-LEAD between its data and the flop's hold limit, which has no
-  derate or uncertainty (``checks/gls/README.rst``).
+  The gate-level capture run with delays, which gives the flat capture hold
+  path's margin against the flop's hold limit without derate or uncertainty
+  (``checks/gls/README.rst``), has not run on the layouts of release 1.4, so
+  that margin is not measured at release 1.4.
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).
