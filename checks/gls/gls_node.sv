@@ -357,7 +357,12 @@ module gls_node;
         node_sof = 1'b0;
         rd_en = 1'b0;
         rd_sync = 1'b0;
-        rst_core_n = 1'b0;
+
+        // The reset falls just after the clock arrives, so that the cleared status registers reach the loop's
+        // flops well ahead of the next edge. The flops' models judge setup on D while RESET_B is low, and a
+        // reset that falls later in the cycle made them report setup violations on flops held in reset.
+        @(posedge clk_core);
+        #(core_arrival);
         core_reset();
         repeat (4) @(posedge clk_core);
         mbist_test(0, 2'b00, 9'd0, 1'b0);
