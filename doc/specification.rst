@@ -1413,21 +1413,36 @@ parasitics:
 
 1. A test activity run simulates the clean self-test from reset on the
    level's final netlist, with every stream disabled, and records the
-   activity from the rise of ``BIST_EN`` to its fall, both backgrounds.
-2. Sign-off's power analysis takes that activity, as it takes the
-   workload's, and gives the level's test power (the partition alone, and
-   the top with its four partitions).
+   activity from the start to the end of the test, both backgrounds
+   (``checks/test_power``).
+2. The power analysis of the project's idle and shift checks takes that
+   activity with the final parasitics and gives the level's test power
+   (the partition alone, and the top with its four partitions), beside
+   the full-load power of the workload's activity.
 3. Where a level's test power exceeds its full-load power, that level's
    static IR drop is also computed at 1.25 times its test power, with the
    test's activity, and held to the level's share (0.5% in the partition,
    1.1% in the top, so 0.625% and 1.375% at 1.25 times), as for shift.
 
+The test draws less than full load at both levels, because one access a
+cycle costs a macro less than the workload's reads and writes together
+with the datapath's logic, so the IR case stays the full-load one that the
+shift IR check judges. The figures come from the run of record of release
+1.4 (``runs/release_1_4.rst``); the drops are at 1.25 times full-load power.
+
 ========= ================ ================ ================ ================
 Level     Full load        Self-test        IR case judged   Drop, VDD / VSS
 ========= ================ ================ ================ ================
-rag_node  TODO-LEAD        TODO-LEAD        TODO-LEAD        TODO-LEAD
-rag_top   TODO-LEAD        TODO-LEAD        TODO-LEAD        TODO-LEAD
+rag_node  14.08 mW         10.85 mW (77%)   full load        0.398% / 0.596%
+rag_top   70.80 mW         51.14 mW (72%)   full load        0.557% / 0.536%
 ========= ================ ================ ================ ================
+
+The partition's drop rose from 0.263% at release 1.3 to 0.596% of its
+0.625% share, with less power. Its worst VSS point lies in the strip just
+west of ``u_bank0``'s halo (about x 1125, y 230 um), as at release 1.3,
+with 2.7 times the drop there, and its worst VDD point moved to the clock
+root at the east edge, 45 um east of the last VDD strap of the wider core.
+The grid was not changed in this release.
 
 Timing budgets
 --------------
