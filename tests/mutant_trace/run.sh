@@ -26,7 +26,8 @@ out=$(cd "$out" && pwd)
 signals="dut.up_data dut.up_valid dut.up_sof dut.up_eof dut.ahb_hrdata dut.ahb_hreadyout dut.ahb_hresp dut.scan_out"
 if grep -q "^module rag_node" "$mutants/mutated.v"; then
     for node in 0 1 2 3; do
-        for port in hold smp_valid smp_i smp_q st_commit st_ts st_bad st_discard st_locked scan_out; do
+        for port in hold smp_valid smp_i smp_q st_commit st_ts st_bad st_discard st_locked scan_out \
+                    mbist_done mbist_fail mbist_fail_row mbist_fail_bank; do
             signals="$signals dut.u_node$node.$port"
         done
     done
