@@ -504,6 +504,39 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 389,116 node, 208,208 top
      - release_1_3_4.rst
+   * - rag_top held outline, spine 375.52 um
+     - c3f0c21; the same with the sum's packed valid pipe, never committed
+     - rag_top
+     - GDS at c3f0c21; global route failed with the packed pipe (320 nets for 258 tracks beside the output buffer)
+     - +0.116 (c3f0c21, flow)
+     - 0
+     - +0.111
+     - 3,514 tracks after 30 rounds (c3f0c21); failed (packed pipe)
+     - 0 (c3f0c21)
+     - \-
+     - release_1_4.rst
+   * - rag_top held outline, spine 382.72 um
+     - 7aae599 with the die held, never committed
+     - rag_top
+     - detailed route failed: no access to 14 pins of the output buffer (DRT-0073)
+     - \-
+     - \-
+     - \-
+     - 4,479 tracks after 27 rounds
+     - \-
+     - \-
+     - release_1_4.rst
+   * - release_1_4
+     - e96d332
+     - both
+     - clean make signoff (2337 s): SIGNOFF OPEN at both levels, rag_node 28 passed (open: mutants, 25 of 30), rag_top 29 passed (open: levels); every project check and gate-level run passed; record 16 of 16 at both levels
+     - +0.286 node, +0.256 top
+     - 0
+     - +0.063 node, +0.102 top
+     - 0
+     - 0
+     - 399,513 node, 225,169 top
+     - release_1_4.rst
 
 Releases 1.3 and 1.3.1 are built from commit b9c5768: a checkout of that
 commit and ``make signoff`` rebuild both at both levels. Later commits no
@@ -512,6 +545,14 @@ longer carry release 1.3.1's patch, ECO file and variant configurations
 
 RTL freeze
 ----------
+
+Release 1.4 lifted the freeze for the memory self-test and for release
+1.3.1's read qualification, which moved from its patch into ``rtl/``. The
+self-test's compare was pipelined twice for timing at placement, and the
+sum's valid pipe became a packed vector so that sign-off's register check
+pairs its stages by name, with no change of function. The RTL is frozen
+again at commit a16df9d, with the bench, coverage, the four-state check and
+equivalence passing and the partition's draw over all modules open.
 
 Release 1.3 keeps the RTL of release 1.2 (frozen at aa88739); its synthesis
 only keeps three nets by name. Release 1.3.1's change of function is a
