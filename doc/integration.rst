@@ -12,7 +12,7 @@ through the register port, and changes every layer of both levels. Both
 outlines are 17.28 um wider than in release 1.3, every signal pin keeps its
 place (those on the east edge move out with the edge), and the supply taps
 have moved. The measured figures on this page come from the run of record
-of release 1.4 (commit COMMIT-LEAD), from its sign-off runs
+of release 1.4 (commit e96d332), from its sign-off runs
 (``build/signoff/LEVEL/report.json``) and from its project checks
 (``make checks``, which writes under ``build/checks``). Where a section
 names another run, its figures were not taken again on these layouts. The
@@ -151,7 +151,7 @@ Release             Built from         Partition views              Top views
 =================== ================== ============================ ================================
 1.3, base           commit b9c5768     ``build/rag_node/views``     ``build/rag_top/views``
 1.3.1, metal only   commit b9c5768     ``build/rag_node/eco_views`` ``build/rag_top/eco/views``
-1.4, all layers     commit COMMIT-LEAD ``build/rag_node/views``     ``build/rag_top/views``
+1.4, all layers     commit e96d332 ``build/rag_node/views``     ``build/rag_top/views``
 =================== ================== ============================ ================================
 
 Each folder is that of a build of the commit named. The views of release
@@ -392,7 +392,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing of the run of record, commit COMMIT-LEAD).
+timing of the run of record, commit e96d332).
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +527,7 @@ back against the final netlists. The format is described in
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
 are those of the layouts of the run of record of release 1.4 (commit
-COMMIT-LEAD), as the stitching step's ``chains.txt`` of each level gives
+e96d332), as the stitching step's ``chains.txt`` of each level gives
 them and the scan flush check shifted through them.
 
 ======== ================== ===== =============== ============= ================== =======
@@ -776,7 +776,7 @@ partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
 edges and the drop at shift power. Every figure comes from ``make checks``
-in the run of record of release 1.4 (commit COMMIT-LEAD), which writes its
+in the run of record of release 1.4 (commit e96d332), which writes its
 result files under ``build/checks``.
 
 Timing in the test modes
@@ -934,7 +934,7 @@ Known limits
 
 - The thinnest measured margins are listed below, from the sign-off runs
   and ``make checks`` of the run of record of release 1.4 (commit
-  COMMIT-LEAD). The partition's sign-off timing has not run on the layouts
+  e96d332). The partition's sign-off timing has not run on the layouts
   of release 1.4, so its two rows come from the flow's routed timing of the
   partition (``make rag_node-report``) with the flow's own parasitics. The
   density was not measured at release 1.4 and is that of commit f7dce51
