@@ -151,7 +151,7 @@ Release             Built from         Partition views              Top views
 =================== ================== ============================ ================================
 1.3, base           commit b9c5768     ``build/rag_node/views``     ``build/rag_top/views``
 1.3.1, metal only   commit b9c5768     ``build/rag_node/eco_views`` ``build/rag_top/eco/views``
-1.4, all layers     commit e96d332 ``build/rag_node/views``     ``build/rag_top/views``
+1.4, all layers     commit e96d332     ``build/rag_node/views``     ``build/rag_top/views``
 =================== ================== ============================ ================================
 
 Each folder is that of a build of the commit named. The views of release
