@@ -934,10 +934,7 @@ Known limits
 
 - The thinnest measured margins are listed below, from the sign-off runs
   and ``make checks`` of the run of record of release 1.4 (commit
-  e96d332). The partition's sign-off timing has not run on the layouts
-  of release 1.4, so its two rows come from the flow's routed timing of the
-  partition (``make rag_node-report``) with the flow's own parasitics. The
-  density was not measured at release 1.4 and is that of commit f7dce51
+  e96d332). The was not measured at release 1.4 and is that of commit f7dce51
   (release 1.2, see Metal fill).
 
   ======================= =================== ===================================================
@@ -945,15 +942,15 @@ Known limits
   ======================= =================== ===================================================
   top hold, flat          +0.077 ns           fast, func, ``u_node0/u_mbist.bist_addr[4]`` into
                                               ``u_node0/u_bank0`` (``A_BIST_ADDR[4]``)
-  partition hold          +0.071 ns           fast, func, into ``release_time[5]``
+  partition hold          +0.063 ns           fast, func, ``rd_time[5]`` into ``release_time[5]``
   top hold, sign-off      +0.102 ns           fast, func, ``u_framer.write_data[9]`` into the
                                               output buffer SRAM (``A_DIN[9]``)
   flat setup              +0.212 ns           slow, func, ``up_ready`` into
                                               ``u_status.out_frames[15]``
   top setup               +0.256 ns           slow, func, output buffer SRAM (``B_DOUT[5]``)
                                               into ``u_mbist.word[5]``
-  partition setup         +0.290 ns           slow, func, ``u_gain.gained_q[3]`` into
-                                              ``u_gain.scaled_q[15]``
+  partition setup         +0.286 ns           slow, func, bank 1 SRAM (``B_DOUT``) into
+                                              ``u_mbist.compare_bytes[6]``
   ``BIST_EN`` paths       +0.309 ns           fast, after the launching edge, ``B_BIST_EN``
                                               of the output buffer SRAM
   TopMetal2 density       66.5% (1.2)         of the block, against the die's limit of 70%

@@ -142,7 +142,11 @@ after that at the slow corner::
 
 The top's controller therefore registers the read word first
 (``DATA_STAGE``), which adds one cycle to the top's test. The partition
-keeps the direct byte compare.
+keeps the direct byte compare. In the run of record the partition's thinnest setup path is
+that compare, from bank 1's read data into ``u_mbist.compare_bytes[6]``,
++0.286 ns at slow (release 1.3's was +0.693 ns, in the loop), and the
+top's is the output buffer's read data into ``u_mbist.word[5]``, +0.256
+ns.
 
 The macro's Liberty has no check on ``A_BIST_EN`` and ``B_BIST_EN``, so
 ``make check-bist-en-LEVEL`` reports each pin's path against the period
