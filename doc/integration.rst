@@ -934,7 +934,7 @@ Known limits
 
 - The thinnest measured margins are listed below, from the sign-off runs
   and ``make checks`` of the run of record of release 1.4 (commit
-  e96d332). The was not measured at release 1.4 and is that of commit f7dce51
+  e96d332). The density was not measured at release 1.4 and is that of commit f7dce51
   (release 1.2, see Metal fill).
 
   ======================= =================== ===================================================
