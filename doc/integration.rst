@@ -934,8 +934,8 @@ Known limits
 
 - The thinnest measured margins are listed below, from the sign-off runs
   and ``make checks`` of the run of record of release 1.4 (commit
-  e96d332). The density was not measured at release 1.4 and is that of commit f7dce51
-  (release 1.2, see Metal fill).
+  e96d332). The density was not measured at release 1.4 and is that of
+  commit f7dce51 (release 1.2, see Metal fill).
 
   ======================= =================== ===================================================
   Margin                  Figure              Where
@@ -956,10 +956,9 @@ Known limits
   TopMetal2 density       66.5% (1.2)         of the block, against the die's limit of 70%
   ======================= =================== ===================================================
 
-  The gate-level capture run with delays, which gives the flat capture hold
-  path's margin against the flop's hold limit without derate or uncertainty
-  (``checks/gls/README.rst``), has not run on the layouts of release 1.4, so
-  that margin is not measured at release 1.4.
+  In the top's gate-level capture run with delays of the run of record, the
+  least margin between a captured bit and its flop's hold limit, without
+  derate or uncertainty, is 0.275 ns (``checks/gls/README.rst``).
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).
