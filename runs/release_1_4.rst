@@ -40,7 +40,11 @@ included, and every figure equals ``runs/signoff.csv`` (``record``, 16 of
 beside them passed at both levels. ``make handoff`` and ``make test-views``
 passed on the same build. Release 1.4 is therefore not signed off in full:
 its only open item is the partition's mutant draw. The twelve bench runs
-took 33.8 s (partition) and 32.7 s (top) against 40 s.
+took 33.8 s (partition) and 32.7 s (top) against 40 s. CI (``.ci/run`` with an empty
+``HOME``, clean clone of commit 44fbe50, which adds documents, the survivor
+trace script and ``tb/pending``'s wording to e96d332) passed 10 of 10 steps
+in 15 minutes 13 seconds, the partition's function step with its mutant
+item open as listed.
 
 Before and after
 ----------------
