@@ -141,8 +141,8 @@ module node_farrow #(
     end
 
     // Window of pairs f-1, f, f+1, f+2 at bit 32 - 8 ((f-1) mod 4) of the kept
-    // words. A pair is valid when the word holding its last bit is, so the
-    // oldest word counts only at the lowest offset.
+    // words. A pair is valid when every word holding one of its bits was valid
+    // when taken, so the oldest word counts at every offset that reads it.
     logic [119:0] kept_bits;
     logic [95:0]  window_bits;
     logic         window_full;
@@ -158,7 +158,7 @@ module node_farrow #(
         endcase
     end
 
-    assign window_full = ~window_void & (&kept_ok[3:1]) & (kept_ok[0] | (window_offset != 2'd3));
+    assign window_full = ~window_void & (&kept_ok[3:1]) & (kept_ok[0] | (window_offset == 2'd0));
 
     // Coefficients, scaled by 6
     logic signed [11:0] x_i [4];
