@@ -426,7 +426,7 @@ def core_release(rise, core_edge, hclk_edge):
     """Edges that follow rst_core_n rising at time rise, and whether each is certain.
 
     The core leaves reset at the second clk_core edge after rise (end). The
-    register port sees that at the second hclk edge after end (alive), sends
+    register port sees that at the third hclk edge after end (alive), sends
     the configuration at the next one (send), the core takes it at the third
     clk_core edge after send (config), and the partitions open their links at
     the fifth (link): a node_sof sampled there starts a frame.
@@ -434,7 +434,7 @@ def core_release(rise, core_edge, hclk_edge):
     first = next_edge(rise, core_edge, CORE_PERIOD_NS)
     end = first + CORE_PERIOD_NS
     seen = next_edge(end, hclk_edge, HCLK_PERIOD_NS)
-    send = seen + 2 * HCLK_PERIOD_NS
+    send = seen + 3 * HCLK_PERIOD_NS
     taken = next_edge(send, core_edge, CORE_PERIOD_NS)
     margin = min(distance % period for distance, period in (
         (first - rise, CORE_PERIOD_NS), (rise - first, CORE_PERIOD_NS),
@@ -442,7 +442,7 @@ def core_release(rise, core_edge, hclk_edge):
         (taken - send, CORE_PERIOD_NS), (send - taken, CORE_PERIOD_NS)))
     return {
         "end": end,
-        "alive": seen + HCLK_PERIOD_NS,
+        "alive": seen + 2 * HCLK_PERIOD_NS,
         "send": send,
         "config": taken + 2 * CORE_PERIOD_NS,
         "link": taken + 4 * CORE_PERIOD_NS,

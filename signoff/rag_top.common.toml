@@ -125,7 +125,7 @@ reason = "Both resets are asserted asynchronously and released through u_core_re
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_hreset_sync.stage2"]
 modes = ["func"]
-reason = "Each domain's synchronized reset clears the other domain's reset view (u_core_reset_view on hclk, u_hreset_view on clk_core) at once and is released through its two flops."
+reason = "Each domain's synchronized reset clears the first flop of the other domain's reset view (u_core_reset_view on hclk, u_hreset_view on clk_core) at once, so a pulse of any length is seen. Both its assertion and its release then pass two more flops of the receiving clock, which have no reset, so every register behind the view sees them at one edge."
 
 [[crossing]]
 scheme = "synchroniser"

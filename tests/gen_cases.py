@@ -57,7 +57,7 @@ OP_WRITE_BURST = 47
 
 # Core reset options of the bench
 RESET_READS = 0x01
-READ_FIRST_CYCLE, READ_SECOND_CYCLE = 0x02, 0x04
+READ_FIRST_CYCLE, READ_SECOND_CYCLE, READ_THIRD_CYCLE = 0x02, 0x04, 0x06
 RISE_AFTER_CORE_EDGE, RISE_BEFORE_CORE_EDGE = 0x08, 0x10
 END_BEFORE_HCLK_EDGE, END_AFTER_HCLK_EDGE = 0x20, 0x40
 EXPECT_OKAY = 0x80
@@ -81,8 +81,8 @@ LINK_CAPTURE_WORD, LINK_CAPTURE_SOF, LINK_CAPTURE_END = 0xC, 0xD, 0xE
 
 def core_release(options):
     """Edge of a core reset's end at which the links open, and the outcome of a
-    status read in the first and second hclk cycle after it, for every phase
-    that the bench may choose with these options. Each must be fixed."""
+    status read in the first, second and third hclk cycle after it, for every
+    phase that the bench may choose with these options. Each must be fixed."""
     core, hclk = model.CORE_PERIOD_NS, model.HCLK_PERIOD_NS
     if options & RISE_AFTER_CORE_EDGE:
         rise = 1.0
@@ -107,12 +107,24 @@ def core_release(options):
         if not model.link_open(release["end"] + link_edge * core, release) \
                 or model.link_open(release["end"] + (link_edge - 1) * core, release):
             raise ValueError("core reset: the links open at no single edge")
-        outcomes.add((link_edge,
-                      model.status_after_core_reset(first + hclk, release),
-                      model.status_after_core_reset(first + 2 * hclk, release)))
+        outcomes.add((link_edge,) + tuple(model.status_after_core_reset(first + k * hclk, release)
+                                          for k in (1, 2, 3)))
     if len(outcomes) != 1:
         raise ValueError(f"core reset options {options:#x} leave the outcome open: {outcomes}")
     return outcomes.pop()
+
+
+def read_outcome(options):
+    """Outcome of the status read that the options place after a core reset."""
+    cycle = (options & READ_THIRD_CYCLE) >> 1
+    if not cycle:
+        raise ValueError("core reset: no status read in these options")
+    return core_release(options)[cycle]
+
+
+def expect_read(options):
+    """The options with EXPECT_OKAY set if their status read must end with OKAY."""
+    return options | (EXPECT_OKAY if read_outcome(options) == "OKAY" else 0)
 
 
 def register_release(options):
@@ -715,14 +727,14 @@ def reset_core():
     run.op(OP_READY, 0)
 
     # Core reset with status reads waiting, during and after. The reset ends
-    # just before an hclk edge, so the register port sees it two edges later,
-    # and the read in the first cycle after it ends with ERROR. A MBIST_CTRL
+    # just before an hclk edge, so the register port sees it three edges
+    # later, and the read in the second cycle after it ends with ERROR. A MBIST_CTRL
     # write during the reset is kept and sent with the configuration, which
     # enables every stream, so the core refuses it.
-    first_options = RESET_READS | READ_FIRST_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE | MBIST_IN_RESET
-    link_edge, first_read, _ = core_release(first_options)
+    first_options = RESET_READS | READ_SECOND_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE | MBIST_IN_RESET
+    link_edge = core_release(first_options)[0]
     run.wait(first_reset - 5)
-    run.op(OP_CORE_RESET, first_reset, reset_cycles, first_options | (EXPECT_OKAY if first_read == "OKAY" else 0))
+    run.op(OP_CORE_RESET, first_reset, reset_cycles, expect_read(first_options))
     release = first_reset + reset_cycles
 
     # Nodes far ahead in time after the reset. Frames of streams 0 and 1 start
@@ -763,7 +775,7 @@ def reset_core():
     # frame one edge before they open and stream 0 one at that edge, so stream 0
     # commits first, but hub time waits for stream 3.
     second_options = RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE
-    link_edge, _, _ = core_release(second_options)
+    link_edge = core_release(second_options)[0]
     run.wait(second_reset)
     run.op(OP_CORE_RESET, second_reset, 3, second_options)
     release = second_reset + 3
@@ -796,14 +808,12 @@ def reset_core():
     run.op(OP_MIN_FRAMES, 30)
 
     # Short core resets with the streams off, each with a status read in the
-    # first or second hclk cycle after it ends, at both phase extremes
+    # second or third hclk cycle after it ends, at both phase extremes
     start = end_links + 700
-    for options in (READ_SECOND_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE,
-                    READ_FIRST_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE,
-                    READ_SECOND_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE):
-        _, first_read, second_read = core_release(options)
-        outcome = first_read if options & READ_FIRST_CYCLE else second_read
-        run.op(OP_CORE_RESET, start, 4, options | (EXPECT_OKAY if outcome == "OKAY" else 0))
+    for options in (READ_THIRD_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE,
+                    READ_SECOND_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE,
+                    READ_THIRD_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE):
+        run.op(OP_CORE_RESET, start, 4, expect_read(options))
         start += 100
 
     # Streams on again, stream 3 the time source, and three more resets in
@@ -843,23 +853,22 @@ def reset_core():
             run.read(GAIN[s], 0x4000)
 
     # Core reset with stream 0 in mid-payload (word 40), a STATE read in the
-    # second hclk cycle after it, the first that the port takes
+    # third hclk cycle after it, the first that the port takes
     cut = frames[0][-3]
     assert_cycle = cut.start_cycle + 40
     committed = stop_links(frames, assert_cycle)
     for s in range(4):
         run.expect(s, committed[s])
     run.op(OP_WAIT_JOIN, 0xF, 1500)
-    options = READ_SECOND_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE
-    _, _, second_read = core_release(options)
-    if second_read != "OKAY":
-        raise ValueError("reset_core: the second hclk cycle after the reset must be taken")
+    options = READ_THIRD_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE
+    if read_outcome(options) != "OKAY":
+        raise ValueError("reset_core: the third hclk cycle after the reset must be taken")
     run.op(OP_CORE_RESET, assert_cycle, 20, options | EXPECT_OKAY)
     after_reset_reads()
 
     # Streams rejoin by themselves with frames from 400 cycles after the reset.
     # The next reset falls when the time source's frame is at its CRC word,
-    # with a refused STATE read in the first hclk cycle after it.
+    # with a refused STATE read in the second hclk cycle after it.
     release = assert_cycle + 20
     frames = [run.schedule(far[s], h1, release + 400, release + 2800) for s in range(4)]
     crc = frames[3][-3]
@@ -869,10 +878,9 @@ def reset_core():
         run.expect(s, committed[s])
     run.op(OP_WAIT_JOIN, 0xF, 1500)
     run.read(STATE, 0x300FF, 0x30FFF)
-    options = READ_FIRST_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE
-    _, first_read, _ = core_release(options)
-    if first_read != "ERROR":
-        raise ValueError("reset_core: the first hclk cycle after the reset must be refused")
+    options = READ_SECOND_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE
+    if read_outcome(options) != "ERROR":
+        raise ValueError("reset_core: the second hclk cycle after the reset must be refused")
     run.op(OP_CORE_RESET, assert_cycle, 20, options)
     after_reset_reads()
 
@@ -919,14 +927,12 @@ def reset_core():
     for into, options in ((60, READ_FIRST_CYCLE | RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE),
                           (5000, READ_FIRST_CYCLE | RISE_BEFORE_CORE_EDGE | END_AFTER_HCLK_EDGE),
                           (model.MBIST_CYCLES - 60, READ_FIRST_CYCLE | RISE_AFTER_CORE_EDGE | END_AFTER_HCLK_EDGE)):
-        _, first_read, _ = core_release(options)
         run.wait(start)
         run.mbist_start(accepted=True)
         if into > 300:
             run.wait(start + into - 300)
             run.read(MBIST_STATUS, model.MBIST_RUNNING, MBIST_FIELDS)
-        run.op(OP_CORE_RESET, start + into, 10,
-               options | READ_MBIST_STATUS | (EXPECT_OKAY if first_read == "OKAY" else 0))
+        run.op(OP_CORE_RESET, start + into, 10, expect_read(options | READ_MBIST_STATUS))
         run.wait(start + into + 60)
         run.mbist_cleared()
         start += into + 300
@@ -935,7 +941,7 @@ def reset_core():
     # streams off. The request goes with the configuration, so the test
     # starts by itself where that arrives, two edges before the links open.
     options = RISE_AFTER_CORE_EDGE | END_BEFORE_HCLK_EDGE
-    link_edge, _, _ = core_release(options)
+    link_edge = core_release(options)[0]
     run.op(OP_CORE_RESET, start, 10, options | MBIST_IN_RESET | MBIST_ACCEPTED | ((link_edge - 2) << 16))
     run.mbist_end()
     run.watchdog = start + model.MBIST_CYCLES + 1500

@@ -243,18 +243,16 @@ module rag_top (
         .rst_n_out (hreset_n)
     );
 
-    rag_sync u_core_reset_view (
-        .clk   (clk_hclk_free),
-        .rst_n (core_reset_n),
-        .d     (1'b1),
-        .q     (core_alive)
+    rag_reset_view u_core_reset_view (
+        .clk           (clk_hclk_free),
+        .other_reset_n (core_reset_n),
+        .alive         (core_alive)
     );
 
-    rag_sync u_hreset_view (
-        .clk   (clk_core_free),
-        .rst_n (hreset_n),
-        .d     (1'b1),
-        .q     (registers_alive)
+    rag_reset_view u_hreset_view (
+        .clk           (clk_core_free),
+        .other_reset_n (hreset_n),
+        .alive         (registers_alive)
     );
 
     // Register port
