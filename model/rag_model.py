@@ -304,6 +304,8 @@ class ReadSide:
         self.p = (((n_ref & 0x3FF) << 22) + ((((rd_time << 8) - t_ref) << 8))) & MASK32
         self.frame = n_ref + signed((self.p >> 22) - n_ref, 10)
         self.step = 0x10000
+        # Rate with 7 bits below the step's last bit; the step takes it rounded
+        self.rate = 0
         self.window = {}
         self.pending = {}
         self.release_index = 0
@@ -361,9 +363,10 @@ class ReadSide:
         correction = 0
         update = self.pending.pop(index - 2, None)
         if update is not None:
-            correction, new_step = update
-            if new_step is not None:
-                self.step = new_step
+            correction, new_rate = update
+            if new_rate is not None:
+                self.rate = new_rate
+                self.step = 0x10000 + ((new_rate + 64) >> 7)
         self.p = (p + self.step + correction) & MASK32
         self.release_index = index + 1
         if ((self.p >> 16) - f) & 0xFFFF == 2:
@@ -376,16 +379,20 @@ class ReadSide:
             return
         t_frame = entry[0]
         error = signed((frame << 22) + ((((rd_time << 8) - t_frame) << 8)) - self.p, 32)
-        correction = 0
-        if abs(error) < (1 << 18):
-            correction = max(-32768, min(32767, error >> self.phase_shift))
-        new_step = None
+        # An error of 4 pairs or more unlocks the loop, which locks again on the
+        # reference of the moment. The reference depends on when frames commit,
+        # which this model leaves out, so such a run cannot be modelled here.
+        if abs(error) >= (1 << 18):
+            raise ValueError(f"phase error {error / 65536:.2f} pairs at the entry into frame {frame}: "
+                             "the loop relocks, which the model does not follow")
+        correction = max(-32768, min(32767, error >> self.phase_shift))
+        new_rate = None
         before = self.committed.get(frame - 1)
         if before is not None:
             d = signed(16384 - (t_frame - before[0]), 32)
             if abs(d) <= 64:
-                new_step = self.step + (((d << 2) - (self.step - 0x10000)) >> self.rate_shift)
-        self.pending[index] = (correction, new_step)
+                new_rate = self.rate + (((d << 9) - self.rate) >> self.rate_shift)
+        self.pending[index] = (correction, new_rate)
 
 
 def stream_samples(committed, n_ref, t_first, t_last, steps=None, **loop):

@@ -46,6 +46,7 @@ module node_buffer (
     output logic [671:0]  record_timestamps,
     output logic          new_time_base,
 
+    output logic [9:0]    resolved,
     output logic          hold,
     output logic          status_commit,
     output logic          status_bad,
@@ -392,6 +393,8 @@ module node_buffer (
             hold <= locked & (frame_lead < 10'd512) & ~restart;
         end
     end
+
+    assign resolved = resolved_frame;
 
     // Checks
     one_ending: assert property (@(posedge clk) disable iff (!rst_n)

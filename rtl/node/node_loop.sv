@@ -5,7 +5,11 @@
 // of its pair f+2. The rows of the next release follow from the fetch position
 // alone and are registered. A frame entry measures the phase and rate errors
 // against the slot records and applies them to the advance of the second
-// release after it.
+// release after it. An entry into a frame that is not yet resolved waits for
+// its record within the frame. The loop unlocks itself, to lock again at the
+// next release with the rate it has learned, when it leaves a frame whose
+// record it is still waiting for, or when an entry measures a phase error of
+// 4 pairs or more.
 module node_loop (
     input  logic          clk,
     input  logic          rst_n,
@@ -20,6 +24,7 @@ module node_loop (
     input  logic [2:0]    rate_shift,
 
     input  logic          has_reference,
+    input  logic [9:0]    resolved_frame,
     input  logic [9:0]    last_frame,
     input  logic [4:0]    last_slot,
     input  logic [23:0]   last_timestamp,
@@ -66,10 +71,14 @@ module node_loop (
     logic [1:0]         countdown;
     logic [17:0]        corrected_increment;
     logic signed [11:0] corrected_offset;
+    logic signed [18:0] rate;
+    logic signed [18:0] corrected_rate;
     logic [15:0]        lock_base;
     logic [15:0]        lock_offset;
     logic [7:0]         lock_fraction;
     logic [4:0]         lock_slot_base;
+    logic               entry_waiting;
+    logic               keep_rate;
 
     // Fetch position, the last word taken
     logic [9:0]         fetch_frame;
@@ -185,6 +194,18 @@ module node_loop (
     assign entering = normal_release & (position[31:22] != previous_frame);
     assign first_count = settle_count == 2'd0;
 
+    // Frames resolved by the buffer: at or before its newest resolved frame,
+    // compared as a 10-bit signed difference
+    logic [9:0] entry_lead;
+    logic [9:0] waiting_lead;
+    logic       entry_resolved;
+    logic       waiting_resolved;
+
+    assign entry_lead = resolved_frame - position[31:22];
+    assign waiting_lead = resolved_frame - previous_frame;
+    assign entry_resolved = ~entry_lead[9];
+    assign waiting_resolved = ~waiting_lead[9];
+
     // Slot records of frames F and F-1 for a frame entry
     logic [4:0]  before_slot;
     logic [9:0]  before_frame;
@@ -204,6 +225,18 @@ module node_loop (
     assign rate_difference = 32'd16384 - entry_timestamp + before_timestamp;
     assign rate_in_range = (rate_difference >= -32'sd64) && (rate_difference <= 32'sd64);
 
+    // An entry that finds no record of a frame that is still to be resolved
+    // waits, and the first counting release of the same frame that finds the
+    // record measures in its place. One that leaves the frame still waiting
+    // unlocks the loop.
+    logic waiting_measure;
+    logic measuring;
+    logic left_waiting;
+
+    assign waiting_measure = normal_release & ~entering & entry_waiting & entry_recorded;
+    assign measuring = entering | waiting_measure;
+    assign left_waiting = entering & entry_waiting & ~waiting_resolved;
+
     // The entry also clears a stale record in slot r - 2
     assign entry_check = entering;
     assign entry_frame = position[31:22];
@@ -222,6 +255,14 @@ module node_loop (
     assign phase_short = phase_error[18:0];
     assign phase_shifted = phase_short >>> phase_shift;
 
+    // A measured phase error of 4 pairs or more unlocks the loop, and the
+    // release measured is void like the one in the cycle of the unlock
+    logic far_off;
+    logic loop_unlock;
+
+    assign far_off = entry_pending & entry_has_record & ~phase_in_range;
+    assign loop_unlock = far_off | left_waiting;
+
     always_comb begin
         if (!entry_has_record || !phase_in_range) begin
             correction = 16'sd0;
@@ -235,13 +276,20 @@ module node_loop (
     end
 
     // Rate update
-    logic signed [12:0] rate_target;
-    logic signed [11:0] rate_step;
+    // The rate keeps 7 bits below the step's last bit, so that a shift of up
+    // to 7 never leaves a step short of its target, and the step takes it
+    // rounded.
+    logic signed [19:0] rate_target;
+    logic signed [18:0] rate_step;
+    logic signed [18:0] updated_rate;
+    logic signed [18:0] rounded_rate;
     logic signed [11:0] updated_offset;
 
-    assign rate_target = {{3{entry_rate_error[7]}}, entry_rate_error, 2'b00} - {step_offset[11], step_offset};
-    assign rate_step = 12'(rate_target >>> rate_shift);
-    assign updated_offset = entry_rate_ok ? (step_offset + rate_step) : step_offset;
+    assign rate_target = {{3{entry_rate_error[7]}}, entry_rate_error, 9'd0} - {rate[18], rate};
+    assign rate_step = 19'(rate_target >>> rate_shift);
+    assign updated_rate = entry_rate_ok ? (rate + rate_step) : rate;
+    assign rounded_rate = (updated_rate + 19'sd64) >>> 7;
+    assign updated_offset = rounded_rate[11:0];
 
     // Words to take: those after the fetch position up to the last word of
     // pair f+2, so 0, 1 or 2. The fetch position lies in the frame of that word
@@ -373,36 +421,56 @@ module node_loop (
             position <= '0;
             read_slot <= '0;
             step_offset <= '0;
+            rate <= '0;
             previous_frame <= '0;
             locked <= 1'b0;
             locking <= 1'b0;
             void_pending <= 1'b0;
             settle_count <= '0;
             countdown <= '0;
+            entry_waiting <= 1'b0;
+            keep_rate <= 1'b0;
         end else if (hard_unlock) begin
             locked <= 1'b0;
             locking <= 1'b0;
             void_pending <= 1'b0;
             countdown <= '0;
+            entry_waiting <= 1'b0;
+            keep_rate <= 1'b0;
         end else if (locking) begin
-            // The locking release has gone and rd_time now holds its time
+            // The locking release has gone and rd_time now holds its time.
+            // A lock after the loop unlocked itself keeps the learned rate.
             position <= lock_next_position;
             read_slot <= lock_slot;
-            step_offset <= '0;
+            if (!keep_rate) begin
+                step_offset <= '0;
+                rate <= '0;
+            end
             previous_frame <= lock_frame;
             locked <= 1'b1;
             locking <= 1'b0;
             void_pending <= ~rd_en;
             settle_count <= '0;
             countdown <= '0;
+            entry_waiting <= 1'b0;
+            keep_rate <= 1'b0;
         end else if (lock_release) begin
             locked <= 1'b0;
             locking <= 1'b1;
             countdown <= '0;
+            entry_waiting <= 1'b0;
         end else if (rd_sync) begin
             locked <= 1'b0;
             void_pending <= 1'b0;
             countdown <= '0;
+            entry_waiting <= 1'b0;
+            keep_rate <= 1'b0;
+        end else if (loop_unlock) begin
+            locked <= 1'b0;
+            void_pending <= 1'b0;
+            countdown <= '0;
+            entry_waiting <= 1'b0;
+            keep_rate <= 1'b1;
         end else if (rd_en && enabled && locked) begin
             position <= advanced_position;
             if (frame_step) begin
@@ -416,11 +484,16 @@ module node_loop (
             if (entering) begin
                 previous_frame <= position[31:22];
                 countdown <= 2'd2;
+                entry_waiting <= ~entry_recorded & ~entry_resolved;
+            end else if (waiting_measure) begin
+                countdown <= 2'd2;
+                entry_waiting <= 1'b0;
             end else if (countdown != 2'd0) begin
                 countdown <= countdown - 2'd1;
             end
             if (countdown == 2'd1) begin
                 step_offset <= corrected_offset;
+                rate <= corrected_rate;
             end
         end
     end
@@ -488,17 +561,18 @@ module node_loop (
             entry_rate_error <= '0;
             corrected_increment <= UNIT_STEP;
             corrected_offset <= '0;
+            corrected_rate <= '0;
             lock_base <= '0;
             lock_offset <= '0;
             lock_fraction <= '0;
             lock_slot_base <= '0;
         end else begin
-            entry_pending <= entering;
+            entry_pending <= measuring;
             lock_base <= {last_frame, 6'd0} + ~last_timestamp[23:8] + {15'd0, last_timestamp[7:0] == 8'd0};
             lock_offset <= ~last_timestamp[23:8] + {15'd0, last_timestamp[7:0] == 8'd0};
             lock_fraction <= 8'd0 - last_timestamp[7:0];
             lock_slot_base <= last_slot;
-            if (entering) begin
+            if (measuring) begin
                 entry_base <= 32'd0 - {10'd0, position[21:0]} - {entry_timestamp[23:0], 8'd0};
                 entry_has_record <= entry_recorded;
                 entry_rate_ok <= entry_recorded & before_recorded & rate_in_range;
@@ -508,17 +582,23 @@ module node_loop (
                 corrected_increment <= UNIT_STEP + {{6{updated_offset[11]}}, updated_offset}
                                      + {{2{correction[15]}}, correction};
                 corrected_offset <= updated_offset;
+                corrected_rate <= updated_rate;
             end
         end
     end
 
     // Release capture for the read pipeline. The first two counting releases
     // after a lock are zero like the void ones, which also drops the words
-    // kept before them.
+    // kept before them. The release whose entry measured a phase error that
+    // unlocks the loop is made void in the cycle after it.
+    logic release_void_taken;
+
+    assign release_void = release_void_taken | far_off;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_valid <= 1'b0;
-            release_void <= 1'b0;
+            release_void_taken <= 1'b0;
             release_mu <= '0;
             release_offset <= '0;
             release_take <= '0;
@@ -528,7 +608,7 @@ module node_loop (
         end else begin
             release_valid <= rd_en & enabled;
             if (rd_en && enabled) begin
-                release_void <= ~normal_release | (settle_count != 2'd2);
+                release_void_taken <= ~normal_release | (settle_count != 2'd2) | loop_unlock;
                 release_mu <= position[15:6];
                 release_offset <= position[17:16] - 2'd1;
                 release_take <= normal_release ? take : 2'd0;

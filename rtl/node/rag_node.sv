@@ -257,6 +257,7 @@ module rag_node #(
     logic [31:0]  bank_data;
     logic         has_reference;
     logic [9:0]   last_frame;
+    logic [9:0]   resolved_frame;
     logic [4:0]   last_slot;
     logic [20:0]  record_valid;
     logic [209:0] record_frames;
@@ -301,6 +302,7 @@ module rag_node #(
         .record_frames     (record_frames),
         .record_timestamps (record_timestamps),
         .new_time_base     (new_time_base),
+        .resolved          (resolved_frame),
         .hold              (hold),
         .status_commit     (st_commit),
         .status_bad        (st_bad),
@@ -411,6 +413,7 @@ module rag_node #(
         .phase_shift       (phase_shift),
         .rate_shift        (rate_shift),
         .has_reference     (has_reference),
+        .resolved_frame    (resolved_frame),
         .last_frame        (last_frame),
         .last_slot         (last_slot),
         .last_timestamp    (st_ts[23:0]),
