@@ -3,8 +3,9 @@
 // issued tokens wait for the output port. A sample token is a release to every
 // partition and goes out once its sample is due and every joined stream holds,
 // or once the streams that do not hold have been dropped after the drop wait.
-// When the output falls too far behind hub time, we finish the frame with
-// empty samples and resynchronize.
+// When the output falls too far behind hub time, or runs too far ahead of it
+// after hub time was loaded back, we finish the frame with empty samples and
+// resynchronize.
 module rag_arbiter (
     input  logic        clk,
     input  logic        rst_n,
@@ -45,6 +46,8 @@ module rag_arbiter (
     localparam logic [6:0] LAST_SAMPLE = 7'd65;
     localparam logic [6:0] TRAILER = 7'd66;
     localparam logic [22:0] BEHIND_LIMIT = 23'd64;
+    // Lag of -64 in 24 bits, the least lag that is not ahead
+    localparam logic [22:0] AHEAD_LIMIT = 23'h7FFFC0;
 
     logic [3:0]  hold_reg;
     logic        hub_ok;
@@ -56,6 +59,7 @@ module rag_arbiter (
     logic        time_reload;
     logic        due;
     logic        behind;
+    logic        ahead;
     logic        running;
     logic [6:0]  position;
     logic        resync_pending;
@@ -107,6 +111,7 @@ module rag_arbiter (
 
     assign due = hub_ok & ~lag[23];
     assign behind = due & (lag[22:0] > BEHIND_LIMIT);
+    assign ahead = hub_ok & lag[23] & (lag[22:0] < AHEAD_LIMIT);
 
     // Token decision
     assign room = outstanding < OUTSTANDING_LIMIT;
@@ -116,7 +121,7 @@ module rag_arbiter (
     assign all_hold = (joined_live & ~hold_reg) == 4'd0;
     assign expired = wait_count >= drop_wait;
     assign at_sample = position >= 7'd2 && position <= LAST_SAMPLE;
-    assign flush = resync_pending | behind;
+    assign flush = resync_pending | behind | ahead;
     assign time_reload = running ? (position == 7'd0 && any_enabled && flush) : (any_enabled && hub_valid);
 
     always_comb begin
