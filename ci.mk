@@ -4,10 +4,13 @@ CI_OUT := $(BUILD)/ci
 CI_CORES ?= 4
 SIGNOFF ?= signoff
 
-CI_STEPS := ci-vectors ci-slot-proof ci-short-reset ci-sram-rules ci-node-function ci-top-function ci-place \
+CI_STEPS := ci-vectors ci-slot-proof ci-short-reset ci-sram-rules ci-before-mend ci-node-function ci-top-function ci-place \
             ci-equivalence ci-node-early ci-top-early
 
-.PHONY: ci slot-proof $(CI_STEPS)
+.PHONY: ci slot-proof test-before-mend $(CI_STEPS)
+
+test-before-mend:
+	BEFORE_MEND_OUT=$(BUILD)/before_mend tests/before_mend/run.sh
 
 # Every step runs even after a failure, and the last line counts them. The two function steps, which take
 # most of the time in their mutant runs, run side by side on CI_CORES each; their logs are shown in order.
@@ -59,6 +62,10 @@ ci-short-reset:
 # The SRAM pin rule monitor seen to fail on each rule, on scratch copies (about half a minute)
 ci-sram-rules:
 	SRAM_RULES_OUT=$(CI_OUT)/sram_rules tests/sram_rules/run.sh
+
+# Directed tests of the window, loop, hub time load back and core reset view, each seen to fail with its
+# mend taken out (about a minute)
+ci-before-mend: test-before-mend
 
 # Testbench, coverage and mutants of both levels
 ci-node-function:

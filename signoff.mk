@@ -38,7 +38,7 @@ signoff: rag_node rag_top
 	    *) failed=$$((failed + 1)) ;; \
 	  esac; \
 	done; \
-	for step in checks eco-base test-read-qualification xcheck sram-rules gls; do \
+	for step in checks eco-base test-read-qualification test-before-mend xcheck sram-rules gls; do \
 	  echo "== $$step"; \
 	  case $$step in gls*) jobs="-j $(GLS_JOBS) -O" ;; *) jobs= ;; esac; \
 	  if $(MAKE) --no-print-directory $$jobs $$step; then \
