@@ -103,6 +103,10 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Repair keeps 15% of each pin's capacitance limit in hand. The router can take a long net around the
+# partitions on TopMetal1, and one scan input's buf_1 then drove 314.5 fF against its 300 fF limit.
+export CAP_MARGIN = 15
+
 # The partitions' scan inputs run from the south pins up the spine, so they get repeaters before repair.
 export PRE_RESIZE_TCL = $(TOP_FLOW)/test_nets.tcl
 export TEST_REPEATER_CELL = sg13g2_buf_4
