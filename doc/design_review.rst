@@ -18,7 +18,8 @@ while building them. R1.3-10 to R1.3-12 were found by the short register
 port reset runs of release 1.3.3, and R1.3-13 and R1.3-14 by the SRAM pin
 rule monitor of release 1.3.4. R1.4-1 to R1.4-5 are the findings of the
 review of the release 1.4 plan (memory self-test), and its lesser points
-share the last row. A row marked open names the change that would close it.
+share their own row. R1.4.1-1 to R1.4.1-5 are defects of the release 1.4 RTL
+found after its layout, mended in release 1.4.1. A row marked open names the change that would close it.
 A row that is not covered names the reason.
 
 .. list-table::
@@ -529,7 +530,7 @@ A row that is not covered names the reason.
        reference and the model checks the slot of every lock.
    * - R1.1-10
      - A lost or cut frame resolves about 22 periods late, not 17 or 20, so
-       at the lower bound any ``DROP_WAIT`` of 26 cycles or less drops the
+       at the lower bound a ``DROP_WAIT`` of 26 cycles or less can drop the
        farthest stream, although the register accepts 1 and up.
      - minor
      - Figures corrected. The integration notes ask for ``DROP_WAIT`` of 27
@@ -888,8 +889,10 @@ A row that is not covered names the reason.
        progress when ``hresetn`` falls may carry one sample formed with that
        mix, and the integration notes pass it to the chip: a register port
        reset in traffic ends the frame in progress, whose last samples are
-       not to be used. Synchronizing the view's assertion would need new
-       flops.
+       not to be used. From release 1.4.1 the view's assertion passes two
+       flops too (R1.4.1-4), so the default set is loaded whole at one edge
+       and the mix through ``registers_alive`` is gone. A set crossing when
+       the reset clears the held set can still arrive mixed.
      - ``make short-reset-gls`` at fast and slow, which fails on these
        checks and is kept as a listed miss (``tests/README.rst``). The mix
        itself was not seen: every case ended with the RTL's outcome.
@@ -1042,3 +1045,82 @@ A row that is not covered names the reason.
        record's ``BIST_EN`` report; the four-state simulation and the
        shift simulation; the floorplan check and the top's LEF compared
        with release 1.3's.
+   * - R1.4.1-1
+     - A reader that has run ahead of its writer takes payload word ``3g``
+       of a frame before the frame writes it (invalid), waits for the
+       commit and then takes word ``3g + 1`` valid. Pair ``4g + 1``, which
+       holds ``d0[31:24]`` of the old word, counts as valid because only the
+       word holding a pair's last bit was checked, and every sample whose
+       window holds it uses stale bits. Pair ``4g + 2`` behaves the same.
+       At the top this reaches the sum for a stream that then holds and
+       joins.
+     - serious
+     - A pair is valid only when every word holding one of its bits was
+       valid when taken: the window checks the oldest kept word at each of
+       the three offsets that read it (interface, Read side, Window).
+     - ``tests/stale_pair`` (partition alone, orders 2 and 3): every nonzero
+       sample equals the frames as sent at its read position; 40 stale
+       samples before the mend, none after. Run by ``make
+       test-before-mend``, which also fails it with the mend taken out.
+   * - R1.4.1-2
+     - The loop made no correction when a frame entry found no record or
+       measured ``|e| >= 2^18``, and nothing relocked it. A node 3,800 ppm
+       off at ``LOOP`` 0x77 drifted 17 to 150 pairs for good, a stream that
+       locked while late joined later 14 samples early, and a stream at the
+       lower edge, whose entries came before its commits, drifted up to 10
+       samples while joined.
+     - serious
+     - An entry into an unresolved frame waits for its record within the
+       frame. The loop unlocks itself and relocks at the next release,
+       keeping its rate, on ``|e| >= 2^18`` or when it leaves a frame still
+       waiting; the releases concerned give zero samples and a joined
+       stream is dropped while it relocks (interface, Frame entry).
+     - ``tests/loop_tracking`` (partition, ±3,800 ppm, six ``LOOP``
+       settings, 1200 frames) and ``tests/loop_rejoin`` (top: a stream
+       locked while late that joins, a late spell, a stream at the lower
+       edge), both in ``make test-before-mend``.
+   * - R1.4.1-3
+     - The rate update shifted ``(d << 2) - (step - 0x10000)`` right with
+       floor and kept no fraction, so a rate that had to rise stopped up to
+       ``2^rate_shift - 1`` short of its target (125 against 249 at a rate
+       shift of 7), and the phase loop then held a standing error of up to
+       15 pairs at -3,800 ppm. Found by ``tests/loop_tracking``.
+     - serious
+     - The rate keeps 7 fraction bits below the step's last bit and the
+       step takes it rounded, so every shift up to 7 reaches its target
+       (interface, Read side).
+     - ``tests/loop_tracking``: the learned offset ends at ±249 against
+       ±249.0 in every case; the bench's vectors were made again from the
+       model with the same rule.
+   * - R1.4.1-4
+     - The core reset view was cleared by the synchronized core reset at
+       once, so its fall came at any phase of ``hclk`` and was data for
+       several flops: bits 0 and 1 of the register port's state could split
+       at the end of a waiting status read and give ``WRITE_CHECK``, which
+       writes the last-written register with the read's ``HWDATA`` and
+       sends its request, and the crossing's request flops could split. The
+       register port reset's view on ``clk_core`` had the same form.
+     - serious
+     - Each view clears only its first flop at once, so a pulse of any
+       length is seen, and passes both edges of the reset through two more
+       flops of its own clock, which have no reset. The register port sees
+       a core reset one or two ``hclk`` edges later and its release one
+       edge later than before; the interface's release timing and the
+       bench's vectors follow it.
+     - ``tests/core_reset_read``: with the split modelled wherever the view
+       changes within 0.5 ns of an ``hclk`` edge, 15 of 380 phases wrote a
+       register before the mend, none met the condition after.
+   * - R1.4.1-5
+     - After a ``TIME_CMD`` load that moved hub time back by ``D`` periods
+       no token was issued until hub time caught up, so the output stopped
+       for about ``1.175 D`` cycles (2,304 cycles at ``D`` = 2,000,
+       70,452 at 60,000).
+     - serious
+     - The arbiter also resynchronizes when hub time falls more than 64
+       periods behind ``rd_time + OUT_DELAY``, as when it runs more than 64
+       ahead (interface, Resynchronization). A rise of ``OUT_DELAY`` by more
+       than 64 now resynchronizes too.
+     - ``tests/time_load_back`` (top, four streams, ``D`` = 1,205, 2,000 and
+       60,000): the output pauses at most 5 cycles, ``RESYNCS`` counts one
+       for each load and every frame's CRC is good. A rise of
+       ``OUT_DELAY`` by more than 64 takes the same test and was not run.

@@ -326,6 +326,17 @@ Clocks
      - 125 MHz
      - test modes only, held low in func mode
 
+``time_ref`` may be up to 500 ppm and ``clk_core`` up to 100 ppm off
+nominal. ``time_ref`` has to be the reference that the nodes' time bases
+follow, because hub time counts it and the loop can only track node sample
+rates within 3900 ppm of the hub's (a rate change of at most 64/256 period a
+frame). At the reset value of ``LOOP``, the settled loop holds each stream
+within 0.03 sample of its timestamps for nodes within 3900 ppm. The
+partition's loop tracking runs (``tests/loop_tracking``, reset ``LOOP``, 3,800
+and 3,900 ppm either way) gave at most 0.017 sample from 40 frames after the
+lock. At the slowest ``LOOP`` settings the rate takes several hundred frames
+to settle, and a stream relocks while its error reaches 4 samples.
+
 Every clock enters on Metal2 or Metal3 at one pin. The pin centres below are
 those of release 1.3's pin table, which release 1.4 keeps with the east edge
 moved out by 17.28 um (origin at the south-west corner):
@@ -363,9 +374,6 @@ moved out by 17.28 um (origin at the south-west corner):
      - 1932.0, 0
      - register port reset synchronizer
 
-``time_ref`` has to be the reference that the nodes' time bases follow,
-because hub time counts it and the loop can only track node sample rates
-within 3900 ppm of the hub's (a rate change of at most 64/256 period a frame).
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip balances the PCS and the receiver to that arrival.
 That arrival was not measured at release 1.4, because sign-off's clock
@@ -927,7 +935,7 @@ reset value is 48) for the stream to ride through without a drop.
 
 ``DROP_WAIT`` and receiver stalls share a lag of 64 periods before the output
 resynchronizes. With the default ``DROP_WAIT`` of 48 cycles, a receiver stall
-of up to 75 cycles, or 27 cycles during a drop wait, is bridged without loss.
+of up to 73 cycles, or 25 cycles during a drop wait, is bridged without loss.
 
 Known limits
 ------------
@@ -964,8 +972,8 @@ Known limits
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).
 - A frame of the farthest stream that never arrives, fails its header check
   or loses its last words stops the releases for up to about 22 periods
-  while the stream waits for it, and a ``DROP_WAIT`` below 27 cycles then
-  drops the stream. A frame that arrives whole but fails its CRC costs only
+  while the stream waits for it, and a ``DROP_WAIT`` below 27 cycles can
+  then drop the stream. A frame that arrives whole but fails its CRC costs only
   its own samples.
 - After a core reset the output starts only once the ``TIME_SOURCE`` stream
   commits a frame. While that node is down, software can name another stream

@@ -221,19 +221,25 @@ Read side
 The loop keeps the read position ``p``, an unsigned 32-bit number of node
 pairs with 16 fraction bits, so ``p[31:22]`` is the frame number and
 ``p[21:16]`` the pair within it, the slot ``r`` of that frame, and the rate
-``step`` (1.0 is 0x10000). ``r`` steps to ``r + 1`` (to 0 after 20) whenever
+``q``, a signed offset with 7 more fraction bits than ``p``. The position
+advances by ``step = 0x10000 + ((q + 64) >>> 7)``, which is ``q`` rounded
+(1.0 is 0x10000). ``r`` steps to ``r + 1`` (to 0 after 20) whenever
 the frame number of ``p`` steps.
 
 **Lock.** When the loop is unlocked and the stream has a reference frame, the
 next ``rd_en`` (the locking release, with ``rd_time = t``) locks it:
 ``p = (n_last << 22) + (((t << 8) - T_last) << 8)`` taken modulo 2^32, and
-``step = 0x10000``, and ``r`` is ``s_last + (F - n_last)`` modulo 21 for the
+``q = 0`` (``step = 0x10000``), and ``r`` is ``s_last + (F - n_last)`` modulo 21 for the
 frame ``F`` of ``p``, with ``F - n_last`` taken as a 10-bit signed difference.
 The locking release and the release after it are void:
 their samples are zero, their reads do not count, and they enter no frame.
+A release while the loop is unlocked that does not lock it (before the
+stream has a reference frame, for example) also gives a zero sample.
 The release after the locking one uses ``p + step``, and so on. ``rd_sync``
 and a new time base unlock the loop, from the cycle after the ``rd_sync``
-pulse; a release in the pulse cycle still belongs to the old lock.
+pulse; a release in the pulse cycle still belongs to the old lock. The loop
+also unlocks itself when its position has left the timestamps (see Frame
+entry), and then locks again at the next release as above but keeps ``q``.
 
 **Advance.** Each ``rd_en`` uses the current ``p`` for its sample, and then
 ``p`` advances by ``step + c``, where ``c`` and any change of ``step`` come
@@ -248,10 +254,12 @@ word once. Every ``rd_en`` reads the two words after the last word taken,
 one from each bank. A counting release takes those of them up to the last
 word of its pair ``f+2``, so 0, 1 or 2 words, and the others are discarded.
 After a lock the first word to take is the first word of pair ``f+1`` of the
-first counting release, and that release takes nothing. A pair is valid when,
-in the cycle of the release that takes the word holding its last bit, its
-block is marked and its slot's record names its frame, as both stood before
-any commit in that cycle. The samples of the first two counting releases
+first counting release, and that release takes nothing. A word is valid
+when, in the cycle of the release that takes it, its block is marked and its
+slot's record names its frame, as both stood before any commit in that
+cycle. A pair is valid when every word that holds one of its bits was valid,
+so a pair of two words is invalid if either was taken before its frame
+committed. The samples of the first two counting releases
 after a lock are zero, and so is every sample whose four pairs are not all
 valid, so the first four samples after a lock are zero. A lock discards the
 valid pairs and any correction pending from before it.
@@ -261,19 +269,46 @@ differs from that of the previous release (for the first counting release,
 the locking release) enters frame ``F``. It clears the record of slot
 ``r - 2`` (modulo 21) if that names a frame at or before ``F - 2``, compared
 as a 10-bit signed difference, so that a frame is never read again 21 x 1024
-frames later. If the record of slot ``r`` holds
-frame ``F`` with timestamp ``T_F``, the phase error is
+frames later.
+
+If the record of slot ``r`` holds frame ``F`` with timestamp ``T_F``, the
+entry measures. The phase error is
 ``e = (F << 22) + (((rd_time << 8) - T_F) << 8) - p`` (signed 32 bit), and if
 ``|e| < 2^18`` the correction is ``c = e >>> phase_shift`` limited to
 ``[-32768, 32767]``. If the record of slot ``r - 1`` (20 when ``r`` is 0)
-holds frame ``F - 1`` too (whatever ``e`` is) and ``d = 16384 - (T_F - T_(F-1))`` has ``|d| <= 64``, the rate
-becomes ``step + (((d << 2) - (step - 0x10000)) >>> rate_shift)``, also two
-releases later.
+holds frame ``F - 1`` too (whatever ``e`` is) and
+``d = 16384 - (T_F - T_(F-1))`` has ``|d| <= 64``, the rate becomes
+``q + (((d << 9) - q) >>> rate_shift)``, also two releases later.
+
+If the record does not hold ``F`` and ``F`` is not yet resolved, the
+measurement waits for it. The first counting release still in frame ``F``
+that finds the record measures in the same way, with its own ``p`` and
+``rd_time``, and its correction and rate go into the advance of the second
+release after it. An entry into a frame that is resolved without a record
+(a lost frame) measures nothing, and the position runs on at ``step``.
+
+The loop unlocks itself when an entry measures ``|e| >= 2^18`` (4 pairs),
+or when a counting release enters the next frame while the measurement of
+``F`` still waits and ``F`` is still not resolved, so the reader has run
+ahead of the frames. It unlocks in the cycle after the measuring release or
+in the cycle of the entering release. The measuring release, the entering
+release and any release in the cycle of the unlock give zero samples, and
+the next release locks the loop again. A joined stream stops holding while
+it relocks, so the arbiter drops it, and it can join again at a later
+header 0.
 
 **Hold.** ``hold`` is high while the loop is locked and the frame of pair
 ``f + 10`` (``(f + 10) >> 6``) is resolved, that is, ``n_done`` is at or past
 it. The margin of 8 pairs covers the releases that the arbiter can make
 before it sees ``hold`` fall.
+
+``hold`` is registered. It falls two cycles after the ``rd_en`` that moves
+pair ``f + 10`` into a frame that is not resolved. It rises in the cycle
+after the status pulse that resolves that frame, or six cycles after word 1
+of a header that skips frames. ``st_locked`` changes two cycles after the
+locking ``rd_en``, the ``rd_sync`` pulse or the cycle in which the loop
+unlocks itself. The top registers ``hold`` and
+``st_locked`` once more before the arbiter acts on them.
 
 Interpolation and gain
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -302,8 +337,15 @@ pairs must still be valid. ``FARROW_ORDER = 3`` selects the cubic form.
 
 ``smp_valid`` is high 14 cycles after every ``rd_en`` for which
 ``cfg_enable`` was high two cycles before, whether or not the stream is
-joined. Both edges of ``cfg_enable`` restart the stream, so a disabled
-partition is unlocked and its ``hold`` is low.
+joined. A sample is scaled by the ``cfg_gain`` of the ninth cycle after its
+``rd_en``, which at the top is the gain of the configuration set that the
+core holds in that cycle.
+
+Both edges of ``cfg_enable`` restart the stream, so a disabled partition is
+unlocked and its ``hold`` is low. The restart acts in the cycle after the
+edge that samples the new ``cfg_enable``, and a release in that cycle is
+void. After a rise, a ``node_sof`` sampled at the next edge or later starts
+a frame.
 
 Partition status timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,6 +359,12 @@ word 1 gives ``st_bad`` alone with no other effect. A frame commits only after
 its last bank write. The overflow test is taken against the window of the
 next release.
 
+A commit, a resolve, a skip of frame numbers and the clearing of a block's
+mark act at the fifth ``clk_core`` edge after the link word, which is the
+edge at which its status pulse rises. A release in the cycle of
+``st_commit`` therefore already sees the commit. A payload word is written
+into its bank at the sixth edge.
+
 Top level operation
 -------------------
 
@@ -324,15 +372,24 @@ Top level operation
 fraction. ``time_ref`` is synchronized by two flip-flops and every rising edge
 adds 2500 (9.765625 periods) to the reference count ``R``. Hub time is
 ``R + min(218 * c, 2499)``, where ``c`` counts core cycles since the last edge.
-After a core reset hub time is invalid. The first frame that stream
+It shows a rise at the third ``clk_core`` edge after the edge that samples
+it, and a ``time_ref`` that is high when the core leaves reset counts as a
+rise. After a core reset hub time is invalid. The first frame that stream
 ``TIME_SOURCE`` commits while enabled loads it, so that hub time becomes that
 frame's timestamp plus ``LINK_DELAY`` periods, four core cycles after the
 cycle in which the partition's ``st_commit`` is high. The load sets ``R`` to
 that value less the extrapolation ``min(218 * c, 2499)`` and leaves ``c``
 running, so hub time does not jump at the next ``time_ref`` edge. A write of
-``TIME_CMD`` makes the next such commit load it again. Only one stream loads
-hub time because ``OUT_DELAY`` and ``LINK_DELAY`` are set for the fibers of
-that stream.
+``TIME_CMD`` makes the next such commit load it again: a ``TIME_CMD`` whose
+set reaches the core no later than the edge at which the time source's
+``st_commit`` rises loads hub time at that commit, and a later one at the
+next commit. A load can move hub time forward or back, and a move of more
+than 64 periods either way makes the arbiter resynchronize (see
+Resynchronization), so the output resumes within a frame. Only one stream
+loads hub time because ``OUT_DELAY`` and
+``LINK_DELAY`` are set for the fibers of that stream. The due and
+resynchronization tests below use the hub time of the cycle before, and a
+start or a reload of ``rd_time`` uses that of the current cycle.
 
 **Releases.** The arbiter issues one token per cycle at most, in frames of
 67 tokens: header 0, header 1, 64 samples and the trailer. A sample token is a
@@ -340,10 +397,11 @@ release: it pulses ``rd_en`` in every partition with ``rd_time``, and then
 ``rd_time`` counts up by one. A sample token is issued when hub time is valid,
 the sample is due (hub time's integer part is at least
 ``rd_time + OUT_DELAY``), every joined stream holds, and fewer than 22 tokens
-have been issued whose words the port has not yet transferred. Header 1 and
-the trailer need only the last condition. Header 0 also waits until sample 0
-of its frame is due, so that the streams it names are exactly those that
-sample 0 is released with.
+are outstanding. A token is outstanding from the cycle after its issue to the
+cycle in which the port transfers its word. Header 1 and the trailer need
+only the last condition. Header 0 also waits until sample 0 of its frame is
+due, so that the streams it names are exactly those that sample 0 is
+released with.
 
 **Join and drop.** A stream joins when header 0 of a frame is issued, if it
 is then enabled, locked and holding. A joined stream that does not hold
@@ -364,17 +422,29 @@ streams joined when the sample was released, limited to 16 bits signed.
 
 **Resynchronization.** When hub time's integer part exceeds
 ``rd_time + OUT_DELAY + 64``, the output has fallen behind more than the
-buffers can bridge. The arbiter completes the frame in progress with samples
-of no stream, issued without waiting for them to fall due, then sets
-``rd_time`` to hub time less ``OUT_DELAY``, pulses ``rd_sync`` and lets every
-stream join again. ``RESYNCS`` counts.
+buffers can bridge. When it is below ``rd_time + OUT_DELAY - 64``, as after a
+``TIME_CMD`` load that moved hub time back or a rise of ``OUT_DELAY`` by more
+than 64, the output is ahead by more than it should wait for. Either test is
+made in every cycle. The arbiter completes
+the frame in progress with samples of no stream, issued without waiting for
+them to fall due, then sets ``rd_time`` to hub time less ``OUT_DELAY``,
+pulses ``rd_sync`` and lets every stream join again. It loads ``rd_time``
+from the hub time of the cycle after the trailer (or of a later cycle
+between frames, if the test first holds then), and ``rd_sync`` pulses in
+the next cycle. The header 0 decided in the ``rd_sync`` cycle joins the
+streams that were locked and holding before the pulse. Each of them relocks
+at its next release, so its first four samples are zero. ``RESYNCS``
+counts.
 
 **Start and stop.** When a stream is enabled and hub time is valid, and the
 output is stopped, ``rd_time`` is set to hub time less ``OUT_DELAY`` and a new
-frame starts. When the last stream is
-disabled, the frame in progress is completed with samples of no stream at
-the normal pace, and the output then stops. The output buffer drains and
-``up_valid`` falls once it is empty.
+frame starts. With hub time valid, the arbiter takes ``rd_time`` at the
+first ``clk_core`` edge after the set that enables the stream reaches the
+core (or after a memory self-test ends with a stream enabled), and header 0
+can be issued from the next cycle. When the last stream is disabled, the
+frame in progress is completed with samples of no stream at the normal pace,
+and the output then stops. The output buffer drains and ``up_valid`` falls
+once it is empty.
 
 Output frame
 ------------
@@ -407,8 +477,12 @@ read-only register, and a write of a value outside its range.
 Configuration registers live on ``hclk``. They read back at once with no wait
 state. A write takes one wait state, because the value is checked in the
 data phase. Bits outside a register's fields must be zero (a sign-extended
-gain is refused). The values reach the core as one set, in order, within 12
-core cycles plus 6 ``hclk`` cycles of the write.
+gain is refused). A write whose value is refused takes its wait state and
+then the ERROR response. The values reach the core as one set, in order,
+within 12 core cycles plus 6 ``hclk`` cycles of the write. A new
+``OUT_DELAY`` acts in a load of ``rd_time`` from the first cycle after its
+set reaches the core, and in the due and resynchronization tests from the
+second. A new ``DROP_WAIT`` counts from the first.
 
 ========== ============ ====== =========== ========================================================
 Address    Name         Access Reset       Fields
@@ -428,8 +502,20 @@ Address    Name         Access Reset       Fields
 ========== ============ ====== =========== ========================================================
 
 Status registers live in the core. A read of one holds ``ahb_hreadyout`` low
-while the request crosses to the core and back (5 to 8 ``hclk`` cycles) and
-returns the value that the core had when the request arrived.
+while the request crosses to the core and back, and returns the value of the
+``clk_core`` cycle in which the request leaves its two-flop synchronizer.
+With ``hclk`` at 100 MHz the read takes 5 or 6 wait states (one ``hclk``
+cycle to send the request, three ``clk_core`` edges to take and answer it,
+and two ``hclk`` edges to synchronize the acknowledge). A slower ``hclk``
+never takes more, and once its period exceeds three ``clk_core`` periods
+(below about 39 MHz) a read takes 4.
+
+``hclk`` may run at any frequency up to 100 MHz. The upper end is the 10 ns
+period at which the constraints time the register port and its 4.7 ns
+AHB-Lite budgets. The crossings set no lower end, because the configuration
+set, the status request and both acknowledges are toggles that the receiving
+side waits for at any ratio of the two clocks, so a slower ``hclk`` only
+stretches the ``hclk`` cycles of the counts above.
 
 ========== ============ ====== ==========================================================================
 Address    Name         Access Fields
@@ -532,8 +618,8 @@ reset                                      core leaves reset; the core then acce
 Register port reset during a test          The registers return to their reset values
                                            (ENABLE 0) and the test runs to its end; its
                                            result is read after the reset as usual
-Status read in the first cycle after a     ERROR, as every status register (Release timing)
-core reset
+Status read in the first two cycles after ERROR, as every status register (Release timing)
+a core reset
 Access in the first cycle after a          Taken like any other, an MBIST_CTRL write and a
 register port reset                        status read included
 ========================================== ====================================================
@@ -558,8 +644,10 @@ test runs (at the top this is always the case, since the top only sends a
 start to idle partitions). In an idle partition ``mbist_done`` falls at the
 second ``clk_core`` edge after the edge that samples ``mbist_start``, and
 rises at the 10,245th, with ``mbist_fail``, ``mbist_fail_row`` and
-``mbist_fail_bank``, which hold until the next start or a core reset. A
-start while a test runs is ignored. ``rd_en`` must stay low from
+``mbist_fail_bank``, which hold until the next start or a core reset. In a
+partition that is not idle, ``mbist_done`` falls at the first edge at which
+the stream is disabled and its pipelines have drained, and rises 10,243
+edges later. A start while a test runs is ignored. ``rd_en`` must stay low from
 ``mbist_start`` until ``mbist_done`` rises, and the top holds it low because
 it sees every stream disabled.
 
@@ -586,15 +674,15 @@ the reset ends.
      - Low whenever ``up_valid`` is low.
    * - ``up_data``
      - While ``up_valid`` is low, the oldest entry of the three-word stage in
-       front of the output register, which is the word transferred three
-       words before the newest (the third-last word transferred since the
-       core reset). It is zero until three words have been transferred after
-       a core reset. For example, when the output stops after a frame it
-       shows word 64 of that frame.
+       front of the output register, which is the third-last word
+       transferred since the core reset. It is zero until three words have
+       been transferred after a core reset. For example, when the output
+       stops after a frame it shows word 64 of that frame.
    * - ``ahb_hreadyout``
      - High whenever no transfer is in its data phase. A configuration read
-       takes no wait state, a write one, a status read 5 to 8, and an ERROR
-       response ends as described under AHB-Lite behaviour.
+       takes no wait state, a write one, a status read as given under
+       Registers, and an ERROR response ends as described under AHB-Lite
+       behaviour.
    * - ``ahb_hresp``
      - OKAY except in the two cycles of an ERROR response.
    * - ``ahb_hrdata``
@@ -657,8 +745,12 @@ and the core part of the top are cleared: buffers invalid, loops unlocked,
 hub time invalid, counters zero, the output idle and the sequence number
 zero. ``up_valid``, ``up_sof``, ``up_eof`` and ``up_data`` are low from the
 assertion. The registers keep their values and can be read and written
-throughout. A read of a status register while the core is in reset,
-including one already waiting when the reset arrives, ends with ERROR. When
+throughout. A read of a status register while the core is in reset ends
+with ERROR. The register port sees the reset arrive through its view of the
+core reset, one or two ``hclk`` edges after the core's synchronized reset
+falls (three flops, the first cleared at once), and a status read still
+waiting at that edge ends with ERROR. One whose answer came in before it
+ends with OKAY and the value read before the reset. When
 the reset ends, the register port sends the configuration again without any
 bus access, so enabled streams start again by themselves. From the first
 status read that gets OKAY every counter reads zero, HUB_VALID is low, and
@@ -689,38 +781,38 @@ Release timing
 Edges are counted at the block's registers, as for the port budgets. We call
 ``C`` the second rising edge of ``clk_core`` after ``rst_core_n`` rises, where
 the core leaves reset, and ``H1``, ``H2`` and so on the rising edges of
-``hclk`` after ``C``. The register port sees the core leave reset through two
-``hclk`` flops, at ``H2``, and then sends the configuration.
+``hclk`` after ``C``. The register port sees the core leave reset through its
+reset view, at ``H3``, and then sends the configuration.
 
 ================================================ ===============================================
 After a core reset                               Outcome
 ================================================ ===============================================
-Status read, address phase ending at ``H2`` or   ERROR
+Status read, address phase ending at ``H3`` or   ERROR
 earlier
-Status read, address phase ending at ``H3`` or   OKAY
+Status read, address phase ending at ``H4`` or   OKAY
 later
-Configuration                                    leaves at ``H3`` and reaches the core at the
-                                                 third ``clk_core`` edge after ``H3``
+Configuration                                    leaves at ``H4`` and reaches the core at the
+                                                 third ``clk_core`` edge after ``H4``
 ``node_sof`` sampled before the fifth            ignored, with the rest of its frame
-``clk_core`` edge after ``H3``
+``clk_core`` edge after ``H4``
 ``node_sof`` sampled at that edge or later       starts a frame, if the stream is enabled
 ================================================ ===============================================
 
-So a status read issued in the first ``hclk`` cycle after the core reset
-ends (address phase from ``H1`` to ``H2``) always ends with ERROR, and one
-issued in the second cycle gets OKAY. The links open at the seventh
-``clk_core`` edge after ``C`` when ``H1`` comes less than 5.5 ns after ``C``,
-and at the eighth otherwise, and the configuration reaches the core at most
-6 ``clk_core`` cycles after ``C``. For example, with ``C`` 2 ns before an
-``hclk`` edge, a read issued at ``H1`` ends with ERROR, the core takes the
-configuration at ``C + 5``, a frame whose ``node_sof`` is sampled at
-``C + 6`` is ignored and one sampled at ``C + 7`` is taken.
+So a status read issued in the first or second ``hclk`` cycle after the
+core reset ends (address phase ending at ``H2`` or ``H3``) always ends with
+ERROR, and one issued in the third cycle gets OKAY. The links open at the
+eighth ``clk_core`` edge after ``C`` when ``H1`` comes less than 4.0 ns after
+``C``, and at the ninth otherwise, and the configuration reaches the core at
+most 7 ``clk_core`` cycles after ``C``. For example, with ``C`` 2 ns before an
+``hclk`` edge, a read issued at ``H2`` ends with ERROR, the core takes the
+configuration at ``C + 6``, a frame whose ``node_sof`` is sampled at
+``C + 7`` is ignored and one sampled at ``C + 8`` is taken.
 
 Counted from ``rst_core_n``, ``C`` comes 8.5 to 17.0 ns after it rises. A
-status read whose address phase ends at the first or second ``hclk`` edge
-after ``rst_core_n`` rises therefore ends with ERROR, one that ends at the
-fifth edge or later gets OKAY, and at the third and fourth edges the table
-decides.
+status read whose address phase ends at one of the first three ``hclk``
+edges after ``rst_core_n`` rises therefore ends with ERROR, one that ends at
+the sixth edge or later gets OKAY, and at the fourth and fifth edges the
+table decides.
 
 The register port leaves reset at the second rising edge of ``hclk`` after
 ``hresetn`` rises (``R2``). A transfer whose address phase ends at ``R2`` or
@@ -758,7 +850,7 @@ port resets.
 Each of these counts passes one synchronizer. Where the signal that it
 samples changes within 1 ns of an edge (``rst_core_n`` or ``hresetn`` rising
 within 1 ns of an edge of its own clock, ``C`` within 1 ns of an ``hclk``
-edge, or ``H3`` within 1 ns of a ``clk_core`` edge), that edge may or may not
+edge, or ``H4`` within 1 ns of a ``clk_core`` edge), that edge may or may not
 take the change, every count after it may move by one edge of that clock,
 and either outcome is correct. Everywhere else the outcome is fixed.
 
@@ -788,7 +880,7 @@ Pulse         Outcome
 ============= ==================================================================
 26 ns or more As for any register port reset: the transfers during the reset
               end at once with OKAY and no effect, the first read (``R3``)
-              takes 5 to 8 wait states and returns a current value, and the
+              takes its usual wait states and returns a current value, and the
               first write takes its wait state and reaches the core.
 7 to 26 ns    The same in every run. This is outside the stated minimum and
               not guaranteed at another ``hclk`` period. Pulses between 6
@@ -808,16 +900,16 @@ stages of that copy, a reset synchronizer whose second stage takes its
 first stage's 0 whatever its timing. The rest lie on the core side of the
 crossing, which the next paragraph explains.
 
-The register port reset clears the core's copy of it (``registers_alive``)
-at once, at any phase of ``clk_core``. In the ``clk_core`` cycle of that
-fall each bit of the core's configuration can take its old or its default
-value, because ``registers_alive`` selects the default set at their inputs
-and opens their clock gate, and the next edge loads the default set whole.
-So for one cycle the partitions and the output logic can see a mix of the
-old and the default set, and the output frame in progress when ``hresetn``
+The register port reset clears the first flop of the core's copy of it
+(``registers_alive``) at once, and the copy falls one or two ``clk_core``
+edges later through two more flops, so the core's configuration takes the
+default set whole at one edge. A set whose request is crossing when
+``hresetn`` falls can still reach the core with some bits of the held set
+already at their defaults, because the reset clears the held set on the
+``hclk`` side at once, and the output frame in progress when ``hresetn``
 falls may carry samples formed with it. Its last samples should not be used
-(this is read from the RTL and the timing check reports; the mix itself
-was not seen in the runs). The block needs no second reset.
+(this is read from the RTL; such a mix was not seen in the runs). The block
+needs no second reset.
 
 A stale read needs three things: the status request at 1 when the pulse
 falls (an odd number of status reads since the last register port reset,
@@ -833,7 +925,7 @@ every later read and write in the runs was correct. A configuration write at
 cycle after the reset ends avoids the case, as does the minimum length.
 
 At ``R3`` the core's copy of the register port reset (``registers_alive``),
-which passes two ``clk_core`` flops after ``R2``, can still hold the core's
+which passes three ``clk_core`` flops after ``R2``, can still hold the core's
 configuration at the default set. A write taken at ``R3`` waits for the
 acknowledge of the default set that the port sends at ``R3``, and in the
 runs no set sent after a reset reached the core before ``registers_alive``
@@ -858,9 +950,17 @@ Read of a configuration register after a write   Returns the new value, even bef
 Read of a counter in the cycle it counts         Returns the value before or after the count (either).
 Read of STATE just after a CTRL write            May show the state before the write takes effect.
 TIME_CMD twice before the next commit            One load.
-Status read when the core enters reset           ERROR.
-Status read just after a core reset              ERROR in the first ``hclk`` cycle after the reset
-                                                 ends, OKAY from the second (see Release timing).
+Status read when the core enters reset           ERROR if still waiting when the register port sees
+                                                 the reset, OKAY with the value read before it if
+                                                 answered earlier (see Resets).
+Status read just after a core reset              ERROR in the first two ``hclk`` cycles after the
+                                                 reset ends, OKAY from the third (see Release
+                                                 timing).
+TIME_CMD or MBIST_CTRL request crossing when the Lost if the core had not taken its set when the
+core enters reset                                reset arrived. Hub time loads at the first commit
+                                                 after the reset in any case, and a lost self-test
+                                                 start must be written again. A request written
+                                                 while the core is in reset is kept.
 Transfer at the last edge of a register port     No effect, OKAY at once. A transfer in the next
 reset                                            cycle is taken.
 Configuration write in the first cycle after a   Taken, and sent once the default set that the port
@@ -893,7 +993,10 @@ then takes its group's shift clock from ``u_scan_ctrl`` in place of
 ``clk_core`` or ``hclk``, and the reset synchronizers are bypassed, so
 ``rst_core_n`` and ``hresetn`` act on the flops directly, on assertion and on
 release. A tester stops ``clk_core`` and ``hclk`` low and holds ``time_ref``
-before ``scan_mode`` rises, and runs only ``test_clk`` (125 MHz).
+before ``scan_mode`` rises, and runs only ``test_clk`` (125 MHz). It stops
+``clk_core`` at least four ``clk_core`` edges after the last ``time_ref``
+rise, so that the rise has reached hub time and none is left in the
+synchronizer for capture to count.
 
 ======== ============= ============ ========================================================
 Mode     ``scan_mode`` ``scan_en``  Edges of group ``g`` after ``scan_mode`` rises

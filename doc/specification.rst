@@ -464,15 +464,20 @@ window's four pairs are taken from the four kept words, oldest first, at a
 bit offset of ``32 - 8 ((f - 1) mod 4)``, pair index counted within the
 slot.
 
-A pair's valid bit is that of its block mark and slot record in the cycle of
-the release that takes the word holding its last bit, as they stood before
-any commit in that cycle. Release 1.0 read pairs ``f+1`` and ``f+2`` at
-every release and took their validity from the last such read, which can be
-one release later. The two differ only when a pair's frame commits between
-those two releases while the stream does not hold, and the stream then joins
-while the pair is still in the window. A stream that holds has every frame
-up to its pair ``f+2`` resolved, so the samples of joined streams are the
-same.
+Each kept word carries the valid bit of its block mark and slot record in
+the cycle of the release that took it, as they stood before any commit in
+that cycle, and a pair is valid only when every word that holds one of its
+bits is. Pairs ``4g + 1`` and ``4g + 2`` span two words. A reader that has
+run ahead of its writer can take the first word of a group before the frame
+writes it and, after the commit, the second one valid, and without the
+first word's bit the pair would carry the old word's bits into every sample
+whose window holds it. The window stage therefore checks the oldest kept
+word at each of the three offsets that read it. A word taken at the edge
+that writes its row is invalid in the same way, because its block mark is
+cleared before the write and set only by the commit, so every pair that
+holds one of its bits reads as zero. With this rule every nonzero sample is
+formed from the frames as the node sent them, whether or not the stream
+held when its words were taken.
 
 The read rows of the next release depend only on the fetch position, so the
 carry of the phase accumulator no longer reaches the read address. It only
@@ -588,7 +593,7 @@ A frame that loses its last words is cut short only by the next
 up to about 22 periods (26 cycles), which is less than the default drop wait
 (48 cycles, 41 periods), so it is not dropped and the other streams only
 take the lag, which is recovered afterwards. A ``DROP_WAIT`` of 26 cycles or
-less drops it instead, so integration keeps ``DROP_WAIT`` at 27 or more where
+less can drop it, so integration keeps ``DROP_WAIT`` at 27 or more where
 the farthest stream sits at the lower bound (finding R1.1-10).
 
 Lag tolerance
@@ -597,16 +602,21 @@ Lag tolerance
 The 64 periods of lag are shared between drop waits and receiver stalls.
 While the arbiter waits for a stream that does not hold, or while the
 receiver holds ``up_ready`` low and 22 tokens are outstanding, no release is
-made and the lag grows by 0.851 periods a cycle. Afterwards the arbiter
-releases at up to one token a cycle, against the 67 tokens in 75.2 cycles of
-the steady state, so the lag falls by about 0.1 sample a cycle and 64 periods
-are recovered in about 615 cycles.
+made and the lag grows by 0.851 periods a cycle. Afterwards the 22-token
+rule sets the pace. A token holds its place from the cycle in which it is
+issued to the cycle in which its word is transferred, 24 cycles for a
+release with nothing ahead of it, so at most 22 tokens go out in 24 cycles.
+With 64 samples in every 67 tokens that is 0.876 samples a cycle against
+the 0.851 periods at which hub time moves, so the lag falls by about 0.025
+sample a cycle and 64 periods take about 2,600 cycles to recover. Stalls and
+drop waits that come closer together than their recovery add up.
 
 ``DROP_WAIT`` is at most 64 cycles (54 periods), so a drop wait alone never
-resynchronizes the output. With the default of 48 cycles (41 periods), a
-receiver stall of up to 27 cycles can fall inside a drop wait, and a stall of
-up to 75 cycles on its own, before the lag passes 64 and the arbiter
-resynchronizes.
+resynchronizes the output. The output runs one to two periods behind hub
+time in steady state, so with the default ``DROP_WAIT`` of 48 cycles
+(41 periods) a receiver stall of up to 25 cycles can fall inside a drop
+wait, and a stall of up to 73 cycles on its own, before the lag passes 64
+and the arbiter resynchronizes.
 
 Releases and latency
 --------------------
@@ -686,7 +696,13 @@ design review.
   an overflow no longer invalidates pairs that the reader still needs.
 - Frame entry takes the phase and rate corrections from the slot records,
   which hold the frame number and timestamp of the frame last committed into
-  each slot. A slot whose record names another frame gives no correction.
+  each slot. An entry whose frame has not committed yet waits for its record
+  within the frame, and a lost frame gives no correction. A loop whose
+  position has left the timestamps (a phase error of 4 pairs or more, or a
+  reader that has run ahead of its frames) locks again and keeps its rate,
+  so no stream stays misaligned, and a joined stream is dropped while it
+  relocks. The rate keeps 7 fraction bits below the step, so that a rate
+  shift of up to 7 does not stop the rate short of its target.
 - A stream joins when header 0 of an output frame is issued, and header 0
   waits until sample 0 is due, because the header reports the streams joined
   at sample 0.
@@ -694,8 +710,10 @@ design review.
   replaces the rule on output buffer fill. After a short stall the old rule
   let a released sample wait well over 24 cycles.
 - The arbiter resynchronizes when hub time runs more than 64 periods ahead of
-  ``rd_time + OUT_DELAY``. Without it, a long receiver stall left the output
-  sending zeros for many times the stall.
+  ``rd_time + OUT_DELAY`` or falls more than 64 periods behind it. Without
+  the first test, a long receiver stall left the output sending zeros for
+  many times the stall, and without the second, a ``TIME_CMD`` load that
+  moves hub time back stopped the output for as long as the move.
 - Hub time is loaded from the first committed timestamp of stream
   ``TIME_SOURCE`` plus ``LINK_DELAY``, because ``time_ref`` carries no count
   and hub time has no other way back to the nodes' time base after a core
@@ -1079,15 +1097,17 @@ mode so that the reset pin controls the flops.
    * - ``u_hreset_sync``
      - ``hclk``
      - the register port
-   * - ``rag_sync`` cleared by ``rst_core_n``
+   * - ``u_core_reset_view`` (``rag_reset_view``), first flop cleared by the core reset
      - ``hclk``
-     - view of the core reset for the ``hclk`` side of ``u_cdc``
-   * - ``rag_sync`` cleared by ``hresetn``
+     - view of the core reset for ``u_ahb`` and the ``hclk`` side of ``u_cdc``
+   * - ``u_hreset_view`` (``rag_reset_view``), first flop cleared by the register port reset
      - ``clk_core``
      - view of the register port reset for the core side of ``u_cdc``
 
-The two cross-domain views let each side see the other's reset at once and
-leave it two of its own clock edges after the release. What a reset of one
+The two cross-domain views let each side see the other's reset one or two
+of its own clock edges after it arrives, and leave it three edges after the
+release, with every register behind the view taking both changes at the
+same edge. What a reset of one
 domain alone does is given in the interface specification under Resets. A
 core reset keeps the registers, which send the configuration again when it
 ends. A register port reset disables every stream, and the core completes
@@ -1107,8 +1127,12 @@ cycles of its write. A status read crosses the same way: the request toggle
 goes to the core, which captures the value into a holding register and
 toggles back. The bus waits for the whole round trip, two synchronizers and
 a capture cycle, and the interface gives the resulting wait in ``hclk``
-cycles. A request that is waiting when the core enters reset ends with
-ERROR through the core reset view. A register write takes one wait state
+cycles. Each side sees the other's reset through a reset view of three
+flops on its own clock: the first is cleared by that reset at once, so a
+pulse of any length is seen, and the other two carry both its arrival and
+its release, so every register behind the view sees them at the same edge
+and no decision is split between flops. A status read that is waiting when
+the register port sees the core reset ends with ERROR. A register write takes one wait state
 because its value is checked in the data phase, against the field's range
 and for zero bits outside the fields, before the register changes.
 ``time_ref`` is the only asynchronous input that is not a reset or a
