@@ -457,6 +457,38 @@ def core_release(rise, core_edge, hclk_edge):
     }
 
 
+def sync_margin(time, edge, period):
+    """Distance from time to the nearest edge of a clock that has an edge at edge."""
+    offset = (time - edge) % period
+    return min(offset, period - offset)
+
+
+def set_arrival(send, core_edge):
+    """A configuration set that leaves the register port at hclk edge send with
+    the crossing free reaches the core at the third clk_core edge after it.
+    Returns that edge and whether it is certain."""
+    arrival = next_edge(send, core_edge, CORE_PERIOD_NS) + 2 * CORE_PERIOD_NS
+    return arrival, sync_margin(send, core_edge, CORE_PERIOD_NS) >= SYNC_WINDOW_NS
+
+
+def waiting_set_send(arrival, hclk_edge):
+    """hclk edge at which a set that waited for the crossing leaves. The core
+    returns the acknowledge of the set ahead of it at that set's arrival, the
+    port sees it through two hclk flops, and the waiting set leaves at the next
+    hclk edge."""
+    send = next_edge(arrival, hclk_edge, HCLK_PERIOD_NS) + 2 * HCLK_PERIOD_NS
+    return send, sync_margin(arrival, hclk_edge, HCLK_PERIOD_NS) >= SYNC_WINDOW_NS
+
+
+def status_sample(address_edge, core_edge):
+    """clk_core edge after which a status read takes its value, and whether it
+    is certain. The request leaves at the hclk edge after the address phase and
+    passes two clk_core flops."""
+    leave = address_edge + HCLK_PERIOD_NS
+    sample = next_edge(leave, core_edge, CORE_PERIOD_NS) + CORE_PERIOD_NS
+    return sample, sync_margin(leave, core_edge, CORE_PERIOD_NS) >= SYNC_WINDOW_NS
+
+
 def status_after_core_reset(address_edge, release):
     """Response to a status read whose address phase ends at address_edge."""
     return "ERROR" if address_edge <= release["alive"] + 0.001 else "OKAY"
@@ -659,7 +691,14 @@ def mbist_registers(fault=None):
     return {"status": status, "row01": rows[0] | (rows[1] << 16),
             "row23": rows[2] | (rows[3] << 16), "rowob": rows[4]}
 
-# Accesses of one test at every macro, and clk_core cycles from the arrival of
-# the request to the fall of RUNNING
+# Accesses of one test at every macro, and clk_core edges from the rise of
+# RUNNING, at the edge after the request arrives, to its fall
 MBIST_ACCESSES = 2 * 10 * ROWS
 MBIST_CYCLES = 10249
+
+
+def mbist_fall(arrival, late):
+    """clk_core edge at which RUNNING falls after a request that arrived at edge
+    arrival. A partition whose stream the request's set disables in mid-payload
+    begins one edge late (late), and so does the fall."""
+    return arrival + 1 + MBIST_CYCLES + (1 if late else 0)

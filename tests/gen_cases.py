@@ -54,6 +54,7 @@ OP_HRESET_WRITE, OP_READ_RANGE, OP_SHORT_CORE_RESET, OP_SHORT_HRESET = 32, 33, 3
 OP_TESTER_CAPTURE, OP_CAPTURE_LINKS, OP_CAPTURE_EDGES = 40, 41, 42
 OP_MBIST_FAULT, OP_MBIST_START, OP_MBIST_WAIT, OP_MBIST_WINDOW = 43, 44, 45, 46
 OP_WRITE_BURST = 47
+OP_MBIST_PLAN = 48
 
 # Core reset options of the bench
 RESET_READS = 0x01
@@ -155,6 +156,89 @@ def register_write_release(low_ps, width_ps):
     if len(edges) != 1:
         raise ValueError(f"register port reset: the links open at edges {sorted(edges)}")
     return edges.pop()
+
+
+# Clocks of the bench, which places every edge on a fixed time: clk_core edge k,
+# as the bench counts cycles, at k - 0.5 periods, and hclk edge n at 3.3 + 10 n ns
+CORE_ORIGIN_NS = -0.5 * model.CORE_PERIOD_NS
+HCLK_ORIGIN_NS = 3.3
+
+
+def core_edge_time(k):
+    return CORE_ORIGIN_NS + k * model.CORE_PERIOD_NS
+
+
+def core_edge_number(time):
+    return round((time - CORE_ORIGIN_NS) / model.CORE_PERIOD_NS)
+
+
+def hclk_edge_time(n):
+    return HCLK_ORIGIN_NS + n * model.HCLK_PERIOD_NS
+
+
+def read_sample(address_edge):
+    """clk_core edge sampled by a status read whose address phase ends at hclk
+    edge address_edge, or None where its request meets an edge."""
+    sample, certain = model.status_sample(hclk_edge_time(address_edge), CORE_ORIGIN_NS)
+    return core_edge_number(sample) if certain else None
+
+
+class StartPlan:
+    """hclk edges of a self-test start: the address phase of its first write and
+    of the status reads around the rise and the fall of RUNNING, the clk_core
+    edge at which the request arrives, and the edge that each read samples
+    counted from the rise or the fall."""
+
+    def __init__(self, write_edge, arrival, late, rise, rise_edge, fall, fall_edge):
+        self.write_edge = write_edge
+        self.arrival = arrival
+        self.late = late
+        self.rise = rise
+        self.rise_edge = rise_edge
+        self.fall = fall
+        self.fall_edge = fall_edge
+
+
+def plan_start(after_cycle, writes=1, late=0, rise=None, fall=None, latest_arrival=None):
+    """Plan a self-test start that the bench makes once it stands at clk_core edge
+    after_cycle. A lone MBIST_CTRL write (writes 1) finds the crossing free. In
+    a burst of three, MBIST_CTRL last, the first write finds it free and the
+    other two wait and go together in the set sent when its crossing ends. late
+    names the streams that this set disables in mid-payload. The reads sample
+    edge rise from the rise of RUNNING and edge fall from its fall. The first
+    write time at which no crossing lies within 1 ns of an edge is taken, or
+    None if the request would arrive after latest_arrival."""
+    hclk = model.HCLK_PERIOD_NS
+    first = math.floor((core_edge_time(after_cycle) + 20.0 - HCLK_ORIGIN_NS) / hclk) + 2
+    for write_edge in range(first, first + 1000):
+        address = hclk_edge_time(write_edge)
+        arrival, certain = model.set_arrival(address + 3 * hclk, CORE_ORIGIN_NS)
+        if writes > 1 and certain:
+            send, certain = model.waiting_set_send(arrival, HCLK_ORIGIN_NS)
+            if send < address + (2 * writes + 1) * hclk:
+                raise ValueError("self-test start: the waiting set leaves before the burst has ended")
+            arrival, sent = model.set_arrival(send, CORE_ORIGIN_NS)
+            certain = certain and sent
+        arrival_edge = core_edge_number(arrival)
+        if latest_arrival is not None and arrival_edge > latest_arrival:
+            return None
+        if not certain:
+            continue
+        last_end = write_edge + 2 * writes
+        rise_edge = fall_edge = None
+        if rise is not None:
+            rise_edge = next((n for n in range(last_end + 1, last_end + 6)
+                              if read_sample(n) == arrival_edge + 1 + rise), None)
+            if rise_edge is None:
+                continue
+        if fall is not None:
+            target = model.mbist_fall(arrival_edge, late) + fall
+            lowest = math.floor((core_edge_time(target - 3) - HCLK_ORIGIN_NS) / hclk)
+            fall_edge = next((n for n in range(lowest, lowest + 4) if read_sample(n) == target), None)
+            if fall_edge is None:
+                continue
+        return StartPlan(write_edge, arrival_edge, late, rise, rise_edge, fall, fall_edge)
+    raise ValueError(f"self-test start: no write time after cycle {after_cycle}")
 
 
 class Source:
@@ -352,6 +436,20 @@ class Run:
     def mbist_start(self, accepted):
         """Write MBIST_CTRL, inside a test window of the monitor if it is to be accepted."""
         self.op(OP_MBIST_START, 1 if accepted else 0)
+
+    def mbist_plan(self, plan):
+        """Give the bench the timing of the next start, made by MBIST_START or by a burst."""
+        self.op(OP_MBIST_PLAN, plan.write_edge | (plan.late << 24),
+                0 if plan.rise is None else plan.rise_edge | ((plan.rise + 8) << 24),
+                0 if plan.fall is None else plan.fall_edge | ((plan.fall + 8) << 24))
+
+    def mbist_timed_start(self, cycle, rise=None, fall=None):
+        """Start a self-test at the first write time after core cycle cycle that the
+        plan allows, with the bench idle from that cycle."""
+        plan = plan_start(cycle, rise=rise, fall=fall)
+        self.mbist_plan(plan)
+        self.mbist_start(accepted=True)
+        return plan
 
     def mbist_end(self, fault=None, refused=False):
         """Wait for RUNNING to fall and read every field of a test that ran to its end."""
@@ -622,7 +720,9 @@ def idle():
     run.write(MBIST_CTRL, 0)
     run.wait(7000)
     run.mbist_cleared()
-    run.mbist_start(accepted=True)
+    run.wait(7100)
+    plan = run.mbist_timed_start(7100, rise=0, fall=-1)
+    print(f"idle: self-test 1 arrives at edge {plan.arrival}")
     run.wait(7300)
     run.read(MBIST_STATUS, model.MBIST_RUNNING, MBIST_FIELDS)
     run.mbist_start(accepted=False)
@@ -646,46 +746,72 @@ def idle():
               (4, "coupling", 128, 0, 1),
               (7, "alias", 510, 0, 0),
               ((0, 1), "stuck", 5, 17, 1)]
-    # Before the first of them stream 1 is enabled and sends a frame, and
-    # CTRL = 0 and the start reach the core in one set, in the middle of the
-    # next frame. Hub time was never loaded, so the arbiter stays idle and the
-    # start is accepted while the partition still writes that frame. Its test
-    # waits for the stream to drain, and after the test the stream starts
-    # afresh over the patterns.
+    # Each of these tests starts while stream 1's partition is busy. Stream 1
+    # is enabled and sends a frame, and in the payload of the next one GAIN1,
+    # CTRL = 0 and MBIST_CTRL are written back to back. The GAIN1 set holds
+    # the crossing, so the last two reach the core in one set. Hub time was
+    # never loaded, so the arbiter stays idle and the start is accepted in the
+    # cycle that disables the stream. The partition begins one edge late,
+    # once its link pipeline has drained, and the four tests read MBIST_STATUS
+    # at each of the edges from three before the fall of RUNNING to the fall.
+    # Enabled again after a test, the stream starts afresh over the patterns
+    # and commits every frame.
     source = Source(1, 0, 120, 60000.8, 700)
     h0 = hub_origin(0)
-    enable, start, again = 18200, 18352, 29000
-    brief = model.Acceptance()
-    resumed = model.Acceptance()
+    readings = [(-1, -1), (0, 0), (-1, -2), (0, -3)]
+    enable, again = 18200, 29000
+    committed = 0
     for index, fault in enumerate(faults):
         run.mbist_fault(fault)
-        if index == 0:
-            run.wait(enable)
-            run.write(CTRL, 0x2)
-            frames = run.schedule(source, h0, enable + 60, start + 30)
-            if not frames[-1].start_cycle < start + 12 < frames[-1].start_cycle + 40:
-                raise ValueError("idle: the start does not meet stream 1's frame in its payload")
-            for frame in frames[:-1]:
-                brief.receive(frame)
-            run.wait(start)
-            run.op(OP_MBIST_WINDOW, 1)
-            run.write_burst([(GAIN[1], 0x1234), (CTRL, 0), (MBIST_CTRL, 1)])
+        run.wait(enable)
+        run.write(CTRL, 0x2)
+        frames = run.schedule(source, h0, enable + 60, enable + 1000)
+        brief = model.Acceptance()
+        rise, fall = readings[index]
+        for cut in range(1, len(frames)):
+            start = frames[cut].start_cycle + 4
+            plan = plan_start(start, writes=3, late=0x2, rise=rise, fall=fall,
+                              latest_arrival=frames[cut].start_cycle + 45)
+            if plan is not None:
+                break
         else:
-            run.mbist_start(accepted=True)
+            raise ValueError("idle: no start time meets stream 1 in the payload of a frame")
+        word = plan.arrival - frames[cut].start_cycle - 1
+        if not 4 <= word <= 44:
+            raise ValueError(f"idle: the start disables stream 1 at link word {word}")
+        for frame in frames[cut + 1:]:
+            run.links[1].remove(frame)
+        for frame in frames[:cut]:
+            brief.receive(frame)
+        committed += brief.frames_ok
+        print(f"idle: self-test {index + 2} arrives at edge {plan.arrival}, stream 1 at link word {word}")
+        run.wait(start)
+        run.op(OP_MBIST_WINDOW, 1)
+        run.mbist_plan(plan)
+        run.write_burst([(GAIN[1], 0x1234), (CTRL, 0), (MBIST_CTRL, 1)])
         run.mbist_end(fault)
         if index == 0:
             run.wait(again)
             run.write(CTRL, 0x2)
+            resumed = model.Acceptance()
             for frame in run.schedule(source, h0, again + 60, again + 400):
                 resumed.receive(frame)
+            committed += resumed.frames_ok
             run.wait(again + 460)
             run.write(CTRL, 0)
             run.wait(again + 600)
-            run.read(frames_ok(1), brief.frames_ok + resumed.frames_ok, 0xFFFF)
+            run.read(frames_ok(1), committed, 0xFFFF)
             run.read(frames_bad(1), 0, 0xFFFF)
             run.read(discards(1), 0, 0xFFFF)
+            enable = again + 800
+        else:
+            enable = model.mbist_fall(plan.arrival, 1) + 400
     run.mbist_fault(None)
-    run.watchdog = 7000 + 6 * (model.MBIST_CYCLES + 1000)
+    run.wait(enable)
+    run.read(frames_ok(1), committed, 0xFFFF)
+    run.read(frames_bad(1), 0, 0xFFFF)
+    run.read(discards(1), 0, 0xFFFF)
+    run.watchdog = enable + 1000
     return run
 
 
@@ -1104,7 +1230,8 @@ def reset_hclk():
     # which finds a transition fault in the output buffer.
     start = end_links + 700
     run.wait(start)
-    run.mbist_start(accepted=True)
+    plan = run.mbist_timed_start(start, rise=0, fall=-2)
+    print(f"reset_hclk: self-test arrives at edge {plan.arrival}")
     run.wait(start + 3000)
     options = HRESET_ACCESSES | HRISE_AFTER_EDGE | HRESET_STATUS_READ | HRESET_MBIST
     register_release(options)
@@ -1119,12 +1246,14 @@ def reset_hclk():
     run.read(MBIST_STATUS, model.MBIST_RUNNING | model.MBIST_REFUSED, MBIST_FIELDS)
     run.mbist_end(refused=True)
 
+    # The start at the third reset's first cycle waits for the default set, and
+    # its set reaches the core two edges before the links of a CTRL write
+    # there would open
     fault = (model.BUFFER_MACRO, "transition", 77, 31, 1)
     run.mbist_fault(fault)
     run.op(OP_MBIST_WINDOW, 1)
-    options = HRESET_ACCESSES | HRISE_AFTER_EDGE | HRESET_MBIST
-    register_release(options)
-    run.op(OP_HRESET, 3, options, 1)
+    arrival_edge = register_write_release(low_ps, width_ps) - 2
+    run.op(OP_HRESET_WRITE, 3 | (1 << 16) | (arrival_edge << 24), low_ps, width_ps)
     run.mbist_end(fault)
     run.mbist_fault(None)
     run.watchdog = start + 3 * model.MBIST_CYCLES + 3000
@@ -1231,7 +1360,8 @@ def join():
     run.wait(test)
     run.op(OP_SILENT, 1)
     run.op(OP_ALLOW, 0)
-    run.mbist_start(accepted=True)
+    plan = run.mbist_timed_start(test, rise=-1, fall=0)
+    print(f"join: self-test arrives at edge {plan.arrival}")
     run.wait(test + 100)
     run.read(MBIST_STATUS, model.MBIST_RUNNING, MBIST_FIELDS)
     run.write(GAIN[0], 0x2000)
