@@ -644,7 +644,7 @@ low through the test. The sequence is:
    configuration set and reaches the core within 12 ``clk_core`` cycles
    plus 6 ``hclk`` cycles of the write.
 4. Wait about 88 us, then poll ``MBIST_STATUS`` until RUNNING (bit 8) reads
-   0. RUNNING falls 10,249 ``clk_core`` cycles (87.2 us) after the request
+   0. RUNNING falls 10,250 ``clk_core`` cycles (87.2 us) after the request
    reaches the core, and the wait also covers the crossing, so the first
    poll already sees the request's outcome. A read right after the write
    may still show the fields of the last test.
@@ -694,7 +694,7 @@ the test ends with ``MBIST_STATUS`` at 0x0004001F and ``MBIST_ROW01`` at
 0x012C0000 (row 300, bank 0). The block has no repair, so a FAIL bit fails
 the part, and the rows serve failure analysis.
 
-A test takes 10,249 ``clk_core`` cycles from the request at the core, which
+A test takes 10,250 ``clk_core`` cycles from the request at the core, which
 is 87.2 us at 117.5 MHz. On a tester that runs ``clk_core`` slower the
 cycle count holds and the time grows with the period. With the writes, the
 crossings and the polls a test program needs about 0.09 ms for a copy.
@@ -1002,10 +1002,10 @@ Known limits
 - The bench's self-test runs (``tests/README.rst``, Not covered) inject one
   fault at a time, each at one macro and one row, so no run has two levels
   fail in one test, and the coupling fault is run upward only. The fault
-  model acts on port A writes only. The bench polls ``MBIST_STATUS`` every
-  64 cycles and so checks only that RUNNING falls between 10,248 and 10,648
-  cycles after the start is written. The figure of 10,249 cycles is the
-  RTL's. Core resets meet a test about 30 accesses in, midway and 60 cycles
+  model acts on port A writes only. The bench checks the rise and fall of
+  RUNNING and the partitions' DONE bits to the edge in seven tests, a start
+  that meets a draining partition included (``tests/README.rst``, Self-test
+  timing). Core resets meet a test about 30 accesses in, midway and 60 cycles
   before its end, but not at the edges where ``BIST_EN`` changes, and no
   register port reset shorter than 26 ns meets a test. Of the gate-level
   runs with delays only the partition's carries self-tests, and the SRAM pin

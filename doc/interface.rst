@@ -479,7 +479,15 @@ state. A write takes one wait state, because the value is checked in the
 data phase. Bits outside a register's fields must be zero (a sign-extended
 gain is refused). A write whose value is refused takes its wait state and
 then the ERROR response. The values reach the core as one set, in order,
-within 12 core cycles plus 6 ``hclk`` cycles of the write. A new
+within 12 core cycles plus 6 ``hclk`` cycles of the write. With the
+crossing free, the set of a write whose data phase ends at ``hclk`` edge
+``W`` leaves at ``W + 1`` and reaches the core at the third ``clk_core``
+edge after that, as after a reset (Release timing). A write made while a set
+crosses waits: the core returns that set's acknowledge at the edge where the
+set arrives, the port sees it through two ``hclk`` flops, and the waiting
+set leaves at the ``hclk`` edge after that, with every write made meanwhile.
+As for the resets, a request or acknowledge that changes within 1 ns of an
+edge of the clock that samples it may be taken at that edge or the next. A new
 ``OUT_DELAY`` acts in a load of ``rd_time`` from the first cycle after its
 set reaches the core, and in the due and resynchronization tests from the
 second. A new ``DROP_WAIT`` counts from the first.
@@ -503,7 +511,10 @@ Address    Name         Access Reset       Fields
 
 Status registers live in the core. A read of one holds ``ahb_hreadyout`` low
 while the request crosses to the core and back, and returns the value of the
-``clk_core`` cycle in which the request leaves its two-flop synchronizer.
+``clk_core`` cycle in which the request leaves its two-flop synchronizer. The
+request leaves the register port at the ``hclk`` edge after the one that
+ends the read's address phase, so the value is that after the second
+``clk_core`` edge following it.
 With ``hclk`` at 100 MHz the read takes 5 or 6 wait states (one ``hclk``
 cycle to send the request, three ``clk_core`` edges to take and answer it,
 and two ``hclk`` edges to synchronize the acknowledge). A slower ``hclk``
@@ -568,9 +579,14 @@ idle:
 
 An accepted request sets RUNNING and clears DONE, FAIL, REFUSED and the row
 registers. A refused request sets REFUSED and changes nothing else, so a
-running test goes on. RUNNING falls when all five controllers have finished,
-10,249 ``clk_core`` cycles after the request arrives (87.2 us), and DONE then
-reads 0x1F.
+running test goes on. With the request arriving at edge ``A``, RUNNING
+rises and DONE, FAIL and REFUSED clear at ``A + 1``, the output buffer's DONE
+bit (4) is set at ``A + 10,247`` and each partition's at ``A + 10,249``, and
+RUNNING falls one edge after the last DONE bit, at ``A + 10,250``, 10,249
+edges after it rose (87.2 us). DONE then reads 0x1F. When the set that
+carries the request also disables a stream whose link is in the payload of a
+frame, that partition begins one edge late (see Partition): its DONE bit is
+set at ``A + 10,250`` and RUNNING falls at ``A + 10,251``.
 
 ============ =========================================================================
 Field        Meaning
@@ -640,8 +656,12 @@ Partition
 In a partition ``mbist_start`` is registered on the ungated ``clk_core``
 branch. The test begins once the stream is disabled and its pipelines have
 drained, and ``cfg_enable`` is not taken while a start is pending or the
-test runs (at the top this is always the case, since the top only sends a
-start to idle partitions). In an idle partition ``mbist_done`` falls at the
+test runs (at the top this is always the case, since the top sends a start
+only with every stream disabled). A link word that the partition takes
+passes its deframer, descrambler and unpacker in the three edges after the
+one that samples it, so with ``node_valid`` high in the payload of a frame
+the partition has drained at the third edge after the edge that samples
+``cfg_enable`` low, and ``mbist_done`` falls no earlier than the fourth. In an idle partition ``mbist_done`` falls at the
 second ``clk_core`` edge after the edge that samples ``mbist_start``, and
 rises at the 10,245th, with ``mbist_fail``, ``mbist_fail_row`` and
 ``mbist_fail_bank``, which hold until the next start or a core reset. In a

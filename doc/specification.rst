@@ -332,7 +332,7 @@ Span                                                Cycles             Time at 8
 =================================================== ================== ==================
 accesses of one macro, both backgrounds             10,240             87.15 us
 partition, ``mbist_start`` to ``mbist_done`` rising 10,245             87.19 us
-top, request at the core to ``RUNNING`` falling     10,249             87.23 us
+top, request at the core to ``RUNNING`` falling     10,250             87.23 us
 =================================================== ================== ==================
 
 The test finds, for both backgrounds:
