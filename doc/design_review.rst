@@ -357,14 +357,14 @@ A row that is not covered names the reason.
        lost.
      - minor
      - No change in the RTL. The interface states that the configuration
-       leaves at the third ``hclk`` edge after ``C`` and reaches the core at
-       the third ``clk_core`` edge after that, at most 6 cycles after ``C``,
-       and that a frame starts if its ``node_sof`` is sampled at the fifth
-       ``clk_core`` edge after that ``hclk`` edge or later, the seventh or
-       eighth edge after ``C``.
+       leaves at the fourth ``hclk`` edge after ``C`` and reaches the core
+       at the third ``clk_core`` edge after that, at most 7 cycles after ``C``, and that a
+       frame starts if its ``node_sof`` is sampled at the fifth ``clk_core``
+       edge after that ``hclk`` edge or later, the eighth or ninth edge after
+       ``C``.
      - Run ``reset_core``: after the first reset frames at ``C + 1`` and
-       ``C + 6`` are ignored and one at ``C + 7`` is taken, after the second
-       one at ``C + 7`` is ignored and one at ``C + 8`` taken, checked by
+       ``C + 7`` are ignored and one at ``C + 8`` is taken, after the second
+       one at ``C + 8`` is ignored and one at ``C + 9`` taken, checked by
        ``FRAMES_OK`` and the samples.
    * - S-15
      - ``CTRL`` is written with stream 1 off and at once with it on again,

@@ -491,9 +491,9 @@ returns by itself, hub time is loaded again by the ``TIME_SOURCE`` stream,
 and every enabled stream starts again. After a register port reset alone
 every stream is disabled and software configures the block again.
 
-After a core reset, status reads end with ERROR until the second ``hclk``
-edge after the core leaves reset, and the links take frames from the seventh
-or eighth ``clk_core`` edge after it (interface specification, Release
+After a core reset, status reads end with ERROR until the third ``hclk``
+edge after the core leaves reset, and the links take frames from the eighth
+or ninth ``clk_core`` edge after it (interface specification, Release
 timing). A frame that starts earlier is ignored whole, so the nodes need not
 wait for the block.
 
@@ -980,7 +980,12 @@ Known limits
   in ``TIME_SOURCE``, with ``OUT_DELAY`` and ``LINK_DELAY`` set for it.
 - The 24-cycle latency from release to port holds while ``up_ready`` stays
   high. A longer receiver stall than the lag allows makes the output
-  resynchronize, which ``RESYNCS`` counts.
+  resynchronize, which ``RESYNCS`` counts, and so does a ``TIME_CMD`` load
+  or an ``OUT_DELAY`` change that moves the output more than 64 periods
+  ahead of hub time.
+- A stream whose loop measures 4 samples of error, or whose reader has run
+  ahead of its frames, relocks by itself; if it was joined it is dropped
+  (``DROPS`` counts) and joins again at a later frame.
 - Drop in the chip's grid up to the block's taps is outside the block's 2%.
 - The phase ring, the reset synchronizer stages and the flops on a
   partition's ungated clock branch (the enable register, the self-test's
