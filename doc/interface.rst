@@ -634,7 +634,7 @@ reset                                      core leaves reset; the core then acce
 Register port reset during a test          The registers return to their reset values
                                            (ENABLE 0) and the test runs to its end; its
                                            result is read after the reset as usual
-Status read in the first two cycles after ERROR, as every status register (Release timing)
+Status read in the first two cycles after  ERROR, as every status register (Release timing)
 a core reset
 Access in the first cycle after a          Taken like any other, an MBIST_CTRL write and a
 register port reset                        status read included

@@ -537,6 +537,28 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 399,513 node, 225,169 top
      - release_1_4.rst
+   * - release_1_4_1, first clean build
+     - 4cbab5f
+     - both
+     - clean make signoff (3079 s): every item passed but record (figures of 1.4) and the partition's mutants (25 of 30, survivor 32 inside the bench's status read bracket); decided the bench's edge-exact self-test checks and the new record
+     - +0.500 node, +0.252 top
+     - 0
+     - +0.052 node, +0.107 top
+     - 0
+     - 0
+     - 404,350 node, 226,466 top
+     - release_1_4_1.rst
+   * - release_1_4_1
+     - 9e6b0bb
+     - both
+     - clean make signoff (2833 s): SIGNOFF PASS at both levels, rag_node 30 passed, rag_top 31 passed; every project check, directed test and gate-level run passed; mutants 26 of 30 and 27 of 30
+     - +0.500 node, +0.252 top
+     - 0
+     - +0.052 node, +0.107 top
+     - 0
+     - 0
+     - 404,350 node, 226,466 top
+     - release_1_4_1.rst
 
 Releases 1.3 and 1.3.1 are built from commit b9c5768: a checkout of that
 commit and ``make signoff`` rebuild both at both levels. Later commits no
@@ -545,6 +567,15 @@ longer carry release 1.3.1's patch, ECO file and variant configurations
 
 RTL freeze
 ----------
+
+Release 1.4.1 lifted the freeze for the four defects of release 1.4 found
+after its layout (review rows R1.4.1-1 to R1.4.1-5), each with a directed
+test that fails without its mend: the window's validity (14a9c07), the
+reset views (c4b11bc), the loop's frame entry, relock and rate fraction
+(9063654) and the arbiter's resynchronization on a backward load (c59f3c1).
+The RTL is frozen again at c59f3c1, and with the bench of 2bbd0dc the
+bench, coverage, both mutant draws, the four-state check and equivalence
+pass.
 
 Release 1.4 lifted the freeze for the memory self-test and for release
 1.3.1's read qualification, which moved from its patch into ``rtl/``. The
