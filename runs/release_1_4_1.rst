@@ -184,8 +184,8 @@ Partition control survivor 99 (``phase_error[31:18] == 0`` stuck at 1, so a
 large negative error no longer unlocks the loop) and top control survivor
 103 (the rate kept at a relock after a restart) act only where a loop
 relocks or a stream restarts with a learned rate, which no bench run does;
-``tests/loop_tracking`` would catch 99 but is not part of sign-off's mutant
-runs. Coverage in the same runs: 99.6% of lines and 99.0% of branches in
+``tests/loop_tracking`` fails in ten of its twelve cases with 99 applied to
+a copy of the RTL, but is not part of sign-off's mutant runs. Coverage in the same runs: 99.6% of lines and 99.0% of branches in
 the partition, 99.7% and 99.0% in the top (90% needed). The twelve bench
 runs took 40.8 s (partition) and 39.0 s (top) in the run of record, where
 sign-off runs its checks side by side; sign-off prints this as a note.
