@@ -42,8 +42,10 @@ crossings, ``rtl`` and ``equiv``, ``record`` (16 of 16 against
 ``runs/signoff.csv``) and the partition's draw of mutants included, so
 release 1.4.1 is signed off in full. The final DEFs are byte-equal to those
 of a clean build of commit 4cbab5f, which differs from 9e6b0bb in the bench,
-the records and documents only. ``make handoff`` and ``make test-views`` passed on the
-same build.
+the records and documents only. ``make handoff`` and ``make test-views``
+passed on the same build. CI (``.ci/run`` with an empty ``HOME``, clean
+clone of commit 45f4004, which adds test notes to 9e6b0bb's tree) passed 11
+of 11 steps in 18 minutes 5 seconds.
 
 Mends
 -----
