@@ -44,7 +44,7 @@ release 1.4.1 is signed off in full. The final DEFs are byte-equal to those
 of a clean build of commit 4cbab5f, which differs from 9e6b0bb in the bench,
 the records and documents only. ``make handoff`` and ``make test-views``
 passed on the same build. CI (``.ci/run`` with an empty ``HOME``, clean
-clone of commit 45f4004, which adds test notes to 9e6b0bb's tree) passed 11
+clone of commit 45f4004, which adds documents and test notes to 9e6b0bb) passed 11
 of 11 steps in 18 minutes 5 seconds.
 
 Mends

@@ -7,8 +7,7 @@
 #   bist_scan  the wrapper raises BIST_EN in scan mode (texts here hold no @ or |, the separators). The disable run must fail on the scan mode rule of
 #              the BIST pins.
 #   bist_window  the controller never clears BIST_EN after its test. The join run, whose stream 0 runs
-#              after its test, must fail on BIST_EN outside a test window. (In idle no macro sees a clock
-#              edge after a test, and the macro samples BIST_EN only at its edges.)
+#              after its test, must fail on BIST_EN outside a test window.
 #   bist_change  the controller clears BIST_EN one edge early, so the macro sees it fall right after the
 #              last access. The idle run must fail on the rule of a BIST_EN change.
 #   bist_clock the wrapper ties B_BIST_CLK low. The idle run must fail on the clock tie-off.
