@@ -190,7 +190,9 @@ relocks or a stream restarts with a learned rate, which no bench run does;
 a copy of the RTL, but is not part of sign-off's mutant runs. Coverage in the same runs: 99.6% of lines and 99.0% of branches in
 the partition, 99.7% and 99.0% in the top (90% needed). The twelve bench
 runs took 40.8 s (partition) and 39.0 s (top) in the run of record, where
-sign-off runs its checks side by side; sign-off prints this as a note.
+sign-off runs its checks side by side, and sign-off prints this as a note.
+Alone on the idle machine (``--only design,bench`` of the partition's
+configuration at commit b6ba563) they took 31.8 s against 40 s.
 
 Not run or still open
 ---------------------
