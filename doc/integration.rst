@@ -941,7 +941,7 @@ reset value is 48) for the stream to ride through without a drop.
 
 ``DROP_WAIT`` and receiver stalls share a lag of 64 periods before the output
 resynchronizes. With the default ``DROP_WAIT`` of 48 cycles, a receiver stall
-of up to 73 cycles, or 25 cycles during a drop wait, is bridged without loss.
+of up to 72 cycles, or 25 cycles during a drop wait, is bridged without loss.
 
 Known limits
 ------------

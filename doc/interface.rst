@@ -235,11 +235,18 @@ The locking release and the release after it are void:
 their samples are zero, their reads do not count, and they enter no frame.
 A release while the loop is unlocked that does not lock it (before the
 stream has a reference frame, for example) also gives a zero sample.
-The release after the locking one uses ``p + step``, and so on. ``rd_sync``
+The release after the locking one uses ``p + 0x10000`` and advances by
+``step``, except when it comes in the cycle right after the locking release,
+where it advances by 0x10000 too. Every later release advances by ``step``.
+``rd_sync``
 and a new time base unlock the loop, from the cycle after the ``rd_sync``
 pulse; a release in the pulse cycle still belongs to the old lock. The loop
 also unlocks itself when its position has left the timestamps (see Frame
 entry), and then locks again at the next release as above but keeps ``q``.
+Its first one or two advances are then 0x10000 as given above, not
+``step``, so with ``q`` near a 3,900 ppm offset the first counting releases
+sit up to 0.008 pair off until the next frame entries correct it. After a
+lock with ``q = 0`` the two are the same.
 
 **Advance.** Each ``rd_en`` uses the current ``p`` for its sample, and then
 ``p`` advances by ``step + c``, where ``c`` and any change of ``step`` come
@@ -306,9 +313,11 @@ before it sees ``hold`` fall.
 pair ``f + 10`` into a frame that is not resolved. It rises in the cycle
 after the status pulse that resolves that frame, or six cycles after word 1
 of a header that skips frames. ``st_locked`` changes two cycles after the
-locking ``rd_en``, the ``rd_sync`` pulse or the cycle in which the loop
-unlocks itself. The top registers ``hold`` and
-``st_locked`` once more before the arbiter acts on them.
+locking ``rd_en`` or the ``rd_sync`` pulse. When the loop unlocks itself,
+``st_locked`` falls in the cycle after the cycle of the unlock, since it is
+the loop's lock register, and ``hold`` falls two cycles after it. The top
+registers ``hold`` and ``st_locked`` once more before the arbiter acts on
+them.
 
 Interpolation and gain
 ~~~~~~~~~~~~~~~~~~~~~~

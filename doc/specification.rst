@@ -615,7 +615,7 @@ drop waits that come closer together than their recovery add up.
 resynchronizes the output. The output runs one to two periods behind hub
 time in steady state, so with the default ``DROP_WAIT`` of 48 cycles
 (41 periods) a receiver stall of up to 25 cycles can fall inside a drop
-wait, and a stall of up to 73 cycles on its own, before the lag passes 64
+wait, and a stall of up to 72 cycles on its own, before the lag passes 64
 and the arbiter resynchronizes.
 
 Releases and latency
