@@ -23,29 +23,33 @@ for {set bit 0} {$bit < 16} {incr bit} {
         $port_buffer swapMaster $repeater
     }
 
-    # Timing-driven placement may already have put buffers on the way, so the repeaters start at the last
-    # of them.
+    # Timing-driven placement may already have put buffers on the way, and the stretch in front of such a
+    # buffer can be long (1,364 um from the port buffer of scan_in[12] at release 1.4.1, 340.8 fF at the
+    # slow corner after a later repair made that buffer a buf_1). So every stretch between two buffers, and
+    # from the last to the partition pin, gets its own repeaters.
+    set stretches {}
     set driver $port_buffer
     set sink ""
     while {$sink eq ""} {
         set net [[$driver findITerm X] getNet]
-        set next ""
+        set loads {}
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock]} {
-                set sink $iterm
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
-                set next [$iterm getInst]
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
             }
         }
-        if {$sink eq "" && $next eq ""} {
+        if {[llength $loads] != 1} {
+            error "test nets: [$net getName] on the way from [$port getName] has [llength $loads] loads"
+        }
+        set load [lindex $loads 0]
+        lappend stretches [list $driver $net $load]
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock]} {
+            set sink $load
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+            set driver [$load getInst]
+        } else {
             break
-        }
-        if {$sink eq ""} {
-            set driver $next
         }
     }
     if {$sink eq ""} {
@@ -53,27 +57,37 @@ for {set bit 0} {$bit < 16} {incr bit} {
         continue
     }
 
-    lassign [$driver getLocation] x0 y0
-    lassign [$sink getAvgXY] found x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {int($length / $spacing)}]
+    set total 0
+    set total_count 0
+    set index 0
+    foreach stretch $stretches {
+        lassign $stretch driver net load
+        lassign [$driver getLocation] x0 y0
+        lassign [$load getAvgXY] found x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {int($length / $spacing)}]
+        set total [expr {$total + $length}]
+        incr total_count $count
 
-    # Repeaters go on the straight line from the last buffer to the partition pin, and placement then
-    # legalizes them.
-    $sink disconnect
-    for {set step 1} {$step <= $count} {incr step} {
-        set fraction [expr {double($step) / ($count + 1)}]
-        set name "scan_in_repeater_${bit}_$step"
-        set inst [odb::dbInst_create $block $repeater $name]
-        $inst setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_out]
-        [$inst findITerm X] connect $net
-        incr added
+        # Repeaters go on the straight line from the stretch's driver to its load, and placement then
+        # legalizes them.
+        $load disconnect
+        for {set step 1} {$step <= $count} {incr step} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            incr index
+            set name "scan_in_repeater_${bit}_$index"
+            set inst [odb::dbInst_create $block $repeater $name]
+            $inst setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            set net [odb::dbNet_create $block ${name}_out]
+            [$inst findITerm X] connect $net
+            incr added
+        }
+        $load connect $net
     }
-    $sink connect $net
-    puts [format "Test nets: %s, %.0f um to %s, %d repeaters" [$port getName] [expr {double($length) / $dbu}] \
-        [[$sink getInst] getName]/[[$sink getMTerm] getName] $count]
+    puts [format "Test nets: %s, %.0f um to %s in %d stretches, %d repeaters" [$port getName] \
+        [expr {double($total) / $dbu}] [[$sink getInst] getName]/[[$sink getMTerm] getName] [llength $stretches] \
+        $total_count]
 }
 puts "Test nets: $added repeaters"
