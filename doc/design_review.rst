@@ -19,7 +19,8 @@ port reset runs of release 1.3.3, and R1.3-13 and R1.3-14 by the SRAM pin
 rule monitor of release 1.3.4. R1.4-1 to R1.4-5 are the findings of the
 review of the release 1.4 plan (memory self-test), and its lesser points
 share their own row. R1.4.1-1 to R1.4.1-5 are defects of the release 1.4 RTL
-found after its layout, mended in release 1.4.1. A row marked open names the change that would close it.
+found after its layout, mended in release 1.4.1, and R1.4.2-1 and R1.4.2-2
+are defects of the release 1.4.1 RTL, mended in release 1.4.2. A row marked open names the change that would close it.
 A row that is not covered names the reason.
 
 .. list-table::
@@ -1124,3 +1125,41 @@ A row that is not covered names the reason.
        60,000): the output pauses at most 5 cycles, ``RESYNCS`` counts one
        for each load and every frame's CRC is good. A rise of
        ``OUT_DELAY`` by more than 64 takes the same test and was not run.
+   * - R1.4.2-1
+     - A core reset shorter than the register port's view of it ended
+       before the port saw it, and the core side of both crossings came
+       out of reset with its acknowledges at 0 while the port still held
+       its request toggles from before. The core took the difference as
+       new requests: it loaded the last set again (replaying a self-test
+       start or a ``TIME_CMD``, and enabling the streams before ``H4``),
+       and answered a status read with the old index, which a read after
+       the reset then took as its own answer after 2 wait states.
+     - serious
+     - The port raises a flag (``port_cleared``) at the ``hclk`` edge at
+       which it returns its toggles to 0 while it sees the core in reset,
+       and the core reset clears the flag at once. The core side takes it
+       through three flops, one more than the toggles pass, and holds its
+       acknowledges at 0 and takes no request until it rises. The release
+       timing of a long reset holds for a pulse of any length. The flag's
+       reset from the other domain is listed as a crossing of its own with
+       its reason, since it is not a reset synchronizer.
+     - ``tests/short_core_reset`` (top, pulses of 2 to 6 ns at phases over
+       both clocks, a finished self-test, an odd number of status reads,
+       one ``CTRL`` write, ``hclk`` at 100 and 25 MHz): 326 and 445 of 1356
+       phases failed before the mend (a self-test without a request, a
+       stale OKAY after 2 wait states, a frame taken before the links
+       open), none after. Long pulses passed on both.
+   * - R1.4.2-2
+     - The core reset cleared the status answer held for the register
+       port. Since the port sees a core reset one or two ``hclk`` edges
+       after it arrives, a read whose acknowledge had reached the port's
+       synchronizer just before the reset ended OKAY and took the cleared
+       register, so it returned 0 and not the value read before the reset.
+     - moderate
+     - The answer register has no reset. It is loaded only by an answer and
+       read by the port only after the acknowledge, so no reset value is
+       ever seen.
+     - ``tests/core_reset_answer`` (top, a core reset at 830 phases of a
+       read of ``MBIST_STATUS`` after a self-test): 200 reads ended OKAY
+       with 0 before the mend, none after; every read ends with ERROR or
+       OKAY with 0x1F.

@@ -779,9 +779,12 @@ with ERROR. The register port sees the reset arrive through its view of the
 core reset, one or two ``hclk`` edges after the core's synchronized reset
 falls (three flops, the first cleared at once), and a status read still
 waiting at that edge ends with ERROR. One whose answer came in before it
-ends with OKAY and the value read before the reset. When
-the reset ends, the register port sends the configuration again without any
-bus access, so enabled streams start again by themselves. From the first
+ends with OKAY and the value read before the reset. The core takes no
+configuration set and answers no status read until the register port has
+seen the reset and returned its requests to their reset state, even when a
+short reset ends before that. When the reset ends, the register port sends
+the configuration again without any bus access, so enabled streams start
+again by themselves. From the first
 status read that gets OKAY every counter reads zero, HUB_VALID is low, and
 HUB_TIME shows the reference count restarted from zero at the end of the
 reset (2500 more at each ``time_ref`` edge and 218 a cycle in between) until
@@ -829,13 +832,15 @@ Configuration                                    leaves at ``H4`` and reaches th
 
 So a status read issued in the first or second ``hclk`` cycle after the
 core reset ends (address phase ending at ``H2`` or ``H3``) always ends with
-ERROR, and one issued in the third cycle gets OKAY. The links open at the
-eighth ``clk_core`` edge after ``C`` when ``H1`` comes less than 4.0 ns after
-``C``, and at the ninth otherwise, and the configuration reaches the core at
-most 7 ``clk_core`` cycles after ``C``. For example, with ``C`` 2 ns before an
-``hclk`` edge, a read issued at ``H2`` ends with ERROR, the core takes the
-configuration at ``C + 6``, a frame whose ``node_sof`` is sampled at
-``C + 7`` is ignored and one sampled at ``C + 8`` is taken.
+ERROR, and one issued in the third cycle gets OKAY. With ``hclk`` at
+100 MHz the links open at the eighth ``clk_core`` edge after ``C`` when
+``H1`` comes less than 4.0 ns after ``C``, and at the ninth otherwise, and
+the configuration reaches the core at most 7 ``clk_core`` cycles after
+``C``. A slower ``hclk`` moves both later, as the table gives. For example,
+with ``C`` 2 ns before an ``hclk`` edge at 100 MHz, a read issued at ``H2``
+ends with ERROR, the core takes the configuration at ``C + 6``, a frame
+whose ``node_sof`` is sampled at ``C + 7`` is ignored and one sampled at
+``C + 8`` is taken.
 
 Counted from ``rst_core_n``, ``C`` comes 8.5 to 17.0 ns after it rises. A
 status read whose address phase ends at one of the first three ``hclk``
@@ -871,10 +876,13 @@ clears its domain at once, even one that falls between two edges of its
 clock and that the synchronizer never samples low. The domain then leaves
 reset at the second rising edge after the pulse ends, as after a long
 reset, and the tables above apply from that edge. A pulse of ``rst_core_n``
-shorter than a ``clk_core`` period is therefore a full core reset. A pulse
-of ``hresetn`` shorter than a ``hclk`` period is a full register port reset,
-but it is below the minimum of 26 ns, with the hazard given in Short register
-port resets.
+shorter than a ``clk_core`` period is therefore a full core reset. The
+register port may see such a pulse only after the core has left reset (at
+``H1`` or ``H2``), and the core takes no request from the port until then,
+so a request or a self-test start made before the pulse is not taken again,
+and a status read gets its own answer. A pulse of ``hresetn`` shorter than a
+``hclk`` period is a full register port reset, but it is below the minimum
+of 26 ns, with the hazard given in Short register port resets.
 
 Each of these counts passes one synchronizer. Where the signal that it
 samples changes within 1 ns of an edge (``rst_core_n`` or ``hresetn`` rising
@@ -986,10 +994,12 @@ Status read just after a core reset              ERROR in the first two ``hclk``
                                                  reset ends, OKAY from the third (see Release
                                                  timing).
 TIME_CMD or MBIST_CTRL request crossing when the Lost if the core had not taken its set when the
-core enters reset                                reset arrived. Hub time loads at the first commit
-                                                 after the reset in any case, and a lost self-test
-                                                 start must be written again. A request written
-                                                 while the core is in reset is kept.
+core enters reset                                reset arrived, as is one sent after that but before
+                                                 the register port sees the reset. Hub time loads
+                                                 at the first commit after the reset in any case,
+                                                 and a lost self-test start must be written again.
+                                                 A request written once the register port sees the
+                                                 reset is kept.
 Transfer at the last edge of a register port     No effect, OKAY at once. A transfer in the next
 reset                                            cycle is taken.
 Configuration write in the first cycle after a   Taken, and sent once the default set that the port

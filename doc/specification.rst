@@ -1132,9 +1132,23 @@ flops on its own clock: the first is cleared by that reset at once, so a
 pulse of any length is seen, and the other two carry both its arrival and
 its release, so every register behind the view sees them at the same edge
 and no decision is split between flops. A status read that is waiting when
-the register port sees the core reset ends with ERROR. A register write takes one wait state
-because its value is checked in the data phase, against the field's range
-and for zero bits outside the fields, before the register changes.
+the register port sees the core reset ends with ERROR.
+
+A core reset can be shorter than the time the register port needs to see it,
+so the core may leave reset while the port still holds request toggles from
+before it. The toggles are cleared only when the port sees the reset, so the
+port also raises a flag at that edge (``port_cleared``), which the core reset
+clears at once and which only one synchronizer reads. The core side takes it
+through three flops, one more than the toggles pass, and until it rises every
+acknowledge is held at 0 and no request is taken. A request made before the
+core reset is therefore never taken after it, and the release timing is that
+of a long reset. The held status answer has no reset, so a read whose
+acknowledge reached the port just before a core reset still ends with the
+value read before it.
+
+A register write takes one wait state because its value is checked in the
+data phase, against the field's range and for zero bits outside the fields,
+before the register changes.
 ``time_ref`` is the only asynchronous input that is not a reset or a
 crossing.
 

@@ -122,6 +122,13 @@ modes = ["func"]
 reason = "Both resets are asserted asynchronously and released through u_core_reset_sync, u_hreset_sync and each partition's own synchronizer."
 
 [[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_cdc.port_cleared"]
+modes = ["func"]
+reason = "The synchronized core reset clears u_cdc.port_cleared, an hclk flop, at once, so that the flag reads 0 from the start of any core reset, however short. It is not a reset synchronizer of hclk: besides holding its own value it feeds only u_cdc.u_port_cleared_sync on clk_core, whose flops the same reset clears at the same time. At the release its next state is its reset value 0 while the core reset view shows the core alive, and 1 whatever its value while the view shows the core in reset, so a release near an hclk edge can only move its rise by one edge."
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_hreset_sync.stage2"]
 modes = ["func"]
@@ -129,9 +136,9 @@ reason = "Each domain's synchronized reset clears the first flop of the other do
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.status_request", "u_cdc.status_ack"]
+from = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.port_cleared"]
 modes = ["func"]
-reason = "Request and acknowledge toggles of the configuration and status handshakes, each through a two-flop rag_sync."
+reason = "Request and acknowledge toggles of the configuration and status handshakes, each through a two-flop rag_sync. The flag that the hclk side has cleared its toggles after a core reset passes a rag_sync and one more flop, and the core side takes no request until it rises."
 
 [[crossing]]
 scheme = "qualified"

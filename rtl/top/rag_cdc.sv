@@ -5,7 +5,9 @@
 // index, and the core answers with a value held stable beside an acknowledge
 // toggle. While the core is in reset the hclk side clears its toggles and
 // sends the configuration again afterwards, and while the register port is in
-// reset the core holds the default set.
+// reset the core holds the default set. After a core reset the core side takes
+// no request until the hclk side has cleared its toggles, since a short reset
+// can end before the hclk side sees it.
 module rag_cdc #(
     parameter int CONFIG_WIDTH = 107,
     parameter logic [CONFIG_WIDTH-1:0] CONFIG_DEFAULT = '0
@@ -57,6 +59,10 @@ module rag_cdc #(
     logic                    status_request_seen;
     logic                    status_ack;
     logic                    status_arrived;
+
+    logic                    port_cleared;
+    logic                    port_cleared_seen;
+    logic                    port_ready;
 
     // Held register clocks
     // Each side has its own gate, and its enable is made only of that side's
@@ -136,12 +142,43 @@ module rag_cdc #(
         end
     end
 
+    // Toggles cleared since the core reset began
+    // The core reset clears this flop at once, and it rises at the hclk edge
+    // at which the toggles return to 0. Only the core side's synchronizer
+    // reads it.
+    always_ff @(posedge hclk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            port_cleared <= 1'b0;
+        end else if (!core_alive) begin
+            port_cleared <= 1'b1;
+        end
+    end
+
     rag_sync u_config_ack_sync (
         .clk   (hclk),
         .rst_n (hreset_n),
         .d     (config_ack),
         .q     (config_ack_seen)
     );
+
+    // Wait for the cleared toggles
+    // The view takes one flop more than the toggles' synchronizers, so when it
+    // rises both synchronizers have passed the cleared toggles. Until then each
+    // acknowledge is held at 0 and no request is taken.
+    rag_sync u_port_cleared_sync (
+        .clk   (clk_core),
+        .rst_n (core_reset_n),
+        .d     (port_cleared),
+        .q     (port_cleared_seen)
+    );
+
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            port_ready <= 1'b0;
+        end else begin
+            port_ready <= port_cleared_seen;
+        end
+    end
 
     // Configuration, core side
     rag_sync u_config_request_sync (
@@ -155,11 +192,11 @@ module rag_cdc #(
         if (!core_reset_n) begin
             config_ack <= 1'b0;
         end else begin
-            config_ack <= config_request_seen;
+            config_ack <= port_ready & config_request_seen;
         end
     end
 
-    assign config_arrived = config_request_seen != config_ack;
+    assign config_arrived = port_ready & (config_request_seen != config_ack);
 
     always_ff @(posedge core_side_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -229,24 +266,23 @@ module rag_cdc #(
         .q     (status_request_seen)
     );
 
-    assign status_arrived = status_request_seen != status_ack;
+    assign status_arrived = port_ready & (status_request_seen != status_ack);
     assign core_status_index = status_index_held;
 
     always_ff @(posedge clk_core or negedge core_reset_n) begin
         if (!core_reset_n) begin
             status_ack <= 1'b0;
         end else begin
-            status_ack <= status_request_seen;
+            status_ack <= port_ready & status_request_seen;
         end
     end
 
-    always_ff @(posedge core_side_clock or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            status_data <= '0;
-        end else begin
-            if (status_arrived) begin
-                status_data <= core_status_value;
-            end
+    // The answer has no reset. A core reset can come after the register port
+    // has seen the acknowledge and before it takes the answer, and the read
+    // then ends with the value read before the reset.
+    always_ff @(posedge core_side_clock) begin
+        if (status_arrived) begin
+            status_data <= core_status_value;
         end
     end
 

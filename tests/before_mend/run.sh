@@ -20,7 +20,11 @@ script[time_load_back]=tests/time_load_back/run.sh
 patch[time_load_back]=tests/cases/time_load_back_before.patch
 script[core_reset_read]=tests/core_reset_read/run.sh
 patch[core_reset_read]=tests/cases/core_reset_read_before.patch
-tests=${BEFORE_MEND_TESTS:-"stale_pair loop_tracking loop_rejoin time_load_back core_reset_read"}
+script[short_core_reset]=tests/short_core_reset/run.sh
+patch[short_core_reset]=tests/cases/short_core_reset_before.patch
+script[core_reset_answer]=tests/core_reset_answer/run.sh
+patch[core_reset_answer]=tests/cases/core_reset_answer_before.patch
+tests=${BEFORE_MEND_TESTS:-"stale_pair loop_tracking loop_rejoin time_load_back core_reset_read short_core_reset core_reset_answer"}
 UNCHANGED=${BEFORE_MEND_UNCHANGED:-0}
 
 mkdir -p "$OUT" || { echo "before mend FAIL: cannot make $OUT"; exit 1; }
