@@ -568,6 +568,14 @@ longer carry release 1.3.1's patch, ECO file and variant configurations
 RTL freeze
 ----------
 
+Release 1.4.2 lifted the freeze for two defects of release 1.4.1 found after
+its layout (review rows R1.4.2-1 and R1.4.2-2), both in ``rag_cdc``: the
+crossings now take no request after a core reset until the register port has
+cleared its toggles, and the held status answer has no reset (2211345). Each
+has a directed test that fails without its mend (``tests/short_core_reset``,
+``tests/core_reset_answer``, committed first in 72b416c). The RTL is frozen
+again at 2211345.
+
 Release 1.4.1 lifted the freeze for the four defects of release 1.4 found
 after its layout (review rows R1.4.1-1 to R1.4.1-5), each with a directed
 test that fails without its mend: the window's validity (14a9c07), the

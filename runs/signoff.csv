@@ -14,16 +14,16 @@ rag_node,synth_cells,23596
 rag_node,timed_endpoints,22677
 rag_node,wire_length_um,1.11835e+06
 rag_top,bench_sample_cycles,1.175
-rag_top,cell_area_um2,226466
+rag_top,cell_area_um2,226457
 rag_top,core_area_um2,6.65867e+06
 rag_top,die_area_um2,6.72031e+06
-rag_top,excepted_endpoints,2938
+rag_top,excepted_endpoints,2942
 rag_top,exceptions,24
-rag_top,hold_slack_ns,0.106645
+rag_top,hold_slack_ns,0.099016
 rag_top,max_delays_ns,8.5
 rag_top,period_ns,8.5106
-rag_top,power_mw,76.1757
-rag_top,setup_slack_ns,0.251789
-rag_top,synth_cells,8193
-rag_top,timed_endpoints,16646
-rag_top,wire_length_um,1.24947e+06
+rag_top,power_mw,76.1612
+rag_top,setup_slack_ns,0.291855
+rag_top,synth_cells,8161
+rag_top,timed_endpoints,16614
+rag_top,wire_length_um,1.26272e+06

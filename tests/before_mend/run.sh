@@ -1,8 +1,8 @@
 #!/bin/bash
 # Directed tests of the partition and top, each run on the checkout, where it must pass, and on a copy whose
 # RTL has that test's mend taken out by a patch in tests/cases, where it must fail.
-# BEFORE_MEND_OUT is the output folder, BEFORE_MEND_TESTS picks tests by name. BEFORE_MEND_UNCHANGED=1 leaves
-# the patches out, a bad input on which the script must fail.
+# BEFORE_MEND_OUT is the output folder, BEFORE_MEND_TESTS picks tests by name and BEFORE_MEND_JOBS sets how many
+# run at a time. BEFORE_MEND_UNCHANGED=1 leaves the patches out, a bad input on which the script must fail.
 set -u
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
@@ -51,8 +51,14 @@ run_one() {
     echo "status $?" > "$result"
 }
 
+# Each test runs two simulations of four threads side by side, and BEFORE_MEND_JOBS tests run at a time
+jobs=${BEFORE_MEND_JOBS:-$(( $(nproc) / 6 ))}
+[ "$jobs" -ge 1 ] || jobs=1
 for name in $tests; do
     [ -n "${script[$name]:-}" ] || { echo "before mend FAIL: no test $name"; exit 1; }
+    while [ "$(jobs -rp | wc -l)" -ge $((2 * jobs)) ]; do
+        wait -n
+    done
     run_one "$name" now &
     run_one "$name" before &
 done
