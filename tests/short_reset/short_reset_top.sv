@@ -131,7 +131,7 @@ module short_reset_top;
     // Crossing state
     // The netlist keeps the flops under their RTL names with a cell suffix.
 `ifdef NETLIST
-    wire registers_alive = dut.\u_hreset_view.stage2$_DFF_PN0_ .Q;
+    wire registers_alive = dut.\u_hreset_view.stage2$_DFF_P_ .Q;
     wire config_request = dut.\u_cdc.config_request$_DFFE_PN0P_ .Q;
     wire config_ack = dut.\u_cdc.config_ack$_DFF_PN0_ .Q;
     wire config_ack_seen = dut.\u_cdc.u_config_ack_sync.stage2$_DFF_PN0_ .Q;
