@@ -12,11 +12,14 @@ through the register port, and changes every layer of both levels. Both
 outlines are 17.28 um wider than in release 1.3, every signal pin keeps its
 place (those on the east edge move out with the edge), and the supply taps
 have moved. Release 1.4.1 mends four defects of release 1.4's RTL and lays
-both levels out again on the same outlines, pins and floorplan. The
-measured figures on this page come from the run of record of release 1.4.1
-(commit 9e6b0bb), from its sign-off runs
-(``build/signoff/LEVEL/report.json``) and from its project checks
-(``make checks``, which writes under ``build/checks``). Where a section
+both levels out again on the same outlines, pins and floorplan. Release
+1.4.2 mends two defects of the top's clock domain crossings and lays out
+the top again on the same outline, pins and floorplan. The partition's
+layout is that of release 1.4.1. The measured figures on this page come
+from the run of record of release 1.4.2 (commit ff5a39f), from its sign-off
+runs (``build/signoff/LEVEL/report.json``) and from its project checks
+(``make checks``, which writes under ``build/checks``). The partition's
+figures in that run are the same as in release 1.4.1's. Where a section
 names another run, its figures were not taken again on these layouts. The
 gate-level runs with delays are described in ``checks/gls/README.rst``.
 
@@ -145,7 +148,13 @@ with their spare groups placed by the same rules, and the chip takes new
 views of both levels. Release 1.4.1 is a full-layer revision of release 1.4
 with its RTL mends (window validity, loop tracking, backward hub time loads
 and the reset views) and replaces it; its outlines and pins are release
-1.4's. Releases 1.3 and 1.3.1 are built from commit b9c5768:
+1.4's. Release 1.4.2 is a full-layer revision of the top alone, on release
+1.4.1's outlines and pins, and replaces release 1.4.1. After a core reset
+its configuration and status crossings take no request until the register
+port has cleared its request toggles, and the status answer held for the
+port has no reset (design review, R1.4.2-1 and R1.4.2-2). The partition's
+RTL and layout are unchanged, and its final DEF and GDS have release
+1.4.1's checksums. Releases 1.3 and 1.3.1 are built from commit b9c5768:
 a checkout of that commit and ``make signoff`` rebuild both releases at both
 levels, release 1.3.1's metal-only variant included
 (``runs/release_1_4_eco_retirement.rst``). Later commits carry no ECO
@@ -158,22 +167,31 @@ Release             Built from         Partition views              Top views
 1.3.1, metal only   commit b9c5768     ``build/rag_node/eco_views`` ``build/rag_top/eco/views``
 1.4, all layers     commit e96d332     ``build/rag_node/views``     ``build/rag_top/views``
 1.4.1, all layers   commit 9e6b0bb     ``build/rag_node/views``     ``build/rag_top/views``
+1.4.2, all layers   commit ff5a39f     ``build/rag_node/views``     ``build/rag_top/views``
 =================== ================== ============================ ================================
 
 Each folder is that of a build of the commit named. The views of releases
-1.4 and 1.4.1 are those that ``make handoff`` writes at their commits of
-record. Release
-1.3.1 kept the top's own layout of release 1.3 and merged the changed
-partition into it, so its LEF, pins and outline are those of release 1.3.
+1.4, 1.4.1 and 1.4.2 are those that ``make handoff`` writes at their commits
+of record. On the build of release 1.4.2's run of record, ``make handoff``
+found the views of both levels up to date, ``checks/views.sh`` passed on
+each folder, and the chain files were written and read back against the
+final netlists (20 chains with 13,057 flops and one lockup latch at the
+top). ``make test-views`` then passed at both levels, which shows that the
+check still fails on a copy whose fast view carries the slow corner's
+delays. Release 1.3.1 kept the top's own layout of release 1.3 and merged
+the changed partition into it, so its LEF, pins and outline are those of
+release 1.3.
 
-A later change of function or power on release 1.4.1 goes in by metal only,
+A later change of function or power on release 1.4.2 goes in by metal only,
 in the spare groups within 150 um of every standard cell (specification,
-Spare cells). ``make base-sums`` writes the checksums of release 1.4.1's
+Spare cells). ``make base-sums`` writes the checksums of release 1.4.2's
 final DEF and GDS (the GDS rewritten without time stamps) to
-``build/base_sums/release_1_4_1.LEVEL.sums``, and the release keeps both
-files in ``eco/``, so the chip can check that its copy of the base is the one such
-a change is made on. The scripts of a metal-only change are taken from
-commit b9c5768 and proven again on the new base.
+``build/base_sums/release_1_4_2.LEVEL.sums``, and the release keeps both
+files in ``eco/``, so the chip can check that its copy of the base is the
+one such a change is made on. The partition's checksums are those of
+release 1.4.1, whose files stay in ``eco/`` for that release. The scripts of
+a metal-only change are taken from commit b9c5768 and proven again on the
+new base.
 
 Outline and pins
 ----------------
@@ -234,12 +252,13 @@ Power
 -----
 
 Sign-off's power check simulates the bench's workload run (four streams)
-at slow_1p08V_125C and the 8.5106 ns period. Release 1.4.1 draws 76.18 mW
-there: 15.49 mW in each partition and 14.21 mW in the top's own cells and
-its output buffer SRAM (release 1.4: 75.87, 15.42 and 14.17 mW; release
-1.3.1: 75.52, 15.36 and 14.07 mW). With every stream disabled the standard
-cells draw 0.96% of their workload power in the partition and 3.29% at the
-top with its four partitions (``make check-idle-LEVEL``). The register group
+at slow_1p08V_125C and the 8.5106 ns period. Release 1.4.2 draws 76.16 mW
+there: 15.49 mW in each partition, as in release 1.4.1, and 14.19 mW in
+the top's own cells and its output buffer SRAM (release 1.4.1: 76.18, 15.49
+and 14.21 mW; release 1.4: 75.87, 15.42 and 14.17 mW; release 1.3.1: 75.52,
+15.36 and 14.07 mW). With every stream disabled the standard cells draw
+0.96% of their workload power in the partition and 3.41% at the top with
+its four partitions (``make check-idle-LEVEL``). The register group
 gates and the self-test controllers' gates are latch-based gates with
 ``scan_en`` on their test enable, so in shift every flop takes every shift
 edge (Shift power and IR drop below).
@@ -264,7 +283,7 @@ macros' part of the self-test figure.
 Level     Workload     Self-test    SRAM share        IR case      VDD / VSS drop  Limit
 ========= ============ ============ ================= ============ =============== ========
 rag_node  14.124 mW    10.889 mW    4.170 mW (38.3%)  workload     0.539 / 0.382%  0.625%
-rag_top   70.994 mW    51.322 mW    18.759 mW (36.6%) workload     0.575 / 0.588%  1.375%
+rag_top   70.963 mW    51.315 mW    18.759 mW (36.6%) workload     0.583 / 0.560%  1.375%
 ========= ============ ============ ================= ============ =============== ========
 
 Neither level draws more in the test than at full load (77.1% of it in the
@@ -282,11 +301,11 @@ DRC judges every rule except density, and the chip's own fill has to bring
 each layer within the kit's density rules over the whole die. The kit's
 density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``),
 gives the global densities of the block. They were not measured at
-releases 1.4 and 1.4.1: at 1.4 the deck did not finish on its GDS within 15
-minutes (its window rules had reached Metal3), and it was not run at 1.4.1.
-The figures below are those of commit f7dce51 (release 1.2). Release 1.4
-changed every layer and widened the outline by 0.8%, so they give the order
-of each density, not its value now.
+releases 1.4 to 1.4.2: at 1.4 the deck did not finish on its GDS within 15
+minutes (its window rules had reached Metal3), and it was not run at 1.4.1
+or 1.4.2. The figures below are those of commit f7dce51 (release 1.2).
+Release 1.4 changed every layer and widened the outline by 0.8%, so they
+give the order of each density, not its value now.
 
 ============ =========== ================ ===========================================
 Layer        Density     Global limits    Note
@@ -383,10 +402,11 @@ moved out by 17.28 um (origin at the south-west corner):
 
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip balances the PCS and the receiver to that arrival.
-In the run of record of release 1.4.1 sign-off's clock arrival figure of
-the top (``clock_arrival_clk_core_func_*``) is 2.87 ns after the clock pin
-at the slow corner and 1.13 ns at the fast one. In releases 1.3 and 1.3.1
-it was 2.67 ns and 1.05 ns (sign-off of commit b198afb).
+In the run of record of release 1.4.2 sign-off's clock arrival figure of
+the top (``clock_arrival_clk_core_func_*``) is 2.90 ns after the clock pin
+at the slow corner and 1.15 ns at the fast one. In release 1.4.1 it was
+2.87 ns and 1.13 ns, and in releases 1.3 and 1.3.1 2.67 ns and 1.05 ns
+(sign-off of commit b198afb).
 
 Release 1.4 adds one clock gate for each self-test controller
 (``u_mbist.u_gate`` in each partition and in the top), below its level's
@@ -407,7 +427,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing of the run of record, commit 9e6b0bb).
+timing of the run of record, commit ff5a39f).
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +561,10 @@ back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
-are those of the layouts of the run of record of release 1.4.1 (commit
-9e6b0bb), as the stitching step's ``chains.txt`` of each level gives
-them and the scan flush check shifted through them.
+are those of the layouts of the run of record of release 1.4.2 (commit
+ff5a39f), as the stitching step's ``chains.txt`` of each level gives
+them and the scan flush check shifted through them. The partition's chains
+are those of release 1.4.1.
 
 ======== ================== ===== =============== ============= ================== =======
 Chains   Ports              Group Shift clock     Edge in 40 ns Flops              Lockups
@@ -552,15 +573,15 @@ Chains   Ports              Group Shift clock     Edge in 40 ns Flops           
 4 to 7   scan_in/out[7:4]   node1 shift_clk_node1 8 ns          as node0           none
 8 to 11  scan_in/out[11:8]  node2 shift_clk_node2 16 ns         as node0           none
 12 to 15 scan_in/out[15:12] node3 shift_clk_node3 24 ns         as node0           none
-16       scan_in/out[16]    top   shift_clk_top   32 ns         477                1
-17 to 19 scan_in/out[19:17] top   shift_clk_top   32 ns         477, 477, 478      none
+16       scan_in/out[16]    top   shift_clk_top   32 ns         478                1
+17 to 19 scan_in/out[19:17] top   shift_clk_top   32 ns         478, 478, 479      none
 ======== ================== ===== =============== ============= ================== =======
 
 Every flop shifts on the rising edge of its group clock and no chain inverts
 its data. Chain 16 starts on registers of the register port's clock tree and
 ends on registers of the core tree. Between the two parts it has a lockup
 latch (``scan_lockup_16``) on the first part's clock, transparent while that
-clock is low, which adds no shift (after bit 288). Chains 17 to 19 hold
+clock is low, which adds no shift (after bit 290). Chains 17 to 19 hold
 registers of the core trees only and need no latch. Release 1.3 had a second
 latch, in chain 17.
 
@@ -594,7 +615,7 @@ cleared. In capture they are timed from their pins like ``scan_en``.
 
 A pattern runs as follows:
 
-1. Load and unload. With ``scan_en`` high, the tester runs 687 frames,
+1. Load and unload. With ``scan_en`` high, the tester runs 697 frames,
    one for each flop of the longest chain. Each group shifts once a frame,
    on its own edge. A group's ``scan_in`` may change up to 10 ns
    after that group's edge and holds until its next edge, and its
@@ -791,7 +812,7 @@ partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
 edges and the drop at shift power. Every figure comes from ``make checks``
-in the run of record of release 1.4.1 (commit 9e6b0bb), which writes its
+in the run of record of release 1.4.2 (commit ff5a39f), which writes its
 result files under ``build/checks``.
 
 Timing in the test modes
@@ -803,10 +824,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     2.007 ns       0.329 ns
-shift     fast     3.226 ns       0.105 ns
-capture   slow     0.418 ns       0.329 ns
-capture   fast     3.510 ns       0.105 ns
+shift     slow     1.499 ns       0.310 ns
+shift     fast     3.229 ns       0.103 ns
+capture   slow     0.137 ns       0.310 ns
+capture   fast     3.550 ns       0.103 ns
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -818,10 +839,10 @@ partition pins.
 ========== ======== ============== ============ ==========================
 Mode       Corner   Worst pair     Slack        Pairs with paths
 ========== ======== ============== ============ ==========================
-shift      slow     node0 to top   8.963 ns     8 of 20
-shift      fast     node0 to top   8.410 ns     8 of 20
-capture    slow     node1 to top   0.563 ns     8 of 20
-capture    fast     top to node0   0.184 ns     8 of 20
+shift      slow     node0 to top   8.736 ns     8 of 20
+shift      fast     node0 to top   8.327 ns     8 of 20
+capture    slow     node1 to top   0.646 ns     8 of 20
+capture    fast     top to node0   0.205 ns     8 of 20
 ========== ======== ============== ============ ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
@@ -829,10 +850,12 @@ about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
 fast corner the tightest case. The lockup latch of chain 16 stays inside the
 top group. The worst hold into it at the fast corner in capture is
-0.201 ns and out of it 4.078 ns. The thinnest hold of the test modes,
-0.105 ns at the fast corner, is not between groups. It lies inside
-partition 0, from ``u_descrambler.out_valid`` into
-``u_buffer.record_timestamp[12][30]``.
+0.168 ns and out of it 3.995 ns. The thinnest hold of the test modes,
+0.103 ns at the fast corner, is not between groups. It lies in the top's
+register port reset synchronizer, from ``u_hreset_sync.stage1`` into
+``u_hreset_sync.stage2``. Inside each partition the thinnest is 0.105 ns,
+from ``u_descrambler.out_valid`` into ``u_buffer.record_timestamp[12][30]``,
+as in release 1.4.1.
 
 Separation of the shift edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -844,8 +867,8 @@ arrival with the early derate less this group's latest with the late derate.
 ======== ============= ============= ============= ============= =============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
 ======== ============= ============= ============= ============= =============
-slow     7.099 ns      7.082 ns      7.068 ns      7.291 ns      6.913 ns
-fast     7.625 ns      7.624 ns      7.604 ns      7.637 ns      7.662 ns
+slow     7.112 ns      7.149 ns      7.075 ns      7.217 ns      6.957 ns
+fast     7.621 ns      7.644 ns      7.608 ns      7.610 ns      7.663 ns
 ======== ============= ============= ============= ============= =============
 
 The requirement asks for at least 6 ns between the edges of any two groups,
@@ -862,7 +885,7 @@ and optimization of low-power test vector generation based on LFSR
 reseeding". No low-power fill or seed ordering is used, so the shift is the
 high-activity case that section 2.2.1 of that document names as the main
 source of test power. The fill made 47.8% of the partition's 2,786 scan
-flops and 48.5% of the top's 1,909 change on each shift edge. The functional
+flops and 48.1% of the top's 1,913 change on each shift edge. The functional
 clocks, which the shift harness ties low, are held at 0 in the analysis, and
 the macros are idle.
 
@@ -875,18 +898,18 @@ Level     Case      Power        VDD drop     VSS drop     Limit
 ========= ========= ============ ============ ============ ========
 rag_node  shift     6.142 mW     0.048%       0.094%       0.625%
 rag_node  workload  14.124 mW    0.539%       0.382%       0.625%
-rag_top   shift     29.685 mW    0.220%       0.215%       1.375%
-rag_top   workload  70.994 mW    0.575%       0.588%       1.375%
+rag_top   shift     29.653 mW    0.229%       0.222%       1.375%
+rag_top   workload  70.963 mW    0.583%       0.560%       1.375%
 ========= ========= ============ ============ ============ ========
 
 The larger case of each level sets its judged drop. Full load draws 2.3
 times the shift power in the partition and 2.4 times at the top, so the
-workload sets it, 0.539% in the partition and 0.588% in the top. The limit of each level is 1.25 times its
-share of the 2% at workload power. The root of the partition's core clock
-tree sits at its east edge, and at the width of revision 1.1 the last
-regular VSS strap on TopMetal1 lay 62 um from it. The partition's grid
-therefore adds one VSS strap 10 um inside the east edge, and the top bridges
-that strap across the channels like the others.
+workload sets it, 0.539% in the partition and 0.583% in the top. The limit
+of each level is 1.25 times its share of the 2% at workload power. The root
+of the partition's core clock tree sits at its east edge, and at the width of
+revision 1.1 the last regular VSS strap on TopMetal1 lay 62 um from it. The
+partition's grid therefore adds one VSS strap 10 um inside the east edge,
+and the top bridges that strap across the channels like the others.
 
 Setting OUT_DELAY and LINK_DELAY
 --------------------------------
@@ -947,9 +970,10 @@ Known limits
 ------------
 
 - The thinnest measured margins are listed below, from the sign-off runs
-  and ``make checks`` of the run of record of release 1.4.1 (commit
-  9e6b0bb). The density was not measured at releases 1.4 and 1.4.1 and is
-  that of commit f7dce51 (release 1.2, see Metal fill).
+  and ``make checks`` of the run of record of release 1.4.2 (commit
+  ff5a39f). The partition's margins there are those of release 1.4.1. The
+  density was not measured at releases 1.4 to 1.4.2 and is that of commit
+  f7dce51 (release 1.2, see Metal fill).
 
   ======================= =================== ===================================================
   Margin                  Figure              Where
@@ -957,13 +981,14 @@ Known limits
   partition hold          +0.052 ns           fast, func, ``rd_time[6]`` into ``release_time[6]``
   top hold, flat          +0.096 ns           fast, func, ``u_node1/u_mbist.bist_addr[1]`` into
                                               ``u_node1/u_bank0``
-  top hold, sign-off      +0.107 ns           fast, func, ``u_hreset_sync.stage1`` into
-                                              ``u_hreset_sync.stage2``
-  flat setup              +0.141 ns           slow, func, ``u_sum.kind_pipe[16][1]`` into
-                                              ``u_framer.crc[21]``
-  top setup               +0.252 ns           slow, func, output buffer SRAM into
-                                              ``u_out_fifo.stage[2][2]``
-  ``BIST_EN`` paths       +0.354 ns           fast, after the launching edge, ``A_BIST_EN``
+  top hold, sign-off      +0.099 ns           fast, shift and capture,
+                                              ``u_cdc.test_request_held`` into
+                                              ``u_ahb.drop_wait[2]`` (scan input)
+  flat setup              +0.137 ns           slow, capture, the ``rst_core_n`` pin into
+                                              ``u_node3/enable_requested`` (recovery)
+  top setup               +0.292 ns           slow, func, ``u_cdc.core_config[2]`` into
+                                              ``u_arbiter.lag[23]``
+  ``BIST_EN`` paths       +0.300 ns           fast, after the launching edge, ``B_BIST_EN``
                                               of the output buffer SRAM
   partition setup         +0.500 ns           slow, func, bank 1 SRAM into
                                               ``u_mbist.compare_bytes[7]``
@@ -972,7 +997,7 @@ Known limits
 
   In the top's gate-level capture run with delays of the run of record, the
   least margin between a captured bit and its flop's hold limit, without
-  derate or uncertainty, is 0.333 ns (``checks/gls/README.rst``).
+  derate or uncertainty, is 0.283 ns (``checks/gls/README.rst``).
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).

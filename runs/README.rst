@@ -559,6 +559,28 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 404,350 node, 226,466 top
      - release_1_4_1.rst
+   * - release_1_4_2, first top layout
+     - never committed (crossing mend on 0573698)
+     - rag_top
+     - GDS, sign-off without the partition's run: capacitance 340.8 fF on ``scan_in[12]``'s port buffer (limit 300), lockup latch 17 and ``port_cleared`` not yet listed
+     - +0.176
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 227,160
+     - release_1_4_2.rst
+   * - release_1_4_2
+     - ff5a39f
+     - both
+     - clean make signoff (3249 s): SIGNOFF PASS at both levels, rag_node 30 passed, rag_top 31 passed; every project check, directed test and gate-level run passed; mutants 26 of 30 and 28 of 30
+     - +0.500 node, +0.292 top
+     - 0
+     - +0.052 node, +0.099 top
+     - 0
+     - 0
+     - 404,350 node, 226,457 top
+     - release_1_4_2.rst
 
 Releases 1.3 and 1.3.1 are built from commit b9c5768: a checkout of that
 commit and ``make signoff`` rebuild both at both levels. Later commits no
