@@ -105,9 +105,9 @@ Both tests were committed (72b416c) before the mend (2211345) and run in
 ``make test-before-mend`` with patches that take each mend out
 (``tests/cases/short_core_reset_before.patch``,
 ``core_reset_answer_before.patch``). The long pulses pass before and after.
-The other five directed tests, ``tests/core_reset_read``, the register port
-reset sweep (``make short-reset``, the same stale reads at 4 and 4.25 ns as
-before) and the bench pass unchanged.
+The other five directed tests (``tests/core_reset_read`` among them), the
+register port reset sweep (``make short-reset``, the same stale reads at 4
+and 4.25 ns as before) and the bench pass unchanged.
 
 Layout
 ------
