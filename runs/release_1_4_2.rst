@@ -42,6 +42,9 @@ test-views`` and ``make short-reset-netlist`` passed on the same build; the
 last needed the netlist name of the register port reset view's last flop,
 which lost its reset at release 1.4.1, in its harness (d93d239), and then
 gave the RTL's outcome in all 16,032 cases.
+CI (``.ci/run`` with an empty ``HOME``, clean clone of commit d93d239, which
+adds that harness fix and documents to ff5a39f) passed 11 of 11 steps in
+21 minutes 43 seconds.
 
 Mends
 -----
