@@ -63,8 +63,8 @@ ci-short-reset:
 ci-sram-rules:
 	SRAM_RULES_OUT=$(CI_OUT)/sram_rules tests/sram_rules/run.sh
 
-# Directed tests of the window, loop, hub time load back, core reset view, short core resets and the status
-# answer at a core reset, each seen to fail with its mend taken out (about a minute)
+# Directed tests of the window, loop, hub time load back, core reset view, short core resets, the status
+# answer at a core reset and the reader after a relock, each seen to fail with its mend taken out (about a minute)
 ci-before-mend: test-before-mend
 
 # Testbench, coverage and mutants of both levels

@@ -19,8 +19,10 @@ port reset runs of release 1.3.3, and R1.3-13 and R1.3-14 by the SRAM pin
 rule monitor of release 1.3.4. R1.4-1 to R1.4-5 are the findings of the
 review of the release 1.4 plan (memory self-test), and its lesser points
 share their own row. R1.4.1-1 to R1.4.1-5 are defects of the release 1.4 RTL
-found after its layout, mended in release 1.4.1, and R1.4.2-1 and R1.4.2-2
-are defects of the release 1.4.1 RTL, mended in release 1.4.2. A row marked open names the change that would close it.
+found after its layout, mended in release 1.4.1, R1.4.2-1 and R1.4.2-2
+are defects of the release 1.4.1 RTL, mended in release 1.4.2, and R1.4.3-1
+is a defect of the release 1.4.2 RTL, mended in release 1.4.3. A row marked
+open names the change that would close it.
 A row that is not covered names the reason.
 
 .. list-table::
@@ -1163,3 +1165,29 @@ A row that is not covered names the reason.
        read of ``MBIST_STATUS`` after a self-test): 200 reads ended OKAY
        with 0 before the mend, none after; every read ends with ERROR or
        OKAY with 0x1F.
+   * - R1.4.3-1
+     - After a lock the reader started at the first word of pair ``f+1`` of
+       the first counting release, which holds the third counting
+       release's pairs ``f-1`` to ``f+2`` only when the two advances in
+       between add up to two pairs. A relock after the loop unlocked itself
+       keeps ``q``. With ``q > 0`` and a lock fraction within
+       ``2 (step - 0x10000)`` of 1.0 they add up to three, and at two of
+       the four word alignments the window needed five words where two
+       releases take four, so the reader fell a word behind and the sample
+       was formed from the wrong bits. With ``q < 0`` and a fraction near 0
+       they add up to one, and the first word of pair ``f-1`` was never
+       taken, so the sample was zero.
+     - serious
+     - The first counting release starts the reader at the first word of
+       pair ``f-1`` of the third, which it finds from its fraction plus
+       twice the step offset, since the next two advances are both
+       ``step``. The four pairs then lie in at most four words, of which
+       the second counting release takes two, so the third counting
+       release is level for every ``q``. The number of zero samples after
+       a lock is unchanged. A new assertion (``reader_start``) checks the
+       start at the second counting release against its own advance.
+     - ``tests/relock_fetch`` (partition, fast and slow nodes at 3,800 ppm
+       forced to relock at fractions 0xFF00 and 0x0100 over all four
+       alignments, and a natural relock at ``LOOP`` 0x77): 11 of 14 runs
+       failed before the mend (``reader_level`` and a wrong sample, a
+       wrongly zero sample, or ``taken_words_near``), none after.

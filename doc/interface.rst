@@ -260,16 +260,22 @@ slot is followed by word 0 of the next slot, and of the next frame), each
 word once. Every ``rd_en`` reads the two words after the last word taken,
 one from each bank. A counting release takes those of them up to the last
 word of its pair ``f+2``, so 0, 1 or 2 words, and the others are discarded.
-After a lock the first word to take is the first word of pair ``f+1`` of the
-first counting release, and that release takes nothing. A word is valid
+After a lock the first word to take is the first word of pair ``f-1`` of the
+third counting release, and the first counting release takes nothing. The
+first two counting releases both advance by ``step``, so that pair is pair
+``f + 1 + k`` of the first counting release, where ``k`` is -1, 0 or 1 as
+``p[15:0] + 2 (step - 0x10000)`` is below 0, below 0x10000, or at least
+0x10000. A word is valid
 when, in the cycle of the release that takes it, its block is marked and its
 slot's record names its frame, as both stood before any commit in that
 cycle. A pair is valid when every word that holds one of its bits was valid,
 so a pair of two words is invalid if either was taken before its frame
 committed. The samples of the first two counting releases
 after a lock are zero, and so is every sample whose four pairs are not all
-valid, so the first four samples after a lock are zero. A lock discards the
-valid pairs and any correction pending from before it.
+valid, so the first four samples after a lock are zero. From the third
+counting release on, the words taken hold all four pairs, whatever ``q`` the
+lock keeps. A lock discards the valid pairs and any correction pending from
+before it.
 
 **Frame entry.** A counting release whose frame number ``F = p[31:22]``
 differs from that of the previous release (for the first counting release,

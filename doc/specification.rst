@@ -451,18 +451,25 @@ and the rows are registered at its end, so the banks see registered
 addresses even when releases come on consecutive cycles. The window stage
 only shifts the words in and selects the pairs.
 
-After a lock the first word to take is the first word of pair ``f+1`` of the
-first counting release (frame and slot from ``p`` and ``r``, since that word
-can lie in the next frame), and that release takes nothing, which gives the
-lock computation a second cycle. The kept words' valid bits are cleared at
-the lock. The next two counting releases take four words, which is enough
-for the four pairs ``f-1`` to ``f+2`` of the third counting release, the
-first sample that release 1.0 did not force to zero. So the zero samples
-after a lock are those of release 1.0. An advance of two pairs needs at most
-two new words, so the reader stays level with the position afterwards. The
-window's four pairs are taken from the four kept words, oldest first, at a
-bit offset of ``32 - 8 ((f - 1) mod 4)``, pair index counted within the
-slot.
+After a lock the first word to take is the first word of pair ``f-1`` of the
+third counting release, and the first counting release takes nothing, which
+gives the lock computation a second cycle. The first counting release works
+that pair out from its own position, since the next two advances are both
+``step``: it is pair ``f + 1 + k``, with ``k`` the carry of ``p[15:0] + 2
+(step - 0x10000)`` (-1, 0 or 1). Frame and slot come from ``p`` and ``r``,
+since the word can lie in the next frame. The kept words' valid bits are
+cleared at the lock. The four pairs ``f-1`` to ``f+2`` of the third counting
+release lie in at most four words, and the second counting release takes the
+first two of them, since its own pair ``f+2`` ends at or after the third's
+pair ``f``, so the third is level whatever ``q`` the lock keeps. Its sample is
+the first that release 1.0 did not force to zero, so the zero samples after a
+lock are those of release 1.0. When ``q`` is negative and ``p`` of the second
+counting release has just entered frame ``F``, the first word can be word 47
+of frame ``F-1``, whose validity comes from the record of slot ``r - 1``.
+An advance of two pairs needs at most two new words, so the reader stays
+level with the position afterwards. The window's four pairs are taken from
+the four kept words, oldest first, at a bit offset of
+``32 - 8 ((f - 1) mod 4)``, pair index counted within the slot.
 
 Each kept word carries the valid bit of its block mark and slot record in
 the cycle of the release that took it, as they stood before any commit in

@@ -372,7 +372,12 @@ module node_loop (
     assign block_on1 = (read_block1 == 8'd167) ? 8'd0 : read_block1 + 8'd1;
 
     // Fetch start at the first counting release after a lock: the first word
-    // of pair f+1, with word 48 standing for word 0 of the next slot
+    // of pair f-1 of the third counting release, with word 48 standing for
+    // word 0 of the next slot. The next two advances are both step, so that
+    // pair lies 0, 1 or 2 pairs after f, as the fraction plus twice the step
+    // offset falls below 0, within one pair, or past it.
+    logic signed [17:0] start_fraction;
+    logic [1:0] start_lead;
     logic [5:0] start_word;
     logic [5:0] start_even;
     logic [5:0] start_odd;
@@ -386,7 +391,9 @@ module node_loop (
     logic [7:0] start_block0;
     logic [7:0] start_block1;
 
-    assign start_word = first_word_of({1'b0, position[21:16]} + 7'd1);
+    assign start_fraction = $signed({2'b00, position[15:0]}) + $signed({{5{step_offset[11]}}, step_offset, 1'b0});
+    assign start_lead = start_fraction[17] ? 2'd0 : (start_fraction[16] ? 2'd2 : 2'd1);
+    assign start_word = first_word_of({1'b0, position[21:16]} + {5'd0, start_lead});
     assign start_even = start_word + {5'd0, start_word[0]};
     assign start_odd = start_word | 6'd1;
     assign slot_row = {read_slot, 4'd0} + {1'b0, read_slot, 3'd0};
@@ -401,8 +408,10 @@ module node_loop (
 
     // Validity of the fetched words, from the marks and records as they stand
     // before any commit in this cycle. A word that is taken lies in frame F
-    // (slot r) or F+1, so the record of slot r serves both the entry and the
-    // words, and one more record is looked up for slot r+1.
+    // (slot r) or F+1, except at the second counting release after a lock,
+    // which can take the last word of frame F-1 when p has just entered F.
+    // The records of slots r and r-1 serve the entry too, and one more is
+    // looked up for slot r+1.
     logic [4:0] after_slot;
     logic [9:0] after_frame;
     logic       after_recorded;
@@ -412,8 +421,10 @@ module node_loop (
     assign after_slot = slot_after(read_slot);
     assign after_frame = position[31:22] + 10'd1;
     assign after_recorded = record_valid[after_slot] & (record_frames[after_slot * 10 +: 10] == after_frame);
-    assign word_ok0 = read_mark0 & ((read_block0[7:3] == read_slot) ? entry_recorded : after_recorded);
-    assign word_ok1 = read_mark1 & ((read_block1[7:3] == read_slot) ? entry_recorded : after_recorded);
+    assign word_ok0 = read_mark0 & ((read_block0[7:3] == read_slot) ? entry_recorded
+                                  : (read_block0[7:3] == before_slot) ? before_recorded : after_recorded);
+    assign word_ok1 = read_mark1 & ((read_block1[7:3] == read_slot) ? entry_recorded
+                                  : (read_block1[7:3] == before_slot) ? before_recorded : after_recorded);
 
     // Loop state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -632,8 +643,15 @@ module node_loop (
         (normal_release && !first_count) |-> (far_relation == 2'd3 || (far_relation == 2'd0 && !far_gap[6])));
     taken_words_near: assert property (@(posedge clk) disable iff (!rst_n)
         (normal_release && !first_count)
-        |-> ((!take0 || read_block0[7:3] == read_slot || read_block0[7:3] == after_slot)
-             && (!take1 || read_block1[7:3] == read_slot || read_block1[7:3] == after_slot)));
+        |-> ((!take0 || read_block0[7:3] == read_slot || read_block0[7:3] == after_slot
+              || (settle_count == 2'd1 && read_block0[7:3] == before_slot))
+             && (!take1 || read_block1[7:3] == read_slot || read_block1[7:3] == after_slot
+              || (settle_count == 2'd1 && read_block1[7:3] == before_slot))));
+    reader_start: assert property (@(posedge clk) disable iff (!rst_n)
+        (normal_release && settle_count == 2'd1)
+        |-> (({6'd0, fetch_frame} * 16'd48 + {10'd0, fetch_word} + 16'd1) % 16'd49152
+             == ({6'd0, advanced_position[31:22] - {9'd0, advanced_position[21:16] == 6'd0}} * 16'd48
+                 + {10'd0, first_word_of({1'b0, advanced_position[21:16] - 6'd1})}) % 16'd49152));
     reader_level: assert property (@(posedge clk) disable iff (!rst_n)
         (normal_release && settle_count == 2'd2) |-> level);
     slot_in_range: assert property (@(posedge clk) disable iff (!rst_n)

@@ -24,7 +24,9 @@ script[short_core_reset]=tests/short_core_reset/run.sh
 patch[short_core_reset]=tests/cases/short_core_reset_before.patch
 script[core_reset_answer]=tests/core_reset_answer/run.sh
 patch[core_reset_answer]=tests/cases/core_reset_answer_before.patch
-tests=${BEFORE_MEND_TESTS:-"stale_pair loop_tracking loop_rejoin time_load_back core_reset_read short_core_reset core_reset_answer"}
+script[relock_fetch]=tests/relock_fetch/run.sh
+patch[relock_fetch]=tests/cases/relock_fetch_before.patch
+tests=${BEFORE_MEND_TESTS:-"stale_pair loop_tracking loop_rejoin time_load_back core_reset_read short_core_reset core_reset_answer relock_fetch"}
 UNCHANGED=${BEFORE_MEND_UNCHANGED:-0}
 
 mkdir -p "$OUT" || { echo "before mend FAIL: cannot make $OUT"; exit 1; }
