@@ -590,6 +590,13 @@ longer carry release 1.3.1's patch, ECO file and variant configurations
 RTL freeze
 ----------
 
+Release 1.4.3 lifted the freeze for one defect of release 1.4.2's partition
+(review row R1.4.3-1): after a relock that keeps the learned rate, the reader
+could start a word early or late for the third counting release. The first
+counting release now starts it at the first word of that release's pair
+``f-1`` (21fa2bb). The directed test ``tests/relock_fetch``, committed first
+in 9398c94, fails without the mend. The RTL is frozen again at 21fa2bb.
+
 Release 1.4.2 lifted the freeze for two defects of release 1.4.1 found after
 its layout (review rows R1.4.2-1 and R1.4.2-2), both in ``rag_cdc``: the
 crossings now take no request after a core reset until the register port has
