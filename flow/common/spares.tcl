@@ -203,6 +203,33 @@ foreach inst [$block getInsts] {
 }
 puts "Spare groups: [llength $cells] standard cells to reach"
 
+# Later stages put a diode and hold buffers beside each partition input (ANTENNA_CLEARANCE out from the
+# partition's edge), where no cell stands yet, so those places must be reached too.
+if {$::env(SPARE_LINK_MASTER) ne ""} {
+    set clearance [expr {[info exists ::env(ANTENNA_CLEARANCE)] ? round($::env(ANTENNA_CLEARANCE) * $dbu) : 0}]
+    set pin_places 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SPARE_LINK_MASTER)} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            if {[$pin xMin] > ([$box xMin] + [$box xMax]) / 2} {
+                set x [expr {[$box xMax] + $clearance}]
+            } else {
+                set x [expr {[$box xMin] - $clearance}]
+            }
+            lappend cells [list $x [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+            incr pin_places
+        }
+    }
+    puts "Spare groups: $pin_places places beside partition inputs to reach"
+}
+
 set row_height [expr {[lindex $::spare_row_heights 1] - [lindex $::spare_row_heights 0]}]
 set wide [spare_shape [expr {round($::env(SPARE_GROUP_WIDTH) * $dbu)}]]
 
