@@ -40,7 +40,8 @@ global_route -start_incremental
 # In capture the core reset is timed from its pin to each partition's enable register, and the partition's
 # share is 1.2 ns. The repair times that arc against the partition's view only, so weak buffers left on the
 # long run to u_node3 (buf_1 into 0.15 pF) missed recovery by 0.33 ns when timed flat. Every plain buffer
-# of the tree is raised to the strongest size.
+# of the tree is raised to the strongest size, and so is every inverter, since repair can build the run
+# with an inverter pair (an inv_1 and a buf_2 behind one left it 1.17 ns short).
 set reset_nets {}
 set pending [list [[ord::get_db_block] findNet rst_core_n]]
 while {[llength $pending] > 0} {
@@ -50,12 +51,15 @@ while {[llength $pending] > 0} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf_[0-9]+|dlygate\w+)$} $master]} {
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate\w+)$} $master]} {
             continue
         }
         if {[regexp {^sg13g2_buf_[12]$} $master]} {
             puts "ECO: [$inst getName] $master to sg13g2_buf_8 on the core reset"
             replace_cell [$inst getName] sg13g2_buf_8
+        } elseif {[regexp {^sg13g2_inv_[12]$} $master]} {
+            puts "ECO: [$inst getName] $master to sg13g2_inv_8 on the core reset"
+            replace_cell [$inst getName] sg13g2_inv_8
         }
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -130,11 +134,23 @@ if {$::env(ECO_PASS) eq "func"} {
             incr split
         }
     }
+    # The repair also resizes drivers, which a net's dont_touch does not stop: it made the port buffer a
+    # dlygate4sd3_1 (0.7 ns). The cells that drive those nets are kept as well.
     set partition_reset_names [lmap net $partition_reset_nets {$net getName}]
-    puts "ECO: [llength $partition_reset_names] nets from rst_core_n to the partitions kept from the hold repair, $split split"
+    set partition_reset_cells {}
+    foreach net $partition_reset_nets {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend partition_reset_cells [[$driver getInst] getName]
+        }
+    }
+    puts "ECO: [llength $partition_reset_names] nets from rst_core_n to the partitions and their\
+        [llength $partition_reset_cells] drivers kept from the hold repair, $split split"
     set_dont_touch [get_nets $partition_reset_names]
+    set_dont_touch [get_cells $partition_reset_cells]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
     unset_dont_touch [get_nets $partition_reset_names]
+    unset_dont_touch [get_cells $partition_reset_cells]
 }
 detailed_placement
 check_placement
