@@ -14,14 +14,15 @@ place (those on the east edge move out with the edge), and the supply taps
 have moved. Release 1.4.1 mends four defects of release 1.4's RTL and lays
 both levels out again on the same outlines, pins and floorplan. Release
 1.4.2 mends two defects of the top's clock domain crossings and lays out
-the top again on the same outline, pins and floorplan. The partition's
-layout is that of release 1.4.1. The measured figures on this page come
-from the run of record of release 1.4.2 (commit ff5a39f), from its sign-off
-runs (``build/signoff/LEVEL/report.json``) and from its project checks
-(``make checks``, which writes under ``build/checks``). The partition's
-figures in that run are the same as in release 1.4.1's. Where a section
-names another run, its figures were not taken again on these layouts. The
-gate-level runs with delays are described in ``checks/gls/README.rst``.
+the top again on the same outline, pins and floorplan. Release 1.4.3 mends
+the start of the partition's reader after a lock and lays out both levels
+again on release 1.4's outlines, pins and floorplans. The measured figures
+on this page come from the run of record of release 1.4.3 (commit
+1bf10b8), from its sign-off runs (``build/signoff/LEVEL/report.json``) and
+from its project checks (``make checks``, which writes under
+``build/checks``). Where a section names another run, its figures were not
+taken again on these layouts. The gate-level runs with delays are
+described in ``checks/gls/README.rst``.
 
 Views
 -----
@@ -152,13 +153,21 @@ and the reset views) and replaces it; its outlines and pins are release
 1.4.1's outlines and pins, and replaces release 1.4.1. After a core reset
 its configuration and status crossings take no request until the register
 port has cleared its request toggles, and the status answer held for the
-port has no reset (design review, R1.4.2-1 and R1.4.2-2). The partition's
-RTL and layout are unchanged, and its final DEF and GDS have release
-1.4.1's checksums. Releases 1.3 and 1.3.1 are built from commit b9c5768:
-a checkout of that commit and ``make signoff`` rebuild both releases at both
-levels, release 1.3.1's metal-only variant included
-(``runs/release_1_4_eco_retirement.rst``). Later commits carry no ECO
-variant, and ``make handoff`` writes one set of views for each level.
+port has no reset (design review, R1.4.2-1 and R1.4.2-2). Its partition
+kept the RTL and layout of release 1.4.1. Release 1.4.3 is a full-layer
+revision of both levels on release 1.4's outlines and pins, and replaces
+release 1.4.2. After a lock the partition's reader now starts at the first
+word of pair ``f-1`` of the third counting release, so the reader is level
+after a relock that keeps the learned rate (design review, R1.4.3-1). The
+number of zero samples after a lock is unchanged. Two layout steps changed
+with it. The spare groups now also reach the places beside each partition
+input where the antenna cells and hold buffers go later, and the top's ECO
+upsizes the inverters on the core reset run to the partitions and keeps
+the drivers of those nets from the hold repair. Releases 1.3 and 1.3.1 are
+built from commit b9c5768: a checkout of that commit and ``make signoff``
+rebuild both releases at both levels, release 1.3.1's metal-only variant
+included (``runs/release_1_4_eco_retirement.rst``). Later commits carry no
+ECO variant, and ``make handoff`` writes one set of views for each level.
 
 =================== ================== ============================ ================================
 Release             Built from         Partition views              Top views
@@ -168,11 +177,12 @@ Release             Built from         Partition views              Top views
 1.4, all layers     commit e96d332     ``build/rag_node/views``     ``build/rag_top/views``
 1.4.1, all layers   commit 9e6b0bb     ``build/rag_node/views``     ``build/rag_top/views``
 1.4.2, all layers   commit ff5a39f     ``build/rag_node/views``     ``build/rag_top/views``
+1.4.3, all layers   commit 1bf10b8     ``build/rag_node/views``     ``build/rag_top/views``
 =================== ================== ============================ ================================
 
 Each folder is that of a build of the commit named. The views of releases
-1.4, 1.4.1 and 1.4.2 are those that ``make handoff`` writes at their commits
-of record. On the build of release 1.4.2's run of record, ``make handoff``
+1.4 to 1.4.3 are those that ``make handoff`` writes at their commits of
+record. On the build of release 1.4.3's run of record, ``make handoff``
 found the views of both levels up to date, ``checks/views.sh`` passed on
 each folder, and the chain files were written and read back against the
 final netlists (20 chains with 13,057 flops and one lockup latch at the
@@ -182,16 +192,17 @@ delays. Release 1.3.1 kept the top's own layout of release 1.3 and merged
 the changed partition into it, so its LEF, pins and outline are those of
 release 1.3.
 
-A later change of function or power on release 1.4.2 goes in by metal only,
+A later change of function or power on release 1.4.3 goes in by metal only,
 in the spare groups within 150 um of every standard cell (specification,
-Spare cells). ``make base-sums`` writes the checksums of release 1.4.2's
-final DEF and GDS (the GDS rewritten without time stamps) to
-``build/base_sums/release_1_4_2.LEVEL.sums``, and the release keeps both
+Spare cells). On release 1.4.3 the largest distance from a standard cell to
+the nearest whole group is 136.3 um in the partition and 131.8 um in the
+top (``make check-reach-LEVEL``). ``make base-sums`` writes the checksums of
+release 1.4.3's final DEF and GDS (the GDS rewritten without time stamps)
+to ``build/base_sums/release_1_4_3.LEVEL.sums``, and the release keeps both
 files in ``eco/``, so the chip can check that its copy of the base is the
-one such a change is made on. The partition's checksums are those of
-release 1.4.1, whose files stay in ``eco/`` for that release. The scripts of
-a metal-only change are taken from commit b9c5768 and proven again on the
-new base.
+one such a change is made on. The files of releases 1.4.1 and 1.4.2 stay in
+``eco/`` for those releases. The scripts of a metal-only change are taken
+from commit b9c5768 and proven again on the new base.
 
 Outline and pins
 ----------------
@@ -252,16 +263,16 @@ Power
 -----
 
 Sign-off's power check simulates the bench's workload run (four streams)
-at slow_1p08V_125C and the 8.5106 ns period. Release 1.4.2 draws 76.16 mW
-there: 15.49 mW in each partition, as in release 1.4.1, and 14.19 mW in
-the top's own cells and its output buffer SRAM (release 1.4.1: 76.18, 15.49
-and 14.21 mW; release 1.4: 75.87, 15.42 and 14.17 mW; release 1.3.1: 75.52,
-15.36 and 14.07 mW). With every stream disabled the standard cells draw
-0.96% of their workload power in the partition and 3.41% at the top with
-its four partitions (``make check-idle-LEVEL``). The register group
-gates and the self-test controllers' gates are latch-based gates with
-``scan_en`` on their test enable, so in shift every flop takes every shift
-edge (Shift power and IR drop below).
+at slow_1p08V_125C and the 8.5106 ns period. Release 1.4.3 draws 77.14 mW
+there: 15.75 mW in each partition and 14.16 mW in the top's own cells and
+its output buffer SRAM (release 1.4.2: 76.16, 15.49 and 14.19 mW; release
+1.4.1: 76.18, 15.49 and 14.21 mW; release 1.4: 75.87, 15.42 and 14.17 mW;
+release 1.3.1: 75.52, 15.36 and 14.07 mW). With every stream disabled the
+standard cells draw 0.80% of their workload power in the partition and
+3.18% at the top with its four partitions (``make check-idle-LEVEL``). The
+register group gates and the self-test controllers' gates are latch-based
+gates with ``scan_en`` on their test enable, so in shift every flop takes
+every shift edge (Shift power and IR drop below).
 
 Self-test power
 ~~~~~~~~~~~~~~~
@@ -282,12 +293,12 @@ macros' part of the self-test figure.
 ========= ============ ============ ================= ============ =============== ========
 Level     Workload     Self-test    SRAM share        IR case      VDD / VSS drop  Limit
 ========= ============ ============ ================= ============ =============== ========
-rag_node  14.124 mW    10.889 mW    4.170 mW (38.3%)  workload     0.539 / 0.382%  0.625%
-rag_top   70.963 mW    51.315 mW    18.759 mW (36.6%) workload     0.583 / 0.560%  1.375%
+rag_node  14.382 mW    11.123 mW    4.171 mW (37.5%)  workload     0.381 / 0.341%  0.625%
+rag_top   71.987 mW    52.316 mW    18.763 mW (35.9%) workload     0.595 / 0.539%  1.375%
 ========= ============ ============ ================= ============ =============== ========
 
-Neither level draws more in the test than at full load (77.1% of it in the
-partition and 72.3% at the top), so the drops above are those of the
+Neither level draws more in the test than at full load (77.3% of it in the
+partition and 72.7% at the top), so the drops above are those of the
 workload case under Shift power and IR drop.
 
 The chip's supply has to carry the larger of a copy's workload and
@@ -301,9 +312,9 @@ DRC judges every rule except density, and the chip's own fill has to bring
 each layer within the kit's density rules over the whole die. The kit's
 density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``),
 gives the global densities of the block. They were not measured at
-releases 1.4 to 1.4.2: at 1.4 the deck did not finish on its GDS within 15
-minutes (its window rules had reached Metal3), and it was not run at 1.4.1
-or 1.4.2. The figures below are those of commit f7dce51 (release 1.2).
+releases 1.4 to 1.4.3: at 1.4 the deck did not finish on its GDS within 15
+minutes (its window rules had reached Metal3), and it was not run at 1.4.1,
+1.4.2 or 1.4.3. The figures below are those of commit f7dce51 (release 1.2).
 Release 1.4 changed every layer and widened the outline by 0.8%, so they
 give the order of each density, not its value now.
 
@@ -402,11 +413,11 @@ moved out by 17.28 um (origin at the south-west corner):
 
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip balances the PCS and the receiver to that arrival.
-In the run of record of release 1.4.2 sign-off's clock arrival figure of
-the top (``clock_arrival_clk_core_func_*``) is 2.90 ns after the clock pin
-at the slow corner and 1.15 ns at the fast one. In release 1.4.1 it was
-2.87 ns and 1.13 ns, and in releases 1.3 and 1.3.1 2.67 ns and 1.05 ns
-(sign-off of commit b198afb).
+In the run of record of release 1.4.3 sign-off's clock arrival figure of
+the top (``clock_arrival_clk_core_func_*``) is 2.87 ns after the clock pin
+at the slow corner and 1.14 ns at the fast one. In release 1.4.2 it was
+2.90 ns and 1.15 ns, in release 1.4.1 2.87 ns and 1.13 ns, and in releases
+1.3 and 1.3.1 2.67 ns and 1.05 ns (sign-off of commit b198afb).
 
 Release 1.4 adds one clock gate for each self-test controller
 (``u_mbist.u_gate`` in each partition and in the top), below its level's
@@ -427,7 +438,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing of the run of record, commit ff5a39f).
+timing of the run of record, commit 1bf10b8).
 
 .. list-table::
    :header-rows: 1
@@ -561,10 +572,9 @@ back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
-are those of the layouts of the run of record of release 1.4.2 (commit
-ff5a39f), as the stitching step's ``chains.txt`` of each level gives
-them and the scan flush check shifted through them. The partition's chains
-are those of release 1.4.1.
+are those of the layouts of the run of record of release 1.4.3 (commit
+1bf10b8), as the stitching step's ``chains.txt`` of each level gives them
+and the scan flush check shifted through them.
 
 ======== ================== ===== =============== ============= ================== =======
 Chains   Ports              Group Shift clock     Edge in 40 ns Flops              Lockups
@@ -812,7 +822,7 @@ partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
 edges and the drop at shift power. Every figure comes from ``make checks``
-in the run of record of release 1.4.2 (commit ff5a39f), which writes its
+in the run of record of release 1.4.3 (commit 1bf10b8), which writes its
 result files under ``build/checks``.
 
 Timing in the test modes
@@ -824,10 +834,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     1.499 ns       0.310 ns
-shift     fast     3.229 ns       0.103 ns
-capture   slow     0.137 ns       0.310 ns
-capture   fast     3.550 ns       0.103 ns
+shift     slow     1.798 ns       0.318 ns
+shift     fast     3.187 ns       0.101 ns
+capture   slow     0.452 ns       0.317 ns
+capture   fast     3.485 ns       0.101 ns
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -839,10 +849,10 @@ partition pins.
 ========== ======== ============== ============ ==========================
 Mode       Corner   Worst pair     Slack        Pairs with paths
 ========== ======== ============== ============ ==========================
-shift      slow     node0 to top   8.736 ns     8 of 20
-shift      fast     node0 to top   8.327 ns     8 of 20
-capture    slow     node1 to top   0.646 ns     8 of 20
-capture    fast     top to node0   0.205 ns     8 of 20
+shift      slow     node0 to top   9.034 ns     8 of 20
+shift      fast     node0 to top   8.408 ns     8 of 20
+capture    slow     node1 to top   0.689 ns     8 of 20
+capture    fast     top to node0   0.214 ns     8 of 20
 ========== ======== ============== ============ ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
@@ -850,12 +860,12 @@ about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
 fast corner the tightest case. The lockup latch of chain 16 stays inside the
 top group. The worst hold into it at the fast corner in capture is
-0.168 ns and out of it 3.995 ns. The thinnest hold of the test modes,
-0.103 ns at the fast corner, is not between groups. It lies in the top's
-register port reset synchronizer, from ``u_hreset_sync.stage1`` into
-``u_hreset_sync.stage2``. Inside each partition the thinnest is 0.105 ns,
-from ``u_descrambler.out_valid`` into ``u_buffer.record_timestamp[12][30]``,
-as in release 1.4.1.
+0.232 ns and out of it 4.024 ns. The thinnest hold of the test modes,
+0.101 ns at the fast corner, is not between groups. It lies inside each
+partition, from ``u_farrow.u_horner_i.g_quadratic.delayed_result[1][7]``
+into the scan input of ``u_farrow.read_word1[3]``. In the top's own
+registers the thinnest is 0.108 ns, in the register port reset
+synchronizer from ``u_hreset_sync.stage1`` into ``u_hreset_sync.stage2``.
 
 Separation of the shift edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -867,8 +877,8 @@ arrival with the early derate less this group's latest with the late derate.
 ======== ============= ============= ============= ============= =============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
 ======== ============= ============= ============= ============= =============
-slow     7.112 ns      7.149 ns      7.075 ns      7.217 ns      6.957 ns
-fast     7.621 ns      7.644 ns      7.608 ns      7.610 ns      7.663 ns
+slow     7.045 ns      7.002 ns      6.991 ns      7.105 ns      6.916 ns
+fast     7.624 ns      7.610 ns      7.596 ns      7.591 ns      7.630 ns
 ======== ============= ============= ============= ============= =============
 
 The requirement asks for at least 6 ns between the edges of any two groups,
@@ -884,7 +894,7 @@ a fresh seed for every pattern as in section 2.1.2 of "In-depth exploration
 and optimization of low-power test vector generation based on LFSR
 reseeding". No low-power fill or seed ordering is used, so the shift is the
 high-activity case that section 2.2.1 of that document names as the main
-source of test power. The fill made 47.8% of the partition's 2,786 scan
+source of test power. The fill made 46.7% of the partition's 2,786 scan
 flops and 48.1% of the top's 1,913 change on each shift edge. The functional
 clocks, which the shift harness ties low, are held at 0 in the analysis, and
 the macros are idle.
@@ -896,15 +906,15 @@ four partitions.
 ========= ========= ============ ============ ============ ========
 Level     Case      Power        VDD drop     VSS drop     Limit
 ========= ========= ============ ============ ============ ========
-rag_node  shift     6.142 mW     0.048%       0.094%       0.625%
-rag_node  workload  14.124 mW    0.539%       0.382%       0.625%
-rag_top   shift     29.653 mW    0.229%       0.222%       1.375%
-rag_top   workload  70.963 mW    0.583%       0.560%       1.375%
+rag_node  shift     6.134 mW     0.051%       0.081%       0.625%
+rag_node  workload  14.382 mW    0.381%       0.341%       0.625%
+rag_top   shift     29.709 mW    0.235%       0.212%       1.375%
+rag_top   workload  71.987 mW    0.595%       0.539%       1.375%
 ========= ========= ============ ============ ============ ========
 
 The larger case of each level sets its judged drop. Full load draws 2.3
 times the shift power in the partition and 2.4 times at the top, so the
-workload sets it, 0.539% in the partition and 0.583% in the top. The limit
+workload sets it, 0.381% in the partition and 0.595% in the top. The limit
 of each level is 1.25 times its share of the 2% at workload power. The root
 of the partition's core clock tree sits at its east edge, and at the width of
 revision 1.1 the last regular VSS strap on TopMetal1 lay 62 um from it. The
@@ -970,34 +980,35 @@ Known limits
 ------------
 
 - The thinnest measured margins are listed below, from the sign-off runs
-  and ``make checks`` of the run of record of release 1.4.2 (commit
-  ff5a39f). The partition's margins there are those of release 1.4.1. The
-  density was not measured at releases 1.4 to 1.4.2 and is that of commit
-  f7dce51 (release 1.2, see Metal fill).
+  and ``make checks`` of the run of record of release 1.4.3 (commit
+  1bf10b8). The density was not measured at releases 1.4 to 1.4.3 and is
+  that of commit f7dce51 (release 1.2, see Metal fill).
 
-  ======================= =================== ===================================================
+  ======================= =================== ==================================================================
   Margin                  Figure              Where
-  ======================= =================== ===================================================
-  partition hold          +0.052 ns           fast, func, ``rd_time[6]`` into ``release_time[6]``
-  top hold, flat          +0.096 ns           fast, func, ``u_node1/u_mbist.bist_addr[1]`` into
-                                              ``u_node1/u_bank0``
-  top hold, sign-off      +0.099 ns           fast, shift and capture,
-                                              ``u_cdc.test_request_held`` into
-                                              ``u_ahb.drop_wait[2]`` (scan input)
-  flat setup              +0.137 ns           slow, capture, the ``rst_core_n`` pin into
-                                              ``u_node3/enable_requested`` (recovery)
-  top setup               +0.292 ns           slow, func, ``u_cdc.core_config[2]`` into
-                                              ``u_arbiter.lag[23]``
-  ``BIST_EN`` paths       +0.300 ns           fast, after the launching edge, ``B_BIST_EN``
-                                              of the output buffer SRAM
-  partition setup         +0.500 ns           slow, func, bank 1 SRAM into
-                                              ``u_mbist.compare_bytes[7]``
+  ======================= =================== ==================================================================
+  partition hold          +0.062 ns           fast, func, the ``cfg_phase_shift[0]`` input into
+                                              ``phase_shift[0]``
+  top hold, flat          +0.101 ns           fast, shift and capture,
+                                              ``u_node0/u_farrow.u_horner_i.g_quadratic.delayed_result[1][7]``
+                                              into ``u_node0/u_farrow.read_word1[3]`` (scan input), alike
+                                              in ``u_node1`` to ``u_node3``
+  top hold, sign-off      +0.107 ns           fast, func, shift and capture, ``u_hreset_sync.stage1`` into
+                                              ``u_hreset_sync.stage2``
+  flat setup              +0.156 ns           slow, func, the ``up_ready`` pin into
+                                              ``u_status.out_frames[15]``
+  top setup               +0.217 ns           slow, func, output buffer SRAM (``u_out_fifo.u_buffer.u_macro``)
+                                              into ``u_out_fifo.stage[0][9]``
+  partition setup         +0.226 ns           slow, func, ``u_loop.read_slot[4]`` into
+                                              ``u_buffer.record_valid[13]``
+  ``BIST_EN`` paths       +0.376 ns           fast, after the launching edge, ``A_BIST_EN`` and ``B_BIST_EN``
+                                              of the partition's bank 0 SRAM (``u_bank0.u_macro``)
   TopMetal2 density       66.5% (1.2)         of the block, against the die's limit of 70%
-  ======================= =================== ===================================================
+  ======================= =================== ==================================================================
 
   In the top's gate-level capture run with delays of the run of record, the
   least margin between a captured bit and its flop's hold limit, without
-  derate or uncertainty, is 0.283 ns (``checks/gls/README.rst``).
+  derate or uncertainty, is 0.340 ns (``checks/gls/README.rst``).
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).
