@@ -581,6 +581,39 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 404,350 node, 226,457 top
      - release_1_4_2.rst
+   * - release_1_4_3, first top layout
+     - b022590
+     - both
+     - clean make signoff, stopped in the gate-level runs: SIGNOFF PASS at both levels, spare reach of the top 162.8 um at the antenna cells beside ``u_node3``'s inputs (limit 150)
+     - +0.226 node, +0.342 top
+     - 0
+     - +0.062 node, +0.099 top
+     - 0
+     - 0
+     - 405,758 node, 228,293 top
+     - release_1_4_3.rst
+   * - release_1_4_3, second top layout
+     - d7a8992 (spare step of 09b6ec3)
+     - rag_top
+     - sign-off PASS, project checks: flat capture setup at slow -1.169 ns into ``u_node3``'s enable register
+     - +0.173
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 227,816
+     - release_1_4_3.rst
+   * - release_1_4_3
+     - 1bf10b8
+     - both
+     - clean make signoff (2795 s): SIGNOFF PASS at both levels, rag_node 30 passed, rag_top 31 passed; every project check, directed test and gate-level run passed; mutants 26 of 30 and 28 of 30
+     - +0.226 node, +0.217 top
+     - 0
+     - +0.062 node, +0.107 top
+     - 0
+     - 0
+     - 405,758 node, 227,852 top
+     - release_1_4_3.rst
 
 Releases 1.3 and 1.3.1 are built from commit b9c5768: a checkout of that
 commit and ``make signoff`` rebuild both at both levels. Later commits no
