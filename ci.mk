@@ -64,7 +64,8 @@ ci-sram-rules:
 	SRAM_RULES_OUT=$(CI_OUT)/sram_rules tests/sram_rules/run.sh
 
 # Directed tests of the window, loop, hub time load back, core reset view, short core resets, the status
-# answer at a core reset and the reader after a relock, each seen to fail with its mend taken out (about a minute)
+# answer at a core reset, the reader after a relock and the overflow test at a relock, each seen to fail on a
+# copy with its mend taken out or its fault put in (about a minute)
 ci-before-mend: test-before-mend
 
 # Testbench, coverage and mutants of both levels

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Directed tests of the partition and top, each run on the checkout, where it must pass, and on a copy whose
-# RTL has that test's mend taken out by a patch in tests/cases, where it must fail.
+# RTL a patch in tests/cases changes, where it must fail. The patch takes the test's mend out or puts in the
+# fault that the test is there to catch.
 # BEFORE_MEND_OUT is the output folder, BEFORE_MEND_TESTS picks tests by name and BEFORE_MEND_JOBS sets how many
 # run at a time. BEFORE_MEND_UNCHANGED=1 leaves the patches out, a bad input on which the script must fail.
 set -u
@@ -8,7 +9,7 @@ cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 OUT=${BEFORE_MEND_OUT:-build/before_mend}
 
-# Test, its script and the patch that takes its mend out
+# Test, its script and the patch for its copy
 declare -A script patch
 script[stale_pair]=tests/stale_pair/run.sh
 patch[stale_pair]=tests/cases/stale_pair_before.patch
@@ -26,7 +27,9 @@ script[core_reset_answer]=tests/core_reset_answer/run.sh
 patch[core_reset_answer]=tests/cases/core_reset_answer_before.patch
 script[relock_fetch]=tests/relock_fetch/run.sh
 patch[relock_fetch]=tests/cases/relock_fetch_before.patch
-tests=${BEFORE_MEND_TESTS:-"stale_pair loop_tracking loop_rejoin time_load_back core_reset_read short_core_reset core_reset_answer relock_fetch"}
+script[overflow_relock]=tests/overflow_relock/run.sh
+patch[overflow_relock]=tests/cases/overflow_relock_mutant.patch
+tests=${BEFORE_MEND_TESTS:-"stale_pair loop_tracking loop_rejoin time_load_back core_reset_read short_core_reset core_reset_answer relock_fetch overflow_relock"}
 UNCHANGED=${BEFORE_MEND_UNCHANGED:-0}
 
 mkdir -p "$OUT" || { echo "before mend FAIL: cannot make $OUT"; exit 1; }
@@ -76,10 +79,10 @@ for name in $tests; do
         echo "$name: fails on the checkout ($now): $last_now"
         failed=1
     elif [ "$before" = "status 0" ] || ! echo "$last_before" | grep -q " FAIL"; then
-        echo "$name: does not fail without its mend (${before:-no result}): $last_before"
+        echo "$name: does not fail on the patched copy (${before:-no result}): $last_before"
         failed=1
     else
-        echo "$name: passes on the checkout, fails without its mend: $last_before"
+        echo "$name: passes on the checkout, fails on the patched copy: $last_before"
     fi
 done
 if [ $failed -ne 0 ]; then
