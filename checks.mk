@@ -8,12 +8,14 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
         check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top \
-        check-bist-en-rag_node check-bist-en-rag_top test-bist-en check-lef-rag_top test-lef-compare test-spare-reach test-views test-test-power-no-start
+        check-bist-en-rag_node check-bist-en-rag_top test-bist-en check-lef-rag_top test-lef-compare test-spare-reach test-views test-test-power-no-start \
+        check-tm2-space-rag_top test-tm2-space
 checks: check-flush-rag_node check-flush-rag_top check-hold-rag_node check-hold-rag_top check-group-hold-rag_top \
         check-idle-rag_node check-idle-rag_top check-shift-rag_node check-shift-rag_top \
         check-flat-rag_top check-insertion-rag_top check-stagger-rag_top check-channels-rag_top \
         check-reach-rag_node check-reach-rag_top check-test-power-rag_node check-test-power-rag_top \
-        check-lef-rag_top test-lef-compare check-bist-en-rag_node check-bist-en-rag_top test-bist-en
+        check-lef-rag_top test-lef-compare check-bist-en-rag_node check-bist-en-rag_top test-bist-en \
+        check-tm2-space-rag_top test-tm2-space
 
 # Scan chain flush
 check-flush-rag_node:
@@ -111,6 +113,15 @@ check-reach-rag_top:
 # The reach check on the partition's DEF and on a copy without one group, which must fail
 test-spare-reach:
 	SPARE_REACH_UM=$(SPARE_REACH_UM) tests/spare_reach/run.sh $(NODE)/6_final.def $(KIT_CELL_LEF)
+
+# TopMetal2 spacing beside wide lines (the kit's recommended rule TM2.bR, which sign-off's DRC leaves out) on
+# the top's merged GDS; the partitions draw no TopMetal2. The test runs the check on small layouts that break
+# the rule and on some that keep it.
+check-tm2-space-rag_top:
+	$(KLAYOUT_PYTHON) checks/tm2_space.py --out $(CHECKS)/tm2_space rag_top $(TOP_FINAL).gds
+
+test-tm2-space:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/tm2_space/run.sh
 
 # The views check on both levels' hand-off views and on copies whose fast view holds slow delays, which
 # must fail (run after make handoff)
