@@ -113,13 +113,19 @@ foreach strap $extra {
 
 # TopMetal2 across the whole die
 # The straps repeat every half pitch over the whole core, with one centred in each channel, so that none
-# straddles a partition edge where no via would fit.
+# straddles a partition edge where no via would fit. The pattern starts at its lowest strap, so that the
+# south margin holds one strap of each net at the pattern's spacing. A net without a strap there would get
+# one from the grid builder, centred in the margin without regard to TopMetal2's 5 um spacing beside wide
+# lines.
 set width $::env(PDN_TM2_WIDTH)
 set pitch $::env(PDN_TM2_PITCH)
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set channel_y [expr {([lindex $edges 1] + [lindex $edges 2]) / 2.0}]
-set offset [expr {fmod($channel_y - $core_y0, $pitch)}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset -extend_to_boundary
+set steps [expr {int(floor(($channel_y - $core_y0) / ($pitch / 2.0)))}]
+set offset [expr {$channel_y - $core_y0 - $steps * $pitch / 2.0}]
+set first_net [expr {$steps % 2 == 0 ? "GROUND" : "POWER"}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset -starts_with $first_net \
+    -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
