@@ -5,8 +5,8 @@
 # stage refuses a rebuilt base that differs. Sums committed in eco/ come before the build folder's.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 BASE_SUMS = $(KLAYOUT_PYTHON) flow/common/base_sums.py
-BASE_RELEASE := release_1_4_3
-BASE_RELEASE_NAME := release 1.4.3
+BASE_RELEASE := release_1_4_4
+BASE_RELEASE_NAME := release 1.4.4
 BASE_SUMS_RECORDED = $(BUILD)/base_sums/$(BASE_RELEASE).$(1).sums
 BASE_SUMS_FILE = $(or $(wildcard eco/$(BASE_RELEASE).$(1).sums),$(call BASE_SUMS_RECORDED,$(1)))
 

@@ -14,7 +14,7 @@ rag_node,synth_cells,23268
 rag_node,timed_endpoints,22677
 rag_node,wire_length_um,1.14088e+06
 rag_top,bench_sample_cycles,1.175
-rag_top,cell_area_um2,227852
+rag_top,cell_area_um2,227907
 rag_top,core_area_um2,6.65867e+06
 rag_top,die_area_um2,6.72031e+06
 rag_top,excepted_endpoints,2942
@@ -22,8 +22,8 @@ rag_top,exceptions,24
 rag_top,hold_slack_ns,0.107415
 rag_top,max_delays_ns,8.5
 rag_top,period_ns,8.5106
-rag_top,power_mw,77.1394
-rag_top,setup_slack_ns,0.217097
+rag_top,power_mw,77.1367
+rag_top,setup_slack_ns,0.232268
 rag_top,synth_cells,8161
 rag_top,timed_endpoints,16614
-rag_top,wire_length_um,1.27699e+06
+rag_top,wire_length_um,1.27439e+06
