@@ -13,16 +13,19 @@ outlines are 17.28 um wider than in release 1.3, every signal pin keeps its
 place (those on the east edge move out with the edge), and the supply taps
 have moved. Release 1.4.1 mends four defects of release 1.4's RTL and lays
 both levels out again on the same outlines, pins and floorplan. Release
-1.4.2 mends two defects of the top's clock domain crossings and lays out
-the top again on the same outline, pins and floorplan. Release 1.4.3 mends
-the start of the partition's reader after a lock and lays out both levels
-again on release 1.4's outlines, pins and floorplans. The measured figures
-on this page come from the run of record of release 1.4.3 (commit
-1bf10b8), from its sign-off runs (``build/signoff/LEVEL/report.json``) and
-from its project checks (``make checks``, which writes under
-``build/checks``). Where a section names another run, its figures were not
-taken again on these layouts. The gate-level runs with delays are
-described in ``checks/gls/README.rst``.
+1.4.2 mends two defects of the top's clock domain crossings and lays out the
+top again on the same outline, pins and floorplan. Release 1.4.3 mends the
+start of the partition's reader after a lock and lays out both levels again
+on release 1.4's outlines, pins and floorplans. Release 1.4.4 lays out the
+top again with one change in its TopMetal2 grid, on the same outline, pins
+and floorplan, and keeps release 1.4.3's partition. The measured figures on
+this page come from the run of record of release 1.4.4 (commit b51bd11),
+from its sign-off runs (``build/signoff/LEVEL/report.json``) and from its
+project checks (``make checks``, which writes under ``build/checks``). The
+partition's figures in that run are the same as in release 1.4.3's. Where a
+section names another run, its figures were not taken again on these
+layouts. The gate-level runs with delays are described in
+``checks/gls/README.rst``.
 
 Views
 -----
@@ -153,21 +156,28 @@ and the reset views) and replaces it; its outlines and pins are release
 1.4.1's outlines and pins, and replaces release 1.4.1. After a core reset
 its configuration and status crossings take no request until the register
 port has cleared its request toggles, and the status answer held for the
-port has no reset (design review, R1.4.2-1 and R1.4.2-2). Its partition
-kept the RTL and layout of release 1.4.1. Release 1.4.3 is a full-layer
-revision of both levels on release 1.4's outlines and pins, and replaces
-release 1.4.2. After a lock the partition's reader now starts at the first
-word of pair ``f-1`` of the third counting release, so the reader is level
-after a relock that keeps the learned rate (design review, R1.4.3-1). The
-number of zero samples after a lock is unchanged. Two layout steps changed
-with it. The spare groups now also reach the places beside each partition
-input where the antenna cells and hold buffers go later, and the top's ECO
-upsizes the inverters on the core reset run to the partitions and keeps
-the drivers of those nets from the hold repair. Releases 1.3 and 1.3.1 are
-built from commit b9c5768: a checkout of that commit and ``make signoff``
-rebuild both releases at both levels, release 1.3.1's metal-only variant
-included (``runs/release_1_4_eco_retirement.rst``). Later commits carry no
-ECO variant, and ``make handoff`` writes one set of views for each level.
+port has no reset (design review, R1.4.2-1 and R1.4.2-2). Its partition kept
+the RTL and layout of release 1.4.1. Release 1.4.3 is a full-layer revision
+of both levels on release 1.4's outlines and pins, and replaces release
+1.4.2. After a lock the partition's reader now starts at the first word of
+pair ``f-1`` of the third counting release, so the reader is level after a
+relock that keeps the learned rate (design review, R1.4.3-1). The number of
+zero samples after a lock is unchanged. Two layout steps changed with it.
+The spare groups now also reach the places beside each partition input where
+the antenna cells and hold buffers go later, and the top's ECO upsizes the
+inverters on the core reset run to the partitions and keeps the drivers of
+those nets from the hold repair. Release 1.4.4 is a full-layer revision of
+the top alone, on release 1.4's outlines and pins, and replaces release
+1.4.3. Its RTL is unchanged. The top's TopMetal2 pattern now starts at its
+lowest strap, so the south margin holds a VDD strap from 6.74 to 26.74 um,
+10 um from the first VSS strap. Before, the grid generator added a VDD strap
+there 4.74 um from that VSS strap, which broke the kit's recommended rule
+TM2.bR (5.0 um beside lines wider than 5.0 um). The partition is release
+1.4.3's, byte for byte. Releases 1.3 and 1.3.1 are built from commit
+b9c5768: a checkout of that commit and ``make signoff`` rebuild both
+releases at both levels, release 1.3.1's metal-only variant included
+(``runs/release_1_4_eco_retirement.rst``). Later commits carry no ECO
+variant, and ``make handoff`` writes one set of views for each level.
 
 =================== ================== ============================ ================================
 Release             Built from         Partition views              Top views
@@ -178,11 +188,12 @@ Release             Built from         Partition views              Top views
 1.4.1, all layers   commit 9e6b0bb     ``build/rag_node/views``     ``build/rag_top/views``
 1.4.2, all layers   commit ff5a39f     ``build/rag_node/views``     ``build/rag_top/views``
 1.4.3, all layers   commit 1bf10b8     ``build/rag_node/views``     ``build/rag_top/views``
+1.4.4, all layers   commit b51bd11     ``build/rag_node/views``     ``build/rag_top/views``
 =================== ================== ============================ ================================
 
 Each folder is that of a build of the commit named. The views of releases
-1.4 to 1.4.3 are those that ``make handoff`` writes at their commits of
-record. On the build of release 1.4.3's run of record, ``make handoff``
+1.4 to 1.4.4 are those that ``make handoff`` writes at their commits of
+record. On the build of release 1.4.4's run of record, ``make handoff``
 found the views of both levels up to date, ``checks/views.sh`` passed on
 each folder, and the chain files were written and read back against the
 final netlists (20 chains with 13,057 flops and one lockup latch at the
@@ -192,17 +203,18 @@ delays. Release 1.3.1 kept the top's own layout of release 1.3 and merged
 the changed partition into it, so its LEF, pins and outline are those of
 release 1.3.
 
-A later change of function or power on release 1.4.3 goes in by metal only,
+A later change of function or power on release 1.4.4 goes in by metal only,
 in the spare groups within 150 um of every standard cell (specification,
-Spare cells). On release 1.4.3 the largest distance from a standard cell to
-the nearest whole group is 136.3 um in the partition and 131.8 um in the
-top (``make check-reach-LEVEL``). ``make base-sums`` writes the checksums of
-release 1.4.3's final DEF and GDS (the GDS rewritten without time stamps)
-to ``build/base_sums/release_1_4_3.LEVEL.sums``, and the release keeps both
+Spare cells). On release 1.4.4 the largest distance from a standard cell to
+the nearest whole group is 136.3 um in the partition and 131.8 um in the top
+(``make check-reach-LEVEL``). ``make base-sums`` writes the checksums of
+release 1.4.4's final DEF and GDS (the GDS rewritten without time stamps) to
+``build/base_sums/release_1_4_4.LEVEL.sums``, and the release keeps both
 files in ``eco/``, so the chip can check that its copy of the base is the
-one such a change is made on. The files of releases 1.4.1 and 1.4.2 stay in
-``eco/`` for those releases. The scripts of a metal-only change are taken
-from commit b9c5768 and proven again on the new base.
+one such a change is made on. The partition's checksums equal those of
+release 1.4.3. The files of releases 1.4.1 to 1.4.3 stay in ``eco/`` for
+those releases. The scripts of a metal-only change are taken from commit
+b9c5768 and proven again on the new base.
 
 Outline and pins
 ----------------
@@ -263,13 +275,14 @@ Power
 -----
 
 Sign-off's power check simulates the bench's workload run (four streams)
-at slow_1p08V_125C and the 8.5106 ns period. Release 1.4.3 draws 77.14 mW
-there: 15.75 mW in each partition and 14.16 mW in the top's own cells and
-its output buffer SRAM (release 1.4.2: 76.16, 15.49 and 14.19 mW; release
+at slow_1p08V_125C and the 8.5106 ns period. Release 1.4.4 draws 77.14 mW
+there: 15.75 mW in each partition, as in release 1.4.3, and 14.15 mW in the
+top's own cells and its output buffer SRAM (release 1.4.3: 77.14, 15.75
+and 14.16 mW; release 1.4.2: 76.16, 15.49 and 14.19 mW; release
 1.4.1: 76.18, 15.49 and 14.21 mW; release 1.4: 75.87, 15.42 and 14.17 mW;
 release 1.3.1: 75.52, 15.36 and 14.07 mW). With every stream disabled the
 standard cells draw 0.80% of their workload power in the partition and
-3.18% at the top with its four partitions (``make check-idle-LEVEL``). The
+3.19% at the top with its four partitions (``make check-idle-LEVEL``). The
 register group gates and the self-test controllers' gates are latch-based
 gates with ``scan_en`` on their test enable, so in shift every flop takes
 every shift edge (Shift power and IR drop below).
@@ -294,7 +307,7 @@ macros' part of the self-test figure.
 Level     Workload     Self-test    SRAM share        IR case      VDD / VSS drop  Limit
 ========= ============ ============ ================= ============ =============== ========
 rag_node  14.382 mW    11.123 mW    4.171 mW (37.5%)  workload     0.381 / 0.341%  0.625%
-rag_top   71.987 mW    52.316 mW    18.763 mW (35.9%) workload     0.595 / 0.539%  1.375%
+rag_top   71.988 mW    52.321 mW    18.763 mW (35.9%) workload     0.591 / 0.541%  1.375%
 ========= ============ ============ ================= ============ =============== ========
 
 Neither level draws more in the test than at full load (77.3% of it in the
@@ -309,14 +322,17 @@ Metal fill
 
 The GDS of both levels carries no metal, active or poly fill. The sign-off
 DRC judges every rule except density, and the chip's own fill has to bring
-each layer within the kit's density rules over the whole die. The kit's
-density deck, run on the merged ``rag_top`` GDS (``make density-rag_top``),
-gives the global densities of the block. They were not measured at
-releases 1.4 to 1.4.3: at 1.4 the deck did not finish on its GDS within 15
-minutes (its window rules had reached Metal3), and it was not run at 1.4.1,
-1.4.2 or 1.4.3. The figures below are those of commit f7dce51 (release 1.2).
-Release 1.4 changed every layer and widened the outline by 0.8%, so they
-give the order of each density, not its value now.
+each layer within the kit's density rules over the whole die. Sign-off's DRC
+also leaves out the kit's recommended rules, and of those the TopMetal2
+spacing beside wide lines (TM2.bR) is checked on the top's merged GDS by the
+project's own check, ``make check-tm2-space-rag_top``. The kit's density
+deck, run on the merged ``rag_top`` GDS (``make density-rag_top``), gives
+the global densities of the block. They were not measured at releases 1.4 to
+1.4.4: at 1.4 the deck did not finish on its GDS within 15 minutes (its
+window rules had reached Metal3), and it was not run at 1.4.1 to 1.4.4. The
+figures below are those of commit f7dce51 (release 1.2). Release 1.4 changed
+every layer and widened the outline by 0.8%, so they give the order of each
+density, not its value now.
 
 ============ =========== ================ ===========================================
 Layer        Density     Global limits    Note
@@ -412,12 +428,13 @@ moved out by 17.28 um (origin at the south-west corner):
      - register port reset synchronizer
 
 Port budgets count from the mean clock arrival at the block's port
-registers, so the chip balances the PCS and the receiver to that arrival.
-In the run of record of release 1.4.3 sign-off's clock arrival figure of
-the top (``clock_arrival_clk_core_func_*``) is 2.87 ns after the clock pin
-at the slow corner and 1.14 ns at the fast one. In release 1.4.2 it was
-2.90 ns and 1.15 ns, in release 1.4.1 2.87 ns and 1.13 ns, and in releases
-1.3 and 1.3.1 2.67 ns and 1.05 ns (sign-off of commit b198afb).
+registers, so the chip balances the PCS and the receiver to that arrival. In
+the run of record of release 1.4.4 sign-off's clock arrival figure of the
+top (``clock_arrival_clk_core_func_*``) is 2.86 ns after the clock pin at
+the slow corner and 1.14 ns at the fast one. In release 1.4.3 it was 2.87 ns
+and 1.14 ns, in release 1.4.2 2.90 ns and 1.15 ns, in release 1.4.1 2.87 ns
+and 1.13 ns, and in releases 1.3 and 1.3.1 2.67 ns and 1.05 ns (sign-off of
+commit b198afb).
 
 Release 1.4 adds one clock gate for each self-test controller
 (``u_mbist.u_gate`` in each partition and in the top), below its level's
@@ -438,7 +455,7 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as in the Liberty view, not from the clock pin. The chip closes
 its side of each path against the block's Liberty at each corner. The
 block meets its side in every mode at the slow and fast corners (sign-off
-timing of the run of record, commit 1bf10b8).
+timing of the run of record, commit b51bd11).
 
 .. list-table::
    :header-rows: 1
@@ -572,8 +589,8 @@ back against the final netlists. The format is described in
 ``checks/README.rst``. In the top's file each partition chain is one segment,
 and the flop in bit ``b`` of partition chain ``k`` is instance
 ``u_nodeG/NAME`` of top chain ``4G + k`` at the same bit. The lengths below
-are those of the layouts of the run of record of release 1.4.3 (commit
-1bf10b8), as the stitching step's ``chains.txt`` of each level gives them
+are those of the layouts of the run of record of release 1.4.4 (commit
+b51bd11), as the stitching step's ``chains.txt`` of each level gives them
 and the scan flush check shifted through them.
 
 ======== ================== ===== =============== ============= ================== =======
@@ -822,7 +839,7 @@ partitions by their Liberty views. The project checks below add what those
 runs do not measure: the top timed flat with the partitions' own netlists and
 parasitics, the paths between the scan groups, the separation of the group
 edges and the drop at shift power. Every figure comes from ``make checks``
-in the run of record of release 1.4.3 (commit 1bf10b8), which writes its
+in the run of record of release 1.4.4 (commit b51bd11), which writes its
 result files under ``build/checks``.
 
 Timing in the test modes
@@ -834,10 +851,10 @@ with the slow corner at maximum RC and the fast one at minimum RC.
 ========= ======== ============== =============
 Mode      Corner   Worst setup    Worst hold
 ========= ======== ============== =============
-shift     slow     1.798 ns       0.318 ns
-shift     fast     3.187 ns       0.101 ns
-capture   slow     0.452 ns       0.317 ns
-capture   fast     3.485 ns       0.101 ns
+shift     slow     1.848 ns       0.317 ns
+shift     fast     3.182 ns       0.101 ns
+capture   slow     0.326 ns       0.317 ns
+capture   fast     3.484 ns       0.101 ns
 ========= ======== ============== =============
 
 ``make check-group-hold-rag_top`` writes the worst hold path of every ordered
@@ -849,10 +866,10 @@ partition pins.
 ========== ======== ============== ============ ==========================
 Mode       Corner   Worst pair     Slack        Pairs with paths
 ========== ======== ============== ============ ==========================
-shift      slow     node0 to top   9.034 ns     8 of 20
-shift      fast     node0 to top   8.408 ns     8 of 20
-capture    slow     node1 to top   0.689 ns     8 of 20
-capture    fast     top to node0   0.214 ns     8 of 20
+shift      slow     node0 to top   9.012 ns     8 of 20
+shift      fast     node0 to top   8.425 ns     8 of 20
+capture    slow     node1 to top   0.607 ns     8 of 20
+capture    fast     top to node0   0.219 ns     8 of 20
 ========== ======== ============== ============ ==========================
 
 In shift the groups rise 8 ns apart, so every path between two groups keeps
@@ -860,7 +877,7 @@ about 8 ns of hold margin. In capture all five group clocks rise on one edge
 and these paths carry the skew between the trees, which makes capture at the
 fast corner the tightest case. The lockup latch of chain 16 stays inside the
 top group. The worst hold into it at the fast corner in capture is
-0.232 ns and out of it 4.024 ns. The thinnest hold of the test modes,
+0.230 ns and out of it 4.015 ns. The thinnest hold of the test modes,
 0.101 ns at the fast corner, is not between groups. It lies inside each
 partition, from ``u_farrow.u_horner_i.g_quadratic.delayed_result[1][7]``
 into the scan input of ``u_farrow.read_word1[3]``. In the top's own
@@ -877,8 +894,8 @@ arrival with the early derate less this group's latest with the late derate.
 ======== ============= ============= ============= ============= =============
 Corner   node0-node1   node1-node2   node2-node3   node3-top     top-node0
 ======== ============= ============= ============= ============= =============
-slow     7.045 ns      7.002 ns      6.991 ns      7.105 ns      6.916 ns
-fast     7.624 ns      7.610 ns      7.596 ns      7.591 ns      7.630 ns
+slow     7.010 ns      7.005 ns      6.949 ns      7.180 ns      6.895 ns
+fast     7.614 ns      7.608 ns      7.583 ns      7.621 ns      7.612 ns
 ======== ============= ============= ============= ============= =============
 
 The requirement asks for at least 6 ns between the edges of any two groups,
@@ -908,13 +925,13 @@ Level     Case      Power        VDD drop     VSS drop     Limit
 ========= ========= ============ ============ ============ ========
 rag_node  shift     6.134 mW     0.051%       0.081%       0.625%
 rag_node  workload  14.382 mW    0.381%       0.341%       0.625%
-rag_top   shift     29.709 mW    0.235%       0.212%       1.375%
-rag_top   workload  71.987 mW    0.595%       0.539%       1.375%
+rag_top   shift     29.707 mW    0.234%       0.213%       1.375%
+rag_top   workload  71.988 mW    0.591%       0.541%       1.375%
 ========= ========= ============ ============ ============ ========
 
 The larger case of each level sets its judged drop. Full load draws 2.3
 times the shift power in the partition and 2.4 times at the top, so the
-workload sets it, 0.381% in the partition and 0.595% in the top. The limit
+workload sets it, 0.381% in the partition and 0.591% in the top. The limit
 of each level is 1.25 times its share of the 2% at workload power. The root
 of the partition's core clock tree sits at its east edge, and at the width of
 revision 1.1 the last regular VSS strap on TopMetal1 lay 62 um from it. The
@@ -980,9 +997,10 @@ Known limits
 ------------
 
 - The thinnest measured margins are listed below, from the sign-off runs
-  and ``make checks`` of the run of record of release 1.4.3 (commit
-  1bf10b8). The density was not measured at releases 1.4 to 1.4.3 and is
-  that of commit f7dce51 (release 1.2, see Metal fill).
+  and ``make checks`` of the run of record of release 1.4.4 (commit
+  b51bd11). The partition's margins there are those of release 1.4.3. The
+  density was not measured at releases 1.4 to 1.4.4 and is that of commit
+  f7dce51 (release 1.2, see Metal fill).
 
   ======================= =================== ==================================================================
   Margin                  Figure              Where
@@ -995,12 +1013,12 @@ Known limits
                                               in ``u_node1`` to ``u_node3``
   top hold, sign-off      +0.107 ns           fast, func, shift and capture, ``u_hreset_sync.stage1`` into
                                               ``u_hreset_sync.stage2``
-  flat setup              +0.156 ns           slow, func, the ``up_ready`` pin into
-                                              ``u_status.out_frames[15]``
-  top setup               +0.217 ns           slow, func, output buffer SRAM (``u_out_fifo.u_buffer.u_macro``)
-                                              into ``u_out_fifo.stage[0][9]``
+  flat setup              +0.159 ns           slow, func, ``u_sum.kind_pipe[16][1]`` into
+                                              ``u_framer.crc[4]``
   partition setup         +0.226 ns           slow, func, ``u_loop.read_slot[4]`` into
                                               ``u_buffer.record_valid[13]``
+  top setup               +0.232 ns           slow, func, output buffer SRAM (``u_out_fifo.u_buffer.u_macro``)
+                                              into ``u_out_fifo.stage[0][9]``
   ``BIST_EN`` paths       +0.376 ns           fast, after the launching edge, ``A_BIST_EN`` and ``B_BIST_EN``
                                               of the partition's bank 0 SRAM (``u_bank0.u_macro``)
   TopMetal2 density       66.5% (1.2)         of the block, against the die's limit of 70%
@@ -1008,7 +1026,7 @@ Known limits
 
   In the top's gate-level capture run with delays of the run of record, the
   least margin between a captured bit and its flop's hold limit, without
-  derate or uncertainty, is 0.340 ns (``checks/gls/README.rst``).
+  derate or uncertainty, is 0.345 ns (``checks/gls/README.rst``).
 
 - The fiber skew that the buffer covers is 1193 periods (11.9 us) from
   revision 1.1 on. Release 1.0 covered 873 periods (8.7 us).
