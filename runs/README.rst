@@ -614,6 +614,28 @@ measured. Each run with a record has an ``.rst`` file of the same name.
      - 0
      - 405,758 node, 227,852 top
      - release_1_4_3.rst
+   * - release_1_4_3, TopMetal2 spacing
+     - 4c6b7e5 (check) on the GDS of 1bf10b8
+     - rag_top
+     - project check of the kit's recommended rule TM2.bR: 3 markers at y = 34.37 um, 4.74 um between the south margin's VDD strap and the first VSS strap
+     - +0.217
+     - 0
+     - +0.107
+     - 0
+     - 3 (TM2.bR, project check)
+     - 227,852
+     - release_1_4_4.rst
+   * - release_1_4_4
+     - b51bd11
+     - both
+     - clean make signoff (2263 s): SIGNOFF PASS at both levels, rag_node 30 passed, rag_top 31 passed; every project check (TopMetal2 spacing included), directed test and gate-level run passed; mutants 26 of 30 and 28 of 30
+     - +0.226 node, +0.232 top
+     - 0
+     - +0.062 node, +0.107 top
+     - 0
+     - 0
+     - 405,758 node, 227,907 top
+     - release_1_4_4.rst
 
 Releases 1.3 and 1.3.1 are built from commit b9c5768: a checkout of that
 commit and ``make signoff`` rebuild both at both levels. Later commits no
@@ -622,6 +644,11 @@ longer carry release 1.3.1's patch, ECO file and variant configurations
 
 RTL freeze
 ----------
+
+Release 1.4.4 keeps the RTL of release 1.4.3, frozen at 21fa2bb. It lays
+out the top again with a change to its power grid and adds a directed test
+of the buffer's overflow test at a relock (``tests/overflow_relock``),
+which fails on a copy with a block start fault put in.
 
 Release 1.4.3 lifted the freeze for one defect of release 1.4.2's partition
 (review row R1.4.3-1): after a relock that keeps the learned rate, the reader
